@@ -134,7 +134,7 @@ Candidates
 
 A candidate is taken at a rising edge at which ``cand_valid`` and ``cand_ready`` are both high.
 ``cand_ready`` is low while the core is in reset and for at most 8 cycles after the first edge at which ``rst_n`` is high, and while configuration bit ``enable`` is low.
-It also falls when the input queue is full, which happens only when both context stores are full.
+It also falls while the candidate input queue, which holds a few candidates on their way to the context stores, is full.
 The offered fields may change at any edge, also while ``cand_ready`` is low.
 
 A candidate is judged against the arrival pointer after every beat taken up to and including the edge that takes it.
@@ -184,7 +184,7 @@ The run of a step is the number of equal byte pairs from the first one, in the s
 A finished extension leaves as a match when its ``length`` is at least ``MIN_LEN`` and is counted in ``MATCHES``.
 One that is shorter is dropped and counted in ``SHORT_DROPPED``.
 
-A context expires when the line that holds its forward history byte (``start + length - offset``) is 2,038 lines older than the line of the arrival pointer.
+A context expires when the line that holds its forward history byte (``start + length - offset``) is at least 2,038 lines older than the line of the arrival pointer.
 An expired context is ended, gives no match and is counted in ``EXPIRED``.
 Expiry is judged while the context waits and when it returns from a step, before it can be granted again, so an expired position never passes for a recent one.
 
@@ -205,7 +205,7 @@ AXI4-Lite
 The slave has 32-bit data and a 12-bit byte address, and decodes ``axi_awaddr[11:2]`` and ``axi_araddr[11:2]``.
 It takes a write when ``axi_awvalid`` and ``axi_wvalid`` are both high, and raises ``axi_awready`` and ``axi_wready`` together for one ``clk_axi`` cycle.
 It holds at most one write and one read at a time.
-Responses are OKAY, and unmapped addresses read 0 and ignore writes.
+Responses are OKAY except during a core reset (see below), and unmapped addresses read 0 and ignore writes.
 A write with ``axi_wstrb`` all low changes nothing, and any other strobe pattern writes the whole register.
 
 .. list-table::
@@ -288,16 +288,17 @@ A write with ``axi_wstrb`` all low changes nothing, and any other strobe pattern
      - 0
      - core cycles out of reset
 
-RC counters are 32 bits, wrap, and are cleared by any write.
+RC counters are 32 bits, wrap, and are cleared by any write to their own address.
 A slot cycle is lost when the slot has a context ready for a step, the match queue allows a grant, and the slot grants nothing.
 The loss is a write conflict when a packet write holds the head or history bank of any ready context of that slot at the step's read cycle, and a bank conflict otherwise.
+At ``NBUS`` = 1 a slot that loses the single bus to the other slot counts nothing.
 ``MIN_LEN`` and ``MAX_LEN`` apply to steps granted after the write.
 Configuration, counters and their resets are in the core domain.
 
 Resets and clocks
 -----------------
 
-Both resets are synchronous and active low.
+Both resets are synchronous and active low, and ``rst_n`` must be held low for at least 16 cycles.
 A core reset (``rst_n`` low) clears the history pointers, contexts, match queue, configuration and counters.
 Beats offered during it are not taken, ``cand_ready`` and ``match_valid`` are low, and the history bytes are left as they were but are no longer valid.
 An AXI reset (``axi_aresetn`` low) clears only the AXI4-Lite protocol state, and the core goes on with its configuration.
@@ -306,7 +307,9 @@ While it lasts, every ready and valid output of the slave is low.
 The divider runs through a reset of either domain alone, so ``clk_axi`` and ``div_phase`` keep their phase.
 Only while both resets are low is the divider held, with ``clk_axi`` and ``div_phase`` low.
 After that it restarts in a fixed phase: ``div_phase`` is high in the first cycle after the edge at which either reset is first sampled high.
-During a core reset alone the slave accepts no new access, and an access accepted before or during it completes with SLVERR and read data 0.
+The AXI4-Lite domain is also held in reset for the first two ``clk_axi`` cycles after the divider restarts, because its clock did not run while the divider was held.
+``div_phase`` always announces the next ``clk_axi`` edge, so a master that follows it never loses alignment.
+During a core reset alone the slave accepts no new access, and an access that it accepted before the core reset began completes with SLVERR and read data 0.
 A response already presented keeps its value.
 
 Test

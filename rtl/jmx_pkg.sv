@@ -29,8 +29,12 @@ package jmx_pkg;
   localparam int CTX_IDX_W = 5;
   localparam int CTX_W = 46;
 
-  // match queue
+  // match queue and north credits
   localparam int QUEUE_DEPTH = 32;
+  localparam int NORTH_DEPTH = 4;
+
+  // candidate input
+  localparam int CAND_FIFO_DEPTH = 4;
 
   // pipeline timing, in cycles
   localparam int BEAT_TO_ALLOCATOR = 2;

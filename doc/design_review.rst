@@ -1,0 +1,92 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reviewers who had only the requirements and the plan, and a second time by reading the plan and the requirements alone.
+Each row below is a fault that was shown with a concrete case, the fix that the design carries, and the test or run that covers it.
+Rows R1 to R11 come from the first review and S1 to S4 from the second.
+The state of each covering test or run is kept in the README's table of targets and in the run records, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A beat registered at the packet port in cycle T reaches the allocator in T+2, but a step granted in T+1 reads the beat's bank at T+8, the cycle of an eight-cycle write, so one bank sees a read and a write at once.
+     - high
+     - The write lands exactly 10 cycles after the packet port register, 8 cycles after the allocator has entered it in the reservation wheel, so every write is reserved before any step that could meet it is granted.
+     - The bank assertion in ``jmx_bank`` that no bank sees two operations in one cycle, live in every bench run; bench run ``test=workload`` at two beats in three.
+   * - R2
+     - Both slots finish an extension in one cycle, or ``match_ready`` falls with up to 26 steps in flight, and the single north register loses matches; stopping grants instead lets waiting contexts age past the window.
+     - high
+     - A 32-entry match queue at the hub with a grant rule on its free entries, and expiry of contexts whose forward history line is about to leave the window.
+     - Bench run ``test=stall``, with every match checked against the model and the ``EXPIRED`` counter checked.
+   * - R3
+     - A hash stage with less than eight cycles of latency offers heads that are still in the write path, and the plan dropped them, so every candidate for the newest bytes was lost.
+     - high
+     - Heads are accepted up to the arrival pointer, a step waits until its bytes are written, and the forward phase ends at the arrival pointer seen at the grant.
+     - Bench run ``test=early``, whose hash stage hands over candidates in the cycle after their beat, with its step rate printed.
+   * - R4
+     - The kit's ``fakeram_256x128`` model ORs a write into the old word, so a rewritten history line holds the OR of old and new bytes, and the kit's ``fakeregfile_32x46`` model has wrong ports and ignores its mask.
+     - medium
+     - Both macros have the project's own behavioural models with plain overwrite and the macros' real ports, used in every simulation.
+     - Bench run ``test=workload``, which runs past one wrap of the history and checks every match against the model.
+   * - R5
+     - At ``NBUS`` = 3 the third issue source writes updates beside the two slots, so two updates of one slot can meet on its single write port and one is lost.
+     - medium
+     - A per-slot update buffer that drains into free write cycles, built only if ``NBUS`` = 3 is chosen.
+     - A bench run in which two updates of one slot meet, needed only if ``NBUS`` = 3 is chosen.
+   * - R6
+     - The divider stops ``clk_axi`` during a core reset, so an AXI reset inside a core reset is never sampled, the divider is unknown in a four-state simulation without a reset, and a master aligned to ``div_phase`` loses its phase.
+     - high
+     - The divider is held only while both resets are low and restarts in a fixed phase, ``div_phase`` is low while it is held, and the AXI domain is also reset for two ``clk_axi`` cycles after a restart. See also S2.
+     - Bench runs ``test=core_reset``, ``test=axi_reset`` and ``test=both_reset``, each with an access in the first cycle after the reset.
+   * - R7
+     - The bus selects of the partition were one bit at every ``NBUS``, so no request could name bus 2 at ``NBUS`` = 3.
+     - medium
+     - The selects are ``$clog2(NBUS)`` bits with a minimum of 1, and at ``NBUS`` = 1 the unused bits are listed as allowed with their reason.
+     - Lint and elaboration of both levels at ``NBUS`` = 1, 2 and 3 in CI (``make lint``).
+   * - R8
+     - Flat shift-mode timing held ``scan_en`` at 1, and OpenSTA passes no edge through an ICG whose test enable is held at 1, so most registers were untimed and the hold check across the boundary passed empty.
+     - medium
+     - The flat timing script sets the shift case on the scan flops' scan-enable pins, found by query, leaves the ICG test enables free, and fails on any unclocked register.
+     - The flat timing script's shift run, and one run of it seen to fail with the case set on the port.
+   * - R9
+     - About 2,600 signals cross the spine vertically beside the hub, against about 1,500 vertical tracks in a 48 um spine, and wires over a partition cannot reach its pins.
+     - high
+     - The spine is about 96 um wide, no bus runs over a partition, and the first global route of the top sets the final width.
+     - The first global route of the top, with its congestion map and layout picture under ``runs/``.
+   * - R10
+     - The plan's own items add up to about 25,000 top cells before the clock tree and repair, against the estimate of 18,000.
+     - medium
+     - The specification carries the itemised estimate, and the first synthesis reports every level's count before ``NBUS`` is set.
+     - The cell counts of each level at the first synthesis, in the README.
+   * - R11
+     - With the divider at the hub, the divided clock reaches the AXI registers at the south end through some 700 ps of tree, against the 714 ps limit.
+     - medium
+     - The divider sits at the south end beside the AXI logic, and the ``clk_axi`` sinks are balanced to the mean core arrival.
+     - The insertion-delay report at every ``clk_axi`` sink.
+   * - S1
+     - Both slots can grant in one cycle, and each checked only that the free queue entries exceed the steps in flight: with 10 entries free and 9 steps in flight both grant, and if all 11 steps end in a match the last one finds the queue full.
+     - high
+     - A grant is allowed only while the free entries are at least the steps in flight plus every grant of the same cycle, and the queue asserts that it never overflows.
+     - Bench run ``test=stall``, whose short extensions nearly all end in a match while ``match_ready`` is low; the queue assertion in every run.
+   * - S2
+     - A core reset alone stopped ``clk_axi`` and cleared the AXI protocol state, so a read or write that the master had handed over never got its response and the master hung, and ``div_phase`` could announce an edge that never came.
+     - high
+     - The divider and the AXI protocol logic run through a core-only reset, the slave accepts nothing new during it and completes accepted accesses with SLVERR, and only both resets together hold the divider.
+     - Bench run ``test=core_reset``, with a read and a write pending when ``rst_n`` falls.
+   * - S3
+     - The ready table held only state and two bank numbers, so the allocator could not tell a context on a written line from one on a line still in the write path, and could not detect expiry while no steps were granted.
+     - high
+     - The ready table keeps the next head position (bits 16:5), the next history bank and the forward history line of every context in flops, and registered eligibility and expiry flags are computed a cycle ahead of the grant. This adds about 1,900 flops and two comparators per context.
+     - Bench runs ``test=early`` (newest bytes, waiting for the write) and ``test=stall`` (expiry with no grants).
+   * - S4
+     - With 17-bit positions and a guard of 128 bytes, a step granted at the oldest valid age returns after up to 320 bytes of arrivals with an age past 2^17, which then reads as recent, so the next step compares overwritten history.
+     - high
+     - The guard is 8 lines (512 bytes), expiry is judged while a context waits and when it returns from a step before it can be granted again, and the backward window limit is computed from the forward history byte's age plus the length so that it cannot wrap.
+     - Bench run ``test=expiry``, which checks every match against the absolute history.

@@ -1,0 +1,85 @@
+Integration notes
+=================
+
+Jabugo-MX is delivered as a hard block, ``jmx_top``, of about 280 um by 766 um with eight ``jmx_part`` instances inside.
+The chip places two of them, one per traffic direction.
+Ports, registers and the rules seen at them are given in the interface description, and sizes, timing and the clock plan in the specification.
+
+Deliverables
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - item
+     - content
+     - status
+   * - partition abstract
+     - LEF and Liberty of ``jmx_part`` with the port budgets and the published clock latency
+     - planned
+   * - top layout
+     - GDS of ``jmx_top`` with all eight partition instances
+     - planned
+   * - top views
+     - LEF, Liberty, netlist, SPEF and SDC of ``jmx_top``, built by ``make``
+     - planned
+   * - clock plan
+     - the specification, section Clock plan
+     - written, figures are first targets
+
+Ports and edges
+---------------
+
+The packet, candidate, AXI4-Lite, test, clock and reset ports and ``div_phase`` are on the south edge, within the 96 um of the spine.
+The match ports are on the north edge, also within the spine.
+The pins are planned on M5 and M7.
+The port budgets are given in the specification, section Port timing.
+They count from the mean clock arrival at the registers of the block, so the chip must clock its registers on these ports at a matching arrival.
+
+Clocks
+------
+
+``clk`` enters at the south pin and is the only clock input.
+``clk_axi`` is made inside as ``clk`` divided by 2 and is not a port.
+The AXI4-Lite master must run at half the core rate in the phase that ``div_phase`` gives, with its clock edges at the ``clk`` edges that end a cycle with ``div_phase`` high.
+A master clocked by ``clk`` with ``div_phase`` as its clock enable stays aligned without a divider of its own, also after the divider restarts.
+A master that divides the clock itself must realign to ``div_phase`` whenever both resets have been low together.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each must be held low for at least 16 ``clk`` cycles.
+``axi_aresetn`` must meet the reset-port budget against ``clk`` (half a core period), not the AXI4-Lite budget, because the divider samples it at every ``clk`` edge.
+
+* A core reset alone (``rst_n``) clears the core and leaves the AXI4-Lite protocol running. No new access is accepted during it, and an access already accepted completes with SLVERR.
+* An AXI reset alone (``axi_aresetn``) clears only the AXI4-Lite protocol state, and the configuration is kept.
+* With both resets low the divider stops, and ``clk_axi`` and ``div_phase`` stay low. It restarts in a fixed phase at the first edge at which either reset is high, and the AXI4-Lite slave then stays in reset for two more ``clk_axi`` cycles.
+
+After ``rst_n`` rises, ``cand_ready`` rises within 8 cycles while ``enable`` keeps its reset value.
+An access can be made in the first ``clk_axi`` cycle after the AXI4-Lite slave leaves reset.
+
+Routes across the block
+-----------------------
+
+One M6 track in three is left free over the whole block for chip routes, running east and west.
+These are the M6 tracks whose index is 2 modulo 3, with track k at y = 0.016 + 0.064k um from the block origin.
+The chip must place the block on a multiple of 0.192 um in y so that these tracks fall on the M6 tracks of the chip.
+No other layer is free, since the block uses M1 to M7 and carries its power grid on M8 and M9.
+
+Power
+-----
+
+VDD and VSS are on the M9 straps of the top grid (planned).
+The block keeps its static IR drop within 3% per rail at 0.63 V, 1% in the partitions and 2% in the top grid, measured from its M9 pins.
+The chip grid must deliver the supply at those pins, and its drop comes on top of that.
+The macros are estimated at 98 mW per block, and the cell power will follow from the activity of the workload run.
+
+Test
+----
+
+The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, in the order given in the interface description, section Test.
+Shift is at 100 MHz with ``scan_en`` and ``test_mode`` high, and ``test_mode`` stays high through scan test.
+Lockup latches inside the block follow every partition chain, so the chip can connect the chains directly.
+The SRAMs are not selected while ``scan_en`` is high.
+In functional operation ``scan_en`` and ``test_mode`` must be low.

@@ -1,0 +1,294 @@
+module jmx_step_pipeline
+  import jmx_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // context read from the store
+  input  logic                          step_valid,
+  input  logic [CTX_IDX_W-1:0]          step_index,
+  input  context_t                      step_context,
+
+  // grant snapshot, aligned to the count stage
+  input  logic [POS_W-1:0]              arrival,
+  input  logic [POS_W-1:0]              valid_length,
+  input  logic [LEN_W-1:0]              max_length,
+  input  logic [LEN_W-1:0]              min_length,
+
+  // head request
+  output logic                          head_valid,
+  output logic [POS_W-1:0]              head_pos,
+
+  // history request and lane control
+  output logic                          hist_valid,
+  output logic [POS_W-1:0]              hist_pos,
+  output logic [BYTE_W-1:0]             hist_rotate,
+  output logic [RUN_W-1:0]              hist_count,
+  output logic                          hist_down,
+
+  // lane results, one per bank
+  input  logic [NBANK-1:0]              result_valid,
+  input  logic [NBANK-1:0][RUN_W-1:0]   result_run,
+  input  logic [NBANK-1:0]              result_full,
+
+  // update register
+  output logic                          update_valid,
+  output logic                          update_write,
+  output logic [CTX_IDX_W-1:0]          update_index,
+  output context_t                      update_context,
+  output logic                          update_match,
+  output logic                          update_short
+);
+
+  localparam int CARRY_STAGES = 6;
+  localparam logic [RUN_W-1:0] LIMIT_MAX = '1;
+
+  function automatic logic [RUN_W-1:0] lower_limit(logic [RUN_W-1:0] a, logic [RUN_W-1:0] b);
+    return (a < b) ? a : b;
+  endfunction
+
+  // positions
+  logic [POS_W-1:0] head_comb;
+  logic [POS_W-1:0] hist_comb;
+  logic [POS_W-1:0] forward_hist_comb;
+
+  jmx_step_address u_address (
+    .context_in      (step_context),
+    .head_pos        (head_comb),
+    .hist_pos        (hist_comb),
+    .forward_hist_pos(forward_hist_comb)
+  );
+
+  assign head_valid = step_valid;
+  assign head_pos = head_comb;
+
+  logic                 address_valid_q;
+  logic [CTX_IDX_W-1:0] address_index_q;
+  context_t             address_context_q;
+  logic [POS_W-1:0]     address_head_q;
+  logic [POS_W-1:0]     address_hist_q;
+  logic [POS_W-1:0]     address_forward_hist_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_valid_q <= 1'b0;
+    end else begin
+      address_valid_q <= step_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_valid) begin
+      address_index_q <= step_index;
+      address_context_q <= step_context;
+      address_head_q <= head_comb;
+      address_hist_q <= hist_comb;
+      address_forward_hist_q <= forward_hist_comb;
+    end
+  end
+
+  // head line, length and arrival limits, history age
+  logic [RUN_W-1:0]   head_limit;
+  logic [RUN_W-1:0]   length_limit;
+  logic [RUN_W-1:0]   arrival_limit;
+  logic [LEN_W:0]     length_room;
+  logic [POS_W-1:0]   arrival_room;
+  logic [POS_W-1:0]   age;
+  logic [POS_W+1:0]   valid_less_length;
+
+  assign head_limit = address_context_q.forward ? RUN_W'(LINE_BYTES) - RUN_W'(address_head_q[BYTE_W-1:0])
+                                                : RUN_W'(address_head_q[BYTE_W-1:0]) + RUN_W'(1);
+
+  assign length_room = {1'b0, max_length} - {1'b0, address_context_q.length};
+  assign length_limit = length_room[LEN_W] || length_room == '0 ? '0
+                      : |length_room[LEN_W-1:RUN_W] ? LIMIT_MAX
+                      : length_room[RUN_W-1:0];
+
+  assign arrival_room = arrival - address_head_q;
+  assign arrival_limit = |arrival_room[POS_W-1:RUN_W] ? LIMIT_MAX : arrival_room[RUN_W-1:0];
+
+  assign age = arrival - address_forward_hist_q;
+  assign valid_less_length = (POS_W+2)'(valid_length) - (POS_W+2)'(address_context_q.length);
+
+  logic                 limit_valid_q;
+  logic [CTX_IDX_W-1:0] limit_index_q;
+  context_t             limit_context_q;
+  logic [POS_W-1:0]     limit_hist_q;
+  logic [RUN_W-1:0]     limit_head_q;
+  logic [RUN_W-1:0]     limit_length_q;
+  logic [RUN_W-1:0]     limit_arrival_q;
+  logic [POS_W-1:0]     limit_age_q;
+  logic [POS_W+1:0]     limit_valid_less_length_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      limit_valid_q <= 1'b0;
+    end else begin
+      limit_valid_q <= address_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_valid_q) begin
+      limit_index_q <= address_index_q;
+      limit_context_q <= address_context_q;
+      limit_hist_q <= address_hist_q;
+      limit_head_q <= head_limit;
+      limit_length_q <= length_limit;
+      limit_arrival_q <= arrival_limit;
+      limit_age_q <= age;
+      limit_valid_less_length_q <= valid_less_length;
+    end
+  end
+
+  // history line and window limits
+  logic [RUN_W-1:0]   hist_limit;
+  logic [POS_W+1:0]   window_room;
+  logic [RUN_W-1:0]   window_limit;
+  logic [RUN_W-1:0]   line_limit;
+  logic [RUN_W-1:0]   outer_limit;
+
+  assign hist_limit = limit_context_q.forward ? RUN_W'(LINE_BYTES) - RUN_W'(limit_hist_q[BYTE_W-1:0])
+                                              : RUN_W'(limit_hist_q[BYTE_W-1:0]) + RUN_W'(1);
+
+  assign window_room = limit_valid_less_length_q - (POS_W+2)'(limit_age_q);
+  assign window_limit = window_room[POS_W+1] ? '0
+                      : |window_room[POS_W:RUN_W] ? LIMIT_MAX
+                      : window_room[RUN_W-1:0];
+
+  assign line_limit = lower_limit(limit_head_q, hist_limit);
+  assign outer_limit = limit_context_q.forward ? limit_arrival_q : window_limit;
+
+  logic                 count_valid_q;
+  logic [CTX_IDX_W-1:0] count_index_q;
+  context_t             count_context_q;
+  logic [POS_W-1:0]     count_hist_q;
+  logic [RUN_W-1:0]     count_line_q;
+  logic [RUN_W-1:0]     count_length_q;
+  logic [RUN_W-1:0]     count_outer_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_valid_q <= 1'b0;
+    end else begin
+      count_valid_q <= limit_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (limit_valid_q) begin
+      count_index_q <= limit_index_q;
+      count_context_q <= limit_context_q;
+      count_hist_q <= limit_hist_q;
+      count_line_q <= line_limit;
+      count_length_q <= limit_length_q;
+      count_outer_q <= outer_limit;
+    end
+  end
+
+  // byte count and the limit that set it
+  logic [RUN_W-1:0] other_limit;
+  logic             line_alone;
+  logic [RUN_W-1:0] count;
+  logic             length_hit;
+
+  assign other_limit = lower_limit(count_length_q, count_outer_q);
+  assign line_alone = count_line_q < other_limit;
+  assign count = line_alone ? count_line_q : other_limit;
+  assign length_hit = count == count_length_q;
+
+  assign hist_valid = count_valid_q;
+  assign hist_pos = count_hist_q;
+  assign hist_rotate = count_context_q.offset[BYTE_W-1:0];
+  assign hist_count = count;
+  assign hist_down = ~count_context_q.forward;
+
+  // carried until the lane result returns
+  logic [CARRY_STAGES:0]                carry_valid_q;
+  logic [CTX_IDX_W-1:0]                 carry_index_q [CARRY_STAGES+1];
+  context_t                             carry_context_q [CARRY_STAGES+1];
+  logic [CARRY_STAGES:0]                carry_line_alone_q;
+  logic [CARRY_STAGES:0]                carry_length_hit_q;
+  logic [BANK_W-1:0]                    carry_bank_q [CARRY_STAGES+1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carry_valid_q <= '0;
+    end else begin
+      carry_valid_q <= {carry_valid_q[CARRY_STAGES-1:0], count_valid_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (count_valid_q) begin
+      carry_index_q[0] <= count_index_q;
+      carry_context_q[0] <= count_context_q;
+      carry_line_alone_q[0] <= line_alone;
+      carry_length_hit_q[0] <= length_hit;
+      carry_bank_q[0] <= count_hist_q[8:6];
+    end
+    for (int k = 1; k <= CARRY_STAGES; k++) begin
+      if (carry_valid_q[k-1]) begin
+        carry_index_q[k] <= carry_index_q[k-1];
+        carry_context_q[k] <= carry_context_q[k-1];
+        carry_line_alone_q[k] <= carry_line_alone_q[k-1];
+        carry_length_hit_q[k] <= carry_length_hit_q[k-1];
+        carry_bank_q[k] <= carry_bank_q[k-1];
+      end
+    end
+  end
+
+  // update
+  logic             return_valid;
+  logic [BANK_W-1:0] return_bank;
+  context_t         next_context;
+  logic             next_write;
+  logic             next_match;
+  logic             next_short;
+
+  assign return_valid = carry_valid_q[CARRY_STAGES];
+  assign return_bank = carry_bank_q[CARRY_STAGES];
+
+  jmx_context_update u_update (
+    .context_in (carry_context_q[CARRY_STAGES]),
+    .run        (result_run[return_bank]),
+    .full       (result_full[return_bank]),
+    .line_alone (carry_line_alone_q[CARRY_STAGES]),
+    .length_hit (carry_length_hit_q[CARRY_STAGES]),
+    .min_length (min_length),
+    .context_out(next_context),
+    .write_back (next_write),
+    .match      (next_match),
+    .short_drop (next_short)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+      update_write <= 1'b0;
+      update_match <= 1'b0;
+      update_short <= 1'b0;
+    end else begin
+      update_valid <= return_valid;
+      update_write <= return_valid & next_write;
+      update_match <= return_valid & next_match;
+      update_short <= return_valid & next_short;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_valid) begin
+      update_index <= carry_index_q[CARRY_STAGES];
+      update_context <= next_context;
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n && return_valid) begin
+      assert (result_valid[return_bank])
+        else $error("no lane result for a step in its update cycle");
+    end
+  end
+
+endmodule
