@@ -134,7 +134,7 @@ Candidates
 
 A candidate is taken at a rising edge at which ``cand_valid`` and ``cand_ready`` are both high.
 ``cand_ready`` is low while the core is in reset and for at most 8 cycles after the first edge at which ``rst_n`` is high, and while configuration bit ``enable`` is low.
-It also falls while the candidate input queue, which holds a few candidates on their way to the context stores, is full.
+It also falls while the candidate input queue is full, which holds 12 accepted candidates on their way to the context stores and fills only while the stores have no free context or no free write cycle.
 The offered fields may change at any edge, also while ``cand_ready`` is low.
 
 A candidate is judged against the arrival pointer after every beat taken up to and including the edge that takes it.
@@ -300,7 +300,8 @@ Resets and clocks
 
 Both resets are synchronous and active low, and ``rst_n`` must be held low for at least 16 cycles.
 A core reset (``rst_n`` low) clears the history pointers, contexts, match queue, configuration and counters.
-Beats offered during it are not taken, ``cand_ready`` and ``match_valid`` are low, and the history bytes are left as they were but are no longer valid.
+Beats offered during it are not taken and ``cand_ready`` is low, and the history bytes are left as they were but are no longer valid.
+``match_valid`` falls by the third rising edge after ``rst_n`` is first sampled low, because the north end sees the reset after two spine crossings, and a match presented before then is complete and correct.
 An AXI reset (``axi_aresetn`` low) clears only the AXI4-Lite protocol state, and the core goes on with its configuration.
 While it lasts, every ready and valid output of the slave is low.
 

@@ -8,10 +8,11 @@ package jmx_model_pkg;
   localparam longint FOREVER = 64'h3fff_ffff_ffff_ffff;
   localparam int MAX_LEN_LIMIT = (1 << LEN_W) - 1;
 
-  // forward grants are taken to see at least the pointer of this many cycles before acceptance
+  // The age of the pointer seen at a grant is not bounded by the interface, so a forward
+  // end on a beat boundary is accepted only down to the pointer of this many cycles before acceptance.
   localparam int FLOOR_CYCLES = 8;
 
-  // fault reporting, a few lines of each kind
+  // fault reporting
   int fault_count = 0;
   longint fault_cycle = 0;
   int fault_kinds[string];
@@ -20,7 +21,7 @@ package jmx_model_pkg;
     string kind;
     byte character;
     kind = "";
-    for (int i = 0; i < text.len() && kind.len() < 40; i++) begin
+    for (int i = 0; i < text.len() && kind.len() < 64; i++) begin
       character = text.getc(i);
       if (character < "0" || character > "9") kind = $sformatf("%s%c", kind, character);
     end
@@ -172,7 +173,7 @@ package jmx_model_pkg;
       return line_age(entry.head - entry.offset, pointer) >= EXPIRY_LINE_AGE;
     endfunction
 
-    // configuration in force, which is 0 for MIN_LEN, 1 for MAX_LEN and 2 for enable
+    // Settings in force are kept per register, 0 for MIN_LEN, 1 for MAX_LEN and 2 for enable.
     function void settings_get(int which, output setting_t list[$]);
       case (which)
         0: list = min_settings;
@@ -279,7 +280,7 @@ package jmx_model_pkg;
       return 1'b1;
     endfunction
 
-    // longest extension that the bytes allow, with the cuts that timing could make
+    // longest extension and possible cuts
     function extension_t extension(candidate_t entry, longint pointer, int max_len);
       extension_t result;
       longint window_low;
@@ -309,12 +310,12 @@ package jmx_model_pkg;
       return result;
     endfunction
 
-    // reported match against one candidate, empty when it holds
+    // match check, empty when it holds
     function string match_fault(candidate_t entry, longint start, int length, longint present_cycle, longint pointer);
       longint finish;
       longint below;
       int min_low;
-      int min_high;
+      int min_ignored;
       int max_low;
       int max_high;
       bit max_hit;
@@ -322,7 +323,7 @@ package jmx_model_pkg;
       bit forward_ok;
       extension_t best;
       finish = start + length;
-      in_force(0, entry.accept_cycle, present_cycle, min_low, min_high);
+      in_force(0, entry.accept_cycle, present_cycle, min_low, min_ignored);
       in_force(1, entry.accept_cycle, present_cycle, max_low, max_high);
       max_hit = length >= max_low;
       if (length < min_low) return $sformatf("length %0d below MIN_LEN %0d", length, min_low);
@@ -363,7 +364,7 @@ package jmx_model_pkg;
       return match_fault(candidates[slot], candidates[slot].head - back, length, present_cycle, pointer) == "";
     endfunction
 
-    // pairs and checks a match taken from the port
+    // match pairing
     function void take_match(logic [POS_W-1:0] start, logic [POS_W-1:0] offset, logic [LEN_W-1:0] length,
                              longint present_cycle, longint pointer);
       longint key;
@@ -435,7 +436,7 @@ package jmx_model_pkg;
         parent[found] = -1;
       end
 
-      // each candidate on the chain takes the match of the one before it
+      // shift the matches along the chain
       slot = found;
       while (parent[slot] >= 0) begin
         prior = parent[slot];
@@ -471,7 +472,7 @@ package jmx_model_pkg;
       matched++;
     endfunction
 
-    // pieces of a compared run that no step can span, cut at the line ends of both sides
+    // pieces that no step can span
     function int pieces(longint first, longint count, longint offset);
       longint head_cuts;
       longint hist_cuts;
@@ -481,7 +482,7 @@ package jmx_model_pkg;
       return int'((offset % LINE_BYTES == 0) ? 1 + head_cuts : 1 + head_cuts + hist_cuts);
     endfunction
 
-    // fewest steps that the matches taken can have used
+    // fewest steps for the matches
     function longint minimum_steps();
       longint total;
       longint back;
@@ -501,7 +502,7 @@ package jmx_model_pkg;
       return total;
     endfunction
 
-    // end of run, once the design has drained
+    // closing checks
     function void closing(tally_t counters, bit check_accepted, bit check_dropped, bit check_outcomes);
       int lost;
       int must_expire;

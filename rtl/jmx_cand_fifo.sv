@@ -12,41 +12,46 @@ module jmx_cand_fifo
   output logic [POS_W-1:0] offset
 );
 
-  localparam int INDEX_W = $clog2(CAND_FIFO_DEPTH);
+  localparam int COUNT_W = $clog2(CAND_FIFO_DEPTH + 1);
 
-  logic [POS_W-1:0]   head_q [CAND_FIFO_DEPTH];
-  logic [POS_W-1:0]   offset_q [CAND_FIFO_DEPTH];
-  logic [INDEX_W-1:0] write_q;
-  logic [INDEX_W-1:0] read_q;
-  logic [INDEX_W:0]   count_q;
+  // entries shift toward entry 0 on a pop, so the oldest one is always a register
+  logic [CAND_FIFO_DEPTH-1:0][POS_W-1:0] head_q;
+  logic [CAND_FIFO_DEPTH-1:0][POS_W-1:0] offset_q;
+  logic [COUNT_W-1:0]                    count_q;
+  logic [COUNT_W-1:0]                    fill;
+  logic [POS_W-1:0]                      push_offset;
+
+  assign fill = count_q - COUNT_W'(pop);
+  assign push_offset = push_head - push_hist;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_q <= '0;
-      read_q <= '0;
       count_q <= '0;
     end else begin
-      write_q <= write_q + INDEX_W'(push);
-      read_q <= read_q + INDEX_W'(pop);
-      count_q <= count_q + (INDEX_W+1)'(push) - (INDEX_W+1)'(pop);
+      count_q <= fill + COUNT_W'(push);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      head_q[write_q] <= push_head;
-      offset_q[write_q] <= push_head - push_hist;
+    for (int i = 0; i < CAND_FIFO_DEPTH; i++) begin
+      if (push && fill == COUNT_W'(i)) begin
+        head_q[i] <= push_head;
+        offset_q[i] <= push_offset;
+      end else if (pop && i < CAND_FIFO_DEPTH - 1) begin
+        head_q[i] <= head_q[(i + 1) % CAND_FIFO_DEPTH];
+        offset_q[i] <= offset_q[(i + 1) % CAND_FIFO_DEPTH];
+      end
     end
   end
 
   assign valid = count_q != '0;
-  assign head = head_q[read_q];
-  assign offset = offset_q[read_q];
+  assign head = head_q[0];
+  assign offset = offset_q[0];
 
   // checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && count_q == (INDEX_W+1)'(CAND_FIFO_DEPTH)))
+      assert (!(push && count_q == COUNT_W'(CAND_FIFO_DEPTH) && !pop))
         else $error("candidate fifo overflow");
       assert (!(pop && !valid))
         else $error("candidate fifo underflow");

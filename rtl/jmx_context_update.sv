@@ -6,7 +6,7 @@ module jmx_context_update
   input  logic             full,
   input  logic             line_alone,
   input  logic             length_hit,
-  input  logic [LEN_W-1:0] min_length,
+  input  logic [RUN_W-1:0] match_need,
   output context_t         context_out,
   output logic             write_back,
   output logic             match,
@@ -31,7 +31,7 @@ module jmx_context_update
   end
 
   assign write_back = ~finish;
-  assign match = finish & (length_next >= min_length);
+  assign match = finish & (run >= match_need);
   assign short_drop = finish & ~match;
 
 endmodule

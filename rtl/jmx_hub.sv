@@ -49,9 +49,8 @@ module jmx_hub
   output logic [1:0]                        ev_short
 );
 
-  // cycles from the flag snapshot to the count stage and to the update
+  // cycles from the flag snapshot to the limit stage, and of the readable pointer
   localparam int COUNT_DELAY = 4;
-  localparam int UPDATE_DELAY = 13;
   localparam int READ_LAG = 3;
 
   // The input registers have no reset. Every source is a reset register, and the
@@ -112,10 +111,10 @@ module jmx_hub
   assign arrivals_settled = arrival_q == readable_q;
 
   // grant snapshot of the flag cycle
-  logic [POS_W-1:0] arrival_delay_q [COUNT_DELAY];
-  logic [POS_W-1:0] valid_length_delay_q [COUNT_DELAY];
-  logic [LEN_W-1:0] max_length_delay_q [COUNT_DELAY];
-  logic [LEN_W-1:0] min_length_delay_q [UPDATE_DELAY];
+  logic [COUNT_DELAY-1:0][POS_W-1:0]  arrival_delay_q;
+  logic [COUNT_DELAY-1:0][POS_W-1:0]  valid_length_delay_q;
+  logic [COUNT_DELAY-1:0][LEN_W-1:0]  max_length_delay_q;
+  logic [COUNT_DELAY-1:0][LEN_W-1:0]  min_length_delay_q;
 
   always_ff @(posedge clk) begin
     arrival_delay_q[0] <= arrival_q;
@@ -126,8 +125,6 @@ module jmx_hub
       arrival_delay_q[k] <= arrival_delay_q[k-1];
       valid_length_delay_q[k] <= valid_length_delay_q[k-1];
       max_length_delay_q[k] <= max_length_delay_q[k-1];
-    end
-    for (int k = 1; k < UPDATE_DELAY; k++) begin
       min_length_delay_q[k] <= min_length_delay_q[k-1];
     end
   end
@@ -212,7 +209,9 @@ module jmx_hub
       .rst_n           (rst_q),
       .scan_en         (scan_en),
       .readable_beat   (readable_q[POS_W-1:5]),
+      .readable_step   (beat_delay_q[READ_LAG-1]),
       .arrival_line    (arrival_q[POS_W-1:BYTE_W]),
+      .arrival_line_step(beat_valid_q & arrival_q[5]),
       .arrivals_settled(arrivals_settled),
       .head_busy       (head_busy),
       .head_write      (head_write),
@@ -290,7 +289,7 @@ module jmx_hub
       .arrival       (arrival_delay_q[COUNT_DELAY-1]),
       .valid_length  (valid_length_delay_q[COUNT_DELAY-1]),
       .max_length    (max_length_delay_q[COUNT_DELAY-1]),
-      .min_length    (min_length_delay_q[UPDATE_DELAY-1]),
+      .min_length    (min_length_delay_q[COUNT_DELAY-1]),
       .head_valid    (head_valid[s]),
       .head_pos      (head_pos[s]),
       .hist_valid    (hist_valid[s]),

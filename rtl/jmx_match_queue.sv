@@ -13,10 +13,11 @@ module jmx_match_queue
 
   localparam int INDEX_W = $clog2(QUEUE_DEPTH);
   localparam int CREDIT_W = $clog2(NORTH_DEPTH + 1);
+  localparam int ENTRY_W = 2 * POS_W + LEN_W;
 
-  match_t              entry_q [QUEUE_DEPTH];
+  match_t [QUEUE_DEPTH-1:0] entry_q;
   logic [INDEX_W-1:0]  write_q;
-  logic [INDEX_W-1:0]  read_q;
+  logic [QUEUE_DEPTH-1:0] read_onehot_q;
   logic [INDEX_W:0]    count_q;
   logic [CREDIT_W-1:0] credit_q;
 
@@ -51,22 +52,34 @@ module jmx_match_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_q <= '0;
-      read_q <= '0;
+      read_onehot_q <= QUEUE_DEPTH'(1);
       count_q <= '0;
       credit_q <= CREDIT_W'(NORTH_DEPTH);
       out_valid <= 1'b0;
     end else begin
       write_q <= write_q + INDEX_W'(push_count);
-      read_q <= read_q + INDEX_W'(pop);
+      if (pop) begin
+        read_onehot_q <= {read_onehot_q[QUEUE_DEPTH-2:0], read_onehot_q[QUEUE_DEPTH-1]};
+      end
       count_q <= count_q + (INDEX_W+1)'(push_count) - (INDEX_W+1)'(pop);
       credit_q <= credit_q + CREDIT_W'(credit) - CREDIT_W'(pop);
       out_valid <= pop;
     end
   end
 
+  // one-hot read pointer, so the read is an and-or tree without a decoder
+  match_t head_entry;
+
+  always_comb begin
+    head_entry = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      head_entry = head_entry | (entry_q[i] & {ENTRY_W{read_onehot_q[i]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      out_entry <= entry_q[read_q];
+      out_entry <= head_entry;
     end
   end
 

@@ -34,7 +34,7 @@ package jmx_pkg;
   localparam int NORTH_DEPTH = 4;
 
   // candidate input
-  localparam int CAND_FIFO_DEPTH = 4;
+  localparam int CAND_FIFO_DEPTH = 12;
 
   // pipeline timing, in cycles
   localparam int BEAT_TO_ALLOCATOR = 2;

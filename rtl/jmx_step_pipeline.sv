@@ -9,7 +9,7 @@ module jmx_step_pipeline
   input  logic [CTX_IDX_W-1:0]          step_index,
   input  context_t                      step_context,
 
-  // grant snapshot, aligned to the count stage
+  // grant snapshot, aligned to the limit stage
   input  logic [POS_W-1:0]              arrival,
   input  logic [POS_W-1:0]              valid_length,
   input  logic [LEN_W-1:0]              max_length,
@@ -47,17 +47,11 @@ module jmx_step_pipeline
     return (a < b) ? a : b;
   endfunction
 
-  // positions
+  // head byte, the only position needed in the cycle of the store read
   logic [POS_W-1:0] head_comb;
-  logic [POS_W-1:0] hist_comb;
-  logic [POS_W-1:0] forward_hist_comb;
 
-  jmx_step_address u_address (
-    .context_in      (step_context),
-    .head_pos        (head_comb),
-    .hist_pos        (hist_comb),
-    .forward_hist_pos(forward_hist_comb)
-  );
+  assign head_comb = step_context.forward ? step_context.start + POS_W'(step_context.length)
+                                          : step_context.start - POS_W'(1);
 
   assign head_valid = step_valid;
   assign head_pos = head_comb;
@@ -66,8 +60,6 @@ module jmx_step_pipeline
   logic [CTX_IDX_W-1:0] address_index_q;
   context_t             address_context_q;
   logic [POS_W-1:0]     address_head_q;
-  logic [POS_W-1:0]     address_hist_q;
-  logic [POS_W-1:0]     address_forward_hist_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,19 +74,22 @@ module jmx_step_pipeline
       address_index_q <= step_index;
       address_context_q <= step_context;
       address_head_q <= head_comb;
-      address_hist_q <= hist_comb;
-      address_forward_hist_q <= forward_hist_comb;
     end
   end
 
-  // head line, length and arrival limits, history age
+  // history byte, head line, length and arrival limits, age of the forward history byte
+  logic [POS_W-1:0]   hist_comb;
   logic [RUN_W-1:0]   head_limit;
   logic [RUN_W-1:0]   length_limit;
   logic [RUN_W-1:0]   arrival_limit;
+  logic [RUN_W-1:0]   match_need;
   logic [LEN_W:0]     length_room;
+  logic [LEN_W:0]     match_room;
   logic [POS_W-1:0]   arrival_room;
   logic [POS_W-1:0]   age;
   logic [POS_W+1:0]   valid_less_length;
+
+  assign hist_comb = address_head_q - address_context_q.offset;
 
   assign head_limit = address_context_q.forward ? RUN_W'(LINE_BYTES) - RUN_W'(address_head_q[BYTE_W-1:0])
                                                 : RUN_W'(address_head_q[BYTE_W-1:0]) + RUN_W'(1);
@@ -104,10 +99,16 @@ module jmx_step_pipeline
                       : |length_room[LEN_W-1:RUN_W] ? LIMIT_MAX
                       : length_room[RUN_W-1:0];
 
+  // a finished extension is a match when its last run reaches this
+  assign match_room = {1'b0, min_length} - {1'b0, address_context_q.length};
+  assign match_need = match_room[LEN_W] ? '0
+                    : |match_room[LEN_W-1:RUN_W] ? LIMIT_MAX
+                    : match_room[RUN_W-1:0];
+
   assign arrival_room = arrival - address_head_q;
   assign arrival_limit = |arrival_room[POS_W-1:RUN_W] ? LIMIT_MAX : arrival_room[RUN_W-1:0];
 
-  assign age = arrival - address_forward_hist_q;
+  assign age = arrival - address_context_q.start - POS_W'(address_context_q.length) + address_context_q.offset;
   assign valid_less_length = (POS_W+2)'(valid_length) - (POS_W+2)'(address_context_q.length);
 
   logic                 limit_valid_q;
@@ -117,6 +118,7 @@ module jmx_step_pipeline
   logic [RUN_W-1:0]     limit_head_q;
   logic [RUN_W-1:0]     limit_length_q;
   logic [RUN_W-1:0]     limit_arrival_q;
+  logic [RUN_W-1:0]     limit_need_q;
   logic [POS_W-1:0]     limit_age_q;
   logic [POS_W+1:0]     limit_valid_less_length_q;
 
@@ -132,21 +134,24 @@ module jmx_step_pipeline
     if (address_valid_q) begin
       limit_index_q <= address_index_q;
       limit_context_q <= address_context_q;
-      limit_hist_q <= address_hist_q;
+      limit_hist_q <= hist_comb;
       limit_head_q <= head_limit;
       limit_length_q <= length_limit;
       limit_arrival_q <= arrival_limit;
+      limit_need_q <= match_need;
       limit_age_q <= age;
       limit_valid_less_length_q <= valid_less_length;
     end
   end
 
-  // history line and window limits
+  // history line and window limits, and the lower of the limits that end a phase
   logic [RUN_W-1:0]   hist_limit;
   logic [POS_W+1:0]   window_room;
   logic [RUN_W-1:0]   window_limit;
   logic [RUN_W-1:0]   line_limit;
   logic [RUN_W-1:0]   outer_limit;
+  logic               length_first;
+  logic [RUN_W-1:0]   other_limit;
 
   assign hist_limit = limit_context_q.forward ? RUN_W'(LINE_BYTES) - RUN_W'(limit_hist_q[BYTE_W-1:0])
                                               : RUN_W'(limit_hist_q[BYTE_W-1:0]) + RUN_W'(1);
@@ -156,16 +161,26 @@ module jmx_step_pipeline
                       : |window_room[POS_W:RUN_W] ? LIMIT_MAX
                       : window_room[RUN_W-1:0];
 
+  // the window is compared with the length limit in its own sum, beside the clamp
+  logic [POS_W+1:0] window_past_length;
+  logic             length_first_backward;
+
+  assign window_past_length = limit_valid_less_length_q - (POS_W+2)'(limit_age_q) - (POS_W+2)'(limit_length_q);
+  assign length_first_backward = ~window_past_length[POS_W+1] || limit_length_q == '0;
+
   assign line_limit = lower_limit(limit_head_q, hist_limit);
   assign outer_limit = limit_context_q.forward ? limit_arrival_q : window_limit;
+  assign length_first = limit_context_q.forward ? limit_length_q <= limit_arrival_q : length_first_backward;
+  assign other_limit = length_first ? limit_length_q : outer_limit;
 
   logic                 count_valid_q;
   logic [CTX_IDX_W-1:0] count_index_q;
   context_t             count_context_q;
   logic [POS_W-1:0]     count_hist_q;
   logic [RUN_W-1:0]     count_line_q;
-  logic [RUN_W-1:0]     count_length_q;
-  logic [RUN_W-1:0]     count_outer_q;
+  logic [RUN_W-1:0]     count_other_q;
+  logic                 count_length_first_q;
+  logic [RUN_W-1:0]     count_need_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -181,21 +196,20 @@ module jmx_step_pipeline
       count_context_q <= limit_context_q;
       count_hist_q <= limit_hist_q;
       count_line_q <= line_limit;
-      count_length_q <= limit_length_q;
-      count_outer_q <= outer_limit;
+      count_other_q <= other_limit;
+      count_length_first_q <= length_first;
+      count_need_q <= limit_need_q;
     end
   end
 
   // byte count and the limit that set it
-  logic [RUN_W-1:0] other_limit;
   logic             line_alone;
   logic [RUN_W-1:0] count;
   logic             length_hit;
 
-  assign other_limit = lower_limit(count_length_q, count_outer_q);
-  assign line_alone = count_line_q < other_limit;
-  assign count = line_alone ? count_line_q : other_limit;
-  assign length_hit = count == count_length_q;
+  assign line_alone = count_line_q < count_other_q;
+  assign count = line_alone ? count_line_q : count_other_q;
+  assign length_hit = ~line_alone & count_length_first_q;
 
   assign hist_valid = count_valid_q;
   assign hist_pos = count_hist_q;
@@ -205,11 +219,12 @@ module jmx_step_pipeline
 
   // carried until the lane result returns
   logic [CARRY_STAGES:0]                carry_valid_q;
-  logic [CTX_IDX_W-1:0]                 carry_index_q [CARRY_STAGES+1];
-  context_t                             carry_context_q [CARRY_STAGES+1];
+  logic [CARRY_STAGES:0][CTX_IDX_W-1:0] carry_index_q;
+  context_t [CARRY_STAGES:0]            carry_context_q;
   logic [CARRY_STAGES:0]                carry_line_alone_q;
   logic [CARRY_STAGES:0]                carry_length_hit_q;
-  logic [BANK_W-1:0]                    carry_bank_q [CARRY_STAGES+1];
+  logic [CARRY_STAGES:0][RUN_W-1:0]     carry_need_q;
+  logic [CARRY_STAGES:0][BANK_W-1:0]    carry_bank_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,6 +240,7 @@ module jmx_step_pipeline
       carry_context_q[0] <= count_context_q;
       carry_line_alone_q[0] <= line_alone;
       carry_length_hit_q[0] <= length_hit;
+      carry_need_q[0] <= count_need_q;
       carry_bank_q[0] <= count_hist_q[8:6];
     end
     for (int k = 1; k <= CARRY_STAGES; k++) begin
@@ -233,6 +249,7 @@ module jmx_step_pipeline
         carry_context_q[k] <= carry_context_q[k-1];
         carry_line_alone_q[k] <= carry_line_alone_q[k-1];
         carry_length_hit_q[k] <= carry_length_hit_q[k-1];
+        carry_need_q[k] <= carry_need_q[k-1];
         carry_bank_q[k] <= carry_bank_q[k-1];
       end
     end
@@ -255,7 +272,7 @@ module jmx_step_pipeline
     .full       (result_full[return_bank]),
     .line_alone (carry_line_alone_q[CARRY_STAGES]),
     .length_hit (carry_length_hit_q[CARRY_STAGES]),
-    .min_length (min_length),
+    .match_need (carry_need_q[CARRY_STAGES]),
     .context_out(next_context),
     .write_back (next_write),
     .match      (next_match),

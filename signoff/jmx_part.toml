@@ -1,0 +1,31 @@
+include = "signoff/jmx_part.limits.toml"
+design = "designs/jmx_part.json"
+
+[files]
+synth = "build/jmx_part/results/asap7/jmx_part/base/1_2_yosys.v"
+odb = "build/jmx_part/results/asap7/jmx_part/base/6_final.odb"
+gds = "build/jmx_part/results/asap7/jmx_part/base/6_final.gds"
+
+# one constraint file, read once for each mode with SIGNOFF_MODE set
+[[mode]]
+name = "func"
+sdc = ["constraints/jmx_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jmx_part.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no divided clock, and the port keeps its test interface the same as the top's"

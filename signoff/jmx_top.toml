@@ -1,0 +1,36 @@
+include = "signoff/jmx_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/jmx_top/results/asap7/jmx_top/base/1_2_yosys.v"
+odb = "build/jmx_top/results/asap7/jmx_top/base/6_final.odb"
+gds = "build/jmx_top/results/asap7/jmx_top/base/6_final.gds"
+
+# one constraint file, read once for each mode with SIGNOFF_MODE set
+[[mode]]
+name = "func"
+sdc = ["constraints/jmx_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jmx_top.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["model/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/fakeram_256x128.sv"]
+
+[[macro]]
+name = "jmx_part"
+lef = "build/jmx_part/results/asap7/jmx_part/base/jmx_part.lef"
+gds = "build/jmx_part/results/asap7/jmx_part/base/6_final.gds"
+lib = { slow = "build/jmx_part/results/asap7/jmx_part/base/jmx_part_slow.lib", fast = "build/jmx_part/results/asap7/jmx_part/base/jmx_part_fast.lib", typical = "build/jmx_part/results/asap7/jmx_part/base/jmx_part_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in placement"
