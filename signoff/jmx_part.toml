@@ -15,6 +15,23 @@ sdc = ["constraints/jmx_part.sdc"]
 name = "shift"
 sdc = ["constraints/jmx_part.sdc"]
 
+# port budgets from the published latency, derived in the specification
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.015, 0.345]
+output_ns = [-0.016, 0.305]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["model/fakeram_256x128.sv"]
@@ -23,7 +40,7 @@ model = ["model/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in placement"
+reason = "scan flops replace the plain flops at the floorplan; the chains are not stitched yet, so scan_in is unread and scan_out is tied low"
 
 [[allow]]
 what = "unread_input"

@@ -33,4 +33,4 @@ lib = { slow = "build/jmx_part/results/asap7/jmx_part/base/jmx_part_slow.lib", f
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in placement"
+reason = "scan flops replace the plain flops at the floorplan; the chains are not stitched yet, so scan_in is unread and scan_out is tied low"

@@ -1,0 +1,82 @@
+# Sign-off sets SIGNOFF_MODE to func or shift. The flow reads this file
+# without it and then leaves scan_en free, so that repair also sees the paths
+# that only shift uses.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# clk
+set period [dict get {flow 853 func 853 shift 10000} $mode]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 26 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a single typical view for every corner, so its own delays carry
+# a derate of 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# scan enable
+# Held low in functional operation and high while the chains shift. With it
+# high every clock gate is open through its test enable, and OpenSTA then
+# passes no clock edge through the gates. In shift mode only sign-off times
+# the gated registers.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# drivers, loads and slew
+# Below the cells' own limit of 320 ps, the slew limit makes placement put
+# repeaters on long nets. Without it the scan_en tree began with 100 um of
+# unbuffered wire.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_max_transition 200 [current_design]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set requests [get_ports {rst_n wr_valid wr_row* wr_half hrd_* crd_*}]
+set write_data [get_ports wr_data*]
+set taps [get_ports tap_data*]
+set lines [get_ports line_*]
+set results [get_ports res_*]
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set test_outputs [get_ports scan_out*]
+
+if {$mode eq "shift"} {
+  # every port at half the shift period
+  set inputs [concat $requests $write_data $taps $test_inputs]
+  set outputs [concat $lines $results $test_outputs]
+  set_input_delay {*}$outside -max 5000 $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max 5000 $outputs
+  set_output_delay {*}$outside -min 0 $outputs
+} else {
+  # requests, write data and taps from hub registers
+  set_input_delay {*}$outside -max 345 [concat $requests $write_data $taps]
+  set_input_delay {*}$outside -min 15 [concat $requests $write_data $taps]
+
+  # line out and results into hub or station registers
+  set_output_delay {*}$outside -max 305 [concat $lines $results]
+  set_output_delay {*}$outside -min -16 [concat $lines $results]
+
+  # test ports, on the data budgets
+  set_input_delay {*}$outside -max 345 $test_inputs
+  set_input_delay {*}$outside -min 15 $test_inputs
+  set_output_delay {*}$outside -max 305 $test_outputs
+  set_output_delay {*}$outside -min -16 $test_outputs
+}
