@@ -170,7 +170,7 @@ The bytes compared by one step are bounded by the following limits, and the smal
    * - arrival (forward)
      - head bytes below the arrival pointer as seen at the grant
 
-The pointer seen at a grant is an earlier value of the arrival pointer.
+The pointer seen at a grant is an earlier value of the arrival pointer, at most 8 cycles old.
 A step is granted only when every byte that it compares has been written into its bank, so a context whose bytes are still on their way waits and does not end.
 
 The run of a step is the number of equal byte pairs from the first one, in the step's direction, up to the first unequal pair.
@@ -196,7 +196,8 @@ Matches
 
 A match is held on ``match_start``, ``match_offset`` and ``match_len`` with ``match_valid`` high until ``match_ready`` is high at an edge.
 The match covers head bytes ``match_start`` to ``match_start + match_len - 1``, which equal the bytes ``match_offset`` positions below them.
-Up to 32 matches wait in a queue, and a step is granted only while the free entries of that queue are at least the steps in flight plus the grants of the same cycle.
+A match enters the queue at most 20 cycles after the grant of its extension's last step, and the queue delivers in order.
+Up to 32 matches wait in the queue, and a step is granted only while the free entries of that queue are at least the steps in flight plus the grants of the same cycle.
 A low ``match_ready`` therefore stops new grants and never loses a match, and contexts that wait long enough expire.
 
 AXI4-Lite

@@ -12,6 +12,11 @@ package jmx_model_pkg;
   // end on a beat boundary is accepted only down to the pointer of this many cycles before acceptance.
   localparam int FLOOR_CYCLES = 8;
 
+  // A step that ends at the arrival pointer was granted while the packet port stood at most
+  // 8 beats past that pointer, and at most 24 cycles before the match could reach an idle output.
+  localparam longint GRANT_LAG_BYTES = 8 * BEAT_BYTES;
+  localparam int IDLE_MARGIN_CYCLES = 24;
+
   // fault reporting
   int fault_count = 0;
   longint fault_cycle = 0;
@@ -87,6 +92,8 @@ package jmx_model_pkg;
     longint arrival;
     longint cycle;
     longint recent_arrival[16];
+    longint arrival_log[longint];
+    longint output_floor;
 
     candidate_t candidates[$];
     int open_by_offset[longint][$];
@@ -115,6 +122,8 @@ package jmx_model_pkg;
     function void reset();
       arrival = 0;
       foreach (recent_arrival[i]) recent_arrival[i] = 0;
+      arrival_log.delete();
+      output_floor = 0;
       candidates.delete();
       open_by_offset.delete();
       paired_by_offset.delete();
@@ -134,6 +143,17 @@ package jmx_model_pkg;
 
     function void end_cycle();
       recent_arrival[cycle % 16] = arrival;
+      arrival_log[cycle] = arrival;
+    endfunction
+
+    // the packet port's pointer at a cycle since the last reset, 0 before it
+    function longint arrival_at(longint at_cycle);
+      return arrival_log.exists(at_cycle) ? arrival_log[at_cycle] : 0;
+    endfunction
+
+    // the output was idle at this cycle, so any later match was granted after it
+    function void output_idle(longint idle_cycle);
+      output_floor = arrival_at(idle_cycle - IDLE_MARGIN_CYCLES);
     endfunction
 
     // history
@@ -341,7 +361,8 @@ package jmx_model_pkg;
         below = start - 1 - entry.offset;
         backward_ok = below < oldest(pointer) || history[start - 1] != history[below];
         if (!backward_ok) return $sformatf("backward end at %0d not justified, bytes %0d and %0d are equal and valid", start, start - 1, below);
-        forward_ok = finish % BEAT_BYTES == 0 && finish <= pointer && finish >= entry.floor_arrival;
+        forward_ok = finish % BEAT_BYTES == 0 && finish <= pointer && finish >= entry.floor_arrival
+                     && finish + GRANT_LAG_BYTES >= output_floor;
         if (finish < pointer && history[finish] != history[finish - entry.offset]) forward_ok = 1'b1;
         if (!forward_ok) begin
           return $sformatf("forward end at %0d not justified (pointer %0d, %0d at acceptance)", finish, pointer, entry.accept_arrival);

@@ -493,6 +493,7 @@ module jmx_tb;
         present_arrival = arrival_before;
       end
     end
+    if (!s_match_valid && s_rst_n) model.output_idle(cycle);
     if (s_match_valid && s_match_ready && s_rst_n) begin
       model.take_match(s_match_start, s_match_offset, s_match_len, present_cycle, present_arrival);
       matches_taken++;
@@ -1480,12 +1481,17 @@ module jmx_tb;
     ready_mode = READY_HIGH;
 
     // window edge and oldest positions
-    queue_random(40);
-    far_head = queue_copy(130200, 400) + 300;
-    queue_random(64 - int'(next_position() % 32));
-    send_queued();
-    wait_cycles(40);
-    push_offer(far_head - 130200, far_head, 1);
+    // One at a time, so that the candidates alternate between the slots and
+    // both step pipelines see a backward phase cut by the window edge.
+    for (int k = 0; k < 6; k++) begin
+      queue_random(40 + 7 * k);
+      far_head = queue_copy(130200 - 24 * k, 400) + 300;
+      queue_random(64 - int'(next_position() % 32));
+      send_queued();
+      wait_cycles(40);
+      push_offer(far_head - 130200 + 24 * k, far_head, 1);
+      wait_idle();
+    end
     base = model.arrival;
     push_offer(base - WINDOW_BYTES, base - 100, 1);
     push_offer(base - WINDOW_BYTES - 1, base - 100, 2);
