@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
+include flow/top.mk
 
 .PHONY: placement-gate-fails all lint function function-top function-part mutants early early-part early-top check ci
 
@@ -18,22 +19,22 @@ lint:
 function: function-part function-top
 
 function-top:
-	$(SIGNOFF) run signoff/jmx_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_top
+	$(SIGNOFF) run signoff/jmx_top.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/function_top
 
 function-part:
-	$(SIGNOFF) run signoff/jmx_part.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_part
+	$(SIGNOFF) run signoff/jmx_part.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/function_part
 
 mutants:
-	$(SIGNOFF) run signoff/jmx_top.toml --only mutants --out $(SIGNOFF_OUT)/mutants_top
+	$(SIGNOFF) run signoff/jmx_top.toml --only mutants -j 4 --out $(SIGNOFF_OUT)/mutants_top
 
 # constraints and taps before routing
 early: early-part early-top
 
 early-part: jmx_part-gpl
-	$(SIGNOFF) run signoff/jmx_part.toml --early $(PART_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early_part
+	$(SIGNOFF) run signoff/jmx_part.toml --early $(PART_RESULTS)/3_3_place_gp.odb -j 4 --out $(SIGNOFF_OUT)/early_part
 
 early-top: jmx_top-synth
-	$(SIGNOFF) run signoff/jmx_top.toml --early $(TOP_RESULTS)/1_synth.v --out $(SIGNOFF_OUT)/early_top
+	$(SIGNOFF) run signoff/jmx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 4 --out $(SIGNOFF_OUT)/early_top
 
 # floorplan and scan rules, and the same rules seen to fail on a turned SRAM
 check: jmx_part-check jmx_part-check-fails placement-gate-fails

@@ -1,26 +1,42 @@
 #!/usr/bin/env bash
 # every CI step runs, and the run fails if any step failed
+# The function steps and the flow steps run side by side, four threads each.
 # CI places the partition globally only, so the floorplan check reads that database.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 mkdir -p build/ci
-steps=(lint function-part function-top mutants early-part early-top placement-gate-fails jmx_part-check jmx_part-check-fails)
+placed=$root/build/jmx_part/results/asap7/jmx_part/base/3_3_place_gp.odb
+
+run_steps() {
+  for step in "$@"; do
+    start=$(date +%s)
+    if make --no-print-directory PART_PLACED=$placed "$step" > "build/ci/$step.log" 2>&1; then
+      echo "pass" > "build/ci/$step.result"
+    else
+      echo "FAIL" > "build/ci/$step.result"
+    fi
+    echo "$(( $(date +%s) - start ))" > "build/ci/$step.seconds"
+  done
+}
+
+function_steps=(lint function-part function-top mutants)
+flow_steps=(early-part placement-gate-fails jmx_part-check jmx_part-check-fails early-top)
+rm -f build/ci/*.result
+run_steps "${function_steps[@]}" &
+run_steps "${flow_steps[@]}" &
+wait
+
 passed=0
 failed=0
-
-for step in "${steps[@]}"; do
-  start=$(date +%s)
-  if make --no-print-directory PART_PLACED=$root/build/jmx_part/results/asap7/jmx_part/base/3_3_place_gp.odb "$step" > "build/ci/$step.log" 2>&1; then
-    result=pass
+for step in "${function_steps[@]}" "${flow_steps[@]}"; do
+  result=$(cat "build/ci/$step.result" 2>/dev/null || echo FAIL)
+  echo "ci: $step: $result ($(cat "build/ci/$step.seconds" 2>/dev/null || echo ?) s)"
+  if [ "$result" = pass ]; then
     passed=$((passed + 1))
   else
-    result=FAIL
     failed=$((failed + 1))
-  fi
-  echo "ci: $step: $result ($(( $(date +%s) - start )) s)"
-  if [ $result = FAIL ]; then
     tail -40 "build/ci/$step.log"
   fi
 done

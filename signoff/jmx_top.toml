@@ -25,9 +25,9 @@ model = ["model/fakeram_256x128.sv"]
 
 [[macro]]
 name = "jmx_part"
-lef = "build/jmx_part/results/asap7/jmx_part/base/jmx_part.lef"
+lef = "build/jmx_top/abstract/jmx_part.lef"
 gds = "build/jmx_part/results/asap7/jmx_part/base/6_final.gds"
-lib = { slow = "build/jmx_part/results/asap7/jmx_part/base/jmx_part_slow.lib", fast = "build/jmx_part/results/asap7/jmx_part/base/jmx_part_fast.lib", typical = "build/jmx_part/results/asap7/jmx_part/base/jmx_part_typical.lib" }
+lib = { slow = "build/jmx_top/abstract/jmx_part_slow.lib", fast = "build/jmx_top/abstract/jmx_part_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

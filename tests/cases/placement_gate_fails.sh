@@ -13,7 +13,7 @@ mkdir -p "$work/logs"
 libs=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 echo "[WARNING STA-0366] port 'wr_valid_typo' not found." > "$work/logs/2_1_floorplan.log"
-grep -v '^set_output_delay' "$results/3_place.sdc" > "$work/no_outputs.sdc"
+grep -v '^set_output_delay' "$results/2_floorplan.sdc" > "$work/no_outputs.sdc"
 
 cat > "$work/gate.tcl" <<TCL
 foreach lib [glob $libs/*_SS_*.lib*] {

@@ -1,0 +1,105 @@
+# Sign-off sets SIGNOFF_MODE to func or shift. The flow reads this file
+# without it and then leaves scan_en and test_mode free, so that repair also
+# sees the paths that only shift uses.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# core clock
+set core_period [expr {$mode eq "shift" ? 10000.0 : 853.0}]
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 26 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# divided clock
+# clk_axi is created on the output pin of the cell that drives the clock
+# select's kept net, never on the divider register, whose own output stops
+# the tree builder. In shift the select passes clk to the AXI registers.
+if {$mode ne "shift"} {
+  set clock_cell_output [get_pins -of_objects [get_nets u_clock_divider.u_clock_mux.clock_out] -filter "direction == output"]
+  create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 2 $clock_cell_output
+  set_clock_uncertainty -setup 26 [get_clocks clk_axi]
+  set_clock_uncertainty -hold 8 [get_clocks clk_axi]
+}
+
+# clocks after the tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test ports
+# Functional operation holds scan_en and test_mode low.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+# Shift holds scan_en high, and test_mode clocks the AXI registers from clk.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+# The flow leaves scan_en free for the hold repair of the shift paths, but it
+# switches only in test, where the clock runs at 10 ns. Its setup paths get
+# four cycles of the capturing clock, still tighter than shift needs. Both
+# counts are on the capturing clock, since clk_axi registers capture it too.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup -end 4 -from [get_ports scan_en]
+  set_multicycle_path -hold -end 3 -from [get_ports scan_en]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The context stores have a typical view alone, so they take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+
+# board
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+
+if {$mode eq "shift"} {
+  set_input_delay {*}$core_outside -min 0 [all_inputs -no_clocks]
+  set_input_delay {*}$core_outside -max 5000 [all_inputs -no_clocks]
+  set_output_delay {*}$core_outside -min 0 [all_outputs]
+  set_output_delay {*}$core_outside -max 5000 [all_outputs]
+  return
+}
+
+# packet input
+set_input_delay {*}$core_outside -min 0 [get_ports {pkt_valid pkt_data[*]}]
+set_input_delay {*}$core_outside -max 384 [get_ports {pkt_valid pkt_data[*]}]
+
+# candidates
+set_input_delay {*}$core_outside -min 0 [get_ports {cand_valid cand_hist[*] cand_head[*]}]
+set_input_delay {*}$core_outside -max 341 [get_ports {cand_valid cand_hist[*] cand_head[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports cand_ready]
+set_output_delay {*}$core_outside -max 341 [get_ports cand_ready]
+
+# matches
+set_input_delay {*}$core_outside -min 0 [get_ports match_ready]
+set_input_delay {*}$core_outside -max 341 [get_ports match_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports {match_valid match_start[*] match_offset[*] match_len[*]}]
+set_output_delay {*}$core_outside -max 341 [get_ports {match_valid match_start[*] match_offset[*] match_len[*]}]
+
+# reset, test and divider phase
+set core_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]
+set core_outputs [get_ports {div_phase scan_out[*]}]
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_input_delay {*}$core_outside -max 426.5 $core_inputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+set_output_delay {*}$core_outside -max 426.5 $core_outputs
+
+# AXI4-Lite on clk_axi
+set axi_outside [at_mean_arrival clk_axi]
+set axi_inputs [get_ports {axi_aresetn axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_input_delay {*}$axi_outside -max 853 $axi_inputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs
+set_output_delay {*}$axi_outside -max 853 $axi_outputs

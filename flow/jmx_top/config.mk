@@ -1,0 +1,107 @@
+export PLATFORM = asap7
+export DESIGN_NAME = jmx_top
+export DESIGN_NICKNAME = jmx_top
+export NUM_CORES = 4
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PROJECT_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+export JMX_ROOT = $(PROJECT_ROOT)
+
+# sources
+# The partition is a macro here. Its own files stay out, and yosys takes its
+# ports from the abstract's Liberty view.
+PART_SOURCES = jmx_part.sv jmx_bank.sv jmx_lane.sv
+TOP_SOURCES ?= $(filter-out $(addprefix $(PROJECT_ROOT)/rtl/,jmx_pkg.sv $(PART_SOURCES)),$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/jmx_pkg.sv $(TOP_SOURCES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/jmx_top.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# macros
+# The partition's abstract is made from its placed database (3_place). Its
+# Liberty views come from sessions of one corner each.
+PART_ABSTRACT ?= $(PROJECT_ROOT)/build/jmx_top/abstract
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PART_ABSTRACT)/jmx_part.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(PART_ABSTRACT)/jmx_part_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(PART_ABSTRACT)/jmx_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(PART_ABSTRACT)/jmx_part_fast.lib
+
+# threshold voltages and cells kept out, as in the partition
+export ASAP7_USE_VT = LVT RVT SLVT
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* \
+  DFFHQx4_ASAP7_75t_* XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R
+export SYNTH_DONT_USE_CELLS = *_ASAP7_75t_SL
+
+# synthesis
+# The shared script adds clock gates with their test enable on scan_en.
+export ABC_CLOCK_PERIOD_IN_PS = 853
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_SCRIPT = $(PROJECT_SCRIPTS)/synth.tcl
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R ENA CLK GCLK SE
+export CLOCK_GATE_MIN_FLOPS = 4
+export SCAN_ENABLE_PORT = scan_en
+
+# floorplan
+# The die follows from the partition's outline: two columns of four pairs
+# with TOP_CHANNEL um between pairs and the spine between the columns.
+export TOP_SPINE_WIDTH ?= 96
+export TOP_CHANNEL = 10
+export TOP_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(PROJECT_SCRIPTS)/top_floorplan.tcl
+export SCAN_FLOP_MAP = DFFHQN SDFH
+# The scan swap hangs every scan enable on scan_en before any buffering, so
+# repair at this stage would only chase that net. The synthesis buffers are
+# removed instead, and placement buffers and repairs.
+export REMOVE_ABC_BUFFERS = 1
+export FOOTPRINT_TCL = $(PROJECT_SCRIPTS)/top_pins.tcl
+export TOP_PIN_KEEPOUT = 4
+export MAX_ROUTING_LAYER = M7
+
+# the M6 reservation over every partition, as the partition keeps it
+export M6_RESERVE_PERIOD := $(shell sed -n 's/^export M6_RESERVE_PERIOD = //p' $(PROJECT_ROOT)/flow/jmx_part/config.mk)
+export M6_RESERVE_TRACKS := $(shell sed -n 's/^export M6_RESERVE_TRACKS = //p' $(PROJECT_ROOT)/flow/jmx_part/config.mk)
+
+# macros, taps and grid
+export MACRO_PLACEMENT_TCL = $(PROJECT_SCRIPTS)/top_macros.tcl
+export TOP_STORE_GAP = 12
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(PROJECT_SCRIPTS)/top_pdn.tcl
+
+# placement
+# The gate stops the flow on an unconstrained endpoint, an unmatched
+# constraint, an illegal macro or an unconnected supply.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/placement_gate.tcl
+# The spine holds few cells for its wires, so they are spread thin. The
+# registers of the south end, the hub and the north output are guided by
+# regions of the given heights across the spine in global placement.
+export PLACE_DENSITY = 0.35
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_SCRIPTS)/top_regions.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_SCRIPTS)/top_regions_release.tcl
+export TOP_SOUTH_HEIGHT = 40
+export TOP_HUB_HEIGHT = 100
+export TOP_NORTH_HEIGHT = 16
+
+# clock tree and later repair
+# The stock metrics report after the tree did not end within 15 minutes on
+# this design, so it is skipped, and the project's own report gives timing.
+export SKIP_REPORT_METRICS = 1
+# Port budgets follow the built tree, so the flow repairs timing only after
+# reading the constraints again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_SCRIPTS)/top_post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+# Repair works on the worst tenth of the failing endpoints, because paths
+# that only the RTL can fix would otherwise hold each stage for an hour.
+export TNS_END_PERCENT = 10
+
+# global route
+# The first route judges the spine's width, so it keeps the netlist of the
+# clock tree step and skips the incremental repair.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -1,0 +1,76 @@
+source $::env(JMX_ROOT)/flow/scripts/top_geometry.tcl
+set block [ord::get_db_block]
+
+# partitions
+# West copies are mirrored (MY) and east copies are not, so that the pin edge
+# of every copy faces the spine. Pair 0 is southmost.
+set placed 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_part_([lr])([0-3])$} [$inst getName] -> side pair]} {
+    continue
+  }
+  set y [expr {$pair_y + $pair * $pair_pitch}]
+  if {$side eq "l"} {
+    place_macro -macro_name [$inst getName] -location [list $west_x $y] -orientation MY -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $east_x $y] -orientation R0 -exact
+  }
+  incr placed
+}
+if {$placed != 8} {
+  utl::error FLW 601 "expected 8 partitions u_part_l0 to u_part_r3, found $placed"
+}
+
+# context stores
+# One store stands on each side of the hub's centre, its pin edge (the left
+# edge of the unrotated macro) turned toward the centre.
+set stores {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+    lappend stores [$inst getName]
+  }
+}
+set stores [lsort $stores]
+if {[llength $stores] != 2} {
+  utl::error FLW 602 "expected 2 context stores, found [llength $stores]"
+}
+
+set store_master [[ord::get_db] findMaster fakeregfile_32x46]
+set store_width [ord::dbu_to_microns [$store_master getWidth]]
+set store_height [ord::dbu_to_microns [$store_master getHeight]]
+set store_gap $::env(TOP_STORE_GAP)
+set store_y [expr {$hub_y - $store_height / 2}]
+place_macro -macro_name [lindex $stores 0] -orientation MY \
+  -location [list [expr {$hub_x - $store_gap - $store_width}] $store_y]
+place_macro -macro_name [lindex $stores 1] -orientation R0 \
+  -location [list [expr {$hub_x + $store_gap}] $store_y]
+
+# M6 reservation over the partitions
+# Tracks 0 to M6_RESERVE_TRACKS-1 of every M6_RESERVE_PERIOD M6 tracks,
+# counted from each partition's lower edge, stay free for routes of the chip,
+# exactly as inside the partition. The 0.192 um grid puts the partition's
+# tracks on the top's.
+set tech [ord::get_db_tech]
+set m6 [$tech findLayer M6]
+set m6_tracks [lsort -integer [[$block findTrackGrid $m6] getGridY]]
+set m6_pitch [expr {[lindex $m6_tracks 1] - [lindex $m6_tracks 0]}]
+set period $::env(M6_RESERVE_PERIOD)
+set reserved $::env(M6_RESERVE_TRACKS)
+foreach inst [$block getInsts] {
+  if {![string match u_part_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set tracks {}
+  foreach y $m6_tracks {
+    if {$y > [$box yMin] && $y < [$box yMax]} {
+      lappend tracks $y
+    }
+  }
+  for {set first 0} {$first < [llength $tracks]} {incr first $period} {
+    set last [expr {min($first + $reserved, [llength $tracks]) - 1}]
+    set bottom [expr {max([lindex $tracks $first] - $m6_pitch / 2, [$box yMin])}]
+    set top [expr {min([lindex $tracks $last] + $m6_pitch / 2, [$box yMax])}]
+    odb::dbObstruction_create $block $m6 [$box xMin] $bottom [$box xMax] $top
+  }
+}

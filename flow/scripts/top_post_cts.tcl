@@ -1,0 +1,13 @@
+# Port budgets count from the mean arrival of the built tree, so the
+# constraints are read again before the timing repair that the clock tree
+# step skips (SKIP_CTS_REPAIR_TIMING).
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

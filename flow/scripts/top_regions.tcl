@@ -1,0 +1,44 @@
+source $::env(JMX_ROOT)/flow/scripts/top_geometry.tcl
+set block [ord::get_db_block]
+
+# Flat synthesis keeps the instance path in register names alone, so each
+# region takes the registers of its units by name, and their logic follows
+# by connection. The regions are inclusive: other cells may enter them, and
+# they are released before detailed placement.
+proc add_region {block name box prefixes} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $box {expr {round($value * $dbu)}}] lx ly ux uy
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $lx $ly $ux $uy
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach prefix $prefixes {
+      if {[string match "$prefix.*" [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    utl::error FLW 630 "region $name holds no registers of $prefixes"
+  }
+  utl::info FLW 631 "region $name: $members registers of $prefixes"
+}
+
+# south end: packet and candidate input, write delay line, AXI4-Lite slave
+add_region $block south [list $spine_lx $core_ly $spine_ux [expr {$core_ly + $::env(TOP_SOUTH_HEIGHT)}]] \
+  {u_packet_input u_candidate_input u_write_path u_axi_slave u_registers u_clock_divider}
+
+# hub, at the middle of the spine
+set half [expr {$::env(TOP_HUB_HEIGHT) / 2.0}]
+add_region $block hub [list $spine_lx [expr {$hub_y - $half}] $spine_ux [expr {$hub_y + $half}]] {u_hub}
+
+# north end: match output
+add_region $block north [list $spine_lx [expr {$core_uy - $::env(TOP_NORTH_HEIGHT)}] $spine_ux $core_uy] \
+  {u_north_output}

@@ -1,0 +1,75 @@
+TOP_WORK = $(JMX_ROOT)/build/jmx_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/jmx_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/jmx_top/base
+TOP_CONFIG = $(JMX_ROOT)/flow/jmx_top/config.mk
+
+TOP_ORFS = mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    FLOW_HOME=$(FLOW_HOME) \
+    DESIGN_CONFIG=$(TOP_CONFIG) \
+    WORK_HOME=$(TOP_WORK)
+
+# partition abstract
+# Made from the placed partition in a work folder of its own, one corner per
+# session, from constraints without the driving cells, which would otherwise
+# count the clock port's driver into every arc of the views. Before its own
+# tree is built, the partition's clock net is one unbuffered net, and the
+# views read its 3 ns as clock insertion delay, which the top's tree builder
+# then matched with a chain of 120 delay buffers. The views therefore get a
+# clock tree path of 0 until the abstract comes from a partition with a tree.
+PART_ABSTRACT = $(TOP_WORK)/abstract
+ABSTRACT_WORK = $(TOP_WORK)/abstract_flow
+ABSTRACT_RESULTS = $(ABSTRACT_WORK)/results/asap7/jmx_part/base
+ABSTRACT_ORFS = cd $(ABSTRACT_WORK) && \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    FLOW_HOME=$(FLOW_HOME) \
+    DESIGN_CONFIG=$(PART_CONFIG) \
+    WORK_HOME=$(ABSTRACT_WORK) \
+    ABSTRACT_SOURCE=3_place
+
+# While the partition's flow reruns, its placement is absent and the last
+# abstract stands.
+$(PART_ABSTRACT)/jmx_part.lef: $(wildcard $(PART_RESULTS)/3_place.odb $(PART_RESULTS)/3_place.sdc)
+	mkdir -p $(ABSTRACT_RESULTS) $(PART_ABSTRACT)
+	cp $(PART_RESULTS)/3_place.odb $(ABSTRACT_RESULTS)/3_place.odb
+	grep -v '^set_driving_cell' $(PART_RESULTS)/3_place.sdc > $(ABSTRACT_RESULTS)/3_place.sdc
+	$(ABSTRACT_ORFS) CORNERS=slow do-generate_abstract
+	$(ABSTRACT_ORFS) CORNERS=fast do-generate_abstract
+	for corner in slow fast; do \
+	  awk '/timing_type : (min|max)_clock_tree_path;/ {zero = 2} \
+	       zero && /values\(/ {sub(/values\("[^"]*"\)/, "values(\"0.0\")"); zero--} {print}' \
+	    $(ABSTRACT_RESULTS)/jmx_part_$$corner.lib > $(PART_ABSTRACT)/jmx_part_$$corner.lib; \
+	done
+	cp $(ABSTRACT_RESULTS)/jmx_part.lef $(PART_ABSTRACT)/
+
+.PHONY: jmx_top-abstract jmx_top-synth jmx_top-floorplan jmx_top-place jmx_top-grt
+.PHONY: jmx_top-report jmx_top-images jmx_top-check
+
+jmx_top-abstract: $(PART_ABSTRACT)/jmx_part.lef
+
+jmx_top-synth: jmx_top-abstract
+	$(TOP_ORFS) synth
+
+jmx_top-floorplan: jmx_top-abstract
+	$(TOP_ORFS) floorplan
+
+jmx_top-place: jmx_top-abstract
+	$(TOP_ORFS) place
+
+# global route, through the clock tree
+jmx_top-grt: jmx_top-abstract
+	$(TOP_ORFS) grt
+
+# placed timing and cell counts
+jmx_top-report:
+	$(TOP_ORFS) RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/top_report.tcl RUN_LOG_NAME_STEM=top_report run
+
+# layout and congestion pictures of the global route, in a GUI session
+# without a display
+jmx_top-images:
+	$(TOP_ORFS) OPENROAD_CMD='openroad -gui -threads 4' \
+	  RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/top_images.tcl RUN_LOG_NAME_STEM=top_images run
+
+# floorplan rules of the top on the placed database
+jmx_top-check:
+	$(TOP_ORFS) RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/top_check.tcl RUN_LOG_NAME_STEM=top_check run
