@@ -7,7 +7,7 @@ SIGNOFF_OUT = build/signoff
 include flow/flow.mk
 include flow/top.mk
 
-.PHONY: placement-gate-fails all lint function function-top function-part mutants early early-part early-top check ci
+.PHONY: pictures placement-gate-fails all lint function function-top function-part mutants early early-part early-top check ci
 
 all: jmx_part-place jmx_top-grt
 
@@ -45,3 +45,7 @@ placement-gate-fails: jmx_part-gpl
 
 ci:
 	scripts/ci.sh
+
+# the committed pictures under runs/, trimmed and shrunk by ImageMagick
+pictures: jmx_part-images
+	convert $(PART_WORK)/reports/asap7/jmx_part/base/jmx_part_place.png -trim +repage -resize 260x -colors 64 runs/jmx_part_place.png

@@ -16,7 +16,7 @@ PART_ORFS = mkdir -p $(PART_WORK) && cd $(PART_WORK) && \
     WORK_HOME=$(PART_WORK)
 
 .PHONY: jmx_part-synth jmx_part-floorplan jmx_part-gpl jmx_part-place
-.PHONY: jmx_part-check jmx_part-check-fails
+.PHONY: jmx_part-check jmx_part-check-fails jmx_part-images
 
 jmx_part-synth:
 	$(PART_ORFS) synth
@@ -37,3 +37,8 @@ jmx_part-check: jmx_part-place
 # the same rules on a copy with one SRAM turned and one pin moved, which must fail
 jmx_part-check-fails: jmx_part-place
 	$(JMX_ROOT)/tests/cases/turned_sram.sh $(PART_RESULTS)/3_place.odb
+
+# picture of the placed partition, in its reports folder
+jmx_part-images: jmx_part-place
+	$(PART_ORFS) OPENROAD_CMD='openroad -gui -threads 4' \
+	  RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/part_images.tcl RUN_LOG_NAME_STEM=part_images run

@@ -1,0 +1,54 @@
+Testbench and mutants
+=====================
+
+The testbench was written from the interface description and run against the RTL as soon as both existed.
+The runs below are Verilator runs of all twelve bench runs (``scripts/bench.sh``) and the sign-off command's bench and mutant checks.
+
+bench-1
+-------
+
+Every run failed on one fault and on nothing else::
+
+    BENCH FAIL cycle 43: cand_ready low with only 4 candidates open
+
+``cand_ready`` fell after four candidates in a row with the context stores nearly empty.
+The south end sent a candidate to the hub only against a credit, held four credits, and got each one back about ten cycles later, so intake was one candidate in two cycles.
+The interface also promised more than a store with one write port can give, because new contexts share that port with context updates.
+The candidate queue at the hub now holds 12, which covers the credit loop, and the interface says that ``cand_ready`` falls only while that queue is full, which the bench checks.
+
+bench-2
+-------
+
+The core reset runs then failed on ``match_valid high during core reset`` in the first two cycles of a reset.
+The north end sees the core reset after two spine crossings, so a match that is already presented stays valid for up to three edges.
+The interface now states that bound and that such a match is complete and correct, and the bench holds the design to it.
+All twelve runs then passed, with ``FIGURE step_rate_pct 98.9`` on the workload and ``98.0`` on the early-candidate run.
+
+mutants-1
+---------
+
+``signoff run signoff/jmx_top.toml --only mutants`` passed both bars in 673 s and left six survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - survivor
+     - answer
+   * - ``jmx_context_update``: the length limit taken as met on every full step of the second step pipeline
+     - A better test (below).
+   * - ``jmx_bank``: the SRAM select ignores ``scan_en``
+     - Not seen by a functional bench, which keeps ``scan_en`` low. The scan shift simulation on the netlist is the test for it, and it is not written yet.
+   * - ``jmx_first_one`` and ``jmx_allocator``: the round-robin pick and its pointer changed
+     - Only the order in which ready contexts are granted changes, which the interface leaves free. No bench can fail on it, so these remain survivors.
+   * - ``jmx_pair_station``: a bit of the bus-busy chain stuck
+     - The chain feeds only the assertion that no two partitions drive one bus, and mutants are drawn without assertions.
+   * - ``jmx_lane``: the result register loads in every cycle
+     - ``res_run`` is read only with ``res_valid``, so the change reaches no top port.
+
+The surviving length mutant ends a backward phase that the window edge cut as a finished extension, without its forward phase.
+The bench took any forward end on a beat boundary as a possible cut at the arrival pointer, and its only window-edge candidate ran on the first slot.
+The model now allows such an end only where the packet port stood at most 8 beats past it when the last step could have been granted, which is at most 24 cycles before the output was last idle; the interface states both bounds.
+The limits run offers six window-edge candidates one at a time, so that both slots get them.
+A hand-made copy of the mutant, applied to both step pipelines, fails the limits run twice, and the design passes all twelve runs.
+The mutant check has not been run again since.

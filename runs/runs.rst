@@ -1,0 +1,62 @@
+Runs
+====
+
+Every run that decided something, newest last.
+Slack figures are at the slow corner with scan flops, clock gates, 5% OCV and 26 ps setup uncertainty, on ideal clocks before the clock tree.
+Hold is at the fast corner on ideal clocks.
+Area is the cell area with taps and without macros or fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 9 9 9 10 8 10 7
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - part-place-1
+     - jmx_part
+     - detailed placement
+     - -47.1
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - :doc:`part_place`
+   * - part-place-2
+     - jmx_part
+     - detailed placement
+     - +33.2
+     - 0
+     - -7.4
+     - 0 (trial route)
+     - not run
+     - 2,468
+     - :doc:`part_place`
+   * - top-place-1
+     - jmx_top
+     - detailed placement
+     - -630.8
+     - -423,559
+     - not run
+     - not run
+     - not run
+     - not kept
+     - :doc:`top_place`
+   * - top-synth-2
+     - jmx_top
+     - synthesis, 40,983 cells
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not kept
+     - :doc:`top_place`
