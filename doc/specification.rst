@@ -136,7 +136,7 @@ A build for another bus count uses a changed copy of the package.
      - 4
      - entries of the match output stage at the north end
    * - ``CAND_FIFO_DEPTH``
-     - 4
+     - 12
      - entries of the candidate input queue at the hub
    * - ``BEAT_TO_ALLOCATOR``
      - 2
@@ -505,14 +505,15 @@ The partition is twice as tall as it is wide, and its core is sized so that the 
      - value
    * - macros
      - 4 x 16.72 um x 84.0 um = 5,618 um²
-   * - standard cells (estimate)
-     - about 3,200 um², 20,000 cells at 0.16 um² on average
+   * - standard cells of the scan netlist
+     - 2,251.5 um², every flop counted at the size of its scan flop (run part-place-2)
    * - core area
-     - (5,618 + 3,200) / 0.52 = 16,960 um²
+     - (5,618 + 2,251.5) / 0.52 = 15,133 um²
    * - outline
-     - width sqrt(16,960 / 2) = 92 um, height 184 um
+     - core 86.508 um x 174.96 um with a 1.08 um margin, die 88.668 um x 177.336 um, on whole sites and rows
 
-The outline is recomputed from the scan-inserted netlist of the first synthesis and is frozen at RTL freeze.
+The first estimate was 92 um by 184 um, for 20,000 cells at 0.16 um² on average.
+The outline above is recomputed from the scan netlist of the first synthesis and is frozen at RTL freeze.
 Note that the macro columns are 168 um tall and keep the height above about 176 um.
 With less than about 2,400 um² of cells the macros fix the outline and the utilization falls below 52%.
 
@@ -646,7 +647,7 @@ The toggle register of the divider is part of the clock network and is not a sin
      - about 270 ps
      -
    * - partition port registers (published latency)
-     - about 450 ps
+     - 600 ps assumed
      - within 20 ps of flat timing
    * - partition SRAMs and context SRAMs
      - about 410 ps
@@ -669,8 +670,9 @@ The latency agreement means that the eight partition clock pins must see arrival
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The budgets below are first estimates and will be replaced by figures measured on the first partition clock tree and the first top route.
-Times are at the partition pin, after the clock edge at the published latency L.
+The budgets below derive from a first published latency of 600 ps: about 265 ps of top tree to the partition clock pin and 335 ps inside the partition, the mean of a trial tree on the placed partition, whose arrivals spread from 265 to 396 ps.
+They are first estimates, at SS with the 5% derate on LVT cells and the platform's wire estimate, and will be replaced by figures measured on the partition's clock tree and the first top route.
+Times are at the partition pin, counted from the mean clock arrival at the partition's registers, which the hub and station registers share within 30 ps.
 
 .. list-table::
    :header-rows: 1
@@ -679,18 +681,21 @@ Times are at the partition pin, after the clock edge at the published latency L.
    * - port
      - budget
      - split
-   * - inputs, latest arrival
-     - L + 500 ps
-     - the top has 500 ps for clock-to-output (about 50 ps) and the crossing (about 420 ps), and the partition has 853 - 26 - 500 = 327 ps to its port register
-   * - inputs, earliest change
-     - L + 20 ps
-     - clock-to-output of the top register and at least 48 um of wire
-   * - outputs, latest
-     - L + 150 ps
-     - the partition has 150 ps for clock-to-output and the edge wire, and the top has 853 - 26 - 150 = 677 ps for the stations, the wire and setup
-   * - outputs, earliest change
-     - L + 10 ps
-     - clock-to-output of the partition port register
+   * - requests, write data, taps and test inputs, latest
+     - 345 ps
+     - 67 ps of hub flop clock-to-output and 246 ps of repeated wire over 380 um (313 ps), plus 30 ps for the clock window, which leaves the partition 853 - 26 - 345 = 482 ps to its port register
+   * - the same inputs, earliest change
+     - 15 ps
+     - 47 ps at FF over the shortest 40 um of wire, less the 30 ps window
+   * - line out, results and ``scan_out``, latest
+     - 305 ps
+     - 246 ps of wire, 27 ps of setup at the hub register and 30 ps for the window, which leaves the partition 522 ps from clock to output pin
+   * - the same outputs, earliest
+     - -16 ps
+     - 17 ps of the shortest wire, less 3 ps of hold and the 30 ps window
+   * - every port in ``shift``
+     - 5,000 ps
+     - half the 10 ns shift period, minimum 0
 
 Port timing
 ~~~~~~~~~~~

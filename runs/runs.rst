@@ -29,7 +29,7 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not run
      - not kept
-     - :doc:`part_place`
+     - Partition placement
    * - part-place-2
      - jmx_part
      - detailed placement
@@ -39,7 +39,7 @@ Area is the cell area with taps and without macros or fill.
      - 0 (trial route)
      - not run
      - 2,468
-     - :doc:`part_place`
+     - Partition placement
    * - top-place-1
      - jmx_top
      - detailed placement
@@ -49,7 +49,7 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not run
      - not kept
-     - :doc:`top_place`
+     - Top placement
    * - top-synth-2
      - jmx_top
      - synthesis, 40,983 cells
@@ -59,4 +59,4 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not run
      - not kept
-     - :doc:`top_place`
+     - Top placement
