@@ -108,19 +108,47 @@ module jmx_hub
     end
   end
 
-  assign arrivals_settled = arrival_q == readable_q;
+  // The pointers differ by the beats in the delay, so their equality is known a
+  // cycle ahead from the beats entering it.
+  logic settled_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      settled_q <= 1'b1;
+    end else begin
+      settled_q <= ~(beat_valid_q | (|beat_delay_q[READ_LAG-2:0]));
+    end
+  end
+
+  assign arrivals_settled = settled_q;
+
+  // arrival bank and expiry line, kept beside the pointer
+  logic [NBANK-1:0]  arrival_bank_q;
+  logic [LINE_W-1:0] expiry_line_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      arrival_bank_q <= NBANK'(1);
+      expiry_line_q <= LINE_W'(0) - LINE_W'(EXPIRY_LINE_AGE - 1);
+    end else if (beat_valid_q && arrival_q[5]) begin
+      arrival_bank_q <= {arrival_bank_q[NBANK-2:0], arrival_bank_q[NBANK-1]};
+      expiry_line_q <= expiry_line_q + LINE_W'(1);
+    end
+  end
 
   // grant snapshot of the flag cycle
   logic [COUNT_DELAY-1:0][POS_W-1:0]  arrival_delay_q;
   logic [COUNT_DELAY-1:0][POS_W-1:0]  valid_length_delay_q;
   logic [COUNT_DELAY-1:0][LEN_W-1:0]  max_length_delay_q;
   logic [COUNT_DELAY-1:0][LEN_W-1:0]  min_length_delay_q;
+  logic [POS_W-1:RUN_W]               arrival_upper_less_q;
 
   always_ff @(posedge clk) begin
     arrival_delay_q[0] <= arrival_q;
     valid_length_delay_q[0] <= valid_length_q;
     max_length_delay_q[0] <= cfg_max_q;
     min_length_delay_q[0] <= cfg_min_q;
+    arrival_upper_less_q <= arrival_delay_q[COUNT_DELAY-2][POS_W-1:RUN_W] - (POS_W-RUN_W)'(1);
     for (int k = 1; k < COUNT_DELAY; k++) begin
       arrival_delay_q[k] <= arrival_delay_q[k-1];
       valid_length_delay_q[k] <= valid_length_delay_q[k-1];
@@ -133,6 +161,8 @@ module jmx_hub
   logic             fifo_valid;
   logic [POS_W-1:0] fifo_head;
   logic [POS_W-1:0] fifo_offset;
+  logic [POS_W-1:0] fifo_hist;
+  logic             fifo_old;
   logic             fifo_pop;
 
   jmx_cand_fifo u_cand_fifo (
@@ -144,7 +174,12 @@ module jmx_hub
     .pop      (fifo_pop),
     .valid    (fifo_valid),
     .head     (fifo_head),
-    .offset   (fifo_offset)
+    .hist     (fifo_hist),
+    .offset   (fifo_offset),
+    .old      (fifo_old),
+    .arrival_line(arrival_q[POS_W-1:BYTE_W]),
+    .arrival_line_step(beat_valid_q & arrival_q[5]),
+    .expiry_line(expiry_line_q)
   );
 
   context_t         new_context;
@@ -180,12 +215,15 @@ module jmx_hub
 
   // issue slots
   logic [NSLOT-1:0][SLOT_CONTEXTS-1:0]             slot_ready;
+  logic [NSLOT-1:0][SLOT_CONTEXTS-1:0]             slot_ready_next;
   logic [NSLOT-1:0][SLOT_CONTEXTS-1:0]             slot_eligible;
   logic [NSLOT-1:0][SLOT_CONTEXTS-1:0]             slot_write_blocked;
   logic [NSLOT-1:0][SLOT_CONTEXTS-1:0][BANK_W-1:0] slot_head_bank;
   logic [NSLOT-1:0][SLOT_CONTEXTS-1:0][BANK_W-1:0] slot_hist_bank;
   logic [NSLOT-1:0][SLOT_CONTEXTS-1:0]             grant;
+  logic [NSLOT-1:0]                                grant_any;
   logic [NSLOT-1:0][SLOT_CONTEXTS-1:0]             granted;
+  logic [NSLOT-1:0]                                granted_valid;
   logic [NSLOT-1:0]                                expire;
   logic [NBANK-1:0]                                head_busy;
   logic [NBANK-1:0]                                head_write;
@@ -194,6 +232,7 @@ module jmx_hub
 
   logic [NSLOT-1:0]                  step_valid;
   logic [NSLOT-1:0][CTX_IDX_W-1:0]   step_index;
+  logic [NSLOT-1:0][POS_W-1:5]       step_head;
   context_t [NSLOT-1:0]              step_context;
 
   logic [NSLOT-1:0]                  update_valid;
@@ -212,20 +251,25 @@ module jmx_hub
       .readable_step   (beat_delay_q[READ_LAG-1]),
       .arrival_line    (arrival_q[POS_W-1:BYTE_W]),
       .arrival_line_step(beat_valid_q & arrival_q[5]),
+      .expiry_line     (expiry_line_q),
       .arrivals_settled(arrivals_settled),
       .head_busy       (head_busy),
       .head_write      (head_write),
       .hist_busy       (hist_busy),
       .hist_write      (hist_write),
       .ready           (slot_ready[s]),
+      .ready_next      (slot_ready_next[s]),
       .eligible        (slot_eligible[s]),
       .write_blocked   (slot_write_blocked[s]),
       .head_bank       (slot_head_bank[s]),
       .hist_bank       (slot_hist_bank[s]),
       .grant           (grant[s]),
+      .grant_any       (grant_any[s]),
       .granted         (granted[s]),
+      .granted_valid   (granted_valid[s]),
       .step_valid      (step_valid[s]),
       .step_index      (step_index[s]),
+      .step_head       (step_head[s]),
       .step_context    (step_context[s]),
       .update_valid    (update_valid[s]),
       .update_write    (update_write[s]),
@@ -234,6 +278,8 @@ module jmx_hub
       .can_take        (can_take[s]),
       .take            (take[s]),
       .new_context     (new_context),
+      .new_hist        (fifo_hist),
+      .new_old         (fifo_old),
       .expire          (expire[s])
     );
   end
@@ -251,14 +297,17 @@ module jmx_hub
     .clk            (clk),
     .rst_n          (rst_q),
     .beat_valid     (beat_valid_q),
-    .beat_bank      (arrival_q[8:6]),
+    .beat_bank      (arrival_bank_q),
     .ready          (slot_ready),
+    .ready_next     (slot_ready_next),
     .eligible       (slot_eligible),
     .write_blocked  (slot_write_blocked),
     .head_bank      (slot_head_bank),
     .hist_bank      (slot_hist_bank),
     .grant          (grant),
+    .grant_any      (grant_any),
     .granted        (granted),
+    .granted_valid  (granted_valid),
     .head_busy      (head_busy),
     .head_write     (head_write),
     .hist_busy      (hist_busy),
@@ -272,7 +321,7 @@ module jmx_hub
 
   // step pipelines
   logic [NSLOT-1:0]                head_valid;
-  logic [NSLOT-1:0][POS_W-1:0]     head_pos;
+  logic [NSLOT-1:0][POS_W-1:BYTE_W] head_line;
   logic [NSLOT-1:0]                hist_valid;
   logic [NSLOT-1:0][POS_W-1:0]     hist_pos;
   logic [NSLOT-1:0][BYTE_W-1:0]    hist_rotate;
@@ -285,13 +334,16 @@ module jmx_hub
       .rst_n         (rst_q),
       .step_valid    (step_valid[s]),
       .step_index    (step_index[s]),
+      .step_head     (step_head[s]),
       .step_context  (step_context[s]),
+      .arrival_early (arrival_delay_q[COUNT_DELAY-2]),
       .arrival       (arrival_delay_q[COUNT_DELAY-1]),
+      .arrival_upper_less(arrival_upper_less_q),
       .valid_length  (valid_length_delay_q[COUNT_DELAY-1]),
       .max_length    (max_length_delay_q[COUNT_DELAY-1]),
       .min_length    (min_length_delay_q[COUNT_DELAY-1]),
       .head_valid    (head_valid[s]),
-      .head_pos      (head_pos[s]),
+      .head_line     (head_line[s]),
       .hist_valid    (hist_valid[s]),
       .hist_pos      (hist_pos[s]),
       .hist_rotate   (hist_rotate[s]),
@@ -319,7 +371,7 @@ module jmx_hub
         hrd_valid[b] <= 1'b0;
         crd_valid[b] <= 1'b0;
         for (int s = 0; s < NSLOT; s++) begin
-          if (head_valid[s] && head_pos[s][8:6] == BANK_W'(b)) begin
+          if (head_valid[s] && head_line[s][8:6] == BANK_W'(b)) begin
             hrd_valid[b] <= 1'b1;
           end
           if (hist_valid[s] && hist_pos[s][8:6] == BANK_W'(b)) begin
@@ -333,8 +385,8 @@ module jmx_hub
   always_ff @(posedge clk) begin
     for (int b = 0; b < NBANK; b++) begin
       for (int s = 0; s < NSLOT; s++) begin
-        if (head_valid[s] && head_pos[s][8:6] == BANK_W'(b)) begin
-          hrd_row[b] <= head_pos[s][POS_W-1:9];
+        if (head_valid[s] && head_line[s][8:6] == BANK_W'(b)) begin
+          hrd_row[b] <= head_line[s][POS_W-1:9];
           hrd_bus[b] <= BUS_W'(NBUS > 1 ? s : 0);
         end
         if (hist_valid[s] && hist_pos[s][8:6] == BANK_W'(b)) begin
@@ -398,7 +450,13 @@ module jmx_hub
   // checks
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      assert (!(head_valid[0] && head_valid[1] && head_pos[0][8:6] == head_pos[1][8:6]))
+      assert (arrivals_settled == (arrival_q == readable_q))
+        else $error("beat delay and pointer difference disagree");
+      assert (arrival_bank_q == NBANK'(1) << arrival_q[8:6])
+        else $error("arrival bank differs from the pointer");
+      assert (expiry_line_q == arrival_q[POS_W-1:BYTE_W] - LINE_W'(EXPIRY_LINE_AGE - 1))
+        else $error("expiry line differs from the pointer");
+      assert (!(head_valid[0] && head_valid[1] && head_line[0][8:6] == head_line[1][8:6]))
         else $error("two head requests on one bank");
       assert (!(hist_valid[0] && hist_valid[1] && hist_pos[0][8:6] == hist_pos[1][8:6]))
         else $error("two history requests on one bank");

@@ -10,6 +10,7 @@ module jmx_issue_slot
   input  logic                              readable_step,
   input  logic [POS_W-1:BYTE_W]             arrival_line,
   input  logic                              arrival_line_step,
+  input  logic [POS_W-1:BYTE_W]             expiry_line,
   input  logic                              arrivals_settled,
   input  logic [NBANK-1:0]                  head_busy,
   input  logic [NBANK-1:0]                  head_write,
@@ -18,16 +19,20 @@ module jmx_issue_slot
 
   // allocator
   output logic [SLOT_CONTEXTS-1:0]          ready,
+  output logic [SLOT_CONTEXTS-1:0]          ready_next,
   output logic [SLOT_CONTEXTS-1:0]          eligible,
   output logic [SLOT_CONTEXTS-1:0]          write_blocked,
   output logic [SLOT_CONTEXTS-1:0][BANK_W-1:0] head_bank,
   output logic [SLOT_CONTEXTS-1:0][BANK_W-1:0] hist_bank,
   input  logic [SLOT_CONTEXTS-1:0]          grant,
+  input  logic                              grant_any,
   output logic [SLOT_CONTEXTS-1:0]          granted,
+  output logic                              granted_valid,
 
   // context read for the step
   output logic                              step_valid,
   output logic [CTX_IDX_W-1:0]              step_index,
+  output logic [POS_W-1:5]                  step_head,
   output context_t                          step_context,
 
   // update return
@@ -40,6 +45,8 @@ module jmx_issue_slot
   output logic                              can_take,
   input  logic                              take,
   input  context_t                          new_context,
+  input  logic [POS_W-1:0]                  new_hist,
+  input  logic                              new_old,
 
   output logic                              expire
 );
@@ -47,7 +54,7 @@ module jmx_issue_slot
   logic [SLOT_CONTEXTS-1:0] waiting_q;
   logic [SLOT_CONTEXTS-1:0] flight_q;
   logic [SLOT_CONTEXTS-1:0] forward_q;
-  logic [SLOT_CONTEXTS-1:0][8:5]            head_beat_q;
+  logic [SLOT_CONTEXTS-1:0][POS_W-1:5]      head_beat_q;
   logic [SLOT_CONTEXTS-1:0][BANK_W-1:0]     hist_bank_q;
   logic [SLOT_CONTEXTS-1:0][POS_W-1:BYTE_W] forward_line_q;
 
@@ -57,7 +64,8 @@ module jmx_issue_slot
   // Both pointers advance by at most one unit an edge, so the written and old bits
   // are set on entry from a full compare and later by an equality on the step. A
   // head beat that is not written yet lies less than 16 beats above the readable
-  // pointer, so its equality needs only position bits 8:5, and only those are kept.
+  // pointer, so its equality needs only position bits 8:5. The whole head beat is
+  // kept for the head request, which leaves from here rather than from the store.
   logic [SLOT_CONTEXTS-1:0] written_q;
   logic [SLOT_CONTEXTS-1:0] old_q;
 
@@ -78,11 +86,6 @@ module jmx_issue_slot
   assign eligible = eligible_q & waiting_q;
   assign write_blocked = write_q & waiting_q;
 
-  // the line that turns old at the next line step
-  logic [POS_W-1:BYTE_W] expiry_edge_line;
-
-  assign expiry_edge_line = arrival_line - (EXPIRY_AGE - LINE_W'(1));
-
   // flags for the next cycle
   logic [SLOT_CONTEXTS-1:0] eligible_d;
   logic [SLOT_CONTEXTS-1:0] ready_d;
@@ -96,9 +99,9 @@ module jmx_issue_slot
       logic [8:5] target;
 
       // the forward test takes the last beat of the head line
-      target = forward_q[i] ? {head_beat_q[i][8:6], 1'b1} : head_beat_q[i];
+      target = forward_q[i] ? {head_beat_q[i][8:6], 1'b1} : head_beat_q[i][8:5];
       written_step[i] = readable_step && target == readable_beat[8:5];
-      old_step[i] = arrival_line_step && forward_line_q[i] == expiry_edge_line;
+      old_step[i] = arrival_line_step && forward_line_q[i] == expiry_line;
 
       expired_d[i] = waiting_q[i] & old_q[i];
       eligible_d[i] = waiting_q[i] & ~old_q[i] & (written_q[i] | (forward_q[i] & arrivals_settled));
@@ -129,7 +132,7 @@ module jmx_issue_slot
     .grant  (expire_onehot)
   );
 
-  assign expire = |expire_onehot;
+  assign expire = |(expired_q & waiting_q);
 
   // free context for a new candidate
   logic [SLOT_CONTEXTS-1:0] free_onehot;
@@ -147,65 +150,85 @@ module jmx_issue_slot
     end
   end
 
-  assign can_take = (|(~waiting_q & ~flight_q)) & ~update_write;
+  // store write, updates first
+  logic                 store_write;
+  logic [CTX_IDX_W-1:0] store_index;
+  context_t             store_context;
 
-  // store write and ready entry, updates first
-  logic                 entry_write;
-  logic [CTX_IDX_W-1:0] entry_index;
-  context_t             entry_context;
+  assign store_write = update_write | take;
+  assign store_index = update_write ? update_index : free_index;
+  assign store_context = update_write ? update_context : new_context;
 
-  assign entry_write = update_write | take;
-  assign entry_index = update_write ? update_index : free_index;
-  assign entry_context = update_write ? update_context : new_context;
+  // ready fields of an update and of a new context
+  logic [POS_W-1:0]      update_head;
+  logic [POS_W-1:0]      update_forward_hist;
+  logic [8:0]            update_hist_low;
+  logic [POS_W-1:0]      new_head;
+  logic [8:0]            new_hist_low;
+  logic [POS_W-1:5]      store_head_beat;
+  logic [BANK_W-1:0]     store_hist_bank;
+  logic [POS_W-1:BYTE_W] store_line;
 
-  // Every ready field and both compares against the pointers are written as one
-  // multi-operand sum of the context fields, so each is a single carry chain.
-  logic [POS_W-1:0]      entry_start;
-  logic [POS_W-1:0]      entry_offset;
-  logic [POS_W-1:0]      entry_length;
-  logic                  entry_forward;
-  logic [8:0]            entry_head_low;
-  logic [8:0]            entry_hist_low;
-  logic [8:5]            entry_head_beat;
-  logic [BANK_W-1:0]     entry_hist_bank;
-  logic [POS_W-1:0]      entry_forward_hist;
-  logic [POS_W-1:0]      entry_backward_room;
-  logic [POS_W-1:0]      entry_forward_room;
-  logic [POS_W-1:0]      entry_age_room;
+  assign update_head = update_context.forward ? update_context.start + POS_W'(update_context.length)
+                                              : update_context.start - POS_W'(1);
+  assign update_forward_hist = update_context.start + POS_W'(update_context.length) - update_context.offset;
+  assign update_hist_low = update_context.forward ? update_forward_hist[8:0]
+                                                  : update_context.start[8:0] + ~update_context.offset[8:0];
+  assign new_head = new_context.start - POS_W'(1);
+  assign new_hist_low = new_hist[8:0] - 9'd1;
+
+  assign store_head_beat = (POS_W-5)'((update_write ? update_head : new_head) >> 5);
+  assign store_hist_bank = BANK_W'((update_write ? update_hist_low : new_hist_low) >> 6);
+  assign store_line = update_write ? update_forward_hist[POS_W-1:BYTE_W] : new_hist[POS_W-1:BYTE_W];
+
+  // The ready entry is registered and loads the table a cycle later, so the
+  // pointer compares start from registers. The context stays in flight until then,
+  // a new one from its store write on, so it is never taken twice.
+  logic                  entry_write_q;
+  logic [CTX_IDX_W-1:0]  entry_index_q;
+  logic                  entry_forward_q;
+  logic [POS_W-1:5]      entry_head_q;
+  logic [BANK_W-1:0]     entry_hist_bank_q;
+  logic [POS_W-1:BYTE_W] entry_line_q;
+  logic                  entry_aged_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_write_q <= 1'b0;
+    end else begin
+      entry_write_q <= store_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_write) begin
+      entry_index_q <= store_index;
+      entry_forward_q <= store_context.forward;
+      entry_head_q <= store_head_beat;
+      entry_hist_bank_q <= store_hist_bank;
+      entry_line_q <= store_line;
+      entry_aged_q <= ~update_write & new_old;
+    end
+  end
+
+  // distances to the readable pointer, less one
   logic [POS_W-1:5]      backward_distance;
   logic [POS_W-1:BYTE_W] forward_distance;
   logic [POS_W-1:BYTE_W] entry_age;
   logic                  entry_written;
   logic                  entry_old;
 
-  assign entry_start = entry_context.start;
-  assign entry_offset = entry_context.offset;
-  assign entry_length = POS_W'(entry_context.length);
-  assign entry_forward = entry_context.forward;
-
-  assign entry_head_low = entry_forward ? entry_start[8:0] + entry_length[8:0] : entry_start[8:0] - 9'd1;
-  assign entry_forward_hist = entry_start + entry_length - entry_offset;
-  assign entry_hist_low = entry_forward ? entry_forward_hist[8:0] : entry_start[8:0] + ~entry_offset[8:0];
-  assign entry_head_beat = 4'(entry_head_low >> 5);
-  assign entry_hist_bank = BANK_W'(entry_hist_low >> 6);
-
-  // beats from the head beat s - 1 up to the readable pointer, less one
-  assign entry_backward_room = {readable_beat, 5'd0} - entry_start;
-  assign backward_distance = (POS_W-5)'(entry_backward_room >> 5);
-
-  // lines from the head line of s + l up to the line of the readable pointer, less one
-  assign entry_forward_room = {readable_beat[POS_W-1:6], 6'd0} - entry_start - entry_length - POS_W'(1);
-  assign forward_distance = LINE_W'(entry_forward_room >> BYTE_W);
+  assign backward_distance = readable_beat - entry_head_q - (POS_W-5)'(1);
+  assign forward_distance = readable_beat[POS_W-1:BYTE_W] - entry_head_q[POS_W-1:BYTE_W] - LINE_W'(1);
 
   // line age of the forward history byte s + l - o
-  assign entry_age_room = {arrival_line, 6'h3f} - entry_start - entry_length + entry_offset;
-  assign entry_age = LINE_W'(entry_age_room >> BYTE_W);
+  assign entry_age = arrival_line - entry_line_q;
 
   // A written beat lies 1 to 4,080 beats below the readable pointer and an unwritten
   // one up to 15 beats above it, so the distance is split at the window in beats.
   // The step term covers a pointer that advances at this edge.
   always_comb begin
-    if (entry_forward) begin
+    if (entry_forward_q) begin
       entry_written = forward_distance < READ_THRESHOLD[POS_W-1:6]
                    || (readable_step && readable_beat[5] && forward_distance == '1);
     end else begin
@@ -213,15 +236,23 @@ module jmx_issue_slot
     end
   end
 
-  assign entry_old = entry_age >= EXPIRY_AGE || (arrival_line_step && entry_age == EXPIRY_AGE - LINE_W'(1));
+  assign entry_old = entry_aged_q || entry_age >= EXPIRY_AGE || (arrival_line_step && entry_age == EXPIRY_AGE - LINE_W'(1));
+
+  logic [SLOT_CONTEXTS-1:0] entry_select;
+
+  always_comb begin
+    for (int i = 0; i < SLOT_CONTEXTS; i++) begin
+      entry_select[i] = entry_index_q == CTX_IDX_W'(i);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOT_CONTEXTS; i++) begin
-      if (entry_write && entry_index == CTX_IDX_W'(i)) begin
-        forward_q[i] <= entry_forward;
-        head_beat_q[i] <= entry_head_beat;
-        hist_bank_q[i] <= entry_hist_bank;
-        forward_line_q[i] <= entry_forward_hist[POS_W-1:BYTE_W];
+      if (entry_write_q && entry_select[i]) begin
+        forward_q[i] <= entry_forward_q;
+        head_beat_q[i] <= entry_head_q;
+        hist_bank_q[i] <= entry_hist_bank_q;
+        forward_line_q[i] <= entry_line_q;
         written_q[i] <= entry_written;
         old_q[i] <= entry_old;
       end else begin
@@ -232,25 +263,41 @@ module jmx_issue_slot
   end
 
   // context state
+  logic [SLOT_CONTEXTS-1:0] take_onehot;
   logic [SLOT_CONTEXTS-1:0] set_waiting;
+  logic [SLOT_CONTEXTS-1:0] release_onehot;
   logic [SLOT_CONTEXTS-1:0] clear_flight;
+  logic [SLOT_CONTEXTS-1:0] kept;
+  logic                     has_free_q;
 
+  // a finished extension writes nothing back and leaves flight at once
   always_comb begin
     for (int i = 0; i < SLOT_CONTEXTS; i++) begin
-      set_waiting[i] = entry_write && entry_index == CTX_IDX_W'(i);
-      clear_flight[i] = update_valid && update_index == CTX_IDX_W'(i);
+      release_onehot[i] = update_valid && !update_write && update_index == CTX_IDX_W'(i);
     end
   end
+
+  assign take_onehot = free_onehot & {SLOT_CONTEXTS{take}};
+  assign set_waiting = entry_select & {SLOT_CONTEXTS{entry_write_q}};
+  assign clear_flight = set_waiting | release_onehot;
+
+  // A grant moves a context from waiting to in flight, so the contexts kept in the
+  // next cycle are found without it. The take only selects at the end.
+  assign kept = (waiting_q & ~expire_onehot) | set_waiting | (flight_q & ~clear_flight);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting_q <= '0;
       flight_q <= '0;
+      has_free_q <= 1'b1;
     end else begin
       waiting_q <= (waiting_q & ~grant & ~expire_onehot) | set_waiting;
-      flight_q <= (flight_q | grant) & ~clear_flight;
+      flight_q <= (flight_q | grant | take_onehot) & ~clear_flight;
+      has_free_q <= take ? ~&(kept | free_onehot) : ~&kept;
     end
   end
+
+  assign can_take = has_free_q & ~update_write;
 
   // grant register and store read
   logic [SLOT_CONTEXTS-1:0] grant_q;
@@ -266,14 +313,26 @@ module jmx_issue_slot
       read_valid_q <= 1'b0;
     end else begin
       grant_q <= grant;
-      grant_valid_q <= |grant;
+      grant_valid_q <= grant_any;
       read_valid_q <= grant_valid_q;
+    end
+  end
+
+  // head beat of the granted context
+  logic [POS_W-1:5] grant_head;
+  logic [POS_W-1:5] read_head_q;
+
+  always_comb begin
+    grant_head = '0;
+    for (int i = 0; i < SLOT_CONTEXTS; i++) begin
+      grant_head = grant_head | (head_beat_q[i] & {(POS_W-5){grant_q[i]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (grant_valid_q) begin
       read_index_q <= grant_index;
+      read_head_q <= grant_head;
     end
   end
 
@@ -290,14 +349,17 @@ module jmx_issue_slot
     .read_enable (grant_valid_q),
     .read_index  (grant_index),
     .read_data   (step_context),
-    .write_enable(entry_write),
-    .write_index (entry_index),
-    .write_data  (entry_context)
+    .write_enable(store_write),
+    .write_index (store_index),
+    .write_data  (store_context)
   );
 
   assign granted = grant_q;
+  assign granted_valid = grant_valid_q;
+  assign ready_next = ready_d;
   assign step_valid = read_valid_q;
   assign step_index = read_index_q;
+  assign step_head = read_head_q;
 
   // checks
   always_ff @(posedge clk) begin
@@ -306,8 +368,14 @@ module jmx_issue_slot
         else $error("context granted while not waiting");
       assert ((grant & (grant - 1)) == '0)
         else $error("more than one context granted in a slot");
+      assert (grant_any == |grant)
+        else $error("grant flag differs from the grant");
       assert (!(update_write && take))
         else $error("new context and update on one store write port");
+      assert (has_free_q == |(~waiting_q & ~flight_q))
+        else $error("free flag differs from the context state");
+      assert ((waiting_q & flight_q) == '0)
+        else $error("context both waiting and in flight");
       assert (!(take && !can_take))
         else $error("new context taken without a free context");
     end

@@ -7,17 +7,21 @@ module jmx_step_pipeline
   // context read from the store
   input  logic                          step_valid,
   input  logic [CTX_IDX_W-1:0]          step_index,
+  input  logic [POS_W-1:5]              step_head,
   input  context_t                      step_context,
 
-  // grant snapshot, aligned to the limit stage
+  // grant snapshot, aligned to the limit stage, and its arrival pointer one
+  // cycle earlier for the address stage
+  input  logic [POS_W-1:0]              arrival_early,
   input  logic [POS_W-1:0]              arrival,
+  input  logic [POS_W-1:RUN_W]          arrival_upper_less,
   input  logic [POS_W-1:0]              valid_length,
   input  logic [LEN_W-1:0]              max_length,
   input  logic [LEN_W-1:0]              min_length,
 
   // head request
   output logic                          head_valid,
-  output logic [POS_W-1:0]              head_pos,
+  output logic [POS_W-1:BYTE_W]         head_line,
 
   // history request and lane control
   output logic                          hist_valid,
@@ -47,19 +51,46 @@ module jmx_step_pipeline
     return (a < b) ? a : b;
   endfunction
 
-  // head byte, the only position needed in the cycle of the store read
+  // The head beat comes from the ready table, so the store data adds only the
+  // byte within the beat in the cycle of the store read.
+  logic [4:0]       head_byte;
   logic [POS_W-1:0] head_comb;
 
-  assign head_comb = step_context.forward ? step_context.start + POS_W'(step_context.length)
-                                          : step_context.start - POS_W'(1);
+  assign head_byte = step_context.forward ? step_context.start[4:0] + step_context.length[4:0]
+                                          : step_context.start[4:0] - 5'd1;
+  assign head_comb = {step_head, head_byte};
 
   assign head_valid = step_valid;
-  assign head_pos = head_comb;
+  assign head_line = step_head[POS_W-1:BYTE_W];
 
   logic                 address_valid_q;
   logic [CTX_IDX_W-1:0] address_index_q;
   context_t             address_context_q;
   logic [POS_W-1:0]     address_head_q;
+  logic [POS_W-1:0]     address_age_sum_q;
+  logic [POS_W-1:0]     address_age_carry_q;
+
+  // The age of the forward history byte, arrival - s - l + o, is reduced to two
+  // terms by carry-save adders in the cycle of the store read, which leaves one
+  // carry chain for the limit stage. The two constant ones of the negations fill
+  // the free low bits of the carry terms.
+  logic [POS_W-1:0] age_first_sum;
+  logic [POS_W-1:0] age_first_carry;
+  logic [POS_W-1:0] age_sum;
+  logic [POS_W-1:0] age_carry;
+  logic [POS_W-1:0] negated_start;
+  logic [POS_W-1:0] negated_length;
+
+  assign negated_start = ~step_context.start;
+  assign negated_length = ~POS_W'(step_context.length);
+  assign age_first_sum = arrival_early ^ negated_start ^ negated_length;
+  assign age_first_carry = {(arrival_early[POS_W-2:0] & negated_start[POS_W-2:0])
+                          | (arrival_early[POS_W-2:0] & negated_length[POS_W-2:0])
+                          | (negated_start[POS_W-2:0] & negated_length[POS_W-2:0]), 1'b1};
+  assign age_sum = age_first_sum ^ age_first_carry ^ step_context.offset;
+  assign age_carry = {(age_first_sum[POS_W-2:0] & age_first_carry[POS_W-2:0])
+                    | (age_first_sum[POS_W-2:0] & step_context.offset[POS_W-2:0])
+                    | (age_first_carry[POS_W-2:0] & step_context.offset[POS_W-2:0]), 1'b1};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -74,25 +105,37 @@ module jmx_step_pipeline
       address_index_q <= step_index;
       address_context_q <= step_context;
       address_head_q <= head_comb;
+      address_age_sum_q <= age_sum;
+      address_age_carry_q <= age_carry;
     end
   end
 
-  // history byte, head line, length and arrival limits, age of the forward history byte
+  // history byte, both line limits, length and arrival limits, age of the
+  // forward history byte
   logic [POS_W-1:0]   hist_comb;
+  logic [BYTE_W-1:0]  hist_byte;
   logic [RUN_W-1:0]   head_limit;
+  logic [RUN_W-1:0]   hist_limit;
+  logic [RUN_W-1:0]   line_limit;
   logic [RUN_W-1:0]   length_limit;
   logic [RUN_W-1:0]   arrival_limit;
   logic [RUN_W-1:0]   match_need;
   logic [LEN_W:0]     length_room;
   logic [LEN_W:0]     match_room;
-  logic [POS_W-1:0]   arrival_room;
+  logic [RUN_W:0]     arrival_low;
+  logic               arrival_near;
   logic [POS_W-1:0]   age;
   logic [POS_W+1:0]   valid_less_length;
 
   assign hist_comb = address_head_q - address_context_q.offset;
 
+  // the line limits need only the byte within the line
+  assign hist_byte = address_head_q[BYTE_W-1:0] - address_context_q.offset[BYTE_W-1:0];
   assign head_limit = address_context_q.forward ? RUN_W'(LINE_BYTES) - RUN_W'(address_head_q[BYTE_W-1:0])
                                                 : RUN_W'(address_head_q[BYTE_W-1:0]) + RUN_W'(1);
+  assign hist_limit = address_context_q.forward ? RUN_W'(LINE_BYTES) - RUN_W'(hist_byte)
+                                                : RUN_W'(hist_byte) + RUN_W'(1);
+  assign line_limit = lower_limit(head_limit, hist_limit);
 
   assign length_room = {1'b0, max_length} - {1'b0, address_context_q.length};
   assign length_limit = length_room[LEN_W] || length_room == '0 ? '0
@@ -105,17 +148,21 @@ module jmx_step_pipeline
                     : |match_room[LEN_W-1:RUN_W] ? LIMIT_MAX
                     : match_room[RUN_W-1:0];
 
-  assign arrival_room = arrival - address_head_q;
-  assign arrival_limit = |arrival_room[POS_W-1:RUN_W] ? LIMIT_MAX : arrival_room[RUN_W-1:0];
+  // Bytes from the head up to the arrival pointer, clamped to 127. The upper bits
+  // are compared rather than subtracted, against the pointer and the pointer less one.
+  assign arrival_low = {1'b0, arrival[RUN_W-1:0]} - {1'b0, address_head_q[RUN_W-1:0]};
+  assign arrival_near = arrival_low[RUN_W] ? address_head_q[POS_W-1:RUN_W] == arrival_upper_less
+                                           : address_head_q[POS_W-1:RUN_W] == arrival[POS_W-1:RUN_W];
+  assign arrival_limit = arrival_near ? arrival_low[RUN_W-1:0] : LIMIT_MAX;
 
-  assign age = arrival - address_context_q.start - POS_W'(address_context_q.length) + address_context_q.offset;
+  assign age = address_age_sum_q + address_age_carry_q;
   assign valid_less_length = (POS_W+2)'(valid_length) - (POS_W+2)'(address_context_q.length);
 
   logic                 limit_valid_q;
   logic [CTX_IDX_W-1:0] limit_index_q;
   context_t             limit_context_q;
   logic [POS_W-1:0]     limit_hist_q;
-  logic [RUN_W-1:0]     limit_head_q;
+  logic [RUN_W-1:0]     limit_line_q;
   logic [RUN_W-1:0]     limit_length_q;
   logic [RUN_W-1:0]     limit_arrival_q;
   logic [RUN_W-1:0]     limit_need_q;
@@ -135,7 +182,7 @@ module jmx_step_pipeline
       limit_index_q <= address_index_q;
       limit_context_q <= address_context_q;
       limit_hist_q <= hist_comb;
-      limit_head_q <= head_limit;
+      limit_line_q <= line_limit;
       limit_length_q <= length_limit;
       limit_arrival_q <= arrival_limit;
       limit_need_q <= match_need;
@@ -144,42 +191,24 @@ module jmx_step_pipeline
     end
   end
 
-  // history line and window limits, and the lower of the limits that end a phase
-  logic [RUN_W-1:0]   hist_limit;
+  // window limit, then the limit of the phase end that applies
   logic [POS_W+1:0]   window_room;
   logic [RUN_W-1:0]   window_limit;
-  logic [RUN_W-1:0]   line_limit;
   logic [RUN_W-1:0]   outer_limit;
-  logic               length_first;
-  logic [RUN_W-1:0]   other_limit;
-
-  assign hist_limit = limit_context_q.forward ? RUN_W'(LINE_BYTES) - RUN_W'(limit_hist_q[BYTE_W-1:0])
-                                              : RUN_W'(limit_hist_q[BYTE_W-1:0]) + RUN_W'(1);
 
   assign window_room = limit_valid_less_length_q - (POS_W+2)'(limit_age_q);
   assign window_limit = window_room[POS_W+1] ? '0
                       : |window_room[POS_W:RUN_W] ? LIMIT_MAX
                       : window_room[RUN_W-1:0];
-
-  // the window is compared with the length limit in its own sum, beside the clamp
-  logic [POS_W+1:0] window_past_length;
-  logic             length_first_backward;
-
-  assign window_past_length = limit_valid_less_length_q - (POS_W+2)'(limit_age_q) - (POS_W+2)'(limit_length_q);
-  assign length_first_backward = ~window_past_length[POS_W+1] || limit_length_q == '0;
-
-  assign line_limit = lower_limit(limit_head_q, hist_limit);
   assign outer_limit = limit_context_q.forward ? limit_arrival_q : window_limit;
-  assign length_first = limit_context_q.forward ? limit_length_q <= limit_arrival_q : length_first_backward;
-  assign other_limit = length_first ? limit_length_q : outer_limit;
 
   logic                 count_valid_q;
   logic [CTX_IDX_W-1:0] count_index_q;
   context_t             count_context_q;
   logic [POS_W-1:0]     count_hist_q;
   logic [RUN_W-1:0]     count_line_q;
-  logic [RUN_W-1:0]     count_other_q;
-  logic                 count_length_first_q;
+  logic [RUN_W-1:0]     count_length_q;
+  logic [RUN_W-1:0]     count_outer_q;
   logic [RUN_W-1:0]     count_need_q;
 
   always_ff @(posedge clk) begin
@@ -195,21 +224,24 @@ module jmx_step_pipeline
       count_index_q <= limit_index_q;
       count_context_q <= limit_context_q;
       count_hist_q <= limit_hist_q;
-      count_line_q <= line_limit;
-      count_other_q <= other_limit;
-      count_length_first_q <= length_first;
+      count_line_q <= limit_line_q;
+      count_length_q <= limit_length_q;
+      count_outer_q <= outer_limit;
       count_need_q <= limit_need_q;
     end
   end
 
-  // byte count and the limit that set it
+  // Byte count and the limit that set it, from three compares side by side. A
+  // tie between the length limit and the outer limit goes to the length limit.
   logic             line_alone;
+  logic             length_first;
   logic [RUN_W-1:0] count;
   logic             length_hit;
 
-  assign line_alone = count_line_q < count_other_q;
-  assign count = line_alone ? count_line_q : count_other_q;
-  assign length_hit = ~line_alone & count_length_first_q;
+  assign line_alone = count_line_q < count_length_q && count_line_q < count_outer_q;
+  assign length_first = count_length_q <= count_outer_q;
+  assign count = line_alone ? count_line_q : length_first ? count_length_q : count_outer_q;
+  assign length_hit = ~line_alone & length_first;
 
   assign hist_valid = count_valid_q;
   assign hist_pos = count_hist_q;
@@ -301,7 +333,16 @@ module jmx_step_pipeline
   end
 
   // checks
+  logic [POS_W-1:0] head_check;
+
+  assign head_check = step_context.forward ? step_context.start + POS_W'(step_context.length)
+                                           : step_context.start - POS_W'(1);
+
   always_ff @(posedge clk) begin
+    if (rst_n && step_valid) begin
+      assert (head_check == head_comb)
+        else $error("head beat of the ready table differs from the stored context");
+    end
     if (rst_n && return_valid) begin
       assert (result_valid[return_bank])
         else $error("no lane result for a step in its update cycle");
