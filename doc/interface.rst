@@ -186,7 +186,7 @@ One that is shorter is dropped and counted in ``SHORT_DROPPED``.
 
 A context expires when the line that holds its forward history byte (``start + length - offset``) is at least 2,038 lines older than the line of the arrival pointer.
 An expired context is ended, gives no match and is counted in ``EXPIRED``.
-Expiry is judged while the context waits and when it returns from a step, before it can be granted again, so an expired position never passes for a recent one.
+Expiry is judged while an accepted candidate waits in the input queue, while the context waits and when it returns from a step, before it can be granted again, so an expired position never passes for a recent one.
 
 Every accepted candidate ends exactly once, as a match, a short drop or an expiry.
 Matches leave in completion order, which is not the order of the candidates.

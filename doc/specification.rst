@@ -231,21 +231,24 @@ An action in cycle X is clocked by the edge that ends X.
    * - cycle
      - place
      - action
+   * - G-1
+     - hub
+     - eligibility flags computed, and the slot that leads in G picks its first and second choice with their banks
    * - G
      - hub
-     - the slot grants a ready context on its bus and reserves the head bank for G+4 and the history bank for G+7
+     - the leader grants its first choice, or its second if its own grant of G-1 took the first, the follower grants a context that avoids the leader's banks, and each grant reserves its head bank for G+4 and its history bank for G+7
    * - G+1
      - hub
-     - context read from the store of the slot
+     - context read from the store of the slot, head line read from the ready table
    * - G+2
      - hub
-     - head and history positions computed, head request registered
+     - head request registered from the ready table, read data registered with the age in carry-save form
    * - G+3
      - spine, hub
-     - head request crosses to the ``hrd_`` port registers of the head bank, head line, length and arrival limits computed
+     - head request crosses to the ``hrd_`` port registers of the head bank, history position, both line limits, length and arrival limits and the age computed
    * - G+4
      - partition, hub
-     - head bank SRAM read, history line and window limits computed
+     - head bank SRAM read, window limit computed
    * - G+5
      - partition, hub
      - head line loaded into the ``line_`` registers, byte count chosen and history request registered
@@ -272,7 +275,10 @@ An action in cycle X is clocked by the edge that ends X.
      - context updated and registered
    * - G+13
      - hub
-     - context written back to its store and its ready table entry loaded, a finished extension queued as a match or dropped
+     - context written back to its store, its ready table entry registered, a finished extension queued as a match or dropped
+   * - G+14
+     - hub
+     - ready table entry judged against the pointers and loaded
 
 The head read in G+4 and the history read in G+7 are three cycles apart, which is the time the head line takes to reach the lane through the line registers, the hub and the taps.
 The history line therefore meets the head line in the lane without being stored, and a step whose two lines share a bank needs no special case.
@@ -281,8 +287,8 @@ A step spans 13 cycles from its context read in G+1 to its context write in G+13
 The three spare cycles are kept for spine stations that timing may call for later.
 Each such station adds one cycle to the loop and ``NBUS`` steps in flight, and one cycle to the write delay if it lies on the step path ahead of the history read.
 
-A context is waiting again from G+14, its flags are computed in that cycle, and it can be granted again in G+15.
-A slot therefore needs 15 contexts to grant in each cycle, and 18 with three added stations.
+A context is waiting again from G+15, its flags are computed in that cycle, and it can be granted again in G+16.
+A slot therefore needs 16 contexts to grant in each cycle, and 19 with three added stations.
 Each slot holds 32, so that it still finds a context with free banks while about half of its contexts wait for banks, for writes or for bytes still in the write path.
 
 Issue and allocation
