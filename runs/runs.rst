@@ -60,3 +60,23 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top placement
+   * - hub-estimate-1
+     - jmx_hub alone
+     - global placement, repair
+     - -132
+     - -7,200
+     - not run
+     - not run
+     - not run
+     - not kept
+     - Top placement
+   * - hub-estimate-2
+     - jmx_hub alone
+     - global placement, repair
+     - +0.25
+     - 0
+     - not run
+     - not run
+     - not run
+     - not kept
+     - Top placement

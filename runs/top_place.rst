@@ -28,3 +28,37 @@ top-synth-2
 
 The top was synthesized again on the RTL of commit 3556bb1: 40,983 cells, of which 11,453 flops, 191 clock gates and 32 lockup latches, with the eight partitions and the two context stores counted as cells.
 Its placement had not finished when this record was written, so its timing is not reported here.
+
+hub-estimate-1 and hub-estimate-2
+---------------------------------
+
+Both placed the hub alone, on a die of about 98 um by 98 um, with global placement and timing repair at SS, 853 ps, 26 ps of uncertainty, the 5% derate, ideal clocks and 400 ps on every port, since each port crosses the spine.
+They leave out the spine wires, the clock tree, routing, hold and the real port budgets, so they are estimates.
+hub-estimate-1 was the hub of commit 3556bb1 and hub-estimate-2 the restructured hub of commit d0fa48b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - hub-estimate-1
+     - hub-estimate-2
+   * - WNS before repair (ps)
+     - -293
+     - -152
+   * - WNS after repair (ps)
+     - -132
+     - +0.25
+   * - TNS after repair (ps)
+     - -7,200
+     - 0
+   * - WNS after repair at a 750 ps check period (ps)
+     - not run
+     - -56
+   * - cells before repair
+     - 22,334
+     - 27,434
+   * - SLVT share after repair
+     - 20%
+     - 17%
+
+The longest paths left are the pre-pick of G-1, at about 20 cells: the bank table into the bank registers, the previous grant through the next priority mask, and the reservation wheel through the next ready flags into the pick.

@@ -12,7 +12,8 @@ The picture shows the placed partition (run part-place-2): the four SRAMs in two
 
 This is the trial netlist at full size: RTL of both levels, the reference model and testbench, constraints for both modes, and the flow through placement of both levels.
 Nothing is signed off.
-The partition meets timing at placement, and the top does not yet.
+The partition meets timing at placement.
+The top's only placement (run top-place-1) was of an earlier hub and missed by 631 ps in the hub's grant and update paths; the hub has since been restructured and meets 853 ps in a placement of its own, but the top has not been placed again.
 The clock trees, scan chain stitching, routing, GDS and the full sign-off runs are not done.
 
 Figures name the run under `runs/` that made them and the commit whose sources it used.
@@ -25,6 +26,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint` | b526e93 | met |
 | partition placed setup slack, SS | at least -43 ps | +33.2 ps, TNS 0 | part-place-2 | a8fdbb8 | met |
 | top placed setup slack, SS | at least -43 ps | -630.8 ps, TNS -423,559 ps | top-place-1 | between 1ca3d6c and 3556bb1 | open |
+| hub alone, placed and repaired, SS | at least -43 ps | +0.25 ps, TNS 0 (about -56 ps at a 750 ps check period); an estimate without spine wires or the top's ports | hub-estimate-2 | d0fa48b | estimate only, the top is not placed with this hub yet |
 | partition utilization | 52% | 51.99% on the scan netlist, 53.7% placed | part-place-2 | a8fdbb8 | met |
 | partition outline | 2:1 | 88.668 x 177.336 um | part-place-2 | a8fdbb8 | met |
 | partition pins on the spine-facing edge, macro columns, M6 reservation, scan flops | floorplan rules | 9 of 9 checks pass | part-place-2, `make jmx_part-check` | a8fdbb8 | met |
@@ -49,6 +51,7 @@ Counted by Yosys after the flow's synthesis, before scan-flop replacement, at `N
 
 These counts are of the RTL at commit 3556bb1, from the runs part-place-2 and top-synth-2; the top's first synthesis, of an earlier hub, gave 39,899.
 The total is 7.0% under the estimate of 178,000.
+The restructured hub of commit d0fa48b adds about 5,100 cells (run hub-estimate-2, before repair), which would bring the total to about 170,600; the top has not been synthesized with it yet.
 At `NBUS` = 3 the partition synthesizes to 16,067 cells, and the top's own logic grows by about 5,100 cells in a generic synthesis of its units, which gives about 174,600 in all, an estimate.
 `NBUS` = 3 would therefore come nearer the estimate, but it needs the third issue source and its update buffers (review row R5), which are not built, so this trial netlist keeps `NBUS` = 2.
 The choice is open in `signoff/pending` (`cell_count`).
