@@ -10,13 +10,14 @@ TOP_ORFS = mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && \
     WORK_HOME=$(TOP_WORK)
 
 # partition abstract
-# Made from the placed partition in a work folder of its own, one corner per
-# session, from constraints without the driving cells, which would otherwise
-# count the clock port's driver into every arc of the views. Before its own
-# tree is built, the partition's clock net is one unbuffered net, and the
-# views read its 3 ns as clock insertion delay, which the top's tree builder
-# then matched with a chain of 120 delay buffers. The views therefore get a
-# clock tree path of 0 until the abstract comes from a partition with a tree.
+# Made from the placed partition in a work folder of its own, one session a
+# corner (slow, fast, and the typical view that sign-off reads), from
+# constraints without driving cells, which would otherwise count the clock
+# port's driver into every arc. The placed partition's clock is still one
+# unbuffered net, whose 3 ns the views report as clock insertion delay, and
+# the top's tree builder matched it with 120 delay buffers. The views
+# therefore carry a clock tree path of 0 until the abstract comes from a
+# partition with its tree.
 PART_ABSTRACT = $(TOP_WORK)/abstract
 ABSTRACT_WORK = $(TOP_WORK)/abstract_flow
 ABSTRACT_RESULTS = $(ABSTRACT_WORK)/results/asap7/jmx_part/base
@@ -35,7 +36,9 @@ $(PART_ABSTRACT)/jmx_part.lef: $(wildcard $(PART_RESULTS)/3_place.odb $(PART_RES
 	grep -v '^set_driving_cell' $(PART_RESULTS)/3_place.sdc > $(ABSTRACT_RESULTS)/3_place.sdc
 	$(ABSTRACT_ORFS) CORNERS=slow do-generate_abstract
 	$(ABSTRACT_ORFS) CORNERS=fast do-generate_abstract
-	for corner in slow fast; do \
+	$(ABSTRACT_ORFS) CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  do-generate_abstract
+	for corner in slow fast typical; do \
 	  awk '/timing_type : (min|max)_clock_tree_path;/ {zero = 2} \
 	       zero && /values\(/ {sub(/values\("[^"]*"\)/, "values(\"0.0\")"); zero--} {print}' \
 	    $(ABSTRACT_RESULTS)/jmx_part_$$corner.lib > $(PART_ABSTRACT)/jmx_part_$$corner.lib; \

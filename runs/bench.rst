@@ -52,3 +52,28 @@ The model now allows such an end only where the packet port stood at most 8 beat
 The limits run offers six window-edge candidates one at a time, so that both slots get them.
 A hand-made copy of the mutant, applied to both step pipelines, fails the limits run twice, and the design passes all twelve runs.
 The mutant check has not been run again since.
+
+mutants-2
+---------
+
+The CI dry run on the restructured hub (commit d0fa48b) passed both bars again, at 27 of 30 (90%) and 17 of 20 (85%), in 734 s, with six survivors.
+Three are the ones already answered above (the SRAM select's ``scan_en`` term, the station's bus-busy chain and the lane's result register), and one is again a round-robin pick, which only reorders grants.
+Two are new and have no better test yet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - survivor
+     - state
+   * - ``jmx_cand_fifo``: the old flag of a queued candidate set on every push
+     - Open. No run keeps candidates in the input queue while a window of arrivals passes, so no run shows a queued candidate expiring.
+   * - ``jmx_issue_slot``: the load of a ready-table entry's forward bit inverted
+     - Open. A wrong forward bit changes only which rule makes a waiting context eligible, and the two rules differ only for a forward context whose head line is still being written; no run has yet shown that case failing.
+
+Both need a directed run, and both are listed as weaknesses of the bench until they have one.
+
+bench-3
+-------
+
+On the restructured hub (commit d0fa48b) all twelve runs pass, with ``FIGURE step_rate_pct 99.0`` on the workload and ``97.8`` on the early-candidate run, in ``scripts/bench.sh`` and in the sign-off command's bench check of the CI dry run.

@@ -27,7 +27,7 @@ model = ["model/fakeram_256x128.sv"]
 name = "jmx_part"
 lef = "build/jmx_top/abstract/jmx_part.lef"
 gds = "build/jmx_part/results/asap7/jmx_part/base/6_final.gds"
-lib = { slow = "build/jmx_top/abstract/jmx_part_slow.lib", fast = "build/jmx_top/abstract/jmx_part_fast.lib" }
+lib = { slow = "build/jmx_top/abstract/jmx_part_slow.lib", typical = "build/jmx_top/abstract/jmx_part_typical.lib", fast = "build/jmx_top/abstract/jmx_part_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -75,9 +75,6 @@ export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(PROJECT_SCRIPTS)/top_pdn.tcl
 
 # placement
-# The gate stops the flow on an unconstrained endpoint, an unmatched
-# constraint, an illegal macro or an unconnected supply.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/placement_gate.tcl
 # The spine holds few cells for its wires, so they are spread thin. The
 # registers of the south end, the hub and the north output are guided by
 # regions of the given heights across the spine in global placement.

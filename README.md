@@ -20,9 +20,9 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 
 | target | limit | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
-| bench step rate | at least 75% | 98.9% (workload), 98.0% (early candidates) | bench-2, sign-off function check | a6497dd | met |
-| testbench | 12 runs pass | 12 of 12 pass | bench-2 | a6497dd | met |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | mutants-1 | 3556bb1 | met, six survivors answered in the bench record |
+| bench step rate | at least 75% | 99.0% (workload), 97.8% (early candidates) | bench-3, sign-off function check | d0fa48b | met |
+| testbench | 12 runs pass | 12 of 12 pass | bench-3 | d0fa48b | met |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | mutants-2 | d0fa48b | met; two survivors still need a directed run (bench record) |
 | lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint` | b526e93 | met |
 | partition placed setup slack, SS | at least -43 ps | +33.2 ps, TNS 0 | part-place-2 | a8fdbb8 | met |
 | top placed setup slack, SS | at least -43 ps | -630.8 ps, TNS -423,559 ps | top-place-1 | between 1ca3d6c and 3556bb1 | open |
