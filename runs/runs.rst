@@ -50,15 +50,15 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top placement
-   * - top-synth-2
+   * - top-place-2
      - jmx_top
-     - synthesis, 40,983 cells
+     - detailed placement
+     - -880.8
+     - -860,644
+     - +0.29
      - not run
      - not run
-     - not run
-     - not run
-     - not run
-     - not kept
+     - 10,500
      - Top placement
    * - hub-estimate-1
      - jmx_hub alone

@@ -23,11 +23,22 @@ The fix is in the RTL and not yet in a placed run: pick the leading slot a cycle
 
 Not run: the clock tree, the global route and its congestion map, and hold.
 
-top-synth-2
+top-place-2
 -----------
 
-The top was synthesized again on the RTL of commit 3556bb1: 40,983 cells, of which 11,453 flops, 191 clock gates and 32 lockup latches, with the eight partitions and the two context stores counted as cells.
-Its placement had not finished when this record was written, so its timing is not reported here.
+The top was synthesized and placed again on the RTL of commit 3556bb1: 40,983 cells at synthesis, of which 11,453 flops, 191 clock gates and 32 lockup latches, with the eight partitions and the two context stores counted as cells.
+Placement ended with 66,333 cells of the top, 28,094 of them buffers, and missed further::
+
+    worst slack max -880.76
+    tns max -860644.25
+    worst slack min 0.29
+
+    u_hub.u_cand_fifo.offset_q[183]/D          -880.76 (VIOLATED)
+    u_hub.g_slot[0].u_slot.written_q[1]/D      -822.47 (VIOLATED)
+    u_hub.g_slot[0].u_slot.old_q[1]/D          -813.13 (VIOLATED)
+
+The candidate queue had grown from 4 to 12 entries in that commit, and taking a candidate into a free context, with the flags of its new ready-table entry, became the worst path.
+The restructured hub of commit d0fa48b registers a new entry before judging it and watches each queued candidate's line, which is what hub-estimate-2 measured.
 
 hub-estimate-1 and hub-estimate-2
 ---------------------------------

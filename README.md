@@ -13,7 +13,7 @@ The picture shows the placed partition (run part-place-2): the four SRAMs in two
 This is the trial netlist at full size: RTL of both levels, the reference model and testbench, constraints for both modes, and the flow through placement of both levels.
 Nothing is signed off.
 The partition meets timing at placement.
-The top's only placement (run top-place-1) was of an earlier hub and missed by 631 ps in the hub's grant and update paths; the hub has since been restructured and meets 853 ps in a placement of its own, but the top has not been placed again.
+The top's placements (runs top-place-1 and top-place-2) were of earlier hubs and missed by 631 and 881 ps in the hub's grant, candidate-take and update paths; the hub has since been restructured and meets 853 ps in a placement of its own, but the top has not been placed with it.
 The clock trees, scan chain stitching, routing, GDS and the full sign-off runs are not done.
 
 Figures name the run under `runs/` that made them and the commit whose sources it used.
@@ -25,13 +25,13 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | mutants-2 | d0fa48b | met; two survivors still need a directed run (bench record) |
 | lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint` | b526e93 | met |
 | partition placed setup slack, SS | at least -43 ps | +33.2 ps, TNS 0 | part-place-2 | a8fdbb8 | met |
-| top placed setup slack, SS | at least -43 ps | -630.8 ps, TNS -423,559 ps | top-place-1 | between 1ca3d6c and 3556bb1 | open |
+| top placed setup slack, SS | at least -43 ps | -880.8 ps, TNS -860,644 ps (-630.8 ps in top-place-1, an earlier hub) | top-place-2 | 3556bb1 | open |
 | hub alone, placed and repaired, SS | at least -43 ps | +0.25 ps, TNS 0 (about -56 ps at a 750 ps check period); an estimate without spine wires or the top's ports | hub-estimate-2 | d0fa48b | estimate only, the top is not placed with this hub yet |
 | partition utilization | 52% | 51.99% on the scan netlist, 53.7% placed | part-place-2 | a8fdbb8 | met |
 | partition outline | 2:1 | 88.668 x 177.336 um | part-place-2 | a8fdbb8 | met |
 | partition pins on the spine-facing edge, macro columns, M6 reservation, scan flops | floorplan rules | 9 of 9 checks pass | part-place-2, `make jmx_part-check` | a8fdbb8 | met |
 | SLVT share | at most 32% | 0% in the placed partition | part-place-2 | a8fdbb8 | met for the partition, top not measured |
-| cells | about 178,000 | 165,479 at synthesis (7.0% under) | part-place-2, top-synth-2 | 3556bb1 | open, see below |
+| cells | about 178,000 | 165,479 at synthesis (7.0% under) | part-place-2, top-place-2 | 3556bb1 | open, see below |
 | `signoff run --early` | PARTIAL, no failure | partition: lock, placement, sdc, constrained, exceptions pass; top: lock, sdc, constrained, exceptions pass | CI dry run | b526e93 | met |
 | top global route overflow (spine width) | 0 | not run | | | open |
 | insertion delay, skew, published latency, hold buffers | 595/714 ps, 100 ps, 20 ps, under 10% | not run, no clock tree yet | | | open |
@@ -49,7 +49,7 @@ Counted by Yosys after the flow's synthesis, before scan-flop replacement, at `N
 | `jmx_top`, its own logic | 40,975 | 11,453 | 2 |
 | total | 165,479 | 35,381 | 34 |
 
-These counts are of the RTL at commit 3556bb1, from the runs part-place-2 and top-synth-2; the top's first synthesis, of an earlier hub, gave 39,899.
+These counts are of the RTL at commit 3556bb1, from the runs part-place-2 and top-place-2; the top's first synthesis, of an earlier hub, gave 39,899.
 The total is 7.0% under the estimate of 178,000.
 The restructured hub of commit d0fa48b adds about 5,100 cells (run hub-estimate-2, before repair), which would bring the total to about 170,600; the top has not been synthesized with it yet.
 At `NBUS` = 3 the partition synthesizes to 16,067 cells, and the top's own logic grows by about 5,100 cells in a generic synthesis of its units, which gives about 174,600 in all, an estimate.
