@@ -32,7 +32,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | partition pins on the spine-facing edge, macro columns, M6 reservation, scan flops | floorplan rules | 9 of 9 checks pass | part-place-2, `make jmx_part-check` | a8fdbb8 | met |
 | SLVT share | at most 32% | 0% in the placed partition | part-place-2 | a8fdbb8 | met for the partition, top not measured |
 | cells | about 178,000 | 165,479 at synthesis (7.0% under) | part-place-2, top-place-2 | 3556bb1 | open, see below |
-| `signoff run --early` | PARTIAL, no failure | partition: lock, placement, sdc, constrained, exceptions pass; top: lock, sdc, constrained, exceptions pass | CI dry run | b526e93 | met |
+| `signoff run --early` | PARTIAL, nothing open | partition: lock, placement, sdc, constrained, exceptions pass; top: lock, sdc, exceptions pass, constrained open on the 32 lockup latches after the unstitched partition chains | CI dry runs | 9c90ef1 | met for the partition, open for the top |
 | top global route overflow (spine width) | 0 | not run | | | open |
 | insertion delay, skew, published latency, hold buffers | 595/714 ps, 100 ps, 20 ps, under 10% | not run, no clock tree yet | | | open |
 | flat setup and hold, both modes, SS and FF | met | not run | | | open |
