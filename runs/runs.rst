@@ -80,3 +80,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top placement
+   * - top-place-3
+     - jmx_top
+     - detailed placement, no repair
+     - -972.1
+     - -479,659
+     - +0.27
+     - not run
+     - not run
+     - 12,217
+     - Top placement

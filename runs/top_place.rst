@@ -73,3 +73,24 @@ hub-estimate-1 was the hub of commit 3556bb1 and hub-estimate-2 the restructured
      - 17%
 
 The longest paths left are the pre-pick of G-1, at about 20 cells: the bank table into the bank registers, the previous grant through the next priority mask, and the reservation wheel through the next ready flags into the pick.
+
+top-place-3
+-----------
+
+The top was synthesized and placed on the restructured hub of commit d0fa48b: 45,864 cells at synthesis, of which 12,276 flops, 195 clock gates and 32 lockup latches, with the partitions and the context stores counted as cells.
+Detailed placement ended with 76,623 cells of the top, 34,068 of them buffers, and no timing repair, which the flow runs only after the clock tree::
+
+    worst slack max -972.09
+    tns max -479658.88
+    worst slack min 0.27
+
+    u_hub.g_slot[1].u_slot.waiting_q[19]/D     -972.09 (VIOLATED)
+    u_hub.g_slot[1].u_slot.flight_q[30]/D      -970.60 (VIOLATED)
+    u_hub.u_allocator.g_two_bus.lead_banks_q[10]/D   -939.35 (VIOLATED)
+
+Every one of the worst paths starts at the leader's bank registers of the pre-pick, compares them with the banks of all 32 contexts of the following slot, picks among the survivors and updates that slot's ready table: about 20 logic cells, 12 placement buffers and several wire buffers of 70 to 100 ps, with the hub's cells spread over some 100 um by 100 um at the spine's placement density of 0.35.
+The same hub had reached +0.25 ps in a placement of its own (hub-estimate-2), after timing repair and on a compact die, so that estimate did not represent the top.
+The clock tree step ran on this placement without repair and gave -1,555 ps of setup and -1,421 ps of hold, the latter from ``clk`` into the ``clk_axi`` registers, whose tree was not yet balanced to ``clk``.
+Two global routes of that database were stopped while the router was still removing overflow, so they gave no congestion figures.
+
+The fix is in the RTL, which takes the second slot's dependence on the first slot's pick out of the grant cycle, and in the placement of the hub.
