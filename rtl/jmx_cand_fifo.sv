@@ -49,10 +49,8 @@ module jmx_cand_fifo
   assign push_age = arrival_line - push_hist[POS_W-1:BYTE_W];
   assign push_old = push_age >= EXPIRY_AGE || (arrival_line_step && push_age == EXPIRY_AGE - LINE_W'(1));
 
-  always_comb begin
-    for (int i = 0; i < CAND_FIFO_DEPTH; i++) begin
-      old_step[i] = arrival_line_step && hist_q[i][POS_W-1:BYTE_W] == expiry_line;
-    end
+  for (genvar i = 0; i < CAND_FIFO_DEPTH; i++) begin : g_old
+    assign old_step[i] = arrival_line_step && hist_q[i][POS_W-1:BYTE_W] == expiry_line;
   end
 
   always_ff @(posedge clk) begin

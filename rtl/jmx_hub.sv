@@ -215,7 +215,6 @@ module jmx_hub
 
   // issue slots
   logic [NSLOT-1:0][SLOT_CONTEXTS-1:0]             slot_ready;
-  logic [NSLOT-1:0][SLOT_CONTEXTS-1:0]             slot_ready_next;
   logic [NSLOT-1:0][SLOT_CONTEXTS-1:0]             slot_eligible;
   logic [NSLOT-1:0][SLOT_CONTEXTS-1:0]             slot_write_blocked;
   logic [NSLOT-1:0][SLOT_CONTEXTS-1:0][BANK_W-1:0] slot_head_bank;
@@ -224,6 +223,7 @@ module jmx_hub
   logic [NSLOT-1:0]                                grant_any;
   logic [NSLOT-1:0][SLOT_CONTEXTS-1:0]             granted;
   logic [NSLOT-1:0]                                granted_valid;
+  logic [NSLOT-1:0]                                cancel;
   logic [NSLOT-1:0]                                expire;
   logic [NBANK-1:0]                                head_busy;
   logic [NBANK-1:0]                                head_write;
@@ -258,7 +258,6 @@ module jmx_hub
       .hist_busy       (hist_busy),
       .hist_write      (hist_write),
       .ready           (slot_ready[s]),
-      .ready_next      (slot_ready_next[s]),
       .eligible        (slot_eligible[s]),
       .write_blocked   (slot_write_blocked[s]),
       .head_bank       (slot_head_bank[s]),
@@ -267,6 +266,7 @@ module jmx_hub
       .grant_any       (grant_any[s]),
       .granted         (granted[s]),
       .granted_valid   (granted_valid[s]),
+      .cancel          (cancel[s]),
       .step_valid      (step_valid[s]),
       .step_index      (step_index[s]),
       .step_head       (step_head[s]),
@@ -299,7 +299,6 @@ module jmx_hub
     .beat_valid     (beat_valid_q),
     .beat_bank      (arrival_bank_q),
     .ready          (slot_ready),
-    .ready_next     (slot_ready_next),
     .eligible       (slot_eligible),
     .write_blocked  (slot_write_blocked),
     .head_bank      (slot_head_bank),
@@ -308,6 +307,7 @@ module jmx_hub
     .grant_any      (grant_any),
     .granted        (granted),
     .granted_valid  (granted_valid),
+    .cancel         (cancel),
     .head_busy      (head_busy),
     .head_write     (head_write),
     .hist_busy      (hist_busy),
@@ -362,6 +362,20 @@ module jmx_hub
   end
 
   // partition request registers, the slots never meet on one bank at one edge
+  logic [NSLOT-1:0][BANK_W-1:0] head_request_bank;
+  logic [NSLOT-1:0][ROW_W-1:0]  head_request_row;
+  logic [NSLOT-1:0][BANK_W-1:0] hist_request_bank;
+  logic [NSLOT-1:0][ROW_W-1:0]  hist_request_row;
+  logic [NSLOT-1:0][BYTE_W-1:0] hist_request_first;
+
+  for (genvar s = 0; s < NSLOT; s++) begin : g_request
+    assign head_request_bank[s] = head_line[s][8:6];
+    assign head_request_row[s] = head_line[s][POS_W-1:9];
+    assign hist_request_bank[s] = hist_pos[s][8:6];
+    assign hist_request_row[s] = hist_pos[s][POS_W-1:9];
+    assign hist_request_first[s] = hist_pos[s][BYTE_W-1:0];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       hrd_valid <= '0;
@@ -371,10 +385,10 @@ module jmx_hub
         hrd_valid[b] <= 1'b0;
         crd_valid[b] <= 1'b0;
         for (int s = 0; s < NSLOT; s++) begin
-          if (head_valid[s] && head_line[s][8:6] == BANK_W'(b)) begin
+          if (head_valid[s] && head_request_bank[s] == BANK_W'(b)) begin
             hrd_valid[b] <= 1'b1;
           end
-          if (hist_valid[s] && hist_pos[s][8:6] == BANK_W'(b)) begin
+          if (hist_valid[s] && hist_request_bank[s] == BANK_W'(b)) begin
             crd_valid[b] <= 1'b1;
           end
         end
@@ -385,15 +399,15 @@ module jmx_hub
   always_ff @(posedge clk) begin
     for (int b = 0; b < NBANK; b++) begin
       for (int s = 0; s < NSLOT; s++) begin
-        if (head_valid[s] && head_line[s][8:6] == BANK_W'(b)) begin
-          hrd_row[b] <= head_line[s][POS_W-1:9];
+        if (head_valid[s] && head_request_bank[s] == BANK_W'(b)) begin
+          hrd_row[b] <= head_request_row[s];
           hrd_bus[b] <= BUS_W'(NBUS > 1 ? s : 0);
         end
-        if (hist_valid[s] && hist_pos[s][8:6] == BANK_W'(b)) begin
-          crd_row[b] <= hist_pos[s][POS_W-1:9];
+        if (hist_valid[s] && hist_request_bank[s] == BANK_W'(b)) begin
+          crd_row[b] <= hist_request_row[s];
           crd_bus[b] <= BUS_W'(NBUS > 1 ? s : 0);
           crd_rot[b] <= hist_rotate[s];
-          crd_first[b] <= hist_pos[s][BYTE_W-1:0];
+          crd_first[b] <= hist_request_first[s];
           crd_count[b] <= hist_count[s];
           crd_dir[b] <= hist_down[s];
         end
@@ -405,12 +419,10 @@ module jmx_hub
   match_t [NSLOT-1:0] push_entry;
   match_t             out_entry;
 
-  always_comb begin
-    for (int s = 0; s < NSLOT; s++) begin
-      push_entry[s].start = update_context[s].start;
-      push_entry[s].offset = update_context[s].offset;
-      push_entry[s].length = update_context[s].length;
-    end
+  for (genvar s = 0; s < NSLOT; s++) begin : g_push
+    assign push_entry[s].start = update_context[s].start;
+    assign push_entry[s].offset = update_context[s].offset;
+    assign push_entry[s].length = update_context[s].length;
   end
 
   jmx_match_queue u_match_queue (

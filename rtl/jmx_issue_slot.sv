@@ -19,7 +19,6 @@ module jmx_issue_slot
 
   // allocator
   output logic [SLOT_CONTEXTS-1:0]          ready,
-  output logic [SLOT_CONTEXTS-1:0]          ready_next,
   output logic [SLOT_CONTEXTS-1:0]          eligible,
   output logic [SLOT_CONTEXTS-1:0]          write_blocked,
   output logic [SLOT_CONTEXTS-1:0][BANK_W-1:0] head_bank,
@@ -28,6 +27,7 @@ module jmx_issue_slot
   input  logic                              grant_any,
   output logic [SLOT_CONTEXTS-1:0]          granted,
   output logic                              granted_valid,
+  input  logic                              cancel,
 
   // context read for the step
   output logic                              step_valid,
@@ -75,14 +75,13 @@ module jmx_issue_slot
   logic [SLOT_CONTEXTS-1:0] expired_q;
 
   // allocator view
-  always_comb begin
-    for (int i = 0; i < SLOT_CONTEXTS; i++) begin
-      head_bank[i] = head_beat_q[i][8:6];
-      hist_bank[i] = hist_bank_q[i];
-    end
+  for (genvar i = 0; i < SLOT_CONTEXTS; i++) begin : g_bank
+    assign head_bank[i] = head_beat_q[i][8:6];
+    assign hist_bank[i] = hist_bank_q[i];
   end
 
-  assign ready = ready_q & waiting_q;
+  // a ready flag is cleared by the grant, so it never outlives the waiting flag
+  assign ready = ready_q;
   assign eligible = eligible_q & waiting_q;
   assign write_blocked = write_q & waiting_q;
 
@@ -94,20 +93,18 @@ module jmx_issue_slot
   logic [SLOT_CONTEXTS-1:0] written_step;
   logic [SLOT_CONTEXTS-1:0] old_step;
 
-  always_comb begin
-    for (int i = 0; i < SLOT_CONTEXTS; i++) begin
-      logic [8:5] target;
+  for (genvar i = 0; i < SLOT_CONTEXTS; i++) begin : g_flags
+    logic [8:5] target;
 
-      // the forward test takes the last beat of the head line
-      target = forward_q[i] ? {head_beat_q[i][8:6], 1'b1} : head_beat_q[i][8:5];
-      written_step[i] = readable_step && target == readable_beat[8:5];
-      old_step[i] = arrival_line_step && forward_line_q[i] == expiry_line;
+    // the forward test takes the last beat of the head line
+    assign target = forward_q[i] ? {head_beat_q[i][8:6], 1'b1} : head_beat_q[i][8:5];
+    assign written_step[i] = readable_step && target == readable_beat[8:5];
+    assign old_step[i] = arrival_line_step && forward_line_q[i] == expiry_line;
 
-      expired_d[i] = waiting_q[i] & old_q[i];
-      eligible_d[i] = waiting_q[i] & ~old_q[i] & (written_q[i] | (forward_q[i] & arrivals_settled));
-      ready_d[i] = eligible_d[i] & ~head_busy[head_bank[i]] & ~hist_busy[hist_bank[i]];
-      write_d[i] = eligible_d[i] & (head_write[head_bank[i]] | hist_write[hist_bank[i]]);
-    end
+    assign expired_d[i] = waiting_q[i] & old_q[i];
+    assign eligible_d[i] = waiting_q[i] & ~old_q[i] & (written_q[i] | (forward_q[i] & arrivals_settled));
+    assign ready_d[i] = eligible_d[i] & ~grant[i] & ~head_busy[head_bank[i]] & ~hist_busy[hist_bank[i]];
+    assign write_d[i] = eligible_d[i] & (head_write[head_bank[i]] | hist_write[hist_bank[i]]);
   end
 
   always_ff @(posedge clk) begin
@@ -285,14 +282,20 @@ module jmx_issue_slot
   // next cycle are found without it. The take only selects at the end.
   assign kept = (waiting_q & ~expire_onehot) | set_waiting | (flight_q & ~clear_flight);
 
+  // a cancelled grant goes back to waiting without a step
+  logic [SLOT_CONTEXTS-1:0] grant_q;
+  logic [SLOT_CONTEXTS-1:0] cancel_onehot;
+
+  assign cancel_onehot = grant_q & {SLOT_CONTEXTS{cancel}};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting_q <= '0;
       flight_q <= '0;
       has_free_q <= 1'b1;
     end else begin
-      waiting_q <= (waiting_q & ~grant & ~expire_onehot) | set_waiting;
-      flight_q <= (flight_q | grant | take_onehot) & ~clear_flight;
+      waiting_q <= (waiting_q & ~grant & ~expire_onehot) | set_waiting | cancel_onehot;
+      flight_q <= (flight_q | grant | take_onehot) & ~clear_flight & ~cancel_onehot;
       has_free_q <= take ? ~&(kept | free_onehot) : ~&kept;
     end
   end
@@ -300,7 +303,6 @@ module jmx_issue_slot
   assign can_take = has_free_q & ~update_write;
 
   // grant register and store read
-  logic [SLOT_CONTEXTS-1:0] grant_q;
   logic                     grant_valid_q;
   logic [CTX_IDX_W-1:0]     grant_index;
   logic                     read_valid_q;
@@ -314,7 +316,7 @@ module jmx_issue_slot
     end else begin
       grant_q <= grant;
       grant_valid_q <= grant_any;
-      read_valid_q <= grant_valid_q;
+      read_valid_q <= grant_valid_q & ~cancel;
     end
   end
 
@@ -356,7 +358,6 @@ module jmx_issue_slot
 
   assign granted = grant_q;
   assign granted_valid = grant_valid_q;
-  assign ready_next = ready_d;
   assign step_valid = read_valid_q;
   assign step_index = read_index_q;
   assign step_head = read_head_q;
@@ -374,6 +375,10 @@ module jmx_issue_slot
         else $error("new context and update on one store write port");
       assert (has_free_q == |(~waiting_q & ~flight_q))
         else $error("free flag differs from the context state");
+      assert ((ready_q & ~waiting_q) == '0)
+        else $error("context ready while not waiting");
+      assert (!(cancel && !grant_valid_q))
+        else $error("cancel without a grant");
       assert ((waiting_q & flight_q) == '0)
         else $error("context both waiting and in flight");
       assert (!(take && !can_take))
