@@ -290,7 +290,7 @@ A write with ``axi_wstrb`` all low changes nothing, and any other strobe pattern
      - core cycles out of reset
 
 RC counters are 32 bits, wrap, and are cleared by any write to their own address.
-A slot cycle is lost when the slot has a context ready for a step, the match queue allows a grant, and the slot grants nothing.
+A slot cycle is lost when the slot has a context ready for a step, the match queue allows a grant, and the slot grants nothing or its grant is cancelled because the other slot granted a step on the same bank in that cycle.
 The loss is a write conflict when a packet write holds the head or history bank of any ready context of that slot at the step's read cycle, and a bank conflict otherwise.
 At ``NBUS`` = 1 a slot that loses the single bus to the other slot counts nothing.
 ``MIN_LEN`` and ``MAX_LEN`` apply to steps granted after the write.
@@ -334,10 +334,10 @@ Requests that meet
      - outcome
    * - a packet write and a step on one bank in one cycle
      - the write is reserved first and is never refused, the step waits and a write conflict is counted
-   * - two steps on one bank in one cycle
-     - the slot that chooses second takes another context or waits, and a bank conflict is counted if it grants nothing
-   * - both slots with ready contexts
-     - the slot that chooses first alternates every cycle
+   * - two steps of one cycle on one bank
+     - one of the two grants is cancelled in the next cycle, its context waits again, and a bank conflict or write conflict is counted for its slot, the losing slot alternating from one clash to the next
+   * - both slots with ready contexts at ``NBUS`` = 1
+     - the slot that goes first alternates every cycle
    * - a candidate for the newest bytes
      - accepted, and its first step waits until the bytes are written
    * - a candidate with both context stores full

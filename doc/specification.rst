@@ -233,13 +233,13 @@ An action in cycle X is clocked by the edge that ends X.
      - action
    * - G-1
      - hub
-     - eligibility flags computed, and the slot that leads in G picks its first and second choice with their banks
+     - ready flags computed for every waiting context and registered
    * - G
      - hub
-     - the leader grants its first choice, or its second if its own grant of G-1 took the first, the follower grants a context that avoids the leader's banks, and each grant reserves its head bank for G+4 and its history bank for G+7
+     - each slot grants its next ready context in round-robin order, if the match queue rule allows
    * - G+1
      - hub
-     - context read from the store of the slot, head line read from the ready table
+     - context read from the store of the slot, head line read from the ready table, a bank clash between the two grants of G found and one of them cancelled, the history bank of each step that stands reserved for G+7
    * - G+2
      - hub
      - head request registered from the ready table, read data registered with the age in carry-save form
@@ -355,10 +355,19 @@ The allocator keeps a reservation wheel that holds the banks reserved for each o
 That span covers the furthest reservation, a write seen in T+2 for T+10 (see Write path).
 The writes of a cycle are entered before its grants, and a write is not refused.
 A slot grants in cycle G when one of its contexts is ready and the match queue rule below allows the grant.
-A slot picks among its ready contexts in round-robin order, starting after its last grant, which keeps a context from being passed over until it expires.
-The slot that chooses first alternates every cycle.
-The second slot chooses among its contexts whose head and history banks differ from those of the first pick.
-A slot cycle lost to a bank counts as a bank conflict or a write conflict, as defined in the interface description, section AXI4-Lite.
+A slot picks among its ready contexts in round-robin order, starting after its last grant that was not cancelled, which keeps a context from being passed over until it expires.
+Each slot picks from its own registered flags and does not see the pick of the other slot.
+
+Two grants one or two cycles apart never use a bank at the same edge, because the head read is at G+4 and the history read at G+7.
+The flags of G-1 already hold the history banks of the grants of G-3 and earlier, and the packet writes.
+Only the two grants of one cycle can still meet, head bank with head bank or history bank with history bank.
+In G+1 the allocator compares the banks of the two grants of G and, when they share one, cancels one of them.
+The cancelled context returns to waiting, its store read is not used, no step is issued and nothing is reserved for it.
+The slot that loses a clash alternates from one clash to the next.
+A slot cycle lost to a bank, including a cancelled grant, counts as a bank conflict or a write conflict, as defined in the interface description, section AXI4-Lite, and is counted in G+1.
+The cancelled grants cost step rate, and the workload run measures 84.5% of two buses against the target of 75%.
+
+At ``NBUS`` = 1 the slot that goes first in the cycle has the bus, and the other slot grants only while the first has no ready context, so two grants never meet.
 
 Match queue rule
 ~~~~~~~~~~~~~~~~
@@ -367,6 +376,8 @@ Any step may finish its extension.
 Each step therefore holds a possible entry of the match queue from its grant in G until the end of G+13, when its match enters the queue or the entry is released.
 The steps in flight in a cycle are the grants of the 13 cycles before it, at most 2 x 13 = 26 at ``NBUS`` = 2.
 A step is granted only while the free entries of the 32-entry queue are at least the steps in flight plus all grants of the same cycle, both slots included, which is 28 at most.
+Because the slots pick independently, a slot grants only while the queue has room for a grant of both slots, or room for one and the slot goes first in that cycle.
+A cancelled grant holds its entry until the end of G+1.
 A low ``match_ready`` therefore stops new grants and never loses a match.
 The four spare entries cover two added spine stations.
 With three, the rule would cap the rate at 32 steps per 17 cycles, 94% of two buses.
