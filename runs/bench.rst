@@ -77,3 +77,23 @@ bench-3
 -------
 
 On the restructured hub (commit d0fa48b) all twelve runs pass, with ``FIGURE step_rate_pct 99.0`` on the workload and ``97.8`` on the early-candidate run, in ``scripts/bench.sh`` and in the sign-off command's bench check of the CI dry run.
+
+bench-4
+-------
+
+The hub of commit 0cffcb2 lets each issue slot pick on its own and cancels one of two same-cycle grants that meet on a bank.
+All twelve runs pass, in Verilator and in the sign-off command's bench check, with a lower step rate because a cancelled grant issues no step::
+
+    figures: bench_step_rate_pct=84.5 bench_early_step_rate_pct=84.8
+
+The rates were 99.0 and 97.8 on the hub of commit d0fa48b (bench-3); the goal is 75.
+The number of cancelled grants is not counted by the bench, and no assertion checks a cancelled grant directly; the conflict counters check them only through the AXI counter reads.
+
+mutants-3
+---------
+
+``signoff run signoff/jmx_top.toml --only mutants`` on commit 0cffcb2 passed both bars in 567 s, at 27 of 30 (90%) and 16 of 20 (80%) in control logic, with six survivors.
+Three are the ones answered earlier (the SRAM select's ``scan_en`` term, the station's bus-busy chain and the lane's result register), and one is again the ready-table forward bit in the head-line target (``jmx_issue_slot``, line 100), which still has no directed run.
+Two are new.
+A cancelled grant that still moves its slot's round-robin pointer (``jmx_allocator``, ``~cancel`` stuck at 1) only reorders grants, which the interface leaves free.
+The forward bit of a new ready-table entry loaded with its write condition inverted (``jmx_issue_slot``, line 248) has no better test yet and is listed as open.

@@ -90,3 +90,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - 12,217
      - Top placement
+   * - hub-estimate-3
+     - jmx_hub alone
+     - synthesis, no wires
+     - +70.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - not kept
+     - Top placement

@@ -94,3 +94,32 @@ The clock tree step ran on this placement without repair and gave -1,555 ps of s
 Two global routes of that database were stopped while the router was still removing overflow, so they gave no congestion figures.
 
 The fix is in the RTL, which takes the second slot's dependence on the first slot's pick out of the grant cycle, and in the placement of the hub.
+
+hub-estimate-3
+--------------
+
+The hub alone was synthesized with the project's synthesis settings and timed in OpenSTA at SS, 853 ps, 26 ps of uncertainty, the 5% derate and an ideal clock, register to register, with no placement or wires.
+It compares the hub of commit d0fa48b with that of commit 0cffcb2, whose slots pick on their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - d0fa48b
+     - 0cffcb2
+   * - cells
+     - 29,710
+     - 24,346
+   * - worst slack (ps)
+     - +30.5
+     - +70.4
+   * - most logic levels
+     - 16
+     - 16
+   * - grant path, ready flags to in-flight flags (ps arrival)
+     - 780
+     - 683
+
+The worst paths left are the new ready-table entry's line computed from the context update (+70.4 ps, 16 levels), the candidate queue head into the context store write (+78.1 ps), the result bank select into the context update (+106.6 ps), the free flag (+110.7 ps) and the queue headroom (+120.3 ps).
+The levels come from ABC mapped at 853 ps, which stops shortening a path once it meets that period, so they fall less than the delays.
+Given top-place-3, wire delay at the top will take much more than the 70 ps of margin; these paths still need cutting before the top can meet the period.

@@ -13,20 +13,22 @@ The picture shows the placed partition (run part-place-2): the four SRAMs in two
 This is the trial netlist at full size: RTL of both levels, the reference model and testbench, constraints for both modes, and the flow through placement of both levels.
 Nothing is signed off.
 The partition meets timing at placement.
-The top's placements (runs top-place-1 and top-place-2) were of earlier hubs and missed by 631 and 881 ps in the hub's grant, candidate-take and update paths; the hub has since been restructured and meets 853 ps in a placement of its own, but the top has not been placed with it.
+The top's three placements missed by 631, 881 and 972 ps in the hub's two-slot grant, candidate-take and update paths (runs top-place-1 to top-place-3; the last one before timing repair).
+Since commit 0cffcb2 each issue slot picks on its own and a same-cycle bank clash between the two picks is cancelled in the next cycle, which takes the cross-slot compare out of the grant cycle at a cost of some 14 points of step rate.
+The top has not been placed with this hub yet.
 The clock trees, scan chain stitching, routing, GDS and the full sign-off runs are not done.
 
 Figures name the run under `runs/` that made them and the commit whose sources it used.
 
 | target | limit | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
-| bench step rate | at least 75% | 99.0% (workload), 97.8% (early candidates) | bench-3, sign-off function check | d0fa48b | met |
-| testbench | 12 runs pass | 12 of 12 pass | bench-3 | d0fa48b | met |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | mutants-2 | d0fa48b | met; two survivors still need a directed run (bench record) |
+| bench step rate | at least 75% | 84.5% (workload), 84.8% (early candidates) | bench-4, sign-off function check | 0cffcb2 | met |
+| testbench | 12 runs pass | 12 of 12 pass | bench-4 | 0cffcb2 | met |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 16 of 20 (80%) | mutants-3 | 0cffcb2 | met; two survivors still need a directed run (bench record) |
 | lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint` | b526e93 | met |
 | partition placed setup slack, SS | at least -43 ps | +33.2 ps, TNS 0 | part-place-2 | a8fdbb8 | met |
-| top placed setup slack, SS | at least -43 ps | -880.8 ps, TNS -860,644 ps (-630.8 ps in top-place-1, an earlier hub) | top-place-2 | 3556bb1 | open |
-| hub alone, placed and repaired, SS | at least -43 ps | +0.25 ps, TNS 0 (about -56 ps at a 750 ps check period); an estimate without spine wires or the top's ports | hub-estimate-2 | d0fa48b | estimate only, the top is not placed with this hub yet |
+| top placed setup slack, SS | at least -43 ps | -972.1 ps before repair, TNS -479,659 ps (-880.8 ps in top-place-2, -630.8 ps in top-place-1, earlier hubs) | top-place-3 | d0fa48b | open, the hub of 0cffcb2 not yet placed |
+| hub alone, synthesized, SS, no wires | at least -43 ps | +70.4 ps (+30.5 ps for the hub of d0fa48b), at most 16 logic levels | hub-estimate-3 | 0cffcb2 | estimate only; hub-estimate-2 (+0.25 ps placed alone) proved far more optimistic than the top |
 | partition utilization | 52% | 51.99% on the scan netlist, 53.7% placed | part-place-2 | a8fdbb8 | met |
 | partition outline | 2:1 | 88.668 x 177.336 um | part-place-2 | a8fdbb8 | met |
 | partition pins on the spine-facing edge, macro columns, M6 reservation, scan flops | floorplan rules | 9 of 9 checks pass | part-place-2, `make jmx_part-check` | a8fdbb8 | met |
@@ -51,10 +53,11 @@ Counted by Yosys after the flow's synthesis, before scan-flop replacement, at `N
 
 These counts are of the RTL at commit 3556bb1, from the runs part-place-2 and top-place-2; the top's first synthesis, of an earlier hub, gave 39,899.
 The total is 7.0% under the estimate of 178,000.
-The restructured hub of commit d0fa48b adds about 5,100 cells (run hub-estimate-2, before repair), which would bring the total to about 170,600; the top has not been synthesized with it yet.
-At `NBUS` = 3 the partition synthesizes to 16,067 cells, and the top's own logic grows by about 5,100 cells in a generic synthesis of its units, which gives about 174,600 in all, an estimate.
-`NBUS` = 3 would therefore come nearer the estimate, but it needs the third issue source and its update buffers (review row R5), which are not built, so this trial netlist keeps `NBUS` = 2.
-The choice is open in `signoff/pending` (`cell_count`).
+The top with the hub of commit d0fa48b synthesized to 45,864 cells (run top-place-3), 170,368 in all, 4.3% under the estimate.
+The hub of commit 0cffcb2 is about 5,400 cells smaller in a synthesis of the hub alone (hub-estimate-3); the top has not been synthesized with it yet.
+At `NBUS` = 3 the partition synthesizes to 16,067 cells, and the top's own logic grows by about 5,100 cells in a generic synthesis of its units before the third issue source, which gives about 1% over the estimate.
+`NBUS` = 3 would therefore come nearer by count, but `NBUS` stays 2: the third issue source and its update buffers (review row R5) add a grant path from the update stage to the hub's grant, which already misses the period at the top at `NBUS` = 2, and the spine would be about 1.4 times as wide.
+This departs from choosing the count nearest the estimate, and it stands in `signoff/pending` (`cell_count`).
 No logic was added to reach a size.
 
 ## Building and testing
