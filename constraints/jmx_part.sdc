@@ -41,7 +41,13 @@ if {$mode eq "func"} {
 # Below the cells' own limit of 320 ps, the slew limit makes placement put
 # repeaters on long nets. Without it the scan_en tree began with 100 um of
 # unbuffered wire.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set driven [all_inputs]
+if {[info exists ::env(PART_VIEWS)]} {
+  # The views leave the clock undriven, because write_timing_model would
+  # count its driving cell into every arc of the model.
+  set driven [all_inputs -no_clocks]
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven
 set_load 5 [all_outputs]
 set_max_transition 200 [current_design]
 

@@ -16,6 +16,7 @@ PART_ORFS = mkdir -p $(PART_WORK) && cd $(PART_WORK) && \
     WORK_HOME=$(PART_WORK)
 
 .PHONY: jmx_part-synth jmx_part-floorplan jmx_part-gpl jmx_part-place
+.PHONY: jmx_part-cts jmx_part-route jmx_part-final jmx_part-views jmx_part-clock jmx_part-timing
 .PHONY: jmx_part-check jmx_part-check-fails jmx_part-images
 
 jmx_part-synth:
@@ -30,13 +31,52 @@ jmx_part-gpl:
 jmx_part-place:
 	$(PART_ORFS) place
 
+jmx_part-cts:
+	$(PART_ORFS) cts
+
+jmx_part-route:
+	$(PART_ORFS) route
+
+# fill, extraction and 6_final.gds
+jmx_part-final:
+	$(PART_ORFS) finish
+
+# hand-off views, each Liberty in a session with only its own corner loaded
+PART_VIEWS = $(PART_WORK)/views
+PART_RUN = $(PART_ORFS) OPENROAD_CMD='openroad -exit -threads 4' \
+  PART_VIEWS_DIR=$(PART_VIEWS) RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/part_views.tcl
+
+# The views are written again only when the routed database is newer.
+jmx_part-views: jmx_part-final
+	mkdir -p $(PART_VIEWS)
+	if [ ! $(PART_VIEWS)/jmx_part.gds -nt $(PART_RESULTS)/6_final.odb ]; then \
+	  for corner in slow typical fast; do \
+	    $(PART_RUN) VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=part_views_$$corner run || exit 1; \
+	  done; \
+	  cp $(PART_RESULTS)/6_final.spef $(PART_VIEWS)/jmx_part.spef; \
+	  cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/jmx_part.gds; \
+	fi
+
+# clock arrivals and worst slack, one corner a session, at CLOCK_STAGE
+# (4_cts or 6_final)
+CLOCK_STAGE ?= 6_final
+jmx_part-clock jmx_part-timing:
+	for corner in slow fast; do \
+	  $(PART_ORFS) OPENROAD_CMD='openroad -exit -threads 4' \
+	    RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/part_$(subst jmx_part-,,$@)_report.tcl \
+	    VIEW_CORNER=$$corner CLOCK_STAGE=$(CLOCK_STAGE) \
+	    RUN_LOG_NAME_STEM=part_$(subst jmx_part-,,$@)_$(CLOCK_STAGE)_$$corner run || exit 1; \
+	done
+
 # floorplan and scan rules on the placed partition
 jmx_part-check: jmx_part-place
 	$(JMX_ROOT)/scripts/check_floorplan.sh $(PART_RESULTS)/3_place.odb
 
-# the same rules on a copy with one SRAM turned and one pin moved, which must fail
+# the same rules on a copy with one SRAM turned and one pin moved, and on one
+# with a chain cut, which must both fail
 jmx_part-check-fails: jmx_part-place
 	$(JMX_ROOT)/tests/cases/turned_sram.sh $(PART_RESULTS)/3_place.odb
+	$(JMX_ROOT)/tests/cases/broken_chain.sh $(PART_RESULTS)/3_place.odb
 
 # picture of the placed partition, in its reports folder
 jmx_part-images: jmx_part-place

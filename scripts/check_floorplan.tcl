@@ -277,6 +277,119 @@ check scan {
     "$flops flops, [llength $plain] without scan [lrange $plain 0 2], $gates clock gates, [llength $off] enables off [setting SCAN_ENABLE_PORT] [lrange $off 0 2]"
 }
 
+# The scan inputs and scan_out ports that a net reaches through buffers and
+# inverters, each with the parity of the inverters on the way.
+proc scan_hops {net} {
+  set hops {}
+  set nets [list [list $net 0]]
+  set seen {}
+  while {[llength $nets]} {
+    lassign [lindex $nets end] net parity
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match "scan_out*" [$bterm getName]]} {
+        lappend hops [list port $bterm $parity]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend hops [list flop $inst $parity]
+      } elseif {[regexp {^(BUF|INV)} $master -> kind]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] != "NULL"} {
+          lappend nets [list [$output getNet] [expr {$kind eq "INV" ? !$parity : $parity}]]
+        }
+      }
+    }
+  }
+  return $hops
+}
+
+# scan chains
+# SCAN_CHAINS chains run from scan_in[i] to scan_out[i], QN into SI, with
+# only buffers and inverters between. Lengths differ by at most 4 flops,
+# every scan flop is on exactly one chain, and no chain inverts.
+check scan_chains {
+  set chains [setting SCAN_CHAINS]
+  set scan_prefix [lindex [setting SCAN_FLOP_MAP] 1]
+  set flops 0
+  foreach inst $cells {
+    if {[string match "${scan_prefix}*" [[$inst getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {!$flops} {
+    error "no scan flops"
+  }
+  set on_chain {}
+  set lengths {}
+  set faults {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port == "NULL" || [$port getNet] == "NULL"} {
+      lappend faults "no scan_in\[$chain\]"
+      continue
+    }
+    set net [$port getNet]
+    set length 0
+    set inversions 0
+    set end ""
+    while {$end eq ""} {
+      set hops [scan_hops $net]
+      if {[llength $hops] != 1} {
+        set end "[llength $hops] successors after $length flops"
+        break
+      }
+      lassign [lindex $hops 0] kind object parity
+      set inversions [expr {$inversions + $parity}]
+      if {$kind eq "port"} {
+        set end [$object getName]
+        break
+      }
+      if {[dict exists $on_chain [$object getName]]} {
+        set end "[$object getName] reached twice"
+        break
+      }
+      dict set on_chain [$object getName] $chain
+      incr length
+      incr inversions
+      set net [[$object findITerm QN] getNet]
+      if {$net == "NULL"} {
+        set end "[$object getName] has no QN net"
+      }
+    }
+    lappend lengths $length
+    if {$end ne "scan_out\[$chain\]"} {
+      lappend faults "chain $chain ends at $end"
+    }
+    if {$inversions % 2} {
+      lappend faults "chain $chain inverts"
+    }
+  }
+  if {[$block findBTerm "scan_in\[$chains\]"] != "NULL"} {
+    lappend faults "more scan_in ports than $chains"
+  }
+  set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+  if {$spread > 4} {
+    lappend faults "lengths differ by $spread"
+  }
+  set off [expr {$flops - [dict size $on_chain]}]
+  if {$off} {
+    lappend faults "$off scan flops on no chain"
+  }
+  report scan_chains [expr {![llength $faults]}] \
+    "$chains chains of [join $lengths /] over $flops scan flops, [llength $faults] faults [lrange $faults 0 3]"
+}
+
 # routing layers
 check routing_layers {
   set top [setting MAX_ROUTING_LAYER]

@@ -40,7 +40,7 @@ model = ["model/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops at the floorplan; the chains are not stitched yet, so scan_in is unread and scan_out is tied low"
+reason = "scan flops replace the plain flops at the floorplan, and the four chains are stitched by location after global placement, scan_in[i] to scan_out[i]; the RTL leaves scan_in unread and ties scan_out low, and with scan_en held low the netlist does the same"
 
 [[allow]]
 what = "unread_input"

@@ -87,10 +87,27 @@ export MACRO_MIN_CHANNEL = 8
 export PDN_TCL = $(PROJECT_SCRIPTS)/pdn.tcl
 
 # placement
-# The gate stops the flow on an unconstrained endpoint, an unmatched
-# constraint, an illegal macro or an unconnected supply.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/placement_gate.tcl
+# After global placement the chains are stitched by location, and the gate
+# then stops the flow on an unconstrained endpoint, an unmatched constraint,
+# an illegal macro or an unconnected supply.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/part_global_place.tcl
+export SCAN_CHAINS = 4
 export PLACE_DENSITY_LB_ADDON = 0.2
 
-# clock tree and later repair
+# clock tree
+# The SRAM clock pins leave the tree before it is built and join it after,
+# about SRAM_CLOCK_LEAD ps ahead of the port registers. Timing is repaired in
+# the post-CTS hook, once the SDC has been read again with the tree built.
+export PRE_CTS_TCL = $(PROJECT_SCRIPTS)/part_pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_SCRIPTS)/part_post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SRAM_CLOCK_LEAD = 40
+export PART_SDC = $(PROJECT_ROOT)/constraints/jmx_part.sdc
+
+# repair, both corners
+# Hold inside the partition reads a few ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 10
+
+# routing and views
+# The fakeram macros have no layout, so the GDS merge leaves them empty.
+export GDS_ALLOW_EMPTY = fakeram.*
