@@ -62,8 +62,9 @@ An access can be made in the first ``clk_axi`` cycle after the AXI4-Lite slave l
 Routes across the block
 -----------------------
 
-One M6 track in three is left free over the whole block for chip routes, running east and west.
-These are the M6 tracks whose index is 2 modulo 3, with track k at y = 0.016 + 0.064k um from the block origin.
+A third of the M6 tracks is left free over every partition for chip routes, running east and west.
+Over each partition these are bands of 30 tracks at the start of every 90 tracks (1.92 um in every 5.76 um), counted from the partition's lower edge, with track k at y = 0.016 + 0.064k um from that edge.
+Outside the partitions, in the spine and the channels, M6 carries the block's own wires.
 The chip must place the block on a multiple of 0.192 um in y so that these tracks fall on the M6 tracks of the chip.
 No other layer is free, since the block uses M1 to M7 and carries its power grid on M8 and M9.
 

@@ -547,15 +547,15 @@ That gives 2,874 places along the 184 um edge, of which 65% are used (83% at ``N
 The clock pin is at mid-height on the pin edge.
 
 The partition routes on M1 to M6.
-One M6 track in three is reserved for chip routes across the extender, and these are the tracks whose index is 2 modulo 3, with track k at y = 0.016 + 0.064k um from the die origin.
-Partition origins lie on multiples of 0.192 um in y, which is the common period of the M4 and M6 tracks and also three M6 pitches.
-The pins then land on top tracks and the reserved tracks line up in all eight placements, MY included.
+A third of the M6 tracks is reserved for chip routes across the extender.
+The reservation is a band of 30 tracks (1.92 um) at the start of every 90 tracks (5.76 um), counted from the partition's lower edge, with track k at y = 0.016 + 0.064k um.
+Bands rather than single tracks leave room between them for the M6 supply straps and pins, which a wide shape on every third track would not.
+Partition origins lie on multiples of 0.192 um in y, which is the common period of the M4 and M6 tracks.
+The pins then land on top tracks, and the top blocks the same bands over every partition, counted from each placement's lower edge.
 The partition height and the channel are chosen to make the pair pitch a multiple of 0.192 um (for example 184.32 um and 9.984 um).
 
-The partition power grid has M1 and M2 rails, M5 straps and M6 straps built from minimum-width wires on partition tracks.
-An M6 shape wider than the minimum 0.032 um needs 0.072 um of spacing and would cover a reserved track.
-The partition therefore has no wide M6 strap and no M6 ring.
-The M6 strap wires are the supply pins.
+The partition power grid has M1 and M2 rails, M5 straps and one VDD and one VSS strap on M6 in every 90-track period, each 0.288 um wide, centred on track 60 of the period so that no strap enters a reserved band.
+The partition has no M6 ring, and the M6 straps are the supply pins.
 
 Top
 ~~~
