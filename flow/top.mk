@@ -10,15 +10,20 @@ TOP_ORFS = mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && \
     WORK_HOME=$(TOP_WORK)
 
 # partition abstract
-# Made from the placed partition in a work folder of its own, one session a
-# corner (slow, fast, and the typical view that sign-off reads), from
-# constraints without driving cells, which would otherwise count the clock
-# port's driver into every arc. The placed partition's clock is still one
-# unbuffered net, whose 3 ns the views report as clock insertion delay, and
-# the top's tree builder matched it with 120 delay buffers. The views
-# therefore carry a clock tree path of 0 until the abstract comes from a
-# partition with its tree.
+# The top reads the partition's hand-off views: the LEF and one Liberty a
+# corner of the routed partition, with the clock tree inside, so that the
+# top's tree can balance each partition clock pin to the registers behind
+# it. With TOP_ABSTRACT_FROM=place the views come instead from the placed
+# partition, which lets CI synthesize the top without routing the partition.
 PART_ABSTRACT = $(TOP_WORK)/abstract
+TOP_ABSTRACT_FROM ?= views
+
+# Placed abstract, made in a work folder of its own, one session a corner,
+# from constraints without driving cells, which would otherwise count the
+# clock port's driver into every arc. The placed partition's clock is still
+# one unbuffered net, whose 3 ns the views would report as clock insertion
+# delay, so its clock tree path is set to 0.
+PLACED_ABSTRACT = $(TOP_WORK)/abstract_placed
 ABSTRACT_WORK = $(TOP_WORK)/abstract_flow
 ABSTRACT_RESULTS = $(ABSTRACT_WORK)/results/asap7/jmx_part/base
 ABSTRACT_ORFS = cd $(ABSTRACT_WORK) && \
@@ -28,10 +33,8 @@ ABSTRACT_ORFS = cd $(ABSTRACT_WORK) && \
     WORK_HOME=$(ABSTRACT_WORK) \
     ABSTRACT_SOURCE=3_place
 
-# While the partition's flow reruns, its placement is absent and the last
-# abstract stands.
-$(PART_ABSTRACT)/jmx_part.lef: $(wildcard $(PART_RESULTS)/3_place.odb $(PART_RESULTS)/3_place.sdc)
-	mkdir -p $(ABSTRACT_RESULTS) $(PART_ABSTRACT)
+$(PLACED_ABSTRACT)/jmx_part.lef: $(wildcard $(PART_RESULTS)/3_place.odb $(PART_RESULTS)/3_place.sdc)
+	mkdir -p $(ABSTRACT_RESULTS) $(PLACED_ABSTRACT)
 	cp $(PART_RESULTS)/3_place.odb $(ABSTRACT_RESULTS)/3_place.odb
 	grep -v '^set_driving_cell' $(PART_RESULTS)/3_place.sdc > $(ABSTRACT_RESULTS)/3_place.sdc
 	$(ABSTRACT_ORFS) CORNERS=slow do-generate_abstract
@@ -41,14 +44,20 @@ $(PART_ABSTRACT)/jmx_part.lef: $(wildcard $(PART_RESULTS)/3_place.odb $(PART_RES
 	for corner in slow fast typical; do \
 	  awk '/timing_type : (min|max)_clock_tree_path;/ {zero = 2} \
 	       zero && /values\(/ {sub(/values\("[^"]*"\)/, "values(\"0.0\")"); zero--} {print}' \
-	    $(ABSTRACT_RESULTS)/jmx_part_$$corner.lib > $(PART_ABSTRACT)/jmx_part_$$corner.lib; \
+	    $(ABSTRACT_RESULTS)/jmx_part_$$corner.lib > $(PLACED_ABSTRACT)/jmx_part_$$corner.lib; \
 	done
-	cp $(ABSTRACT_RESULTS)/jmx_part.lef $(PART_ABSTRACT)/
+	cp $(ABSTRACT_RESULTS)/jmx_part.lef $(PLACED_ABSTRACT)/
 
-.PHONY: jmx_top-abstract jmx_top-synth jmx_top-floorplan jmx_top-place jmx_top-grt
-.PHONY: jmx_top-report jmx_top-images jmx_top-check
+ABSTRACT_SOURCE_DIR = $(if $(filter place,$(TOP_ABSTRACT_FROM)),$(PLACED_ABSTRACT),$(PART_VIEWS))
 
-jmx_top-abstract: $(PART_ABSTRACT)/jmx_part.lef
+.PHONY: jmx_top-abstract jmx_top-synth jmx_top-floorplan jmx_top-place
+.PHONY: jmx_top-place-repair jmx_top-grt jmx_top-report jmx_top-images jmx_top-check
+
+jmx_top-abstract: $(if $(filter place,$(TOP_ABSTRACT_FROM)),$(PLACED_ABSTRACT)/jmx_part.lef,jmx_part-views)
+	mkdir -p $(PART_ABSTRACT)
+	for view in jmx_part.lef jmx_part_slow.lib jmx_part_typical.lib jmx_part_fast.lib; do \
+	  cmp -s $(ABSTRACT_SOURCE_DIR)/$$view $(PART_ABSTRACT)/$$view || cp $(ABSTRACT_SOURCE_DIR)/$$view $(PART_ABSTRACT)/; \
+	done
 
 jmx_top-synth: jmx_top-abstract
 	$(TOP_ORFS) synth
@@ -59,6 +68,10 @@ jmx_top-floorplan: jmx_top-abstract
 jmx_top-place: jmx_top-abstract
 	$(TOP_ORFS) place
 
+# setup repair of the placed top, into 3_6_place_repair.odb
+jmx_top-place-repair: jmx_top-place
+	$(TOP_ORFS) RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/top_place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair run
+
 # global route, through the clock tree
 jmx_top-grt: jmx_top-abstract
 	$(TOP_ORFS) grt
@@ -67,10 +80,10 @@ jmx_top-grt: jmx_top-abstract
 jmx_top-report:
 	$(TOP_ORFS) RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/top_report.tcl RUN_LOG_NAME_STEM=top_report run
 
-# layout and congestion pictures of the global route, in a GUI session
-# without a display
+# layout and congestion pictures and maps from a global route of
+# TOP_IMAGES_STAGE, in a GUI session without a display
 jmx_top-images:
-	$(TOP_ORFS) OPENROAD_CMD='openroad -gui -threads 4' \
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) OPENROAD_CMD='openroad -gui -threads 5' \
 	  RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/top_images.tcl RUN_LOG_NAME_STEM=top_images run
 
 # floorplan rules of the top on the placed database

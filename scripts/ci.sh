@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # every CI step runs, and the run fails if any step failed
 # The function steps and the flow steps run side by side, four threads each.
-# CI places the partition globally only, so the floorplan check reads that database.
+# CI places the partition globally only, so the floorplan check reads that
+# database, and the top is synthesized against the placed partition's abstract.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -12,7 +13,7 @@ placed=$root/build/jmx_part/results/asap7/jmx_part/base/3_3_place_gp.odb
 run_steps() {
   for step in "$@"; do
     start=$(date +%s)
-    if make --no-print-directory PART_PLACED=$placed "$step" > "build/ci/$step.log" 2>&1; then
+    if make --no-print-directory PART_PLACED=$placed TOP_ABSTRACT_FROM=place "$step" > "build/ci/$step.log" 2>&1; then
       echo "pass" > "build/ci/$step.result"
     else
       echo "FAIL" > "build/ci/$step.result"

@@ -1,7 +1,7 @@
 export PLATFORM = asap7
 export DESIGN_NAME = jmx_top
 export DESIGN_NICKNAME = jmx_top
-export NUM_CORES = 4
+export NUM_CORES = 5
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 PROJECT_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
@@ -49,8 +49,11 @@ export SCAN_ENABLE_PORT = scan_en
 
 # floorplan
 # The die follows from the partition's outline: two columns of four pairs
-# with TOP_CHANNEL um between pairs and the spine between the columns.
-export TOP_SPINE_WIDTH ?= 96
+# with TOP_CHANNEL um between pairs and the spine between the columns. The
+# first global route (top-grt-1) found 6,750 to 8,600 nets crossing each
+# row beside a spread hub and 4,000 to 4,300 elsewhere, against about 4,600
+# vertical tracks in a 96 um spine, hence 128 um.
+export TOP_SPINE_WIDTH ?= 128
 export TOP_CHANNEL = 10
 export TOP_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(PROJECT_SCRIPTS)/top_floorplan.tcl
@@ -75,14 +78,21 @@ export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(PROJECT_SCRIPTS)/top_pdn.tcl
 
 # placement
-# The spine holds few cells for its wires, so they are spread thin. The
-# registers of the south end, the hub and the north output are guided by
-# regions of the given heights across the spine in global placement.
-export PLACE_DENSITY = 0.35
+# The registers of the south end, the hub (the bus hub's included) and the
+# north output are guided by regions of the given heights across the spine
+# in global placement. The hub's 8,200 registers and their logic take about
+# 4,000 um2 after the scan swap, so 70 um of the spine holds them at about
+# half the area. At a density of 0.35 the hub spread over 390 um of the spine
+# (top-place-3), which put 150 ps wires into its grant paths.
+export PLACE_DENSITY = 0.6
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_SCRIPTS)/top_regions.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_SCRIPTS)/top_regions_release.tcl
+# Setup repair after detailed placement (jmx_top-place-repair) is bounded,
+# because the hub's grant paths that it cannot fix held it for over half an
+# hour.
+export TOP_PLACE_REPAIR_ITERATIONS ?= 200
 export TOP_SOUTH_HEIGHT = 40
-export TOP_HUB_HEIGHT = 100
+export TOP_HUB_HEIGHT = 70
 export TOP_NORTH_HEIGHT = 16
 
 # clock tree and later repair
@@ -93,6 +103,7 @@ export SKIP_REPORT_METRICS = 1
 # reading the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_SCRIPTS)/top_post_cts.tcl
+export TOP_CTS_REPAIR = 0
 export HOLD_SLACK_MARGIN = 10
 # Repair works on the worst tenth of the failing endpoints, because paths
 # that only the RTL can fix would otherwise hold each stage for an hour.
@@ -102,3 +113,4 @@ export TNS_END_PERCENT = 10
 # The first route judges the spine's width, so it keeps the netlist of the
 # clock tree step and skips the incremental repair.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_route_layers.tcl

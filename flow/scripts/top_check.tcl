@@ -167,7 +167,7 @@ if {[catch {
   rule pins [expr {$south > 0 && $north > 0 && ![llength $pin_faults]}] \
     [expr {[llength $pin_faults] ? "[llength $pin_faults] pins misplaced, first [lindex $pin_faults 0]" : "$south on the south edge, $north (match) on the north edge, all on the spine"}]
 
-  # M6 reservation over each partition
+  # M6 reservation over each partition and across the spine
   set m6 [[ord::get_db_tech] findLayer M6]
   set m6_tracks [lsort -integer [[$block findTrackGrid $m6] getGridY]]
   set reserve_faults {}
@@ -183,7 +183,7 @@ if {[catch {
     set found 0
     foreach obstruction [$block getObstructions] {
       set shape [$obstruction getBBox]
-      if {[$shape getTechLayer] eq $m6 && [$shape xMin] == [$box xMin] && [$shape xMax] == [$box xMax]
+      if {[$shape getTechLayer] eq $m6 && [$shape xMin] <= [$box xMin] && [$shape xMax] >= [$box xMax]
           && [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} {
         incr found
       }
@@ -193,7 +193,7 @@ if {[catch {
     }
   }
   rule m6_reservation [expr {[llength $partitions] == 8 && ![llength $reserve_faults]}] \
-    [expr {[llength $reserve_faults] ? [join $reserve_faults ", "] : "$::env(M6_RESERVE_TRACKS) of every $::env(M6_RESERVE_PERIOD) M6 tracks blocked over each partition"}]
+    [expr {[llength $reserve_faults] ? [join $reserve_faults ", "] : "$::env(M6_RESERVE_TRACKS) of every $::env(M6_RESERVE_PERIOD) M6 tracks blocked over each partition and the spine"}]
 
   # routing layers
   rule routing_layers [expr {$::env(MAX_ROUTING_LAYER) eq "M7"}] "signal routing up to $::env(MAX_ROUTING_LAYER)"

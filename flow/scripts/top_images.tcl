@@ -2,9 +2,17 @@
 # data, which a database does not keep, so the route is run again here with
 # the flow's layer settings.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt.odb 5_1_grt.sdc
+set stage [expr {[info exists ::env(TOP_IMAGES_STAGE)] ? $::env(TOP_IMAGES_STAGE) : "5_1_grt"}]
+load_design $stage.odb [file tail [lindex [find_sdc_file $stage.odb] 1]]
 source $::env(FASTROUTE_TCL)
-global_route -congestion_report_file $::env(REPORTS_DIR)/top_images_congestion.rpt
+source $::env(JMX_ROOT)/flow/scripts/top_route_layers.tcl
+
+# A route on an overflowing spine did not end within 40 minutes of rip-up
+# passes, so the map is taken after a few passes, with the overflow left in.
+set iterations [expr {[info exists ::env(TOP_IMAGES_ITERATIONS)] ? $::env(TOP_IMAGES_ITERATIONS) : 50}]
+set name top_${stage}
+global_route -congestion_iterations $iterations -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/${name}_congestion.rpt
 
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
 set resolution [expr {$height / 1200.0}]
@@ -18,12 +26,18 @@ gui::set_display_controls "Misc/Scale bar" visible true
 
 # cells, macros and pins
 gui::set_display_controls "Shape Types/Pins" visible true
-save_image -resolution $resolution $::env(REPORTS_DIR)/top_layout.png
+save_image -resolution $resolution $::env(REPORTS_DIR)/${name}_layout.png
 
-# global route congestion
+# global route congestion, all layers and then each vertical layer
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
-save_image -resolution $resolution $::env(REPORTS_DIR)/top_congestion.png
+save_image -resolution $resolution $::env(REPORTS_DIR)/${name}_congestion.png
+gui::dump_heatmap Routing $::env(REPORTS_DIR)/${name}_congestion.csv
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  gui::set_heatmap Routing Layer $layer
+  gui::set_heatmap Routing rebuild
+  gui::dump_heatmap Routing $::env(REPORTS_DIR)/${name}_congestion_$layer.csv
+}
 gui::set_display_controls "Heat Maps/Routing Congestion" visible false
 
 exit

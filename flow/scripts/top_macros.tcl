@@ -45,19 +45,21 @@ place_macro -macro_name [lindex $stores 0] -orientation MY \
 place_macro -macro_name [lindex $stores 1] -orientation R0 \
   -location [list [expr {$hub_x + $store_gap}] $store_y]
 
-# M6 reservation over the partitions
+# M6 reservation across each pair
 # Tracks 0 to M6_RESERVE_TRACKS-1 of every M6_RESERVE_PERIOD M6 tracks,
-# counted from each partition's lower edge, stay free for routes of the chip,
-# exactly as inside the partition. The 0.192 um grid puts the partition's
-# tracks on the top's.
+# counted from each pair's lower edge, stay free for routes of the chip,
+# exactly as inside the partition. The bands run across the whole die, the
+# spine included, so that a chip route can cross the block. The 0.192 um grid
+# puts the partition's tracks on the top's.
 set tech [ord::get_db_tech]
 set m6 [$tech findLayer M6]
 set m6_tracks [lsort -integer [[$block findTrackGrid $m6] getGridY]]
 set m6_pitch [expr {[lindex $m6_tracks 1] - [lindex $m6_tracks 0]}]
 set period $::env(M6_RESERVE_PERIOD)
 set reserved $::env(M6_RESERVE_TRACKS)
+set die [$block getDieArea]
 foreach inst [$block getInsts] {
-  if {![string match u_part_* [$inst getName]]} {
+  if {![string match u_part_r* [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -71,6 +73,6 @@ foreach inst [$block getInsts] {
     set last [expr {min($first + $reserved, [llength $tracks]) - 1}]
     set bottom [expr {max([lindex $tracks $first] - $m6_pitch / 2, [$box yMin])}]
     set top [expr {min([lindex $tracks $last] + $m6_pitch / 2, [$box yMax])}]
-    odb::dbObstruction_create $block $m6 [$box xMin] $bottom [$box xMax] $top
+    odb::dbObstruction_create $block $m6 [$die xMin] $bottom [$die xMax] $top
   }
 }

@@ -35,9 +35,9 @@ proc add_region {block name box prefixes} {
 add_region $block south [list $spine_lx $core_ly $spine_ux [expr {$core_ly + $::env(TOP_SOUTH_HEIGHT)}]] \
   {u_packet_input u_candidate_input u_write_path u_axi_slave u_registers u_clock_divider}
 
-# hub, at the middle of the spine
+# hub and bus hub, at the middle of the spine
 set half [expr {$::env(TOP_HUB_HEIGHT) / 2.0}]
-add_region $block hub [list $spine_lx [expr {$hub_y - $half}] $spine_ux [expr {$hub_y + $half}]] {u_hub}
+add_region $block hub [list $spine_lx [expr {$hub_y - $half}] $spine_ux [expr {$hub_y + $half}]] {u_hub u_bus_hub}
 
 # north end: match output
 add_region $block north [list $spine_lx [expr {$core_uy - $::env(TOP_NORTH_HEIGHT)}] $spine_ux $core_uy] \

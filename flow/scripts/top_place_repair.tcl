@@ -1,0 +1,39 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set report $::env(REPORTS_DIR)/top_3_6_place_repair.rpt
+
+proc slack_summary {report label} {
+  sta::redirect_file_append_begin $report
+  puts "== $label"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  sta::redirect_file_end
+}
+file delete $report
+slack_summary $report "before repair"
+
+# setup repair at every corner of the flow
+# Hold waits for the clock tree, since clocks are still ideal here. The
+# iteration bound keeps the paths that only the RTL can shorten from holding
+# the stage for an hour.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing_helper -setup -max_iterations $::env(TOP_PLACE_REPAIR_ITERATIONS)
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+utl::info FLW 641 "placement violations [check_placement -verbose]"
+estimate_parasitics -placement
+
+slack_summary $report "after repair"
+sta::redirect_file_append_begin $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1
+sta::redirect_file_end
+
+orfs_write_db $::env(RESULTS_DIR)/3_6_place_repair.odb
+orfs_write_sdc $::env(RESULTS_DIR)/3_6_place_repair.sdc
