@@ -27,7 +27,8 @@
     "rtl/jmx_rr_pick.sv",
     "rtl/jmx_step_pipeline.sv",
     "rtl/jmx_top.sv",
-    "rtl/jmx_write_path.sv"
+    "rtl/jmx_write_path.sv",
+    "rtl/jmx_write_request.sv"
   ],
   "inc": [],
   "clocks": [

@@ -45,6 +45,7 @@
       "rtl/jmx_step_pipeline.sv",
       "rtl/jmx_top.sv",
       "rtl/jmx_write_path.sv",
+      "rtl/jmx_write_request.sv",
       "model/jmx_model.sv",
       "tb/jmx_stream_pkg.sv",
       "tb/jmx_tb.sv"

@@ -319,7 +319,7 @@ Test
 
 ``scan_en`` high shifts every scan chain by one bit at each ``clk`` edge, at 100 MHz.
 ``test_mode`` high clocks the registers of the AXI4-Lite domain from ``clk`` and is held high through scan test.
-``scan_in[3:0]`` and ``scan_out[3:0]`` pass through the four chains of each partition in the order ``u_part_l0``, ``u_part_r0``, ``u_part_l1``, ``u_part_r1``, ``u_part_l2``, ``u_part_r2``, ``u_part_l3``, ``u_part_r3``, then through the top's own registers.
+``scan_in[3:0]`` and ``scan_out[3:0]`` pass through the four chains of each partition in the order ``u_part_r3``, ``u_part_l3``, ``u_part_r2``, ``u_part_l2``, ``u_part_r1``, ``u_part_l1``, ``u_part_r0``, ``u_part_l0``, from north to south, then through the top's own registers.
 ``scan_in[7:4]`` and ``scan_out[7:4]`` serve the top's own registers alone.
 The SRAMs are not selected while ``scan_en`` is high.
 

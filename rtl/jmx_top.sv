@@ -94,10 +94,10 @@ module jmx_top
   );
 
   // write path
-  logic [NBANK-1:0]     wr_valid;
-  logic [ROW_W-1:0]     wr_row;
-  logic                 wr_half;
-  logic [BEAT_BITS-1:0] wr_data;
+  logic [NBANK-1:0]          wr_valid;
+  logic [1:0][ROW_W-1:0]     wr_row;
+  logic [1:0]                wr_half;
+  logic [1:0][BEAT_BITS-1:0] wr_data;
 
   jmx_write_path u_write_path (
     .clk        (clk),
@@ -216,9 +216,9 @@ module jmx_top
     .clk        (clk),
     .rst_n      (part_rst_n),
     .wr_valid   (wr_valid[0]),
-    .wr_row     (wr_row),
-    .wr_half    (wr_half),
-    .wr_data    (wr_data),
+    .wr_row     (wr_row[0]),
+    .wr_half    (wr_half[0]),
+    .wr_data    (wr_data[0]),
     .hrd_valid  (hrd_valid[0]),
     .hrd_row    (hrd_row[0]),
     .hrd_bus    (hrd_bus[0]),
@@ -246,9 +246,9 @@ module jmx_top
     .clk        (clk),
     .rst_n      (part_rst_n),
     .wr_valid   (wr_valid[1]),
-    .wr_row     (wr_row),
-    .wr_half    (wr_half),
-    .wr_data    (wr_data),
+    .wr_row     (wr_row[0]),
+    .wr_half    (wr_half[0]),
+    .wr_data    (wr_data[0]),
     .hrd_valid  (hrd_valid[1]),
     .hrd_row    (hrd_row[1]),
     .hrd_bus    (hrd_bus[1]),
@@ -276,9 +276,9 @@ module jmx_top
     .clk        (clk),
     .rst_n      (part_rst_n),
     .wr_valid   (wr_valid[2]),
-    .wr_row     (wr_row),
-    .wr_half    (wr_half),
-    .wr_data    (wr_data),
+    .wr_row     (wr_row[0]),
+    .wr_half    (wr_half[0]),
+    .wr_data    (wr_data[0]),
     .hrd_valid  (hrd_valid[2]),
     .hrd_row    (hrd_row[2]),
     .hrd_bus    (hrd_bus[2]),
@@ -306,9 +306,9 @@ module jmx_top
     .clk        (clk),
     .rst_n      (part_rst_n),
     .wr_valid   (wr_valid[3]),
-    .wr_row     (wr_row),
-    .wr_half    (wr_half),
-    .wr_data    (wr_data),
+    .wr_row     (wr_row[0]),
+    .wr_half    (wr_half[0]),
+    .wr_data    (wr_data[0]),
     .hrd_valid  (hrd_valid[3]),
     .hrd_row    (hrd_row[3]),
     .hrd_bus    (hrd_bus[3]),
@@ -336,9 +336,9 @@ module jmx_top
     .clk        (clk),
     .rst_n      (part_rst_n),
     .wr_valid   (wr_valid[4]),
-    .wr_row     (wr_row),
-    .wr_half    (wr_half),
-    .wr_data    (wr_data),
+    .wr_row     (wr_row[1]),
+    .wr_half    (wr_half[1]),
+    .wr_data    (wr_data[1]),
     .hrd_valid  (hrd_valid[4]),
     .hrd_row    (hrd_row[4]),
     .hrd_bus    (hrd_bus[4]),
@@ -366,9 +366,9 @@ module jmx_top
     .clk        (clk),
     .rst_n      (part_rst_n),
     .wr_valid   (wr_valid[5]),
-    .wr_row     (wr_row),
-    .wr_half    (wr_half),
-    .wr_data    (wr_data),
+    .wr_row     (wr_row[1]),
+    .wr_half    (wr_half[1]),
+    .wr_data    (wr_data[1]),
     .hrd_valid  (hrd_valid[5]),
     .hrd_row    (hrd_row[5]),
     .hrd_bus    (hrd_bus[5]),
@@ -396,9 +396,9 @@ module jmx_top
     .clk        (clk),
     .rst_n      (part_rst_n),
     .wr_valid   (wr_valid[6]),
-    .wr_row     (wr_row),
-    .wr_half    (wr_half),
-    .wr_data    (wr_data),
+    .wr_row     (wr_row[1]),
+    .wr_half    (wr_half[1]),
+    .wr_data    (wr_data[1]),
     .hrd_valid  (hrd_valid[6]),
     .hrd_row    (hrd_row[6]),
     .hrd_bus    (hrd_bus[6]),
@@ -426,9 +426,9 @@ module jmx_top
     .clk        (clk),
     .rst_n      (part_rst_n),
     .wr_valid   (wr_valid[7]),
-    .wr_row     (wr_row),
-    .wr_half    (wr_half),
-    .wr_data    (wr_data),
+    .wr_row     (wr_row[1]),
+    .wr_half    (wr_half[1]),
+    .wr_data    (wr_data[1]),
     .hrd_valid  (hrd_valid[7]),
     .hrd_row    (hrd_row[7]),
     .hrd_bus    (hrd_bus[7]),
@@ -585,6 +585,8 @@ module jmx_top
   );
 
   // scan chains through the partitions, with a lockup latch after each one
+  // The chains run from the north pair to the south pair, so that the last
+  // latch sits beside the scan_out ports at the south end.
   logic [NBANK-1:0][3:0] scan_latched;
 
   for (genvar b = 0; b < NBANK; b++) begin : g_scan
@@ -596,13 +598,13 @@ module jmx_top
       );
     end
 
-    if (b == 0) begin : g_first
+    if (b == NBANK - 1) begin : g_first
       assign part_scan_in[b] = scan_in[3:0];
     end else begin : g_next
-      assign part_scan_in[b] = scan_latched[b-1];
+      assign part_scan_in[b] = scan_latched[b+1];
     end
   end
 
-  assign scan_out = {4'b0000, scan_latched[NBANK-1]};
+  assign scan_out = {4'b0000, scan_latched[0]};
 
 endmodule

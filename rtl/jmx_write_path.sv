@@ -8,10 +8,10 @@ module jmx_write_path
   input  logic                 beat_valid,
   input  logic [BEAT_BITS-1:0] beat_data,
   input  logic [INDEX_W-1:0]   beat_index,
-  output logic [NBANK-1:0]     wr_valid,
-  output logic [ROW_W-1:0]     wr_row,
-  output logic                 wr_half,
-  output logic [BEAT_BITS-1:0] wr_data
+  output logic [NBANK-1:0]          wr_valid,
+  output logic [1:0][ROW_W-1:0]     wr_row,
+  output logic [1:0]                wr_half,
+  output logic [1:0][BEAT_BITS-1:0] wr_data
 );
 
   // the partition captures the request one cycle before the write and the
@@ -55,33 +55,40 @@ module jmx_write_path
     end
   end
 
-  // write request
-  logic                 last_valid;
-  logic [INDEX_W-1:0]   last_index;
-  logic [BEAT_BITS-1:0] last_data;
-  logic [BANK_W-1:0]    last_bank;
+  // write request, one copy a half of the spine
+  // The south copy serves pairs 0 and 1 and the north copy, placed at the
+  // hub, pairs 2 and 3, so that no write wire crosses more than half the
+  // spine in a cycle.
+  localparam int HALF_BANKS = NBANK / 2;
 
-  assign last_valid = stage_valid[DELAY_STAGES-1];
-  assign last_index = stage_index[DELAY_STAGES-1];
-  assign last_data = stage_data[DELAY_STAGES-1];
-  assign last_bank = last_index[BANK_W:1];
+  jmx_write_request #(
+    .FIRST_BANK (0),
+    .BANKS      (HALF_BANKS)
+  ) u_request_south (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .last_valid (stage_valid[DELAY_STAGES-1]),
+    .last_index (stage_index[DELAY_STAGES-1]),
+    .last_data  (stage_data[DELAY_STAGES-1]),
+    .wr_valid   (wr_valid[HALF_BANKS-1:0]),
+    .wr_row     (wr_row[0]),
+    .wr_half    (wr_half[0]),
+    .wr_data    (wr_data[0])
+  );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wr_valid <= '0;
-    end else begin
-      for (int b = 0; b < NBANK; b++) begin
-        wr_valid[b] <= last_valid && last_bank == BANK_W'(b);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (last_valid) begin
-      wr_row <= last_index[INDEX_W-1:BANK_W+1];
-      wr_half <= last_index[0];
-      wr_data <= last_data;
-    end
-  end
+  jmx_write_request #(
+    .FIRST_BANK (HALF_BANKS),
+    .BANKS      (HALF_BANKS)
+  ) u_request_north (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .last_valid (stage_valid[DELAY_STAGES-1]),
+    .last_index (stage_index[DELAY_STAGES-1]),
+    .last_data  (stage_data[DELAY_STAGES-1]),
+    .wr_valid   (wr_valid[NBANK-1:HALF_BANKS]),
+    .wr_row     (wr_row[1]),
+    .wr_half    (wr_half[1]),
+    .wr_data    (wr_data[1])
+  );
 
 endmodule

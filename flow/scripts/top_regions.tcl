@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 
 # Flat synthesis keeps the instance path in register names alone, so each
 # region takes the registers of its units by name, and their logic follows
-# by connection. The regions are inclusive: other cells may enter them, and
+# by connection. A register joins the first region that names it. The regions are inclusive: other cells may enter them, and
 # they are released before detailed placement.
 proc add_region {block name box prefixes} {
   set dbu [$block getDbUnitsPerMicron]
@@ -14,7 +14,7 @@ proc add_region {block name box prefixes} {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [$inst getGroup] != "NULL"} {
       continue
     }
     foreach prefix $prefixes {
@@ -31,13 +31,14 @@ proc add_region {block name box prefixes} {
   utl::info FLW 631 "region $name: $members registers of $prefixes"
 }
 
+# hub, bus hub and the north copy of the write request, at the middle of
+# the spine, placed first so that the south region leaves them out
+set half [expr {$::env(TOP_HUB_HEIGHT) / 2.0}]
+add_region $block hub [list $spine_lx [expr {$hub_y - $half}] $spine_ux [expr {$hub_y + $half}]] {u_hub u_bus_hub u_write_path.u_request_north}
+
 # south end: packet and candidate input, write delay line, AXI4-Lite slave
 add_region $block south [list $spine_lx $core_ly $spine_ux [expr {$core_ly + $::env(TOP_SOUTH_HEIGHT)}]] \
   {u_packet_input u_candidate_input u_write_path u_axi_slave u_registers u_clock_divider}
-
-# hub and bus hub, at the middle of the spine
-set half [expr {$::env(TOP_HUB_HEIGHT) / 2.0}]
-add_region $block hub [list $spine_lx [expr {$hub_y - $half}] $spine_ux [expr {$hub_y + $half}]] {u_hub u_bus_hub}
 
 # north end: match output
 add_region $block north [list $spine_lx [expr {$core_uy - $::env(TOP_NORTH_HEIGHT)}] $spine_ux $core_uy] \
