@@ -43,8 +43,8 @@ The state of each covering test or run is kept in the README's table of targets 
    * - R6
      - The divider stops ``clk_axi`` during a core reset, so an AXI reset inside a core reset is never sampled, the divider is unknown in a four-state simulation without a reset, and a master aligned to ``div_phase`` loses its phase.
      - high
-     - The divider is held only while both resets are low and restarts in a fixed phase, ``div_phase`` is low while it is held, and the AXI domain is also reset for two ``clk_axi`` cycles after a restart. See also S2.
-     - Bench runs ``test=core_reset``, ``test=axi_reset`` and ``test=both_reset``, each with an access in the first cycle after the reset.
+     - The divider stops only during a core reset after a ``clk_axi`` edge has sampled the AXI reset, and restarts in a fixed phase when ``rst_n`` rises. ``div_phase`` is low while it is stopped, and the AXI domain is held in reset while it is stopped and for two ``clk_axi`` cycles after the restart. The divider reads ``axi_aresetn`` only through a ``clk_axi`` register, so an AXI reset that starts inside a core reset is always sampled, and one that also ends inside it keeps the AXI domain in reset until the core reset ends. In a four-state simulation the divider still starts unknown and leaves that state only with ``test_mode`` high for the first cycles of the reset. See also S2.
+     - Bench runs ``test=core_reset``, ``test=axi_reset`` and ``test=both_reset``, each with an access in the first cycle after the reset. No bench run has an AXI reset that starts or ends inside a core reset.
    * - R7
      - The bus selects of the partition were one bit at every ``NBUS``, so no request could name bus 2 at ``NBUS`` = 3.
      - medium

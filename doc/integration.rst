@@ -44,17 +44,17 @@ Clocks
 ``clk_axi`` is made inside as ``clk`` divided by 2 and is not a port.
 The AXI4-Lite master must run at half the core rate in the phase that ``div_phase`` gives, with its clock edges at the ``clk`` edges that end a cycle with ``div_phase`` high.
 A master clocked by ``clk`` with ``div_phase`` as its clock enable stays aligned without a divider of its own, also after the divider restarts.
-A master that divides the clock itself must realign to ``div_phase`` whenever both resets have been low together.
+A master that divides the clock itself must realign to ``div_phase`` after every core reset that overlapped an AXI reset.
 
 Resets
 ------
 
 Both resets are synchronous and active low, and each must be held low for at least 16 ``clk`` cycles.
-``axi_aresetn`` must meet the reset-port budget against ``clk`` (half a core period), not the AXI4-Lite budget, because the divider samples it at every ``clk`` edge.
+``axi_aresetn`` is sampled only on ``clk_axi`` and has the AXI4-Lite budget, like the other AXI4-Lite inputs.
 
 * A core reset alone (``rst_n``) clears the core and leaves the AXI4-Lite protocol running. No new access is accepted during it, and an access already accepted completes with SLVERR.
 * An AXI reset alone (``axi_aresetn``) clears only the AXI4-Lite protocol state, and the configuration is kept.
-* With both resets low the divider stops, and ``clk_axi`` and ``div_phase`` stay low. It restarts in a fixed phase at the first edge at which either reset is high, and the AXI4-Lite slave then stays in reset for two more ``clk_axi`` cycles.
+* A core reset during an AXI reset stops the divider once a ``clk_axi`` edge has sampled ``axi_aresetn`` low, and ``clk_axi`` and ``div_phase`` stay low. It restarts in a fixed phase at the first edge at which ``rst_n`` is high, and the AXI4-Lite slave then stays in reset for two more ``clk_axi`` cycles. Releasing ``axi_aresetn`` earlier has no effect until then.
 
 After ``rst_n`` rises, ``cand_ready`` rises within 8 cycles while ``enable`` keeps its reset value.
 An access can be made in the first ``clk_axi`` cycle after the AXI4-Lite slave leaves reset.

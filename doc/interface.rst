@@ -307,9 +307,11 @@ An AXI reset (``axi_aresetn`` low) clears only the AXI4-Lite protocol state, and
 While it lasts, every ready and valid output of the slave is low.
 
 The divider runs through a reset of either domain alone, so ``clk_axi`` and ``div_phase`` keep their phase.
-Only while both resets are low is the divider held, with ``clk_axi`` and ``div_phase`` low.
-After that it restarts in a fixed phase: ``div_phase`` is high in the first cycle after the edge at which either reset is first sampled high.
-The AXI4-Lite domain is also held in reset for the first two ``clk_axi`` cycles after the divider restarts, because its clock did not run while the divider was held.
+It stops, with ``clk_axi`` and ``div_phase`` low, at the first edge at which ``rst_n`` is sampled low after a ``clk_axi`` edge has sampled ``axi_aresetn`` low, and an edge that ``div_phase`` has already announced still comes.
+A rise of ``axi_aresetn`` while the divider is stopped is not seen, so the divider restarts only with ``rst_n``, in a fixed phase: ``div_phase`` is high in the first cycle after the edge at which ``rst_n`` is first sampled high.
+The AXI4-Lite domain is held in reset while the divider is stopped and for the first two ``clk_axi`` cycles after the restart, because its clock did not run in between.
+An AXI reset that starts and ends inside a core reset therefore still resets the AXI4-Lite domain, which leaves reset two ``clk_axi`` cycles after the core reset ends.
+A core reset that begins before a ``clk_axi`` edge has sampled the end of an AXI reset extends that AXI reset in the same way.
 ``div_phase`` always announces the next ``clk_axi`` edge, so a master that follows it never loses alignment.
 During a core reset alone the slave accepts no new access, and an access that it accepted before the core reset began completes with SLVERR and read data 0.
 A response already presented keeps its value.

@@ -476,16 +476,39 @@ The domains behave as follows.
      - runs with its configuration
      - protocol state cleared, ready and valid outputs low
      - runs
-   * - both low
+   * - ``rst_n`` low after a ``clk_axi`` edge has sampled ``axi_aresetn`` low
      - as for ``rst_n``
-     - as for ``axi_aresetn``
-     - held, ``clk_axi`` and ``div_phase`` low
-   * - first edge with either high after both were low
-     - leaves reset if ``rst_n`` is high
+     - held in reset
+     - stopped, ``clk_axi`` and ``div_phase`` low
+   * - first edge with ``rst_n`` high after the divider stopped
+     - leaves reset
      - stays in reset for two more ``clk_axi`` cycles
      - restarts, ``div_phase`` high in the next cycle
 
-The AXI domain is reset while ``axi_aresetn`` is low and for two ``clk_axi`` cycles after the divider restarts, because its clock was stopped while the divider was held.
+The divider sees the AXI reset only through ``axi_in_reset``, a ``clk_axi`` register that samples ``axi_aresetn``.
+It stops at the first ``clk`` edge at which ``rst_n`` is sampled low while ``axi_in_reset`` is set.
+An edge that ``div_phase`` has already announced still rises, and the AXI domain is held in reset at that edge, so the last ``clk_axi`` edge before a stop always finds the AXI domain in reset.
+While the divider is stopped ``axi_in_reset`` cannot change, so the divider restarts only when ``rst_n`` is sampled high.
+The AXI domain is held in reset while the divider is stopped and for the first two ``clk_axi`` cycles after the restart, because its clock did not run in between.
+
+A change of ``axi_aresetn`` during a core reset therefore acts as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - result
+   * - ``axi_aresetn`` falls while ``rst_n`` is low
+     - the divider runs on until the next ``clk_axi`` edge, which samples the AXI reset and clears the AXI domain, and stops at the ``clk`` edge after it
+   * - ``axi_aresetn`` rises while the divider is stopped
+     - not seen until ``rst_n`` rises, and the AXI domain leaves reset two ``clk_axi`` cycles after the restart
+   * - ``rst_n`` falls before a ``clk_axi`` edge has sampled a rise of ``axi_aresetn``
+     - the divider stops as if both resets were low, or, if that edge is already announced, keeps running and holds the AXI domain in reset for that edge and two more
+
+An AXI reset that starts and ends inside a core reset therefore still resets the AXI domain, which leaves reset two ``clk_axi`` cycles after the core reset ends.
+The earlier divider sampled ``axi_aresetn`` at every ``clk`` edge, stopped while both pins were low and restarted at the first edge with either reset high.
+When ``axi_aresetn`` changes just after a ``clk_axi`` edge, as the interface requires, the present divider differs from it at the ports only in the last two cases above: it restarts on ``rst_n`` alone, and a core reset that follows the end of an AXI reset within one ``clk_axi`` cycle extends that AXI reset.
 
 A reset must be held for at least 16 ``clk`` cycles.
 The reset reaches the hub and the north end a few cycles after the pin and the partitions nine cycles after it, so that the write path and the banks leave reset together.
@@ -496,15 +519,20 @@ Divider
 
 The divider sits at the south end beside the AXI logic.
 It is a toggle register whose output becomes ``clk_axi``, with a run register that holds it and the ``div_phase`` register beside it.
-The run and ``div_phase`` registers sample ``rst_n`` and ``axi_aresetn`` at each ``clk`` edge and are ordinary sinks of the core tree.
+The run and ``div_phase`` registers sample ``rst_n`` and ``axi_in_reset`` at each ``clk`` edge and are ordinary sinks of the core tree, and ``axi_in_reset`` is a ``clk_axi`` sink.
 The toggle register is part of the clock network and not a sink.
 It is clocked from the trunk near the ``clk`` pin, ahead of the balanced tree, so that ``clk_axi`` can reach its sinks at the mean core arrival (see Clock plan).
-If both resets fall while ``clk_axi`` is high, the divider runs one more cycle so that the AXI domain samples its reset.
-Two registers beside the divider hold the AXI domain in reset for the first two ``clk_axi`` edges after a restart.
+The stop condition and two count registers beside the divider hold the AXI domain in reset while the divider is stopped and for the first two ``clk_axi`` edges after a restart.
+The count moves only at ``clk`` edges where ``clk_axi`` does not rise, so that a simulation, in which ``clk_axi`` rises after the core registers of the same edge have changed, sees the same count as the silicon.
 
 The toggle output passes a clock multiplexer, on whose output ``clk_axi`` is created as ``clk`` divided by 2.
 In ``shift`` mode ``test_mode`` selects ``clk`` at that multiplexer, and the AXI-domain registers shift at 100 MHz with the rest of the chains.
-Because the divider samples ``axi_aresetn`` at each ``clk`` edge, that port is timed against ``clk`` with the budget of the reset ports and not with the AXI4-Lite budget.
+Only ``clk_axi`` registers sample ``axi_aresetn``, so that port has the AXI4-Lite budget against ``clk_axi``.
+In a trial timing of the divider, the reset copies and the slave at the slow corner (run reset-trial-1) the worst path from ``axi_aresetn`` has 641 ps of slack, where the earlier divider, which sampled it on ``clk``, had -170 ps.
+The stop condition adds a path from ``rst_n`` to the AXI registers, which is the worst in that trial at 179 ps.
+
+In a four-state simulation the divider and ``axi_in_reset`` start unknown, and only a ``clk_axi`` edge can set ``axi_in_reset``.
+The four-state run therefore holds ``test_mode`` high for the first four cycles of its reset, which clocks ``axi_in_reset`` from ``clk`` and lets the divider stop.
 
 Floorplan
 ---------
@@ -738,10 +766,10 @@ In ``shift`` every port has half the 10 ns period.
    * - ``cand_ready``, ``match_`` outputs
      - 341 ps
      - 486 ps, including about 50 ps of clock-to-output
-   * - AXI4-Lite channel ports
+   * - AXI4-Lite channel ports, ``axi_aresetn``
      - 853 ps against ``clk_axi``
      - 1,706 - 26 - 853 = 827 ps
-   * - ``rst_n``, ``axi_aresetn``, ``scan_en``, ``test_mode``, ``scan_in``
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
      - 426.5 ps against ``clk``
      - 400 ps
    * - ``div_phase``, ``scan_out``
@@ -910,7 +938,7 @@ Assertions are live in all runs and check that no bank sees more than one operat
      - the register map, strobes, ``enable``, a write and a read of one register in one cycle, a counter cleared while it counts
      - register rules of the interface description
    * - four-state
-     - a short run in Icarus
+     - a short run in Icarus, with ``test_mode`` high for the first four cycles of the reset
      - no control output unknown after reset
    * - scan shift
      - patterns through all eight chains at 100 MHz

@@ -8,44 +8,51 @@ module jmx_clock_divider (
   output logic axi_hold
 );
 
-  logic both_low;
+  // axi reset as the last clk_axi edge saw it
+  // axi_aresetn has the AXI budget against clk_axi, so only a clk_axi register may take it
+  // a four-state simulation must clock it from clk through test_mode, or the divider stays unknown
+  logic axi_in_reset;
 
-  assign both_low = !rst_n && !axi_aresetn;
+  always_ff @(posedge clk_axi) begin
+    axi_in_reset <= !axi_aresetn;
+  end
 
   // divider
   // run delays the restart by one cycle, so div_phase can announce the first rising edge
-  // when both resets fall while clk_axi is high, it runs one more cycle so the slave samples the axi reset
-  // only the first low edge allows that, so an unknown divider still settles to 0 while both are low
-  logic both_low_q;
+  // it stops in a core reset once a clk_axi edge has seen the axi reset, and an edge that
+  // div_phase announced still rises, with the axi domain held in reset through stop
+  // axi_in_reset cannot change while clk_axi is stopped, so only rst_n restarts it
+  logic stop;
   logic run;
   logic run_next;
   logic divided;
   logic divided_next;
 
+  assign stop = !rst_n && axi_in_reset;
+  assign run_next = !stop;
   assign divided_next = run && !divided;
-  assign run_next = !both_low || (run && divided && !both_low_q);
 
   always_ff @(posedge clk) begin
-    both_low_q <= both_low;
     run <= run_next;
     divided <= divided_next;
     div_phase <= run_next && !divided_next;
   end
 
-  // axi domain held in reset at the first two edges after a restart
+  // axi domain held in reset from the stop to the second edge after the restart
   // clk_axi comes from a flop, so in simulation its edges follow the core updates of the same edge
-  // the count therefore moves only at edges where clk_axi does not rise
+  // the count therefore moves down only at edges where clk_axi does not rise, and where it is
+  // set at a rising edge, stop already holds the axi domain
   logic [1:0] hold_count;
 
   always_ff @(posedge clk) begin
-    if (both_low) begin
+    if (stop) begin
       hold_count <= 2'd3;
     end else if (!div_phase && hold_count != '0) begin
       hold_count <= hold_count - 1'b1;
     end
   end
 
-  assign axi_hold = hold_count != '0;
+  assign axi_hold = stop || hold_count != '0;
 
   // clock select, clk in test mode
   jmx_clock_mux u_clock_mux (
