@@ -55,6 +55,7 @@ Both resets are synchronous and active low, and each must be held low for at lea
 * A core reset alone (``rst_n``) clears the core and leaves the AXI4-Lite protocol running. No new access is accepted during it, and an access already accepted completes with SLVERR.
 * An AXI reset alone (``axi_aresetn``) clears only the AXI4-Lite protocol state, and the configuration is kept.
 * A core reset during an AXI reset stops the divider once a ``clk_axi`` edge has sampled ``axi_aresetn`` low, and ``clk_axi`` and ``div_phase`` stay low. It restarts in a fixed phase at the first edge at which ``rst_n`` is high, and the AXI4-Lite slave then stays in reset for two more ``clk_axi`` cycles. Releasing ``axi_aresetn`` earlier has no effect until then.
+* After an AXI reset ``axi_bresp`` and ``axi_rresp`` read OKAY until the first response.
 
 After ``rst_n`` rises, ``cand_ready`` rises within 8 cycles while ``enable`` keeps its reset value.
 An access can be made in the first ``clk_axi`` cycle after the AXI4-Lite slave leaves reset.

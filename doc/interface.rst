@@ -304,7 +304,8 @@ A core reset (``rst_n`` low) clears the history pointers, contexts, match queue,
 Beats offered during it are not taken and ``cand_ready`` is low, and the history bytes are left as they were but are no longer valid.
 ``match_valid`` falls by the third rising edge after ``rst_n`` is first sampled low, because the north end sees the reset after two spine crossings, and a match presented before then is complete and correct.
 An AXI reset (``axi_aresetn`` low) clears only the AXI4-Lite protocol state, and the core goes on with its configuration.
-While it lasts, every ready and valid output of the slave is low.
+While it lasts, every ready and valid output of the slave is low and ``axi_bresp`` and ``axi_rresp`` are OKAY, and they stay OKAY until the first response.
+``axi_rdata`` has no reset and is undefined until the first read response.
 
 The divider runs through a reset of either domain alone, so ``clk_axi`` and ``div_phase`` keep their phase.
 It stops, with ``clk_axi`` and ``div_phase`` low, at the first edge at which ``rst_n`` is sampled low after a ``clk_axi`` edge has sampled ``axi_aresetn`` low, and an edge that ``div_phase`` has already announced still comes.

@@ -474,7 +474,7 @@ The domains behave as follows.
      - runs
    * - ``axi_aresetn`` low alone
      - runs with its configuration
-     - protocol state cleared, ready and valid outputs low
+     - protocol state cleared, ready and valid outputs low, responses OKAY
      - runs
    * - ``rst_n`` low after a ``clk_axi`` edge has sampled ``axi_aresetn`` low
      - as for ``rst_n``

@@ -75,7 +75,9 @@ module jmx_axi_slave (
   // the core applies the write at the edge that ends the pending cycle unless the register
   // block is in reset, and core_ready is that reset
   always_ff @(posedge clk_axi) begin
-    if (write_pending) begin
+    if (reset) begin
+      axi_bresp <= OKAY;
+    end else if (write_pending) begin
       axi_bresp <= core_ready ? OKAY : SLVERR;
     end
   end
@@ -118,6 +120,13 @@ module jmx_axi_slave (
   always_ff @(posedge clk_axi) begin
     if (read_hold) begin
       axi_rdata <= core_ready ? read_data : '0;
+    end
+  end
+
+  always_ff @(posedge clk_axi) begin
+    if (reset) begin
+      axi_rresp <= OKAY;
+    end else if (read_hold) begin
       axi_rresp <= core_ready ? OKAY : SLVERR;
     end
   end
