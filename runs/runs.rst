@@ -100,3 +100,23 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top placement
+   * - reset-trial-0
+     - divider, reset copies and AXI slave
+     - synthesis, no wires
+     - -170.0
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - AXI reset timing
+   * - reset-trial-1
+     - divider, reset copies and AXI slave
+     - synthesis, no wires
+     - +179.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - not kept
+     - AXI reset timing
