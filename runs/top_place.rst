@@ -123,3 +123,61 @@ It compares the hub of commit d0fa48b with that of commit 0cffcb2, whose slots p
 The worst paths left are the new ready-table entry's line computed from the context update (+70.4 ps, 16 levels), the candidate queue head into the context store write (+78.1 ps), the result bank select into the context update (+106.6 ps), the free flag (+110.7 ps) and the queue headroom (+120.3 ps).
 The levels come from ABC mapped at 853 ps, which stops shortening a path once it meets that period, so they fall less than the delays.
 Given top-place-3, wire delay at the top will take much more than the 70 ps of margin; these paths still need cutting before the top can meet the period.
+
+top-place-4
+-----------
+
+The top of commit 5eb5f42 (the hub of commit 0cffcb2) was synthesized and placed on the changed floorplan: a spine of 128 um instead of 96 um, the bus hub's 2,048 registers in the hub region with the hub's own, a hub region of 70 um instead of 100 um and a placement density of 0.6 instead of 0.35.
+Synthesis gave 40,689 cells, 5,175 fewer than top-place-3.
+The bounded setup repair after detailed placement (200 iterations on the worst tenth of the endpoints) then ran in a stage of its own::
+
+    == before repair
+    worst slack max -484.07
+    tns max -89749.25
+    worst slack min 0.62
+    == after repair
+    worst slack max -457.33
+    tns max -52624.09
+
+The hub's grant paths, which had missed by 972 ps, are no longer among the worst.
+Of 3,264 failing endpoints, the groups below hold the worst ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - worst (ps)
+     - cause
+   * - ``scan_out``
+     - 4
+     - -457
+     - the last lockup latch sits after the north pair, some 600 um from the ports
+   * - divider registers
+     - 5
+     - -218
+     - ``axi_aresetn`` sampled on ``clk`` (pending row ``axi_aresetn_divider``)
+   * - ``wr_data``, ``wr_row`` of pairs 2 and 3
+     - 496
+     - -150
+     - one write request register drives all four pairs, where the specification duplicates it
+   * - context update, step state
+     - 50
+     - -91
+     - the length adder of the update, a ripple chain of 16 cells
+   * - free flag of each slot
+     - 137
+     - -91
+     - a reduction of 32 free flags with the entry index, 18 cells
+   * - ``tap_data`` at pair 0
+     - 10
+     - -89
+     - a tap net left with a 674 ps slew after setup repair removed its buffers
+   * - expired counter, allocator headroom
+     - 34
+     - -79
+     - counter increment and headroom compare after a wide reduction
+
+Commit 95789e1 duplicates the write request and turns the partition chains to run from north to south.
+The placement repair now runs ``repair_design`` after the setup repair.
+The hub paths are being shortened in the RTL.

@@ -20,7 +20,12 @@ slack_summary $report "before repair"
 # iteration bound keeps the paths that only the RTL can shorten from holding
 # the stage for an hour.
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
 repair_timing_helper -setup -max_iterations $::env(TOP_PLACE_REPAIR_ITERATIONS)
+
+# Setup repair removes buffers on some long nets, so design rules are
+# repaired again. In top-place-4 a tap net was left with a 674 ps slew.
+repair_design_helper
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
