@@ -6,6 +6,7 @@ SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
 include flow/top.mk
+include flow/targets.mk
 
 .PHONY: pictures placement-gate-fails all lint function function-top function-part mutants early early-part early-top check ci
 

@@ -1,0 +1,65 @@
+# own target scripts
+TARGETS_OUT = $(JMX_ROOT)/build/targets
+TARGETS = $(JMX_ROOT)/scripts/targets
+
+# final views of both levels
+TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+PART_ODB ?= $(PART_RESULTS)/6_final.odb
+TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+PART_NETLIST ?= $(PART_RESULTS)/6_final.v
+TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+PART_SPEF ?= $(PART_RESULTS)/6_final.spef
+PUBLISHED_LATENCY ?= $(TARGETS)/published_latency.txt
+
+FLAT_VIEWS = FLOW_HOME=$(FLOW_HOME) TOP_NETLIST=$(TOP_NETLIST) PART_NETLIST=$(PART_NETLIST) \
+  TOP_SPEF=$(TOP_SPEF) PART_SPEF=$(PART_SPEF)
+STA = sta -no_init -no_splash -threads 1 -exit
+OPENROAD = openroad -no_init -no_splash -threads 1 -exit
+LEVELS = TOP_ODB=$(TOP_ODB) PART_ODB=$(PART_ODB)
+
+.PHONY: targets targets-flat targets-clock targets-latency targets-hold targets-slvt targets-layout
+.PHONY: targets-fails
+
+targets: targets-flat targets-clock targets-latency targets-hold targets-slvt targets-layout
+
+# flat setup and hold, each mode at each corner
+FLAT_RUNS = func-slow func-fast shift-slow shift-fast
+targets-flat: $(addprefix targets-flat-,$(FLAT_RUNS))
+
+targets-flat-%:
+	$(FLAT_VIEWS) SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	  $(TARGETS)/run.sh $(TARGETS_OUT)/flat_$*.log $(STA) $(TARGETS)/flat_timing.tcl
+
+# insertion delay and skew at every sink
+targets-clock: targets-clock-slow targets-clock-fast
+
+targets-clock-%:
+	$(FLAT_VIEWS) SIGNOFF_MODE=func CORNER=$* \
+	  $(TARGETS)/run.sh $(TARGETS_OUT)/clock_$*.log $(STA) $(TARGETS)/clock_tree.tcl
+
+# published latency in every placement
+targets-latency: targets-latency-slow targets-latency-fast
+
+targets-latency-%:
+	$(FLAT_VIEWS) SIGNOFF_MODE=func CORNER=$* PUBLISHED_LATENCY=$(PUBLISHED_LATENCY) \
+	  $(TARGETS)/run.sh $(TARGETS_OUT)/latency_$*.log $(STA) $(TARGETS)/published_latency.tcl
+
+targets-hold:
+	$(LEVELS) $(TARGETS)/run.sh $(TARGETS_OUT)/hold_buffers.log $(OPENROAD) $(TARGETS)/hold_buffers.tcl
+
+targets-slvt:
+	$(LEVELS) $(TARGETS)/run.sh $(TARGETS_OUT)/slvt_share.log $(OPENROAD) $(TARGETS)/slvt_share.tcl
+
+# utilization, pin edges and the M6 reservation
+targets-layout:
+	$(LEVELS) PART_CONFIG=$(PART_CONFIG) \
+	  $(TARGETS)/run.sh $(TARGETS_OUT)/layout_rules.log $(OPENROAD) $(TARGETS)/layout_rules.tcl
+
+# every target script seen to fail on a bad input
+targets-fails:
+	$(FLAT_VIEWS) $(JMX_ROOT)/tests/cases/flat_case_on_port.sh
+	$(FLAT_VIEWS) $(JMX_ROOT)/tests/cases/flat_without_spef.sh
+	$(FLAT_VIEWS) $(JMX_ROOT)/tests/cases/latency_bad_figure.sh
+	$(FLAT_VIEWS) $(JMX_ROOT)/tests/cases/clock_stopped.sh
+	$(LEVELS) $(JMX_ROOT)/tests/cases/cell_shares_bad_levels.sh
+	$(JMX_ROOT)/tests/cases/layout_unrouted.sh

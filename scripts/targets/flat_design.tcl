@@ -1,0 +1,180 @@
+# Sourced by the flat scripts in sta, with TOP_NETLIST, PART_NETLIST,
+# TOP_SPEF, PART_SPEF, CORNER (slow or fast) and SIGNOFF_MODE in the
+# environment.
+
+proc figure {name value} {
+  puts "FIGURE $name $value"
+}
+
+proc fail {message} {
+  puts "error: $message"
+  puts FAIL
+  exit 1
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc input_file {name} {
+  set path [setting $name]
+  if {![file isfile $path]} {
+    fail "$name: $path not found"
+  }
+  return $path
+}
+
+set root [file normalize [file join [file dirname [info script]] ../..]]
+set corner [setting CORNER]
+set mode [setting SIGNOFF_MODE]
+if {![dict exists {slow SS fast FF} $corner]} {
+  fail "corner $corner, slow or fast expected"
+}
+if {$mode ni {func shift}} {
+  fail "mode $mode, func or shift expected"
+}
+
+# kit and macro views
+set lib_dir [setting FLOW_HOME]/platforms/asap7/lib/NLDM
+set tag [dict get {slow SS fast FF} $corner]
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+    if {[llength $found] != 1} {
+      fail "[llength $found] Liberty files for $group $vt $tag in $lib_dir"
+    }
+    read_liberty [lindex $found 0]
+  }
+}
+foreach macro {fakeram_256x128 fakeregfile_32x46} {
+  if {![file isfile $lib_dir/$macro.lib]} {
+    fail "no Liberty for $macro"
+  }
+  read_liberty $lib_dir/$macro.lib
+}
+
+# both levels, the partition defined once
+read_verilog [input_file PART_NETLIST]
+read_verilog [input_file TOP_NETLIST]
+link_design jmx_top
+
+set partitions {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] eq "jmx_part"} {
+    lappend partitions [get_full_name $cell]
+  }
+}
+set partitions [lsort $partitions]
+if {$partitions ne {u_part_l0 u_part_l1 u_part_l2 u_part_l3 u_part_r0 u_part_r1 u_part_r2 u_part_r3}} {
+  fail "partition instances found: $partitions"
+}
+if {![get_property [get_cells u_part_l0] is_hierarchical]} {
+  fail "jmx_part is linked as a leaf cell, not from its netlist"
+}
+
+# parasitics, one partition file for all eight instances
+# Placed data may be timed with estimated parasitics written from the
+# placement; a run with no parasitics at all is never a result.
+set part_spef [input_file PART_SPEF]
+foreach instance $partitions {
+  read_spef -path $instance $part_spef
+}
+read_spef [input_file TOP_SPEF]
+
+# constraints of the top in this mode
+set clock_tree_built 1
+set sdc [expr {[info exists ::env(TOP_SDC)] && $::env(TOP_SDC) ne "" ? $::env(TOP_SDC) : "$root/constraints/jmx_top.sdc"}]
+if {![file isfile $sdc]} {
+  fail "constraints $sdc not found"
+}
+# The shift constraints end in a return, which read_sdc refuses outside a
+# proc, so the file is sourced.
+source $sdc
+set_propagated_clock [all_clocks]
+
+# The partition SRAMs have only a typical view, so they take 10% like the
+# context stores.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# shift case on the scan flops
+# A case of 1 on the scan_en port would reach every clock gate's test enable,
+# and OpenSTA passes no clock edge through such a gate. The case goes on the
+# scan enables of the scan flops instead, and the gates stay free.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  if {![llength $scan_enables]} {
+    fail "no scan enable pins of SDFH cells found"
+  }
+  set_case_analysis 1 $scan_enables
+  figure scan_enable_pins [llength $scan_enables]
+}
+
+# extra constraints, read last
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+  source [input_file EXTRA_SDC]
+}
+
+# clock arrival at a pin, from the clk port, by clock
+# With side max the latest arrival of the clock's rising edge over both
+# transitions at the pin, with min the earliest.
+proc clock_arrival {pin side} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> clock]} {
+        continue
+      }
+      set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+      if {![dict exists $found $clock] ||
+          ($side eq "max" && $time > [dict get $found $clock]) ||
+          ($side eq "min" && $time < [dict get $found $clock])} {
+        dict set found $clock $time
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# clock pins of flops, latches and SRAMs
+# Clock gates and the divider's toggle register belong to the clock network
+# and are no sinks. The divider is found as a register in the fanin of the
+# pin on which clk_axi is created.
+proc clock_sinks {} {
+  set network {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_property $source is_port]} {
+        continue
+      }
+      foreach start [get_fanin -to $source -flat -startpoints_only] {
+        if {![get_property $start is_port]} {
+          dict set network [get_full_name [get_cells -of_objects $start]] 1
+        }
+      }
+    }
+  }
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]] || [dict exists $network [get_full_name $cell]]} {
+      continue
+    }
+    lappend sinks $pin
+  }
+  return [list $sinks [dict keys $network]]
+}
+
+# Both searches run here, because the arrival queries above read their
+# paths and find none before them.
+worst_slack -max
+worst_slack -min
