@@ -39,6 +39,10 @@ module jmx_allocator
   localparam int HEADROOM_W = $clog2(QUEUE_DEPTH + 1);
 
   // banks of the grants of the previous cycle
+  /* verilator lint_off UNUSEDSIGNAL */ // a single bus has no clash to find
+  logic [NSLOT-1:0][BANK_W-1:0] granted_head_index;
+  logic [NSLOT-1:0][BANK_W-1:0] granted_hist_index;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [NSLOT-1:0][NBANK-1:0]  granted_head;
   logic [NSLOT-1:0][NBANK-1:0]  granted_hist;
 
@@ -55,6 +59,8 @@ module jmx_allocator
       end
     end
 
+    assign granted_head_index[s] = head_index;
+    assign granted_hist_index[s] = hist_index;
     assign granted_head[s] = granted_valid[s] ? NBANK'(1) << head_index : '0;
     assign granted_hist[s] = granted_valid[s] ? NBANK'(1) << hist_index : '0;
   end
@@ -67,7 +73,7 @@ module jmx_allocator
 
   if (NBUS > 1) begin : g_clash
     assign clash = granted_valid[0] & granted_valid[1]
-                 & (|(granted_head[0] & granted_head[1]) | |(granted_hist[0] & granted_hist[1]));
+                 & (granted_head_index[0] == granted_head_index[1] | granted_hist_index[0] == granted_hist_index[1]);
   end else begin : g_no_clash
     assign clash = 1'b0;
   end
@@ -131,10 +137,12 @@ module jmx_allocator
 
   // Queue headroom, free entries minus steps in flight. The grants of the
   // previous cycle are not yet in the register and count even if one is
-  // cancelled, which gives its entry back a cycle late.
+  // cancelled. A cancelled grant gives its entry back from a register, two
+  // cycles late, which keeps the clash compare out of the headroom sum.
   logic [HEADROOM_W-1:0] headroom_q;
   logic [1:0]            granted_count;
   logic [1:0]            cancel_count;
+  logic [1:0]            cancel_count_q;
   logic [1:0]            release_count;
   logic                  allow_one;
   logic                  allow_two;
@@ -156,8 +164,10 @@ module jmx_allocator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       headroom_q <= HEADROOM_W'(QUEUE_DEPTH);
+      cancel_count_q <= '0;
     end else begin
-      headroom_q <= headroom_q - HEADROOM_W'(granted_count) + HEADROOM_W'(cancel_count)
+      cancel_count_q <= cancel_count;
+      headroom_q <= headroom_q - HEADROOM_W'(granted_count) + HEADROOM_W'(cancel_count_q)
                   + HEADROOM_W'(release_count) + HEADROOM_W'(queue_pop);
     end
   end

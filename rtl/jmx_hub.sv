@@ -161,8 +161,10 @@ module jmx_hub
   logic             fifo_valid;
   logic [POS_W-1:0] fifo_head;
   logic [POS_W-1:0] fifo_offset;
-  logic [POS_W-1:0] fifo_hist;
+  logic [POS_W-1:BYTE_W] fifo_hist_line;
   logic             fifo_old;
+  logic [POS_W-1:5] fifo_first_head;
+  logic [BANK_W-1:0] fifo_first_hist_bank;
   logic             fifo_pop;
 
   jmx_cand_fifo u_cand_fifo (
@@ -174,9 +176,11 @@ module jmx_hub
     .pop      (fifo_pop),
     .valid    (fifo_valid),
     .head     (fifo_head),
-    .hist     (fifo_hist),
+    .hist_line(fifo_hist_line),
     .offset   (fifo_offset),
     .old      (fifo_old),
+    .first_head(fifo_first_head),
+    .first_hist_bank(fifo_first_hist_bank),
     .arrival_line(arrival_q[POS_W-1:BYTE_W]),
     .arrival_line_step(beat_valid_q & arrival_q[5]),
     .expiry_line(expiry_line_q)
@@ -239,6 +243,9 @@ module jmx_hub
   logic [NSLOT-1:0]                  update_write;
   logic [NSLOT-1:0][CTX_IDX_W-1:0]   update_index;
   context_t [NSLOT-1:0]              update_context;
+  logic [NSLOT-1:0][POS_W-1:5]       update_head;
+  logic [NSLOT-1:0][POS_W-1:BYTE_W]  update_line;
+  logic [NSLOT-1:0][BANK_W-1:0]      update_hist_bank;
   logic [NSLOT-1:0]                  update_match;
   logic [NSLOT-1:0]                  update_short;
 
@@ -275,10 +282,15 @@ module jmx_hub
       .update_write    (update_write[s]),
       .update_index    (update_index[s]),
       .update_context  (update_context[s]),
+      .update_head     (update_head[s]),
+      .update_line     (update_line[s]),
+      .update_hist_bank(update_hist_bank[s]),
       .can_take        (can_take[s]),
       .take            (take[s]),
       .new_context     (new_context),
-      .new_hist        (fifo_hist),
+      .new_head        (fifo_first_head),
+      .new_line        (fifo_hist_line),
+      .new_hist_bank   (fifo_first_hist_bank),
       .new_old         (fifo_old),
       .expire          (expire[s])
     );
@@ -356,6 +368,9 @@ module jmx_hub
       .update_write  (update_write[s]),
       .update_index  (update_index[s]),
       .update_context(update_context[s]),
+      .update_head   (update_head[s]),
+      .update_line   (update_line[s]),
+      .update_hist_bank(update_hist_bank[s]),
       .update_match  (update_match[s]),
       .update_short  (update_short[s])
     );

@@ -40,12 +40,17 @@ module jmx_issue_slot
   input  logic                              update_write,
   input  logic [CTX_IDX_W-1:0]              update_index,
   input  context_t                          update_context,
+  input  logic [POS_W-1:5]                  update_head,
+  input  logic [POS_W-1:BYTE_W]             update_line,
+  input  logic [BANK_W-1:0]                 update_hist_bank,
 
   // new candidate
   output logic                              can_take,
   input  logic                              take,
   input  context_t                          new_context,
-  input  logic [POS_W-1:0]                  new_hist,
+  input  logic [POS_W-1:5]                  new_head,
+  input  logic [POS_W-1:BYTE_W]             new_line,
+  input  logic [BANK_W-1:0]                 new_hist_bank,
   input  logic                              new_old,
 
   output logic                              expire
@@ -131,21 +136,46 @@ module jmx_issue_slot
 
   assign expire = |(expired_q & waiting_q);
 
-  // free context for a new candidate
-  logic [SLOT_CONTEXTS-1:0] free_onehot;
-  logic [CTX_IDX_W-1:0]     free_index;
+  // Free context for a new candidate, picked a cycle ahead. A context leaves the
+  // free set only when it is taken, so the pick stays free until then, and a
+  // context freed in this cycle is seen in the next.
+  logic [SLOT_CONTEXTS-1:0] free_now;
+  logic [SLOT_CONTEXTS-1:0] free_first;
+  logic [SLOT_CONTEXTS-1:0] free_other;
+  logic [SLOT_CONTEXTS-1:0] free_next;
+  logic [CTX_IDX_W-1:0]     free_next_index;
+  logic [SLOT_CONTEXTS-1:0] free_pick_q;
+  logic [CTX_IDX_W-1:0]     free_index_q;
+
+  assign free_now = ~waiting_q & ~flight_q;
 
   jmx_first_one u_free_pick (
-    .request(~waiting_q & ~flight_q),
-    .grant  (free_onehot)
+    .request(free_now),
+    .grant  (free_first)
   );
 
+  jmx_first_one u_free_other (
+    .request(free_now & ~free_pick_q),
+    .grant  (free_other)
+  );
+
+  // both picks are encoded before the take selects one
+  logic [CTX_IDX_W-1:0] free_first_index;
+  logic [CTX_IDX_W-1:0] free_other_index;
+  logic                 free_next_any;
+
   always_comb begin
-    free_index = '0;
+    free_first_index = '0;
+    free_other_index = '0;
     for (int i = 0; i < SLOT_CONTEXTS; i++) begin
-      free_index = free_index | (CTX_IDX_W'(i) & {CTX_IDX_W{free_onehot[i]}});
+      free_first_index = free_first_index | (CTX_IDX_W'(i) & {CTX_IDX_W{free_first[i]}});
+      free_other_index = free_other_index | (CTX_IDX_W'(i) & {CTX_IDX_W{free_other[i]}});
     end
   end
+
+  assign free_next = take ? free_other : free_first;
+  assign free_next_index = take ? free_other_index : free_first_index;
+  assign free_next_any = take ? |(free_now & ~free_pick_q) : |free_now;
 
   // store write, updates first
   logic                 store_write;
@@ -153,41 +183,62 @@ module jmx_issue_slot
   context_t             store_context;
 
   assign store_write = update_write | take;
-  assign store_index = update_write ? update_index : free_index;
+  assign store_index = update_write ? update_index : free_index_q;
   assign store_context = update_write ? update_context : new_context;
 
-  // ready fields of an update and of a new context
-  logic [POS_W-1:0]      update_head;
-  logic [POS_W-1:0]      update_forward_hist;
-  logic [8:0]            update_hist_low;
-  logic [POS_W-1:0]      new_head;
-  logic [8:0]            new_hist_low;
+  // ready fields of the entry, both sources bring them ready-made
+  logic                  store_forward;
   logic [POS_W-1:5]      store_head_beat;
   logic [BANK_W-1:0]     store_hist_bank;
   logic [POS_W-1:BYTE_W] store_line;
 
-  assign update_head = update_context.forward ? update_context.start + POS_W'(update_context.length)
-                                              : update_context.start - POS_W'(1);
-  assign update_forward_hist = update_context.start + POS_W'(update_context.length) - update_context.offset;
-  assign update_hist_low = update_context.forward ? update_forward_hist[8:0]
-                                                  : update_context.start[8:0] + ~update_context.offset[8:0];
-  assign new_head = new_context.start - POS_W'(1);
-  assign new_hist_low = new_hist[8:0] - 9'd1;
+  assign store_forward = update_write & update_context.forward;
+  assign store_head_beat = update_write ? update_head : new_head;
+  assign store_hist_bank = update_write ? update_hist_bank : new_hist_bank;
+  assign store_line = update_write ? update_line : new_line;
 
-  assign store_head_beat = (POS_W-5)'((update_write ? update_head : new_head) >> 5);
-  assign store_hist_bank = BANK_W'((update_write ? update_hist_low : new_hist_low) >> 6);
-  assign store_line = update_write ? update_forward_hist[POS_W-1:BYTE_W] : new_hist[POS_W-1:BYTE_W];
+  // distances to the readable pointer, less one
+  logic [POS_W-1:5]      store_head_inverse;
+  logic [POS_W-1:5]      backward_distance;
+  logic [POS_W-1:BYTE_W] forward_distance;
+  logic [POS_W-1:BYTE_W] store_age;
+  logic                  store_written;
+  logic                  store_old;
 
-  // The ready entry is registered and loads the table a cycle later, so the
-  // pointer compares start from registers. The context stays in flight until then,
-  // a new one from its store write on, so it is never taken twice.
+  assign store_head_inverse = ~store_head_beat;
+  assign backward_distance = readable_beat + store_head_inverse;
+  assign forward_distance = readable_beat[POS_W-1:BYTE_W] + store_head_inverse[POS_W-1:BYTE_W];
+
+  // line age of the forward history byte s + l - o
+  assign store_age = arrival_line - store_line;
+
+  // A written beat lies 1 to 4,080 beats below the readable pointer and an unwritten
+  // one up to 15 beats above it, so the distance is split at the window in beats.
+  // The step term covers a pointer that advances at this edge.
+  always_comb begin
+    if (store_forward) begin
+      store_written = forward_distance < READ_THRESHOLD[POS_W-1:6]
+                   || (readable_step && readable_beat[5] && forward_distance == '1);
+    end else begin
+      store_written = backward_distance < READ_THRESHOLD || (readable_step && backward_distance == '1);
+    end
+  end
+
+  assign store_old = (~update_write & new_old) || store_age >= EXPIRY_AGE
+                  || (arrival_line_step && store_age == EXPIRY_AGE - LINE_W'(1));
+
+  // The ready entry is registered with its flags, judged against the pointers of
+  // its store write, and loads the table a cycle later with the pointer steps of
+  // that cycle, like the table itself. The context stays in flight until then, a
+  // new one from its store write on, so it is never taken twice.
   logic                  entry_write_q;
   logic [CTX_IDX_W-1:0]  entry_index_q;
   logic                  entry_forward_q;
   logic [POS_W-1:5]      entry_head_q;
   logic [BANK_W-1:0]     entry_hist_bank_q;
   logic [POS_W-1:BYTE_W] entry_line_q;
-  logic                  entry_aged_q;
+  logic                  entry_written_q;
+  logic                  entry_old_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -200,40 +251,22 @@ module jmx_issue_slot
   always_ff @(posedge clk) begin
     if (store_write) begin
       entry_index_q <= store_index;
-      entry_forward_q <= store_context.forward;
+      entry_forward_q <= store_forward;
       entry_head_q <= store_head_beat;
       entry_hist_bank_q <= store_hist_bank;
       entry_line_q <= store_line;
-      entry_aged_q <= ~update_write & new_old;
+      entry_written_q <= store_written;
+      entry_old_q <= store_old;
     end
   end
 
-  // distances to the readable pointer, less one
-  logic [POS_W-1:5]      backward_distance;
-  logic [POS_W-1:BYTE_W] forward_distance;
-  logic [POS_W-1:BYTE_W] entry_age;
-  logic                  entry_written;
-  logic                  entry_old;
+  logic [8:5] entry_target;
+  logic       entry_written;
+  logic       entry_old;
 
-  assign backward_distance = readable_beat - entry_head_q - (POS_W-5)'(1);
-  assign forward_distance = readable_beat[POS_W-1:BYTE_W] - entry_head_q[POS_W-1:BYTE_W] - LINE_W'(1);
-
-  // line age of the forward history byte s + l - o
-  assign entry_age = arrival_line - entry_line_q;
-
-  // A written beat lies 1 to 4,080 beats below the readable pointer and an unwritten
-  // one up to 15 beats above it, so the distance is split at the window in beats.
-  // The step term covers a pointer that advances at this edge.
-  always_comb begin
-    if (entry_forward_q) begin
-      entry_written = forward_distance < READ_THRESHOLD[POS_W-1:6]
-                   || (readable_step && readable_beat[5] && forward_distance == '1);
-    end else begin
-      entry_written = backward_distance < READ_THRESHOLD || (readable_step && backward_distance == '1);
-    end
-  end
-
-  assign entry_old = entry_aged_q || entry_age >= EXPIRY_AGE || (arrival_line_step && entry_age == EXPIRY_AGE - LINE_W'(1));
+  assign entry_target = entry_forward_q ? {entry_head_q[8:6], 1'b1} : entry_head_q[8:5];
+  assign entry_written = entry_written_q | (readable_step && entry_target == readable_beat[8:5]);
+  assign entry_old = entry_old_q | (arrival_line_step && entry_line_q == expiry_line);
 
   logic [SLOT_CONTEXTS-1:0] entry_select;
 
@@ -264,7 +297,6 @@ module jmx_issue_slot
   logic [SLOT_CONTEXTS-1:0] set_waiting;
   logic [SLOT_CONTEXTS-1:0] release_onehot;
   logic [SLOT_CONTEXTS-1:0] clear_flight;
-  logic [SLOT_CONTEXTS-1:0] kept;
   logic                     has_free_q;
 
   // a finished extension writes nothing back and leaves flight at once
@@ -274,13 +306,9 @@ module jmx_issue_slot
     end
   end
 
-  assign take_onehot = free_onehot & {SLOT_CONTEXTS{take}};
+  assign take_onehot = free_pick_q & {SLOT_CONTEXTS{take}};
   assign set_waiting = entry_select & {SLOT_CONTEXTS{entry_write_q}};
   assign clear_flight = set_waiting | release_onehot;
-
-  // A grant moves a context from waiting to in flight, so the contexts kept in the
-  // next cycle are found without it. The take only selects at the end.
-  assign kept = (waiting_q & ~expire_onehot) | set_waiting | (flight_q & ~clear_flight);
 
   // a cancelled grant goes back to waiting without a step
   logic [SLOT_CONTEXTS-1:0] grant_q;
@@ -292,12 +320,18 @@ module jmx_issue_slot
     if (!rst_n) begin
       waiting_q <= '0;
       flight_q <= '0;
-      has_free_q <= 1'b1;
+      has_free_q <= 1'b0;
+      free_pick_q <= '0;
     end else begin
       waiting_q <= (waiting_q & ~grant & ~expire_onehot) | set_waiting | cancel_onehot;
       flight_q <= (flight_q | grant | take_onehot) & ~clear_flight & ~cancel_onehot;
-      has_free_q <= take ? ~&(kept | free_onehot) : ~&kept;
+      has_free_q <= free_next_any;
+      free_pick_q <= free_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    free_index_q <= free_next_index;
   end
 
   assign can_take = has_free_q & ~update_write;
@@ -373,8 +407,8 @@ module jmx_issue_slot
         else $error("grant flag differs from the grant");
       assert (!(update_write && take))
         else $error("new context and update on one store write port");
-      assert (has_free_q == |(~waiting_q & ~flight_q))
-        else $error("free flag differs from the context state");
+      assert (has_free_q == |free_pick_q && (free_pick_q & ~free_now) == '0)
+        else $error("free pick differs from the context state");
       assert ((ready_q & ~waiting_q) == '0)
         else $error("context ready while not waiting");
       assert (!(cancel && !grant_valid_q))

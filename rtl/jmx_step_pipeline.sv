@@ -40,16 +40,15 @@ module jmx_step_pipeline
   output logic                          update_write,
   output logic [CTX_IDX_W-1:0]          update_index,
   output context_t                      update_context,
+  output logic [POS_W-1:5]              update_head,
+  output logic [POS_W-1:BYTE_W]         update_line,
+  output logic [BANK_W-1:0]             update_hist_bank,
   output logic                          update_match,
   output logic                          update_short
 );
 
   localparam int CARRY_STAGES = 6;
   localparam logic [RUN_W-1:0] LIMIT_MAX = '1;
-
-  function automatic logic [RUN_W-1:0] lower_limit(logic [RUN_W-1:0] a, logic [RUN_W-1:0] b);
-    return (a < b) ? a : b;
-  endfunction
 
   // The head beat comes from the ready table, so the store data adds only the
   // byte within the beat in the cycle of the store read.
@@ -113,15 +112,19 @@ module jmx_step_pipeline
   // history byte, both line limits, length and arrival limits, age of the
   // forward history byte
   logic [POS_W-1:0]   hist_comb;
-  logic [BYTE_W-1:0]  hist_byte;
+  logic [BYTE_W-1:0]  line_head_byte;
+  logic [BYTE_W-1:0]  offset_byte;
+  logic [BYTE_W-1:0]  head_room;
+  logic [BYTE_W-1:0]  hist_room;
   logic [RUN_W-1:0]   head_limit;
   logic [RUN_W-1:0]   hist_limit;
-  logic [RUN_W-1:0]   line_limit;
   logic [RUN_W-1:0]   length_limit;
   logic [RUN_W-1:0]   arrival_limit;
   logic [RUN_W-1:0]   match_need;
-  logic [LEN_W:0]     length_room;
-  logic [LEN_W:0]     match_room;
+  logic [LEN_W-1:0]   length_room;
+  logic               length_none;
+  logic [LEN_W-1:0]   match_room;
+  logic               match_none;
   logic [RUN_W:0]     arrival_low;
   logic               arrival_near;
   logic [POS_W-1:0]   age;
@@ -129,22 +132,28 @@ module jmx_step_pipeline
 
   assign hist_comb = address_head_q - address_context_q.offset;
 
-  // the line limits need only the byte within the line
-  assign hist_byte = address_head_q[BYTE_W-1:0] - address_context_q.offset[BYTE_W-1:0];
-  assign head_limit = address_context_q.forward ? RUN_W'(LINE_BYTES) - RUN_W'(address_head_q[BYTE_W-1:0])
-                                                : RUN_W'(address_head_q[BYTE_W-1:0]) + RUN_W'(1);
-  assign hist_limit = address_context_q.forward ? RUN_W'(LINE_BYTES) - RUN_W'(hist_byte)
-                                                : RUN_W'(hist_byte) + RUN_W'(1);
-  assign line_limit = lower_limit(head_limit, hist_limit);
+  // A line limit of 64 is a byte room of 0. The history room comes straight from
+  // the head and offset bytes rather than from the history byte.
+  assign line_head_byte = address_head_q[BYTE_W-1:0];
+  assign offset_byte = address_context_q.offset[BYTE_W-1:0];
+  assign head_room = address_context_q.forward ? BYTE_W'(0) - line_head_byte
+                                               : line_head_byte + BYTE_W'(1);
+  assign hist_room = address_context_q.forward
+                   ? offset_byte - line_head_byte
+                   : line_head_byte - offset_byte + BYTE_W'(1);
+  assign head_limit = {head_room == '0, head_room};
+  assign hist_limit = {hist_room == '0, hist_room};
 
-  assign length_room = {1'b0, max_length} - {1'b0, address_context_q.length};
-  assign length_limit = length_room[LEN_W] || length_room == '0 ? '0
+  assign length_room = max_length - address_context_q.length;
+  assign length_none = address_context_q.length >= max_length;
+  assign length_limit = length_none ? '0
                       : |length_room[LEN_W-1:RUN_W] ? LIMIT_MAX
                       : length_room[RUN_W-1:0];
 
   // a finished extension is a match when its last run reaches this
-  assign match_room = {1'b0, min_length} - {1'b0, address_context_q.length};
-  assign match_need = match_room[LEN_W] ? '0
+  assign match_room = min_length - address_context_q.length;
+  assign match_none = address_context_q.length >= min_length;
+  assign match_need = match_none ? '0
                     : |match_room[LEN_W-1:RUN_W] ? LIMIT_MAX
                     : match_room[RUN_W-1:0];
 
@@ -162,7 +171,8 @@ module jmx_step_pipeline
   logic [CTX_IDX_W-1:0] limit_index_q;
   context_t             limit_context_q;
   logic [POS_W-1:0]     limit_hist_q;
-  logic [RUN_W-1:0]     limit_line_q;
+  logic [RUN_W-1:0]     limit_head_limit_q;
+  logic [RUN_W-1:0]     limit_hist_limit_q;
   logic [RUN_W-1:0]     limit_length_q;
   logic [RUN_W-1:0]     limit_arrival_q;
   logic [RUN_W-1:0]     limit_need_q;
@@ -182,7 +192,8 @@ module jmx_step_pipeline
       limit_index_q <= address_index_q;
       limit_context_q <= address_context_q;
       limit_hist_q <= hist_comb;
-      limit_line_q <= line_limit;
+      limit_head_limit_q <= head_limit;
+      limit_hist_limit_q <= hist_limit;
       limit_length_q <= length_limit;
       limit_arrival_q <= arrival_limit;
       limit_need_q <= match_need;
@@ -206,7 +217,8 @@ module jmx_step_pipeline
   logic [CTX_IDX_W-1:0] count_index_q;
   context_t             count_context_q;
   logic [POS_W-1:0]     count_hist_q;
-  logic [RUN_W-1:0]     count_line_q;
+  logic [RUN_W-1:0]     count_head_limit_q;
+  logic [RUN_W-1:0]     count_hist_limit_q;
   logic [RUN_W-1:0]     count_length_q;
   logic [RUN_W-1:0]     count_outer_q;
   logic [RUN_W-1:0]     count_need_q;
@@ -224,23 +236,36 @@ module jmx_step_pipeline
       count_index_q <= limit_index_q;
       count_context_q <= limit_context_q;
       count_hist_q <= limit_hist_q;
-      count_line_q <= limit_line_q;
+      count_head_limit_q <= limit_head_limit_q;
+      count_hist_limit_q <= limit_hist_limit_q;
       count_length_q <= limit_length_q;
       count_outer_q <= outer_limit;
       count_need_q <= limit_need_q;
     end
   end
 
-  // Byte count and the limit that set it, from three compares side by side. A
-  // tie between the length limit and the outer limit goes to the length limit.
+  // Byte count and the limit that set it, from compares side by side. A tie
+  // between the length limit and the outer limit goes to the length limit.
+  logic             head_first;
+  logic             head_under_length;
+  logic             hist_under_length;
+  logic             head_under_outer;
+  logic             hist_under_outer;
   logic             line_alone;
   logic             length_first;
+  logic [RUN_W-1:0] line_count;
   logic [RUN_W-1:0] count;
   logic             length_hit;
 
-  assign line_alone = count_line_q < count_length_q && count_line_q < count_outer_q;
+  assign head_first = count_head_limit_q < count_hist_limit_q;
+  assign head_under_length = count_head_limit_q < count_length_q;
+  assign hist_under_length = count_hist_limit_q < count_length_q;
+  assign head_under_outer = count_head_limit_q < count_outer_q;
+  assign hist_under_outer = count_hist_limit_q < count_outer_q;
+  assign line_alone = (head_under_length | hist_under_length) & (head_under_outer | hist_under_outer);
   assign length_first = count_length_q <= count_outer_q;
-  assign count = line_alone ? count_line_q : length_first ? count_length_q : count_outer_q;
+  assign line_count = head_first ? count_head_limit_q : count_hist_limit_q;
+  assign count = line_alone ? line_count : length_first ? count_length_q : count_outer_q;
   assign length_hit = ~line_alone & length_first;
 
   assign hist_valid = count_valid_q;
@@ -287,28 +312,79 @@ module jmx_step_pipeline
     end
   end
 
+  // The positions that the ready table needs after the update are formed a
+  // cycle ahead without the run, and the result bank is decoded, so that the
+  // update adds only the run.
+  logic [POS_W-1:0]  return_start;
+  logic [LEN_W-1:0]  return_length;
+  logic [POS_W-1:0]  return_offset;
+  logic [8:0]        return_start_low;
+  logic [8:0]        return_offset_low_inverse;
+  logic [NBANK-1:0]  return_onehot_q;
+  logic [POS_W-1:0]  return_head_forward_q;
+  logic [POS_W-1:0]  return_head_backward_q;
+  logic [POS_W-1:0]  return_hist_forward_q;
+  logic [8:0]        return_hist_backward_q;
+
+  assign return_start = carry_context_q[CARRY_STAGES-1].start;
+  assign return_length = carry_context_q[CARRY_STAGES-1].length;
+  assign return_offset = carry_context_q[CARRY_STAGES-1].offset;
+  assign return_start_low = return_start[8:0];
+  assign return_offset_low_inverse = ~return_offset[8:0];
+
+  always_ff @(posedge clk) begin
+    if (carry_valid_q[CARRY_STAGES-1]) begin
+      return_onehot_q <= NBANK'(1) << carry_bank_q[CARRY_STAGES-1];
+      return_head_forward_q <= return_start + POS_W'(return_length);
+      return_head_backward_q <= return_start - POS_W'(1);
+      return_hist_forward_q <= return_start + POS_W'(return_length) - return_offset;
+      return_hist_backward_q <= return_start_low + return_offset_low_inverse;
+    end
+  end
+
   // update
-  logic             return_valid;
+  logic              return_valid;
   logic [BANK_W-1:0] return_bank;
-  context_t         next_context;
-  logic             next_write;
-  logic             next_match;
-  logic             next_short;
+  logic [RUN_W-1:0]  return_run;
+  logic              return_full;
+  context_t          next_context;
+  logic              next_write;
+  logic              next_match;
+  logic              next_short;
+  logic [POS_W-1:5]  next_head;
+  logic [POS_W-1:BYTE_W] next_line;
+  logic [BANK_W-1:0] next_hist_bank;
 
   assign return_valid = carry_valid_q[CARRY_STAGES];
   assign return_bank = carry_bank_q[CARRY_STAGES];
 
+  always_comb begin
+    return_run = '0;
+    for (int b = 0; b < NBANK; b++) begin
+      return_run = return_run | (result_run[b] & {RUN_W{return_onehot_q[b]}});
+    end
+  end
+
+  assign return_full = |(result_full & return_onehot_q);
+
   jmx_context_update u_update (
-    .context_in (carry_context_q[CARRY_STAGES]),
-    .run        (result_run[return_bank]),
-    .full       (result_full[return_bank]),
-    .line_alone (carry_line_alone_q[CARRY_STAGES]),
-    .length_hit (carry_length_hit_q[CARRY_STAGES]),
-    .match_need (carry_need_q[CARRY_STAGES]),
-    .context_out(next_context),
-    .write_back (next_write),
-    .match      (next_match),
-    .short_drop (next_short)
+    .context_in   (carry_context_q[CARRY_STAGES]),
+    .run          (return_run),
+    .full         (return_full),
+    .line_alone   (carry_line_alone_q[CARRY_STAGES]),
+    .length_hit   (carry_length_hit_q[CARRY_STAGES]),
+    .match_need   (carry_need_q[CARRY_STAGES]),
+    .head_forward (return_head_forward_q),
+    .head_backward(return_head_backward_q),
+    .hist_forward (return_hist_forward_q),
+    .hist_backward(return_hist_backward_q),
+    .context_out  (next_context),
+    .write_back   (next_write),
+    .match        (next_match),
+    .short_drop   (next_short),
+    .next_head    (next_head),
+    .next_line    (next_line),
+    .next_hist_bank(next_hist_bank)
   );
 
   always_ff @(posedge clk) begin
@@ -329,6 +405,9 @@ module jmx_step_pipeline
     if (return_valid) begin
       update_index <= carry_index_q[CARRY_STAGES];
       update_context <= next_context;
+      update_head <= next_head;
+      update_line <= next_line;
+      update_hist_bank <= next_hist_bank;
     end
   end
 
@@ -346,6 +425,8 @@ module jmx_step_pipeline
     if (rst_n && return_valid) begin
       assert (result_valid[return_bank])
         else $error("no lane result for a step in its update cycle");
+      assert (return_run == result_run[return_bank] && return_full == result_full[return_bank])
+        else $error("decoded result bank differs from the carried bank");
     end
   end
 
