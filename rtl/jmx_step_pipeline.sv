@@ -318,6 +318,10 @@ module jmx_step_pipeline
   logic [POS_W-1:0]  return_start;
   logic [LEN_W-1:0]  return_length;
   logic [POS_W-1:0]  return_offset;
+  logic [POS_W-1:0]  return_length_wide;
+  logic [POS_W-1:0]  return_offset_inverse;
+  logic [POS_W-1:0]  return_hist_sum;
+  logic [POS_W-1:0]  return_hist_carry;
   logic [8:0]        return_start_low;
   logic [8:0]        return_offset_low_inverse;
   logic [NBANK-1:0]  return_onehot_q;
@@ -330,6 +334,14 @@ module jmx_step_pipeline
   assign return_length = carry_context_q[CARRY_STAGES-1].length;
   assign return_offset = carry_context_q[CARRY_STAGES-1].offset;
   assign return_start_low = return_start[8:0];
+
+  // s + l - o in carry-save form, the negation's one in the free carry bit
+  assign return_length_wide = POS_W'(return_length);
+  assign return_offset_inverse = ~return_offset;
+  assign return_hist_sum = return_start ^ return_length_wide ^ return_offset_inverse;
+  assign return_hist_carry = {(return_start[POS_W-2:0] & return_length_wide[POS_W-2:0])
+                            | (return_start[POS_W-2:0] & return_offset_inverse[POS_W-2:0])
+                            | (return_length_wide[POS_W-2:0] & return_offset_inverse[POS_W-2:0]), 1'b1};
   assign return_offset_low_inverse = ~return_offset[8:0];
 
   always_ff @(posedge clk) begin
@@ -337,7 +349,7 @@ module jmx_step_pipeline
       return_onehot_q <= NBANK'(1) << carry_bank_q[CARRY_STAGES-1];
       return_head_forward_q <= return_start + POS_W'(return_length);
       return_head_backward_q <= return_start - POS_W'(1);
-      return_hist_forward_q <= return_start + POS_W'(return_length) - return_offset;
+      return_hist_forward_q <= return_hist_sum + return_hist_carry;
       return_hist_backward_q <= return_start_low + return_offset_low_inverse;
     end
   end
