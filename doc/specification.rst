@@ -269,16 +269,16 @@ An action in cycle X is clocked by the edge that ends X.
      - run counted into the ``res_`` registers
    * - G+11
      - spine, hub
-     - result crosses to the hub result register
+     - result crosses to the hub result register, result bank decoded and the head and history positions of the next step formed without the run
    * - G+12
      - hub
-     - context updated and registered
+     - context updated and registered with the head beat, history bank and forward history line of its next step
    * - G+13
      - hub
-     - context written back to its store, its ready table entry registered, a finished extension queued as a match or dropped
+     - context written back to its store, its ready table entry judged against the pointers and registered, a finished extension queued as a match or dropped
    * - G+14
      - hub
-     - ready table entry judged against the pointers and loaded
+     - ready table entry loaded with the pointer steps of that cycle
 
 The head read in G+4 and the history read in G+7 are three cycles apart, which is the time the head line takes to reach the lane through the line registers, the hub and the taps.
 The history line therefore meets the head line in the lane without being stored, and a step whose two lines share a bank needs no special case.
@@ -377,7 +377,7 @@ Each step therefore holds a possible entry of the match queue from its grant in 
 The steps in flight in a cycle are the grants of the 13 cycles before it, at most 2 x 13 = 26 at ``NBUS`` = 2.
 A step is granted only while the free entries of the 32-entry queue are at least the steps in flight plus all grants of the same cycle, both slots included, which is 28 at most.
 Because the slots pick independently, a slot grants only while the queue has room for a grant of both slots, or room for one and the slot goes first in that cycle.
-A cancelled grant holds its entry until the end of G+1.
+A cancelled grant holds its entry until the end of G+2, because the cancellation reaches the headroom count through a register.
 A low ``match_ready`` therefore stops new grants and never loses a match.
 The four spare entries cover two added spine stations.
 With three, the rule would cap the rate at 32 steps per 17 cycles, 94% of two buses.
@@ -387,9 +387,10 @@ An entry is free again once it has moved to the four-entry output stage at the n
 New contexts
 ~~~~~~~~~~~~
 
-Accepted candidates travel from the south end to a four-entry input queue at the hub.
+Accepted candidates travel from the south end to a 12-entry input queue at the hub, which they enter through an intake register that forms the offset and the head beat and history bank of the first step.
 ``cand_ready`` is driven at the south end from a count of credits for that queue, and a candidate still on its way to the hub counts against the credits, so no candidate in transit is lost.
 A new context is written into a free entry of a slot in a cycle in which the store of that slot writes no update, and the slot not taken last goes first.
+Each slot picks its free entry a cycle ahead, so an entry freed by an ending or expired extension can take a new context two cycles later.
 The last step of an extension writes no context back.
 The write port of a store therefore carries at most one update per step, and new contexts take the remaining write cycles.
 

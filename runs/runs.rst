@@ -100,3 +100,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top placement
+   * - hub-estimate-4
+     - jmx_hub alone
+     - synthesis, no wires
+     - +193.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,225
+     - Top placement

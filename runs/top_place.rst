@@ -123,3 +123,48 @@ It compares the hub of commit d0fa48b with that of commit 0cffcb2, whose slots p
 The worst paths left are the new ready-table entry's line computed from the context update (+70.4 ps, 16 levels), the candidate queue head into the context store write (+78.1 ps), the result bank select into the context update (+106.6 ps), the free flag (+110.7 ps) and the queue headroom (+120.3 ps).
 The levels come from ABC mapped at 853 ps, which stops shortening a path once it meets that period, so they fall less than the delays.
 Given top-place-3, wire delay at the top will take much more than the 70 ps of margin; these paths still need cutting before the top can meet the period.
+
+hub-estimate-4
+--------------
+
+The hub was synthesized and timed alone by the method of hub-estimate-3, on the hub of commit 0cffcb2 and on the restructured hub of this branch.
+The restructured hub forms the ready-table positions of the next step a cycle ahead of the update and decodes the result bank there, judges a new ready entry at its store write, picks each slot's free context a cycle ahead, forms a candidate's offset and first step in an intake register, compares the clash banks as indices, returns a cancelled queue entry through a register and forms s + l - o in carry-save form.
+The step loop stays at 13 cycles and the grant loop is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 0cffcb2
+     - this branch
+   * - cells
+     - 24,346
+     - 26,250
+   * - flops and clock gates
+     - 7,002
+     - 7,665
+   * - cell area (um2)
+     - 3,893
+     - 4,225
+   * - worst slack (ps)
+     - +70.4
+     - +193.8
+   * - logic levels of the worst path
+     - 16
+     - 16
+   * - most logic levels, paths under 250 ps of slack
+     - 18
+     - 16
+   * - endpoints under 250 ps of slack
+     - 623
+     - 367
+   * - step rate, workload and early runs (%)
+     - 84.5, 84.8
+     - 84.5, 84.7
+
+The worst paths now are the update of the ready-table positions by the run (+193.8 ps), the grant into the waiting and in-flight flags (+196.0 ps), the precomputed forward history position (+196.6 ps) and the age adder of the limit stage (+201.6 ps).
+The level counts hardly fell although the delays did.
+ABC maps for the least delay of the whole hub and then recovers area on every path up to that delay, so short adders are mapped as ripple chains of 14 to 16 cells.
+The levels therefore follow the hub's longest path as ABC sees it, which in this run was the forward history position before the carry-save change and is now below 540 ps in ABC's own estimate.
+Bringing every path to about 10 levels needs that estimate lowered further, most of all in the grant path, which was not attempted here.
+Not run: placement, wires, the clock tree and hold.
