@@ -127,7 +127,7 @@ Given top-place-3, wire delay at the top will take much more than the 70 ps of m
 hub-estimate-4
 --------------
 
-The hub was synthesized and timed alone by the method of hub-estimate-3, on the hub of commit 0cffcb2 and on the restructured hub of this branch.
+The hub was synthesized and timed alone by the method of hub-estimate-3, on the hub of commit 0cffcb2 and on the restructured hub of commit 6dcd9e5.
 The restructured hub forms the ready-table positions of the next step a cycle ahead of the update and decodes the result bank there, judges a new ready entry at its store write, picks each slot's free context a cycle ahead, forms a candidate's offset and first step in an intake register, compares the clash banks as indices, returns a cancelled queue entry through a register and forms s + l - o in carry-save form.
 The step loop stays at 13 cycles and the grant loop is unchanged.
 
@@ -136,7 +136,7 @@ The step loop stays at 13 cycles and the grant loop is unchanged.
 
    * - figure
      - 0cffcb2
-     - this branch
+     - 6dcd9e5
    * - cells
      - 24,346
      - 26,250
@@ -165,6 +165,6 @@ The step loop stays at 13 cycles and the grant loop is unchanged.
 The worst paths now are the update of the ready-table positions by the run (+193.8 ps), the grant into the waiting and in-flight flags (+196.0 ps), the precomputed forward history position (+196.6 ps) and the age adder of the limit stage (+201.6 ps).
 The level counts hardly fell although the delays did.
 ABC maps for the least delay of the whole hub and then recovers area on every path up to that delay, so short adders are mapped as ripple chains of 14 to 16 cells.
-The levels therefore follow the hub's longest path as ABC sees it, which in this run was the forward history position before the carry-save change and is now below 540 ps in ABC's own estimate.
+The levels therefore follow the hub's longest path as ABC sees it. A repeat of the mapping that printed ABC's critical path found the forward history position there before the carry-save change (589 ps in ABC's estimate) and 539 ps after it.
 Bringing every path to about 10 levels needs that estimate lowered further, most of all in the grant path, which was not attempted here.
 Not run: placement, wires, the clock tree and hold.
