@@ -124,6 +124,51 @@ The worst paths left are the new ready-table entry's line computed from the cont
 The levels come from ABC mapped at 853 ps, which stops shortening a path once it meets that period, so they fall less than the delays.
 Given top-place-3, wire delay at the top will take much more than the 70 ps of margin; these paths still need cutting before the top can meet the period.
 
+hub-estimate-4
+--------------
+
+The hub was synthesized and timed alone by the method of hub-estimate-3, on the hub of commit 0cffcb2 and on the restructured hub of commit 6dcd9e5.
+The restructured hub forms the ready-table positions of the next step a cycle ahead of the update and decodes the result bank there, judges a new ready entry at its store write, picks each slot's free context a cycle ahead, forms a candidate's offset and first step in an intake register, compares the clash banks as indices, returns a cancelled queue entry through a register and forms s + l - o in carry-save form.
+The step loop stays at 13 cycles and the grant loop is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 0cffcb2
+     - 6dcd9e5
+   * - cells
+     - 24,346
+     - 26,250
+   * - flops and clock gates
+     - 7,002
+     - 7,665
+   * - cell area (um2)
+     - 3,893
+     - 4,225
+   * - worst slack (ps)
+     - +70.4
+     - +193.8
+   * - logic levels of the worst path
+     - 16
+     - 16
+   * - most logic levels, paths under 250 ps of slack
+     - 18
+     - 16
+   * - endpoints under 250 ps of slack
+     - 623
+     - 367
+   * - step rate, workload and early runs (%)
+     - 84.5, 84.8
+     - 84.5, 84.7
+
+The worst paths now are the update of the ready-table positions by the run (+193.8 ps), the grant into the waiting and in-flight flags (+196.0 ps), the precomputed forward history position (+196.6 ps) and the age adder of the limit stage (+201.6 ps).
+The level counts hardly fell although the delays did.
+ABC maps for the least delay of the whole hub and then recovers area on every path up to that delay, so short adders are mapped as ripple chains of 14 to 16 cells.
+The levels therefore follow the hub's longest path as ABC sees it. A repeat of the mapping that printed ABC's critical path found the forward history position there before the carry-save change (589 ps in ABC's estimate) and 539 ps after it.
+Bringing every path to about 10 levels needs that estimate lowered further, most of all in the grant path, which was not attempted here.
+Not run: placement, wires, the clock tree and hold.
+
 top-place-4
 -----------
 
@@ -180,4 +225,4 @@ Of 3,264 failing endpoints, the groups below hold the worst ones.
 
 Commit 95789e1 duplicates the write request and turns the partition chains to run from north to south.
 The placement repair now runs ``repair_design`` after the setup repair.
-The hub paths are being shortened in the RTL.
+The hub paths were shortened in the RTL in parallel (hub-estimate-4), and the next placement takes all three changes.
