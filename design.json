@@ -70,7 +70,7 @@
       "+test=axi",
       "+test=expiry",
       "+test=stall +seed=2",
-      "+test=expiry +seed=3",
+      "+test=queue",
       "+test=workload +seed=4"
     ]
   },

@@ -130,7 +130,7 @@ module jmx_tb;
   event cycle_done;
 
   // stimulus settings
-  typedef enum int {PKT_OFF, PKT_TWO_IN_THREE, PKT_RANDOM} pkt_mode_t;
+  typedef enum int {PKT_OFF, PKT_TWO_IN_THREE, PKT_RANDOM, PKT_ONCE} pkt_mode_t;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
 
   pkt_mode_t pkt_mode = PKT_OFF;
@@ -701,6 +701,10 @@ module jmx_tb;
     case (pkt_mode)
       PKT_TWO_IN_THREE: beat = cycle % 3 != 2;
       PKT_RANDOM: beat = random.chance(pkt_per_mille);
+      PKT_ONCE: begin
+        beat = 1'b1;
+        pkt_mode = PKT_OFF;
+      end
       default: beat = 1'b0;
     endcase
     if (pkt_recent[0] && pkt_recent[1]) beat = 1'b0;
@@ -1363,6 +1367,147 @@ module jmx_tb;
     end
   endtask
 
+  // single-step extensions on period-7 data below a stopped arrival pointer
+  function automatic void push_single_steps(int count, longint region);
+    longint head;
+    longint distance;
+    int made;
+    made = 0;
+    while (made < count) begin
+      head = model.arrival - 1 - random.below(20000);
+      distance = 7 * random.range(1, 400);
+      if (head % LINE_BYTES < 17 || (head - distance) % LINE_BYTES < 17) continue;
+      if (head - distance - 20 < region) continue;
+      push_offer(head - distance, head, 1);
+      made++;
+    end
+  endfunction
+
+  // exactly one match taken while match_ready is otherwise low
+  task automatic take_one_match();
+    while (!s_match_valid) @(cycle_done);
+    ready_mode = READY_HIGH;
+    @(cycle_done);
+    ready_mode = READY_LOW;
+    @(cycle_done);
+  endtask
+
+  // With match_ready low the grants stop only when the 32 queue entries are full,
+  // and the four entries of the north stage are full behind them.
+  task automatic expect_queue_full(string when, longint steps_from, longint matches_from);
+    logic [31:0] steps;
+    logic [31:0] previous;
+    logic [31:0] queued;
+    int rounds;
+    read_reg(REG_STEPS, previous);
+    rounds = 0;
+    do begin
+      wait_cycles(30);
+      steps = previous;
+      read_reg(REG_STEPS, previous);
+      rounds++;
+    end while (steps != previous && rounds < 40);
+    read_reg(REG_MATCHES, queued);
+    if (rounds >= 40) fault($sformatf("%s: grants did not stop with match_ready low", when));
+    if (longint'(queued) - matches_taken != QUEUE_DEPTH + NORTH_DEPTH) begin
+      fault($sformatf("%s: %0d matches wait with match_ready low, expected %0d (queue and north stage full)",
+                      when, longint'(queued) - matches_taken, QUEUE_DEPTH + NORTH_DEPTH));
+    end
+    if (longint'(steps) - steps_from != longint'(queued) - matches_from) begin
+      fault($sformatf("%s: %0d steps for %0d single-step matches", when, longint'(steps) - steps_from, longint'(queued) - matches_from));
+    end
+  endtask
+
+  task automatic run_queue();
+    longint region;
+    longint base;
+    longint far;
+    logic [31:0] steps_from;
+    logic [31:0] matches_from;
+    logic [31:0] expired_from;
+    logic [31:0] expired;
+    tally_t counters;
+    int waits;
+
+    // period-7 history beyond the expiry age
+    source.mode = SOURCE_PERIODIC;
+    source.set_period(7);
+    source.phase_base = 0;
+    region = 0;
+    pkt_mode = PKT_TWO_IN_THREE;
+    wait_arrival(EXPIRY_LINE_AGE * LINE_BYTES + 4 * LINE_BYTES);
+    pkt_mode = PKT_OFF;
+    wait_cycles(12);
+    base = model.arrival;
+    ready_mode = READY_LOW;
+    cand_enable = 1'b1;
+    write_reg(REG_MAX_LEN, 16);
+    read_reg(REG_STEPS, steps_from);
+    read_reg(REG_MATCHES, matches_from);
+    read_reg(REG_EXPIRED, expired_from);
+
+    // fill the match queue, both stores and the input queue
+    push_single_steps(126, region);
+    expect_queue_full("queue filled", steps_from, matches_from);
+
+    // one match out, one grant in, with the candidate behind it
+    waits = 0;
+    while (hasher.queue.size() > 0 && waits < 40) begin
+      take_one_match();
+      expect_queue_full($sformatf("after %0d single takes", waits + 1), steps_from, matches_from);
+      waits++;
+    end
+    if (hasher.queue.size() > 0) fault("candidates still offered after 40 single takes");
+
+    // An expired candidate enters the full input queue behind young ones, which
+    // must keep their own age.
+    push_offer(base - WINDOW_BYTES + 3, base - 50, 1);
+    push_single_steps(3, region);
+    for (int i = 0; i < 8; i++) begin
+      take_one_match();
+      expect_queue_full($sformatf("expired candidate, take %0d", i + 1), steps_from, matches_from);
+    end
+    ready_mode = READY_HIGH;
+    wait_idle();
+    read_reg(REG_EXPIRED, expired);
+    if (expired - expired_from != 1) fault($sformatf("%0d contexts expired, expected the one candidate past the expiry age", expired - expired_from));
+
+    // Candidates for the first half of a line, sent with the beat that holds them.
+    // The period restarts at the line, so each backward phase stops there, and the
+    // forward phase waits on a line whose second half is not sent until all have
+    // ended. Long extensions and expired candidates write backward and new contexts
+    // into both stores meanwhile, and the number of candidates moves the last
+    // forward context from one round to the next.
+    write_reg(REG_MAX_LEN, 2047);
+    for (int round = 0; round < 6; round++) begin
+      int count;
+      for (int i = 0; i < 8; i++) begin
+        far = model.arrival - 3000 - random.below(20000);
+        push_offer(far - 7 * random.range(300, 2000), far, 1);
+      end
+      wait_cycles(40);
+      while (model.arrival % LINE_BYTES != 0 || model.arrival % 7 == 0) begin
+        pkt_mode = PKT_ONCE;
+        wait_cycles(4);
+      end
+      base = model.arrival;
+      source.jumps.push_back(base);
+      count = 14 + 3 * round;
+      for (int i = 0; i < count; i++) begin
+        push_offer(1 + i + 7 * random.range(2000, 18000), base + 1 + i, 1);
+      end
+      pkt_mode = PKT_ONCE;
+      for (int i = 0; i < 24; i++) begin
+        wait_cycles(3);
+        push_offer(base - WINDOW_BYTES + LINE_BYTES + random.below(LINE_BYTES), base - 100 - random.below(1000), 1);
+      end
+      wait_queue_empty(100);
+      settle(counters, 120, 40);
+      if (model.arrival != base + BEAT_BYTES) fault("bench: beats sent during the half-line pause");
+    end
+    close_run();
+  endtask
+
   // history bytes near the window edge
   task automatic run_expiry();
     longint segment_first;
@@ -1459,6 +1604,18 @@ module jmx_tb;
     write_reg(REG_MIN_LEN, 1);
     push_offer(copy_head - 99, copy_head, 1);
     wait_idle();
+
+    // MIN_LEN above one lane run
+    queue_random(400);
+    heads[0] = queue_copy(900, 150);
+    queue_random(40);
+    heads[1] = queue_copy(1300, 250);
+    queue_random(40);
+    send_queued();
+    write_reg(REG_MIN_LEN, 200);
+    push_offer(heads[0] - 900, heads[0], 1);
+    push_offer(heads[1] - 1300, heads[1], 1);
+    wait_idle();
     write_reg(REG_MIN_LEN, 4);
 
     // forward end at the pointer
@@ -1549,7 +1706,7 @@ module jmx_tb;
     source = new(random);
     hasher = new(random);
     case (test_name)
-      "expiry", "stall", "limits", "workload": watchdog = 40000;
+      "expiry", "stall", "limits", "workload", "queue": watchdog = 40000;
       default: watchdog = 20000;
     endcase
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
@@ -1564,6 +1721,7 @@ module jmx_tb;
       "limits": run_limits();
       "axi": run_axi();
       "expiry": run_expiry();
+      "queue": run_queue();
       default: fault($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d cycles, %0d matches", cycle, model.matched);
