@@ -7,7 +7,7 @@ SIGNOFF_OUT = build/signoff
 include flow/flow.mk
 include flow/top.mk
 
-.PHONY: pictures placement-gate-fails all lint function function-top function-part mutants early early-part early-top check ci
+.PHONY: pictures placement-gate-fails all lint function function-top function-part mutants coverage four-state four-state-fails early early-part early-top check ci
 
 all: jmx_part-place jmx_top-grt
 
@@ -26,6 +26,16 @@ function-part:
 
 mutants:
 	$(SIGNOFF) run signoff/jmx_top.toml --only mutants -j 4 --out $(SIGNOFF_OUT)/mutants_top
+
+coverage:
+	$(SIGNOFF) run signoff/jmx_top.toml --only coverage -j 4 --out $(SIGNOFF_OUT)/coverage_top
+
+# four-state simulation in Icarus, and the same check seen to fail on a lost reset
+four-state:
+	scripts/four_state.sh
+
+four-state-fails:
+	tests/cases/four_state_fails.sh
 
 # constraints and taps before routing
 early: early-part early-top
