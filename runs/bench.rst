@@ -97,3 +97,58 @@ Three are the ones answered earlier (the SRAM select's ``scan_en`` term, the sta
 Two are new.
 A cancelled grant that still moves its slot's round-robin pointer (``jmx_allocator``, ``~cancel`` stuck at 1) only reorders grants, which the interface leaves free.
 The forward bit of a new ready-table entry loaded with its write condition inverted (``jmx_issue_slot``, line 248) has no better test yet and is listed as open.
+
+bench-5
+-------
+
+The run ``+test=expiry +seed=3`` gave way to a ``queue`` run (commit fe4f97f), which stops the packets below a period-7 history and offers single-step extensions with ``match_ready`` low.
+Grants must then stop with the 32 queue entries and the 4 entries of the north stage full, so exactly 36 matches wait, and every single take lets exactly one more step through.
+The bench checks both after each of 22 single takes, and that the steps equal the matches.
+While the input queue is full, a candidate past the expiry age enters it behind young ones, and it must be the only one to expire.
+In six rounds the run then offers up to 29 candidates for the first half of a line with the beat that holds them, and sends the second half only after all have ended, so their forward steps end at the pointer in mid-line while long extensions and expired candidates write the stores.
+The limits run adds ``MIN_LEN`` = 200 against copies of 150 and 250 bytes.
+All twelve runs pass in ``scripts/bench.sh`` in 2.2 s together, with ``FIGURE step_rate_pct 84.5`` and ``84.8`` on the early-candidate run.
+
+coverage-1
+----------
+
+``signoff run signoff/jmx_top.toml --only coverage`` on commit 900eb93 gives 100% of lines (825 of 825) and 99.42% of branches (340 of 342), against 99.88% and 99.12% before the queue run and the limits additions.
+Two branch arms stay open and have no exclusion:
+
+* the ``test_mode`` arm of the clock multiplexer (``jmx_clock_mux``), which no functional run selects, because the bench holds ``test_mode`` low,
+* the carry into the upper half of a counter (``jmx_registers``, line 126), which needs 65,536 events of one counter, more than any run counts.
+
+mutants-4
+---------
+
+``signoff run signoff/jmx_top.toml --only mutants`` on commit 900eb93 caught 28 of 30 (93%) and 17 of 20 (85%) in control logic, in 584 s, against 27 of 30 and 17 of 20 on the same draw before (commit 40c296d).
+The queue run catches the old flag of the candidate input queue set on every push.
+Five survivors remain.
+The SRAM select's ``scan_en`` term, the station's bus-busy chain and the round-robin pointer moved by a cancelled grant are answered in the records above.
+Two forward-bit mutants of the ready table have no test yet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - survivor
+     - state
+   * - ``jmx_issue_slot``, line 100: the forward bit inverted in the head-line target of context 3 of slot 1
+     - Open. A forward context whose line is not written while packets flow needs its second beat, and while they pause it is eligible through the settled pointers, where the target has no part. A backward context is always loaded with its head beat already readable, four cycles after the beat and five after its candidate. The mutant therefore only delays a forward step until the packets pause.
+   * - ``jmx_issue_slot``, line 248: the forward bit of context 12 of slot 0 loaded on every cycle but its own load
+     - Open. The bit follows the last write of the store, and a forward context that waits on a half-written line hangs only when a backward or new context is written after its own update and before its grant. A hand-made copy of the mutant on every context of slot 0 hangs the queue run, and on context 12 alone it does not.
+
+four-state-1
+------------
+
+``scripts/four_state.sh`` (commit 900eb93) resets both domains for 20 cycles in Icarus 13 with the project's SRAM models, runs 32 cycles and judges every control output from the first ``clk_axi`` edge after the release.
+It fails on 2 of 11 outputs::
+
+    four-state: axi_bresp unknown (000000xx) from cycle 22, resets sampled high from edge 21
+    four-state: axi_rresp unknown (000000xx) from cycle 22, resets sampled high from edge 21
+    FOUR STATE FAIL 2 of 11 control outputs unknown
+
+Both response codes load only with a response and have no reset, and they are listed as pending under ``four_state``.
+The slave's ready and valid outputs are also unknown while both resets are low, because the divider is held and the slave sees no ``clk_axi`` edge until the first one after the release, one cycle after it.
+The interface says that these outputs are low while the AXI reset lasts, which a power-up with both resets low does not meet in four-state simulation.
+``tests/cases/four_state_fails.sh`` removes the reset of the slave's write response and of the candidate credits in two copies of the RTL, and the script fails on ``axi_bvalid`` and ``cand_ready``, as it must.

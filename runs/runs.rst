@@ -100,3 +100,23 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top placement
+   * - coverage-1
+     - jmx_top
+     - bench coverage, 100% lines, 99.4% branches
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Testbench and mutants
+   * - mutants-4
+     - jmx_top
+     - mutants, 28 of 30 and 17 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Testbench and mutants
