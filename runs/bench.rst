@@ -152,3 +152,14 @@ Both response codes load only with a response and have no reset, and they are li
 The slave's ready and valid outputs are also unknown while both resets are low, because the divider is held and the slave sees no ``clk_axi`` edge until the first one after the release, one cycle after it.
 The interface says that these outputs are low while the AXI reset lasts, which a power-up with both resets low does not meet in four-state simulation.
 ``tests/cases/four_state_fails.sh`` removes the reset of the slave's write response and of the candidate credits in two copies of the RTL, and the script fails on ``axi_bvalid`` and ``cand_ready``, as it must.
+
+four-state-2
+------------
+
+The same script ran on the merged RTL of commit a24abe4, in which the AXI domain resets ``axi_bresp`` and ``axi_rresp`` to OKAY and ``axi_aresetn`` is sampled only by a ``clk_axi`` register.
+The testbench now holds ``test_mode`` high for the first four cycles of the reset, as the specification's reset section requires of a four-state run, so that ``axi_in_reset`` is clocked from ``clk`` and the divider leaves its unknown start::
+
+    FOUR STATE PASS 341 samples of 11 control outputs known
+
+No control output was unknown in the last four cycles of the reset either, so the note of four-state-1 on the ready and valid outputs during a power-up reset no longer applies to this run.
+A power-up that holds ``test_mode`` low throughout stays unknown in the AXI domain, which the specification states.

@@ -159,7 +159,13 @@ module jmx_four_state_tb;
       first_unknown[i] = -1;
       reset_unknown[i] = 1'b0;
     end
-    repeat (RESET_CYCLES) @(posedge clk);
+    // test_mode clocks axi_in_reset from clk, so that the divider leaves its
+    // unknown start
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk);
+    #0.1;
+    test_mode = 1'b0;
+    repeat (RESET_CYCLES - 4) @(posedge clk);
     #0.1;
     rst_n = 1'b1;
     axi_aresetn = 1'b1;
