@@ -22,7 +22,7 @@ run_steps() {
   done
 }
 
-function_steps=(lint function-part function-top mutants)
+function_steps=(lint four-state four-state-fails function-part function-top mutants)
 flow_steps=(early-part placement-gate-fails jmx_part-check jmx_part-check-fails early-top)
 rm -f build/ci/*.result
 run_steps "${function_steps[@]}" &

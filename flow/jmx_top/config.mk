@@ -78,13 +78,16 @@ export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(PROJECT_SCRIPTS)/top_pdn.tcl
 
 # placement
-# The registers of the south end, the hub (the bus hub's included) and the
-# north output are guided by regions of the given heights across the spine
-# in global placement. The hub's 8,200 registers and their logic take about
-# 4,000 um2 after the scan swap, so 70 um of the spine holds them at about
-# half the area. At a density of 0.35 the hub spread over 390 um of the spine
-# (top-place-3), which put 150 ps wires into its grant paths.
-export PLACE_DENSITY = 0.6
+# The registers of the south end, the hub (the bus hub's and the north write
+# request's included) and the north output are guided by regions of the
+# given heights across the spine in global placement. The hub's 9,200
+# registers and their logic take about 5,000 um2 after the scan swap. At a
+# density of 0.35 the hub spread over 390 um of the spine (top-place-3), which
+# put 150 ps wires into its grant paths. Packed into 70 um at 0.6
+# (top-place-4), its edges carried 7,600 to 7,900 nets across the spine
+# against 2,100 to 2,600 elsewhere, and the global route overflowed there, so
+# the hub takes 96 um at 0.5.
+export PLACE_DENSITY = 0.5
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_SCRIPTS)/top_regions.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_SCRIPTS)/top_regions_release.tcl
 # Setup repair after detailed placement (jmx_top-place-repair) is bounded,
@@ -92,7 +95,7 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_SCRIPTS)/top_regions_release.tcl
 # hour.
 export TOP_PLACE_REPAIR_ITERATIONS ?= 200
 export TOP_SOUTH_HEIGHT = 40
-export TOP_HUB_HEIGHT = 70
+export TOP_HUB_HEIGHT = 96
 export TOP_NORTH_HEIGHT = 16
 
 # clock tree and later repair
