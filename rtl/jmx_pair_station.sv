@@ -1,6 +1,8 @@
 module jmx_pair_station
   import jmx_pkg::*;
 (
+  input  logic                           clk,
+  input  logic                           rst_n,
   input  logic [1:0]                     line_valid,
   input  logic [1:0][BUS_W-1:0]          line_bus,
   input  logic [1:0][LINE_BITS-1:0]      line_data,
@@ -28,13 +30,16 @@ module jmx_pair_station
   end
 
   // one driver per bus
-  // an unknown select passes, because the partitions leave their valids unknown until their reset
-  always_comb begin
-    for (int k = 0; k < NBUS; k++) begin
-      assert ((drive[0][k] && drive[1][k]) !== 1'b1)
-      else $error("jmx_pair_station: both partitions of the pair drive bus %0d", k);
-      assert (((drive[0][k] || drive[1][k]) && chain_busy_in[k]) !== 1'b1)
-      else $error("jmx_pair_station: bus %0d is driven by this pair and by the pair before it", k);
+  // Judged at clock edges out of reset, because the partitions' valids are
+  // unknown, or random in a two-state netlist simulation, until their reset.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < NBUS; k++) begin
+        assert ((drive[0][k] && drive[1][k]) !== 1'b1)
+        else $error("jmx_pair_station: both partitions of the pair drive bus %0d", k);
+        assert (((drive[0][k] || drive[1][k]) && chain_busy_in[k]) !== 1'b1)
+        else $error("jmx_pair_station: bus %0d is driven by this pair and by the pair before it", k);
+      end
     end
   end
 

@@ -459,6 +459,8 @@ module jmx_top
   logic [1:0][NBUS-1:0][LINE_BITS-1:0] north_data;
 
   jmx_pair_station u_station0 (
+    .clk            (clk),
+    .rst_n          (part_rst_n),
     .line_valid     (line_valid[1:0]),
     .line_bus       (line_bus[1:0]),
     .line_data      (line_data[1:0]),
@@ -469,6 +471,8 @@ module jmx_top
   );
 
   jmx_pair_station u_station1 (
+    .clk            (clk),
+    .rst_n          (part_rst_n),
     .line_valid     (line_valid[3:2]),
     .line_bus       (line_bus[3:2]),
     .line_data      (line_data[3:2]),
@@ -479,6 +483,8 @@ module jmx_top
   );
 
   jmx_pair_station u_station2 (
+    .clk            (clk),
+    .rst_n          (part_rst_n),
     .line_valid     (line_valid[5:4]),
     .line_bus       (line_bus[5:4]),
     .line_data      (line_data[5:4]),
@@ -489,6 +495,8 @@ module jmx_top
   );
 
   jmx_pair_station u_station3 (
+    .clk            (clk),
+    .rst_n          (part_rst_n),
     .line_valid     (line_valid[7:6]),
     .line_bus       (line_bus[7:6]),
     .line_data      (line_data[7:6]),
