@@ -163,3 +163,18 @@ The testbench now holds ``test_mode`` high for the first four cycles of the rese
 
 No control output was unknown in the last four cycles of the reset either, so the note of four-state-1 on the ready and valid outputs during a power-up reset no longer applies to this run.
 A power-up that holds ``test_mode`` low throughout stays unknown in the AXI domain, which the specification states.
+
+mutants-5
+---------
+
+The mutant run on the merged RTL of commit a24abe4 (the hub of hub-estimate-4, the AXI reset sampled on ``clk_axi``) drew a new set and caught 28 of 30 (93.3%) and 17 of 20 (85%) in control logic, in 567 s, against bars of 85% and 70%.
+Five survivors remain::
+
+    survivor 16 (all): rtl/jmx_bank.sv:42: '!scan_en' stuck at 1
+    survivor 28 (all): rtl/jmx_issue_slot.sv:105: forward_q[3] inverted in the head-line target of slot 1
+    survivor 100 (control): rtl/jmx_pair_station.sv:27: drive[0] stuck at 1 in the bus-busy chain of u_station2
+    survivor 104 (control): rtl/jmx_allocator.sv:186: '~cancel[s]' stuck at 1 in the in-flight count above_next
+    survivor 111 (control): rtl/jmx_issue_slot.sv:281: the write condition of forward_q inverted
+
+Survivors 16, 28 and 100 are of the kinds answered in mutants-4.
+Survivors 104 and 111 are new with the restructured hub and have no test yet.
