@@ -96,14 +96,29 @@ export TOP_HUB_HEIGHT = 70
 export TOP_NORTH_HEIGHT = 16
 
 # clock tree and later repair
+# The tree is built as the clock plan lays it out: the pre-CTS hook takes the
+# partitions, the context stores and the divider off clk and gives each group
+# of top registers a root and a clock of its own, the tree builder clocks the
+# groups, and the post-CTS hook builds the trunk and the partition branches by
+# hand and brings each group to the partitions' port-register arrival.
+export PRE_CTS_TCL = $(PROJECT_SCRIPTS)/top_pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_SCRIPTS)/top_post_cts.tcl
+# BUFx24, the builder's own choice, costs 32 ps a stage at SS, BUFx12f 21 to 26.
+export TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(TOP_CLOCK_BUFFER) -root_buf BUFx16f_ASAP7_75t_L
+# Stages of about 93 um on M5 (half a pair pitch) are near the fastest repeater
+# spacing for BUFx12f, about 0.45 ps/um at SS.
+export TOP_CLOCK_TRUNK_STAGES = 4
+export TOP_CLOCK_BRANCH_SPLIT = 1
+export TOP_STORE_CLOCK_LEAD = 40
 # The stock metrics report after the tree did not end within 15 minutes on
 # this design, so it is skipped, and the project's own report gives timing.
 export SKIP_REPORT_METRICS = 1
 # Port budgets follow the built tree, so the flow repairs timing only after
 # reading the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_SCRIPTS)/top_post_cts.tcl
-export TOP_CTS_REPAIR = 0
+export TOP_CTS_HOLD_REPAIR ?= 0
+export TOP_HOLD_BUFFER_PERCENT = 5
 export HOLD_SLACK_MARGIN = 10
 # Repair works on the worst tenth of the failing endpoints, because paths
 # that only the RTL can fix would otherwise hold each stage for an hour.

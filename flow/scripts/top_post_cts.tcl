@@ -1,18 +1,277 @@
-# Port budgets count from the mean arrival of the built tree, so the
-# constraints are read again after it (SKIP_CTS_REPAIR_TIMING).
+source $::env(JMX_ROOT)/flow/scripts/top_clock.tcl
+source $::env(JMX_ROOT)/flow/scripts/top_geometry.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set line_master [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)]
+set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set ::delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set_wire_rc -clock -layer M5
+
+proc place_at {inst x y} {
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# a buffer from a net into a new net of its own name
+proc clock_buffer {name master source x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  place_at $inst $x $y
+  [$inst findITerm A] connect $source
+  set net [clock_net $name]
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# buffers at the given points, each driving the next; returns the nets
+proc buffer_line {name master source points} {
+  set nets {}
+  set net $source
+  set index 0
+  foreach point $points {
+    set net [clock_buffer ${name}_$index $master $net {*}$point]
+    lappend nets $net
+    incr index
+  }
+  return $nets
+}
+
+proc connect_all {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc picoseconds {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+proc slow_mean {pins clock} {
+  estimate_parasitics -placement
+  return [mean_arrival $pins $clock slow]
+}
+
+# Delay chain from a net to the given loads, lengthened or shortened until the
+# mean arrival of the given pins at SS lies within half a stage of the target.
+# The chain's buffers stand in a row from the given point.
+proc tune_chain {name source loads pins clock target x y} {
+  global delay_master
+  set count 0
+  set step 25e-12
+  set previous {}
+  for {set round 0} {$round < 5} {incr round} {
+    set points {}
+    for {set index 0} {$index < $count} {incr index} {
+      lappend points [list [expr {$x + 1.0 * $index}] $y]
+    }
+    set nets [buffer_line ${name}_delay $delay_master $source $points]
+    set end [expr {$count ? [lindex $nets end] : $source}]
+    connect_all $loads $end
+    set mean [slow_mean $pins $clock]
+    if {[llength $previous] && [lindex $previous 0] != $count} {
+      set step [expr {max(5e-12, ($mean - [lindex $previous 1]) / ($count - [lindex $previous 0]))}]
+    }
+    set change [expr {round(($target - $mean) / $step)}]
+    if {$change == 0 || ($count == 0 && $change < 0)} {
+      break
+    }
+    set previous [list $count $mean]
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    foreach net $nets {
+      set driver [[$net getFirstOutput] getInst]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+    set count [expr {max(0, $count + $change)}]
+  }
+  utl::info FLW 711 "$name: $count delay buffers, [picoseconds $mean] ps at SS against [picoseconds $target] ps"
+  return $count
+}
+
+# divider
+# The toggle register and the clock select's clk input hang on a tap of the
+# clk port, ahead of the trunk.
+set clock_port_net [[$block findBTerm clk] getNet]
+set divider_iterms [divider_clock_iterms]
+set toggle_box [[lindex $divider_iterms end] getBBox]
+set divider_net [clock_buffer clock_divider_tap $line_master $clock_port_net \
+  [ord::dbu_to_microns [$toggle_box xMin]] [ord::dbu_to_microns [$toggle_box yMin]]]
+connect_all $divider_iterms $divider_net
+
+# clocks
+# The group clocks of the pre-CTS hook go, and clk and clk_axi propagate from
+# here on. The SDC proper is read once the tree is complete, because its port
+# delays name reference pins, which cannot be set twice.
+delete_clock [get_clocks clock_*]
+set_propagated_clock [all_clocks]
+
+# trunk
+# From the clk pin up the spine to the hub, in stages of equal length. The
+# partition root and the register root share its last net.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set trunk_x [ord::dbu_to_microns [$port_box xMin]]
+set partitions {}
+foreach iterm [partition_clock_iterms] {
+  regexp {^u_part_([lr])([0-3])$} [[$iterm getInst] getName] -> side pair
+  set box [$iterm getBBox]
+  dict set partitions $pair $side $iterm
+  dict set partitions $pair y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set centre [expr {([dict get $partitions 1 y] + [dict get $partitions 2 y]) / 2}]
+set half_pitch [expr {([dict get $partitions 2 y] - [dict get $partitions 1 y]) / 2}]
+set trunk_stages $::env(TOP_CLOCK_TRUNK_STAGES)
+set points [list [list $trunk_x 1.0]]
+for {set index 1} {$index < $trunk_stages} {incr index} {
+  lappend points [list $trunk_x [expr {$centre * $index / $trunk_stages}]]
+}
+set trunk_nets [buffer_line clock_trunk $line_master $clock_port_net $points]
+set trunk_end [lindex $trunk_nets end]
+
+# partition branches
+# The end pairs lie three half pitches from the root and the middle pairs one.
+# Every branch is three half pitches long in the same number of stages: the
+# branch to a middle pair first runs half a pitch away from it and comes back.
+# The last buffer of each branch stands between the pair's two clock pins.
+set partition_root [clock_buffer clock_partition_root $root_master $trunk_end $hub_x $centre]
+set split $::env(TOP_CLOCK_BRANCH_SPLIT)
+set step [expr {$half_pitch / $split}]
+set columns {0 -6.0 1 -2.0 2 2.0 3 6.0}
+foreach {pair direction outward} {0 -1 1 1 -1 0 2 1 0 3 1 1} {
+  set x [expr {$hub_x + [dict get $columns $pair]}]
+  set points {}
+  for {set index 1} {$index <= 3 * $split} {incr index} {
+    if {$outward} {
+      set offset [expr {$direction * $index * $step}]
+    } elseif {$index <= $split} {
+      set offset [expr {-$direction * $index * $step}]
+    } else {
+      set offset [expr {$direction * (($index - $split) * $step - $half_pitch)}]
+    }
+    lappend points [list $x [expr {$centre + $offset}]]
+  }
+  set points [lreplace $points end end [list $x [dict get $partitions $pair y]]]
+  set nets [buffer_line clock_pair$pair $line_master $partition_root $points]
+  connect_all [list [dict get $partitions $pair l] [dict get $partitions $pair r]] [lindex $nets end]
+}
+
+set partition_pins [lmap iterm [partition_clock_iterms] {sta_pin $iterm}]
+estimate_parasitics -placement
+dict for {corner figures} [arrival_summary $partition_pins clk] {
+  utl::info FLW 712 [format "partition clock pins at %s: mean %.1f, %.1f to %.1f ps" $corner \
+    [expr {[lindex $figures 0] * 1e12}] [expr {[lindex $figures 1] * 1e12}] [expr {[lindex $figures 2] * 1e12}]]
+}
+
+# target
+# Top registers are clocked at the partition's port registers, which are the
+# pin arrival plus the partition's clock tree path from its Liberty view.
+set tree_path [lindex [partition_tree_path slow] 1]
+set target [expr {[mean_arrival $partition_pins clk slow] + $tree_path}]
+utl::info FLW 713 "register target [picoseconds $target] ps at SS, [picoseconds $tree_path] ps inside the partition"
+
+# register groups
+set register_root [clock_buffer clock_register_root $root_master $trunk_end $hub_x [expr {$centre + 2.0}]]
+set register_pins {}
+foreach group {hub north south lockup} {
+  set root [$block findInst clock_${group}_root]
+  set pins [lmap iterm [sinks_below [[$root findITerm Y] getNet]] {sta_pin $iterm}]
+  set register_pins [concat $register_pins $pins]
+  lassign [lmap value [$root getLocation] {ord::dbu_to_microns $value}] root_x root_y
+  switch $group {
+    north {
+      set points {}
+      set stages [expr {max(1, round(($root_y - $centre) / $half_pitch))}]
+      for {set index 1} {$index <= $stages} {incr index} {
+        lappend points [list [expr {$hub_x + 9.0}] [expr {$centre + ($root_y - $centre) * $index / $stages}]]
+      }
+      set source [lindex [buffer_line clock_north_line $line_master $register_root $points] end]
+    }
+    south {
+      set source [lindex $trunk_nets 0]
+    }
+    default {
+      set source $register_root
+    }
+  }
+  tune_chain clock_$group $source [list [$root findITerm A]] $pins clk $target [expr {$root_x - 20.0}] $root_y
+}
+
+# context stores
+# Their clock pins are hung a little ahead of the registers, as the
+# partition hangs its SRAMs.
+set store_iterms [store_clock_iterms]
+set y_sum 0
+foreach iterm $store_iterms {
+  incr y_sum [[$iterm getBBox] yMin]
+}
+set store_y [ord::dbu_to_microns [expr {$y_sum / [llength $store_iterms]}]]
+set store_net [clock_buffer clock_store_driver $line_master $register_root $hub_x $store_y]
+set store_driver [[$store_net getFirstOutput] getInst]
+connect_all $store_iterms $store_net
+set store_target [expr {$target - $::env(TOP_STORE_CLOCK_LEAD) * 1e-12}]
+set store_pins [lmap iterm $store_iterms {sta_pin $iterm}]
+tune_chain clock_store $register_root [list [$store_driver findITerm A]] $store_pins clk $store_target \
+  [expr {$hub_x - 10.0}] [expr {$store_y - 4.0}]
+
+# divided clock
+# Its sinks are brought to the mean arrival of the core registers.
+set core_mean [slow_mean $register_pins clk]
+set select_net [[[clock_select] findITerm Y] getNet]
+set axi_loads {}
+foreach iterm [$select_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend axi_loads $iterm
+  }
+}
+set axi_pins [lmap iterm [sinks_below $select_net] {sta_pin $iterm}]
+set select_box [[[clock_select] findITerm Y] getBBox]
+tune_chain clock_axi $select_net $axi_loads $axi_pins clk_axi $core_mean \
+  [ord::dbu_to_microns [$select_box xMin]] [ord::dbu_to_microns [$select_box yMin]]
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+foreach {label pins clock} [list "partition clock pins" $partition_pins clk "top registers" $register_pins clk \
+    "context store clock pins" $store_pins clk "clk_axi registers" $axi_pins clk_axi] {
+  dict for {corner figures} [arrival_summary $pins $clock] {
+    lassign $figures mean least most count
+    utl::info FLW 714 [format "%s at %s after placement: %d pins, mean %.1f, %.1f to %.1f ps" $label $corner $count \
+      [expr {$mean * 1e12}] [expr {$least * 1e12}] [expr {$most * 1e12}]]
+  }
+}
+
+# constraints with the tree built
+# Port budgets count from the mean arrival of the built tree (SKIP_CTS_REPAIR_TIMING).
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 report_worst_slack -max
+report_tns -max
 report_worst_slack -min
+report_tns -min
 
-# Timing repair waits for the first global route to pass. Setup repair ran
-# half an hour on paths that only the RTL can shorten, and hold repair
-# stopped at its buffer limit (RSZ-0060) on a 1.4 ns hold miss from clk into
-# the clk_axi registers, whose tree is not yet balanced to clk.
-if {[info exists ::env(TOP_CTS_REPAIR)] && $::env(TOP_CTS_REPAIR)} {
-  repair_timing_helper -setup
-  repair_timing_helper -hold
+# Setup repair waits for the hub's paths, which only the RTL can shorten and
+# which held it for half an hour. Hold repair is bounded in buffers, because
+# at the fast corner this session still gives clk_axi the slow corner's
+# latency up to the divider.
+if {$::env(TOP_CTS_HOLD_REPAIR)} {
+  set before [llength [$block getInsts]]
+  repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
   detailed_placement
   check_placement -verbose
+  estimate_parasitics -placement
+  utl::info FLW 715 "[expr {[llength [$block getInsts]] - $before}] hold buffers added"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
 }

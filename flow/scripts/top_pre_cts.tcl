@@ -1,0 +1,69 @@
+source $::env(JMX_ROOT)/flow/scripts/top_clock.tcl
+source $::env(JMX_ROOT)/flow/scripts/top_geometry.tcl
+
+# clock wires on M5
+# The platform estimates clock wires at 51 ohm/um, and M5 has about 19.
+set_wire_rc -clock -layer M5
+
+# sinks that the hand-built tree clocks
+# The tree builder would put the partitions and the context stores on a macro
+# tree of their own, and the divider's toggle register and the clock select on
+# the register tree. The post-CTS hook hangs them on the trunk instead.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set taken 0
+foreach iterm [concat [partition_clock_iterms] [store_clock_iterms] [divider_clock_iterms]] {
+  if {[$iterm getNet] ne $clock_net} {
+    utl::error FLW 701 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on the clk net"
+  }
+  $iterm disconnect
+  incr taken
+}
+utl::info FLW 702 "$taken clock pins taken off clk before the tree"
+
+# register groups
+# The top's registers stand in three groups, at the south end, at the hub and
+# at the north end, with a few lockup latches between them. From one root the
+# tree builder spreads an H-tree over the whole spine, whose branches end
+# between the groups, and the registers came 642 to 778 ps late at SS. Each
+# group is therefore given a root buffer of its own and a clock of its own for
+# the tree builder. The roots' inputs stay free until the post-CTS hook hangs
+# them on the trunk, and the clocks are removed there.
+set south_limit [expr {$pair_y + $pair_pitch - $channel / 2}]
+set north_limit [expr {$pair_y + 3 * $pair_pitch - $channel / 2}]
+# The scan lockup latches stand beside the partitions' scan outputs, up and
+# down the spine, and came 40 ps behind the hub's registers in its group, so
+# they form a group of their own.
+set groups {south {} hub {} north {} lockup {}}
+foreach iterm [$clock_net getITerms] {
+  set y [ord::dbu_to_microns [lindex [[$iterm getInst] getLocation] 1]]
+  if {[is_latch [$iterm getInst]]} {
+    set group lockup
+  } else {
+    set group [expr {$y < $south_limit ? "south" : ($y > $north_limit ? "north" : "hub")}]
+  }
+  dict lappend groups $group $iterm
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)]
+foreach {group iterms} $groups {
+  if {![llength $iterms]} {
+    utl::error FLW 703 "no clock sink in the $group group"
+  }
+  set y_sum 0
+  foreach iterm $iterms {
+    incr y_sum [lindex [[$iterm getInst] getLocation] 1]
+  }
+  set root [odb::dbInst_create $block $buffer_master clock_${group}_root]
+  $root setLocation [ord::microns_to_dbu $hub_x] [expr {$y_sum / [llength $iterms]}]
+  $root setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_${group}]
+  $net setSigType CLOCK
+  [$root findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  create_clock -name clock_${group} -period 853 [get_pins clock_${group}_root/Y]
+  utl::info FLW 704 "[llength $iterms] clock pins in the $group group"
+}
