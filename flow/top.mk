@@ -52,7 +52,7 @@ ABSTRACT_SOURCE_DIR = $(if $(filter place,$(TOP_ABSTRACT_FROM)),$(PLACED_ABSTRAC
 
 .PHONY: jmx_top-abstract jmx_top-synth jmx_top-floorplan jmx_top-place
 .PHONY: jmx_top-place-repair jmx_top-grt jmx_top-report jmx_top-images jmx_top-check
-.PHONY: jmx_top-cts jmx_top-clock jmx_top-timing
+.PHONY: jmx_top-cts jmx_top-clock
 
 jmx_top-abstract: $(if $(filter place,$(TOP_ABSTRACT_FROM)),$(PLACED_ABSTRACT)/jmx_part.lef,jmx_part-views)
 	mkdir -p $(PART_ABSTRACT)
@@ -77,6 +77,17 @@ jmx_top-place-repair: jmx_top-place
 TOP_CLOCK_THREADS ?= 4
 jmx_top-cts:
 	$(TOP_ORFS) NUM_CORES=$(TOP_CLOCK_THREADS) do-cts
+
+# clock arrivals of both levels and worst slack, one corner a session, at
+# TOP_CLOCK_STAGE, in functional mode
+TOP_CLOCK_STAGE ?= 4_cts
+jmx_top-clock:
+	for corner in slow fast; do \
+	  $(TOP_ORFS) OPENROAD_CMD='openroad -exit -threads $(TOP_CLOCK_THREADS)' \
+	    RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/top_clock_report.tcl \
+	    VIEW_CORNER=$$corner CLOCK_STAGE=$(TOP_CLOCK_STAGE) SIGNOFF_MODE=func \
+	    RUN_LOG_NAME_STEM=top_clock_$(TOP_CLOCK_STAGE)_$$corner run || exit 1; \
+	done
 
 # global route, through the clock tree
 jmx_top-grt: jmx_top-abstract

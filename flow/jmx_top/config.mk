@@ -117,8 +117,9 @@ export SKIP_REPORT_METRICS = 1
 # Port budgets follow the built tree, so the flow repairs timing only after
 # reading the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
-export TOP_CTS_HOLD_REPAIR ?= 0
-export TOP_HOLD_BUFFER_PERCENT = 5
+# Hold repair after the tree, bounded to 2% of the instances in buffers.
+export TOP_CTS_HOLD_REPAIR ?= 1
+export TOP_HOLD_BUFFER_PERCENT = 2
 export HOLD_SLACK_MARGIN = 10
 # Repair works on the worst tenth of the failing endpoints, because paths
 # that only the RTL can fix would otherwise hold each stage for an hour.

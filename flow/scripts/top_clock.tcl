@@ -48,28 +48,16 @@ proc clock_select {} {
   return [[$net getFirstOutput] getInst]
 }
 
-# The select's input from clk, which is the one on the clk net before the tree
-# and the one left free after the pre-CTS hook, and the clock pin of the
-# toggle register, found by tracing the select's other inputs back through
-# logic.
-proc divider_clock_iterms {} {
-  set block [ord::get_db_block]
-  set clock_net [[$block findBTerm clk] getNet]
-  set select [clock_select]
-  set iterms {}
+# the divider's toggle register, found by tracing the clock select's inputs
+# back through logic
+proc toggle_register {} {
   set nets {}
-  foreach iterm [$select getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[$iterm getNet] eq "NULL" || [$iterm getNet] eq $clock_net} {
-      lappend iterms $iterm
-    } else {
+  foreach iterm [[clock_select] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       lappend nets [$iterm getNet]
     }
   }
-  set toggle NULL
-  for {set depth 0} {$depth < 4 && $toggle eq "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 4} {incr depth} {
     set next {}
     foreach net $nets {
       set driver [$net getFirstOutput]
@@ -78,8 +66,7 @@ proc divider_clock_iterms {} {
       }
       set inst [$driver getInst]
       if {[is_register $inst]} {
-        set toggle $inst
-        break
+        return $inst
       }
       foreach input [$inst getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
@@ -89,10 +76,24 @@ proc divider_clock_iterms {} {
     }
     set nets $next
   }
-  if {[llength $iterms] != 1 || $toggle eq "NULL"} {
-    error "clock select [$select getName]: [llength $iterms] clock inputs, toggle register [expr {$toggle eq "NULL" ? "not found" : [$toggle getName]}]"
+  error "no toggle register behind [[clock_select] getName]"
+}
+
+# The select's input from clk, which is the one on the clk net before the tree
+# and the one left free after the pre-CTS hook, and the toggle register's
+# clock pin.
+proc divider_clock_iterms {} {
+  set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+  set iterms {}
+  foreach iterm [[clock_select] getITerms] {
+    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [$iterm getNet] eq $clock_net)} {
+      lappend iterms $iterm
+    }
   }
-  lappend iterms [$toggle findITerm CLK]
+  if {[llength $iterms] != 1} {
+    error "clock select [[clock_select] getName] has [llength $iterms] inputs on clk"
+  }
+  lappend iterms [[toggle_register] findITerm CLK]
   return $iterms
 }
 

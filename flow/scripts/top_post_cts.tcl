@@ -222,7 +222,11 @@ tune_chain clock_store $register_root [list [$store_driver findITerm A]] $store_
   [expr {$hub_x - 10.0}] [expr {$store_y - 4.0}]
 
 # divided clock
-# Its sinks are brought to the mean arrival of the core registers.
+# Its sinks are brought to the mean arrival of the core registers. The flow
+# leaves test_mode free, and the timer then takes clk_axi's latency through
+# the select's clk input, 170 ps short of the functional path through the
+# toggle register, so the chain is tuned with test_mode held low.
+set_case_analysis 0 [get_ports test_mode]
 set core_mean [slow_mean $register_pins clk]
 set select_net [[[clock_select] findITerm Y] getNet]
 set axi_loads {}
@@ -235,6 +239,7 @@ set axi_pins [lmap iterm [sinks_below $select_net] {sta_pin $iterm}]
 set select_box [[[clock_select] findITerm Y] getBBox]
 tune_chain clock_axi $select_net $axi_loads $axi_pins clk_axi $core_mean \
   [ord::dbu_to_microns [$select_box xMin]] [ord::dbu_to_microns [$select_box yMin]]
+unset_case_analysis [get_ports test_mode]
 
 global_connect
 detailed_placement
@@ -260,9 +265,9 @@ report_worst_slack -min
 report_tns -min
 
 # Setup repair waits for the hub's paths, which only the RTL can shorten and
-# which held it for half an hour. Hold repair is bounded in buffers, because
-# at the fast corner this session still gives clk_axi the slow corner's
-# latency up to the divider.
+# which held it for half an hour. Hold repair is bounded in buffers. It must
+# mend the toggle register's paths into the run and div_phase registers,
+# which launch from the trunk some 650 ps ahead of the tree at SS.
 if {$::env(TOP_CTS_HOLD_REPAIR)} {
   set before [llength [$block getInsts]]
   repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
