@@ -4,6 +4,7 @@ Runs
 Every run that decided something, newest last.
 Slack figures are at the slow corner with scan flops, clock gates, 5% OCV and 26 ps setup uncertainty, on ideal clocks before the clock tree.
 Hold is at the fast corner on ideal clocks.
+Runs after the clock tree give slack with the tree built, in one-corner sessions.
 Area is the cell area with taps and without macros or fill.
 
 .. list-table::
@@ -100,3 +101,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top placement
+   * - top-clock-2
+     - jmx_top
+     - clock tree, no repair
+     - -419.3
+     - -259,755
+     - -296.9
+     - not run
+     - not run
+     - not kept
+     - Top clock tree

@@ -270,7 +270,11 @@ report_tns -min
 # which launch from the trunk some 650 ps ahead of the tree at SS.
 if {$::env(TOP_CTS_HOLD_REPAIR)} {
   set before [llength [$block getInsts]]
-  repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+  # The bound ends the repair with RSZ-0060, and the buffers placed so far
+  # are kept.
+  if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)} message]} {
+    utl::warn FLW 716 "hold repair stopped: $message"
+  }
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement

@@ -1,0 +1,159 @@
+Top clock tree
+==============
+
+Runs top-clock-0 to top-clock-3 built the clock tree of ``jmx_top`` on the placed and setup-repaired top of commit 5eb5f42 (its ``3_6_place_repair`` database, installed as ``3_place`` in the work folder).
+That top was placed against the abstract of the placed partition.
+Timing used the hand-off views of the routed partition, whose LEF has the same outline and pins, and whose Liberty views give a clock tree path of 164.2 to 248.6 ps at SS and 99.9 to 162.1 ps at FF.
+The latest value is taken as the arrival at the partition's port registers, since the partition's own tree step put them at 264.5 ps with its driving cell.
+top-clock-0 is the tree builder alone.
+top-clock-2 is the tree of the clock plan as the hooks of this commit build it (``make jmx_top-cts``), measured with ``make jmx_top-clock``, one corner a session in ``func`` mode.
+
+Tree
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - part
+     - built by
+   * - trunk, ``clk`` pin to the hub
+     - post-CTS hook, four BUFx12f stages of 93 um
+   * - partition branches
+     - post-CTS hook, a BUFx16f root at the hub and three BUFx12f stages of half a pair pitch to every pair, the middle pairs' branches running half a pitch away and back, the last buffer between the pair's two clock pins
+   * - top registers
+     - tree builder, in four groups (south end, hub, north end, scan lockup latches), each from a root of its own, then a delay chain from the trunk to each root
+   * - context stores
+     - post-CTS hook, one driver between the stores behind a delay chain, 40 ps ahead of the registers
+   * - divider toggle register and clock select
+     - post-CTS hook, a tap on the ``clk`` port
+   * - ``clk_axi``
+     - tree builder from the select, then a delay chain between the select and that tree
+
+The groups are needed because the tree builder, given all registers on one root, spread an H-tree over the whole spine whose branches ended between the register groups.
+Each chain is lengthened until the group's mean arrival at SS lies within half a stage of the target, which is the mean partition pin arrival plus 248.6 ps.
+The hook's lines in top-clock-2::
+
+    [INFO FLW-0712] partition clock pins at slow: mean 424.9, 421.7 to 428.3 ps
+    [INFO FLW-0713] register target 673.6 ps at SS, 248.6 ps inside the partition
+    [INFO FLW-0711] clock_hub: 9 delay buffers, 674.4 ps at SS against 673.6 ps
+    [INFO FLW-0711] clock_south: 23 delay buffers, 668.0 ps at SS against 673.6 ps
+    [INFO FLW-0711] clock_store: 18 delay buffers, 640.9 ps at SS against 633.6 ps
+    [INFO FLW-0711] clock_axi: 14 delay buffers, 683.0 ps at SS against 687.5 ps
+
+Arrivals
+--------
+
+Mean, least and latest arrival in ps, from the ``clk`` pin, in one-corner sessions.
+Partition port registers and earliest sinks are implied, as pin arrival plus the latest or earliest clock tree path of the view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - point
+     - top-clock-0, SS
+     - top-clock-2, SS
+     - top-clock-2, FF
+   * - partition clock pins
+     - 588.4 (458.9 to 662.2)
+     - 433.6 (430.5 to 437.1)
+     - 300.6 (297.4 to 304.1)
+   * - partition port registers
+     - 837.0 (707.5 to 910.8)
+     - 682.3 (679.1 to 685.7)
+     - 462.6 (459.5 to 466.2)
+   * - partition earliest sinks
+     - 752.5
+     - 597.8
+     - 400.5
+   * - top registers on ``clk``
+     - 823.4 (681.7 to 938.9)
+     - 691.7 (653.4 to 738.6)
+     - 420.6 (374.9 to 462.3)
+   * - south, hub, north group means
+     - not built
+     - 668.8, 699.6, 682.5
+     - 384.2, 432.3, 440.5
+   * - context store clock pins
+     - 871.6 (827.8 to 915.3)
+     - 643.4 (642.3 to 644.5)
+     - 390.9 (389.8 to 392.1)
+   * - ``clk_axi`` registers
+     - 1,443.7 (1,438.9 to 1,446.1)
+     - 776.9 (770.9 to 779.1)
+     - 418.3 (416.1 to 419.0)
+   * - skew over both levels, ``clk``
+     - 315.8
+     - 144.0
+     - 91.3
+
+At FF top-clock-0 gave 400.2 ps at the partition pins, 533.8 ps (440.8 to 616.1) at the top registers, 883.5 ps at the ``clk_axi`` registers and 203.6 ps of skew.
+
+Slack
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - top-clock-0
+     - top-clock-2
+   * - setup WNS and TNS, SS
+     - -815.1, -443,233
+     - -419.3, -259,755
+   * - setup WNS and TNS, FF
+     - -454.7, -3,318
+     - -210.0, -1,045
+   * - hold WNS and TNS, SS
+     - -661.0, -105,811
+     - -453.9, -14,252
+   * - hold WNS and TNS, FF
+     - -387.0, -88,047
+     - -296.9, -5,505
+
+The constraints were read again with the tree built, so the port budgets count from its mean arrival.
+The worst setup endpoints at SS are now the divider's ``run``, ``div_phase``, ``both_low_q`` and ``hold_count`` registers (-407 to -419 ps), ahead of the hub's paths, which are known and not addressed here.
+The worst hold path at both corners runs from the toggle register, clocked at the trunk tap about 30 ps after the pin, into ``run``, an ordinary sink of the core tree (-453.9 ps at SS).
+The stock tree's 1.4 ns hold miss from ``clk`` into the ``clk_axi`` registers is gone.
+
+Hold repair
+-----------
+
+top-clock-1 was top-clock-2 with hold repair in the post-CTS hook, bounded to 2% of the instances in buffers.
+It found 1,397 endpoints with hold misses in the flow's two-corner session and stopped at the bound (``RSZ-0060``) after 1,548 buffers, which ended the stage.
+top-clock-3 repeated it with the stop caught::
+
+    [INFO RSZ-0046] Found 1397 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1548 hold buffers.
+    [WARNING FLW-0716] hold repair stopped: RSZ-0060
+    worst slack min -332.93
+    tns min -12702.60
+
+Hold repair is left off (``TOP_CTS_HOLD_REPAIR = 0``), because the two-corner session times ``clk_axi`` wrongly (below) and most of its misses are not seen in one-corner timing, which gives a hold TNS of -14,252 ps at SS and -5,505 ps at FF before any repair.
+
+Misses and causes
+-----------------
+
+Insertion delay exceeds the 595 ps limit at SS: the top registers reach 738.6 ps and the implied partition port registers 685.7 ps.
+The partition pins arrive at 433.6 ps against the planned 270 ps.
+The 717 um from the ``clk`` pin to a partition pin cost about 0.49 ps/um at SS in BUFx12f stages on the M5 wire estimate (46 ps per 93 um stage), and the planned figure needs about 0.37 ps/um, which by the same estimate only a wire of M7's resistance would give.
+The limit therefore cannot be met with this entry point and the M5 estimate, and the clock plan's figures need revising or a trunk on M7.
+
+Skew over both levels is 144.0 ps at SS against the limit of 100 ps.
+It is the partition's own spread (84 ps between its earliest and latest clock tree path) plus the hub group's tree, which spreads over 72 ps (666.2 to 738.6 ps) and sits 17 ps later than the port registers after legalization moved the chains.
+
+At FF the top registers come 42 ps ahead of the port registers, because the delay chains are cells alone while the partition branches are 40% wire, and the two scale differently between corners.
+
+The ``clk_axi`` registers arrive 85 ps behind the core registers at SS (latest 779.1 ps against the 714 ps limit), while the hook measured 683.0 ps.
+The hook runs with both corners loaded, where the divided clock's latency up to the select does not match a one-corner session, so its chain is about four buffers too long.
+At FF they lie 2 ps ahead of the core mean.
+
+Not checked
+-----------
+
+No global route, extraction or flat timing was run, and every figure rests on the placement wire estimate with clock wires on M5.
+Flat timing of both levels, ``shift`` mode, clock slew at the sinks, the 20 ps latency agreement in flat timing and the hold-buffer share were not measured.
+Arrivals inside the partitions are implied from the views' clock tree path alone.
+Only 16 of the 32 scan lockup latches show an arrival at their active edge in the report, and the others were not examined.
+The placement was made against the placed partition's abstract, not against the routed partition's views.
