@@ -111,3 +111,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - top-clock-3
+     - jmx_top
+     - clock tree, bounded hold repair
+     - -381.7
+     - -268,755
+     - -242.7
+     - not run
+     - not run
+     - not kept
+     - Top clock tree

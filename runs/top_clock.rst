@@ -6,7 +6,7 @@ That top was placed against the abstract of the placed partition.
 Timing used the hand-off views of the routed partition, whose LEF has the same outline and pins, and whose Liberty views give a clock tree path of 164.2 to 248.6 ps at SS and 99.9 to 162.1 ps at FF.
 The latest value is taken as the arrival at the partition's port registers, since the partition's own tree step put them at 264.5 ps with its driving cell.
 top-clock-0 is the tree builder alone.
-top-clock-2 is the tree of the clock plan as the hooks of this commit build it (``make jmx_top-cts``), measured with ``make jmx_top-clock``, one corner a session in ``func`` mode.
+top-clock-2 is the tree of the clock plan as the hooks build it without hold repair, and top-clock-3 the same with the hooks' bounded hold repair (``make jmx_top-cts``), both measured with ``make jmx_top-clock``, one corner a session in ``func`` mode.
 
 Tree
 ----
@@ -122,15 +122,35 @@ Hold repair
 
 top-clock-1 was top-clock-2 with hold repair in the post-CTS hook, bounded to 2% of the instances in buffers.
 It found 1,397 endpoints with hold misses in the flow's two-corner session and stopped at the bound (``RSZ-0060``) after 1,548 buffers, which ended the stage.
-top-clock-3 repeated it with the stop caught::
+top-clock-3 repeated it with the stop caught, which is the hook's setting (``TOP_CTS_HOLD_REPAIR = 1``)::
 
     [INFO RSZ-0046] Found 1397 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 1548 hold buffers.
     [WARNING FLW-0716] hold repair stopped: RSZ-0060
-    worst slack min -332.93
-    tns min -12702.60
+    [INFO FLW-0715] 1548 hold buffers added
 
-Hold repair is left off (``TOP_CTS_HOLD_REPAIR = 0``), because the two-corner session times ``clk_axi`` wrongly (below) and most of its misses are not seen in one-corner timing, which gives a hold TNS of -14,252 ps at SS and -5,505 ps at FF before any repair.
+In one-corner timing the repair left the arrivals as in top-clock-2, except the ``clk_axi`` registers (latest 744.4 ps at SS), and changed slack as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - top-clock-2
+     - top-clock-3
+   * - hold WNS and TNS, SS
+     - -453.9, -14,252
+     - -332.9, -1,442
+   * - hold WNS and TNS, FF
+     - -296.9, -5,505
+     - -242.7, -838
+   * - setup WNS and TNS, SS
+     - -419.3, -259,755
+     - -381.7, -268,755
+   * - setup WNS and TNS, FF
+     - -210.0, -1,045
+     - -186.9, -930
+
+The bound was reached before the toggle register's paths were mended, and the two-corner session's misses include some that one-corner timing does not show, so part of the bound went to those.
 
 Misses and causes
 -----------------

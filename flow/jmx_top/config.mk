@@ -117,11 +117,10 @@ export SKIP_REPORT_METRICS = 1
 # Port budgets follow the built tree, so the flow repairs timing only after
 # reading the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold repair after the tree, bounded to 2% of the instances in buffers, is
-# off: this session times clk_axi at the fast corner with the slow corner's
-# latency up to the divider, and its 1,397 hold misses filled the bound
-# (top-clock-1).
-export TOP_CTS_HOLD_REPAIR ?= 0
+# Hold repair after the tree is bounded to 2% of the instances in buffers. It
+# reaches the bound (1,548 buffers in top-clock-3), since this two-corner
+# session also sees misses that one-corner timing does not.
+export TOP_CTS_HOLD_REPAIR ?= 1
 export TOP_HOLD_BUFFER_PERCENT = 2
 export HOLD_SLACK_MARGIN = 10
 # Repair works on the worst tenth of the failing endpoints, because paths
