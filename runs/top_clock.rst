@@ -167,6 +167,7 @@ At FF the top registers come 42 ps ahead of the port registers, because the dela
 
 The ``clk_axi`` registers arrive 85 ps behind the core registers at SS (latest 779.1 ps against the 714 ps limit), while the hook measured 683.0 ps.
 The hook runs with both corners loaded, where the divided clock's latency up to the select does not match a one-corner session, so its chain is about four buffers too long.
+In top-clock-3 they lie 50 ps behind (latest 744.4 ps), because the hold repair also changed the path from the toggle register to the select.
 At FF they lie 2 ps ahead of the core mean.
 
 Not checked
