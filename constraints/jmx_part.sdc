@@ -72,9 +72,14 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 5000 $outputs
   set_output_delay {*}$outside -min 0 $outputs
 } else {
+  # The flow repairs hold for both modes at once, so it takes the shift
+  # mode's input minimum of 0. With 15 ps here a scan_in path kept 7 ps of
+  # hold slack in the flow and missed by 8 ps in shift (part-route-1).
+  set input_min [expr {$mode eq "flow" ? 0 : 15}]
+
   # requests, write data and taps from hub registers
   set_input_delay {*}$outside -max 345 [concat $requests $write_data $taps]
-  set_input_delay {*}$outside -min 15 [concat $requests $write_data $taps]
+  set_input_delay {*}$outside -min $input_min [concat $requests $write_data $taps]
 
   # line out and results into hub or station registers
   set_output_delay {*}$outside -max 305 [concat $lines $results]
@@ -82,7 +87,7 @@ if {$mode eq "shift"} {
 
   # test ports, on the data budgets
   set_input_delay {*}$outside -max 345 $test_inputs
-  set_input_delay {*}$outside -min 15 $test_inputs
+  set_input_delay {*}$outside -min $input_min $test_inputs
   set_output_delay {*}$outside -max 305 $test_outputs
   set_output_delay {*}$outside -min -16 $test_outputs
 }

@@ -108,6 +108,14 @@ export PART_SDC = $(PROJECT_ROOT)/constraints/jmx_part.sdc
 # Hold inside the partition reads a few ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 10
 
+# Repair aims 10% under the SDC's 200 ps slew limit, because routed wires
+# put 22 pins up to 7 ps over it after a repair to the limit itself
+# (part-route-1).
+export SLEW_MARGIN = 10
+
 # routing and views
+# Nets that the router leaves in violation are routed again from their
+# guides.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_SCRIPTS)/part_route_eco.tcl
 # The fakeram macros have no layout, so the GDS merge leaves them empty.
 export GDS_ALLOW_EMPTY = fakeram.*
