@@ -112,6 +112,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(TOP_CLO
 # Stages of about 93 um on M5 (half a pair pitch) are near the fastest repeater
 # spacing for BUFx12f, about 0.45 ps/um at SS.
 export TOP_CLOCK_TRUNK_STAGES = 4
+# Clock nets route on M6 and M7 and are estimated on M7, the least resistive
+# layer the top routes on.
+export MIN_CLK_ROUTING_LAYER = M6
+export TOP_CLOCK_LAYER = M7
 export TOP_CLOCK_BRANCH_SPLIT = 1
 export TOP_STORE_CLOCK_LEAD = 40
 # The stock metrics report after the tree did not end within 15 minutes on

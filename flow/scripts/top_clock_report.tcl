@@ -15,7 +15,7 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(TOP_CLOCK_LAYER)
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 

@@ -6,7 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 set line_master [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)]
 set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set ::delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(TOP_CLOCK_LAYER)
 
 proc place_at {inst x y} {
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
