@@ -1,7 +1,7 @@
 # route again the nets of the violations that detailed routing left
 # The router kept two M4 spacing faults at SRAM pins through all its
 # iterations (part-route-1). Their nets lose their wires and are routed anew
-# on their guides, at most twice, and whatever remains stays in the report.
+# on their guides once, and whatever remains stays in the report.
 set block [ord::get_db_block]
 
 proc violating_nets {block report} {
@@ -19,19 +19,14 @@ proc violating_nets {block report} {
   return $nets
 }
 
-set report $::env(REPORTS_DIR)/5_route_drc.rpt
-for {set round 1} {$round <= 2} {incr round} {
-  set nets [violating_nets $block $report]
-  if {![llength $nets]} {
-    break
-  }
-  utl::info FLW 971 "round $round: routing [llength $nets] nets again: [lmap net $nets {$net getName}]"
+set nets [violating_nets $block $::env(REPORTS_DIR)/5_route_drc.rpt]
+if {[llength $nets]} {
+  utl::info FLW 971 "routing [llength $nets] nets again: [lmap net $nets {$net getName}]"
   foreach net $nets {
     set wire [$net getWire]
     if {$wire != "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  set report $::env(REPORTS_DIR)/5_route_drc_eco_$round.rpt
-  detailed_route {*}[lreplace $::all_args 1 1 $report]
+  detailed_route {*}[lreplace $::all_args 1 1 $::env(REPORTS_DIR)/5_route_drc_eco.rpt]
 }
