@@ -90,9 +90,9 @@ export PDN_TCL = $(PROJECT_SCRIPTS)/top_pdn.tcl
 export PLACE_DENSITY = 0.5
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_SCRIPTS)/top_regions.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_SCRIPTS)/top_regions_release.tcl
-# Setup repair after detailed placement (jmx_top-place-repair) is bounded,
-# because the hub's grant paths that it cannot fix held it for over half an
-# hour.
+# Setup and design-rule repair after detailed placement is bounded, because
+# the hub's grant paths that it cannot fix held it for over half an hour.
+export POST_DETAIL_PLACE_TCL = $(PROJECT_SCRIPTS)/top_place_repair.tcl
 export TOP_PLACE_REPAIR_ITERATIONS ?= 200
 export TOP_SOUTH_HEIGHT = 40
 export TOP_HUB_HEIGHT = 96

@@ -1,6 +1,5 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+# Runs after detailed placement (POST_DETAIL_PLACE_TCL), so that the clock
+# tree step starts from the repaired placement.
 estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/top_3_6_place_repair.rpt
 
@@ -39,6 +38,3 @@ sta::redirect_file_append_begin $report
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1
 sta::redirect_file_end
-
-orfs_write_db $::env(RESULTS_DIR)/3_6_place_repair.odb
-orfs_write_sdc $::env(RESULTS_DIR)/3_6_place_repair.sdc
