@@ -171,3 +171,53 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - mutants-5
+     - jmx_top
+     - mutants, 28 of 30 and 17 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Testbench and mutants
+   * - four-state-2
+     - jmx_top
+     - four-state simulation, 11 of 11 outputs known
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Testbench and mutants
+   * - part-route-1
+     - jmx_part
+     - GDS, full sign-off run
+     - +78.7
+     - 0
+     - -8.2 (shift), +5.0 (func, FF)
+     - 0
+     - 2 (router), 0 (deck)
+     - 2,833
+     - Partition routing and sign-off
+   * - top-place-4
+     - jmx_top
+     - detailed placement, bounded setup repair
+     - -457.3
+     - -52,624
+     - +0.49
+     - not converged (global route stopped)
+     - not run
+     - not kept
+     - Top placement
+   * - top-place-5
+     - jmx_top
+     - detailed placement, bounded setup repair
+     - -156.3
+     - -2,788
+     - +0.42
+     - not run
+     - not run
+     - not kept
+     - Top placement

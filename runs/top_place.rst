@@ -226,3 +226,59 @@ Of 3,264 failing endpoints, the groups below hold the worst ones.
 Commit 95789e1 duplicates the write request and turns the partition chains to run from north to south.
 The placement repair now runs ``repair_design`` after the setup repair.
 The hub paths were shortened in the RTL in parallel (hub-estimate-4), and the next placement takes all three changes.
+
+top-place-5
+-----------
+
+The top of commit 4f2cc6d (the hub of hub-estimate-4, the duplicated write request, the partition chains turned north to south, the AXI reset sampled on ``clk_axi``) was placed with the hub region at 96 um and a density of 0.5.
+Synthesis gave 43,339 cells.
+The placement's setup repair gave::
+
+    == before repair
+    worst slack max -304.95
+    tns max -45303.22
+    == after repair
+    worst slack max -156.26
+    tns max -2788.25
+    worst slack min 0.42
+
+The hub's paths and the write request are off the list.
+The worst endpoints are the scan paths in the functional mode, which carry the test ports' half-period budgets: ``scan_in[3:0]`` into ``u_part_r3`` (-156 ps, some 600 um north of the ports) and the last lockup latch into ``scan_out[3:0]`` (-118 ps, since the latch opens at the falling edge).
+The taps of pair 0 follow at -40 ps.
+The stitching of the top's own chains is to put top registers at both ends of chains 0 to 3, next to the ports.
+
+The spine was then measured by the nets whose pins lie on both sides of a horizontal line across it, on the placed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - top-place-4 (hub 70 um at 0.6)
+     - top-place-5 (hub 96 um at 0.5)
+   * - 150 and 250 (pairs 0 and 1)
+     - 2,439 and 2,535
+     - 2,692 and 2,792
+   * - 320
+     - 4,535
+     - 7,304
+   * - 335
+     - 7,645
+     - 5,264
+   * - 372 (hub centre)
+     - 3,416
+     - 3,451
+   * - 405
+     - 7,924
+     - 5,916
+   * - 420
+     - 5,107
+     - 9,118
+   * - 500 and 600 (pairs 2 and 3)
+     - 2,654 and 2,106
+     - 2,665 and 2,103
+
+The peaks follow the region's edges, wherever they are.
+The cell area in 10 um bands across the spine showed why: inside the region nearly all of the area is registers, at a fill of 0.25 to 0.43, and the hub's logic lies in bands of 30 to 40 um just outside it, with no register there.
+Global placement keeps cells that belong to no group out of a region, and only the registers were in the group, so every hub path crossed the region's edge.
+Commit 036302e adds to the region the logic that feeds the hub's registers, found backward from their D pins (16,714 cells, 5,279 um2 with the registers of the group).
+Away from the hub the spine carries 2,100 to 2,800 nets, about the plan's 2,650.
