@@ -230,7 +230,7 @@ The hub paths were shortened in the RTL in parallel (hub-estimate-4), and the ne
 top-place-5
 -----------
 
-The top of commit 4f2cc6d (the hub of hub-estimate-4, the duplicated write request, the partition chains turned north to south, the AXI reset sampled on ``clk_axi``) was placed with the hub region at 96 um and a density of 0.5.
+The top of commit 0987148 (the hub of hub-estimate-4, the duplicated write request, the partition chains turned north to south, the AXI reset sampled on ``clk_axi``) was placed with the hub region at 96 um and a density of 0.5.
 Synthesis gave 43,339 cells.
 The placement's setup repair gave::
 
