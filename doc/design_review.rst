@@ -58,7 +58,7 @@ The state of each covering test or run is kept in the README's table of targets 
    * - R9
      - About 2,600 signals cross the spine vertically beside the hub, against about 1,500 vertical tracks in a 48 um spine, and wires over a partition cannot reach its pins.
      - high
-     - The spine is about 96 um wide, no bus runs over a partition, and the first global route of the top sets the final width.
+     - The spine is 128 um wide (96 um in the plan, widened after the first global route, top-grt-1), and no bus runs over a partition.
      - The first global route of the top, with its congestion map and layout picture under ``runs/``.
    * - R10
      - The plan's own items add up to about 25,000 top cells before the clock tree and repair, against the estimate of 18,000.

@@ -31,7 +31,7 @@ Deliverables
 Ports and edges
 ---------------
 
-The packet, candidate, AXI4-Lite, test, clock and reset ports and ``div_phase`` are on the south edge, within the 96 um of the spine.
+The packet, candidate, AXI4-Lite, test, clock and reset ports and ``div_phase`` are on the south edge, within the 128 um of the spine.
 The match ports are on the north edge, also within the spine.
 The pins are planned on M5 and M7.
 The port budgets are given in the specification, section Port timing.

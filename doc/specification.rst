@@ -597,14 +597,14 @@ Top
      - value
      - derivation
    * - die width
-     - 280 um
-     - 92 + 96 + 92
+     - 309.906 um
+     - 88.668 + 128 + 88.668, margins of 2.16 um and the 0.192 um grid
    * - die height
-     - 766 um
-     - 4 x 184 + 3 x 10
+     - 744.12 um
+     - 4 x 177.336 + 3 channels, pair pitch 187.392 um on the 0.192 um grid
    * - spine width
-     - 96 um
-     - vertical wire count below
+     - 128 um
+     - vertical wire count below, widened after the first placements
    * - channels
      - 10 um
      - between the partitions of one column, at most 12 um allowed
@@ -639,16 +639,19 @@ A horizontal cut just south of the hub carries the wires below at ``NBUS`` = 2, 
 
 Only M3, M5 and M7 run vertically, and M3 is kept for short connections.
 M5 (0.048 um pitch) and M7 (0.064 um pitch) give 20.8 + 15.6 = 36.5 tracks per um.
-With an estimated 75% of them usable after power vias and pin access, 2,600 signals need 2,600 / (0.75 x 36.5) = 95 um, and the spine is 96 um wide.
+With an estimated 75% of them usable after power vias and pin access, 2,600 signals need 2,600 / (0.75 x 36.5) = 95 um.
+The placed tops carry 2,100 to 2,800 nets across the spine beside the pairs, close to this count, and more beside a hub whose logic spreads (runs top-place-4 and top-place-5).
+The first global route, on a 96 um spine, overflowed beside the hub (top-grt-1), and the spine is 128 um wide, which leaves a third of the tracks in reserve for the repeaters and for M3's short connections.
 At ``NBUS`` = 3 the buses add 1,024 wires and the spine would be about 1.4 times as wide.
-The first top global route sets the final width.
 No bus is routed over the partitions, because a vertical wire there cannot reach the partition pins while M1 to M6 belong to the partition and the chip.
 
 The four pairs are stacked with 10 um channels.
 The east partitions are placed R0 and the west partitions MY, and their pins face each other across the spine at the same heights.
 The hub (allocator, issue slots, context SRAMs, match queue, bus hub registers and clock root) is at the centre of the spine, between pairs 1 and 2.
 The pair stations are on the centre line of the spine beside their pairs, about 48 um from each partition edge, which gives each path across the boundary some wire for hold.
-The input registers, the write delay line and the AXI slave are at the south end, and the match output registers at the north end.
+The input registers, the write delay line, the south copy of the write request and the AXI slave are at the south end, and the match output registers at the north end.
+The north copy of the write request is in the hub.
+The hub's registers and the logic that feeds them are held in a region 96 um tall across the spine during global placement, at a density of 0.5.
 
 The longest one-cycle crossing runs from the hub to the far pins of an end pair, about 430 um, and is estimated at about 420 ps of the 777 ps left after clock-to-output and setup uncertainty.
 The middle pairs are a third as far from the hub.

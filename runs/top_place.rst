@@ -282,3 +282,13 @@ The cell area in 10 um bands across the spine showed why: inside the region near
 Global placement keeps cells that belong to no group out of a region, and only the registers were in the group, so every hub path crossed the region's edge.
 Commit 036302e adds to the region the logic that feeds the hub's registers, found backward from their D pins (16,714 cells, 5,279 um2 with the registers of the group).
 Away from the hub the spine carries 2,100 to 2,800 nets, about the plan's 2,650.
+
+top-grt-1
+---------
+
+A global route of the top-place-3 database (96 um spine, the hub of commit d0fa48b) was stopped after five rip-up passes, still overflowing.
+Its congestion report gave a total overflow of 732,231, most of it on M3 (480,892) and M2 (110,713), then M5 (83,207), M4 (27,557), M7 (23,295) and M6 (6,567).
+The spine was over capacity from y = 180 to 560 um, worst at the hub's edges, where 6,750 to 8,600 nets crossed each row against about 4,600 usable vertical tracks, and 3,970 to 4,260 elsewhere.
+The overflow spilled over the inner 10 to 40 um of the partitions of pairs 1 and 2.
+The database and the map were not kept, so this record holds the figures only.
+The spine was widened to 128 um for top-place-4.
