@@ -8,9 +8,10 @@ include flow/flow.mk
 include flow/top.mk
 include flow/targets.mk
 
-.PHONY: pictures placement-gate-fails all lint function function-top function-part mutants coverage four-state four-state-fails early early-part early-top check ci
+.PHONY: signoff pictures placement-gate-fails all lint function function-top function-part mutants coverage four-state four-state-fails early early-part early-top check ci
 
-all: jmx_part-place jmx_top-grt
+# both levels to GDS, with the partition's hand-off views
+all: jmx_part-views jmx_top-final
 
 # lint and elaboration at NBUS = 1, 2 and 3
 lint:
@@ -56,6 +57,15 @@ placement-gate-fails: jmx_part-gpl
 
 ci:
 	scripts/ci.sh
+
+# every level from a clean build to GDS, then the full sign-off of each level,
+# recorded, and the own target scripts; each step runs, and any failure fails
+signoff: all
+	status=0; \
+	$(SIGNOFF) run signoff/jmx_part.toml --record -j 4 --out $(SIGNOFF_OUT)/part || status=1; \
+	$(SIGNOFF) run signoff/jmx_top.toml --record -j 4 --out $(SIGNOFF_OUT)/top || status=1; \
+	$(MAKE) --no-print-directory -k targets four-state scan-shift || status=1; \
+	exit $$status
 
 # the committed pictures under runs/, trimmed and shrunk by ImageMagick
 pictures: jmx_part-images

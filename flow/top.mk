@@ -51,7 +51,7 @@ $(PLACED_ABSTRACT)/jmx_part.lef: $(wildcard $(PART_RESULTS)/3_place.odb $(PART_R
 ABSTRACT_SOURCE_DIR = $(if $(filter place,$(TOP_ABSTRACT_FROM)),$(PLACED_ABSTRACT),$(PART_VIEWS))
 
 .PHONY: jmx_top-abstract jmx_top-synth jmx_top-floorplan jmx_top-place
-.PHONY: jmx_top-grt jmx_top-report jmx_top-images jmx_top-check
+.PHONY: jmx_top-final jmx_top-grt jmx_top-report jmx_top-images jmx_top-check
 .PHONY: jmx_top-cts jmx_top-clock
 
 jmx_top-abstract: $(if $(filter place,$(TOP_ABSTRACT_FROM)),$(PLACED_ABSTRACT)/jmx_part.lef,jmx_part-views)
@@ -68,6 +68,10 @@ jmx_top-floorplan: jmx_top-abstract
 
 jmx_top-place: jmx_top-abstract
 	$(TOP_ORFS) place
+
+# detailed route and GDS of the whole top
+jmx_top-final: jmx_top-abstract
+	$(TOP_ORFS) finish
 
 # clock tree on the placed top as it stands, without remaking earlier stages
 TOP_CLOCK_THREADS ?= 4
