@@ -178,3 +178,24 @@ Flat timing of both levels, ``shift`` mode, clock slew at the sinks, the 20 ps l
 Arrivals inside the partitions are implied from the views' clock tree path alone.
 Only 16 of the 32 scan lockup latches show an arrival at their active edge in the report, and the others were not examined.
 The placement was made against the placed partition's abstract, not against the routed partition's views.
+
+top-clock-4
+-----------
+
+The hooks ran again in the flow's clock tree step on a later placement, the top of commit 0987148 with the hub region at 96 um, after clock nets were put on M6 and M7 and estimated on M7 (commit 887b067).
+This is the hook's own account, in the flow's two-corner session, on the placement wire estimate::
+
+    [INFO FLW-0712] partition clock pins at slow: mean 362.4, 359.1 to 365.8 ps
+    [INFO FLW-0712] partition clock pins at fast: mean 239.7, 236.4 to 243.1 ps
+    [INFO FLW-0713] register target 611.0 ps at SS, 248.6 ps inside the partition
+    [INFO FLW-0711] clock_hub: 7 delay buffers, 615.5 ps at SS against 611.0 ps
+    [INFO FLW-0711] clock_south: 20 delay buffers, 604.3 ps at SS against 611.0 ps
+    [INFO FLW-0711] clock_store: 16 delay buffers, 572.6 ps at SS against 571.0 ps
+    [INFO FLW-0711] clock_axi: 21 delay buffers, 637.4 ps at SS against 630.3 ps
+    [INFO FLW-0714] partition clock pins at slow after placement: 8 pins, mean 368.5, 365.3 to 371.9 ps
+    [INFO FLW-0714] top registers at slow after placement: 13068 pins, mean 630.2, 564.0 to 673.7 ps
+    [INFO FLW-0714] top registers at fast after placement: 13068 pins, mean 379.2, 338.0 to 433.5 ps
+
+The M7 estimate took the partition pins from 433.6 ps to 368.5 ps at SS, still about 100 ps over the plan's 270 ps, and the latest top register from 738.6 ps to 673.7 ps, still over the 595 ps limit.
+The spread of the top registers (110 ps at SS) is over the skew limit on its own.
+The database was removed with the placement that followed, so no one-corner report of this tree was made, and none of these figures has been checked against a routed clock.
