@@ -178,3 +178,8 @@ Five survivors remain::
 
 Survivors 16, 28 and 100 are of the kinds answered in mutants-4.
 Survivors 104 and 111 are new with the restructured hub and have no test yet.
+
+bench-6
+-------
+
+``scripts/bench.sh`` on commit 2450210, after the merge of the restructured hub, the AXI reset change, the queue run and the clocked station assertions: 12 of 12 runs pass, with a step rate of 84.5% on the workload run and 84.7% on the early-candidate run.
