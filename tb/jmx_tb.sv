@@ -1477,9 +1477,12 @@ module jmx_tb;
     // forward phase waits on a line whose second half is not sent until all have
     // ended. Long extensions and expired candidates write backward and new contexts
     // into both stores meanwhile, and the number of candidates moves the last
-    // forward context from one round to the next.
+    // forward context from one round to the next. Past 31 candidates a head is
+    // offered again with another history position, which takes forward contexts
+    // to the upper entries of the stores. The expired candidates come at random
+    // spacing, so that their new contexts fall at different points of the queue.
     write_reg(REG_MAX_LEN, 2047);
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 32; round++) begin
       int count;
       for (int i = 0; i < 8; i++) begin
         far = model.arrival - 3000 - random.below(20000);
@@ -1492,13 +1495,13 @@ module jmx_tb;
       end
       base = model.arrival;
       source.jumps.push_back(base);
-      count = 14 + 3 * round;
+      count = 14 + 5 * round % 41;
       for (int i = 0; i < count; i++) begin
-        push_offer(1 + i + 7 * random.range(2000, 18000), base + 1 + i, 1);
+        push_offer(1 + i % 31 + 7 * random.range(2000, 18000), base + 1 + i % 31, 1);
       end
       pkt_mode = PKT_ONCE;
       for (int i = 0; i < 24; i++) begin
-        wait_cycles(3);
+        wait_cycles(random.range(1, 5));
         push_offer(base - WINDOW_BYTES + LINE_BYTES + random.below(LINE_BYTES), base - 100 - random.below(1000), 1);
       end
       wait_queue_empty(100);
@@ -1706,7 +1709,8 @@ module jmx_tb;
     source = new(random);
     hasher = new(random);
     case (test_name)
-      "expiry", "stall", "limits", "workload", "queue": watchdog = 40000;
+      "expiry", "stall", "limits", "workload": watchdog = 40000;
+      "queue": watchdog = 80000;
       default: watchdog = 20000;
     endcase
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
