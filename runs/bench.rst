@@ -163,3 +163,58 @@ The testbench now holds ``test_mode`` high for the first four cycles of the rese
 
 No control output was unknown in the last four cycles of the reset either, so the note of four-state-1 on the ready and valid outputs during a power-up reset no longer applies to this run.
 A power-up that holds ``test_mode`` low throughout stays unknown in the AXI domain, which the specification states.
+
+mutants-6
+---------
+
+The run on commit a24abe4 (``signoff run signoff/jmx_top.toml --only mutants -j 4``) caught 28 of 30 and 17 of 20 and left five survivors: the SRAM select's ``scan_en`` term (16), the ready-table forward bit inverted in the head-line target of entry 3 of slot 1 (28), the station's bus-busy chain (100), the round-robin pointer moved by a cancelled grant (104) and the forward bit of a slot 0 entry loaded on every cycle but its own load (111).
+Survivors 16 and 100 keep the answers of mutants-1.
+
+The half-line rounds of the queue run (bench-5) ran six times with 14 to 29 candidates, so the waiting forward contexts took only the lower entries of each store.
+A forward bit that follows the last entry loaded hangs the run only where a waiting forward context sits on it and a backward or new context is loaded after it.
+The run now has 32 rounds with 14 to 54 candidates, where a head past the 31st is offered again with another history position, and the 24 expired candidates of a round come 1 to 5 cycles apart instead of every 3 cycles.
+Its watchdog is 80,000 cycles, and the run takes 49,770.
+A hand-made copy of survivor 111 on one entry of slot 0 at a time hangs the queue run (``the design did not drain``) for 15 of the 32 entries (7 to 16, 20, 21, 23 and 24), against 3 of 32 (8 to 10) with the old rounds.
+A mutant on entries 0 to 6, 17 to 19, 22 or 25 to 31 would still survive.
+
+The mutant check on commit d75facf drew the same 50 mutants and took 465 s::
+
+    93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    90 % (at least 70), 18 of 20 caught (5 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - figure
+     - commit a24abe4
+     - commit d75facf
+   * - all modules
+     - 28 of 30 (93%)
+     - 28 of 30 (93%)
+   * - control logic
+     - 17 of 20 (85%)
+     - 18 of 20 (90%)
+   * - survivors
+     - 16, 28, 100, 104, 111
+     - 16, 28, 100, 104
+
+Survivor 28 changes no port in any run.
+A copy of the RTL that prints every ready-table entry loaded with its bytes not yet written found 1,406 such entries in the twelve runs of commit d75facf (1,390 in the queue run, 12 in ``axi_reset`` and 4 in ``limits``), all of them forward entries whose head beat was already readable, and no backward entry.
+The target only marks such an entry written when the readable pointer steps past it.
+With the forward bit inverted the target of a forward entry is its head beat, which the pointer has already passed, so the entry waits until the pointers settle, which the design also allows, or until the pointer comes round to the same four low bits 16 beats later.
+The step then covers the same bytes later and gives the same match.
+A forward context cannot return from a step before the first beat of its next line is readable, because the step that continued into that line was granted with the hub arrival pointer past the line end.
+Had the pointer stood at the line end, the arrival limit would have shared the count with the line limit and ended the extension (interface description, section Extensions).
+With the inversion on every entry of both slots all twelve runs pass, with the same counters as the RTL in the workload, early, limits and queue runs, and the interface bounds no time between a context becoming eligible and its grant, so no port check can see it.
+A trial stimulus that sent one line every 18 to 23 cycles, with its two beats 1 to 3 cycles apart, brought forward contexts to the arrival pointer while packets flowed, but each one that caught up ended at the line end for the reason above, and it was not kept.
+
+Survivor 104 breaks a rule that the specification states (Issue and allocation, section Grants), but the pick order is seen only inside the hub, which the bench does not reach, and the specification does not say which free entry a new context takes, so the order of grants cannot be predicted from the ports.
+A hand-made copy with the term forced on both slots passes all twelve runs, with ``step_rate_pct`` 85.1 on the workload run and 85.6 on the early run, against 84.5 and 84.7.
+
+No run makes a forward context wait on a half-written line while beats still arrive, which is the only case in which the settled pointers decide whether it is eligible.
+A hand-made copy with the hub's settled flag held high and its assertion removed passes all twelve runs.
+A model check that allows a forward end at the arrival limit only where the packet port took no beat at three edges in a row with the pointer on that position passed on the RTL, but neither that copy nor an off-by-one copy of the flag reached it, so it was not kept.
+This is a weakness of the bench.
+
+All twelve runs pass in ``scripts/bench.sh`` on commit d75facf, with ``FIGURE step_rate_pct 84.5`` and ``84.7`` on the early-candidate run, in 2.8 s together.
