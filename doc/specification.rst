@@ -935,6 +935,9 @@ Assertions are live in all runs and check that no bank sees more than one operat
    * - ``limits``
      - candidates before any byte and on a short history, ``MAX_LEN`` and ``MIN_LEN`` around the match length, a forward end at the arrival pointer while packets pause, a backward run into the window edge
      - matches and counters against the model
+   * - ``queue``
+     - packets stopped and single-step extensions offered with ``match_ready`` low, then single takes; an expired candidate behind young ones in a full input queue; forward contexts waiting on a half-written line in 32 rounds of 14 to 54 candidates
+     - exactly 36 matches waiting (the 32-entry queue and the 4-entry north stage), one grant after each take, steps equal to matches, ``EXPIRED`` for the old candidate alone, every extension drained
    * - ``core_reset``, ``axi_reset``, ``both_reset``
      - each reset alone in mid-traffic with accesses in flight, both resets released together, an access and a candidate in the first cycle after each release
      - port rules of the interface description, responses, phase of ``div_phase``
