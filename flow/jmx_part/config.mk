@@ -114,8 +114,5 @@ export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 10
 
 # routing and views
-# Nets that the router leaves in violation are routed again from their
-# guides.
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_SCRIPTS)/part_route_eco.tcl
 # The fakeram macros have no layout, so the GDS merge leaves them empty.
 export GDS_ALLOW_EMPTY = fakeram.*
