@@ -651,7 +651,8 @@ The hub (allocator, issue slots, context SRAMs, match queue, bus hub registers a
 The pair stations are on the centre line of the spine beside their pairs, about 48 um from each partition edge, which gives each path across the boundary some wire for hold.
 The input registers, the write delay line, the south copy of the write request and the AXI slave are at the south end, and the match output registers at the north end.
 The north copy of the write request is in the hub.
-The hub's registers and the logic that feeds them are held in a region 96 um tall across the spine during global placement, at a density of 0.5.
+The hub has no placement region of its own: it gathers around its context stores, which are placed at the centre, and in run top-place-7 its registers lie between y = 260 and 520 um.
+A region held the hub's registers but kept its logic out, and the nets between them then crossed the spine at the region's edges in numbers far above the track count (top-place-5).
 
 The longest one-cycle crossing runs from the hub to the far pins of an end pair, about 430 um, and is estimated at about 420 ps of the 777 ps left after clock-to-output and setup uncertainty.
 The middle pairs are a third as far from the hub.

@@ -78,15 +78,12 @@ export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(PROJECT_SCRIPTS)/top_pdn.tcl
 
 # placement
-# The registers of the south end, the hub (the bus hub's and the north write
-# request's included) and the north output are guided by regions of the
-# given heights across the spine in global placement. The hub's 9,200
-# registers and their logic take about 5,000 um2 after the scan swap. At a
-# density of 0.35 the hub spread over 390 um of the spine (top-place-3), which
-# put 150 ps wires into its grant paths. Packed into 70 um at 0.6
-# (top-place-4), its edges carried 7,600 to 7,900 nets across the spine
-# against 2,100 to 2,600 elsewhere, and the global route overflowed there, so
-# the hub takes 96 um at 0.5.
+# The registers of the south end and of the north output are guided by
+# regions of the given heights across the spine in global placement, and the
+# hub by its context stores and its connections. A hub region, at 70 um and a
+# density of 0.6 (top-place-4) or 96 um and 0.5 (top-place-5), put 7,300 to
+# 9,100 nets across the spine at its edges; without one at most 3,451 cross
+# anywhere (top-place-7).
 export PLACE_DENSITY = 0.5
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_SCRIPTS)/top_regions.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_SCRIPTS)/top_regions_release.tcl
@@ -95,7 +92,6 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_SCRIPTS)/top_regions_release.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_SCRIPTS)/top_place_repair.tcl
 export TOP_PLACE_REPAIR_ITERATIONS ?= 200
 export TOP_SOUTH_HEIGHT = 40
-export TOP_HUB_HEIGHT = 96
 export TOP_NORTH_HEIGHT = 16
 
 # clock tree and later repair

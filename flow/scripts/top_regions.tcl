@@ -3,8 +3,14 @@ set block [ord::get_db_block]
 
 # Flat synthesis keeps the instance path in register names alone, so each
 # region takes the registers of its units by name, and their logic follows
-# by connection. A register joins the first region that names it. The regions are inclusive: other cells may enter them, and
-# they are released before detailed placement.
+# by connection. Regions are released before detailed placement.
+#
+# The hub has no region. Global placement keeps cells of no group out of a
+# region, so a hub region held the hub's registers while its logic lay in
+# bands beside it, and every hub path crossed the region's edges
+# (top-place-5). Without one the hub's registers spread over y = 260 to
+# 520 um around the context stores at the centre, and no row of the spine
+# carries more than 3,451 nets (top-place-7).
 proc add_region {block name box prefixes} {
   set dbu [$block getDbUnitsPerMicron]
   lassign [lmap value $box {expr {round($value * $dbu)}}] lx ly ux uy
@@ -30,56 +36,6 @@ proc add_region {block name box prefixes} {
     utl::error FLW 630 "region $name holds no registers of $prefixes"
   }
   utl::info FLW 631 "region $name: $members registers of $prefixes"
-}
-
-# A hub height of 0 leaves the hub to global placement alone.
-if {$::env(TOP_HUB_HEIGHT) > 0} {
-  # hub, bus hub and the north copy of the write request, at the middle of
-  # the spine, placed first so that the south region leaves them out
-  set half [expr {$::env(TOP_HUB_HEIGHT) / 2.0}]
-  add_region $block hub [list $spine_lx [expr {$hub_y - $half}] $spine_ux [expr {$hub_y + $half}]] {u_hub u_bus_hub u_write_path.u_request_north}
-
-  # hub logic
-  # Global placement keeps cells of no group out of a region, so the hub's
-  # logic, which has no name of its own, sat in bands above and below the
-  # region and every hub path crossed its edges: 7,300 to 9,100 nets there
-  # against 3,500 inside (top-place-5). The logic that feeds the hub's own
-  # registers joins the region, found backward from their D pins up to other
-  # registers, ports and macros. The bus hub's cones are left out, because
-  # they are the pair stations along the spine.
-  set group [$block findGroup hub]
-  set queue {}
-  foreach inst [$group getInsts] {
-    if {![string match u_bus_hub.* [$inst getName]]} {
-      lappend queue $inst
-    }
-  }
-  set joined 0
-  while {[llength $queue]} {
-    set inst [lindex $queue end]
-    set queue [lrange $queue 0 end-1]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SI SE}} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {$net == "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      foreach driver [$net getITerms] {
-        set source [$driver getInst]
-        set master [$source getMaster]
-        if {![$driver isOutputSignal] || [$source getGroup] != "NULL" ||
-            [$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} {
-          continue
-        }
-        $group addInst $source
-        lappend queue $source
-        incr joined
-      }
-    }
-  }
-  utl::info FLW 633 "region hub: $joined logic cells joined by connection"
 }
 
 # south end: packet and candidate input, write delay line and its south
