@@ -224,3 +224,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top placement
+   * - top-place-7
+     - jmx_top
+     - detailed placement, bounded setup repair
+     - -134.8
+     - -3,373
+     - -1.38
+     - see top-grt-2
+     - not run
+     - not kept
+     - Top placement

@@ -292,3 +292,52 @@ The spine was over capacity from y = 180 to 560 um, worst at the hub's edges, wh
 The overflow spilled over the inner 10 to 40 um of the partitions of pairs 1 and 2.
 The database and the map were not kept, so this record holds the figures only.
 The spine was widened to 128 um for top-place-4.
+
+top-place-6 and top-place-7
+---------------------------
+
+Both placed the netlist of top-place-5 from the same floorplan, at a density of 0.5.
+top-place-6 added to the hub region the logic that feeds the hub's registers (commit 036302e, 16,714 cells joined, 5,279 um2 in the group).
+Its global placement ran the routability loop for 14 rounds, down to an estimated overflow of 858, and was stopped before it ended, in favour of top-place-7.
+top-place-7 gave the hub no region at all (commit 2450210 run with a hub height of 0, which commit 46f1417 makes the only setting).
+Its setup repair after detailed placement gave::
+
+    == before repair
+    worst slack max -208.26
+    tns max -14326.50
+    worst slack min -1.85
+    == after repair
+    worst slack max -134.76
+    tns max -3372.58
+    worst slack min -1.38
+
+The worst endpoints are again the scan paths in ``func`` (``scan_in`` into ``u_part_r3`` at -134.8 ps, ``scan_out`` at -102.8 ps), then the taps of pair 0 at -39 ps and one hub register (``crd_count``) at -37 ps.
+Hold is on ideal clocks.
+
+The nets across the spine are flat along it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - 150
+     - 250
+     - 300
+     - 335
+     - 372
+     - 405
+     - 440
+     - 500
+     - 600
+   * - top-place-7
+     - 2,692
+     - 2,791
+     - 3,275
+     - 3,451
+     - 3,012
+     - 2,980
+     - 2,994
+     - 2,747
+     - 2,103
+
+The hub's registers lie between y = 260 and 520 um, around the context stores at the centre, against 320 to 420 um in the region of top-place-5.
