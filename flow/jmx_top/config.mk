@@ -98,6 +98,18 @@ export TOP_SOUTH_HEIGHT = 40
 export TOP_HUB_HEIGHT = 96
 export TOP_NORTH_HEIGHT = 16
 
+# scan chains
+# After global placement the top's flops are stitched by location. Each chain
+# through the partitions takes a flop about every TOP_SCAN_HOP um on the way
+# from its scan_in to the north pair, and TOP_SCAN_TAIL flops beside its
+# scan_out. Registers that sample a reset pin never end a chain.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/top_scan_stitch.tcl
+export PART_SCAN_CHAINS := $(shell sed -n 's/^export SCAN_CHAINS = //p' $(PROJECT_ROOT)/flow/jmx_part/config.mk)
+export TOP_SCAN_CLOCK = clk
+export TOP_SCAN_RESETS = rst_n axi_aresetn
+export TOP_SCAN_HOP = 10
+export TOP_SCAN_TAIL = 4
+
 # clock tree and later repair
 # The stock metrics report after the tree did not end within 15 minutes on
 # this design, so it is skipped, and the project's own report gives timing.

@@ -43,6 +43,48 @@ proc from_port {net port} {
   return 0
 }
 
+# The scan stages, ports and partition inputs that a net reaches through
+# buffers and inverters, each with the parity of the inverters on the way.
+proc scan_hops {net} {
+  set hops {}
+  set nets [list [list $net 0]]
+  set seen {}
+  while {[llength $nets]} {
+    lassign [lindex $nets end] net parity
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match "scan_out*" [$bterm getName]]} {
+        lappend hops [list port $bterm $parity]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend hops [list flop $iterm $parity]
+      } elseif {[regexp {^D[LH]L} $master] && $pin eq "D"} {
+        lappend hops [list latch $iterm $parity]
+      } elseif {[[$inst getMaster] isBlock] && [string match "scan_in*" $pin]} {
+        lappend hops [list partition $iterm $parity]
+      } elseif {[regexp {^(BUF|INV)} $master -> kind]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [list [$output getNet] [expr {$kind eq "INV" ? !$parity : $parity}]]
+        }
+      }
+    }
+  }
+  return $hops
+}
+
 # A rule that stops on an error, such as a missing object, fails, and the
 # rules after it are not judged.
 if {[catch {
@@ -275,6 +317,127 @@ if {[catch {
   }
   rule scan_flops [expr {![llength $plain]}] "[llength $plain] flops without scan"
   rule gate_test_enable [expr {![llength $free_gates]}] "[llength $free_gates] clock gates with SE not driven from scan_en"
+
+  # scan chains
+  # Each chain runs from scan_in[i] to scan_out[i], QN into SI, through
+  # buffers and inverters, and enters and leaves a partition through a latch
+  # that is open while clk is low. A partition stands for its own chain from
+  # scan_in[i] to scan_out[i], whose length the partition's stitching log
+  # gives. The chains through the partitions cross every partition once, the
+  # others hold top flops alone and are no longer, every top scan flop is on
+  # one chain, and no chain inverts.
+  set part_log [expr {[info exists ::env(TOP_CHECK_PART_LOG)] ? $::env(TOP_CHECK_PART_LOG)
+    : "$::env(JMX_ROOT)/build/jmx_part/logs/asap7/jmx_part/base/3_3_place_gp.log"}]
+  set part_lengths {}
+  if {[file exists $part_log]} {
+    set file [open $part_log]
+    regexp {FLW-0953\] \d+ scan flops stitched into \d+ chains of ([0-9, ]+)} [read $file] -> part_lengths
+    close $file
+    set part_lengths [split [string map {" " ""} $part_lengths] ,]
+  }
+  set top_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr top_flops
+    }
+  }
+  set chain_faults {}
+  set on_chain {}
+  set summaries {}
+  set through {}
+  set alone {}
+  for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops 0
+    set latches 0
+    set crossed {}
+    set inversions 0
+    set last port
+    set end ""
+    while {$end eq ""} {
+      set hops [expr {$net eq "NULL" ? {} : [scan_hops $net]}]
+      if {[llength $hops] != 1} {
+        set end "[llength $hops] successors after $flops flops"
+        break
+      }
+      lassign [lindex $hops 0] kind object parity
+      set inversions [expr {$inversions + $parity}]
+      if {$kind eq "port"} {
+        set end [$object getName]
+        break
+      }
+      set inst [$object getInst]
+      if {$last eq "partition" && $kind ne "latch"} {
+        lappend chain_faults "chain $chain leaves a partition without a latch"
+      }
+      switch $kind {
+        flop {
+          if {[dict exists $on_chain [$inst getName]]} {
+            set end "[$inst getName] reached twice"
+            break
+          }
+          dict set on_chain [$inst getName] $chain
+          incr flops
+          incr inversions
+          set net [[$inst findITerm QN] getNet]
+        }
+        latch {
+          if {![string match DLL* [[$inst getMaster] getName]]} {
+            lappend chain_faults "chain $chain has a latch open while clk is high"
+          }
+          incr latches
+          set net [[$inst findITerm Q] getNet]
+        }
+        partition {
+          set pin [[$object getMTerm] getName]
+          if {$last ne "latch"} {
+            lappend chain_faults "chain $chain enters [$inst getName] without a latch"
+          }
+          if {$pin ne "scan_in\[$chain\]" || [lsearch $crossed [$inst getName]] >= 0} {
+            set end "[$inst getName]/$pin"
+            break
+          }
+          lappend crossed [$inst getName]
+          set output [$inst findITerm "scan_out\[$chain\]"]
+          set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+        }
+      }
+      set last $kind
+    }
+    if {$end ne "scan_out\[$chain\]"} {
+      lappend chain_faults "chain $chain ends at $end"
+    }
+    if {$inversions % 2} {
+      lappend chain_faults "chain $chain inverts"
+    }
+    if {[llength $crossed]} {
+      if {[llength $crossed] != [llength $partitions]} {
+        lappend chain_faults "chain $chain crosses [llength $crossed] of [llength $partitions] partitions"
+      }
+      if {$chain >= [llength $part_lengths]} {
+        lappend chain_faults "no length for partition chain $chain in $part_log"
+        set length $flops
+      } else {
+        set length [expr {$flops + [llength $crossed] * [lindex $part_lengths $chain]}]
+      }
+      lappend through $length
+      lappend summaries "$chain: $flops+[llength $crossed]x[lindex $part_lengths $chain]"
+    } else {
+      set length $flops
+      lappend alone $length
+      lappend summaries "$chain: $flops"
+    }
+  }
+  if {![llength $through] || ![llength $alone]} {
+    lappend chain_faults "[llength $through] chains through the partitions and [llength $alone] of top flops alone"
+  } elseif {[tcl::mathfunc::max {*}$alone] > [tcl::mathfunc::min {*}$through]} {
+    lappend chain_faults "a chain of top flops alone ([tcl::mathfunc::max {*}$alone]) is longer than one through the partitions ([tcl::mathfunc::min {*}$through])"
+  }
+  if {[dict size $on_chain] != $top_flops} {
+    lappend chain_faults "[expr {$top_flops - [dict size $on_chain]}] of $top_flops top scan flops on no chain"
+  }
+  rule scan_chains [expr {![llength $chain_faults]}] \
+    "chains of [join $summaries {, }] flops, [llength $chain_faults] faults [lrange $chain_faults 0 3]"
 } message]} {
   rule could_not_run 0 $message
 }
