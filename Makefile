@@ -8,6 +8,7 @@ include flow/flow.mk
 include flow/top.mk
 include flow/targets.mk
 
+.PHONY: scan-shift scan-shift-part scan-shift-top scan-shift-fails
 .PHONY: pictures placement-gate-fails all lint function function-top function-part mutants coverage four-state four-state-fails early early-part early-top check ci
 
 all: jmx_part-place jmx_top-grt
@@ -53,6 +54,19 @@ check: jmx_part-check jmx_part-check-fails placement-gate-fails
 # the placement gate seen to stop on planted faults
 placement-gate-fails: jmx_part-gpl
 	tests/cases/placement_gate_fails.sh
+
+# shift of every scan chain through the placed netlists, and the same shift
+# seen to fail on a cut chain
+scan-shift: scan-shift-part scan-shift-top
+
+scan-shift-part:
+	scripts/scan_shift.sh part $(PART_RESULTS)/3_place.odb
+
+scan-shift-top:
+	scripts/scan_shift.sh top $(TOP_RESULTS)/3_place.odb $(PART_RESULTS)/3_place.odb
+
+scan-shift-fails:
+	tests/cases/scan_shift_cut.sh
 
 ci:
 	scripts/ci.sh

@@ -322,8 +322,9 @@ Test
 
 ``scan_en`` high shifts every scan chain by one bit at each ``clk`` edge, at 100 MHz.
 ``test_mode`` high clocks the registers of the AXI4-Lite domain from ``clk`` and is held high through scan test.
-``scan_in[3:0]`` and ``scan_out[3:0]`` pass through the four chains of each partition in the order ``u_part_r3``, ``u_part_l3``, ``u_part_r2``, ``u_part_l2``, ``u_part_r1``, ``u_part_l1``, ``u_part_r0``, ``u_part_l0``, from north to south, then through the top's own registers.
+Chain i of ``scan_in[3:0]`` passes through top registers along the spine from south to north, then through chain i of each partition in the order ``u_part_r3``, ``u_part_l3``, ``u_part_r2``, ``u_part_l2``, ``u_part_r1``, ``u_part_l1``, ``u_part_r0``, ``u_part_l0``, from north to south, and ends on top registers beside ``scan_out[i]``.
 ``scan_in[7:4]`` and ``scan_out[7:4]`` serve the top's own registers alone.
+Each ``scan_out`` repeats its ``scan_in`` after as many ``clk`` cycles as its chain has flops.
 The SRAMs are not selected while ``scan_en`` is high.
 
 Requests that meet

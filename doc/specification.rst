@@ -812,7 +812,19 @@ Datapath registers have no reset.
 Each partition has four chains of about equal length.
 The top has eight chains, of which four pass through the partitions and four hold only top registers, in the order given in the interface description, section Test.
 The top registers are shared out so that the chains that hold only top registers are no longer than the chains through the partitions.
-A lockup latch in the top follows each partition scan output and gives the crossing between levels half a cycle of hold margin.
+
+Both levels stitch their chains by location after global placement.
+A chain through the partitions takes a top register about every 10 um on the line from its ``scan_in`` port to the scan input of ``u_part_r3``, and four top registers beside its ``scan_out`` port after the last partition, so that each scan port meets a register near it.
+The other top registers are split into eight strips of equal count from west to east, and each top-only chain runs north along one strip and back south along the next.
+SDFH flops have only an inverting output, so a chain with an odd count of top registers ends on an inverter, and each ``scan_out`` repeats its ``scan_in``.
+
+A lockup latch in the top follows each partition scan output, and another precedes the scan input of ``u_part_r3``, where a top register feeds a partition.
+Each is a DLLx1, open while ``clk`` is low, so that a value launched at a rising edge passes the latch at the falling edge and is captured on the other level at the next rising edge.
+This gives each crossing between the levels half a cycle of hold margin against the skew between their trees.
+A latch open while ``clk`` is high (DHLx1) would pass the value in the high phase that follows the launching edge and give no margin.
+
+The resets are synchronous and the design has no synchronizer.
+A register that samples ``rst_n`` or ``axi_aresetn`` through logic is the nearest thing to a first stage, and such a register never ends a chain.
 
 Clock gates are ICG cells whose test enable is ``scan_en``.
 The SRAM chip enables are held low while ``scan_en`` is high.

@@ -52,6 +52,7 @@ ABSTRACT_SOURCE_DIR = $(if $(filter place,$(TOP_ABSTRACT_FROM)),$(PLACED_ABSTRAC
 
 .PHONY: jmx_top-abstract jmx_top-synth jmx_top-floorplan jmx_top-place
 .PHONY: jmx_top-place-repair jmx_top-grt jmx_top-report jmx_top-images jmx_top-check
+.PHONY: jmx_top-check-fails jmx_top-scan-timing
 
 jmx_top-abstract: $(if $(filter place,$(TOP_ABSTRACT_FROM)),$(PLACED_ABSTRACT)/jmx_part.lef,jmx_part-views)
 	mkdir -p $(PART_ABSTRACT)
@@ -89,3 +90,12 @@ jmx_top-images:
 # floorplan rules of the top on the placed database
 jmx_top-check:
 	$(TOP_ORFS) RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/top_check.tcl RUN_LOG_NAME_STEM=top_check run
+
+# the same rules seen to fail on a cut scan chain
+jmx_top-check-fails:
+	tests/cases/top_broken_chain.sh
+
+# scan paths of the placed top at both corners, with the flow's constraints
+# or those of SIGNOFF_MODE
+jmx_top-scan-timing:
+	$(TOP_ORFS) RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/top_scan_timing.tcl RUN_LOG_NAME_STEM=top_scan_timing run

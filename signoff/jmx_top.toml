@@ -33,4 +33,9 @@ lib = { slow = "build/jmx_top/abstract/jmx_part_slow.lib", typical = "build/jmx_
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops at the floorplan; the chains are not stitched yet, so scan_in is unread and scan_out is tied low"
+reason = "scan flops replace the plain flops at the floorplan and are stitched into the chains by location after global placement, with a lockup latch before the first partition; the RTL runs scan_in[3:0] straight into the partitions, leaves scan_in[7:4] unread and ties scan_out[7:4] low"
+
+[[allow]]
+what = "latch"
+names = ["g_scan*", "scan_entry_latch_*"]
+reason = "lockup latches of the scan chains, open while clk is low, where a chain crosses between the top and a partition"

@@ -7,7 +7,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
-set report $::env(REPORTS_DIR)/top_scan_timing_$mode.rpt
+set report $::env(REPORTS_DIR)/top_scan_timing_[file rootname [file tail $database]]_$mode.rpt
 sta::redirect_file_begin $report
 puts "scan paths of $database, $mode constraints, placement parasitics"
 
