@@ -55,15 +55,16 @@ check: jmx_part-check jmx_part-check-fails placement-gate-fails
 placement-gate-fails: jmx_part-gpl
 	tests/cases/placement_gate_fails.sh
 
-# shift of every scan chain through the placed netlists, and the same shift
-# seen to fail on a cut chain
+# shift of every scan chain through the final netlists, or those of
+# SCAN_SHIFT_STAGE, and the same shift seen to fail on a cut chain
+SCAN_SHIFT_STAGE ?= 6_final
 scan-shift: scan-shift-part scan-shift-top
 
 scan-shift-part:
-	scripts/scan_shift.sh part $(PART_RESULTS)/3_place.odb
+	scripts/scan_shift.sh part $(PART_RESULTS)/$(SCAN_SHIFT_STAGE).odb
 
 scan-shift-top:
-	scripts/scan_shift.sh top $(TOP_RESULTS)/3_place.odb $(PART_RESULTS)/3_place.odb
+	scripts/scan_shift.sh top $(TOP_RESULTS)/$(SCAN_SHIFT_STAGE).odb $(PART_RESULTS)/$(SCAN_SHIFT_STAGE).odb
 
 scan-shift-fails:
 	tests/cases/scan_shift_cut.sh

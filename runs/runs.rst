@@ -150,3 +150,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not run
      - Testbench and mutants
+   * - top-scan-1
+     - jmx_top
+     - detailed placement, scan stitched
+     - -312.3
+     - -45,974
+     - +0.2
+     - not run
+     - not run
+     - not kept
+     - Top scan chains
