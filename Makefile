@@ -67,7 +67,7 @@ scan-shift-top:
 	scripts/scan_shift.sh top $(TOP_RESULTS)/$(SCAN_SHIFT_STAGE).odb $(PART_RESULTS)/$(SCAN_SHIFT_STAGE).odb
 
 scan-shift-fails:
-	tests/cases/scan_shift_cut.sh
+	tests/cases/scan_shift_cut.sh $(PART_RESULTS)/3_place.odb
 
 ci:
 	scripts/ci.sh

@@ -3,6 +3,7 @@
 # The function steps and the flow steps run side by side, four threads each.
 # CI places the partition globally only, so the floorplan check reads that
 # database, and the top is synthesized against the placed partition's abstract.
+# The scan shift reads the placed partition, since nothing is routed here.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -13,7 +14,7 @@ placed=$root/build/jmx_part/results/asap7/jmx_part/base/3_3_place_gp.odb
 run_steps() {
   for step in "$@"; do
     start=$(date +%s)
-    if make --no-print-directory PART_PLACED=$placed TOP_ABSTRACT_FROM=place "$step" > "build/ci/$step.log" 2>&1; then
+    if make --no-print-directory PART_PLACED=$placed TOP_ABSTRACT_FROM=place SCAN_SHIFT_STAGE=3_place "$step" > "build/ci/$step.log" 2>&1; then
       echo "pass" > "build/ci/$step.result"
     else
       echo "FAIL" > "build/ci/$step.result"
@@ -23,7 +24,7 @@ run_steps() {
 }
 
 function_steps=(lint four-state four-state-fails function-part function-top mutants)
-flow_steps=(early-part placement-gate-fails jmx_part-check jmx_part-check-fails early-top)
+flow_steps=(early-part placement-gate-fails jmx_part-check jmx_part-check-fails scan-shift-part scan-shift-fails early-top)
 rm -f build/ci/*.result
 run_steps "${function_steps[@]}" &
 run_steps "${flow_steps[@]}" &

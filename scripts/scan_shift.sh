@@ -162,6 +162,10 @@ margin=200
     end
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
+      if (cycle % 1000 == 0) begin
+        $display("cycle %0d of %0d", cycle, CYCLES);
+        $fflush;
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         from = cycle - length[chain];
         if (from >= 0 && from < MARGIN && scan_out[chain] !== shifted[chain][from]) begin
