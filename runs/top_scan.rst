@@ -72,6 +72,12 @@ Each has half a cycle for about 187 um, one pair pitch.
 The hold slack of 2.5 ps from ``scan_in`` is within the margin that the flow's hold repair adds after the clock tree.
 
 The top check passed on the placed database, with ``scan_chains`` at 0 faults, and failed on the cut chain of its planted case.
-The shift simulation passed on the partition's placed netlist, 200 random bits through each of its four chains, and failed on the planted cut chain.
+The shift simulation in Icarus passed on the partition's placed netlist, 200 random bits through each of its four chains in about 10 seconds, and failed on the planted cut chain.
+On the placed top of top-scan-1, with the eight partitions as the partition's placed netlist, every chain repeated its 200 bits after exactly its length in about 37 minutes on one thread::
 
-Not run: the clock tree, routing and hold repair of this placement, the shift of the routed netlists, which do not exist yet, and sign-off.
+    chain 0: 5998 flops, 0 of 200 bits wrong
+    chain 1: 6006 flops, 0 of 200 bits wrong
+    chain 4: 3255 flops, 0 of 200 bits wrong
+    8 passed, 0 failed
+
+Not run: the clock tree, routing and hold repair of this placement, the shift of the routed netlists, which do not exist yet, a planted cut at the top in the shift (it has one in the top check), and sign-off.
