@@ -17,12 +17,7 @@ set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set clock_net [[$block findBTerm $::env(TOP_SCAN_CLOCK)] getNet]
 set core [$block getCoreArea]
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc pin_centre {box} {
+proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -181,7 +176,7 @@ proc snake {flops stripe north} {
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match "${scan_prefix}*" [[$inst getMaster] getName]]} {
-    lassign [centre $inst] x y
+    lassign [box_centre [$inst getBBox]] x y
     lappend flops [list $inst $x $y]
   }
 }
@@ -233,9 +228,9 @@ set orders {}
 set entries {}
 for {set chain 0} {$chain < $part_chains} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
-  lassign [pin_centre [[lindex [$port getBPins] 0] getBBox]] from_x from_y
+  lassign [box_centre [[lindex [$port getBPins] 0] getBBox]] from_x from_y
   set pin [dict get $heads $chain]
-  lassign [pin_centre [$pin getBBox]] to_x to_y
+  lassign [box_centre [$pin getBBox]] to_x to_y
   set steps [expr {max(1, int(hypot($to_x - $from_x, $to_y - $from_y) / $hop))}]
   set head {}
   for {set step 0} {$step < $steps} {incr step} {
@@ -266,7 +261,7 @@ for {set chain 0} {$chain < $part_chains} {incr chain} {
 # Tail of a partition chain: the flops nearest scan_out, nearest last.
 for {set chain 0} {$chain < $part_chains} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
-  lassign [pin_centre [[lindex [$port getBPins] 0] getBBox]] port_x port_y
+  lassign [box_centre [[lindex [$port getBPins] 0] getBBox]] port_x port_y
   set near {}
   foreach flop $flops {
     lassign $flop inst x y
@@ -357,7 +352,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # parity inverter on an odd count of top flops
   if {$count % 2} {
     set inverter [odb::dbInst_create $block $inverter_master "scan_chain_inverter_$chain"]
-    lassign [centre [lindex [concat {*}$segments] end]] x y
+    lassign [box_centre [[lindex [concat {*}$segments] end] getBBox]] x y
     place_at $inverter $x $y $core
     [$inverter findITerm A] connect $previous
     set previous [odb::dbNet_create $block "scan_chain_${chain}_out"]
