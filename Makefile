@@ -8,6 +8,7 @@ include flow/flow.mk
 include flow/top.mk
 include flow/targets.mk
 
+.PHONY: scan-shift scan-shift-part scan-shift-top scan-shift-fails
 .PHONY: signoff pictures placement-gate-fails all lint function function-top function-part mutants coverage four-state four-state-fails early early-part early-top check ci
 
 # both levels to GDS, with the partition's hand-off views
@@ -54,6 +55,20 @@ check: jmx_part-check jmx_part-check-fails placement-gate-fails
 # the placement gate seen to stop on planted faults
 placement-gate-fails: jmx_part-gpl
 	tests/cases/placement_gate_fails.sh
+
+# shift of every scan chain through the final netlists, or those of
+# SCAN_SHIFT_STAGE, and the same shift seen to fail on a cut chain
+SCAN_SHIFT_STAGE ?= 6_final
+scan-shift: scan-shift-part scan-shift-top
+
+scan-shift-part:
+	scripts/scan_shift.sh part $(PART_RESULTS)/$(SCAN_SHIFT_STAGE).odb
+
+scan-shift-top:
+	scripts/scan_shift.sh top $(TOP_RESULTS)/$(SCAN_SHIFT_STAGE).odb $(PART_RESULTS)/$(SCAN_SHIFT_STAGE).odb
+
+scan-shift-fails:
+	tests/cases/scan_shift_cut.sh $(PART_RESULTS)/3_place.odb
 
 ci:
 	scripts/ci.sh

@@ -94,6 +94,18 @@ export TOP_PLACE_REPAIR_ITERATIONS ?= 200
 export TOP_SOUTH_HEIGHT = 40
 export TOP_NORTH_HEIGHT = 16
 
+# scan chains
+# After global placement the top's flops are stitched by location. Each chain
+# through the partitions takes a flop about every TOP_SCAN_HOP um on the way
+# from its scan_in to the north pair, and TOP_SCAN_TAIL flops beside its
+# scan_out. Registers that sample a reset pin never end a chain.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/top_scan_stitch.tcl
+export PART_SCAN_CHAINS := $(shell sed -n 's/^export SCAN_CHAINS = //p' $(PROJECT_ROOT)/flow/jmx_part/config.mk)
+export TOP_SCAN_CLOCK = clk
+export TOP_SCAN_RESETS = rst_n axi_aresetn
+export TOP_SCAN_HOP = 10
+export TOP_SCAN_TAIL = 4
+
 # clock tree and later repair
 # The tree is built as the clock plan lays it out: the pre-CTS hook takes the
 # partitions, the context stores and the divider off clk and gives each group
