@@ -264,9 +264,24 @@ module jmx_allocator
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because registers start unknown, or
+  // random in a two-state netlist simulation.
+  bit checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (((granted_hist[0] & ~{NBANK{cancel[0]}}) & (granted_hist[1] & ~{NBANK{cancel[1]}})) == '0
               && ((granted_head[0] & ~{NBANK{cancel[0]}}) & (granted_head[1] & ~{NBANK{cancel[1]}})) == '0)
         else $error("two steps reserved one bank for one edge");
@@ -283,5 +298,6 @@ module jmx_allocator
         else $error("two grants on the single bus");
     end
   end
+`endif
 
 endmodule

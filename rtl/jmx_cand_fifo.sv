@@ -124,14 +124,30 @@ module jmx_cand_fifo
   assign first_hist_bank = first_hist_bank_q[0];
   assign old = old_q[0];
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because registers start unknown, or
+  // random in a two-state netlist simulation.
+  bit checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(intake_valid_q && count_q == COUNT_W'(CAND_FIFO_DEPTH) && !pop))
         else $error("candidate fifo overflow");
       assert (!(pop && !valid))
         else $error("candidate fifo underflow");
     end
   end
+`endif
 
 endmodule

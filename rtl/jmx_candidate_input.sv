@@ -133,14 +133,30 @@ module jmx_candidate_input
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because registers start unknown, or
+  // random in a two-state netlist simulation.
+  bit checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!south_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // credit checks
   always_ff @(posedge clk) begin
-    if (south_rst_n) begin
+    if (checks_armed && south_rst_n) begin
       assert (!(accept && credits == '0))
       else $error("jmx_candidate_input: candidate sent without a credit");
       assert ((CREDIT_W+1)'(credits) + (CREDIT_W+1)'(credit_return) <= (CREDIT_W+1)'(CAND_FIFO_DEPTH))
       else $error("jmx_candidate_input: more credits returned than the hub queue holds");
     end
   end
+`endif
 
 endmodule

@@ -474,9 +474,24 @@ module jmx_hub
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because registers start unknown, or
+  // random in a two-state netlist simulation.
+  bit checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (checks_armed && rst_q) begin
       assert (arrivals_settled == (arrival_q == readable_q))
         else $error("beat delay and pointer difference disagree");
       assert (arrival_bank_q == NBANK'(1) << arrival_q[8:6])
@@ -489,5 +504,6 @@ module jmx_hub
         else $error("two history requests on one bank");
     end
   end
+`endif
 
 endmodule

@@ -396,9 +396,24 @@ module jmx_issue_slot
   assign step_index = read_index_q;
   assign step_head = read_head_q;
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because registers start unknown, or
+  // random in a two-state netlist simulation.
+  bit checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert ((grant & ~waiting_q) == '0)
         else $error("context granted while not waiting");
       assert ((grant & (grant - 1)) == '0)
@@ -419,5 +434,6 @@ module jmx_issue_slot
         else $error("new context taken without a free context");
     end
   end
+`endif
 
 endmodule

@@ -83,14 +83,30 @@ module jmx_match_queue
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because registers start unknown, or
+  // random in a two-state netlist simulation.
+  bit checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (32'(count_q) + 32'(push_count) <= QUEUE_DEPTH + 32'(pop))
         else $error("match queue overflow");
       assert (!(credit && credit_q == CREDIT_W'(NORTH_DEPTH) && !pop))
         else $error("north credit returned above its depth");
     end
   end
+`endif
 
 endmodule

@@ -108,12 +108,28 @@ module jmx_north_output
   assign match_offset = head.offset;
   assign match_len = head.length;
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because registers start unknown, or
+  // random in a two-state netlist simulation.
+  bit checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the hub sends only against a credit
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(push && !pull && count == COUNT_W'(BUFFER_DEPTH)))
       else $error("jmx_north_output: match arrived with the queue full");
     end
   end
+`endif
 
 endmodule

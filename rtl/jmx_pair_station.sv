@@ -29,11 +29,24 @@ module jmx_pair_station
     assign chain_busy_out[k] = chain_busy_in[k] || drive[0][k] || drive[1][k];
   end
 
-  // one driver per bus
-  // Judged at clock edges out of reset, because the partitions' valids are
-  // unknown, or random in a two-state netlist simulation, until their reset.
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because registers start unknown, or
+  // random in a two-state netlist simulation.
+  bit checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // one driver per bus
+  always @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       for (int k = 0; k < NBUS; k++) begin
         assert ((drive[0][k] && drive[1][k]) !== 1'b1)
         else $error("jmx_pair_station: both partitions of the pair drive bus %0d", k);
@@ -42,5 +55,6 @@ module jmx_pair_station
       end
     end
   end
+`endif
 
 endmodule

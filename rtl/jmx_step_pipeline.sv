@@ -429,17 +429,33 @@ module jmx_step_pipeline
   assign head_check = step_context.forward ? step_context.start + POS_W'(step_context.length)
                                            : step_context.start - POS_W'(1);
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because registers start unknown, or
+  // random in a two-state netlist simulation.
+  bit checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && step_valid) begin
+    if (checks_armed && rst_n && step_valid) begin
       assert (head_check == head_comb)
         else $error("head beat of the ready table differs from the stored context");
     end
-    if (rst_n && return_valid) begin
+    if (checks_armed && rst_n && return_valid) begin
       assert (result_valid[return_bank])
         else $error("no lane result for a step in its update cycle");
       assert (return_run == result_run[return_bank] && return_full == result_full[return_bank])
         else $error("decoded result bank differs from the carried bank");
     end
   end
+`endif
 
 endmodule
