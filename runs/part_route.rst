@@ -45,3 +45,55 @@ The fakeram views are typical only, so the paths through the SRAMs are estimates
 The fixes are in commits 2edde31 (the station's assertions judged at clock edges out of reset) and the next flow run: the flow takes an input minimum of 0 for hold, repair aims 10% under the slew limit (``SLEW_MARGIN``), and a hook after detailed routing routes the nets of any remaining violation again from their guides.
 
 .. image:: jmx_part_final.png
+
+part-route-2
+------------
+
+The partition of commit 705ecb6 ran through the flow again (84 minutes on four threads) with the three fixes of part-route-1: hold repaired with an input minimum of 0 in the flow, repair aimed 10% under the slew limit, and a hook after detailed routing that routed the nets of the remaining violations again.
+The hook routed ``bank_data[0]`` and ``bank_data[256]`` again for 15 minutes and left the same two M4 spacing faults at the data pins of the two upper SRAMs (``wd_in[0]``, 39.216 um up each macro), so commit 6fac193's hook was dropped afterwards.
+The KLayout deck finds no fault there.
+
+The full sign-off run (part-signoff-2, recorded in ``runs/signoff.csv``) gave SIGNOFF FAIL with three checks open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - part-route-1
+     - part-route-2
+   * - setup, SS, ``func``
+     - +78.7 ps
+     - +80.0 ps
+   * - hold, worst of both modes and all corners
+     - -8.2 ps (shift)
+     - +5.2 ps (func, FF); shift +28.0 ps at SS
+   * - slew
+     - 22 pins over, worst 206.7 ps
+     - 84 pins over, worst 282.3 ps at SS
+   * - router faults
+     - 2
+     - 2 (the same)
+   * - netlist simulation
+     - every seed stopped at time 0
+     - seeds 1 and 2 pass; seed 3 and all-ones stop at time 0
+   * - port-register skew, SS
+     - 33.2 ps
+     - 20.7 ps
+   * - clock skew, all pins
+     - 49.9 ps
+     - 38.9 ps
+   * - static IR drop
+     - 0.29%
+     - 0.30%
+   * - cell area
+     - 2,833 um2
+     - 2,903 um2
+
+The slew misses are scan-enable pins of the lane's tap registers: one BUFx5 placement buffer drives 57 of them (net ``net4976``), 282 ps at SS.
+Repair aimed at 180 ps on the placement estimate, and the routed wires added the rest.
+
+The netlist simulation's stops come from checks in the top's RTL, which swap in the partition's netlists: registers there start random, the reset copies that gate the checks start high, and the checks then judge random state in the first cycle.
+Commit 014b5a3 arms every check of the top's RTL at the first reset, outside synthesis.
+With it, the all-ones seed then stopped on the testbench's own check (``bvalid with no write outstanding`` in cycle 22): the AXI registers see no ``clk_axi`` edge while the divider stands in a core reset and kept their power-up ones.
+Commit c9cb10a holds the slave's ready and valid outputs low from registers of the divider while it stands and until the second ``clk_axi`` edge after the restart, and ``signoff run signoff/jmx_part.toml --only gatesim`` then passed both netlists at every seed (2 of 2 items).
+The pending rows keep the slew misses and the two router faults of this database.

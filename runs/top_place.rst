@@ -341,3 +341,29 @@ The nets across the spine are flat along it:
      - 2,103
 
 The hub's registers lie between y = 260 and 520 um, around the context stores at the centre, against 320 to 420 um in the region of top-place-5.
+
+top-grt-2
+---------
+
+A global route of the top-place-7 database (``3_place``, before the clock tree and before the top's chain stitching), with the flow's layer settings, M7 taken away over the partitions and 30 rip-up passes allowed, ended without overflow after 6 minutes 38 seconds::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2990021        731568           24.47%             0 /  0 /  0
+    M3             4120512       1868516           45.35%             0 /  0 /  0
+    M4             3316212       1061608           32.01%             0 /  0 /  0
+    M5             3583166        929961           25.95%             0 /  0 /  0
+    M6             1702598        393304           23.10%             0 /  0 /  0
+    M7             1859323        298827           16.07%             0 /  0 /  0
+    Total         17571832       5283784           30.07%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 3171833 um
+    [INFO GRT-0014] Routed nets: 68082
+
+The first passes left overflow, which the rip-up passes removed; the congestion report of the first pass holds one gcell, at the south end, one track over.
+The congestion map below shows the spine below 80% almost everywhere, with its densest part east of the hub; the partitions read as full because their layers belong to them.
+
+.. image:: jmx_top_congestion.png
+
+.. image:: jmx_top_layout.png
+
+The layout picture shows the partitions, the context stores and the outline; the spine's standard cells are not drawn by the picture's display settings.
+A route of the database after the clock tree, with its hold buffers and the clock on M6 and M7, was still running when this record was written.
