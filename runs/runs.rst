@@ -244,3 +244,33 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top scan chains
+   * - part-route-2
+     - jmx_part
+     - GDS, full sign-off run
+     - +80.0
+     - 0
+     - +5.2 (func, FF), +28.0 (shift, SS)
+     - 0
+     - 2 (router), 0 (deck)
+     - 2,903
+     - Partition routing and sign-off
+   * - top-grt-2
+     - jmx_top
+     - global route of top-place-7
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not kept
+     - Top placement
+   * - top-clock-5
+     - jmx_top
+     - clock tree of top-place-7, bounded hold repair
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - Top clock tree

@@ -199,3 +199,23 @@ This is the hook's own account, in the flow's two-corner session, on the placeme
 The M7 estimate took the partition pins from 433.6 ps to 368.5 ps at SS, still about 100 ps over the plan's 270 ps, and the latest top register from 738.6 ps to 673.7 ps, still over the 595 ps limit.
 The spread of the top registers (110 ps at SS) is over the skew limit on its own.
 The database was removed with the placement that followed, so no one-corner report of this tree was made, and none of these figures has been checked against a routed clock.
+
+top-clock-5
+-----------
+
+The flow's clock tree step ran with the hooks on the top-place-7 placement (no hub region, commit 46f1417's settings), in the flow's two-corner session, on the placement wire estimate with the clock on M7::
+
+    [INFO FLW-0712] partition clock pins at slow: mean 356.2, 352.9 to 359.6 ps
+    [INFO FLW-0713] register target 604.8 ps at SS, 248.6 ps inside the partition
+    [INFO FLW-0714] partition clock pins at slow after placement: 8 pins, mean 363.3, 360.2 to 366.8 ps
+    [INFO FLW-0714] top registers at slow after placement: 13047 pins, mean 609.5, 573.9 to 668.7 ps
+    [INFO FLW-0714] top registers at fast after placement: 13047 pins, mean 370.5, 346.1 to 421.0 ps
+    [INFO FLW-0714] context store clock pins at slow after placement: 4 pins, mean 559.4, 558.3 to 560.4 ps
+    [INFO FLW-0714] clk_axi registers at slow after placement: 74 pins, mean 521.4, 517.2 to 522.6 ps
+    [INFO RSZ-0046] Found 1416 endpoints with hold violations.
+    [WARNING FLW-0716] hold repair stopped: RSZ-0060
+    [INFO FLW-0715] 1806 hold buffers added
+
+The latest top register is 668.7 ps at SS against the 595 ps limit, the top registers spread over 95 ps, and the ``clk_axi`` registers sit 88 ps ahead of the core mean at SS in this session.
+The step took 8 minutes 12 seconds.
+No one-corner report of this tree was made.

@@ -11,10 +11,12 @@ The picture shows the routed partition (run part-route-1): the four SRAMs in two
 ## State
 
 Both levels are built at full size from the RTL, and nothing is signed off.
-The partition has been taken through the whole flow to GDS and a full sign-off run, which left four checks open: shift-mode hold at a scan input (-8.2 ps), 22 pins a few ps over the slew limit, two router spacing faults at SRAM pins and the netlist simulation, whose fault was in a testbench-only assertion of the top.
-Fixes for all four are committed, and the partition's second routing run with them is under way.
-The top is placed with a compact hub on a 128 um spine and misses the period by 156 ps after placement repair, all of it on test ports and the taps of pair 0; its clock tree is built as the clock plan lays it out but misses the insertion-delay and skew limits, and no global route of the top has ended without overflow yet.
-The top's own scan chains, its routing and GDS, flat timing over both levels and the own target scripts on final databases are not done.
+The partition has been taken twice through the whole flow to GDS and a full sign-off run.
+The second (part-route-2) meets setup and hold in both modes at every corner, equivalence, LVS, the deck's DRC, IR drop and port skew, and leaves open 84 scan-enable pins over the slew limit and two router spacing faults at SRAM pins; the netlist simulation, open in that run, passes since commit c9cb10a.
+The top is placed on a 128 um spine with the hub left to global placement, and its global route ends without overflow (top-grt-2).
+Its placed slack is -134.8 ps, on the scan ports' paths, which the top's chain stitching (now in the flow, top-scan-1) takes to +250 ps in another placement, and -39 ps elsewhere.
+The top's clock tree is built as the clock plan lays it out but misses the insertion-delay and skew limits.
+The top's detailed routing and GDS, flat timing over both levels and the own target scripts on final databases are not done.
 
 Figures name the run under `runs/` that made them and the commit whose sources it used.
 
@@ -26,20 +28,20 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | coverage | 90% lines and branches | top 100% lines, 99.42% branches; partition 100%, 100% | coverage-1, part-route-1 | fe4f97f, 21add43 | met |
 | four-state simulation, no control output unknown after reset | 0 unknown | 0 of 11 unknown | four-state-2 | 4f2cc6d | met |
 | lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint` | 2edde31 | met |
-| partition setup slack, SS, routed | at least 0 | +78.7 ps (func) | part-route-1 | 21add43 | met |
-| partition hold slack, SS and FF, routed | at least 0 | +5.0 ps (func, FF), -8.2 ps (shift, SS and FF) | part-route-1 | 21add43 | open, fix in 705ecb6 |
-| partition slew | 200 ps | 22 pins up to 206.7 ps | part-route-1 | 21add43 | open, fix in 705ecb6 |
-| partition routing, DRC, LVS | clean | 2 router spacing faults; deck DRC 0; LVS clean | part-route-1 | 21add43 | open |
-| partition equivalence, netlist simulation | pass | equivalence pass; netlist simulation stopped at time 0 | part-route-1 | 21add43 | open, fix in 2edde31 |
-| partition static IR drop | 1% | 0.29% | part-route-1 | 21add43 | met (macro power an estimate) |
+| partition setup slack, SS, routed | at least 0 | +80.0 ps (func) | part-route-2 | 705ecb6 | met |
+| partition hold slack, SS and FF, routed | at least 0 | +5.2 ps (func, FF), +28.0 ps (shift, SS) | part-route-2 | 705ecb6 | met |
+| partition slew | 200 ps | 84 scan-enable pins up to 282.3 ps | part-route-2 | 705ecb6 | open |
+| partition routing, DRC, LVS | clean | 2 router spacing faults at SRAM pins; deck DRC 0; LVS clean | part-route-2 | 705ecb6 | open |
+| partition equivalence, netlist simulation | pass | equivalence pass (part-route-2); both netlists pass every seed | part-route-2, `--only gatesim` | 705ecb6, c9cb10a | met |
+| partition static IR drop | 1% | 0.30% | part-route-2 | 705ecb6 | met (macro power an estimate) |
 | partition utilization | 52% | 51.99% on the scan netlist (part-place-2); 56.4% of the bounding box routed | part-place-2, part-route-1 | a8fdbb8, 21add43 | met |
 | partition outline | 2:1 | 88.668 x 177.336 um | part-route-1 | 21add43 | met |
-| partition port-register skew | 42.65 ps | 33.2 ps at SS | part-route-1 | 21add43 | met |
+| partition port-register skew | 42.65 ps | 20.7 ps at SS | part-route-2 | 705ecb6 | met |
 | partition floorplan and scan rules | pass | 10 of 10 checks pass, 4 chains of 747 to 748 | `make jmx_part-check` | 21add43 | met |
-| top placed setup slack, SS | at least -43 ps | -156.3 ps after placement repair, TNS -2,788 ps | top-place-5 | 0987148 | open |
+| top placed setup slack, SS | at least -43 ps | -134.8 ps after placement repair, TNS -3,373 ps, on the scan ports; -39 ps next | top-place-7 | 2450210 | open; the chain stitching (top-scan-1) takes the scan paths to +250 ps in another placement |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
-| top global route overflow | 0 | not converged: 11,155 overflowing gcells at the hub's edges after 10 passes | top-place-4 | 5eb5f42 | open |
-| insertion delay, `clk` | 595 ps | 673.7 ps latest top register at SS, placement estimate | top-clock-4 | 887b067 | open |
+| top global route overflow (R9) | 0 | 0 on the 128 um spine, usage at most 45% (M3) | top-grt-2 | 2450210 | met before the clock tree; the route after it is open |
+| insertion delay, `clk` | 595 ps | 668.7 ps latest top register at SS, hook figure on the placement estimate | top-clock-5 | 46f1417 | open |
 | insertion delay, `clk_axi` | 714 ps | 744.4 ps at SS | top-clock-3 | 0798b19 | open |
 | skew over both levels | 100 ps | 144.0 ps at SS | top-clock-2 | 0798b19 | open |
 | cells | about 178,000 | 167,811 at synthesis (5.7% under) | part-route-1, top-place-5 | 21add43, 0987148 | open, see below |
