@@ -717,6 +717,47 @@ The toggle register of the divider is part of the clock network and is not a sin
 
 The latency agreement means that the eight partition clock pins must see arrivals within 20 ps of the figure used for the published latency, because the trees inside the eight instances are the same.
 
+Measured figures
+~~~~~~~~~~~~~~~~
+
+Inside the routed partition (part-route-2, sign-off's own figures, from the partition's clock pin) the port registers see a mean arrival of 264.7 ps at SS, 196.3 ps at TT and 158.1 ps at FF, with 20.7 ps of spread among them at SS and 38.9 ps over all 2,995 clock pins.
+The partition's Liberty views carry a clock tree path of 164.2 to 248.6 ps at SS and 99.9 to 162.1 ps at FF.
+
+The top's tree is built by the project's hooks in the clock tree step.
+On the placement wire estimate, with the clock on M7, the hooks report the figures below for top-place-7 (run top-clock-5); the top has not been routed, so none of them is a flat, extracted figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - point
+     - SS (ps)
+     - FF (ps)
+     - limit
+   * - partition clock pins, mean
+     - 363.3 (360.2 to 366.8)
+     - 243.8 (240.6 to 247.3)
+     -
+   * - partition port registers, implied (pin + 248.6 at SS)
+     - about 612
+     -
+     - 595 at any core sink
+   * - top registers
+     - 609.5 (573.9 to 668.7)
+     - 370.5 (346.1 to 421.0)
+     - 595 at any core sink
+   * - context store clock pins
+     - 559.4
+     - 334.1
+     -
+   * - ``clk_axi`` registers
+     - 521.4 (517.2 to 522.6)
+     - 408.2
+     - 714
+
+These miss the plan's targets: the trunk from the south end and the partition's own 265 ps put every partition register and most top registers over 595 ps at SS, and the top registers alone spread over 95 ps.
+The published latency for the port budgets stays the assumed 600 ps until the top is routed and flat timing measures it in all eight placements.
+
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
