@@ -59,7 +59,7 @@ The state of each covering test or run is kept in the README's table of targets 
      - About 2,600 signals cross the spine vertically beside the hub, against about 1,500 vertical tracks in a 48 um spine, and wires over a partition cannot reach its pins.
      - high
      - The spine is 128 um wide (96 um in the plan, widened after the first global route, top-grt-1), and no bus runs over a partition.
-     - The first global route of the top, with its congestion map and layout picture under ``runs/``.
+     - Global route top-grt-2 of the placed top (before the clock tree): no overflow, at most 45% usage on M3, with its congestion map and layout picture under ``runs/``. A route after the clock tree has not ended yet.
    * - R10
      - The plan's own items add up to about 25,000 top cells before the clock tree and repair, against the estimate of 18,000.
      - medium
@@ -69,7 +69,7 @@ The state of each covering test or run is kept in the README's table of targets 
      - With the divider at the hub, the divided clock reaches the AXI registers at the south end through some 700 ps of tree, against the 714 ps limit.
      - medium
      - The divider sits at the south end beside the AXI logic, and the ``clk_axi`` sinks are balanced to the mean core arrival.
-     - The insertion-delay report at every ``clk_axi`` sink.
+     - The insertion-delay report at every ``clk_axi`` sink: 517 to 523 ps at SS in the clock hooks' report on the placement estimate (top-clock-5); the one-corner report and flat timing have not run on it.
    * - S1
      - Both slots can grant in one cycle, and each checked only that the free queue entries exceed the steps in flight: with 10 entries free and 9 steps in flight both grant, and if all 11 steps end in a match the last one finds the queue full.
      - high
