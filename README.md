@@ -38,7 +38,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | partition outline | 2:1 | 88.668 x 177.336 um | part-route-1 | 21add43 | met |
 | partition port-register skew | 42.65 ps | 20.7 ps at SS | part-route-2 | 705ecb6 | met |
 | partition floorplan and scan rules | pass | 10 of 10 checks pass, 4 chains of 747 to 748 | `make jmx_part-check` | 21add43 | met |
-| scan shift through every chain | all chains flush | partition 4 of 4, top 8 of 8 (5,998 to 6,006 and 3,255 to 3,256 flops), on placed netlists | top-scan-1 | top-scan branch, merged in f205df3 | met on placed netlists; routed netlists not yet |
+| scan shift through every chain | all chains flush | partition 4 of 4, top 8 of 8 (5,998 to 6,006 and 3,255 to 3,256 flops), on placed netlists | top-scan-1 | 45ad318 | met on placed netlists; routed netlists not yet |
 | top placed setup slack, SS | at least -43 ps | -134.8 ps after placement repair, TNS -3,373 ps, on the scan ports; -39 ps next | top-place-7 | 2450210 | open; the chain stitching (top-scan-1) takes the scan paths to +250 ps in another placement |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
 | top global route overflow (R9) | 0 | 0 on the 128 um spine, usage at most 45% (M3) | top-grt-2 | 2450210 | met before the clock tree; the route after it is open |
