@@ -310,8 +310,6 @@ While it lasts, every ready and valid output of the slave is low and ``axi_bresp
 The divider runs through a reset of either domain alone, so ``clk_axi`` and ``div_phase`` keep their phase.
 It stops, with ``clk_axi`` and ``div_phase`` low, at the first edge at which ``rst_n`` is sampled low after a ``clk_axi`` edge has sampled ``axi_aresetn`` low, and an edge that ``div_phase`` has already announced still comes.
 A rise of ``axi_aresetn`` while the divider is stopped is not seen, so the divider restarts only with ``rst_n``, in a fixed phase: ``div_phase`` is high in the first cycle after the edge at which ``rst_n`` is first sampled high.
-The ready and valid outputs of the slave are low from the ``clk`` edge after the stop until the second ``clk_axi`` edge after the restart.
-They are forced low there, because the AXI registers see no ``clk_axi`` edge while the divider stands and would otherwise show their power-up values.
 The AXI4-Lite domain is held in reset while the divider is stopped and for the first two ``clk_axi`` cycles after the restart, because its clock did not run in between.
 An AXI reset that starts and ends inside a core reset therefore still resets the AXI4-Lite domain, which leaves reset two ``clk_axi`` cycles after the core reset ends.
 A core reset that begins before a ``clk_axi`` edge has sampled the end of an AXI reset extends that AXI reset in the same way.

@@ -2,7 +2,6 @@ module jmx_axi_slave (
   input  logic        clk_axi,
   input  logic        axi_aresetn,
   input  logic        axi_hold,
-  input  logic        axi_quiet,
   input  logic        core_ready,
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -132,37 +131,21 @@ module jmx_axi_slave (
     end
   end
 
-  // handshake outputs, low while the AXI clock is held
-  assign axi_awready = write_ready && !axi_quiet;
-  assign axi_wready = write_ready && !axi_quiet;
-  assign axi_bvalid = write_response && !axi_quiet;
-  assign axi_arready = read_ready && !axi_quiet;
-  assign axi_rvalid = read_response && !axi_quiet;
-
-`ifndef SYNTHESIS
-  // Checks start at the first reset, because registers start unknown, or
-  // random in a two-state netlist simulation.
-  bit checks_armed;
-
-  initial begin
-    checks_armed = 1'b0;
-  end
-
-  always @(posedge clk_axi) begin
-    if (reset) begin
-      checks_armed <= 1'b1;
-    end
-  end
+  // handshake outputs
+  assign axi_awready = write_ready;
+  assign axi_wready = write_ready;
+  assign axi_bvalid = write_response;
+  assign axi_arready = read_ready;
+  assign axi_rvalid = read_response;
 
   // the master holds its valids until ready
   always_ff @(posedge clk_axi) begin
-    if (checks_armed && !reset) begin
+    if (!reset) begin
       assert (!(write_ready && !(axi_awvalid && axi_wvalid)))
       else $error("jmx_axi_slave: write valid withdrawn before ready");
       assert (!(read_ready && !axi_arvalid))
       else $error("jmx_axi_slave: read valid withdrawn before ready");
     end
   end
-`endif
 
 endmodule

@@ -5,8 +5,7 @@ module jmx_clock_divider (
   input  logic test_mode,
   output logic clk_axi,
   output logic div_phase,
-  output logic axi_hold,
-  output logic axi_quiet
+  output logic axi_hold
 );
 
   // axi reset as the last clk_axi edge saw it
@@ -54,11 +53,6 @@ module jmx_clock_divider (
   end
 
   assign axi_hold = stop || hold_count != '0;
-
-  // AXI outputs held low from the first clk edge of a stop to the second
-  // clk_axi edge after the restart, from registers alone, because the AXI
-  // registers see no edge while clk_axi stands and keep their power-up values
-  assign axi_quiet = !run || hold_count != '0;
 
   // clock select, clk in test mode
   jmx_clock_mux u_clock_mux (

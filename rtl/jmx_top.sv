@@ -62,7 +62,6 @@ module jmx_top
   // clocks
   logic clk_axi;
   logic axi_hold;
-  logic axi_quiet;
 
   jmx_clock_divider u_clock_divider (
     .clk         (clk),
@@ -71,8 +70,7 @@ module jmx_top
     .test_mode   (test_mode),
     .clk_axi     (clk_axi),
     .div_phase   (div_phase),
-    .axi_hold    (axi_hold),
-    .axi_quiet   (axi_quiet)
+    .axi_hold    (axi_hold)
   );
 
   // packet input
@@ -545,7 +543,6 @@ module jmx_top
     .clk_axi       (clk_axi),
     .axi_aresetn   (axi_aresetn),
     .axi_hold      (axi_hold),
-    .axi_quiet     (axi_quiet),
     .core_ready    (register_rst_n),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
