@@ -95,5 +95,6 @@ Repair aimed at 180 ps on the placement estimate, and the routed wires added the
 The netlist simulation's stops come from checks in the top's RTL, which swap in the partition's netlists: registers there start random, the reset copies that gate the checks start high, and the checks then judge random state in the first cycle.
 Commit 014b5a3 arms every check of the top's RTL at the first reset, outside synthesis.
 With it, the all-ones seed then stopped on the testbench's own check (``bvalid with no write outstanding`` in cycle 22): the AXI registers see no ``clk_axi`` edge while the divider stands in a core reset and kept their power-up ones.
-Commit c9cb10a holds the slave's ready and valid outputs low from registers of the divider while it stands and until the second ``clk_axi`` edge after the restart, and ``signoff run signoff/jmx_part.toml --only gatesim`` then passed both netlists at every seed (2 of 2 items).
-The pending rows keep the slew misses and the two router faults of this database.
+Commit c9cb10a held the slave's ready and valid outputs low from registers of the divider while it stands and until the second ``clk_axi`` edge after the restart, and ``signoff run signoff/jmx_part.toml --only gatesim`` then passed both netlists at every seed (2 of 2 items).
+Those registers are clocked by ``clk``, and their paths to the AXI outputs, which carry the AXI budget against ``clk_axi``, missed by 264 ps in top-place-8, so commit 7e3fac9 reverted the change.
+The all-ones start therefore stops again on ``bvalid``, and it stands in the pending list with the slew misses and the two router faults of this database.

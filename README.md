@@ -12,7 +12,7 @@ The picture shows the routed partition (run part-route-1): the four SRAMs in two
 
 Both levels are built at full size from the RTL, and nothing is signed off.
 The partition has been taken twice through the whole flow to GDS and a full sign-off run.
-The second (part-route-2) meets setup and hold in both modes at every corner, equivalence, LVS, the deck's DRC, IR drop and port skew, and leaves open 84 scan-enable pins over the slew limit and two router spacing faults at SRAM pins; the netlist simulation, open in that run, passes since commit c9cb10a.
+The second (part-route-2) meets setup and hold in both modes at every corner, equivalence, LVS, the deck's DRC, IR drop and port skew, and leaves open 84 scan-enable pins over the slew limit, two router spacing faults at SRAM pins and the netlist simulation from an all-ones start, where the AXI outputs keep their power-up values while the divider stands in the core reset.
 The top is placed on a 128 um spine with the hub left to global placement, and its global route ends without overflow (top-grt-2).
 Its placed slack is -134.8 ps, on the scan ports' paths, which the top's chain stitching (now in the flow, top-scan-1) takes to +250 ps in another placement, and -39 ps elsewhere.
 The top's clock tree is built as the clock plan lays it out but misses the insertion-delay and skew limits.
@@ -32,7 +32,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | partition hold slack, SS and FF, routed | at least 0 | +5.2 ps (func, FF), +28.0 ps (shift, SS) | part-route-2 | 705ecb6 | met |
 | partition slew | 200 ps | 84 scan-enable pins up to 282.3 ps | part-route-2 | 705ecb6 | open |
 | partition routing, DRC, LVS | clean | 2 router spacing faults at SRAM pins; deck DRC 0; LVS clean | part-route-2 | 705ecb6 | open |
-| partition equivalence, netlist simulation | pass | equivalence pass (part-route-2); both netlists pass every seed | part-route-2, `--only gatesim` | 705ecb6, c9cb10a | met |
+| partition equivalence, netlist simulation | pass | equivalence pass; both netlists pass seeds 1 to 3 and stop on the all-ones start (AXI bvalid while the divider stands) | part-route-2, `--only gatesim` | 705ecb6, 014b5a3 | open |
 | partition static IR drop | 1% | 0.30% | part-route-2 | 705ecb6 | met (macro power an estimate) |
 | partition utilization | 52% | 51.99% on the scan netlist (part-place-2); 56.4% of the bounding box routed | part-place-2, part-route-1 | a8fdbb8, 21add43 | met |
 | partition outline | 2:1 | 88.668 x 177.336 um | part-route-1 | 21add43 | met |
