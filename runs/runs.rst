@@ -274,3 +274,23 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - top-place-8
+     - jmx_top
+     - detailed placement, bounded setup repair
+     - -264.1 (clk_axi), -39.8 (clk)
+     - -6,428
+     - +0.22
+     - not run
+     - not run
+     - not kept
+     - Top placement
+   * - top-grt-3
+     - jmx_top
+     - global route after the clock tree, stopped
+     - not timed
+     - not timed
+     - not timed
+     - not converged
+     - not run
+     - not kept
+     - Top placement

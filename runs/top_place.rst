@@ -367,3 +367,28 @@ The congestion map below shows the spine below 80% almost everywhere, with its d
 
 The layout picture shows the partitions, the context stores and the outline; the spine's standard cells are not drawn by the picture's display settings.
 A route of the database after the clock tree, with its hold buffers and the clock on M6 and M7, was still running when this record was written.
+
+top-place-8
+-----------
+
+The whole top of commit c9cb10a was synthesized and placed with the committed flow: no hub region, the top's chains stitched after global placement (8 chains, the partition chains with 31, 31, 30 and 29 top flops around them, and 3,247 or 3,248 top flops in each of the others) and the bounded setup repair after detailed placement.
+Global placement ran 36 minutes, with the routability loop ending at an estimated overflow of 918.
+The repair gave::
+
+    == before repair
+    worst slack max -461.13
+    tns max -20787.83
+    == after repair
+    worst slack max -264.09
+    tns max -6427.92
+    worst slack min 0.22
+
+The worst paths of ``clk`` are the taps of pair 0 at -39.8 ps, and the scan paths are no longer among them.
+The -264.1 ps are in ``clk_axi``: the AXI ready and valid outputs, which commit c9cb10a had masked with registers of the divider clocked by ``clk``, against the AXI output budget.
+Commit 7e3fac9 reverts that masking, and top-place-9 places the top without it.
+
+top-grt-3
+---------
+
+A global route of the top-place-7 database after the clock tree (top-clock-5, with 1,806 hold buffers and the clock nets on M6 and M7 with their non-default rule) ran 55 minutes through two rounds of 30 rip-up passes, with the router dropping the non-default rule on 27 clock nets to relieve congestion, and was stopped without a final report.
+The route of the same placement before the clock tree had ended without overflow in 7 minutes (top-grt-2), so the clock nets' layers and rule, or the hold buffers, are the suspects; the route was not analysed further.
