@@ -7,6 +7,7 @@
     "rtl/jmx_bank.sv",
     "rtl/jmx_bus_hub.sv",
     "rtl/jmx_cand_fifo.sv",
+    "rtl/jmx_check_arm.sv",
     "rtl/jmx_candidate_input.sv",
     "rtl/jmx_clock_divider.sv",
     "rtl/jmx_clock_mux.sv",

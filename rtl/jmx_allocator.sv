@@ -265,19 +265,13 @@ module jmx_allocator
   end
 
 `ifndef SYNTHESIS
-  // Checks start at the first reset, because registers start unknown, or
-  // random in a two-state netlist simulation.
-  bit checks_armed;
+  logic checks_armed;
 
-  initial begin
-    checks_armed = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
+  jmx_check_arm u_check_arm (
+    .clk      (clk),
+    .in_reset (!rst_n),
+    .armed    (checks_armed)
+  );
 
   // checks
   always_ff @(posedge clk) begin

@@ -138,14 +138,24 @@ module jmx_axi_slave (
   assign axi_arready = read_ready;
   assign axi_rvalid = read_response;
 
+`ifndef SYNTHESIS
+  logic checks_armed;
+
+  jmx_check_arm u_check_arm (
+    .clk      (clk_axi),
+    .in_reset (reset),
+    .armed    (checks_armed)
+  );
+
   // the master holds its valids until ready
   always_ff @(posedge clk_axi) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(write_ready && !(axi_awvalid && axi_wvalid)))
       else $error("jmx_axi_slave: write valid withdrawn before ready");
       assert (!(read_ready && !axi_arvalid))
       else $error("jmx_axi_slave: read valid withdrawn before ready");
     end
   end
+`endif
 
 endmodule

@@ -134,19 +134,13 @@ module jmx_candidate_input
   end
 
 `ifndef SYNTHESIS
-  // Checks start at the first reset, because registers start unknown, or
-  // random in a two-state netlist simulation.
-  bit checks_armed;
+  logic checks_armed;
 
-  initial begin
-    checks_armed = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (!south_rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
+  jmx_check_arm u_check_arm (
+    .clk      (clk),
+    .in_reset (!south_rst_n),
+    .armed    (checks_armed)
+  );
 
   // credit checks
   always_ff @(posedge clk) begin
