@@ -238,3 +238,9 @@ A model check that allows a forward end at the arrival limit only where the pack
 This is a weakness of the bench.
 
 All twelve runs pass in ``scripts/bench.sh`` on commit d75facf, with ``FIGURE step_rate_pct 84.5`` and ``84.7`` on the early-candidate run, in 2.8 s together.
+
+bench-7
+-------
+
+``scripts/bench.sh`` on commit 8b67898, with the checks of the top's RTL armed at the first reset through the simulation-only ``jmx_check_arm``: 12 of 12 runs pass, 84.5% on the workload run and 84.7% on the early-candidate run.
+The four-state script passed on the same commit (341 samples of 11 outputs known), and ``signoff run signoff/jmx_part.toml --only gatesim`` passed seeds 1 to 3 of both partition netlists and stopped on the all-ones start, which stands in the pending list.

@@ -22,12 +22,12 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 
 | target | limit | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
-| bench step rate | at least 75% | 84.5% (workload), 84.7% (early candidates) | bench-6 (`scripts/bench.sh`) | 2450210 | met |
-| testbench | 12 runs pass | 12 of 12 pass | bench-6 | 2450210 | met |
+| bench step rate | at least 75% | 84.5% (workload), 84.7% (early candidates) | bench-7 (`scripts/bench.sh`) | 8b67898 | met |
+| testbench | 12 runs pass | 12 of 12 pass | bench-7 | 8b67898 | met |
 | mutants | 85% overall, 70% in control | 28 of 30 (93.3%), 17 of 20 (85%) | mutants-5 | a24abe4 | met; survivors in the bench record |
 | coverage | 90% lines and branches | top 100% lines, 99.42% branches; partition 100%, 100% | coverage-1, part-route-1 | fe4f97f, 21add43 | met |
-| four-state simulation, no control output unknown after reset | 0 unknown | 0 of 11 unknown | four-state-2 | 4f2cc6d | met |
-| lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint` | 2edde31 | met |
+| four-state simulation, no control output unknown after reset | 0 unknown | 0 of 11 unknown | four-state-2, repeated on 8b67898 | 4f2cc6d, 8b67898 | met |
+| lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint` | 8b67898 | met |
 | partition setup slack, SS, routed | at least 0 | +80.0 ps (func) | part-route-2 | 705ecb6 | met |
 | partition hold slack, SS and FF, routed | at least 0 | +5.2 ps (func, FF), +28.0 ps (shift, SS) | part-route-2 | 705ecb6 | met |
 | partition slew | 200 ps | 84 scan-enable pins up to 282.3 ps | part-route-2 | 705ecb6 | open |
