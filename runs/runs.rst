@@ -294,3 +294,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top placement
+   * - targets-1
+     - both levels
+     - SLVT and hold-buffer shares
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+     - Own target scripts

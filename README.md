@@ -46,7 +46,9 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | insertion delay, `clk_axi` | 714 ps | 744.4 ps at SS | top-clock-3 | 0798b19 | open |
 | skew over both levels | 100 ps | 144.0 ps at SS | top-clock-2 | 0798b19 | open |
 | cells | about 178,000 | 167,811 at synthesis (5.7% under) | part-route-1, top-place-5 | 21add43, 0987148 | open, see below |
-| published latency agreement, hold buffers, SLVT share, flat timing | 20 ps, under 10%, at most 32%, met | not run on final databases | | | open |
+| SLVT share of cells | at most 32% | 0.46%, placed top and routed partition | targets-1 | c9cb10a, 705ecb6 | interim |
+| hold-buffer share of cell area | under 10% | 8.54%, the top before its hold repair; 12.3% inside the partition | targets-1 | c9cb10a, 705ecb6 | interim |
+| published latency agreement, flat timing | 20 ps, met | not run, the top is not routed | | | open |
 | routing, DRC, LVS, GDS of the top | clean | not run | | | open |
 
 ## Cell counts at the first synthesis
