@@ -304,3 +304,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Own target scripts
+   * - top-place-9
+     - jmx_top
+     - detailed placement, bounded setup repair
+     - -24.8
+     - -1,610
+     - -0.60
+     - not run
+     - not run
+     - not kept
+     - Top placement

@@ -392,3 +392,23 @@ top-grt-3
 
 A global route of the top-place-7 database after the clock tree (top-clock-5, with 1,806 hold buffers and the clock nets on M6 and M7 with their non-default rule) ran 55 minutes through two rounds of 30 rip-up passes, with the router dropping the non-default rule on 27 clock nets to relieve congestion, and was stopped without a final report.
 The route of the same placement before the clock tree had ended without overflow in 7 minutes (top-grt-2), so the clock nets' layers and rule, or the hold buffers, are the suspects; the route was not analysed further.
+
+top-place-9
+-----------
+
+The whole top of commit 7e3fac9 (the masking of top-place-8 reverted) was synthesized and placed with the committed flow: no hub region, the top's chains stitched after global placement, the bounded setup repair after detailed placement.
+Global placement and detailed placement took 27 minutes 51 seconds on five threads.
+The repair gave::
+
+    == before repair
+    worst slack max -207.81
+    tns max -14159.29
+    worst slack min -1.47
+    == after repair
+    worst slack max -24.81
+    tns max -1609.55
+    worst slack min -0.60
+
+The worst endpoints are the taps of pair 0, from the bus hub's registers 190 to 370 um away (-24.8 ps), and the worst ``clk_axi`` endpoint is ``axi_rresp`` at -3.7 ps.
+This is within the 43 ps allowed at placement, on ideal clocks, with scan flops, clock gates, the 5% derate and 26 ps of setup uncertainty.
+Hold on ideal clocks (-0.6 ps) waits for the clock tree and its repair, which did not run on this placement.

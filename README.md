@@ -14,7 +14,7 @@ Both levels are built at full size from the RTL, and nothing is signed off.
 The partition has been taken twice through the whole flow to GDS and a full sign-off run.
 The second (part-route-2) meets setup and hold in both modes at every corner, equivalence, LVS, the deck's DRC, IR drop and port skew, and leaves open 84 scan-enable pins over the slew limit, two router spacing faults at SRAM pins and the netlist simulation from an all-ones start, where the AXI outputs keep their power-up values while the divider stands in the core reset.
 The top is placed on a 128 um spine with the hub left to global placement, and its global route ends without overflow (top-grt-2).
-Its placed slack is -134.8 ps, on the scan ports' paths, which the top's chain stitching (now in the flow, top-scan-1) takes to +250 ps in another placement, and -39 ps elsewhere.
+With its scan chains stitched, its placed slack after repair is -24.8 ps at SS on ideal clocks (top-place-9), within the 43 ps allowed at placement, and the partition's placed slack was +33.2 ps (part-place-2).
 The top's clock tree is built as the clock plan lays it out but misses the insertion-delay and skew limits.
 The top's detailed routing and GDS, flat timing over both levels and the own target scripts on final databases are not done.
 
@@ -39,7 +39,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | partition port-register skew | 42.65 ps | 20.7 ps at SS | part-route-2 | 705ecb6 | met |
 | partition floorplan and scan rules | pass | 10 of 10 checks pass, 4 chains of 747 to 748 | `make jmx_part-check` | 21add43 | met |
 | scan shift through every chain | all chains flush | partition 4 of 4, top 8 of 8 (5,998 to 6,006 and 3,255 to 3,256 flops), on placed netlists | top-scan-1 | 45ad318 | met on placed netlists; routed netlists not yet |
-| top placed setup slack, SS | at least -43 ps | -134.8 ps after placement repair, TNS -3,373 ps, on the scan ports; -39 ps next | top-place-7 | 2450210 | open; the chain stitching (top-scan-1) takes the scan paths to +250 ps in another placement |
+| top placed setup slack, SS | at least -43 ps | -24.8 ps after placement repair, TNS -1,610 ps (taps of pair 0), on ideal clocks | top-place-9 | 7e3fac9 | met |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
 | top global route overflow (R9) | 0 | 0 on the 128 um spine, usage at most 45% (M3) | top-grt-2 | 2450210 | met before the clock tree; the route after it is open |
 | insertion delay, `clk` | 595 ps | 668.7 ps latest top register at SS, hook figure on the placement estimate | top-clock-5 | 46f1417 | open |
