@@ -314,3 +314,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top placement
+   * - top-grt-4
+     - jmx_top
+     - global route after the clock tree, clock from M4
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not kept
+     - Top placement

@@ -393,6 +393,28 @@ top-grt-3
 A global route of the top-place-7 database after the clock tree (top-clock-5, with 1,806 hold buffers and the clock nets on M6 and M7 with their non-default rule) ran 55 minutes through two rounds of 30 rip-up passes, with the router dropping the non-default rule on 27 clock nets to relieve congestion, and was stopped without a final report.
 The route of the same placement before the clock tree had ended without overflow in 7 minutes (top-grt-2), so the clock nets' layers and rule, or the hold buffers, are the suspects; the route was not analysed further.
 
+top-grt-4
+---------
+
+The database of top-grt-3 (top-place-7 after the clock tree, 1,806 hold buffers) was routed again with the clock nets allowed from M4 up instead of M6 and M7 only, with the committed flow otherwise (commit of this record, ``MIN_CLK_ROUTING_LAYER`` = M4, set again before the route because the floorplan stores it).
+The route ended without overflow after 6 minutes 40 seconds of routing (10 minutes 56 seconds with pin access), where top-grt-3 had not ended in 55::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2990039        759438           25.40%             0 /  0 /  0
+    M3             4120512       1885793           45.77%             0 /  0 /  0
+    M4             3316212       1055788           31.84%             0 /  0 /  0
+    M5             3583166        939271           26.21%             0 /  0 /  0
+    M6             1702598        399675           23.47%             0 /  0 /  0
+    M7             1859323        312351           16.80%             0 /  0 /  0
+    Total         17571850       5352316           30.46%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 3209139 um
+    [INFO GRT-0014] Routed nets: 71409
+
+So the hold buffers were not the cause, and the 1,707 clock nets on M6 and M7, 32% and 61% of whose capacity the grid and the M7 keep-out over the partitions take, were.
+The first passes left single overflows in gcells of zero capacity just inside the east partitions' pin edge, which the rip-up passes removed, as in top-grt-2.
+The router's guides put the trunk and the pair lines on M5 and the last net to each partition clock pin on M2 to M6.
+The tree had been estimated on M7, so its hooks now estimate it on M5, and the clock arrivals after routing are judged from the extracted top.
+
 top-place-9
 -----------
 

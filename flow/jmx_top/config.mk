@@ -120,10 +120,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(TOP_CLO
 # Stages of about 93 um on M5 (half a pair pitch) are near the fastest repeater
 # spacing for BUFx12f, about 0.45 ps/um at SS.
 export TOP_CLOCK_TRUNK_STAGES = 4
-# Clock nets route on M6 and M7 and are estimated on M7, the least resistive
-# layer the top routes on.
-export MIN_CLK_ROUTING_LAYER = M6
-export TOP_CLOCK_LAYER = M7
+# Clock nets route from M4 up. Held to M6 and M7, the global route after the
+# tree did not end (top-grt-3), and from M4 it ended without overflow in 7
+# minutes (top-grt-4), with the trunk and the pair lines on M5. The tree is
+# therefore estimated on M5.
+export MIN_CLK_ROUTING_LAYER = M4
+export TOP_CLOCK_LAYER = M5
 export TOP_CLOCK_BRANCH_SPLIT = 1
 export TOP_STORE_CLOCK_LEAD = 40
 # The stock metrics report after the tree did not end within 15 minutes on

@@ -1,10 +1,9 @@
 source $::env(JMX_ROOT)/flow/scripts/top_clock.tcl
 source $::env(JMX_ROOT)/flow/scripts/top_geometry.tcl
 
-# clock wires on M7
-# The platform estimates clock wires at 51 ohm/um, M5 has about 19 and M7
-# about 13. The top's clock nets route on M6 and M7 only (MIN_CLK_ROUTING_LAYER),
-# where the trunk's 700 um cost 0.49 ps/um on M5 (top-clock-2).
+# clock wire estimate
+# The platform estimates clock wires at 51 ohm/um, and M5, where the router
+# takes the trunk and the pair lines, has about 19.
 set_wire_rc -clock -layer $::env(TOP_CLOCK_LAYER)
 
 # sinks that the hand-built tree clocks

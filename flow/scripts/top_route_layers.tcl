@@ -1,3 +1,9 @@
+# clock layers
+# The clock nets route from MIN_CLK_ROUTING_LAYER up. The floorplan stores the
+# layers in the database, so they are set again here from the configuration.
+# With M6 and M7 only, the route after the clock tree (top-grt-3) did not end.
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 # no signal wire on M7 over the partitions
 # A vertical wire there cannot reach the partition pins, so every bus must
 # fit in the spine. The M7 capacity over each partition is taken away from

@@ -41,7 +41,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | scan shift through every chain | all chains flush | partition 4 of 4, top 8 of 8 (5,998 to 6,006 and 3,255 to 3,256 flops), on placed netlists | top-scan-1 | 45ad318 | met on placed netlists; routed netlists not yet |
 | top placed setup slack, SS | at least -43 ps | -24.8 ps after placement repair, TNS -1,610 ps (taps of pair 0), on ideal clocks | top-place-9 | 7e3fac9 | met |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
-| top global route overflow (R9) | 0 | 0 on the 128 um spine, usage at most 45% (M3) | top-grt-2 | 2450210 | met before the clock tree; the route after it is open |
+| top global route overflow (R9) | 0 | 0 on the 128 um spine, usage at most 45% (M3) before the clock tree, 46% after it with the clock from M4 | top-grt-2, top-grt-4 | 2450210, this commit's flow | met |
 | insertion delay, `clk` | 595 ps | 668.7 ps latest top register at SS, hook figure on the placement estimate | top-clock-5 | 46f1417 | open |
 | insertion delay, `clk_axi` | 714 ps | 744.4 ps at SS | top-clock-3 | 0798b19 | open |
 | skew over both levels | 100 ps | 144.0 ps at SS | top-clock-2 | 0798b19 | open |
@@ -72,7 +72,7 @@ No logic was added to reach a size.
 ## Building and testing
 
 The test command is `make ci`.
-It lints and elaborates both levels at `NBUS` = 1, 2 and 3, runs the four-state simulation, the testbench, the lock and design checks and the mutants through the sign-off command, places the partition, runs `signoff run --early` on the placed partition and on the top's synthesized netlist, and runs the placement gate, the floorplan check and a scan shift through the placed partition's netlist, each also on a planted fault.
+It lints and elaborates both levels at `NBUS` = 1, 2 and 3, runs the four-state simulation, the testbench, the lock and design checks, coverage and the mutants through the sign-off command, places the partition, runs `signoff run --early` on the placed partition and on the top's synthesized netlist, and runs the placement gate, the floorplan check and a scan shift through the placed partition's netlist, each also on a planted fault.
 `make` builds both levels to GDS from a clean checkout, the partition first, whose hand-off views the top reads.
 `make signoff` then runs the full sign-off of each level and the project's own target scripts; it takes hours and has not yet run to its end, since the top has not been routed.
 `scripts/bench.sh` runs the twelve bench runs directly in Verilator, which is quicker while editing.
