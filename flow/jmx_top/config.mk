@@ -18,11 +18,12 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/jmx_top.sdc
 export TOP_SDC = $(SDC_FILE)
 
 # macros
-# The partition's abstract is made from its placed database (3_place). Its
-# Liberty views come from sessions of one corner each.
+# The partition comes as its hand-off views, whose Liberty views come from
+# sessions of one corner each, and its GDS is merged into the top's.
 PART_ABSTRACT ?= $(PROJECT_ROOT)/build/jmx_top/abstract
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PART_ABSTRACT)/jmx_part.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(PART_ABSTRACT)/jmx_part_slow.lib
+export ADDITIONAL_GDS = $(PART_ABSTRACT)/jmx_part.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # corners
