@@ -2,6 +2,7 @@ module jmx_axi_slave (
   input  logic        clk_axi,
   input  logic        axi_aresetn,
   input  logic        axi_hold,
+  output logic        idle,
   input  logic        core_ready,
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -137,6 +138,11 @@ module jmx_axi_slave (
   assign axi_bvalid = write_response;
   assign axi_arready = read_ready;
   assign axi_rvalid = read_response;
+
+  // every reset register at its reset value
+  assign idle = !(write_ready || write_pending || write_response || read_ready || read_take || read_hold || read_response)
+                && axi_bresp == OKAY
+                && axi_rresp == OKAY;
 
 `ifndef SYNTHESIS
   logic checks_armed;

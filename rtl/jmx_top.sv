@@ -62,11 +62,13 @@ module jmx_top
   // clocks
   logic clk_axi;
   logic axi_hold;
+  logic axi_idle;
 
   jmx_clock_divider u_clock_divider (
     .clk         (clk),
     .rst_n       (rst_n),
     .axi_aresetn (axi_aresetn),
+    .axi_idle    (axi_idle),
     .test_mode   (test_mode),
     .clk_axi     (clk_axi),
     .div_phase   (div_phase),
@@ -543,6 +545,7 @@ module jmx_top
     .clk_axi       (clk_axi),
     .axi_aresetn   (axi_aresetn),
     .axi_hold      (axi_hold),
+    .idle          (axi_idle),
     .core_ready    (register_rst_n),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),

@@ -58,10 +58,11 @@ module jmx_reset_trial (
   logic north_rst_n;
   logic clk_axi;
   logic axi_hold;
+  logic axi_idle;
 
   jmx_reset_pipe u_reset (.clk, .rst_n, .div_phase, .south_rst_n, .register_rst_n, .part_rst_n, .north_rst_n);
-  jmx_clock_divider u_clock_divider (.clk, .rst_n, .axi_aresetn, .test_mode, .clk_axi, .div_phase, .axi_hold);
-  jmx_axi_slave u_axi_slave (.clk_axi, .axi_aresetn, .axi_hold, .core_ready (register_rst_n),
+  jmx_clock_divider u_clock_divider (.clk, .rst_n, .axi_aresetn, .axi_idle, .test_mode, .clk_axi, .div_phase, .axi_hold);
+  jmx_axi_slave u_axi_slave (.clk_axi, .axi_aresetn, .axi_hold, .idle (axi_idle), .core_ready (register_rst_n),
     .axi_awvalid, .axi_awready, .axi_awaddr, .axi_wvalid, .axi_wready, .axi_wdata, .axi_wstrb,
     .axi_bvalid, .axi_bready, .axi_bresp, .axi_arvalid, .axi_arready, .axi_araddr,
     .axi_rvalid, .axi_rready, .axi_rdata, .axi_rresp,
