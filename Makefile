@@ -9,7 +9,7 @@ include flow/top.mk
 include flow/targets.mk
 
 .PHONY: scan-shift scan-shift-part scan-shift-top scan-shift-fails
-.PHONY: signoff pictures placement-gate-fails all lint function function-top function-part mutants coverage four-state four-state-fails early early-part early-top check ci
+.PHONY: signoff pictures placement-gate-fails all lint function function-top function-part mutants coverage four-state four-state-fails powerup-proof powerup-proof-fails early early-part early-top check ci
 
 # both levels to GDS, with the partition's hand-off views
 all: jmx_part-views jmx_top-final
@@ -39,6 +39,14 @@ four-state:
 
 four-state-fails:
 	tests/cases/four_state_fails.sh
+
+# bounded proof of the AXI outputs and the divider from every power-up state,
+# and the same proof seen to fail on a divider that stops on a busy slave
+powerup-proof:
+	scripts/powerup_proof.sh
+
+powerup-proof-fails:
+	tests/cases/powerup_proof_fails.sh
 
 # constraints and taps before routing
 early: early-part early-top
