@@ -314,6 +314,9 @@ The AXI4-Lite domain is held in reset while the divider is stopped and for the f
 An AXI reset that starts and ends inside a core reset therefore still resets the AXI4-Lite domain, which leaves reset two ``clk_axi`` cycles after the core reset ends.
 A core reset that begins before a ``clk_axi`` edge has sampled the end of an AXI reset extends that AXI reset in the same way.
 ``div_phase`` always announces the next ``clk_axi`` edge, so a master that follows it never loses alignment.
+At power-up with both resets low, the divider may run for up to three ``clk`` edges before it stops.
+The ready and valid outputs are low and the responses OKAY from the first ``clk_axi`` edge of that reset, and from its third ``clk`` edge at the latest.
+This requires ``axi_aresetn`` to be low at power-up, as AXI4 does.
 During a core reset alone the slave accepts no new access, and an access that it accepted before the core reset began completes with SLVERR and read data 0.
 A response already presented keeps its value.
 

@@ -487,7 +487,7 @@ The domains behave as follows.
      - restarts, ``div_phase`` high in the next cycle
 
 The divider sees the AXI reset only through ``axi_in_reset``, a ``clk_axi`` register that samples ``axi_aresetn``.
-It stops at the first ``clk`` edge at which ``rst_n`` is sampled low while ``axi_in_reset`` is set.
+It stops at the first ``clk`` edge at which ``rst_n`` is sampled low while ``axi_in_reset`` is set and the slave reads idle, which in operation it always does then (see Divider).
 An edge that ``div_phase`` has already announced still rises, and the AXI domain is held in reset at that edge, so the last ``clk_axi`` edge before a stop always finds the AXI domain in reset.
 While the divider is stopped ``axi_in_reset`` cannot change, so the divider restarts only when ``rst_n`` is sampled high.
 The AXI domain is held in reset while the divider is stopped and for the first two ``clk_axi`` cycles after the restart, because its clock did not run in between.
@@ -523,14 +523,31 @@ It is a toggle register whose output becomes ``clk_axi``, with a run register th
 The run and ``div_phase`` registers sample ``rst_n`` and ``axi_in_reset`` at each ``clk`` edge and are ordinary sinks of the core tree, and ``axi_in_reset`` is a ``clk_axi`` sink.
 The toggle register is part of the clock network and not a sink.
 It is clocked from the trunk near the ``clk`` pin, ahead of the balanced tree, so that ``clk_axi`` can reach its sinks at the mean core arrival (see Clock plan).
-The stop condition and two count registers beside the divider hold the AXI domain in reset while the divider is stopped and for the first two ``clk_axi`` edges after a restart.
+The hold condition (``rst_n`` low with ``axi_in_reset`` set) and two count registers beside the divider hold the AXI domain in reset while the divider is stopped and for the first two ``clk_axi`` edges after a restart.
 The count moves only at ``clk`` edges where ``clk_axi`` does not rise, so that a simulation, in which ``clk_axi`` rises after the core registers of the same edge have changed, sees the same count as the silicon.
+
+The divider stops on the hold condition only when the slave also reads idle, that is with every slave register that has a reset at its reset value.
+In operation this changes nothing, because ``axi_in_reset`` is set only by a ``clk_axi`` edge that also cleared the slave.
+At power-up every register starts at any value, and a divider that stopped on ``axi_in_reset`` alone could stand through the whole reset with a valid output high, because the slave sees no edge while ``clk_axi`` is stopped.
+With both resets low from power-up, every start is left as follows.
+A slave that starts idle reads idle whether the divider stops or not.
+If the slave is not idle, the divider cannot stop and ``clk_axi`` rises by the second ``clk`` edge.
+That edge samples ``axi_aresetn`` low, so it clears the slave and sets ``axi_in_reset``, and the divider stops at the next ``clk`` edge.
+While the divider stands neither ``axi_in_reset`` nor the slave can change, so a stopped divider always holds an idle slave.
+The divider is therefore stopped by the third ``clk`` edge of the reset, with its registers at the values of any other stop, and it restarts in the fixed phase given in section Resets.
+The ready and valid outputs are low and the responses OKAY from the first ``clk_axi`` edge of the reset, and from the third ``clk`` edge at the latest.
+A scan load leaves an arbitrary state as well, and the same argument holds for the reset that follows it.
+The power-up proof (run powerup-proof-1) checks these claims from every start of the divider, the reset copies and the slave.
+
+The idle condition adds paths from the slave registers to the run and ``div_phase`` registers, from ``clk_axi`` to ``clk``.
+Every AXI4-Lite output is still driven by its own ``clk_axi`` register, which now also feeds the idle condition.
+In the trial timing of run reset-trial-2 the worst of the new paths has 338.0 ps of slack, and the output paths moved by -7.9 to +5.0 ps against reset-trial-1.
 
 The toggle output passes a clock multiplexer, on whose output ``clk_axi`` is created as ``clk`` divided by 2.
 In ``shift`` mode ``test_mode`` selects ``clk`` at that multiplexer, and the AXI-domain registers shift at 100 MHz with the rest of the chains.
 Only ``clk_axi`` registers sample ``axi_aresetn``, so that port has the AXI4-Lite budget against ``clk_axi``.
 In a trial timing of the divider, the reset copies and the slave at the slow corner (run reset-trial-1) the worst path from ``axi_aresetn`` has 641 ps of slack, where the earlier divider, which sampled it on ``clk``, had -170 ps.
-The stop condition adds a path from ``rst_n`` to the AXI registers, which is the worst in that trial at 179 ps.
+The hold condition adds a path from ``rst_n`` to the AXI registers, which is the worst in that trial at 179 ps (198.1 ps in reset-trial-2).
 
 In a four-state simulation the divider and ``axi_in_reset`` start unknown, and only a ``clk_axi`` edge can set ``axi_in_reset``.
 The four-state run therefore holds ``test_mode`` high for the first four cycles of its reset, which clocks ``axi_in_reset`` from ``clk`` and lets the divider stop.
@@ -1001,6 +1018,9 @@ Assertions are live in all runs and check that no bank sees more than one operat
    * - four-state
      - a short run in Icarus, with ``test_mode`` high for the first four cycles of the reset
      - no control output unknown after reset
+   * - power-up proof
+     - a bounded proof in SymbiYosys of the divider, the reset copies and the slave, from every start, both resets low for 16 cycles and ``rst_n`` high after them
+     - idle AXI4-Lite outputs from the first ``clk_axi`` edge of the reset or its third ``clk`` edge, a stopped divider, the restart phase and two held ``clk_axi`` edges
    * - scan shift
      - patterns through all eight chains at 100 MHz
      - length and contents of each chain

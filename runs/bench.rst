@@ -244,3 +244,42 @@ bench-7
 
 ``scripts/bench.sh`` on commit 8b67898, with the checks of the top's RTL armed at the first reset through the simulation-only ``jmx_check_arm``: 12 of 12 runs pass, 84.5% on the workload run and 84.7% on the early-candidate run.
 The four-state script passed on the same commit (341 samples of 11 outputs known), and ``signoff run signoff/jmx_part.toml --only gatesim`` passed seeds 1 to 3 of both partition netlists and stopped on the all-ones start, which stands in the pending list.
+
+bench-8
+-------
+
+The divider of commit 6c59e50 stops in a core reset only once the AXI slave reads idle (specification, section Divider).
+The netlist simulation of sign-off had stopped on the all-ones start, with ``axi_bvalid`` high in cycle 22 and no write outstanding, because the divider stood from the first edge of the reset on an ``axi_in_reset`` that had started set, and the slave kept its power-up values.
+On commit 6c59e50:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - run
+     - result
+   * - ``scripts/bench.sh``
+     - 12 of 12 pass, ``step_rate_pct`` 84.5 on the workload run and 84.7 on the early-candidate run, as in bench-7
+   * - ``signoff run signoff/jmx_top.toml --only lock,design,bench``
+     - lock 2 of 2, design 14 of 14, bench 15 of 15, the same two figures
+   * - ``signoff run signoff/jmx_part.toml --only gatesim``
+     - both partition netlists pass seeds 1 to 3 and the all-ones start, and the check then fails only on the pending row of the all-ones start, which this commit removes
+   * - ``make lint``
+     - 12 of 12 pass
+   * - ``make four-state``
+     - ``FOUR STATE PASS 341 samples of 11 control outputs known``
+   * - ``make four-state-fails``
+     - both planted faults fail on the output they leave unknown
+
+On main (commit 90b0ff3) the same netlist simulation gave, on both netlists::
+
+    fails from ones: BENCH FAIL cycle 22: bvalid with no write outstanding
+
+With the fix, a trace of the all-ones start shows the AXI4-Lite outputs low from cycle 3, after the first ``clk_axi`` edge of the reset, the divider stopped from cycle 3, and ``div_phase`` high in cycle 22, the cycle after the release edge.
+
+mutants-7
+---------
+
+``signoff run signoff/jmx_top.toml --only mutants`` on commit 6c59e50, on two threads, caught 28 of 30 (93.3%) and 18 of 20 (90%) in control logic, in 829 s, with 5 mutants replaced by proof.
+The four survivors, 16, 28, 100 and 104, were already listed in mutants-5 with the same text.
+The draw took no mutant in the new idle condition or stop term, so this run does not measure the bench there.

@@ -46,3 +46,95 @@ Before, the reset port reaches the divider's run register on ``clk``::
 The new worst path runs from ``rst_n`` through the divider's stop condition into the slave's reset, launched at a ``clk`` edge between two ``clk_axi`` edges.
 
 Not run: hold, the fast corner, scan flops and clock gates, the clock tree (the toggle register is clocked ahead of the tree at the top) and the whole top.
+
+reset-trial-2
+-------------
+
+The divider now stops only when the slave reads idle, so the slave's registers feed the divider's run and ``div_phase`` registers (specification, section Divider).
+Run reset-trial-2 is ``scripts/reset_timing.sh`` on the RTL of commit 6c59e50, against reset-trial-1 repeated on the RTL of main (commit 90b0ff3) with the script of that commit.
+The repeat gave the figures of reset-trial-1 above.
+The new worst ``clk_axi`` to ``clk`` path runs from ``write_ready``, unbuffered with 89 loads in this trial, into the run register::
+
+    _593_/QN (DFFHQNx1_ASAP7_75t_R)      280.6
+    _531_/Y (AND3x1_ASAP7_75t_R)         384.1
+    _272_/Y (NAND5xp2_ASAP7_75t_R)       434.9
+    _274_/Y (OA21x2_ASAP7_75t_R)         479.8
+    _630_/D (DFFHQNx1_ASAP7_75t_R)       479.8   data arrival time
+                                         817.8   data required time
+                                         338.0   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - worst setup slack (ps)
+     - reset-trial-1
+     - reset-trial-2
+   * - from ``axi_aresetn``
+     - +641.2, on ``clk_axi``
+     - +654.3, on ``clk_axi``
+   * - from ``rst_n``
+     - +179.2, into the AXI registers
+     - +198.1, into the AXI registers
+   * - into ``clk`` registers
+     - +301.6
+     - +258.9
+   * - into ``clk_axi`` registers
+     - +179.2
+     - +198.1
+   * - ``clk_axi`` to ``clk``
+     - +657.8
+     - +338.0
+
+The AXI4-Lite outputs were timed in the same sessions with an added report of the worst path to each output port.
+Each is still driven by one ``clk_axi`` register through at most an inverter, and that register now also feeds the idle condition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - output slack (ps)
+     - reset-trial-1
+     - reset-trial-2
+   * - ``axi_awready``, ``axi_wready`` (``write_ready``)
+     - +347.8
+     - +352.8
+   * - ``axi_bvalid`` (``write_response``)
+     - +693.2
+     - +692.9
+   * - ``axi_bresp[1]``
+     - +707.6
+     - +700.2
+   * - ``axi_arready`` (``read_ready``)
+     - +625.0
+     - +622.2
+   * - ``axi_rvalid`` (``read_response``)
+     - +694.0
+     - +692.7
+   * - ``axi_rresp[1]``
+     - +701.3
+     - +693.4
+
+``axi_bresp[0]`` and ``axi_rresp[0]`` are constant and have no path.
+The extra load costs at most 7.9 ps here, on ideal clocks and without wires.
+In top-place-9 the worst ``clk_axi`` endpoint was ``axi_rresp`` at -3.7 ps after repair, so the placed top must show whether repair isolates the new load; the top has not been placed with this change.
+
+powerup-proof-1
+---------------
+
+``scripts/powerup_proof.sh`` on commit f83b18f proves in SymbiYosys (Yosys 0.69, yices, ``multiclock on``) that the divider, the reset copies and the slave, wired as in the top with every register starting free and ``test_mode`` low, reach the same stop from every start.
+Both resets are sampled low at the first 16 ``clk`` edges and ``rst_n`` high after them, with ``axi_aresetn`` and the AXI4-Lite inputs free after the release and every input changing only while ``clk`` is low.
+The bounded check runs 56 solver steps (28 ``clk`` cycles) and asserts:
+
+* the ready and valid outputs low, the responses OKAY and ``write_valid`` and ``read_take`` low from the first ``clk_axi`` edge, and from the third ``clk`` edge in any case, up to the fourth edge after the release,
+* ``clk_axi`` and ``div_phase`` low and the AXI domain held from the third edge to the end of the reset,
+* after the release, ``div_phase`` high in the first cycle and every second one after it, and the AXI domain held up to and including the second ``clk_axi`` edge and not after it.
+
+A cover run reaches cycle 25 under the same assumptions, so they are not empty::
+
+    powerup-proof: reached cover statement jmx_powerup_check.run_end at jmx_powerup_check.sv:175.5-175.36 step 49
+    POWERUP PROOF PASS
+
+``tests/cases/powerup_proof_fails.sh`` plants the stop of main, without the idle condition, and the proof fails on ``idle_in_reset`` at step 5, the third ``clk`` edge, as it must.
+By hand, three more copies failed as well: the response codes left out of the idle condition and ``read_take`` left out (``idle_in_reset``, step 5), a hold count of 2 (``restart_hold``, step 37) and ``div_phase`` set without the run condition (``stopped_in_reset``, step 5).
+The proof does not cover ``test_mode`` high, a power-up with ``axi_aresetn`` high, or resets longer than 16 cycles, for which the stopped state holds by the argument in the specification.

@@ -324,3 +324,43 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top placement
+   * - reset-trial-2
+     - divider, reset copies and AXI slave
+     - synthesis, no wires
+     - +198.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - not kept
+     - AXI reset timing
+   * - powerup-proof-1
+     - divider, reset copies and AXI slave
+     - bounded proof from every start
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - AXI reset timing
+   * - bench-8
+     - jmx_top, jmx_part netlists
+     - testbench, netlist simulation from every start
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Testbench and mutants
+   * - mutants-7
+     - jmx_top
+     - mutants, 28 of 30 and 18 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Testbench and mutants

@@ -12,7 +12,8 @@ The picture shows the routed partition (run part-route-1): the four SRAMs in two
 
 Both levels are built at full size from the RTL, and nothing is signed off.
 The partition has been taken twice through the whole flow to GDS and a full sign-off run.
-The second (part-route-2) meets setup and hold in both modes at every corner, equivalence, LVS, the deck's DRC, IR drop and port skew, and leaves open 84 scan-enable pins over the slew limit, two router spacing faults at SRAM pins and the netlist simulation from an all-ones start, where the AXI outputs keep their power-up values while the divider stands in the core reset.
+The second (part-route-2) meets setup and hold in both modes at every corner, equivalence, LVS, the deck's DRC, IR drop and port skew, and leaves open 84 scan-enable pins over the slew limit and two router spacing faults at SRAM pins.
+Its netlist simulation inside the top's RTL passes from three random starts and from all ones, since the divider waits for an idle AXI slave before it stops (bench-8).
 The top is placed on a 128 um spine with the hub left to global placement, and its global route ends without overflow (top-grt-2).
 With its scan chains stitched, its placed slack after repair is -24.8 ps at SS on ideal clocks (top-place-9), within the 43 ps allowed at placement, and the partition's placed slack was +33.2 ps (part-place-2).
 The top's clock tree is built as the clock plan lays it out but misses the insertion-delay and skew limits.
@@ -22,17 +23,18 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 
 | target | limit | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
-| bench step rate | at least 75% | 84.5% (workload), 84.7% (early candidates) | bench-7 (`scripts/bench.sh`) | 8b67898 | met |
-| testbench | 12 runs pass | 12 of 12 pass | bench-7 | 8b67898 | met |
-| mutants | 85% overall, 70% in control | 28 of 30 (93.3%), 17 of 20 (85%) | mutants-5 | a24abe4 | met; survivors in the bench record |
+| bench step rate | at least 75% | 84.5% (workload), 84.7% (early candidates) | bench-8 (`scripts/bench.sh`) | 6c59e50 | met |
+| testbench | 12 runs pass | 12 of 12 pass | bench-8 | 6c59e50 | met |
+| mutants | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%) | mutants-7 | 6c59e50 | met; survivors in the bench record |
 | coverage | 90% lines and branches | top 100% lines, 99.42% branches; partition 100%, 100% | coverage-1, part-route-1 | fe4f97f, 21add43 | met |
-| four-state simulation, no control output unknown after reset | 0 unknown | 0 of 11 unknown | four-state-2, repeated on 8b67898 | 4f2cc6d, 8b67898 | met |
-| lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint` | 8b67898 | met |
+| four-state simulation, no control output unknown after reset | 0 unknown | 0 of 11 unknown | four-state-2, repeated in bench-8 | 4f2cc6d, 6c59e50 | met |
+| lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint`, bench-8 | 6c59e50 | met |
 | partition setup slack, SS, routed | at least 0 | +80.0 ps (func) | part-route-2 | 705ecb6 | met |
 | partition hold slack, SS and FF, routed | at least 0 | +5.2 ps (func, FF), +28.0 ps (shift, SS) | part-route-2 | 705ecb6 | met |
 | partition slew | 200 ps | 84 scan-enable pins up to 282.3 ps | part-route-2 | 705ecb6 | open |
 | partition routing, DRC, LVS | clean | 2 router spacing faults at SRAM pins; deck DRC 0; LVS clean | part-route-2 | 705ecb6 | open |
-| partition equivalence, netlist simulation | pass | equivalence pass; both netlists pass seeds 1 to 3 and stop on the all-ones start (AXI bvalid while the divider stands) | part-route-2, `--only gatesim` | 705ecb6, 014b5a3 | open |
+| partition equivalence, netlist simulation | pass | equivalence pass; both netlists pass seeds 1 to 3 and the all-ones start | part-route-2, bench-8 (`--only gatesim`) | 705ecb6, 6c59e50 | met |
+| AXI outputs and divider from every power-up state | idle outputs, fixed restart | bounded proof passes, and fails on the earlier stop | powerup-proof-1 | f83b18f | met (`test_mode` low, both resets low at power-up) |
 | partition static IR drop | 1% | 0.30% | part-route-2 | 705ecb6 | met (macro power an estimate) |
 | partition utilization | 52% | 51.99% on the scan netlist (part-place-2); 56.4% of the bounding box routed | part-place-2, part-route-1 | a8fdbb8, 21add43 | met |
 | partition outline | 2:1 | 88.668 x 177.336 um | part-route-1 | 21add43 | met |
@@ -72,7 +74,7 @@ No logic was added to reach a size.
 ## Building and testing
 
 The test command is `make ci`.
-It lints and elaborates both levels at `NBUS` = 1, 2 and 3, runs the four-state simulation, the testbench, the lock and design checks, coverage and the mutants through the sign-off command, places the partition, runs `signoff run --early` on the placed partition and on the top's synthesized netlist, and runs the placement gate, the floorplan check and a scan shift through the placed partition's netlist, each also on a planted fault.
+It lints and elaborates both levels at `NBUS` = 1, 2 and 3, runs the four-state simulation, the power-up proof, the testbench, the lock and design checks, coverage and the mutants through the sign-off command, places the partition, runs `signoff run --early` on the placed partition and on the top's synthesized netlist, and runs the placement gate, the floorplan check and a scan shift through the placed partition's netlist, each also on a planted fault.
 `make` builds both levels to GDS from a clean checkout, the partition first, whose hand-off views the top reads.
 `make signoff` then runs the full sign-off of each level and the project's own target scripts; it takes hours and has not yet run to its end, since the top has not been routed.
 `scripts/bench.sh` runs the twelve bench runs directly in Verilator, which is quicker while editing.
@@ -84,6 +86,7 @@ The project needs these tools, all installed on the build machine:
 | `signoff` | the project's sign-off: testbench, coverage, mutants, equivalence, timing, layout and decks; only SIGNOFF PASS is signed off |
 | OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang` | synthesis, floorplan, placement, the project's hook scripts |
 | Verilator 5 | lint and the testbench |
+| SymbiYosys with Yices | the power-up proof |
 | the ASAP7 kit of OpenROAD-flow-scripts | cells, SRAM abstracts and Liberty |
 
 ## Repository
@@ -92,7 +95,7 @@ The project needs these tools, all installed on the build machine:
 | --- | --- |
 | `rtl/` | the RTL, one module per file, with `jmx_pkg` holding `NBUS` and every size |
 | `model/` | the reference model and the project's own models of both SRAMs |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench, the four-state testbench and the power-up proof's harness |
 | `constraints/` | one SDC for each level, read once for each mode |
 | `flow/` | ORFS configurations and the project's hook scripts |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
