@@ -71,6 +71,20 @@ At `NBUS` = 3 the partition synthesizes to 16,067 cells, and the top's own logic
 This departs from choosing the count nearest the estimate, and it stands in `signoff/pending` (`cell_count`).
 No logic was added to reach a size.
 
+## Outline at RTL freeze
+
+The RTL is frozen at commit 6fb6422, whose last RTL change lets the divider stop only once the AXI slave reads idle (the all-ones netlist simulation, bench-8), and later commits change no file under `rtl/`.
+Later RTL changes need a reason from a report, a review or a failing test.
+The partition's scan netlist at that RTL (the floorplan database of part-route-2, whose partition sources are the same) has 14,475 standard cells of 2,171.3 um² and four macros of 5,617.9 um².
+At 52% that asks for a core of 14,979 um², which twice as tall as wide on whole sites and rows is a die of 88.182 um by 176.4 um.
+The outline stays at 88.668 um by 177.336 um, sized from the first synthesis, and the final netlist fills 51.46% of its core of 15,135 um².
+The difference is under a point, and the macro columns, 168 um tall, hold the height near 176 um in either case.
+
+| level | die | from |
+| --- | --- | --- |
+| `jmx_part` | 88.668 um x 177.336 um | core 86.508 um x 174.96 um with a 1.08 um margin |
+| `jmx_top` | 309.906 um x 744.12 um | two columns of partitions with the 128 um spine between them, four pairs at a pitch of 187.392 um (10 um channels), 2.16 um margins, on the 0.192 um grid of the partition origins |
+
 ## Building and testing
 
 The test command is `make ci`.
