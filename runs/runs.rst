@@ -364,3 +364,53 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not run
      - Testbench and mutants
+   * - top-place-10
+     - jmx_top
+     - detailed placement, bounded setup repair
+     - -50.0
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - Top placement
+   * - top-clock-6
+     - jmx_top
+     - clock tree, one-corner report
+     - -397.8
+     - -242,956
+     - -411.0
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-route-10
+     - jmx_top
+     - global route, detailed route stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not kept
+     - not kept
+     - Top placement
+   * - top-place-11
+     - jmx_top
+     - detailed placement, bounded setup repair
+     - -36.4
+     - -4,640
+     - +0.21
+     - not run
+     - not run
+     - not kept
+     - Top placement
+   * - top-clock-8
+     - jmx_top
+     - clock tree, one-corner report
+     - -185.1
+     - -77,085
+     - -80.4
+     - not run
+     - not run
+     - not kept
+     - Top clock tree

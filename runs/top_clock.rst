@@ -219,3 +219,75 @@ The flow's clock tree step ran with the hooks on the top-place-7 placement (no h
 The latest top register is 668.7 ps at SS against the 595 ps limit, the top registers spread over 95 ps, and the ``clk_axi`` registers sit 88 ps ahead of the core mean at SS in this session.
 The step took 8 minutes 12 seconds.
 No one-corner report of this tree was made.
+
+top-clock-6
+-----------
+
+The flow's clock tree step ran on top-place-10 (commit 90b0ff3: the top placed against the routed partition's views, the tree estimated on M5).
+The hooks' own figures in the two-corner session looked balanced (``clock_axi: 15 delay buffers, 693.2 ps at SS against 692.5 ps``), and the bounded hold repair added 1,587 buffers.
+``make jmx_top-clock`` on the result, one corner a session, told another story::
+
+    4_cts slow top registers, clk                 13036 pins  mean  691.7  min  648.3  max  747.9 ps
+    4_cts slow top registers, clk_axi                74 pins  mean  863.2  min  857.5  max  865.4 ps
+    4_cts slow max worst slack -397.8 ps, total negative slack -242956.3 ps
+    4_cts fast min worst slack -411.0 ps, total negative slack -26368.1 ps
+
+The worst paths were of three kinds.
+Hold repair had put buffers on the toggle register's output, which is data to the timer up to the clock select, and so moved ``clk_axi`` 170 ps behind the core registers.
+The same buffers lengthened the toggle register's own next-state loop (-282.1 ps at its D pin), and its other loads, ``div_phase`` and the scan input of ``axi_rvalid``, still missed hold by 221 ps and 411 ps at FF, because the toggle register hangs on the trunk some 420 ps ahead of them there.
+Long enable nets of clock gates, buffered for ideal clocks, missed by up to 397.8 ps once the gates were clocked ahead of their registers, and no setup repair ran after the tree.
+The report also stopped once on the first try, because its search for the toggle register went only four cells deep and the hold buffers made the path longer; it now goes 16.
+
+The post-CTS hook now keeps the nets from the toggle register to the clock select out of repair (``set_dont_touch``), moves every other load of those nets behind a buffer of its own with a delay chain lengthened until that load's hold slack is 10 ps, and runs the bounded design and setup repair of the placement stage before the hold repair.
+A trial of those changes on the same placement (top-clock-7, before the delay chains were added) gave ``clk_axi`` at 785.7 ps and -206.0 ps of setup at SS.
+
+top-clock-8
+-----------
+
+The clock tree step with the changed hook ran on top-place-11 (the RTL of the freeze, commit ef3a96f's flow plus the hook)::
+
+    [INFO FLW-0717] 2 nets of the divided clock kept, 2 data loads moved behind buffers
+    [INFO FLW-0718] u_packet_input.beat_data[1]$_DFFE_PP_/SI: 52 delay buffers, hold slack 257.6 ps
+    [INFO FLW-0718] _64152_/A: 34 delay buffers, hold slack 135.0 ps
+    [INFO FLW-0715] 1585 hold buffers added
+
+The chains overshot, since they were sized in one round from 10 ps a buffer, but their paths keep over 400 ps of setup slack at SS.
+One corner a session::
+
+    4_cts slow partition clock pins                   8 pins  mean  402.6  min  399.4  max  406.0 ps
+    4_cts slow partition port registers (implied)     8 pins  mean  657.2  min  654.0  max  660.6 ps
+    4_cts slow top registers, clk                 13036 pins  mean  654.7  min  591.5  max  727.1 ps
+    4_cts slow top registers, clk_axi                74 pins  mean  694.3  min  690.0  max  696.7 ps
+    4_cts slow skew over both levels, clk: 147.9 ps (latest 727.1 ps), clk_axi: 6.7 ps (latest 696.7 ps)
+    4_cts slow max worst slack -185.1 ps, total negative slack -77085.1 ps
+    4_cts slow min worst slack -92.7 ps, total negative slack -18593.9 ps
+    4_cts fast top registers, clk                 13036 pins  mean  422.1  min  382.5  max  489.9 ps
+    4_cts fast top registers, clk_axi                74 pins  mean  384.8  min  382.2  max  386.7 ps
+    4_cts fast skew over both levels, clk: 114.3 ps (latest 489.9 ps), clk_axi: 4.4 ps (latest 386.7 ps)
+    4_cts fast min worst slack -80.4 ps, total negative slack -24869.5 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the tree
+     - top-clock-6
+     - top-clock-8
+   * - setup WNS, SS
+     - -397.8 ps
+     - -185.1 ps
+   * - setup TNS, SS
+     - -242,956 ps
+     - -77,085 ps
+   * - hold WNS, FF
+     - -411.0 ps
+     - -80.4 ps
+   * - ``clk_axi`` mean, SS
+     - 863.2 ps (core 691.7)
+     - 694.3 ps (core 654.7)
+   * - latest core register, SS
+     - 747.9 ps
+     - 727.1 ps
+
+The worst setup paths left are the lockup latches into the partitions' ``scan_in`` in ``func`` mode (-185.1 ps), which the partition's Liberty view times as a plain input, clock gate enables (-143.7 ps), counters and the bus hub's south registers (-130 ps).
+The hold misses at FF are scan inputs of hub registers (up to -80.4 ps), which the bounded repair did not reach because the two-corner session spends its buffers on misses that one corner does not show.
+The latest register (727.1 ps) and the skew (147.9 ps) still miss the 595 ps and 100 ps limits.

@@ -434,3 +434,39 @@ The repair gave::
 The worst endpoints are the taps of pair 0, from the bus hub's registers 190 to 370 um away (-24.8 ps), and the worst ``clk_axi`` endpoint is ``axi_rresp`` at -3.7 ps.
 This is within the 43 ps allowed at placement, on ideal clocks, with scan flops, clock gates, the 5% derate and 26 ps of setup uncertainty.
 Hold on ideal clocks (-0.6 ps) waits for the clock tree and its repair, which did not run on this placement.
+
+top-place-10 and top-place-11
+-----------------------------
+
+Both placed the whole top against the routed partition's hand-off views (part-route-2), where top-place-9 had read the placed partition's abstract, whose obstructions on M2 to M6 differ from the routed partition's and whose Liberty views carry no clock tree path.
+top-place-10 ran the RTL of commit 8b67898 (flow of commit 90b0ff3), top-place-11 the RTL of the freeze (commit 6fb6422, the divider waiting for an idle AXI slave).
+Global placement took 29 and 30 minutes on five threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after placement repair, SS, ideal clocks
+     - top-place-9
+     - top-place-10
+     - top-place-11
+   * - WNS before repair
+     - -207.8 ps
+     - -221.8 ps
+     - -156.8 ps
+   * - WNS after repair
+     - -24.8 ps
+     - -50.0 ps
+     - -36.4 ps
+   * - TNS after repair
+     - -1,610 ps
+     - not kept
+     - -4,640 ps
+
+With ideal clocks at the top and the partition's 255 ps of inner clock tree in its view, the partitions' outputs come late and their inputs early, so these figures are not comparable with top-place-9's; the tree puts the top registers at the port-register arrival (top-clock-8).
+The worst endpoints after repair in top-place-11 are again the taps of pair 0 and the AXI slave's ready registers.
+
+top-route-10
+------------
+
+The global route of top-place-10 after its tree (top-clock-6) ended without overflow in 10 minutes 37 seconds (maximum usage 46.7% on M3).
+Its detailed route reached half of the first pass in 20 minutes with 19,552 violations and 35.4 GB of memory on six threads, and was stopped in favour of the route of top-place-11 on the freeze RTL, since the machine has 47 GB.

@@ -49,7 +49,7 @@ proc clock_select {} {
 }
 
 # the divider's toggle register, found by tracing the clock select's inputs
-# back through logic
+# back through logic, and through the hold buffers that repair may put there
 proc toggle_register {} {
   set nets {}
   foreach iterm [[clock_select] getITerms] {
@@ -57,7 +57,7 @@ proc toggle_register {} {
       lappend nets [$iterm getNet]
     }
   }
-  for {set depth 0} {$depth < 4} {incr depth} {
+  for {set depth 0} {$depth < 16} {incr depth} {
     set next {}
     foreach net $nets {
       set driver [$net getFirstOutput]
@@ -77,6 +77,51 @@ proc toggle_register {} {
     set nets $next
   }
   error "no toggle register behind [[clock_select] getName]"
+}
+
+# nets from the toggle register's output to the clock select's data input,
+# through logic
+proc divided_clock_nets {} {
+  set toggle [toggle_register]
+  set found {}
+  set pending {}
+  foreach iterm [[clock_select] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [list [$iterm getNet] {}]
+    }
+  }
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net trail
+    set pending [lrange $pending 1 end]
+    if {[llength $trail] > 16} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {$inst eq $toggle} {
+      foreach kept [concat $trail [list $net]] {
+        if {$kept ni $found} {
+          lappend found $kept
+        }
+      }
+      continue
+    }
+    if {[is_register $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend pending [list [$input getNet] [concat $trail [list $net]]]
+      }
+    }
+  }
+  if {![llength $found]} {
+    error "no path from [$toggle getName] to [[clock_select] getName]"
+  }
+  return $found
 }
 
 # The select's input from clk, which is the one on the clk net before the tree

@@ -264,10 +264,103 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
-# Setup repair waits for the hub's paths, which only the RTL can shorten and
-# which held it for half an hour. Hold repair is bounded in buffers. It must
-# mend the toggle register's paths into the run and div_phase registers,
-# which launch from the trunk some 650 ps ahead of the tree at SS.
+# divided clock path kept out of repair
+# The toggle register's output is data to the timer until the clock select,
+# and hold repair lengthened it by 170 ps in top-clock-6, which put clk_axi
+# that much behind the core registers. Its data loads (div_phase, its own
+# next state, the scan chain) move behind buffers of their own, and the nets
+# up to the select are kept as they are. Their loads launch from the trunk,
+# some 650 ps ahead of the tree at SS, and get their hold delay there.
+set path_nets [divided_clock_nets]
+set path_insts [lmap net $path_nets {[$net getFirstOutput] getInst}]
+lappend path_insts [clock_select]
+set split_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set split 0
+foreach net $path_nets {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] in $path_insts} {
+      continue
+    }
+    set load [$iterm getInst]
+    set buffer [odb::dbInst_create $block $split_master clock_divider_split_$split]
+    $buffer setLocation {*}[$load getLocation]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block clock_divider_split_$split]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $iterm connect $branch
+    incr split
+  }
+}
+set_dont_touch [lmap net $path_nets {get_nets [$net getName]}]
+utl::info FLW 717 "[llength $path_nets] nets of the divided clock kept, $split data loads moved behind buffers"
+
+# Each moved load gets a delay chain behind its buffer, lengthened until its
+# hold slack is 10 ps. The bounded hold repair below did not reach these
+# 250 to 370 ps misses before its buffer limit.
+set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+for {set index 0} {$index < $split} {incr index} {
+  set branch [$block findNet clock_divider_split_$index]
+  foreach iterm [$branch getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load $iterm
+    }
+  }
+  set load_pin [sta_pin $load]
+  lassign [lmap value [[$load getInst] getLocation] {ord::dbu_to_microns $value}] load_x load_y
+  set count 0
+  set step 10.0
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set slack [get_property $load_pin slack_min]
+    if {![string is double -strict $slack]} {
+      utl::error FLW 719 "no hold slack at [get_full_name $load_pin]"
+    }
+    set change [expr {int(ceil((10.0 - $slack) / $step))}]
+    if {$change <= 0 || $count + $change > 120} {
+      break
+    }
+    $load disconnect
+    set source $branch
+    if {$count} {
+      set source [$block findNet clock_divider_hold_${index}_[expr {$count - 1}]]
+    }
+    set points {}
+    for {set stage 0} {$stage < $change} {incr stage} {
+      lappend points [list [expr {$load_x + 0.5 * (($count + $stage) % 20)}] [expr {$load_y + 0.27 * (($count + $stage) / 20)}]]
+    }
+    set nets [buffer_line clock_divider_hold_${index}_new $hold_master $source $points]
+    foreach net $nets {
+      set driver [[$net getFirstOutput] getInst]
+      $driver rename clock_divider_hold_${index}_$count
+      $net rename clock_divider_hold_${index}_$count
+      $net setSigType SIGNAL
+      incr count
+    }
+    $load connect [lindex $nets end]
+  }
+  utl::info FLW 718 "[get_full_name $load_pin]: $count delay buffers, hold slack [format %.1f [get_property $load_pin slack_min]] ps"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# bounded setup and design repair
+# The tree moves clock gates ahead of their registers, and long enable nets
+# buffered for ideal clocks then missed by up to 398 ps (top-clock-6). The
+# bound is that of the placement repair, because the hub's paths, which only
+# the RTL can shorten, held an unbounded repair for half an hour.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
+repair_timing_helper -setup -max_iterations $::env(TOP_PLACE_REPAIR_ITERATIONS)
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+
+# Hold repair is bounded in buffers.
 if {$::env(TOP_CTS_HOLD_REPAIR)} {
   set before [llength [$block getInsts]]
   # The bound ends the repair with RSZ-0060, and the buffers placed so far
