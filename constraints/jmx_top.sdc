@@ -33,6 +33,21 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
+# With scan_en low a partition's scan inputs reach only the SI pins of its
+# scan flops, which the partition check's scan_inputs rule holds, so no
+# register takes them. The partition's Liberty view cannot carry that case,
+# and the paths into those pins of the hardened partitions are cut.
+if {$mode eq "func"} {
+  set partition_scan_inputs {}
+  foreach pin [get_pins -quiet u_part_*/scan_in*] {
+    if {![get_property $pin is_hierarchical]} {
+      lappend partition_scan_inputs $pin
+    }
+  }
+  if {[llength $partition_scan_inputs]} {
+    set_false_path -to $partition_scan_inputs
+  }
+}
 # Shift holds scan_en high, and test_mode clocks the AXI registers from clk.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports {scan_en test_mode}]

@@ -885,6 +885,12 @@ Each is a DLLx1, open while ``clk`` is low, so that a value launched at a rising
 This gives each crossing between the levels half a cycle of hold margin against the skew between their trees.
 A latch open while ``clk`` is high (DHLx1) would pass the value in the high phase that follows the launching edge and give no margin.
 
+In ``func`` the top's constraints cut the paths into the partitions' ``scan_in`` pins, which is the design's one timing exception.
+Inside the partition every load that ``scan_in`` reaches through buffers and inverters is the SI pin of a scan flop, and ``scan_en``, held low in ``func``, deselects it, so no register takes those paths.
+The partition's Liberty view cannot carry that case and would time the lockup latches' half-cycle launch into the pins (-185.1 ps at SS in top-clock-8).
+The partition's floorplan check holds the structure (rule ``scan_inputs``) and is seen to fail on a copy with ``scan_in[0]`` on a D pin.
+Flat timing reads the partition's netlist, where the case reaches the SI pins, and needs no exception.
+
 The resets are synchronous and the design has no synchronizer.
 A register that samples ``rst_n`` or ``axi_aresetn`` through logic is the nearest thing to a first stage, and such a register never ends a chain.
 

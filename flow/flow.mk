@@ -73,10 +73,12 @@ jmx_part-check: jmx_part-place
 	$(JMX_ROOT)/scripts/check_floorplan.sh $(PART_RESULTS)/3_place.odb
 
 # the same rules on a copy with one SRAM turned and one pin moved, and on one
-# with a chain cut, which must both fail
+# with a chain cut, and on one with a scan input on a data pin, which must all
+# fail
 jmx_part-check-fails: jmx_part-place
 	$(JMX_ROOT)/tests/cases/turned_sram.sh $(PART_RESULTS)/3_place.odb
 	$(JMX_ROOT)/tests/cases/broken_chain.sh $(PART_RESULTS)/3_place.odb
+	$(JMX_ROOT)/tests/cases/scan_input_load.sh $(PART_RESULTS)/3_place.odb
 
 # picture of the placed partition, in its reports folder
 jmx_part-images: jmx_part-place

@@ -390,6 +390,49 @@ check scan_chains {
     "$chains chains of [join $lengths /] over $flops scan flops, [llength $faults] faults [lrange $faults 0 3]"
 }
 
+# scan inputs
+# Every load that scan_in[i] reaches through buffers and inverters is the SI
+# pin of a scan flop, so with scan_en held low no register takes it. The
+# top's functional constraints cut the paths into these ports on that ground.
+check scan_inputs {
+  set faults {}
+  set reached 0
+  foreach bterm [$block getBTerms] {
+    if {![string match "scan_in*" [$bterm getName]] || [$bterm getNet] == "NULL"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    set seen {}
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} {
+          incr reached
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+          set output [$inst findITerm Y]
+          if {[$output getNet] != "NULL"} {
+            lappend nets [$output getNet]
+          }
+        } else {
+          lappend faults "[$bterm getName] reaches [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  report scan_inputs [expr {$reached > 0 && ![llength $faults]}] \
+    "$reached scan flop inputs reached, [llength $faults] other loads [lrange $faults 0 3]"
+}
+
 # routing layers
 check routing_layers {
   set top [setting MAX_ROUTING_LAYER]
