@@ -182,7 +182,19 @@ set register_root [clock_buffer clock_register_root $root_master $trunk_end $hub
 set register_pins {}
 foreach group {hub north south lockup} {
   set root [$block findInst clock_${group}_root]
-  set pins [lmap iterm [sinks_below [[$root findITerm Y] getNet]] {sta_pin $iterm}]
+  # The tree builder splits a root with many loads into clones whose inputs
+  # it leaves as free as the root's. In top-clock-8 two clones held 16 of the
+  # 36 lockup latches, which then had no clock.
+  set roots [list $root]
+  foreach inst [$block getInsts] {
+    if {[string match "clone_*_clock_${group}_root" [$inst getName]]} {
+      lappend roots $inst
+    }
+  }
+  set pins {}
+  foreach driver $roots {
+    set pins [concat $pins [lmap iterm [sinks_below [[$driver findITerm Y] getNet]] {sta_pin $iterm}]]
+  }
   set register_pins [concat $register_pins $pins]
   lassign [lmap value [$root getLocation] {ord::dbu_to_microns $value}] root_x root_y
   switch $group {
@@ -201,7 +213,9 @@ foreach group {hub north south lockup} {
       set source $register_root
     }
   }
-  tune_chain clock_$group $source [list [$root findITerm A]] $pins clk $target [expr {$root_x - 20.0}] $root_y
+  tune_chain clock_$group $source [lmap driver $roots {$driver findITerm A}] $pins clk $target [expr {$root_x - 20.0}] $root_y
+  utl::info FLW 720 "clock_$group: [llength $roots] root buffers, [llength $pins] sinks"
+
 }
 
 # context stores

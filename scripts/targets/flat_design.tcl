@@ -38,11 +38,14 @@ if {$mode ni {func shift}} {
 }
 
 # kit and macro views
+# The releases are those the flow reads. The kit also holds a later FF
+# release of the RVT SIMPLE cells, which the flow does not use.
 set lib_dir [setting FLOW_HOME]/platforms/asap7/lib/NLDM
 set tag [dict get {slow SS fast FF} $corner]
+set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_[dict get $releases $group].lib*]
     if {[llength $found] != 1} {
       fail "[llength $found] Liberty files for $group $vt $tag in $lib_dir"
     }
