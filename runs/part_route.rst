@@ -98,3 +98,14 @@ With it, the all-ones seed then stopped on the testbench's own check (``bvalid w
 Commit c9cb10a held the slave's ready and valid outputs low from registers of the divider while it stands and until the second ``clk_axi`` edge after the restart, and ``signoff run signoff/jmx_part.toml --only gatesim`` then passed both netlists at every seed (2 of 2 items).
 Those registers are clocked by ``clk``, and their paths to the AXI outputs, which carry the AXI budget against ``clk_axi``, missed by 264 ps in top-place-8, so commit 7e3fac9 reverted the change.
 The all-ones start therefore stops again on ``bvalid``, and it stands in the pending list with the slew misses and the two router faults of this database.
+
+part-signoff-3
+--------------
+
+``signoff run signoff/jmx_part.toml --record`` ran in full again on the database of part-route-2, with the top's RTL of the freeze around the partition's netlists (commit f7f3a18), in 21 minutes on four threads::
+
+    SIGNOFF OPEN jmx_part (not signed off): 25 passed; open: routing, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The netlist simulation now passes on both netlists from three random starts and from all ones (``PASS gatesim 2 of 2 items passed``), since the divider waits for an idle AXI slave before it stops, and its pending row is gone.
+Setup (+80.0 ps) and hold (+5.2 ps) are as in part-route-2.
+The two open items are the pending rows: 84 scan-enable pins over the slew limit at SS (worst 282.3 ps) and the two M4 spacing faults at the upper SRAMs.

@@ -414,3 +414,33 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - targets-2
+     - both levels
+     - flat timing on the global-route estimate of the top, shares after the tree
+     - -333.8
+     - -139,563
+     - -118.1 (FF)
+     - 0
+     - not run
+     - 10,850 (top)
+     - Own target scripts
+   * - top-route-11
+     - jmx_top
+     - global route; detailed route stopped in its first pass
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 29,099 at 90% of the first pass
+     - not kept
+     - Top placement
+   * - part-signoff-3
+     - jmx_part
+     - full sign-off of part-route-2 with the freeze RTL around it
+     - +80.0
+     - 0
+     - +5.2
+     - 0
+     - 2 (router)
+     - 2,903
+     - Partition routing and sign-off

@@ -19,3 +19,95 @@ targets-1
 Both scripts passed on these databases, but the figures are interim: the top has neither its clock tree nor its hold repair, which added 1,806 hold buffers in top-clock-5, so the hold-buffer share of the final design will be higher.
 Inside the partition, hold buffers take 12.3% of the cell area.
 The flat timing, clock, latency and layout scripts need the routed top and did not run.
+
+targets-2
+---------
+
+The shares ran on the top after its tree and bounded hold repair (top-clock-8, ``4_cts``) with the routed partition of part-route-2 counted eight times::
+
+    FIGURE hold_buffers_top 1585
+    FIGURE hold_buffer_area_top_um2 115.65
+    FIGURE cell_area_top_um2 10850.42
+    FIGURE hold_buffer_share_pct 8.73
+    FIGURE cells_both_levels 251299
+    FIGURE slvt_share_pct 1.07
+
+The 86 buffers of the divided clock's delay chains are not named as hold buffers and are not in the count (about 6 um², 0.03 points).
+Both are under their limits, but the top's hold repair is not complete (the one-corner FF hold was still -80.4 ps), so the share will rise.
+
+The flat scripts then ran for the first time, on both final netlists of a level that has them: the partition's routed netlist and SPEF (part-route-2) read into each of the eight instances, and the top's netlist after global routing (top-clock-8's tree, ``5_1_grt``) with parasitics estimated from its global route (``estimate_parasitics -global_routing -spef_file``), because the top's detailed route did not end.
+The top's figures are therefore estimates.
+The fast runs first stopped because the kit holds two FF releases of the RVT SIMPLE cells, and the script now reads the releases that the flow reads.
+
+The first complete runs put the partitions' clock pins at 167.8 ps at SS, against 402.6 ps in the hooks' estimate, and were wrong.
+The hooks name each net they build after its driving buffer, and in the estimated SPEF the inner nodes of such a net (``clock_trunk_1:2``) read to the timer as pins of the buffer, which it dropped with 3,603 warnings (STA-1652), leaving 171 clock nets of the trunk, the branches and the delay chains without wire.
+The runs below read copies of the netlist and SPEF in which those 171 buffers carry a suffix, renamed by hand for this measurement and not by make.
+The SPEF of the routed top will come from extraction, whose name map has no such clash, but the hooks should still give their nets names of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold TNS
+     - unclocked registers
+   * - ``func`` SS
+     - -333.8 ps
+     - -139,563 ps
+     - -147.8 ps
+     - -45,482 ps
+     - 16
+   * - ``func`` FF
+     - +3.5 ps
+     - 0
+     - -118.1 ps
+     - -39,898 ps
+     - 16
+   * - ``shift`` SS
+     - +3,213.6 ps
+     - 0
+     - -365.1 ps
+     - -40,383 ps
+     - 16
+   * - ``shift`` FF
+     - +3,883.1 ps
+     - 0
+     - -280.9 ps
+     - -59,486 ps
+     - 16
+
+Across the boundary of each instance, ``func`` setup at SS ranges from -34.7 ps (``u_part_r2``) to -298.8 ps (``u_part_l0`` and ``u_part_r0``), and hold at FF from +14.6 ps (``u_part_l3``) to -67.5 ps (``u_part_l0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock figure
+     - SS
+     - FF
+   * - ``clk`` insertion, latest sink
+     - 839.1 ps
+     - 578.5 ps
+   * - ``clk`` insertion, earliest sink (an SRAM of ``u_part_l0``)
+     - 633.0 ps
+     - 430.0 ps
+   * - ``clk`` skew over both levels
+     - 206.1 ps
+     - 148.5 ps
+   * - ``clk_axi`` insertion, latest, and skew
+     - 776.9 ps, 11.4 ps
+     - 436.2 ps, 4.9 ps
+   * - latency at the partitions' port registers, over the eight
+     - 629.3 to 639.1 ps
+     - 429.6 to 437.3 ps
+   * - difference from the published 600 ps
+     - +29.3 to +39.1 ps
+     - -162.7 to -170.4 ps
+
+Every run fails, as it must on these figures.
+The 16 unclocked registers are lockup latches of ``g_scan[5]`` to ``g_scan[7]``, whose clock comes from two clones of the lockup group's root buffer that the tree builder made and whose inputs the post-CTS hook never connected, since it hung only the root itself; the hook now hangs every clone with its root, which takes effect at the next tree.
+The latency file gives 600 ps for FF as well as SS, and the FF figure was never derived, so the FF difference says nothing about the tree.
+At SS the eight placements agree within 10 ps of each other but sit 29 to 39 ps over the published figure, against the 20 ps allowed.
+The latest sinks (839.1 ps) are top registers behind the hooks' delay chains, which were tuned on the placement estimate, and the setup misses at the boundary of the end pairs follow from them.
+The layout script was not run, because it needs the routed top.

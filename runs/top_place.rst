@@ -470,3 +470,15 @@ top-route-10
 
 The global route of top-place-10 after its tree (top-clock-6) ended without overflow in 10 minutes 37 seconds (maximum usage 46.7% on M3).
 Its detailed route reached half of the first pass in 20 minutes with 19,552 violations and 35.4 GB of memory on six threads, and was stopped in favour of the route of top-place-11 on the freeze RTL, since the machine has 47 GB.
+
+top-route-11
+------------
+
+The global route of top-place-11 after its tree (top-clock-8) ended without overflow in 10 minutes 41 seconds (maximum usage 48.1% on M3, 31.8% in all).
+Its detailed route did not end.
+On eight threads the first pass reached 80% in 28 minutes with 26,061 violations, and the kernel then stopped the router for want of memory at 44.8 GB, with a 3.6 GB run beside it.
+Started again from the global route on six threads with nothing else running, the first pass reached 90% after 64 minutes with 29,099 violations and 43.7 GB, and it was stopped there, because the passes after it could not end within the time left for sign-off.
+The router holds 10.2 million V1 shapes and 1.6 million M1 shapes, most of them the M1 and M2 rails of the spine's rows and their vias, against 0.97 million V1 shapes in the partition, whose route peaked at 16.8 GB.
+
+So the top has no detailed route, no GDS and no sign-off run.
+The route needs the whole machine for two hours or more at this size, and the next attempt is to run it alone on six threads from the saved global route (``5_1_grt``), after the clock changes that top-clock-8 and targets-2 call for, so that it routes the final tree.

@@ -11,13 +11,12 @@ The picture shows the routed partition (run part-route-1): the four SRAMs in two
 ## State
 
 Both levels are built at full size from the RTL, and nothing is signed off.
-The partition has been taken twice through the whole flow to GDS and a full sign-off run.
-The second (part-route-2) meets setup and hold in both modes at every corner, equivalence, LVS, the deck's DRC, IR drop and port skew, and leaves open 84 scan-enable pins over the slew limit and two router spacing faults at SRAM pins.
-Its netlist simulation inside the top's RTL passes from three random starts and from all ones, since the divider waits for an idle AXI slave before it stops (bench-8).
-The top is placed on a 128 um spine with the hub left to global placement, and its global route ends without overflow (top-grt-2).
-With its scan chains stitched, its placed slack after repair is -24.8 ps at SS on ideal clocks (top-place-9), within the 43 ps allowed at placement, and the partition's placed slack was +33.2 ps (part-place-2).
-The top's clock tree is built as the clock plan lays it out but misses the insertion-delay and skew limits.
-The top's detailed routing and GDS, flat timing over both levels and the own target scripts on final databases are not done.
+The RTL is frozen (see below).
+The partition has been taken twice through the whole flow to GDS, and its latest full sign-off run (part-signoff-3, on part-route-2) passes setup and hold in both modes at every corner, equivalence, LVS, the deck's DRC, IR drop, port skew and the netlist simulation from every start, and leaves open 84 scan-enable pins over the slew limit and two router spacing faults at SRAM pins.
+The top is placed against the routed partition's views (top-place-11), its clock tree is built as the clock plan lays it out (top-clock-8), and its global route after the tree ends without overflow (top-route-11).
+Its detailed route did not end: the router needs about 44 GB and over an hour for its first pass on this machine, so the top has no GDS and no sign-off run yet.
+Flat timing over both levels has run on the top's global-route estimate (targets-2) and misses setup by 333.8 ps and hold by 147.8 ps at SS, with 16 lockup latches left without a clock by the clock hook, which is now corrected.
+Insertion delay, skew and the published-latency agreement miss their limits in that run as well.
 
 Figures name the run under `runs/` that made them and the commit whose sources it used.
 
@@ -31,27 +30,29 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint`, bench-8 | 6c59e50 | met |
 | partition setup slack, SS, routed | at least 0 | +80.0 ps (func) | part-route-2 | 705ecb6 | met |
 | partition hold slack, SS and FF, routed | at least 0 | +5.2 ps (func, FF), +28.0 ps (shift, SS) | part-route-2 | 705ecb6 | met |
-| partition slew | 200 ps | 84 scan-enable pins up to 282.3 ps | part-route-2 | 705ecb6 | open |
-| partition routing, DRC, LVS | clean | 2 router spacing faults at SRAM pins; deck DRC 0; LVS clean | part-route-2 | 705ecb6 | open |
-| partition equivalence, netlist simulation | pass | equivalence pass; both netlists pass seeds 1 to 3 and the all-ones start | part-route-2, bench-8 (`--only gatesim`) | 705ecb6, 6c59e50 | met |
+| partition slew | 200 ps | 84 scan-enable pins up to 282.3 ps | part-signoff-3 | f7f3a18 | open |
+| partition routing, DRC, LVS | clean | 2 router spacing faults at SRAM pins; deck DRC 0; LVS clean | part-signoff-3 | f7f3a18 | open |
+| partition equivalence, netlist simulation | pass | equivalence pass; both netlists pass seeds 1 to 3 and the all-ones start | part-signoff-3 | f7f3a18 | met |
 | AXI outputs and divider from every power-up state | idle outputs, fixed restart | bounded proof passes, and fails on the earlier stop | powerup-proof-1 | f83b18f | met (`test_mode` low, both resets low at power-up) |
 | partition static IR drop | 1% | 0.30% | part-route-2 | 705ecb6 | met (macro power an estimate) |
 | partition utilization | 52% | 51.99% on the scan netlist (part-place-2); 56.4% of the bounding box routed | part-place-2, part-route-1 | a8fdbb8, 21add43 | met |
 | partition outline | 2:1 | 88.668 x 177.336 um | part-route-1 | 21add43 | met |
 | partition port-register skew | 42.65 ps | 20.7 ps at SS | part-route-2 | 705ecb6 | met |
-| partition floorplan and scan rules | pass | 10 of 10 checks pass, 4 chains of 747 to 748 | `make jmx_part-check` | 21add43 | met |
-| scan shift through every chain | all chains flush | partition 4 of 4, top 8 of 8 (5,998 to 6,006 and 3,255 to 3,256 flops), on placed netlists | top-scan-1 | 45ad318 | met on placed netlists; routed netlists not yet |
-| top placed setup slack, SS | at least -43 ps | -24.8 ps after placement repair, TNS -1,610 ps (taps of pair 0), on ideal clocks | top-place-9 | 7e3fac9 | met |
+| partition floorplan and scan rules | pass | 11 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins (placed and routed) | `make jmx_part-check`, CI | bf605f0 | met |
+| scan shift through every chain | all chains flush | partition 4 of 4 on its routed netlist; top 8 of 8 (5,998 to 6,006 and 3,255 to 3,256 flops) on placed netlists | `make scan-shift-part` on part-route-2, top-scan-1 | 3e197b3, 45ad318 | open until the top is routed |
+| top placed setup slack, SS | at least -43 ps | -36.4 ps after placement repair, TNS -4,640 ps, on ideal clocks against the routed partition's views | top-place-11 | ef3a96f | met |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
-| top global route overflow (R9) | 0 | 0 on the 128 um spine, usage at most 45% (M3) before the clock tree, 46% after it with the clock from M4 | top-grt-2, top-grt-4 | 2450210, this commit's flow | met |
-| insertion delay, `clk` | 595 ps | 668.7 ps latest top register at SS, hook figure on the placement estimate | top-clock-5 | 46f1417 | open |
-| insertion delay, `clk_axi` | 714 ps | 744.4 ps at SS | top-clock-3 | 0798b19 | open |
-| skew over both levels | 100 ps | 144.0 ps at SS | top-clock-2 | 0798b19 | open |
+| top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree, usage at most 48.1% (M3) | top-route-11 | a083352 | met |
+| insertion delay, `clk` | 595 ps | 839.1 ps at SS, flat, top on its global-route estimate (727.1 ps in the hooks' placement estimate) | targets-2, top-clock-8 | 3e197b3, a083352 | open |
+| insertion delay, `clk_axi` | 714 ps | 776.9 ps at SS, flat, estimate | targets-2 | 3e197b3 | open |
+| skew over both levels | 100 ps | 206.1 ps at SS, 148.5 ps at FF, flat, estimate; `clk_axi` 11.4 ps | targets-2 | 3e197b3 | open |
 | cells | about 178,000 | 167,811 at synthesis (5.7% under) | part-route-1, top-place-5 | 21add43, 0987148 | open, see below |
-| SLVT share of cells | at most 32% | 0.46%, placed top and routed partition | targets-1 | c9cb10a, 705ecb6 | interim |
-| hold-buffer share of cell area | under 10% | 8.54%, the top before its hold repair; 12.3% inside the partition | targets-1 | c9cb10a, 705ecb6 | interim |
-| published latency agreement, flat timing | 20 ps, met | not run, the top is not routed | | | open |
-| routing, DRC, LVS, GDS of the top | clean | not run | | | open |
+| SLVT share of cells | at most 32% | 1.07%, top after its tree and routed partition | targets-2 | a083352, 705ecb6 | met, interim |
+| hold-buffer share of cell area | under 10% | 8.73% over both levels with the top's bounded hold repair; 12.3% inside the partition | targets-2 | a083352, 705ecb6 | met, interim (top hold not closed) |
+| flat setup and hold, both levels, both modes | at least 0 | func SS setup -333.8 ps, hold -147.8 ps; func FF hold -118.1 ps; shift hold -365.1 ps (SS); 16 unclocked lockup latches | targets-2 | 3e197b3 | open, estimate |
+| published latency agreement, flat timing | 20 ps | 629.3 to 639.1 ps at SS in the eight placements, 29 to 39 ps over the published 600 ps; FF figure not published | targets-2 | 3e197b3 | open, estimate |
+| routing, DRC, LVS, GDS of the top | clean | detailed route stopped in its first pass (29,099 violations at 90%, 43.7 GB) | top-route-11 | a083352 | open |
+| top sign-off run | SIGNOFF PASS | not run, no routed top | | | open |
 
 ## Cell counts at the first synthesis
 
@@ -90,7 +91,7 @@ The difference is under a point, and the macro columns, 168 um tall, hold the he
 The test command is `make ci`.
 It lints and elaborates both levels at `NBUS` = 1, 2 and 3, runs the four-state simulation, the power-up proof, the testbench, the lock and design checks, coverage and the mutants through the sign-off command, places the partition, runs `signoff run --early` on the placed partition and on the top's synthesized netlist, and runs the placement gate, the floorplan check and a scan shift through the placed partition's netlist, each also on a planted fault.
 `make` builds both levels to GDS from a clean checkout, the partition first, whose hand-off views the top reads.
-`make signoff` then runs the full sign-off of each level and the project's own target scripts; it takes hours and has not yet run to its end, since the top has not been routed.
+`make signoff` then runs the full sign-off of each level and the project's own target scripts; it takes hours and has not yet run to its end, since the top's detailed route has not ended (it needs about 44 GB and two hours or more alone on six threads).
 `scripts/bench.sh` runs the twelve bench runs directly in Verilator, which is quicker while editing.
 
 The project needs these tools, all installed on the build machine:
