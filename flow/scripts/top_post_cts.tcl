@@ -19,12 +19,15 @@ proc clock_net {name} {
   return $net
 }
 
-# a buffer from a net into a new net of its own name
+# a buffer from a net into a new net named after it
+# The net takes a suffix, because a SPEF node of a net that shares its
+# driver's name (clock_trunk_1:2) reads to the timer as a pin of that driver,
+# which left 171 clock nets without wire in targets-2.
 proc clock_buffer {name master source x y} {
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   place_at $inst $x $y
   [$inst findITerm A] connect $source
-  set net [clock_net $name]
+  set net [clock_net ${name}_out]
   [$inst findITerm Y] connect $net
   return $net
 }
@@ -299,7 +302,7 @@ foreach net $path_nets {
     set buffer [odb::dbInst_create $block $split_master clock_divider_split_$split]
     $buffer setLocation {*}[$load getLocation]
     $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block clock_divider_split_$split]
+    set branch [odb::dbNet_create $block clock_divider_split_${split}_out]
     $iterm disconnect
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch
@@ -315,7 +318,7 @@ utl::info FLW 717 "[llength $path_nets] nets of the divided clock kept, $split d
 # 250 to 370 ps misses before its buffer limit.
 set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 for {set index 0} {$index < $split} {incr index} {
-  set branch [$block findNet clock_divider_split_$index]
+  set branch [$block findNet clock_divider_split_${index}_out]
   foreach iterm [$branch getITerms] {
     if {[$iterm isInputSignal]} {
       set load $iterm
@@ -338,7 +341,7 @@ for {set index 0} {$index < $split} {incr index} {
     $load disconnect
     set source $branch
     if {$count} {
-      set source [$block findNet clock_divider_hold_${index}_[expr {$count - 1}]]
+      set source [$block findNet clock_divider_hold_${index}_[expr {$count - 1}]_out]
     }
     set points {}
     for {set stage 0} {$stage < $change} {incr stage} {
@@ -348,7 +351,7 @@ for {set index 0} {$index < $split} {incr index} {
     foreach net $nets {
       set driver [[$net getFirstOutput] getInst]
       $driver rename clock_divider_hold_${index}_$count
-      $net rename clock_divider_hold_${index}_$count
+      $net rename clock_divider_hold_${index}_${count}_out
       $net setSigType SIGNAL
       incr count
     }
