@@ -444,3 +444,23 @@ Area is the cell area with taps and without macros or fill.
      - 2 (router)
      - 2,903
      - Partition routing and sign-off
+   * - top-clock-9
+     - jmx_top
+     - clock tree, one-corner report
+     - -143.7
+     - -75,107
+     - -118.0
+     - 0
+     - not run
+     - not kept
+     - Top clock tree
+   * - targets-3
+     - both levels
+     - flat timing on the global-route estimate of top-clock-9
+     - -383.1
+     - -137,797
+     - -155.4 (FF)
+     - 0
+     - not run
+     - not kept
+     - Own target scripts

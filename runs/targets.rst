@@ -111,3 +111,43 @@ The latency file gives 600 ps for FF as well as SS, and the FF figure was never 
 At SS the eight placements agree within 10 ps of each other but sit 29 to 39 ps over the published figure, against the 20 ps allowed.
 The latest sinks (839.1 ps) are top registers behind the hooks' delay chains, which were tuned on the placement estimate, and the setup misses at the boundary of the end pairs follow from them.
 The layout script was not run, because it needs the routed top.
+
+targets-3
+---------
+
+The tree was built again on top-place-11 with the hook of commit f906c98 (top-clock-9: every clone of a group's root hung with it, nets named apart from their buffers), routed globally without overflow (48.2% on M3), and the flat scripts ran as in targets-2 but on the netlist and estimated SPEF as written, which now read without a single STA-1652 warning.
+All 36 lockup latches have a clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - targets-2
+     - targets-3
+   * - unclocked registers
+     - 16
+     - 0
+   * - ``func`` setup WNS, SS
+     - -333.8 ps
+     - -383.1 ps
+   * - ``func`` hold WNS, SS / FF
+     - -147.8 / -118.1 ps
+     - -127.2 / -155.4 ps
+   * - ``shift`` hold WNS, SS / FF
+     - -365.1 / -280.9 ps
+     - -373.0 / -289.9 ps
+   * - ``clk`` insertion, latest, SS
+     - 839.1 ps
+     - 847.3 ps
+   * - ``clk`` skew, SS / FF
+     - 206.1 / 148.5 ps
+     - 247.1 / 158.6 ps
+   * - ``clk_axi`` insertion, latest, SS
+     - 776.9 ps
+     - 743.2 ps
+   * - port-register latency over the eight, SS
+     - 629.3 to 639.1 ps
+     - 625.3 to 632.9 ps
+
+The latches that now have a clock add their own paths, and they spread over 214 ps at SS (546.9 to 761.0 ps in top-clock-9), because the lockup group's three roots stand at different distances from its one delay chain.
+Every run still fails, and the figures remain estimates on the top's global route.

@@ -291,3 +291,18 @@ One corner a session::
 The worst setup paths left are the lockup latches into the partitions' ``scan_in`` in ``func`` mode (-185.1 ps), which the partition's Liberty view times as a plain input, clock gate enables (-143.7 ps), counters and the bus hub's south registers (-130 ps).
 The hold misses at FF are scan inputs of hub registers (up to -80.4 ps), which the bounded repair did not reach because the two-corner session spends its buffers on misses that one corner does not show.
 The latest register (727.1 ps) and the skew (147.9 ps) still miss the 595 ps and 100 ps limits.
+
+top-clock-9
+-----------
+
+The tree step of top-clock-8 ran again on top-place-11 with the hook of commit f906c98, which hangs the clones of each group's root buffer with the root and names the hand-built nets apart from their buffers::
+
+    [INFO FLW-0720] clock_lockup: 3 root buffers, 36 sinks
+    4_cts slow scan lockup latches                   36 pins  mean  663.6  min  546.9  max  761.0 ps
+    4_cts slow max worst slack -143.7 ps, total negative slack -75106.6 ps
+    4_cts slow min worst slack -99.9 ps, total negative slack -20283.8 ps
+    4_cts fast min worst slack -118.0 ps, total negative slack -25465.6 ps
+
+Every other group is as in top-clock-8.
+The -143.7 ps at SS is a clock gate enable, since the functional paths into the partitions' ``scan_in`` pins are cut from commit bf605f0 on.
+The flat figures of this tree are in targets-3.

@@ -15,7 +15,7 @@ The RTL is frozen (see below).
 The partition has been taken twice through the whole flow to GDS, and its latest full sign-off run (part-signoff-3, on part-route-2) passes setup and hold in both modes at every corner, equivalence, LVS, the deck's DRC, IR drop, port skew and the netlist simulation from every start, and leaves open 84 scan-enable pins over the slew limit and two router spacing faults at SRAM pins.
 The top is placed against the routed partition's views (top-place-11), its clock tree is built as the clock plan lays it out (top-clock-8), and its global route after the tree ends without overflow (top-route-11).
 Its detailed route did not end: the router needs about 44 GB and over an hour for its first pass on this machine, so the top has no GDS and no sign-off run yet.
-Flat timing over both levels has run on the top's global-route estimate (targets-2) and misses setup by 333.8 ps and hold by 147.8 ps at SS, with 16 lockup latches left without a clock by the clock hook, which is now corrected.
+Flat timing over both levels has run on the top's global-route estimate (targets-3) and misses setup by 383.1 ps at SS and hold by 155.4 ps at FF.
 Insertion delay, skew and the published-latency agreement miss their limits in that run as well.
 
 Figures name the run under `runs/` that made them and the commit whose sources it used.
@@ -43,14 +43,14 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | top placed setup slack, SS | at least -43 ps | -36.4 ps after placement repair, TNS -4,640 ps, on ideal clocks against the routed partition's views | top-place-11 | ef3a96f | met |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
 | top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree, usage at most 48.1% (M3) | top-route-11 | a083352 | met |
-| insertion delay, `clk` | 595 ps | 839.1 ps at SS, flat, top on its global-route estimate (727.1 ps in the hooks' placement estimate) | targets-2, top-clock-8 | 3e197b3, a083352 | open |
-| insertion delay, `clk_axi` | 714 ps | 776.9 ps at SS, flat, estimate | targets-2 | 3e197b3 | open |
-| skew over both levels | 100 ps | 206.1 ps at SS, 148.5 ps at FF, flat, estimate; `clk_axi` 11.4 ps | targets-2 | 3e197b3 | open |
+| insertion delay, `clk` | 595 ps | 847.3 ps at SS, flat, top on its global-route estimate | targets-3 | f906c98 | open |
+| insertion delay, `clk_axi` | 714 ps | 743.2 ps at SS, flat, estimate | targets-3 | f906c98 | open |
+| skew over both levels | 100 ps | 247.1 ps at SS, 158.6 ps at FF, flat, estimate; `clk_axi` 11.4 ps | targets-3 | f906c98 | open |
 | cells | about 178,000 | 167,811 at synthesis (5.7% under) | part-route-1, top-place-5 | 21add43, 0987148 | open, see below |
 | SLVT share of cells | at most 32% | 1.07%, top after its tree and routed partition | targets-2 | a083352, 705ecb6 | met, interim |
 | hold-buffer share of cell area | under 10% | 8.73% over both levels with the top's bounded hold repair; 12.3% inside the partition | targets-2 | a083352, 705ecb6 | met, interim (top hold not closed) |
-| flat setup and hold, both levels, both modes | at least 0 | func SS setup -333.8 ps, hold -147.8 ps; func FF hold -118.1 ps; shift hold -365.1 ps (SS); 16 unclocked lockup latches | targets-2 | 3e197b3 | open, estimate |
-| published latency agreement, flat timing | 20 ps | 629.3 to 639.1 ps at SS in the eight placements, 29 to 39 ps over the published 600 ps; FF figure not published | targets-2 | 3e197b3 | open, estimate |
+| flat setup and hold, both levels, both modes | at least 0 | func SS setup -383.1 ps, hold -127.2 ps; func FF hold -155.4 ps; shift hold -373.0 ps (SS); no unclocked register | targets-3 | f906c98 | open, estimate |
+| published latency agreement, flat timing | 20 ps | 625.3 to 632.9 ps at SS in the eight placements, 25 to 33 ps over the published 600 ps; FF figure not published | targets-3 | f906c98 | open, estimate |
 | routing, DRC, LVS, GDS of the top | clean | detailed route stopped in its first pass (29,099 violations at 90%, 43.7 GB) | top-route-11 | a083352 | open |
 | top sign-off run | SIGNOFF PASS | not run, no routed top | | | open |
 
