@@ -174,6 +174,13 @@ Area is the cell area with taps and without macros or fill.
    * - mutants-5
      - jmx_top
      - mutants, 28 of 30 and 17 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Testbench and mutants
    * - mutants-6
      - jmx_top
      - mutants, 28 of 30 and 18 of 20
