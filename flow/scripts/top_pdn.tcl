@@ -17,7 +17,10 @@ add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {1
 add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {10.256} -pitch {21.6} -offset {5.4}
 add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {20} -pitch {43.2} -offset {10.8}
 add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {20} -pitch {43.2} -offset {10.8}
-add_pdn_connect -grid {top} -layers {M1 M2}
+# One V1 cut every 36 nm along each rail gave the spine 10.2 million cuts,
+# and the detailed route held 44 GB with them (top-route-11). A cut every
+# 0.54 um is ample for the rails' current.
+add_pdn_connect -grid {top} -layers {M1 M2} -cut_pitch {0.54 0.036}
 add_pdn_connect -grid {top} -layers {M2 M5}
 add_pdn_connect -grid {top} -layers {M5 M6}
 # Wider via arrays between these straps break the cut spacing rules of V6
