@@ -306,3 +306,51 @@ The tree step of top-clock-8 ran again on top-place-11 with the hook of commit f
 Every other group is as in top-clock-8.
 The -143.7 ps at SS is a clock gate enable, since the functional paths into the partitions' ``scan_in`` pins are cut from commit bf605f0 on.
 The flat figures of this tree are in targets-3.
+
+top-clock-10
+------------
+
+In top-clock-9 the 36 scan lockup latches formed a clock group of their own.
+The tree builder gave the group, spread along the whole spine, a root and two clones, and one clone drove the farther latches over a wire of 313.7 ps at FF, so that each latch closed up to 200 ps after the flop that feeds it::
+
+    580.0 ^ clone_2_clock_lockup_root/Y (BUFx12f_ASAP7_75t_L)
+    590.1 ^ scan_entry_latch_1/CLK (DLLx1_ASAP7_75t_L)
+   -118.0   slack (VIOLATED)
+
+The latches now join the group of their place, as the flop before each of them does, and the tree step ran again on top-place-11 (commit following f906c98's hook, four threads).
+One corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the tree
+     - top-clock-9
+     - top-clock-10
+   * - setup WNS / TNS, SS
+     - -143.7 / -75,107 ps
+     - -190.5 / -56,931 ps
+   * - hold WNS / TNS, SS
+     - -99.9 / -20,284 ps
+     - -96.8 / -25,135 ps
+   * - hold WNS / TNS, FF
+     - -118.0 / -25,466 ps
+     - -78.0 / -24,898 ps
+   * - lockup latches, SS
+     - 546.9 to 761.0 ps
+     - 668.1 to 762.2 ps
+   * - lockup latches, FF
+     - 401.7 to 633.2 ps
+     - 418.9 to 481.5 ps
+   * - top registers, SS
+     - not recorded
+     - 570.0 to 703.5 ps, mean 639.0
+   * - skew over both levels, SS / FF
+     - not recorded
+     - 133.5 / 98.3 ps
+   * - ``clk_axi`` registers, SS
+     - not recorded
+     - 673.1 to 679.7 ps, mean 677.3
+
+The hold misses left at FF are scan paths between hub registers (``u_bus_hub.north_q[11]`` to ``u_hub.hrd_bus[7]``, -78.0 ps) and the first cycle after ``div_phase``, where the bounded hold repair (1,584 buffers, ``RSZ-0060``) stopped, with 6,055 endpoints under the 10 ps margin in the two-corner session.
+The hub group alone spreads over 133.5 ps at SS, which is the source of most of them.
+The worst setup path at SS is a clock gate enable.

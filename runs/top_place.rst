@@ -482,3 +482,41 @@ The router holds 10.2 million V1 shapes and 1.6 million M1 shapes, most of them 
 
 So the top has no detailed route, no GDS and no sign-off run.
 The route needs the whole machine for two hours or more at this size, and the next attempt is to run it alone on six threads from the saved global route (``5_1_grt``), after the clock changes that top-clock-8 and targets-2 call for, so that it routes the final tree.
+
+top-route-12
+------------
+
+The grid of the top had a V1 cut every 36 nm along each M1 and M2 rail, the default of ``add_pdn_connect`` for two parallel followpin layers (``via1_2_125874_18_1_3496_36_36``, 3,496 cuts a row of the spine).
+The M1 to M2 connection now has ``-cut_pitch {0.54 0.036}``, one cut every 0.54 um, which gives 0.68 million cuts in place of 10.2 million and leaves every other via array of the grid as it was.
+The grid was rebuilt with the changed script on the global route of top-clock-9 (``pdngen -ripup``, then ``pdngen``), which changes no cell, no routing guide and no metal of M1 to M9.
+The floorplan of the same commit built from scratch (synthesis identical to top-place-11's, byte for byte) gives the same count of every via type of VDD and VSS.
+
+The detailed route then ran on eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - first pass
+     - top-route-11 (six threads)
+     - top-route-12 (eight threads)
+   * - V1 shapes of the region query
+     - 10,243,640
+     - about 0.7 million
+   * - memory after track assignment
+     - 6.2 GB
+     - about 6.6 GB
+   * - memory at 30%
+     - 32.2 GB
+     - 15.1 GB
+   * - memory at 60%
+     - 35.8 GB
+     - 18.6 GB
+   * - violations at 30%, 50%, 60%
+     - 10,787, 19,048, 19,048
+     - 10,672, 18,829, 18,829
+   * - time to 60%
+     - 29 min
+     - 21 min
+
+The violation count did not change with the vias, so the rail vias held memory but caused none of the faults.
+The run was stopped at 60% of its first pass, because the lockup latches' clock of this tree missed hold by 118 ps at FF (top-clock-10), and the route was started again on the tree that followed.

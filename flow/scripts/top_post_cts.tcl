@@ -183,7 +183,7 @@ utl::info FLW 713 "register target [picoseconds $target] ps at SS, [picoseconds 
 # register groups
 set register_root [clock_buffer clock_register_root $root_master $trunk_end $hub_x [expr {$centre + 2.0}]]
 set register_pins {}
-foreach group {hub north south lockup} {
+foreach group {hub north south} {
   set root [$block findInst clock_${group}_root]
   # The tree builder splits a root with many loads into clones whose inputs
   # it leaves as free as the root's. In top-clock-8 two clones held 16 of the

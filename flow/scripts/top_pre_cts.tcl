@@ -24,7 +24,7 @@ utl::info FLW 702 "$taken clock pins taken off clk before the tree"
 
 # register groups
 # The top's registers stand in three groups, at the south end, at the hub and
-# at the north end, with a few lockup latches between them. From one root the
+# at the north end, with a few lockup latches among them. From one root the
 # tree builder spreads an H-tree over the whole spine, whose branches end
 # between the groups, and the registers came 642 to 778 ps late at SS. Each
 # group is therefore given a root buffer of its own and a clock of its own for
@@ -32,17 +32,15 @@ utl::info FLW 702 "$taken clock pins taken off clk before the tree"
 # them on the trunk, and the clocks are removed there.
 set south_limit [expr {$pair_y + $pair_pitch - $channel / 2}]
 set north_limit [expr {$pair_y + 3 * $pair_pitch - $channel / 2}]
-# The scan lockup latches stand beside the partitions' scan outputs, up and
-# down the spine, and came 40 ps behind the hub's registers in its group, so
-# they form a group of their own.
-set groups {south {} hub {} north {} lockup {}}
+# The scan lockup latches join the group of their place, as the flop that
+# feeds each of them does. A group of their own spread along the spine got
+# one long unbuffered branch from the tree builder and closed up to 200 ps
+# after their launching flops, which missed hold by 118 ps at FF
+# (top-clock-9).
+set groups {south {} hub {} north {}}
 foreach iterm [$clock_net getITerms] {
   set y [ord::dbu_to_microns [lindex [[$iterm getInst] getLocation] 1]]
-  if {[is_latch [$iterm getInst]]} {
-    set group lockup
-  } else {
-    set group [expr {$y < $south_limit ? "south" : ($y > $north_limit ? "north" : "hub")}]
-  }
+  set group [expr {$y < $south_limit ? "south" : ($y > $north_limit ? "north" : "hub")}]
   dict lappend groups $group $iterm
 }
 
