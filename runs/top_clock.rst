@@ -317,7 +317,7 @@ The tree builder gave the group, spread along the whole spine, a root and two cl
     590.1 ^ scan_entry_latch_1/CLK (DLLx1_ASAP7_75t_L)
    -118.0   slack (VIOLATED)
 
-The latches now join the group of their place, as the flop before each of them does, and the tree step ran again on top-place-11 (commit following f906c98's hook, four threads).
+The latches now join the group of their place, as the flop before each of them does, and the tree step ran again on top-place-11 (commit 58dedda, four threads).
 One corner a session:
 
 .. list-table::

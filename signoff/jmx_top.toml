@@ -1,5 +1,8 @@
 include = "signoff/jmx_top.limits.toml"
 design = "design.json"
+# The top holds eight routed partitions in its layout, and its decks and
+# extraction take several times a partition's time.
+patience = 4
 
 [files]
 synth = "build/jmx_top/results/asap7/jmx_top/base/1_2_yosys.v"
