@@ -93,3 +93,5 @@ signoff: all
 # the committed pictures under runs/, trimmed and shrunk by ImageMagick
 pictures: jmx_part-images
 	convert $(PART_WORK)/reports/asap7/jmx_part/base/jmx_part_place.png -trim +repage -resize 260x -colors 64 runs/jmx_part_place.png
+	TOP_IMAGES_STAGE=6_final $(MAKE) --no-print-directory jmx_top-images
+	convert $(TOP_REPORTS)/top_6_final_layout.png -trim +repage -resize x600 -colors 64 runs/jmx_top_final.png

@@ -1,18 +1,21 @@
 # Runs in openroad -gui. The congestion map needs the global router's own
 # data, which a database does not keep, so the route is run again here with
-# the flow's layer settings.
+# the flow's layer settings. A routed stage gets the layout picture only.
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr {[info exists ::env(TOP_IMAGES_STAGE)] ? $::env(TOP_IMAGES_STAGE) : "5_1_grt"}]
 load_design $stage.odb [file tail [lindex [find_sdc_file $stage.odb] 1]]
-source $::env(FASTROUTE_TCL)
-source $::env(JMX_ROOT)/flow/scripts/top_route_layers.tcl
+set routed [expr {$stage in {5_route 6_final}}]
+set name top_${stage}
 
 # A route on an overflowing spine did not end within 40 minutes of rip-up
 # passes, so the map is taken after a few passes, with the overflow left in.
-set iterations [expr {[info exists ::env(TOP_IMAGES_ITERATIONS)] ? $::env(TOP_IMAGES_ITERATIONS) : 50}]
-set name top_${stage}
-global_route -congestion_iterations $iterations -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/${name}_congestion.rpt
+if {!$routed} {
+  source $::env(FASTROUTE_TCL)
+  source $::env(JMX_ROOT)/flow/scripts/top_route_layers.tcl
+  set iterations [expr {[info exists ::env(TOP_IMAGES_ITERATIONS)] ? $::env(TOP_IMAGES_ITERATIONS) : 50}]
+  global_route -congestion_iterations $iterations -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/${name}_congestion.rpt
+}
 
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
 set resolution [expr {$height / 1200.0}]
@@ -27,6 +30,10 @@ gui::set_display_controls "Misc/Scale bar" visible true
 # cells, macros and pins
 gui::set_display_controls "Shape Types/Pins" visible true
 save_image -resolution $resolution $::env(REPORTS_DIR)/${name}_layout.png
+
+if {$routed} {
+  exit
+}
 
 # global route congestion, all layers and then each vertical layer
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
