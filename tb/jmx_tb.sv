@@ -1546,6 +1546,53 @@ module jmx_tb;
     close_run();
   endtask
 
+  // A candidate in the lower half of a fresh line is sent with the beat that
+  // holds it, and the upper half follows 8 to 39 cycles later, twice for each gap
+  // so that both slots see it. The forward phase waits on the half-written line,
+  // and the extension ends where the upper half begins. The upper half of the
+  // history line repeats the bytes that the bank held at that row one wrap
+  // earlier, so a step that read the upper half before its write would find
+  // equal bytes and run on to the line end.
+  task automatic half_written_lines();
+    longint hist_line;
+    longint head_line;
+    longint distance;
+    int gap;
+    int skip;
+    tally_t counters;
+    if (model.arrival < SPACE + LINE_BYTES) fault("bench: half-written lines before the first wrap");
+    source.mode = SOURCE_RANDOM;
+    for (int round = 0; round < 64; round++) begin
+      gap = 8 + round / 2;
+      queue_random(int'((LINE_BYTES - next_position() % LINE_BYTES) % LINE_BYTES));
+      hist_line = next_position();
+      distance = LINE_BYTES * (3 + round % 5);
+      head_line = hist_line + distance;
+      queue_random(BEAT_BYTES);
+      for (int j = BEAT_BYTES; j < LINE_BYTES; j++) source.queued.push_back(future_byte(head_line + j - SPACE));
+      queue_random(int'(distance) - LINE_BYTES);
+      send_queued();
+      if (model.arrival != head_line) fault("bench: head line not at the arrival pointer");
+
+      // lower half with the candidate, upper half after the gap
+      skip = 1 + (round * 7) % 24;
+      for (int j = 0; j < BEAT_BYTES; j++) begin
+        source.queued.push_back((j == skip - 1) ? future_byte(hist_line + j) ^ 8'h5a : future_byte(hist_line + j));
+      end
+      push_offer(hist_line + skip, head_line + skip, 1);
+      pkt_mode = PKT_ONCE;
+      wait_cycles(gap);
+      source.queued.push_back(future_byte(hist_line + BEAT_BYTES) ^ 8'ha5);
+      queue_random(BEAT_BYTES - 1);
+      pkt_mode = PKT_ONCE;
+      wait_cycles(2);
+      if (model.arrival != head_line + LINE_BYTES) fault("bench: upper half not taken");
+      wait_queue_empty(100);
+      settle(counters, 40, 16);
+    end
+    source.mode = SOURCE_COPIES;
+  endtask
+
   task automatic run_limits();
     longint base;
     longint first;
@@ -1690,6 +1737,8 @@ module jmx_tb;
     read_reg(REG_WRITE_CONFLICTS, value);
     if (value != 0) fault($sformatf("WRITE_CONFLICTS %0d with one extension at a time", value));
 
+    half_written_lines();
+
     // more traffic before the end
     hasher.enable = 1'b1;
     pkt_mode = PKT_TWO_IN_THREE;
@@ -1709,7 +1758,8 @@ module jmx_tb;
     source = new(random);
     hasher = new(random);
     case (test_name)
-      "expiry", "stall", "limits", "workload": watchdog = 40000;
+      "expiry", "stall", "workload": watchdog = 40000;
+      "limits": watchdog = 60000;
       "queue": watchdog = 80000;
       default: watchdog = 20000;
     endcase
