@@ -1546,40 +1546,45 @@ module jmx_tb;
     close_run();
   endtask
 
-  // A candidate in the lower half of a fresh line is sent with the beat that
-  // holds it, and the upper half follows 8 to 39 cycles later, twice for each gap
-  // so that both slots see it. The forward phase waits on the half-written line,
-  // and the extension ends where the upper half begins. The upper half of the
-  // history line repeats the bytes that the bank held at that row one wrap
+  // A candidate at the start of a fresh line is sent with the beat that holds its
+  // lower half, and the upper half follows 8 to 39 cycles later, twice for each
+  // gap so that both slots see it. The forward phase waits on the half-written
+  // line, and the extension ends where the upper half begins. The upper half of
+  // the history line repeats the bytes that the bank held at that row one wrap
   // earlier, so a step that read the upper half before its write would find
   // equal bytes and run on to the line end.
+  // The backward step reads the lines below the head line and the history line,
+  // and the history line lies 3 to 6 lines below the head line. The only write
+  // that can meet a step is then the upper half of the head line, and the forward
+  // step, eligible only once that half is written or no beat is in the write path,
+  // never meets it, so no slot cycle is lost.
   task automatic half_written_lines();
     longint hist_line;
     longint head_line;
     longint distance;
+    logic [31:0] value;
     int gap;
-    int skip;
     tally_t counters;
     if (model.arrival < SPACE + LINE_BYTES) fault("bench: half-written lines before the first wrap");
     source.mode = SOURCE_RANDOM;
+    write_reg(REG_BANK_CONFLICTS, 0);
+    write_reg(REG_WRITE_CONFLICTS, 0);
     for (int round = 0; round < 64; round++) begin
       gap = 8 + round / 2;
       queue_random(int'((LINE_BYTES - next_position() % LINE_BYTES) % LINE_BYTES));
       hist_line = next_position();
-      distance = LINE_BYTES * (3 + round % 5);
+      distance = LINE_BYTES * (3 + round % 4);
       head_line = hist_line + distance;
       queue_random(BEAT_BYTES);
       for (int j = BEAT_BYTES; j < LINE_BYTES; j++) source.queued.push_back(future_byte(head_line + j - SPACE));
-      queue_random(int'(distance) - LINE_BYTES);
+      queue_random(int'(distance) - LINE_BYTES - 1);
+      source.queued.push_back(future_byte(hist_line - 1) ^ 8'h5a);
       send_queued();
       if (model.arrival != head_line) fault("bench: head line not at the arrival pointer");
 
       // lower half with the candidate, upper half after the gap
-      skip = 1 + (round * 7) % 24;
-      for (int j = 0; j < BEAT_BYTES; j++) begin
-        source.queued.push_back((j == skip - 1) ? future_byte(hist_line + j) ^ 8'h5a : future_byte(hist_line + j));
-      end
-      push_offer(hist_line + skip, head_line + skip, 1);
+      for (int j = 0; j < BEAT_BYTES; j++) source.queued.push_back(future_byte(hist_line + j));
+      push_offer(hist_line, head_line, 1);
       pkt_mode = PKT_ONCE;
       wait_cycles(gap);
       source.queued.push_back(future_byte(hist_line + BEAT_BYTES) ^ 8'ha5);
@@ -1590,6 +1595,10 @@ module jmx_tb;
       wait_queue_empty(100);
       settle(counters, 40, 16);
     end
+    read_reg(REG_BANK_CONFLICTS, value);
+    if (value != 0) fault($sformatf("BANK_CONFLICTS %0d with one extension on a half-written line", value));
+    read_reg(REG_WRITE_CONFLICTS, value);
+    if (value != 0) fault($sformatf("WRITE_CONFLICTS %0d with one extension on a half-written line", value));
     source.mode = SOURCE_COPIES;
   endtask
 

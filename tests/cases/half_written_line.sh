@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
 # tests/cases/half_written_line.sh
 # Builds the testbench on copies of the RTL whose settled flag is held high or
-# rises a cycle early, without the RTL's own checks as in the mutant check, and
-# expects the limits run to fail on a match that covers an unequal byte pair.
+# leaves out one of the beats in the write path, without the RTL's own checks as
+# in the mutant check, and expects the limits run to fail: on a match that covers
+# an unequal byte pair where a step reads the upper half of its head line before
+# the write, and on a write conflict where the wheel still holds the step back.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -12,17 +14,18 @@ rm -rf "$work"
 status=0
 flag='settled_q <= ~(beat_valid_q | (|beat_delay_q\[READ_LAG-2:0\]));'
 
-# name and replacement of the flag's next value
+# name, replacement of the flag's next value, failure that must be printed
 faults=(
-  "stuck_high|settled_q <= 1'b1;"
-  "one_cycle_early|settled_q <= ~(|beat_delay_q[READ_LAG-2:0]);"
+  "stuck_high@settled_q <= 1'b1;@differs from history byte"
+  "without_newest_beat@settled_q <= ~(|beat_delay_q[READ_LAG-2:0]);@differs from history byte"
+  "without_oldest_beat@settled_q <= ~(beat_valid_q | (|beat_delay_q[READ_LAG-3:0]));@WRITE_CONFLICTS [0-9]* with one extension on a half-written line"
 )
 
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 for fault in "${faults[@]}"; do
-  IFS='|' read -r name replacement <<< "$fault"
+  IFS='@' read -r name replacement expected <<< "$fault"
   copy=$work/$name
   mkdir -p "$copy"
   cp -r rtl "$copy/rtl"
@@ -44,10 +47,10 @@ for fault in "${faults[@]}"; do
   if [ "$(grep -v '^- ' "$copy/limits.log" | tail -1)" = "BENCH PASS" ]; then
     echo "half-written line case $name: the limits run passed"
     status=1
-  elif grep -q 'BENCH FAIL cycle .*differs from history byte' "$copy/limits.log"; then
-    echo "half-written line case $name: failed on $(grep -c 'BENCH FAIL cycle .*differs from history byte' "$copy/limits.log") matches over unequal bytes, as it must"
+  elif grep -q "BENCH FAIL cycle .*$expected" "$copy/limits.log"; then
+    echo "half-written line case $name: failed on '$expected' ($(grep -c "BENCH FAIL cycle .*$expected" "$copy/limits.log") lines), as it must"
   else
-    echo "half-written line case $name: failed, but not on a match over unequal bytes"
+    echo "half-written line case $name: failed, but not on '$expected'"
     grep -m3 'BENCH FAIL' "$copy/limits.log" || tail -3 "$copy/limits.log"
     status=1
   fi
