@@ -283,3 +283,95 @@ mutants-7
 ``signoff run signoff/jmx_top.toml --only mutants`` on commit 6c59e50, on two threads, caught 28 of 30 (93.3%) and 18 of 20 (90%) in control logic, in 829 s, with 5 mutants replaced by proof.
 The four survivors, 16, 28, 100 and 104, were already listed in mutants-5 with the same text.
 The draw took no mutant in the new idle condition or stop term, so this run does not measure the bench there.
+
+bench-9
+-------
+
+No run had yet made a forward context wait on a half-written line while beats still arrived, which is the only case in which the settled flag, set while the hub arrival and readable pointers are equal, decides whether a forward step is eligible (specification, section Ready table).
+The limits run of commit b25f4c2 now ends with 64 such candidates, one at a time.
+Each candidate starts a fresh line and is offered with the beat that holds the lower half of that line.
+The upper half follows 8 to 39 cycles later, two candidates for each gap so that both slots see it, and the extension must end where the upper half begins, on an unequal byte pair.
+The run has passed one wrap by then, and the upper half of each history line repeats the bytes that the bank held one wrap earlier at the row of the head line's upper half.
+A step granted while that half is still in the write path therefore reads bytes that equal the history line, and its match covers the unequal pair, which the model's match check rejects.
+A step granted before the upper half is taken ends at the arrival limit in the same place as the design does, and is not told apart.
+
+The backward step reads the lines below the head line and the history line, and the history line lies 3 to 6 lines below the head line.
+The only write that can meet a step is then the upper half of the head line, and a forward step that the ready table makes eligible never meets it, so the run also checks that the phase counts no bank or write conflict.
+
+Hand-made copies of the flag's next value in ``jmx_hub``, built without the RTL's own checks as in the mutant check, gave the following in the limits run.
+On commit f2a5464, before the phase, the copy with the flag held high passed all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - copy of the settled flag
+     - limits run of commit b25f4c2
+   * - held high
+     - fails on 4 matches that cover an unequal byte pair, and on ``WRITE_CONFLICTS 2``
+   * - without the beat entering the write-path delay, so a cycle early
+     - fails on 2 matches that cover an unequal byte pair
+   * - without the beat leaving the delay
+     - fails on ``WRITE_CONFLICTS 6 with one extension on a half-written line``
+   * - with one more stage, so a cycle late
+     - passes all twelve runs
+
+The beat that the third copy leaves out is always the upper half of the waiting line, written in G+4, the cycle of the head read, so the reservation wheel refuses the grant in that cycle and only the conflict counter shows the early flag.
+The late copy only holds a forward step for one more cycle after the packets pause, and the interface bounds no time between eligibility and grant, so no port check can fail on it.
+``tests/cases/half_written_line.sh`` plants the first three copies and passes only when the limits run fails on the expected line::
+
+    half-written line case stuck_high: failed as it must on 'differs from history byte' (BENCH FAIL lines: 4)
+    half-written line case without_newest_beat: failed as it must on 'differs from history byte' (BENCH FAIL lines: 2)
+    half-written line case without_oldest_beat: failed as it must on 'WRITE_CONFLICTS [0-9]* with one extension on a half-written line' (BENCH FAIL lines: 1)
+
+It is not called from the Makefile or the CI script.
+
+On commit b25f4c2 all twelve runs pass in ``scripts/bench.sh``, with ``FIGURE step_rate_pct 84.5`` and ``84.7`` on the early-candidate run, as in bench-8.
+The limits run now takes 29,914 cycles instead of 17,512, and its watchdog is 60,000 cycles.
+The twelve runs took 3.9 and 4.8 s together in two timings on the shared machine, against the 40 s allowed.
+``signoff run signoff/jmx_top.toml --only lock,design,bench -j 4`` passed lock 2 of 2, design 14 of 14 and bench 15 of 15 in 23 s.
+``signoff run signoff/jmx_top.toml --only coverage -j 4`` gave 100% of lines (883 of 883) and 99.45% of branches (364 of 366), with the two arms of coverage-1 still open.
+The netlist simulation was not run on this commit, because this worktree's build holds neither of the top's netlists.
+
+mutants-8
+---------
+
+``signoff run signoff/jmx_top.toml --only mutants -j 4`` on commit b25f4c2 on the unchanged RTL took 487 s::
+
+    93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    90 % (at least 70), 18 of 20 caught (5 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - figure
+     - mutants-7, commit 6c59e50
+     - mutants-8, commit b25f4c2
+   * - all modules
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+   * - control logic
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+   * - survivors
+     - 16, 28, 100, 104
+     - 16, 28, 100, 104
+
+The four survivors are those of mutants-7. The draw holds no mutant of the settled flag, so the half-written-line phase does not move the figures.
+No survivor gets a test, because none of the four changes a port under a stated rule:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - survivor
+     - reason
+   * - 16, ``jmx_bank``: the SRAM select ignores ``scan_en``
+     - The rule is stated for the SRAM pins inside the partition (specification, section Test), and a bench of the sign-off command does not reach inside the design. At the ports ``scan_en`` high is scan shift, which moves every flop of the scan-inserted netlist along its chain and has no functional result, so a run that raised it could not pass the netlist simulation. A core reset after a shift leaves the history invalid, so the bank contents of that time are never read.
+   * - 28, ``jmx_issue_slot``: the forward bit inverted in the head-line target of entry 3 of slot 1
+     - As in mutants-6, the target of a waiting forward entry becomes its head beat, which is readable when the entry loads, so the entry waits for settled pointers or for the readable pointer to come round 16 beats later, and its step covers the same bytes later. A backward entry, whose target becomes the last beat of its head line, is always loaded with its head beat readable (mutants-6) and never waits on the target. A copy with the inversion on every entry of both slots, built without the RTL's checks, passes all twelve runs of commit b25f4c2.
+   * - 100, ``jmx_pair_station``: ``drive[0]`` stuck at 1 in the bus-busy chain of ``u_station2``
+     - The chain is no longer read by the station's assertion alone but is the load enable of the hub's bus registers (``jmx_bus_hub``). Held high, those registers also load in idle cycles, where the chain carries zeros, and a lane captures the taps only in the cycle after its history request, when the bus carries the head line of its own step in both designs. A copy with the term forced in every station, built without the RTL's checks, passes all twelve runs of commit b25f4c2.
+   * - 104, ``jmx_allocator``: a cancelled grant moves the round-robin pointer
+     - As in mutants-6, the rule is stated (specification, section Grants), but it changes only the order of grants inside the hub, and the specification does not say which free entry a new context takes, so the order cannot be predicted from the ports. A copy with the term forced on both slots, built without the RTL's checks, passes all twelve runs of commit b25f4c2, with ``step_rate_pct`` 85.1 and 85.6.

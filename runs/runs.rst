@@ -471,3 +471,23 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Own target scripts
+   * - bench-9
+     - jmx_top
+     - testbench, 12 of 12 runs with the half-written lines
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Testbench and mutants
+   * - mutants-8
+     - jmx_top
+     - mutants, 28 of 30 and 18 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Testbench and mutants

@@ -48,7 +48,7 @@ for fault in "${faults[@]}"; do
     echo "half-written line case $name: the limits run passed"
     status=1
   elif grep -q "BENCH FAIL cycle .*$expected" "$copy/limits.log"; then
-    echo "half-written line case $name: failed on '$expected' ($(grep -c "BENCH FAIL cycle .*$expected" "$copy/limits.log") lines), as it must"
+    echo "half-written line case $name: failed as it must on '$expected' (BENCH FAIL lines: $(grep -c "BENCH FAIL cycle .*$expected" "$copy/limits.log"))"
   else
     echo "half-written line case $name: failed, but not on '$expected'"
     grep -m3 'BENCH FAIL' "$copy/limits.log" || tail -3 "$copy/limits.log"

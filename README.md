@@ -22,9 +22,9 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 
 | target | limit | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
-| bench step rate | at least 75% | 84.5% (workload), 84.7% (early candidates) | bench-8 (`scripts/bench.sh`) | 6c59e50 | met |
-| testbench | 12 runs pass | 12 of 12 pass | bench-8 | 6c59e50 | met |
-| mutants | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%) | mutants-7 | 6c59e50 | met; survivors in the bench record |
+| bench step rate | at least 75% | 84.5% (workload), 84.7% (early candidates) | bench-9 (`scripts/bench.sh`) | b25f4c2 | met |
+| testbench | 12 runs pass | 12 of 12 pass | bench-9 | b25f4c2 | met |
+| mutants | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%) | mutants-8 | b25f4c2 | met; survivors in the bench record |
 | coverage | 90% lines and branches | top 100% lines, 99.42% branches; partition 100%, 100% | coverage-1, part-route-1 | fe4f97f, 21add43 | met |
 | four-state simulation, no control output unknown after reset | 0 unknown | 0 of 11 unknown | four-state-2, repeated in bench-8 | 4f2cc6d, 6c59e50 | met |
 | lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint`, bench-8 | 6c59e50 | met |
