@@ -9,7 +9,7 @@ include flow/top.mk
 include flow/targets.mk
 
 .PHONY: scan-shift scan-shift-part scan-shift-top scan-shift-fails
-.PHONY: signoff pictures placement-gate-fails all lint function function-top function-part mutants coverage four-state four-state-fails powerup-proof powerup-proof-fails early early-part early-top check ci
+.PHONY: signoff pictures placement-gate-fails bench-fails all lint function function-top function-part mutants coverage four-state four-state-fails powerup-proof powerup-proof-fails early early-part early-top check ci
 
 # both levels to GDS, with the partition's hand-off views
 all: jmx_part-views jmx_top-final
@@ -59,6 +59,10 @@ early-top: jmx_top-synth
 
 # floorplan and scan rules, and the same rules seen to fail on a turned SRAM
 check: jmx_part-check jmx_part-check-fails placement-gate-fails
+
+# the limits run seen to fail on copies of the hub's settled flag
+bench-fails:
+	tests/cases/half_written_line.sh
 
 # the placement gate seen to stop on planted faults
 placement-gate-fails: jmx_part-gpl

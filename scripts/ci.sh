@@ -24,7 +24,7 @@ run_steps() {
 }
 
 function_steps=(lint four-state four-state-fails powerup-proof powerup-proof-fails function-part function-top coverage mutants)
-flow_steps=(early-part placement-gate-fails jmx_part-check jmx_part-check-fails scan-shift-part scan-shift-fails early-top)
+flow_steps=(bench-fails early-part placement-gate-fails jmx_part-check jmx_part-check-fails scan-shift-part scan-shift-fails early-top)
 rm -f build/ci/*.result
 run_steps "${function_steps[@]}" &
 run_steps "${flow_steps[@]}" &

@@ -89,7 +89,7 @@ The difference is under a point, and the macro columns, 168 um tall, hold the he
 ## Building and testing
 
 The test command is `make ci`.
-It lints and elaborates both levels at `NBUS` = 1, 2 and 3, runs the four-state simulation, the power-up proof, the testbench, the lock and design checks, coverage and the mutants through the sign-off command, places the partition, runs `signoff run --early` on the placed partition and on the top's synthesized netlist, and runs the placement gate, the floorplan check and a scan shift through the placed partition's netlist, each also on a planted fault.
+It lints and elaborates both levels at `NBUS` = 1, 2 and 3, runs the four-state simulation, the power-up proof, the testbench, the lock and design checks, coverage and the mutants through the sign-off command, places the partition, runs `signoff run --early` on the placed partition and on the top's synthesized netlist, and runs the placement gate, the floorplan check and a scan shift through the placed partition's netlist, each also on a planted fault, and the limits run on three faulty copies of the settled flag.
 `make` builds both levels to GDS from a clean checkout, the partition first, whose hand-off views the top reads.
 `make signoff` then runs the full sign-off of each level and the project's own target scripts; it takes hours and has not yet run to its end, since the top's detailed route has not ended (it needs about 44 GB and two hours or more alone on six threads).
 `scripts/bench.sh` runs the twelve bench runs directly in Verilator, which is quicker while editing.
