@@ -690,6 +690,8 @@ The branches to the middle pairs are padded to the length of those to the end pa
 Inside the partition the SRAM clock pins are clocked about 40 ps ahead of the port registers.
 This gives the SRAM inputs most of their 50 ps of hold (typical-only model, estimate) without hold buffers, and gives the read path more time.
 The pair stations and the hub registers are clocked at the port-register arrival of the partitions.
+The top's registers fall into three groups by place (south end, hub and north end), and each group has a root of its own on the trunk, brought to that arrival.
+The scan lockup latches join the group of their place, as the flops that feed them do, so that each latch closes with its launching flop.
 The context SRAMs are clocked early, like the partition SRAMs.
 
 The toggle register of the divider is clocked from the trunk at the south end, ahead of the tree.
