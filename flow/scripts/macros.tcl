@@ -3,9 +3,9 @@
 # every pin edge (the west edge, on M4) faces standard cells. The east column
 # is flush with the core's east edge and the west one starts at the middle of
 # the core, so the west column faces the logic and the east one a channel of
-# at least MACRO_MIN_CHANNEL um. Each column is centred in height and its
-# macros abut. Origins sit on the site grid in x and on a 2.16 um grid in y,
-# which puts the macro pins on M4 tracks.
+# at least MACRO_MIN_CHANNEL um. Each column is centred in height. Origins
+# sit on the site grid in x and on a 2.16 um grid in y, which holds whole
+# rows and whole M4 tracks, so the macro pins lie on M4 tracks.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -38,7 +38,15 @@ set channel [expr {$east_x - $west_x - $width}]
 if {$channel < $::env(MACRO_MIN_CHANNEL)} {
   utl::error FLW 912 "the channel between the SRAM columns is [format %.3f $channel] um"
 }
-set column_height [expr {$rows_per_column * $height}]
+
+# gap between stacked macros
+# rd_out[0] lies 48 nm above a macro's lower edge, 24 nm short of the 72 nm
+# that M4 asks from the M4 obstruction of the macro below. The gap is the
+# least that clears it and keeps both macros on the 2.16 um grid, a pitch of
+# 39 x 2.16 = 84.24 um for the 84 um macro.
+set gap 0.24
+set pitch [expr {$height + $gap}]
+set column_height [expr {$rows_per_column * $pitch - $gap}]
 set bottom_y [expr {round(($core_bottom + $core_top - $column_height) / 2 / 2.16) * 2.16}]
 
 set index 0
@@ -46,7 +54,7 @@ foreach inst $macros {
   set column [expr {$index / $rows_per_column}]
   set row [expr {$rows_per_column - 1 - $index % $rows_per_column}]
   set x [expr {$column == 0 ? $west_x : $east_x}]
-  set y [expr {$bottom_y + $row * $height}]
+  set y [expr {$bottom_y + $row * $pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   incr index
 }
