@@ -108,6 +108,11 @@ export PART_SDC = $(PROJECT_ROOT)/constraints/jmx_part.sdc
 # Hold inside the partition reads a few ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 10
 
+# Repair removes no buffers. In part-route-2 it removed only scan-enable
+# buffers, chasing scan_en paths that sign-off holds at a constant, and after
+# global routing left two BUFx5 with 57 and 62 loads and 282 ps of slew.
+export SKIP_BUFFER_REMOVAL = 1
+
 # Repair aims 10% under the SDC's 200 ps slew limit, because routed wires
 # put 22 pins up to 7 ps over it after a repair to the limit itself
 # (part-route-1).
