@@ -109,3 +109,119 @@ part-signoff-3
 The netlist simulation now passes on both netlists from three random starts and from all ones (``PASS gatesim 2 of 2 items passed``), since the divider waits for an idle AXI slave before it stops, and its pending row is gone.
 Setup (+80.0 ps) and hold (+5.2 ps) are as in part-route-2.
 The two open items are the pending rows: 84 scan-enable pins over the slew limit at SS (worst 282.3 ps) and the two M4 spacing faults at the upper SRAMs.
+
+part-route-3
+------------
+
+``jmx_part`` of commit 355f78d was built again from an empty build folder with ``make jmx_part-views`` (54 minutes on four threads, of which detailed routing took 40), with two changes to the flow: the SRAMs of each column stand 0.24 um apart, and timing repair removes no buffers (``SKIP_BUFFER_REMOVAL``).
+
+The two M4 faults of part-route-2 lay at ``rd_out[0]`` of the upper SRAMs ``u_bank.g_macro[0]`` and ``[2]``, not at ``wd_in[0]`` as that record has it; sign-off placed them at y = 88.344 um against the M4 obstruction of ``g_macro[1]`` and ``[3]``.
+The fakeram LEF puts that pin 0.048 um above the macro's lower edge and covers the whole macro with an M4 obstruction, and the M4 spacing table asks 0.072 um from a shape wider than 0.025 um, so with abutting macros the pin stood 24 nm short of the rule.
+The upper macros now stand at y = 88.56 um, 0.24 um above the lower ones, the least gap that clears the rule and keeps both on the 2.16 um grid of rows (0.27 um) and M4 tracks (0.048 um).
+The die, the core and every pin are unchanged.
+Detailed routing ended after its seventh iteration with no violation, where part-route-2 kept two through all 64::
+
+    [INFO DRT-0199]   Number of violations = 22.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The 22 faults before the last iteration were M6 spacing faults between pins on the first track above a reserved band and the band's blockage, which the router's stubborn-tile iteration cleared, as it did in part-route-2.
+That iteration raised the router's memory from 8.9 GB to 15.1 GB.
+
+The slew misses of part-route-2 were made by timing repair, not by placement.
+At placement no net of the scan-enable tree of that run stood over 127 ps on the placement estimate.
+Repair after the clock tree removed one of its buffers (``place4974``), which put 51 loads on ``place4975`` at 172 ps, and the repair of design rules after global routing buffered that net again.
+Setup repair after global routing then removed three more, because the flow leaves ``scan_en`` free and so times its paths to every SE pin, which sign-off holds at a constant in both modes::
+
+    [INFO RSZ-0059] Removed 3 buffers.
+
+The removals of ``place4976`` and ``place4982`` hung their 29 and 31 loads on ``place4977`` and ``place4984``, which then drove 57 and 62 loads at 209 and 203 ps on the placement estimate and 282 ps routed.
+These four were every buffer that repair removed in that run.
+
+The global-route stage was run three more times on the tree database of part-route-2, with the ECO's split into groups of at most 20 loads as a hook before global routing and with buffer removal on or off (grt-trial-1 to -3).
+Slews are on the placement estimate of each stage's result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - split before routing
+     - buffers removed
+     - worst scan-enable net
+     - flow setup slack
+   * - part-route-2
+     - none
+     - 3
+     - 209.1 ps
+     - +2.1 ps
+   * - grt-trial-1
+     - none, no removal
+     - 0
+     - 127.3 ps
+     - +2.1 ps
+   * - grt-trial-2
+     - 83 nets behind 170 buffers, no removal
+     - 0
+     - 126.5 ps
+     - +0.9 ps
+   * - grt-trial-3
+     - 83 nets behind 170 buffers
+     - 4
+     - 126.5 ps
+     - +0.9 ps
+
+Before global routing no scan-enable net looks like the two that failed, so the split finds only ordinary nets there, leaves the worst one as it was, and is partly undone where repair may still remove buffers.
+The flow therefore keeps repair from removing buffers and has no split stage.
+The slew margin stays at 10% in this run.
+
+part-signoff-4
+--------------
+
+``signoff run signoff/jmx_part.toml --record -j 4 --out build/signoff/part`` ran in full on part-route-3 (11 minutes on four threads)::
+
+    SIGNOFF FAIL jmx_part (not signed off): 25 passed; failed: routing; open: electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The routing check has no fault left and fails only because nothing falls under the pending row of the M4 faults any more, so that row is removed.
+No scan-enable pin is over the slew limit, and the worst scan-enable net routes at 148.3 ps at SS.
+The electrical check stays open on other pins::
+
+    fail slew/func/SS: 11 pins over; worst _15105_/A1 0.2076 ns (at most 0.2), _15302_/A1 0.2075 ns (at most 0.2)
+    fail slew/func/FF: 7 pins over; worst _15105_/A1 0.203 ns (at most 0.2), _15302_/A1 0.203 ns (at most 0.2)
+
+All of them are loads of ``net3871``, on which the BUFx6f placement buffer ``place3872`` drives 51 gates of the lane's head-level logic over 8 by 20 um from their north end.
+The net stood at 107.0 ps on the placement estimate and at 150.5 ps on a global route of the stage's result, both under the repair's target of 180 ps, and routed at 207.6 ps over 90 um of mostly M2 and M3 wire with 219 vias.
+Over all nets the routed slew exceeds the global-route estimate by a median of 2%, and by 38% on ``net3871`` and up to 70% on a 30 um two-pin net (``_05339_``, 116.9 ps to 198.7 ps).
+The netlist simulation passes both netlists from every start, and equivalence, LVS, the deck's DRC and IR drop pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - part-route-2
+     - part-route-3
+   * - setup, SS, ``func``
+     - +80.0 ps
+     - +65.0 ps
+   * - hold, worst of both modes and all corners
+     - +5.2 ps (func, FF)
+     - +5.1 ps (shift, FF); func +7.8 ps at FF
+   * - slew over 200 ps, SS / FF
+     - 84 pins, worst 282.3 ps / 31 pins, worst 247.1 ps
+     - 11 pins, worst 207.6 ps / 7 pins, worst 203.0 ps
+   * - router faults
+     - 2
+     - 0
+   * - mean port-register clock arrival, SS / FF
+     - 264.7 / 158.1 ps
+     - 263.1 / 156.9 ps
+   * - port-register skew, SS
+     - 20.7 ps
+     - 15.4 ps
+   * - clock skew, all pins
+     - 38.9 ps
+     - 35.5 ps
+   * - static IR drop
+     - 0.30%
+     - 0.33%
+   * - cell area
+     - 2,903 um2
+     - 2,880 um2

@@ -471,3 +471,53 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Own target scripts
+   * - grt-trial-1
+     - jmx_part
+     - global route of part-route-2's tree, no buffer removal
+     - +2.1 (flow)
+     - 0
+     - not kept
+     - not kept
+     - not run
+     - not kept
+     - Partition routing and sign-off
+   * - grt-trial-2
+     - jmx_part
+     - as grt-trial-1 with 83 scan-enable nets split before routing
+     - +0.9 (flow)
+     - 0
+     - not kept
+     - not kept
+     - not run
+     - not kept
+     - Partition routing and sign-off
+   * - grt-trial-3
+     - jmx_part
+     - as grt-trial-2 with buffer removal
+     - +0.9 (flow)
+     - 0
+     - not kept
+     - not kept
+     - not run
+     - not kept
+     - Partition routing and sign-off
+   * - part-route-3
+     - jmx_part
+     - GDS and views from a clean build, full sign-off run
+     - +65.0
+     - 0
+     - +5.1 (shift, FF), +7.8 (func, FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 2,880
+     - Partition routing and sign-off
+   * - part-signoff-4
+     - jmx_part
+     - full sign-off of part-route-3
+     - +65.0
+     - 0
+     - +5.1
+     - 0
+     - 0 (router)
+     - 2,880
+     - Partition routing and sign-off
