@@ -113,10 +113,11 @@ export HOLD_SLACK_MARGIN = 10
 # global routing left two BUFx5 with 57 and 62 loads and 282 ps of slew.
 export SKIP_BUFFER_REMOVAL = 1
 
-# Repair aims 10% under the SDC's 200 ps slew limit, because routed wires
-# put 22 pins up to 7 ps over it after a repair to the limit itself
-# (part-route-1).
-export SLEW_MARGIN = 10
+# Repair aims 30% under the SDC's 200 ps slew limit. Repaired to the limit
+# itself, routed wires put 22 pins up to 7 ps over it (part-route-1), and at
+# 10% under it a 51-load net at 150.5 ps on the global-route estimate routed
+# at 207.6 ps (part-route-3).
+export SLEW_MARGIN = 30
 
 # routing and views
 # The fakeram macros have no layout, so the GDS merge leaves them empty.
