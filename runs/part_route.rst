@@ -225,3 +225,22 @@ The netlist simulation passes both netlists from every start, and equivalence, L
    * - cell area
      - 2,903 um2
      - 2,880 um2
+
+part-route-4
+------------
+
+The partition of commit 91c5c14, which repairs slew 30% under the limit (a target of 140 ps), was built again from an empty build folder, through the clock tree on four threads and then routed on two threads (``make jmx_part-route NUM_CORES=2``) to keep the router's memory down.
+Up to global routing the run takes the same course as part-route-3.
+The repair of design rules after global routing found more nets over the lower target::
+
+    [INFO RSZ-0034] Found 19 slew violations.
+    [INFO RSZ-0038] Inserted 25 buffers in 18 nets.
+
+On a global route of the stage's result, ``net3871`` now drives 23 loads at 64.5 ps (51 loads at 150.5 ps in part-route-3), and the worst net stands at 160.2 ps, a three-load net that the repair left over its target.
+
+Detailed routing did not end.
+Its sixth iteration left the same kind of faults as part-route-3, 23 M6 spacing faults at pins beside the reserved bands and two on M3, and in the stubborn-tile iteration that followed its memory rose from 8.2 GB to 20.6 GB on two threads, so the thread count does not bound it.
+With the top's detailed route using 25 GB beside it, the machine's free memory fell to 2.3 GB, and the router was stopped after 58 minutes, at 40% of that iteration.
+The run therefore has no routed database, no views and no sign-off run, and the effect of the 30% margin on the routed slews is not known.
+The build folder of part-route-3 had been emptied for this run, so its database and views no longer exist either, and only its sign-off output is kept.
+The floorplan and scan rules (``make jmx_part-check``) pass all 11 checks on this run's placed database, with no row inside the halos of the stacked macros.

@@ -521,3 +521,13 @@ Area is the cell area with taps and without macros or fill.
      - 0 (router)
      - 2,880
      - Partition routing and sign-off
+   * - part-route-4
+     - jmx_part
+     - global route; detailed route stopped in its stubborn-tile iteration at 20.6 GB
+     - -5.1 (flow, scan_en)
+     - not timed
+     - not timed
+     - 0
+     - 25 at the sixth iteration
+     - not kept
+     - Partition routing and sign-off

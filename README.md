@@ -12,7 +12,8 @@ The picture shows the routed partition (run part-route-1): the four SRAMs in two
 
 Both levels are built at full size from the RTL, and nothing is signed off.
 The RTL is frozen (see below).
-The partition has been taken twice through the whole flow to GDS, and its latest full sign-off run (part-signoff-3, on part-route-2) passes setup and hold in both modes at every corner, equivalence, LVS, the deck's DRC, IR drop, port skew and the netlist simulation from every start, and leaves open 84 scan-enable pins over the slew limit and two router spacing faults at SRAM pins.
+The partition has been taken three times through the whole flow to GDS, and its latest full sign-off run (part-signoff-4, on part-route-3) passes setup and hold in both modes at every corner, routing with no router fault, equivalence, LVS, the deck's DRC, IR drop, port skew and the netlist simulation from every start, and leaves open 11 pins of one net over the slew limit.
+A later run with a lower slew target (part-route-4) was stopped in detailed routing for memory, and its database and that of part-route-3 are not kept.
 The top is placed against the routed partition's views (top-place-11), its clock tree is built as the clock plan lays it out (top-clock-8), and its global route after the tree ends without overflow (top-route-11).
 Its detailed route did not end: the router needs about 44 GB and over an hour for its first pass on this machine, so the top has no GDS and no sign-off run yet.
 Flat timing over both levels has run on the top's global-route estimate (targets-3) and misses setup by 383.1 ps at SS and hold by 155.4 ps at FF.
@@ -28,18 +29,18 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | coverage | 90% lines and branches | top 100% lines, 99.42% branches; partition 100%, 100% | coverage-1, part-route-1 | fe4f97f, 21add43 | met |
 | four-state simulation, no control output unknown after reset | 0 unknown | 0 of 11 unknown | four-state-2, repeated in bench-8 | 4f2cc6d, 6c59e50 | met |
 | lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint`, bench-8 | 6c59e50 | met |
-| partition setup slack, SS, routed | at least 0 | +80.0 ps (func) | part-route-2 | 705ecb6 | met |
-| partition hold slack, SS and FF, routed | at least 0 | +5.2 ps (func, FF), +28.0 ps (shift, SS) | part-route-2 | 705ecb6 | met |
-| partition slew | 200 ps | 84 scan-enable pins up to 282.3 ps | part-signoff-3 | f7f3a18 | open |
-| partition routing, DRC, LVS | clean | 2 router spacing faults at SRAM pins; deck DRC 0; LVS clean | part-signoff-3 | f7f3a18 | open |
-| partition equivalence, netlist simulation | pass | equivalence pass; both netlists pass seeds 1 to 3 and the all-ones start | part-signoff-3 | f7f3a18 | met |
+| partition setup slack, SS, routed | at least 0 | +65.0 ps (func) | part-signoff-4 on part-route-3 | 355f78d | met |
+| partition hold slack, SS and FF, routed | at least 0 | +5.1 ps (shift, FF), +7.8 ps (func, FF) | part-signoff-4 on part-route-3 | 355f78d | met |
+| partition slew | 200 ps | 11 pins of one 51-load net up to 207.6 ps at SS, 7 at FF; no scan-enable pin over | part-signoff-4 on part-route-3 | 355f78d | open |
+| partition routing, DRC, LVS | clean | 0 router faults; deck DRC 0; LVS clean | part-signoff-4 on part-route-3 | 355f78d | met |
+| partition equivalence, netlist simulation | pass | equivalence pass; both netlists pass seeds 1 to 3 and the all-ones start | part-signoff-4 on part-route-3 | 355f78d | met |
 | AXI outputs and divider from every power-up state | idle outputs, fixed restart | bounded proof passes, and fails on the earlier stop | powerup-proof-1 | f83b18f | met (`test_mode` low, both resets low at power-up) |
-| partition static IR drop | 1% | 0.30% | part-route-2 | 705ecb6 | met (macro power an estimate) |
+| partition static IR drop | 1% | 0.33% | part-signoff-4 on part-route-3 | 355f78d | met (macro power an estimate) |
 | partition utilization | 52% | 51.99% on the scan netlist (part-place-2); 56.4% of the bounding box routed | part-place-2, part-route-1 | a8fdbb8, 21add43 | met |
 | partition outline | 2:1 | 88.668 x 177.336 um | part-route-1 | 21add43 | met |
-| partition port-register skew | 42.65 ps | 20.7 ps at SS | part-route-2 | 705ecb6 | met |
-| partition floorplan and scan rules | pass | 11 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins (placed and routed) | `make jmx_part-check`, CI | bf605f0 | met |
-| scan shift through every chain | all chains flush | partition 4 of 4 on its routed netlist; top 8 of 8 (5,998 to 6,006 and 3,255 to 3,256 flops) on placed netlists | `make scan-shift-part` on part-route-2, top-scan-1 | 3e197b3, 45ad318 | open until the top is routed |
+| partition port-register skew | 42.65 ps | 15.4 ps at SS | part-signoff-4 on part-route-3 | 355f78d | met |
+| partition floorplan and scan rules | pass | 11 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins, stacked SRAMs 0.24 um apart | `make jmx_part-check` on part-route-4 | 91c5c14 | met |
+| scan shift through every chain | all chains flush | partition 4 of 4 on the routed netlist of part-route-2, not run on later netlists; top 8 of 8 (5,998 to 6,006 and 3,255 to 3,256 flops) on placed netlists | `make scan-shift-part` on part-route-2, top-scan-1 | 3e197b3, 45ad318 | open until both levels are routed again |
 | top placed setup slack, SS | at least -43 ps | -36.4 ps after placement repair, TNS -4,640 ps, on ideal clocks against the routed partition's views | top-place-11 | ef3a96f | met |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
 | top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree, usage at most 48.1% (M3) | top-route-11 | a083352 | met |
