@@ -241,6 +241,22 @@ On a global route of the stage's result, ``net3871`` now drives 23 loads at 64.5
 Detailed routing did not end.
 Its sixth iteration left the same kind of faults as part-route-3, 23 M6 spacing faults at pins beside the reserved bands and two on M3, and in the stubborn-tile iteration that followed its memory rose from 8.2 GB to 20.6 GB on two threads, so the thread count does not bound it.
 With the top's detailed route using 25 GB beside it, the machine's free memory fell to 2.3 GB, and the router was stopped after 58 minutes, at 40% of that iteration.
-The run therefore has no routed database, no views and no sign-off run, and the effect of the 30% margin on the routed slews is not known.
+The route was then started again from the saved global route on four threads, and ended without a router fault, with the final report, GDS and the three views (``make jmx_part-views``, 51 minutes including its placement-free stages).
+
+The full sign-off of that database (part-signoff-5, ``signoff run signoff/jmx_part.toml -j 4``, 10 minutes) then passed every check but one::
+
+    FAIL  electrical   13 of 14 items passed, 253 s
+            fail pending/slew/*: nothing fails under the pending row jmx_part:electrical:slew/*: remove the row
+    SIGNOFF FAIL jmx_part (not signed off): 26 passed; failed: electrical
+
+No pin is over the slew limit at any corner, so the slew row is removed.
+Setup is +80.8 ps and hold +5.5 ps (worst of both modes and all corners), the router and the deck find no fault, LVS, equivalence, IR drop, the netlist simulation and the mutants pass.
+A second run without the row (part-signoff-6) was stopped in its routing check by the kernel (``openroad exited with -9``), whose memory the top's detailed route held at 28 GB, after a watcher of this work had marked the partition's processes as the first to stop; every other check passed again.
+A third run (part-signoff-7, ``--record``, six threads, 6 minutes) on the same database ended with::
+
+    SIGNOFF PASS jmx_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The scan shift through the routed netlist (``make scan-shift-part``) passes all four chains of 747, 748, 748 and 748 flops.
+The pins of this LEF were not compared with the one the top was placed and routed against, as they were for part-route-3, and the top has not been assembled with this partition.
 The build folder of part-route-3 had been emptied for this run, so its database and views no longer exist either, and only its sign-off output is kept.
 The floorplan and scan rules (``make jmx_part-check``) pass all 11 checks on this run's placed database, with no row inside the halos of the stacked macros.

@@ -543,11 +543,61 @@ Area is the cell area with taps and without macros or fill.
      - Partition routing and sign-off
    * - part-route-4
      - jmx_part
-     - global route; detailed route stopped in its stubborn-tile iteration at 20.6 GB
-     - -5.1 (flow, scan_en)
+     - GDS and views, routed again from the saved global route after a stop for memory
+     - +80.8
+     - 0
+     - +5.5
+     - 0
+     - 0 (router), 0 (deck)
+     - 2,884
+     - Partition routing and sign-off
+   * - top-route-12
+     - jmx_top
+     - detailed route of top-clock-9 with thinned rail vias, stopped at 60% of its first pass
+     - not timed
      - not timed
      - not timed
      - 0
-     - 25 at the sixth iteration
+     - 18,829 at 60% of the first pass
      - not kept
+     - Top placement
+   * - top-clock-10
+     - jmx_top
+     - clock tree with the lockup latches in the register groups, one-corner report
+     - -190.5
+     - -56,931
+     - -78.0
+     - 0
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-route-13
+     - jmx_top
+     - global route, then detailed route still running at its 20th iteration
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 97 to 135 from the 4th iteration (M6 at partition pins)
+     - not kept
+     - Top placement
+   * - part-signoff-5
+     - jmx_part
+     - full sign-off of part-route-4
+     - +80.8
+     - 0
+     - +5.5
+     - 0
+     - 0 (router), 0 (deck)
+     - 2,884
+     - Partition routing and sign-off
+   * - part-signoff-7
+     - jmx_part
+     - full sign-off of part-route-4, SIGNOFF PASS
+     - +80.8
+     - 0
+     - +5.5
+     - 0
+     - 0 (router), 0 (deck)
+     - 2,884
      - Partition routing and sign-off

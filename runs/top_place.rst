@@ -520,3 +520,45 @@ The detailed route then ran on eight threads.
 
 The violation count did not change with the vias, so the rail vias held memory but caused none of the faults.
 The run was stopped at 60% of its first pass, because the lockup latches' clock of this tree missed hold by 118 ps at FF (top-clock-10), and the route was started again on the tree that followed.
+
+top-route-13
+------------
+
+The global route after top-clock-10 ended without overflow in 13 minutes 45 seconds (47.4% on M3, 31.8% in all), and the grid was rebuilt with the thinned rail vias as in top-route-12 (869,571 V1 shapes in the router's region query).
+The detailed route then ran on eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - time
+   * - 0
+     - 39,328
+     - 49 min 48 s
+   * - 1
+     - 7,833
+     - about 55 min
+   * - 2
+     - 6,193
+     - about 25 min
+   * - 3
+     - 528
+     - about 10 min
+   * - 4 to 20
+     - 150, then 97 to 135
+     - 2.5 to 8 min each
+
+Its memory stayed between 21 and 28 GB.
+From the fourth iteration on almost every fault is an M6 spacing fault 0.10 to 0.15 um inside a partition's pin edge (x = 90.83 um for the west column, 219.18 um for the east), between a top wire and the partition::
+
+    violation type: Metal Spacing
+        srcs: inst:u_part_l0 net:net61362
+        bbox = (90.8280, 30.8480) - (90.8690, 30.8800) on Layer M6
+
+The partition's LEF, written by ``write_abstract_lef`` with its default bloat, merges the M6 shapes beside the pins into wide rectangles that reach within 0.04 to 0.2 um of the edge, such as ``RECT 0.144 25.088 0.515 28.704`` beside ``tap_data[746]`` and ``tap_data[749]``, and the wide-metal spacing of those rectangles leaves no room for a top wire that reaches a pin on the next track.
+Of the 527 M6 pins on the edge, 129 have such an obstruction within 0.1 um on a neighbouring track, which matches the count of faults that the router cannot clear.
+The partition's own router sees the real, narrow shapes and routes those pins clean.
+Views written with ``-bloat_factor 0`` should remove the faults, but that has not been tried.
+
+The route was still running at its eighteenth iteration when this record was written, 4 hours 50 minutes after it began, and the top therefore has no GDS, no sign-off run, no flat timing on extracted parasitics and no layout picture of the routed top.

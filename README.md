@@ -10,13 +10,13 @@ The picture shows the routed partition (run part-route-1): the four SRAMs in two
 
 ## State
 
-Both levels are built at full size from the RTL, and nothing is signed off.
+Both levels are built at full size from the RTL.
 The RTL is frozen (see below).
-The partition has been taken three times through the whole flow to GDS, and its latest full sign-off run (part-signoff-4, on part-route-3) passes setup and hold in both modes at every corner, routing with no router fault, equivalence, LVS, the deck's DRC, IR drop, port skew and the netlist simulation from every start, and leaves open 11 pins of one net over the slew limit.
-A later run with a lower slew target (part-route-4) was stopped in detailed routing for memory, and its database and that of part-route-3 are not kept.
-The top is placed against the routed partition's views (top-place-11), its clock tree is built as the clock plan lays it out (top-clock-8), and its global route after the tree ends without overflow (top-route-11).
-Its detailed route did not end: the router needs about 44 GB and over an hour for its first pass on this machine, so the top has no GDS and no sign-off run yet.
-Flat timing over both levels has run on the top's global-route estimate (targets-3) and misses setup by 383.1 ps at SS and hold by 155.4 ps at FF.
+The partition is signed off: its full sign-off run on part-route-4 (part-signoff-7) gives SIGNOFF PASS, with setup +80.8 ps and hold +5.5 ps over both modes and every corner, no slew miss, no router or deck fault, and a clean LVS, equivalence and netlist simulation.
+The top is not signed off.
+It is placed against the views of the earlier partition part-route-2 (top-place-11), whose pins the later partitions keep, its clock tree is built as the clock plan lays it out (top-clock-10), and its global route after the tree ends without overflow (top-route-13).
+Its detailed route had not ended after 4 hours 50 minutes and 20 iterations, stuck at about 100 M6 spacing faults at the partitions' pin edges, which the bloated obstructions of the partition's abstract cause (top-route-13), so the top has no GDS and no sign-off run yet.
+Flat timing over both levels has run only on the top's global-route estimate (targets-3) and misses setup by 383.1 ps at SS and hold by 155.4 ps at FF.
 Insertion delay, skew and the published-latency agreement miss their limits in that run as well.
 
 Figures name the run under `runs/` that made them and the commit whose sources it used.
@@ -29,10 +29,10 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | coverage | 90% lines and branches | top 100% lines, 99.42% branches; partition 100%, 100% | coverage-1, part-route-1 | fe4f97f, 21add43 | met |
 | four-state simulation, no control output unknown after reset | 0 unknown | 0 of 11 unknown | four-state-2, repeated in bench-8 | 4f2cc6d, 6c59e50 | met |
 | lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint`, bench-8 | 6c59e50 | met |
-| partition setup slack, SS, routed | at least 0 | +65.0 ps (func) | part-signoff-4 on part-route-3 | 355f78d | met |
-| partition hold slack, SS and FF, routed | at least 0 | +5.1 ps (shift, FF), +7.8 ps (func, FF) | part-signoff-4 on part-route-3 | 355f78d | met |
-| partition slew | 200 ps | 11 pins of one 51-load net up to 207.6 ps at SS, 7 at FF; no scan-enable pin over | part-signoff-4 on part-route-3 | 355f78d | open |
-| partition routing, DRC, LVS | clean | 0 router faults; deck DRC 0; LVS clean | part-signoff-4 on part-route-3 | 355f78d | met |
+| partition setup slack, SS, routed | at least 0 | +80.8 ps (func) | part-signoff-7 on part-route-4 | 91c5c14 | met |
+| partition hold slack, SS and FF, routed | at least 0 | +5.5 ps, worst of both modes and all corners | part-signoff-7 on part-route-4 | 91c5c14 | met |
+| partition slew | 200 ps | 0 pins over at any corner | part-signoff-7 on part-route-4 | 91c5c14 | met |
+| partition routing, DRC, LVS | clean | 0 router faults; deck DRC 0; LVS clean | part-signoff-7 on part-route-4 | 91c5c14 | met |
 | partition equivalence, netlist simulation | pass | equivalence pass; both netlists pass seeds 1 to 3 and the all-ones start | part-signoff-4 on part-route-3 | 355f78d | met |
 | AXI outputs and divider from every power-up state | idle outputs, fixed restart | bounded proof passes, and fails on the earlier stop | powerup-proof-1 | f83b18f | met (`test_mode` low, both resets low at power-up) |
 | partition static IR drop | 1% | 0.33% | part-signoff-4 on part-route-3 | 355f78d | met (macro power an estimate) |
@@ -40,10 +40,10 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | partition outline | 2:1 | 88.668 x 177.336 um | part-route-1 | 21add43 | met |
 | partition port-register skew | 42.65 ps | 15.4 ps at SS | part-signoff-4 on part-route-3 | 355f78d | met |
 | partition floorplan and scan rules | pass | 11 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins, stacked SRAMs 0.24 um apart | `make jmx_part-check` on part-route-4 | 91c5c14 | met |
-| scan shift through every chain | all chains flush | partition 4 of 4 on the routed netlist of part-route-2, not run on later netlists; top 8 of 8 (5,998 to 6,006 and 3,255 to 3,256 flops) on placed netlists | `make scan-shift-part` on part-route-2, top-scan-1 | 3e197b3, 45ad318 | open until both levels are routed again |
+| scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops) on the routed netlist of part-route-4; top 8 of 8 (5,998 to 6,006 and 3,255 to 3,256 flops) on placed netlists | `make scan-shift-part` on part-route-4, top-scan-1 | 91c5c14, 45ad318 | open until the top is routed |
 | top placed setup slack, SS | at least -43 ps | -36.4 ps after placement repair, TNS -4,640 ps, on ideal clocks against the routed partition's views | top-place-11 | ef3a96f | met |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
-| top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree, usage at most 48.1% (M3) | top-route-11 | a083352 | met |
+| top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree, usage at most 47.4% (M3) | top-route-13 | 58dedda | met |
 | insertion delay, `clk` | 595 ps | 847.3 ps at SS, flat, top on its global-route estimate | targets-3 | f906c98 | open |
 | insertion delay, `clk_axi` | 714 ps | 743.2 ps at SS, flat, estimate | targets-3 | f906c98 | open |
 | skew over both levels | 100 ps | 247.1 ps at SS, 158.6 ps at FF, flat, estimate; `clk_axi` 11.4 ps | targets-3 | f906c98 | open |
@@ -52,7 +52,8 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | hold-buffer share of cell area | under 10% | 8.73% over both levels with the top's bounded hold repair; 12.3% inside the partition | targets-2 | a083352, 705ecb6 | met, interim (top hold not closed) |
 | flat setup and hold, both levels, both modes | at least 0 | func SS setup -383.1 ps, hold -127.2 ps; func FF hold -155.4 ps; shift hold -373.0 ps (SS); no unclocked register | targets-3 | f906c98 | open, estimate |
 | published latency agreement, flat timing | 20 ps | 625.3 to 632.9 ps at SS in the eight placements, 25 to 33 ps over the published 600 ps; FF figure not published | targets-3 | f906c98 | open, estimate |
-| routing, DRC, LVS, GDS of the top | clean | detailed route stopped in its first pass (29,099 violations at 90%, 43.7 GB) | top-route-11 | a083352 | open |
+| routing, DRC, LVS, GDS of the top | clean | detailed route not ended after 20 iterations, 97 to 135 M6 spacing faults at the partitions' pin edges | top-route-13 | 58dedda | open |
+| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | part-signoff-7 | 91c5c14 | met |
 | top sign-off run | SIGNOFF PASS | not run, no routed top | | | open |
 
 ## Cell counts at the first synthesis
@@ -92,7 +93,7 @@ The difference is under a point, and the macro columns, 168 um tall, hold the he
 The test command is `make ci`.
 It lints and elaborates both levels at `NBUS` = 1, 2 and 3, runs the four-state simulation, the power-up proof, the testbench, the lock and design checks, coverage and the mutants through the sign-off command, places the partition, runs `signoff run --early` on the placed partition and on the top's synthesized netlist, and runs the placement gate, the floorplan check and a scan shift through the placed partition's netlist, each also on a planted fault, and the limits run on three faulty copies of the settled flag.
 `make` builds both levels to GDS from a clean checkout, the partition first, whose hand-off views the top reads.
-`make signoff` then runs the full sign-off of each level and the project's own target scripts; it takes hours and has not yet run to its end, since the top's detailed route has not ended (it needs about 44 GB and two hours or more alone on six threads).
+`make signoff` then runs the full sign-off of each level and the project's own target scripts; it takes hours and has not yet run to its end, since the top's detailed route has not ended (over 4 hours 50 minutes on eight threads at 22 to 28 GB in top-route-13, without an end).
 `scripts/bench.sh` runs the twelve bench runs directly in Verilator, which is quicker while editing.
 
 The project needs these tools, all installed on the build machine:
