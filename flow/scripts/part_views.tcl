@@ -4,6 +4,46 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
+# Writes the abstract `merged` with the obstructions of `layer` taken from
+# the abstract `exact`. Fails unless both have that layer's obstructions.
+proc splice_obstructions {merged exact layer out} {
+  set blocks {}
+  foreach file [list $merged $exact] {
+    set f [open $file]
+    set lines [split [read $f] "\n"]
+    close $f
+    set keep {}
+    set taken {}
+    set in_obs 0
+    set current ""
+    foreach line $lines {
+      if {$line eq "  OBS"} {
+        set in_obs 1
+      } elseif {$in_obs && $line eq "  END"} {
+        set in_obs 0
+        set current ""
+      } elseif {$in_obs} {
+        regexp {^\s*LAYER\s+(\S+)} $line -> current
+      }
+      if {$in_obs && $current eq $layer} {
+        lappend taken $line
+      } else {
+        lappend keep $line
+      }
+    }
+    if {[llength $taken] < 2} {
+      error "no $layer obstructions in $file"
+    }
+    lappend blocks $keep $taken
+  }
+  lassign $blocks keep - - taken
+  set at [lsearch -exact $keep "  OBS"]
+  set lines [linsert $keep [expr {$at + 1}] {*}$taken]
+  set f [open $out w]
+  puts -nonewline $f [join $lines "\n"]
+  close $f
+}
+
 set corner $::env(VIEW_CORNER)
 set views $::env(PART_VIEWS_DIR)
 
@@ -31,6 +71,17 @@ if {$corner eq "slow"} {
   # would close the reserved tracks to the chip above the partition.
   source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
   deleteRoutingObstructions
-  write_abstract_lef $views/jmx_part.lef
+
+  # The abstract merges each layer's shapes into wide obstructions. On M6,
+  # where the chip's wires reach the partition's edge pins and run in the
+  # reserved bands, a merged obstruction beside a pin takes the spacing of
+  # wide metal, which the real wires don't need: top-route-13 ended with
+  # about 100 M6 spacing faults there. M6 therefore keeps its exact shapes
+  # (about 1,400), the layers below the merged ones.
+  write_abstract_lef $views/jmx_part_merged.lef
+  write_abstract_lef -bloat_factor 0 $views/jmx_part_exact.lef
+  splice_obstructions $views/jmx_part_merged.lef $views/jmx_part_exact.lef \
+    M6 $views/jmx_part.lef
+  file delete $views/jmx_part_merged.lef $views/jmx_part_exact.lef
 }
 exit
