@@ -34,9 +34,9 @@ if {$unplaced > 0} {
   error "$unplaced instances are not placed after reading the DEF"
 }
 
-# the routing layers are kept in the database, not in DEF
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# routing layers and their adjustment
+# The database keeps them from the floorplan, and DEF does not.
+source $::env(FASTROUTE_TCL)
 
 add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
