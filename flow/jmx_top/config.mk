@@ -150,3 +150,6 @@ export TNS_END_PERCENT = 10
 # clock tree step and skips the incremental repair.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_route_layers.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_SCRIPTS)/top_final_rc.tcl

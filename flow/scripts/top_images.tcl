@@ -28,7 +28,13 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # cells, macros and pins
+# At this scale the spine's cells draw as nothing, so a routed stage shows
+# its wires.
 gui::set_display_controls "Shape Types/Pins" visible true
+if {$routed} {
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+}
 save_image -resolution $resolution $::env(REPORTS_DIR)/${name}_layout.png
 
 if {$routed} {
