@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Jabugo-MX is delivered as a hard block, ``jmx_top``, of about 280 um by 766 um with eight ``jmx_part`` instances inside.
+Jabugo-MX is delivered as a hard block, ``jmx_top``, of 309.906 um by 744.12 um with eight ``jmx_part`` instances inside.
 The chip places two of them, one per traffic direction.
 Ports, registers and the rules seen at them are given in the interface description, and sizes, timing and the clock plan in the specification.
 
@@ -17,16 +17,20 @@ Deliverables
      - status
    * - partition abstract
      - LEF and Liberty of ``jmx_part`` with the port budgets and the published clock latency
-     - planned
+     - built by ``make jmx_part-views``, each Liberty view in a session with only its corner loaded
    * - top layout
      - GDS of ``jmx_top`` with all eight partition instances
-     - planned
+     - not yet routed to its end
    * - top views
      - LEF, Liberty, netlist, SPEF and SDC of ``jmx_top``, built by ``make``
      - planned
    * - clock plan
      - the specification, section Clock plan
      - written, figures are first targets
+
+The partition's LEF gives its pins and, as obstructions, its own shapes on M1 to M6.
+Below M6 the shapes of each layer are merged into wide rectangles.
+On M6 they stay as drawn, because a merged rectangle beside an edge pin takes the spacing of wide metal, which a wire reaching the next pin cannot keep.
 
 Ports and edges
 ---------------

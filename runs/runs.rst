@@ -601,3 +601,33 @@ Area is the cell area with taps and without macros or fill.
      - 0 (router), 0 (deck)
      - 2,884
      - Partition routing and sign-off
+   * - top-route-14
+     - jmx_top
+     - routed, fill, final report and GDS, on the tree of top-clock-10 and the partition views of part-route-4
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (router) after 8 iterations
+     - 10,848 (top cells)
+     - Top placement
+   * - targets-4
+     - both levels
+     - flat timing on the extracted parasitics of top-route-14 and part-route-4
+     - -388.0
+     - -183,111
+     - -95.3 (SS), -93.4 (FF)
+     - 0
+     - not run
+     - 10,848 (top), 2,884 (partition)
+     - Own target scripts
+   * - top-signoff-1
+     - jmx_top
+     - full sign-off of top-route-14, partly ended when recorded
+     - -433.4
+     - not kept
+     - -95.3 (func SS), -328.9 (shift SS)
+     - 0
+     - pending
+     - 10,848 (top cells)
+     - Top placement

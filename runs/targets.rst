@@ -151,3 +151,61 @@ All 36 lockup latches have a clock.
 
 The latches that now have a clock add their own paths, and they spread over 214 ps at SS (546.9 to 761.0 ps in top-clock-9), because the lockup group's three roots stand at different distances from its one delay chain.
 Every run still fails, and the figures remain estimates on the top's global route.
+
+targets-4
+---------
+
+The first run of the target scripts on the routed top (top-route-14, with the partition part-route-4), so the top's figures now rest on extracted parasitics (``6_final.spef`` of each level, each instance's SPEF read by its path).
+The partitions' SRAMs and the context stores are timed by their abstract Liberty views, so paths through them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - targets-3 (global-route estimate)
+     - targets-4 (extracted)
+   * - unclocked registers
+     - 0
+     - 0
+   * - ``func`` setup WNS, SS
+     - -383.1 ps
+     - -388.0 ps (TNS -183,111 ps)
+   * - ``func`` hold WNS, SS / FF
+     - -127.2 / -155.4 ps
+     - -95.3 / -93.4 ps
+   * - ``shift`` hold WNS, SS / FF
+     - -373.0 / -289.9 ps
+     - -328.9 / -236.4 ps
+   * - ``clk`` insertion, latest, SS / FF
+     - 847.3 ps / not kept
+     - 847.8 / 592.0 ps
+   * - ``clk`` skew, SS / FF
+     - 247.1 / 158.6 ps
+     - 176.6 / 152.7 ps
+   * - ``clk_axi`` insertion, latest, SS / FF
+     - 743.2 ps / not kept
+     - 740.7 / 399.3 ps
+   * - ``clk_axi`` skew, SS / FF
+     - 11.4 ps / not kept
+     - 10.2 / 4.6 ps
+   * - port-register latency over the eight, SS
+     - 625.3 to 632.9 ps
+     - 694.8 to 731.4 ps
+   * - port-register latency over the eight, FF
+     - 426.0 to 431.9 ps
+     - 489.7 to 516.7 ps
+   * - hold-buffer share of cell area
+     - 8.73%
+     - 8.32%
+   * - SLVT share of cells
+     - 1.07%
+     - 1.08%
+   * - partition utilization, pins off the west edge, top pins astray, shapes in the M6 bands
+     - as in targets-2
+     - 56.17% of the bounding box, 0, 0, 0 at both levels
+
+Every timing, clock and latency run fails, and the hold-buffer, SLVT and layout runs pass.
+The port registers of the eight placements spread over 36.6 ps at SS and 27.0 ps at FF, pair 2 latest and pair 3 earliest, and mirrored placements of one pair agree to 0.1 ps.
+A published figure at the mean of the eight (709.9 ps at SS, 501.2 ps at FF) would leave pair 2 21.5 ps away at SS, against the 20 ps allowed, and every placement within 15.5 ps at FF.
+The latency file still publishes the assumed 600 ps for both corners, from which the partition's port budgets count, so every placement misses by 83 to 131 ps in this run.
+The extracted latency is 70 to 100 ps later than the global-route estimate at SS while the latest insertion delay is unchanged; the cause has not been traced.

@@ -562,3 +562,106 @@ The partition's own router sees the real, narrow shapes and routes those pins cl
 Views written with ``-bloat_factor 0`` should remove the faults, but that has not been tried.
 
 The route was still running at its eighteenth iteration when this record was written, 4 hours 50 minutes after it began, and the top therefore has no GDS, no sign-off run, no flat timing on extracted parasitics and no layout picture of the routed top.
+
+top-route-14
+------------
+
+The partition's views were written again from part-route-4, with the abstract's M6 obstructions kept as drawn (1,415 rectangles in place of 578 merged ones) and the lower layers merged as before.
+Its pins are the same, line for line, as those of the views the top was placed against, so the placement and tree of top-clock-10 were carried over: the regridded global-route database of top-route-13 was written as DEF and read back with the new LEF, which gave the same instances, locations, orientations, nets, grid shapes and non-default rules.
+The global route then ran again from that database without incremental repair, and the detailed route followed on eight threads, capped at 20 iterations.
+
+Two starts were stopped in their first pass, because DEF does not carry what the floorplan keeps in the database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - lost setting
+     - what the router saw
+     - faults after the first pass
+   * - 1
+     - routing layers (the block read M2 to Pad)
+     - global routes on M8, M9 and Pad, faults on V7 to Pad
+     - 58,797
+   * - 2
+     - layer adjustment of 0.25
+     - 0% derating on M2 to M6, guides packed into M2 and M3 (5,979 and 6,061 shorts)
+     - 62,644
+   * - 3
+     - none (the platform's global-route script sourced again)
+     - derating 25.4 to 31.6% on M2 to M6 and 60.0% on M7, as in top-route-13
+     - 37,827
+
+Both settings are now restored by the carrying script, and a check of the database after carrying finds the routing layers (M2 to M7, clock M4 to M7) and the adjustments equal to those of top-route-13.
+Two do-not-touch marks on signal nets are not carried; no repair runs after the carry, so they do not matter here.
+The third start's global route ended without overflow, and its detailed route went:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - top-route-13
+     - top-route-14
+   * - 0
+     - 39,328
+     - 37,827 (41 min)
+   * - 1
+     - 7,833
+     - 7,484 (53 min)
+   * - 2
+     - 6,193
+     - 5,798 (21 min)
+   * - 3
+     - 528
+     - 362 (11 min)
+   * - 4
+     - 150
+     - 30 (3 min)
+   * - 5 to 7
+     - 97 to 135, to the 20th
+     - 7, 7, 0
+
+The route ended clean after its eighth iteration, 2 hours 11 minutes after it began, at 22.7 GB and a peak of 27.2 GB, and the router found no antenna fault.
+The M6 faults at the partitions' pin edges did not appear, which confirms the cause given in top-route-13.
+The top has 3,198,703 um of wire (1,129,866 um on M3 and 165,505 um on M7) and 359,567 fill cells.
+
+The final report then stopped on the grid's drop analysis::
+
+    [WARNING PSM-0020] M8 has zero resistance.
+    [WARNING PSM-0020] M9 has zero resistance.
+    [ERROR PSM-0021] Resistance map constains invalid values.
+
+The platform gives the straps on M8 and M9 no resistance, so a hook before the final report now sets them to the extraction rules' resistance per micron at minimum width (8.4e-3 and 8.9e-3, as the platform gives M7 its own), and the final report and the GDS merge ran again in 6 minutes.
+The flow's own drop analysis, with its default sources, then reads 15.7% on VDD and 18.0% on VSS at SS, against the 3% limit; the sign-off command's drop analysis with the bumps as sources is the figure that counts.
+
+The layout picture of the routed top is ``runs/jmx_top_final.png`` (``make pictures``).
+Its first version showed the spine black, because the picture script drew no nets and the spine's cells are too small to draw at that scale; a routed stage now draws its wires.
+
+top-signoff-1
+-------------
+
+The first full sign-off run of the top, ``signoff run signoff/jmx_top.toml --record -j 6``, on top-route-14 with the partition's views of part-route-4.
+These checks had ended when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, bench, crossings, grid, placement, coverage, macros, parasitics, corners, power
+     - pass
+   * - antenna, frozen, rebuilt
+     - not applicable
+   * - structure
+     - fail: ``axi_bresp[0]`` and ``axi_rresp[0]`` constant, 25 unread inputs, none listed as allowed
+   * - electrical
+     - fail, 1 of 13 items: in ``shift`` 1,762 scan-enable pins over the slew limit at TT (1.31 ns against 0.32 ns), 1,388 at FF, 13 pins over capacitance
+   * - slack
+     - fail, 24 of 36 items: setup -433.4 ps at SS (``u_part_r1/line_bus`` to ``u_bus_hub.south_q[494]``), hold -95.3 ps (``func``, SS) to -328.9 ps (``shift``, SS), ``shift`` output hold -183 ps on ``axi_rdata``
+   * - gatesim
+     - fail, 0 of 24: every test of the synthesized netlist stops from the third random start and from the all-ones start on the partition model's bank-collision assertion in ``u_u_part_l1``
+   * - equiv
+     - fail, 5 of 6: ``scan_in[3:0]`` of ``u_part_r3`` differ, behind the four scan entry latches
+
+The sign-off's setup figure at SS (-433.4 ps) is 45 ps worse than flat timing's (-388.0 ps in targets-4). The command times the partitions by their Liberty views, as its note says, where flat timing reads their netlists and parasitics; the difference has not been traced path by path.
+The scan-enable slew and the netlist simulation are new findings at this level, and neither has been traced yet.

@@ -4,9 +4,9 @@ Jabugo-MX is the match extender of a 200 Gb/s WAN optimizer.
 It keeps the last 128 KB of one traffic direction's packet stream in eight SRAM banks, takes candidate matches from the hash stage, extends each one backward and forward by comparing 64-byte lines, and hands out matches as start, offset and length.
 It is built in ASAP7 at an 853 ps core clock as two levels: the partition `jmx_part` (one history bank of four `fakeram_256x128` macros and one compare lane), hardened once and placed eight times along a vertical spine, and the top `jmx_top` (the spine, the hub with the allocator, two issue slots on `fakeregfile_32x46` context stores and the match queue, and the AXI4-Lite slave).
 
-![jmx_part routed](runs/jmx_part_final.png)
+![jmx_top routed](runs/jmx_top_final.png)
 
-The picture shows the routed partition (run part-route-1): the four SRAMs in two columns in the east half, the lane and port registers in the west half, and every pin on the west edge, which faces the spine.
+The picture shows the routed top (run top-route-14): the eight partitions in two columns, mirrored on the west, with their pins on the spine-facing edges, and the spine between them, filled with the top's wiring, under the M8 and M9 straps. The routed partition alone is in `runs/jmx_part_final.png`.
 
 ## State
 
@@ -14,10 +14,11 @@ Both levels are built at full size from the RTL.
 The RTL is frozen (see below).
 The partition is signed off: its full sign-off run on part-route-4 (part-signoff-7) gives SIGNOFF PASS, with setup +80.8 ps and hold +5.5 ps over both modes and every corner, no slew miss, no router or deck fault, and a clean LVS, equivalence and netlist simulation.
 The top is not signed off.
-It is placed against the views of the earlier partition part-route-2 (top-place-11), whose pins the later partitions keep, its clock tree is built as the clock plan lays it out (top-clock-10), and its global route after the tree ends without overflow (top-route-13).
-Its detailed route had not ended after 4 hours 50 minutes and 20 iterations, stuck at about 100 M6 spacing faults at the partitions' pin edges, which the bloated obstructions of the partition's abstract cause (top-route-13), so the top has no GDS and no sign-off run yet.
-Flat timing over both levels has run only on the top's global-route estimate (targets-3) and misses setup by 383.1 ps at SS and hold by 155.4 ps at FF.
-Insertion delay, skew and the published-latency agreement miss their limits in that run as well.
+It is placed against the views of the earlier partition part-route-2 (top-place-11), whose pins the later partitions keep, its clock tree is built as the clock plan lays it out (top-clock-10), and it is routed against the views of part-route-4, whose abstract keeps the partition's M6 shapes as drawn (top-route-14).
+Its detailed route ends without a router fault after eight iterations, and the top has a GDS with all eight partitions.
+Flat timing over both levels on extracted parasitics (targets-4) misses setup by 388.0 ps at SS and hold by 95.3 ps in `func` and 328.9 ps in `shift`.
+Insertion delay, skew and the published-latency agreement miss their limits as well.
+The top's first full sign-off run (top-signoff-1) had, at the time of writing, failed on setup and hold, on slew in `shift` (1,762 scan-enable pins at up to 1.31 ns), on two constant AXI response bits and 25 unread AXI inputs not yet listed as allowed, on the simulation of the synthesized top netlist from random and all-ones starts, and on the equivalence of the scan inputs of `u_part_r3`, behind the scan entry latches.
 
 Figures name the run under `runs/` that made them and the commit whose sources it used.
 
@@ -40,21 +41,21 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | partition outline | 2:1 | 88.668 x 177.336 um | part-route-1 | 21add43 | met |
 | partition port-register skew | 42.65 ps | 15.4 ps at SS | part-signoff-4 on part-route-3 | 355f78d | met |
 | partition floorplan and scan rules | pass | 11 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins, stacked SRAMs 0.24 um apart | `make jmx_part-check` on part-route-4 | 91c5c14 | met |
-| scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops) on the routed netlist of part-route-4; top 8 of 8 (5,998 to 6,006 and 3,255 to 3,256 flops) on placed netlists | `make scan-shift-part` on part-route-4, top-scan-1 | 91c5c14, 45ad318 | open until the top is routed |
+| scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops) on the routed netlist of part-route-4; top 8 of 8 (5,998 to 6,006 and 3,255 to 3,256 flops) on placed netlists | `make scan-shift-part` on part-route-4, top-scan-1 | 91c5c14, 45ad318 | open: the routed top's shift (top-scan-2) is running |
 | top placed setup slack, SS | at least -43 ps | -36.4 ps after placement repair, TNS -4,640 ps, on ideal clocks against the routed partition's views | top-place-11 | ef3a96f | met |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
 | top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree, usage at most 47.4% (M3) | top-route-13 | 58dedda | met |
-| insertion delay, `clk` | 595 ps | 847.3 ps at SS, flat, top on its global-route estimate | targets-3 | f906c98 | open |
-| insertion delay, `clk_axi` | 714 ps | 743.2 ps at SS, flat, estimate | targets-3 | f906c98 | open |
-| skew over both levels | 100 ps | 247.1 ps at SS, 158.6 ps at FF, flat, estimate; `clk_axi` 11.4 ps | targets-3 | f906c98 | open |
+| insertion delay, `clk` | 595 ps | 847.8 ps at SS, 592.0 ps at FF, flat, extracted | targets-4 on top-route-14 | 30ea122 | open |
+| insertion delay, `clk_axi` | 714 ps | 740.7 ps at SS, 399.3 ps at FF, flat, extracted | targets-4 on top-route-14 | 30ea122 | open |
+| skew over both levels | 100 ps | 176.6 ps at SS, 152.7 ps at FF, flat, extracted; `clk_axi` 10.2 ps | targets-4 on top-route-14 | 30ea122 | open |
 | cells | about 178,000 | 167,811 at synthesis (5.7% under) | part-route-1, top-place-5 | 21add43, 0987148 | open, see below |
-| SLVT share of cells | at most 32% | 1.07%, top after its tree and routed partition | targets-2 | a083352, 705ecb6 | met, interim |
-| hold-buffer share of cell area | under 10% | 8.73% over both levels with the top's bounded hold repair; 12.3% inside the partition | targets-2 | a083352, 705ecb6 | met, interim (top hold not closed) |
-| flat setup and hold, both levels, both modes | at least 0 | func SS setup -383.1 ps, hold -127.2 ps; func FF hold -155.4 ps; shift hold -373.0 ps (SS); no unclocked register | targets-3 | f906c98 | open, estimate |
-| published latency agreement, flat timing | 20 ps | 625.3 to 632.9 ps at SS in the eight placements, 25 to 33 ps over the published 600 ps; FF figure not published | targets-3 | f906c98 | open, estimate |
-| routing, DRC, LVS, GDS of the top | clean | detailed route not ended after 20 iterations, 97 to 135 M6 spacing faults at the partitions' pin edges | top-route-13 | 58dedda | open |
+| SLVT share of cells | at most 32% | 1.08% over both routed levels | targets-4 on top-route-14 | 30ea122 | met |
+| hold-buffer share of cell area | under 10% | 8.32% over both routed levels; 11.7% inside the partition | targets-4 on top-route-14 | 30ea122 | met, while the top's hold is not closed |
+| flat setup and hold, both levels, both modes | at least 0 | func SS setup -388.0 ps, hold -95.3 ps; func FF hold -93.4 ps; shift hold -328.9 ps (SS), -236.4 ps (FF); no unclocked register; extracted | targets-4 on top-route-14 | 30ea122 | open |
+| published latency agreement, flat timing | 20 ps | 694.8 to 731.4 ps at SS and 489.7 to 516.7 ps at FF in the eight placements, against 600 ps published for both; extracted | targets-4 on top-route-14 | 30ea122 | open |
+| routing, DRC, LVS, GDS of the top | clean | GDS written; 0 router faults after 8 iterations; deck DRC and LVS in top-signoff-1 | top-route-14 | 30ea122 | open until the decks report |
 | partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | part-signoff-7 | 91c5c14 | met |
-| top sign-off run | SIGNOFF PASS | not run, no routed top | | | open |
+| top sign-off run | SIGNOFF PASS | first full run on top-route-14 fails on slack, slew in `shift`, structure, netlist simulation and equivalence (see State) | top-signoff-1 | 30ea122 | open |
 
 ## Cell counts at the first synthesis
 
@@ -93,7 +94,7 @@ The difference is under a point, and the macro columns, 168 um tall, hold the he
 The test command is `make ci`.
 It lints and elaborates both levels at `NBUS` = 1, 2 and 3, runs the four-state simulation, the power-up proof, the testbench, the lock and design checks, coverage and the mutants through the sign-off command, places the partition, runs `signoff run --early` on the placed partition and on the top's synthesized netlist, and runs the placement gate, the floorplan check and a scan shift through the placed partition's netlist, each also on a planted fault, and the limits run on three faulty copies of the settled flag.
 `make` builds both levels to GDS from a clean checkout, the partition first, whose hand-off views the top reads.
-`make signoff` then runs the full sign-off of each level and the project's own target scripts; it takes hours and has not yet run to its end, since the top's detailed route has not ended (over 4 hours 50 minutes on eight threads at 22 to 28 GB in top-route-13, without an end).
+`make signoff` then runs the full sign-off of each level and the project's own target scripts; it takes hours and has not yet run to its end from a clean checkout; the top's detailed route alone took 2 hours 11 minutes on eight threads at up to 27.2 GB (top-route-14).
 `scripts/bench.sh` runs the twelve bench runs directly in Verilator, which is quicker while editing.
 
 The project needs these tools, all installed on the build machine:
