@@ -631,3 +631,13 @@ Area is the cell area with taps and without macros or fill.
      - pending
      - 10,848 (top cells)
      - Top placement
+   * - top-scan-2
+     - both levels
+     - scan shift through the routed netlists, 8 of 8 chains
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+     - Top scan

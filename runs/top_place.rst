@@ -662,6 +662,17 @@ These checks had ended when this record was written:
      - fail, 0 of 24: every test of the synthesized netlist stops from the third random start and from the all-ones start on the partition model's bank-collision assertion in ``u_u_part_l1``
    * - equiv
      - fail, 5 of 6: ``scan_in[3:0]`` of ``u_part_r3`` differ, behind the four scan entry latches
+   * - clocks
+     - fail, 9 of 13: clock slew up to 206.7 ps at 236 clock pins at TT (60 ps allowed, worst ``u_hub.crd_count[7]``), port-register skew 44.0 ps at TT and 63.6 ps at FF (42.65 ps allowed)
+   * - exceptions, constrained, sdc, mutants
+     - pass (mutant survivors 16, 28, 100 and 104, as in mutants-8)
+   * - routing
+     - fail, 5 of 6: 4 shorts between the top's VDD and partition obstructions (M5 at x = 26.652 um in ``u_part_l0`` to ``l2``, M6 in ``u_part_l3``), all in the mirrored column
+   * - rtl
+     - fail, 4 of 6: 79 registers through the step units' age counters, which synthesis recoded, and the scan inputs of ``u_part_r3``
 
 The sign-off's setup figure at SS (-433.4 ps) is 45 ps worse than flat timing's (-388.0 ps in targets-4). The command times the partitions by their Liberty views, as its note says, where flat timing reads their netlists and parasitics; the difference has not been traced path by path.
-The scan-enable slew and the netlist simulation are new findings at this level, and neither has been traced yet.
+The scan-enable slew and the netlist simulation are new findings at this level.
+The simulation stops at time 0: the partition's collision assertion is enabled by its ``rst_n`` and ``rst_q``, and inside the top ``rst_n`` is the hub's staged ``part_rst_n``, a register, which powers up high in the third random and the all-ones start, so the check reads the valid registers' power-up values before the reset has reached them.
+The partition's own sign-off drives ``rst_n`` low from the start and never meets this.
+The scan-enable slew has not been traced yet.

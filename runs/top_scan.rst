@@ -81,3 +81,13 @@ On the placed top of top-scan-1, with the eight partitions as the partition's pl
     8 passed, 0 failed
 
 Not run: the clock tree, routing and hold repair of this placement, the shift of the routed netlists, which do not exist yet, a planted cut at the top in the shift (it has one in the top check), and sign-off.
+
+top-scan-2
+----------
+
+``make scan-shift-top`` on the routed netlists of top-route-14 and part-route-4, in Icarus, with the chain lengths of top-place-11's stitching (38, 34, 34, 34, 3,242, 3,243, 3,243 and 3,243 top flops) and the partition's four chains of 747 and 748::
+
+    scan_shift: jmx_top, 8 chains of 6014 6018 6018 6018 3242 3243 3243 3243 flops shift through
+
+Every chain shifts 200 random bits with none wrong.
+The top's placement log was not in the routed top's folder, so the stitching line was read from the make log of top-place-11 (``TOP_LOG``).

@@ -18,7 +18,7 @@ It is placed against the views of the earlier partition part-route-2 (top-place-
 Its detailed route ends without a router fault after eight iterations, and the top has a GDS with all eight partitions.
 Flat timing over both levels on extracted parasitics (targets-4) misses setup by 388.0 ps at SS and hold by 95.3 ps in `func` and 328.9 ps in `shift`.
 Insertion delay, skew and the published-latency agreement miss their limits as well.
-The top's first full sign-off run (top-signoff-1) had, at the time of writing, failed on setup and hold, on slew in `shift` (1,762 scan-enable pins at up to 1.31 ns), on two constant AXI response bits and 25 unread AXI inputs not yet listed as allowed, on the simulation of the synthesized top netlist from random and all-ones starts, and on the equivalence of the scan inputs of `u_part_r3`, behind the scan entry latches.
+The top's first full sign-off run (top-signoff-1) had, when work landed, failed on setup and hold, on slew in `shift` (1,762 scan-enable pins at up to 1.31 ns), on clock slew in the hub and port-register skew, on four shorts between the top's VDD and the obstructions of the mirrored partitions, on two constant AXI response bits and 25 unread inputs not yet listed as allowed, on the simulation of the synthesized top netlist from random and all-ones starts (a checker in the partition that reads power-up values), on the age counters that synthesis recoded in the hub's step units, and on the scan inputs of `u_part_r3` behind the scan entry latches; its deck DRC, LVS and drop analysis had not ended.
 
 Figures name the run under `runs/` that made them and the commit whose sources it used.
 
@@ -41,7 +41,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | partition outline | 2:1 | 88.668 x 177.336 um | part-route-1 | 21add43 | met |
 | partition port-register skew | 42.65 ps | 15.4 ps at SS | part-signoff-4 on part-route-3 | 355f78d | met |
 | partition floorplan and scan rules | pass | 11 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins, stacked SRAMs 0.24 um apart | `make jmx_part-check` on part-route-4 | 91c5c14 | met |
-| scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops) on the routed netlist of part-route-4; top 8 of 8 (5,998 to 6,006 and 3,255 to 3,256 flops) on placed netlists | `make scan-shift-part` on part-route-4, top-scan-1 | 91c5c14, 45ad318 | open: the routed top's shift (top-scan-2) is running |
+| scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops) on the routed netlist of part-route-4; top 8 of 8 (6,014 to 6,018 and 3,242 to 3,243 flops), 0 of 200 bits wrong each, on the routed netlists of top-route-14 and part-route-4 | `make scan-shift-part`, top-scan-2 | 91c5c14, 30ea122 | met |
 | top placed setup slack, SS | at least -43 ps | -36.4 ps after placement repair, TNS -4,640 ps, on ideal clocks against the routed partition's views | top-place-11 | ef3a96f | met |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
 | top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree, usage at most 47.4% (M3) | top-route-13 | 58dedda | met |
@@ -55,7 +55,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | published latency agreement, flat timing | 20 ps | 694.8 to 731.4 ps at SS and 489.7 to 516.7 ps at FF in the eight placements, against 600 ps published for both; extracted | targets-4 on top-route-14 | 30ea122 | open |
 | routing, DRC, LVS, GDS of the top | clean | GDS written; 0 router faults after 8 iterations; deck DRC and LVS in top-signoff-1 | top-route-14 | 30ea122 | open until the decks report |
 | partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | part-signoff-7 | 91c5c14 | met |
-| top sign-off run | SIGNOFF PASS | first full run on top-route-14 fails on slack, slew in `shift`, structure, netlist simulation and equivalence (see State) | top-signoff-1 | 30ea122 | open |
+| top sign-off run | SIGNOFF PASS | first full run on top-route-14 fails on slack, electrical, clocks, routing, structure, netlist simulation, RTL and netlist equivalence; decks not ended (see State) | top-signoff-1 | 30ea122 | open |
 
 ## Cell counts at the first synthesis
 
