@@ -640,4 +640,4 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not run
      - not kept
-     - Top scan
+     - Top scan chains
