@@ -87,11 +87,22 @@ ci:
 
 # every level from a clean build to GDS, then the full sign-off of each level,
 # recorded, and the own target scripts; each step runs, and any failure fails
-signoff: all
+# The partition's sign-off runs beside the top's build, and the top's beside
+# the target scripts, each with its output in a log beside its folder.
+signoff:
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory jmx_part-views
 	status=0; \
-	$(SIGNOFF) run signoff/jmx_part.toml --record -j 4 --out $(SIGNOFF_OUT)/part || status=1; \
-	$(SIGNOFF) run signoff/jmx_top.toml --record -j 4 --out $(SIGNOFF_OUT)/top || status=1; \
+	$(SIGNOFF) run signoff/jmx_part.toml --record -j 4 --out $(SIGNOFF_OUT)/part \
+	  > $(SIGNOFF_OUT)/part.log 2>&1 & part=$$!; \
+	$(MAKE) --no-print-directory jmx_top-final || status=1; \
+	$(SIGNOFF) run signoff/jmx_top.toml --record -j 6 --out $(SIGNOFF_OUT)/top \
+	  > $(SIGNOFF_OUT)/top.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory -k targets four-state scan-shift || status=1; \
+	wait $$part || status=1; \
+	tail -n 40 $(SIGNOFF_OUT)/part.log; \
+	wait $$top || status=1; \
+	tail -n 60 $(SIGNOFF_OUT)/top.log; \
 	exit $$status
 
 # the committed pictures under runs/, trimmed and shrunk by ImageMagick

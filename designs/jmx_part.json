@@ -4,6 +4,7 @@
     "rtl/jmx_pkg.sv",
     "rtl/jmx_lane.sv",
     "rtl/jmx_bank.sv",
+    "rtl/jmx_check_arm.sv",
     "rtl/jmx_part.sv"
   ],
   "inc": [],

@@ -74,11 +74,16 @@ jmx_top-place: jmx_top-abstract
 	$(TOP_ORFS) place
 
 # detailed route and GDS of the whole top
+# Placement, the clock tree and routing each keep the thread count of the
+# runs on record, because their results change with it.
+TOP_CLOCK_THREADS ?= 4
+TOP_ROUTE_THREADS ?= 8
 jmx_top-final: jmx_top-abstract
-	$(TOP_ORFS) finish
+	$(TOP_ORFS) place
+	$(TOP_ORFS) NUM_CORES=$(TOP_CLOCK_THREADS) cts
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) finish
 
 # clock tree on the placed top as it stands, without remaking earlier stages
-TOP_CLOCK_THREADS ?= 4
 jmx_top-cts:
 	$(TOP_ORFS) NUM_CORES=$(TOP_CLOCK_THREADS) do-cts
 

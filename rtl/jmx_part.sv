@@ -113,21 +113,31 @@ module jmx_part
     .rd_data   (bank_data)
   );
 
+`ifndef SYNTHESIS
   // bank collision check
-  // checked from the second edge with rst_n high, once the valid registers are cleared
+  // At the top, rst_n is a staged register that can power up high, so the
+  // check waits for the first reset seen at rst_q rather than for rst_n.
   logic bank_collision;
+  logic checks_armed;
+
+  jmx_check_arm u_check_arm (
+    .clk      (clk),
+    .in_reset (!rst_q),
+    .armed    (checks_armed)
+  );
 
   assign bank_collision = (wr_valid_q && hrd_valid_q)
                        || (wr_valid_q && crd_valid_q)
                        || (hrd_valid_q && crd_valid_q);
 
   always @(posedge clk) begin
-    if (rst_n && rst_q) begin
+    if (checks_armed && rst_n && rst_q) begin
       assert (!bank_collision)
       else $error("jmx_part: bank operations collide (write %0b, head read %0b, history read %0b)",
                   wr_valid_q, hrd_valid_q, crd_valid_q);
     end
   end
+`endif
 
   // head line
   logic             head_valid;

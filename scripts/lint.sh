@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 out=build/lint
 top_rtl=$(ls rtl/*.sv | grep -v '/jmx_pkg.sv$' | tr '\n' ' ')
-part_rtl="rtl/jmx_bank.sv rtl/jmx_lane.sv rtl/jmx_part.sv"
+part_rtl="rtl/jmx_bank.sv rtl/jmx_check_arm.sv rtl/jmx_lane.sv rtl/jmx_part.sv"
 models="model/fakeram_256x128.sv model/fakeregfile_32x46.sv"
 status=0
 
