@@ -42,3 +42,18 @@ reason = "scan flops replace the plain flops at the floorplan and are stitched i
 what = "latch"
 names = ["g_scan*", "scan_entry_latch_*"]
 reason = "lockup latches of the scan chains, open while clk is low, where a chain crosses between the top and a partition"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the slave decodes word addresses, bits 11:2, so the byte offset within a word is not read"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "the widest writable field is bits 10:0 of MIN_LEN and MAX_LEN, and a write sets whole registers, so write data above bit 10 is not read"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (0b00) or, during a core reset, SLVERR (0b10), so bit 0 of each response is always low"
