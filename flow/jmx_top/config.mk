@@ -77,6 +77,7 @@ export TOP_STORE_GAP = 12
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(PROJECT_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(PROJECT_SCRIPTS)/top_pdn_release.tcl
 
 # placement
 # The registers of the south end and of the north output are guided by

@@ -5,10 +5,32 @@ global_connect
 
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
+# partition keep-outs
+# pdngen cuts the top's straps only at the partitions' obstruction shapes, so
+# M5 and M6 straps ran through the gaps between them, and four touched them
+# (top-signoff-1). Blockages over each partition on M1 to M6 keep the top's
+# lower grid out, and are removed again once the grid is built.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set ::partition_blockages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "jmx_part"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    lappend ::partition_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $::partition_blockages] != 48} {
+  utl::error FLW 731 "[llength $::partition_blockages] partition blockages, 48 expected"
+}
+
 # top grid
 # M1 and M2 rails and thin M5 and M6 straps serve the spine's cells and stop
-# at the partitions' obstructions. M7 to M9 cover the whole die, and the
-# supply pins are on M9.
+# at the partitions. M7 to M9 cover the whole die, and the supply pins are
+# on M9.
 define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
