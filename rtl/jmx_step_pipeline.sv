@@ -67,16 +67,16 @@ module jmx_step_pipeline
   context_t             address_context_q;
   logic [POS_W-1:0]     address_head_q;
   logic [POS_W-1:0]     address_age_sum_q;
-  logic [POS_W-1:0]     address_age_carry_q;
+  logic [POS_W-1:1]     address_age_carry_q;
 
   // The age of the forward history byte, arrival - s - l + o, is reduced to two
   // terms by carry-save adders in the cycle of the store read, which leaves one
   // carry chain for the limit stage. The two constant ones of the negations fill
-  // the free low bits of the carry terms.
+  // the free low bits of the carry terms, and the second one is not stored.
   logic [POS_W-1:0] age_first_sum;
   logic [POS_W-1:0] age_first_carry;
   logic [POS_W-1:0] age_sum;
-  logic [POS_W-1:0] age_carry;
+  logic [POS_W-1:1] age_carry;
   logic [POS_W-1:0] negated_start;
   logic [POS_W-1:0] negated_length;
 
@@ -87,9 +87,9 @@ module jmx_step_pipeline
                           | (arrival_early[POS_W-2:0] & negated_length[POS_W-2:0])
                           | (negated_start[POS_W-2:0] & negated_length[POS_W-2:0]), 1'b1};
   assign age_sum = age_first_sum ^ age_first_carry ^ step_context.offset;
-  assign age_carry = {(age_first_sum[POS_W-2:0] & age_first_carry[POS_W-2:0])
-                    | (age_first_sum[POS_W-2:0] & step_context.offset[POS_W-2:0])
-                    | (age_first_carry[POS_W-2:0] & step_context.offset[POS_W-2:0]), 1'b1};
+  assign age_carry = (age_first_sum[POS_W-2:0] & age_first_carry[POS_W-2:0])
+                   | (age_first_sum[POS_W-2:0] & step_context.offset[POS_W-2:0])
+                   | (age_first_carry[POS_W-2:0] & step_context.offset[POS_W-2:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,7 +164,7 @@ module jmx_step_pipeline
                                            : address_head_q[POS_W-1:RUN_W] == arrival[POS_W-1:RUN_W];
   assign arrival_limit = arrival_near ? arrival_low[RUN_W-1:0] : LIMIT_MAX;
 
-  assign age = address_age_sum_q + address_age_carry_q;
+  assign age = address_age_sum_q + {address_age_carry_q, 1'b1};
   assign valid_less_length = (POS_W+2)'(valid_length) - (POS_W+2)'(address_context_q.length);
 
   logic                 limit_valid_q;

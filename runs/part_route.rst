@@ -260,3 +260,54 @@ The scan shift through the routed netlist (``make scan-shift-part``) passes all 
 The pins of this LEF were not compared with the one the top was placed and routed against, as they were for part-route-3, and the top has not been assembled with this partition.
 The build folder of part-route-3 had been emptied for this run, so its database and views no longer exist either, and only its sign-off output is kept.
 The floorplan and scan rules (``make jmx_part-check``) pass all 11 checks on this run's placed database, with no row inside the halos of the stacked macros.
+
+part-route-5
+------------
+
+The build machine was replaced, and no build folder survived it.
+``make signoff`` was therefore started in a fresh clone of commit e6e8d3e with an empty build folder, and the partition ran from synthesis to its three views in 56 minutes on four threads, 45 of them in detailed routing, which ended clean after its seventh iteration (7,501, 1,130, 654, 34, 23, 23 and 0 faults).
+The partition's sources at synthesis are those of part-route-4, but the netlist is not the same: synthesis gave 15,526 cells where part-route-4 had 15,559, and the routed cell area is 2,914 um² against 2,884.
+The cause of the difference was not traced.
+
+The partition's sign-off, which the new ``signoff`` target runs beside the top's build (part-signoff-8, ``--record``, four threads, 13 minutes), failed in the netlist simulation alone::
+
+    FAIL  gatesim      1 of 2 items passed, 460 s
+            fail final/test=workload: fails from seed2: %Error: jmx_pair_station.sv:46: Assertion failed in
+            jmx_tb.dut.u_station0.unnamedblk1: jmx_pair_station: both partitions of the pair drive bus 1
+
+The check fired at 1 ns, before any reset had reached the pair.
+The station's reset comes through eight staging registers, and in a two-state netlist simulation their random start values can look like a short reset followed by its end, which armed the check while the partitions' line registers still held their start values.
+The checks of every unit now arm only after twelve cycles in a row in reset, longer than any such start and shorter than the 16 cycles that a reset lasts.
+The change is to simulation code alone, so the netlists stay as they were, and ``signoff run signoff/jmx_part.toml --only gatesim`` on the same database then passed both items.
+
+The partition's sign-off of the restarted ``make signoff`` (part-signoff-9, ``--record``, four threads, 14 minutes, commit 51e7ec5 on the database of part-route-5) ended with::
+
+    SIGNOFF PASS jmx_part: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+The lock check has nothing to compare in a clone that stands alone, so it is not applicable there.
+The floorplan and scan rules (``scripts/check_floorplan.sh``) pass all 11 checks on the placed database, with 53.7% of the core in cells and four chains of 747 to 748 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - part-route-4 (part-signoff-7)
+     - part-route-5 (part-signoff-9)
+   * - cells at synthesis
+     - 15,559
+     - 15,526
+   * - cell area
+     - 2,884 um²
+     - 2,914 um²
+   * - setup slack, worst of both modes and every corner
+     - +80.8 ps
+     - +103.0 ps
+   * - hold slack, worst of both modes and every corner
+     - +5.5 ps
+     - +4.4 ps
+   * - power
+     - 31.76 mW
+     - 31.97 mW
+   * - router faults, deck DRC, LVS
+     - 0, 0, clean
+     - 0, 0, clean

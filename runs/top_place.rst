@@ -676,3 +676,32 @@ The scan-enable slew and the netlist simulation are new findings at this level.
 The simulation stops at time 0: the partition's collision assertion is enabled by its ``rst_n`` and ``rst_q``, and inside the top ``rst_n`` is the hub's staged ``part_rst_n``, a register, which powers up high in the third random and the all-ones start, so the check reads the valid registers' power-up values before the reset has reached them.
 The partition's own sign-off drives ``rst_n`` low from the start and never meets this.
 The scan-enable slew has not been traced yet.
+
+top-pdn-1
+---------
+
+The four shorts of top-signoff-1 come from the way pdngen builds the top's lower grid.
+It cuts the thin M5 and M6 straps of the top grid only where they meet a partition's obstruction shapes, and the partition's abstract has gaps between those shapes, so straps ran through the partitions in pieces.
+A query of the floorplan of the clean build at commit e6e8d3e found 201 top supply shapes on M5 and M6 that touch a partition's outline, some of them the full height of the die (VSS on M5 at x = 4.80 um, from 4.716 um to 728.604 um), 12 nm from the partition's own M5 straps.
+
+The grid script now puts routing blockages on M1 to M6 over each partition before pdngen runs, and a hook after it removes them, so the top's router still sees only the partitions' own obstructions.
+On the same floorplan database, pdngen with the blockages gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - without blockages
+     - with blockages
+   * - top M5 and M6 supply shapes touching a partition
+     - 201
+     - 0
+   * - M6 to M7 vias over the partitions, each of VDD and VSS
+     - 1,228 and 1,208
+     - 960 and 960
+   * - M7 strap pieces, VDD and VSS
+     - 29 and 37
+     - 14 and 14
+
+The 960 vias a rail that remain are those on the partitions' M6 supply pins, so each partition keeps its connection to the top's M7 straps, and the M7 straps are no longer cut over the partitions.
+The clean build was stopped in its clock tree step and started again from the floorplan with this change (commit 51e7ec5); its placement repair ended at the same slack as before (-32.9 ps, TNS -2,099 ps), so the grid change did not move the placement.

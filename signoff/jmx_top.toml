@@ -33,10 +33,10 @@ gds = "build/jmx_part/results/asap7/jmx_part/base/6_final.gds"
 lib = { slow = "build/jmx_top/abstract/jmx_part_slow.lib", typical = "build/jmx_top/abstract/jmx_part_typical.lib", fast = "build/jmx_top/abstract/jmx_part_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_part_r3/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops at the floorplan and are stitched into the chains by location after global placement, with a lockup latch before the first partition; the RTL runs scan_in[3:0] straight into the partitions, leaves scan_in[7:4] unread and ties scan_out[7:4] low"
+reason = "scan flops replace the plain flops at the floorplan and are stitched into the chains by location after global placement, with a lockup latch before the first partition; the RTL runs scan_in[3:0] straight into the partitions, leaves scan_in[7:4] unread and ties scan_out[7:4] low; the first partition's scan_in pins are therefore fed by the entry latches after layout, and with scan_en low they reach only the SI pins of that partition's scan flops, which no register takes, so they are held for the comparison"
 
 [[allow]]
 what = "latch"

@@ -80,6 +80,8 @@ No logic was added to reach a size.
 The RTL is frozen at commit 6fb6422, whose last RTL change lets the divider stop only once the AXI slave reads idle (the all-ones netlist simulation, bench-8).
 One later change, in commit e6e8d3e, touches only simulation code: the partition's bank collision check starts at the first reset seen at its `rst_q`, because the top's netlist simulation in top-signoff-1 failed at time 0 on that check while the staged `rst_n` still held its power-up value.
 Synthesis reads the RTL with `SYNTHESIS` defined, so the change leaves every netlist as it was.
+A second later change stores one bit less in each step unit's age carry, whose lowest bit is the constant one of a negation, because the sign-off's comparison of the netlist with the RTL found that register unpaired and 79 registers behind it unproved (top-signoff-1).
+Synthesis had already removed that bit as a constant, and the same comparison on the netlist of the clean build, made before the change, passes against the changed RTL.
 Later RTL changes need a reason from a report, a review or a failing test.
 The partition's scan netlist at that RTL (the floorplan database of part-route-2, whose partition sources are the same) has 14,475 standard cells of 2,171.3 um² and four macros of 5,617.9 um².
 At 52% that asks for a core of 14,979 um², which twice as tall as wide on whole sites and rows is a die of 88.182 um by 176.4 um.
