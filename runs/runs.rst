@@ -641,3 +641,63 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top scan chains
+   * - part-route-5
+     - jmx_part
+     - GDS and views from a clean clone (make signoff of commit e6e8d3e)
+     - +103.0
+     - 0
+     - +4.4
+     - 0
+     - 0 (router), 0 (deck)
+     - 2,914
+     - Partition routing and sign-off
+   * - part-signoff-8
+     - jmx_part
+     - full sign-off of part-route-5, failed in the netlist simulation (pair-station check armed by a random start)
+     - +103.0
+     - 0
+     - +4.4
+     - 0
+     - 0 (router), 0 (deck)
+     - 2,914
+     - Partition routing and sign-off
+   * - part-signoff-9
+     - jmx_part
+     - full sign-off of part-route-5 at commit 51e7ec5, SIGNOFF PASS
+     - +103.0
+     - 0
+     - +4.4
+     - 0
+     - 0 (router), 0 (deck)
+     - 2,914
+     - Partition routing and sign-off
+   * - top-pdn-1
+     - jmx_top
+     - grid of the clean build's floorplan with and without blockages over the partitions
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 201 supply shapes touching partitions, then 0
+     - not kept
+     - Top placement
+   * - top-clock-11
+     - jmx_top
+     - clock tree of the clean build (commit 51e7ec5), one-corner report
+     - -216.6
+     - -70,006
+     - -58.0
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-logic-1
+     - jmx_top
+     - structure, equivalence and RTL checks on the clock-tree netlist of the clean build
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+     - Top placement

@@ -354,3 +354,48 @@ One corner a session:
 The hold misses left at FF are scan paths between hub registers (``u_bus_hub.north_q[11]`` to ``u_hub.hrd_bus[7]``, -78.0 ps) and the first cycle after ``div_phase``, where the bounded hold repair (1,584 buffers, ``RSZ-0060``) stopped, with 6,055 endpoints under the 10 ps margin in the two-corner session.
 The hub group alone spreads over 133.5 ps at SS, which is the source of most of them.
 The worst setup path at SS is a clock gate enable.
+
+top-clock-11
+------------
+
+The clean build of commit 51e7ec5 built the tree with the hooks of top-clock-10 on its own placement, against the views of part-route-5, on four threads in 15 minutes::
+
+    [INFO FLW-0712] partition clock pins at slow: mean 416.7, 413.5 to 420.0 ps
+    [INFO FLW-0713] register target 664.5 ps at SS, 247.8 ps inside the partition
+    [INFO RSZ-0032] Inserted 1565 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+    [INFO FLW-0715] 3188 hold buffers added
+
+The bounded hold repair stopped at its bound again, with 6,325 endpoints under the 10 ps margin in the two-corner session.
+``make jmx_top-clock TOP_CLOCK_STAGE=4_cts``, one corner a session, on the placement wire estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the tree
+     - top-clock-10
+     - top-clock-11
+   * - setup WNS / TNS, SS
+     - -190.5 / -56,931 ps
+     - -216.6 / -70,006 ps
+   * - hold WNS / TNS, SS
+     - -96.8 / -25,135 ps
+     - -102.9 / -11,218 ps
+   * - hold WNS / TNS, FF
+     - -78.0 / -24,898 ps
+     - -58.0 / -7,580 ps
+   * - partition clock pins, SS
+     - not recorded
+     - 397.2 to 403.7 ps, mean 400.4
+   * - top registers, SS
+     - 570.0 to 703.5 ps, mean 639.0
+     - 581.9 to 684.1 ps, mean 629.2
+   * - skew over both levels, SS / FF
+     - 133.5 / 98.3 ps
+     - 124.3 / 82.5 ps
+   * - ``clk_axi`` registers, SS
+     - 673.1 to 679.7 ps, mean 677.3
+     - 675.7 to 682.1 ps, mean 680.6
+
+The hub group spreads from 581.9 to 690.5 ps at SS and the south group sits at 640.5 to 668.1 ps, so the top registers alone miss the 100 ps skew limit at SS before routing, and the latest register misses the 595 ps limit by 89 ps.
+At SS, with the placement wire estimate, 11 of 13,333 register clock pins see more than 150 ps of slew, all on one branch of the north group (``clknet_1_0_0_clock_north_regs``, 12 loads, worst ``u_reset.part_stage[6]`` at 189.6 ps); the typical corner, at which sign-off holds clock slew to 60 ps, was not measured here.

@@ -705,3 +705,30 @@ On the same floorplan database, pdngen with the blockages gives:
 
 The 960 vias a rail that remain are those on the partitions' M6 supply pins, so each partition keeps its connection to the top's M7 straps, and the M7 straps are no longer cut over the partitions.
 The clean build was stopped in its clock tree step and started again from the floorplan with this change (commit 51e7ec5); its placement repair ended at the same slack as before (-32.9 ps, TNS -2,099 ps), so the grid change did not move the placement.
+
+top-logic-1
+-----------
+
+The structure, equivalence and RTL checks of the sign-off command ran on the clock-tree netlist of the clean build (``4_cts.odb`` of commit 51e7ec5, through a copy of ``signoff/jmx_top.toml`` kept in the build folder that names that database), so that the fixes of three failures of top-signoff-1 could be judged before the route ended::
+
+    PASS  structure    7 of 7 items passed, 51 s
+            note: constant outputs that are listed: 2
+            note: unread inputs that are listed: 25
+    FAIL  equiv        5 of 6 items passed, 137 s
+            fail macros: 4 of 10932 macro inputs differ from the synthesised netlist: u_part_r3/scan_in[0], ...
+    FAIL  rtl          4 of 6 items passed, 264 s
+            fail registers: 79 of 13026 registers' next states differ from the RTL: u_hub.g_step[0].u_step.limit_age_q[0], ...
+            note: 2 registers of the RTL have no partner: u_hub.g_step[0].u_step.address_age_carry_q[0], u_hub.g_step[1].u_step.address_age_carry_q[0]
+
+Synthesis had removed the lowest bit of each step unit's age carry, which is always the constant one of a negation, and the comparison could not pair the RTL's register.
+The RTL now stores the carry without that bit (commit eb5ef83).
+The first partition's ``scan_in`` pins are fed by the scan entry latches after layout and straight from the ``scan_in`` ports in the RTL.
+With ``scan_en`` low they reach only the SI pins of that partition's scan flops, so the top's configuration now holds them for the comparisons, with that reason.
+An attempt to list them as rewired ports was refused (``[[inserted]] ports: u_part_r3/scan_in* matches no port of the final netlist``), because that key takes top-level ports only.
+With both changes, on the same netlist::
+
+    PASS  equiv        6 of 6 items passed, 47 s
+            note: compared only with scan_en = 0, test_mode = 0, u_part_r3/scan_in* = 0
+    PASS  rtl          6 of 6 items passed, 192 s
+
+The twelve bench runs of ``scripts/bench.sh`` pass on the changed RTL, with a step rate of 84.5% in the workload run.
