@@ -284,7 +284,7 @@ The partition's sign-off of the restarted ``make signoff`` (part-signoff-9, ``--
 
     SIGNOFF PASS jmx_part: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
 
-The lock check has nothing to compare in a clone that stands alone, so it is not applicable there.
+The lock check has nothing to compare in a clone that stands alone, so it is not applicable there; in the project's working checkout ``--only lock`` passes at both levels.
 The floorplan and scan rules (``scripts/check_floorplan.sh``) pass all 11 checks on the placed database, with 53.7% of the core in cells and four chains of 747 to 748 flops.
 
 .. list-table::

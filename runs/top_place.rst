@@ -732,3 +732,5 @@ With both changes, on the same netlist::
     PASS  rtl          6 of 6 items passed, 192 s
 
 The twelve bench runs of ``scripts/bench.sh`` pass on the changed RTL, with a step rate of 84.5% in the workload run.
+
+The netlist simulation of the same configuration (``--only gatesim``), on the synthesized netlist and the clock-tree netlist, with the checks armed only after twelve cycles in reset (commit 51e7ec5), passes all 24 items in 262 s, where top-signoff-1 failed every test from the third random start and the all-ones start.

@@ -30,17 +30,17 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | coverage | 90% lines and branches | top 100% lines, 99.42% branches; partition 100%, 100% | coverage-1, part-route-1 | fe4f97f, 21add43 | met |
 | four-state simulation, no control output unknown after reset | 0 unknown | 0 of 11 unknown | four-state-2, repeated in bench-8 | 4f2cc6d, 6c59e50 | met |
 | lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint`, bench-8 | 6c59e50 | met |
-| partition setup slack, SS, routed | at least 0 | +80.8 ps (func) | part-signoff-7 on part-route-4 | 91c5c14 | met |
-| partition hold slack, SS and FF, routed | at least 0 | +5.5 ps, worst of both modes and all corners | part-signoff-7 on part-route-4 | 91c5c14 | met |
-| partition slew | 200 ps | 0 pins over at any corner | part-signoff-7 on part-route-4 | 91c5c14 | met |
-| partition routing, DRC, LVS | clean | 0 router faults; deck DRC 0; LVS clean | part-signoff-7 on part-route-4 | 91c5c14 | met |
-| partition equivalence, netlist simulation | pass | equivalence pass; both netlists pass seeds 1 to 3 and the all-ones start | part-signoff-4 on part-route-3 | 355f78d | met |
+| partition setup slack, SS, routed | at least 0 | +103.0 ps (func) | part-signoff-9 on part-route-5 | 51e7ec5 | met |
+| partition hold slack, SS and FF, routed | at least 0 | +4.4 ps, worst of both modes and all corners (FF) | part-signoff-9 on part-route-5 | 51e7ec5 | met |
+| partition slew | 200 ps | 0 pins over at any corner | part-signoff-9 on part-route-5 | 51e7ec5 | met |
+| partition routing, DRC, LVS | clean | 0 router faults; deck DRC 0; LVS clean | part-signoff-9 on part-route-5 | 51e7ec5 | met |
+| partition equivalence, netlist simulation | pass | equivalence and RTL comparison pass; both netlists pass seeds 1 to 3 and the all-ones start | part-signoff-9 on part-route-5 | 51e7ec5 | met |
 | AXI outputs and divider from every power-up state | idle outputs, fixed restart | bounded proof passes, and fails on the earlier stop | powerup-proof-1 | f83b18f | met (`test_mode` low, both resets low at power-up) |
-| partition static IR drop | 1% | 0.33% | part-signoff-4 on part-route-3 | 355f78d | met (macro power an estimate) |
+| partition static IR drop | 1% | 0.31% | part-signoff-9 on part-route-5 | 51e7ec5 | met (macro power an estimate) |
 | partition utilization | 52% | 51.99% on the scan netlist (part-place-2); 56.4% of the bounding box routed | part-place-2, part-route-1 | a8fdbb8, 21add43 | met |
 | partition outline | 2:1 | 88.668 x 177.336 um | part-route-1 | 21add43 | met |
-| partition port-register skew | 42.65 ps | 15.4 ps at SS | part-signoff-4 on part-route-3 | 355f78d | met |
-| partition floorplan and scan rules | pass | 11 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins, stacked SRAMs 0.24 um apart | `make jmx_part-check` on part-route-4 | 91c5c14 | met |
+| partition port-register skew | 42.65 ps | 32.9 ps, worst corner | part-signoff-9 on part-route-5 | 51e7ec5 | met |
+| partition floorplan and scan rules | pass | 11 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins, 53.7% of the core in cells | `scripts/check_floorplan.sh` on part-route-5 | 51e7ec5 | met |
 | scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops) on the routed netlist of part-route-4; top 8 of 8 (6,014 to 6,018 and 3,242 to 3,243 flops), 0 of 200 bits wrong each, on the routed netlists of top-route-14 and part-route-4 | `make scan-shift-part`, top-scan-2 | 91c5c14, 30ea122 | met |
 | top placed setup slack, SS | at least -43 ps | -36.4 ps after placement repair, TNS -4,640 ps, on ideal clocks against the routed partition's views | top-place-11 | ef3a96f | met |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
@@ -54,7 +54,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | flat setup and hold, both levels, both modes | at least 0 | func SS setup -388.0 ps, hold -95.3 ps; func FF hold -93.4 ps; shift hold -328.9 ps (SS), -236.4 ps (FF); no unclocked register; extracted | targets-4 on top-route-14 | 30ea122 | open |
 | published latency agreement, flat timing | 20 ps | 694.8 to 731.4 ps at SS and 489.7 to 516.7 ps at FF in the eight placements, against 600 ps published for both; extracted | targets-4 on top-route-14 | 30ea122 | open |
 | routing, DRC, LVS, GDS of the top | clean | GDS written; 0 router faults after 8 iterations; deck DRC and LVS in top-signoff-1 | top-route-14 | 30ea122 | open until the decks report |
-| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | part-signoff-7 | 91c5c14 | met |
+| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (the lock check has nothing to compare in a standalone clone) | part-signoff-9 | 51e7ec5 | met |
 | top sign-off run | SIGNOFF PASS | first full run on top-route-14 fails on slack, electrical, clocks, routing, structure, netlist simulation, RTL and netlist equivalence; decks not ended (see State) | top-signoff-1 | 30ea122 | open |
 
 ## Cell counts at the first synthesis
