@@ -12,13 +12,14 @@ The picture shows the routed top (run top-route-14): the eight partitions in two
 
 Both levels are built at full size from the RTL.
 The RTL is frozen (see below).
-The partition is signed off: its full sign-off run on part-route-4 (part-signoff-7) gives SIGNOFF PASS, with setup +80.8 ps and hold +5.5 ps over both modes and every corner, no slew miss, no router or deck fault, and a clean LVS, equivalence and netlist simulation.
+The build machine was replaced, so every database was built again with `make signoff` in a clean clone: the partition from commit e6e8d3e, and the top, after a fix to its power grid, from commit 51e7ec5.
+The partition is signed off: its full sign-off run on that build (part-signoff-9, part-route-5) gives SIGNOFF PASS, with setup +103.0 ps and hold +4.4 ps over both modes and every corner, no slew miss, no router or deck fault, and a clean LVS, equivalence and netlist simulation.
 The top is not signed off.
-It is placed against the views of the earlier partition part-route-2 (top-place-11), whose pins the later partitions keep, its clock tree is built as the clock plan lays it out (top-clock-10), and it is routed against the views of part-route-4, whose abstract keeps the partition's M6 shapes as drawn (top-route-14).
-Its detailed route ends without a router fault after eight iterations, and the top has a GDS with all eight partitions.
-Flat timing over both levels on extracted parasitics (targets-4) misses setup by 388.0 ps at SS and hold by 95.3 ps in `func` and 328.9 ps in `shift`.
-Insertion delay, skew and the published-latency agreement miss their limits as well.
-The top's first full sign-off run (top-signoff-1) had, when work landed, failed on setup and hold, on slew in `shift` (1,762 scan-enable pins at up to 1.31 ns), on clock slew in the hub and port-register skew, on four shorts between the top's VDD and the obstructions of the mirrored partitions, on two constant AXI response bits and 25 unread inputs not yet listed as allowed, on the simulation of the synthesized top netlist from random and all-ones starts (a checker in the partition that reads power-up values), on the age counters that synthesis recoded in the hub's step units, and on the scan inputs of `u_part_r3` behind the scan entry latches; its deck DRC, LVS and drop analysis had not ended.
+Its earlier route (top-route-14, at commit 30ea122, with the partition of part-route-4) ended without a router fault and gave the first GDS with all eight partitions; its database went with the old machine.
+The top of the clean build is placed, its clock tree is built (top-clock-11), and its detailed route was still running when this was written.
+Flat timing over both levels on the extracted parasitics of top-route-14 (targets-4) misses setup by 388.0 ps at SS and hold by 95.3 ps in `func` and 328.9 ps in `shift`, and insertion delay, skew and the published-latency agreement miss their limits as well.
+The top's first full sign-off run (top-signoff-1, on top-route-14) failed on setup and hold, on slew in `shift` (1,762 scan-enable pins at up to 1.31 ns), on clock slew in the hub and port-register skew, on four shorts between the top's VDD and the partitions, on 27 AXI bits not yet listed as allowed, on the netlist simulation, on the recoded age carry of the step units and on the first partition's scan inputs; its deck DRC, LVS and drop analysis had not ended.
+Of these, the shorts (top-pdn-1), the AXI bits, the netlist simulation and both logic comparisons (top-logic-1) are fixed in the flow, the configuration or the simulation code, and pass where they could be judged before the route ends; the rest are open.
 
 Figures name the run under `runs/` that made them and the commit whose sources it used.
 
@@ -98,7 +99,7 @@ The difference is under a point, and the macro columns, 168 um tall, hold the he
 The test command is `make ci`.
 It lints and elaborates both levels at `NBUS` = 1, 2 and 3, runs the four-state simulation, the power-up proof, the testbench, the lock and design checks, coverage and the mutants through the sign-off command, places the partition, runs `signoff run --early` on the placed partition and on the top's synthesized netlist, and runs the placement gate, the floorplan check and a scan shift through the placed partition's netlist, each also on a planted fault, and the limits run on three faulty copies of the settled flag.
 `make` builds both levels to GDS from a clean checkout, the partition first, whose hand-off views the top reads.
-`make signoff` then runs the full sign-off of each level and the project's own target scripts; it takes hours and has not yet run to its end from a clean checkout; the top's detailed route alone took 2 hours 11 minutes on eight threads at up to 27.2 GB (top-route-14).
+`make signoff` then runs the full sign-off of each level and the project's own target scripts, the partition's sign-off beside the top's build and the top's beside the target scripts; it takes hours, and its first run from a clean clone (commit 51e7ec5 on the partition of e6e8d3e) has not yet ended; the partition took 56 minutes on four threads, the top's placement 30 and its clock tree 15, and the top's detailed route alone took 2 hours 11 minutes on eight threads at up to 27.2 GB in top-route-14.
 `scripts/bench.sh` runs the twelve bench runs directly in Verilator, which is quicker while editing.
 
 The project needs these tools, all installed on the build machine:
