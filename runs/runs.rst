@@ -701,3 +701,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top placement
+   * - top-route-15
+     - jmx_top
+     - routed, fill, final report and GDS of the clean build (commit 51e7ec5)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (router) after 9 iterations
+     - pending
+     - Top placement

@@ -734,3 +734,35 @@ With both changes, on the same netlist::
 The twelve bench runs of ``scripts/bench.sh`` pass on the changed RTL, with a step rate of 84.5% in the workload run.
 
 The netlist simulation of the same configuration (``--only gatesim``), on the synthesized netlist and the clock-tree netlist, with the checks armed only after twelve cycles in reset (commit 51e7ec5), passes all 24 items in 262 s, where top-signoff-1 failed every test from the third random start and the all-ones start.
+
+top-route-15
+------------
+
+The top of the clean build (commit 51e7ec5, the placement and tree of top-clock-11, the views of part-route-5) was routed by ``make signoff`` on eight threads.
+The global route ended without overflow in 14 minutes 6 seconds (46.5% on M3, 31.3% in all).
+The detailed route ended clean after its ninth iteration, 2 hours 51 minutes after it began, at a peak of 28.6 GB, with other runs of this work beside it for part of the time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - top-route-14
+     - top-route-15
+   * - 0
+     - 37,827
+     - 39,275
+   * - 1
+     - 7,484
+     - 7,957
+   * - 2
+     - 5,798
+     - 6,190
+   * - 3
+     - 362
+     - 417
+   * - 4
+     - 30
+     - 44
+   * - 5 to 8
+     - 7, 7, 0
+     - 12, 9, 9, 0
