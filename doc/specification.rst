@@ -716,7 +716,7 @@ The toggle register of the divider is part of the clock network and is not a sin
      - about 270 ps
      -
    * - partition port registers (published latency)
-     - 600 ps assumed
+     - 634.4 ps (437.8 ps at FF)
      - within 20 ps of flat timing
    * - partition SRAMs and context SRAMs
      - about 410 ps
@@ -775,7 +775,8 @@ On the placement wire estimate, with the clock on M7, the hooks report the figur
      - 714
 
 These miss the plan's targets: the trunk from the south end and the partition's own 265 ps put every partition register and most top registers over 595 ps at SS, and the top registers alone spread over 95 ps.
-The published latency for the port budgets stays the assumed 600 ps until the top is routed and flat timing measures it in all eight placements.
+The published latency was first assumed at 600 ps.
+Flat timing on the extracted parasitics of the routed top (runs targets-5 and targets-6, top-route-15) puts the port registers of the eight placements at 617.3 to 648.5 ps at SS and 424.1 to 448.5 ps at FF, and the published latency is their mean, 634.4 ps at SS and 437.8 ps at FF, within 17.1 ps of every placement.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -711,3 +711,23 @@ Area is the cell area with taps and without macros or fill.
      - 0 (router) after 9 iterations
      - pending
      - Top placement
+   * - targets-5
+     - both levels
+     - flat timing and target scripts on the extracted parasitics of top-route-15 and part-route-5
+     - -487.3
+     - -280,568
+     - -221.1 (SS), -231.3 (FF)
+     - 0
+     - not run
+     - 10,780 (top), 2,914 (partition)
+     - Own target scripts
+   * - targets-6
+     - both levels
+     - published latency against the means of targets-5, both corners pass
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+     - Own target scripts

@@ -209,3 +209,92 @@ The port registers of the eight placements spread over 36.6 ps at SS and 27.0 ps
 A published figure at the mean of the eight (709.9 ps at SS, 501.2 ps at FF) would leave pair 2 21.5 ps away at SS, against the 20 ps allowed, and every placement within 15.5 ps at FF.
 The latency file still publishes the assumed 600 ps for both corners, from which the partition's port budgets count, so every placement misses by 83 to 131 ps in this run.
 The extracted latency is 70 to 100 ps later than the global-route estimate at SS while the latest insertion delay is unchanged; the cause has not been traced.
+
+targets-5
+---------
+
+The target scripts ran inside ``make signoff`` on the clean build (top-route-15 with part-route-5, commit 51e7ec5), on the extracted parasitics of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - targets-4
+     - targets-5
+   * - unclocked registers
+     - 0
+     - 0
+   * - ``func`` setup WNS, SS
+     - -388.0 ps (TNS -183,111 ps)
+     - -487.3 ps (TNS -280,568 ps)
+   * - ``func`` setup WNS, FF
+     - not recorded
+     - -69.5 ps
+   * - ``func`` hold WNS, SS / FF
+     - -95.3 / -93.4 ps
+     - -221.1 / -231.3 ps
+   * - ``shift`` hold WNS, SS / FF
+     - -328.9 / -236.4 ps
+     - -454.6 / -374.9 ps
+   * - ``clk`` insertion, latest, SS / FF
+     - 847.8 / 592.0 ps
+     - 909.9 / 618.3 ps
+   * - ``clk`` skew, SS / FF
+     - 176.6 / 152.7 ps
+     - 310.2 / 206.9 ps
+   * - ``clk_axi`` insertion, latest, SS / FF
+     - 740.7 / 399.3 ps
+     - 724.4 / 398.5 ps
+   * - ``clk_axi`` skew, SS / FF
+     - 10.2 / 4.6 ps
+     - 11.3 / 3.8 ps
+   * - port-register latency over the eight, SS
+     - 694.8 to 731.4 ps
+     - 617.3 to 648.5 ps
+   * - port-register latency over the eight, FF
+     - 489.7 to 516.7 ps
+     - 424.1 to 448.5 ps
+   * - hold-buffer share of cell area
+     - 8.32%
+     - 9.25% (3,188 buffers in the top, 5,009 in the eight partitions)
+   * - SLVT share of cells
+     - 1.08%
+     - 1.11%
+   * - partition utilization, pins off the west edge, top pins astray, shapes in the M6 bands
+     - 56.17% of the bounding box, 0, 0, 0
+     - 56.37% of the bounding box, 0, 0, 0 at both levels
+
+The worst setup path at SS runs from the bus hub's south register to the tap register of ``u_part_l0`` (-487.3 ps)::
+
+     53.5  525.8 ^ _64210_/GCLK (ICGx1_ASAP7_75t_R)
+     58.3  699.0 ^ clkbuf_leaf_54__34171_/Y (BUFx12f_ASAP7_75t_L)
+     91.4  793.0 v u_bus_hub.south_q[472]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+   355.0 1202.6 ^ _37032_/Y (NAND2x2_ASAP7_75t_SL)
+   208.3 1533.7 ^ place58784/Y (BUFx6f_ASAP7_75t_L)
+      2.1 1896.2 ^ u_part_l0/u_lane.tap[0][472]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+      2.5 1438.3 ^ u_part_l0/u_lane.tap[0][472]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+
+Two causes show in it.
+The bus hub's registers sit behind a clock gate that the tree builder gave four levels of its own, so they are clocked at 701.6 ps, 116 ps after the partition's tap register (585.3 ps), where the hooks balanced the hub group to its gates.
+The repeated wire from the hub to pair 0 has cells of 355 ps and 208 ps, driving nets whose routed wires carry far more resistance than the placement estimate gave, and the flow repairs design rules only before global routing (``SKIP_INCREMENTAL_REPAIR``), so nothing fixed them after routing.
+The same nets are the slew failures of the sign-off's electrical check (top-signoff-2).
+The latest register, ``u_registers.counter[3][1]`` at 909.9 ps at SS, is also behind a clock gate.
+
+The eight port-register arrivals now spread over 31.2 ps at SS and 24.4 ps at FF, with mirrored placements equal.
+Their means, 634.4 ps at SS and 437.8 ps at FF, are now the published latency, as the specification defines it once flat timing has measured all eight placements, and every placement lies within 17.1 ps of it at SS and 13.7 ps at FF.
+
+targets-6
+---------
+
+The published-latency script ran again on the same databases with the published figures of targets-5 (``make targets-latency``)::
+
+    FIGURE published_latency_slow_ps 634.4
+    FIGURE latency_difference_u_part_l1_slow_ps 14.1
+    FIGURE latency_difference_u_part_l3_slow_ps -17.1
+    PASS
+    FIGURE published_latency_fast_ps 437.8
+    FIGURE latency_difference_u_part_l1_fast_ps 10.7
+    FIGURE latency_difference_u_part_l3_fast_ps -13.7
+    PASS
+
+The partition's port budgets were derived from the first figure of 600 ps and count from the mean arrival at the registers, so they stand as they were and were not derived again from the new figure.

@@ -45,16 +45,16 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops) on the routed netlist of part-route-4; top 8 of 8 (6,014 to 6,018 and 3,242 to 3,243 flops), 0 of 200 bits wrong each, on the routed netlists of top-route-14 and part-route-4 | `make scan-shift-part`, top-scan-2 | 91c5c14, 30ea122 | met |
 | top placed setup slack, SS | at least -43 ps | -36.4 ps after placement repair, TNS -4,640 ps, on ideal clocks against the routed partition's views | top-place-11 | ef3a96f | met |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
-| top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree, usage at most 47.4% (M3) | top-route-13 | 58dedda | met |
-| insertion delay, `clk` | 595 ps | 847.8 ps at SS, 592.0 ps at FF, flat, extracted | targets-4 on top-route-14 | 30ea122 | open |
-| insertion delay, `clk_axi` | 714 ps | 740.7 ps at SS, 399.3 ps at FF, flat, extracted | targets-4 on top-route-14 | 30ea122 | open |
-| skew over both levels | 100 ps | 176.6 ps at SS, 152.7 ps at FF, flat, extracted; `clk_axi` 10.2 ps | targets-4 on top-route-14 | 30ea122 | open |
+| top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree, usage at most 46.5% (M3) | top-route-15 | 51e7ec5 | met |
+| insertion delay, `clk` | 595 ps | 909.9 ps at SS, 618.3 ps at FF, flat, extracted | targets-5 on top-route-15 | 51e7ec5 | open |
+| insertion delay, `clk_axi` | 714 ps | 724.4 ps at SS, 398.5 ps at FF, flat, extracted | targets-5 on top-route-15 | 51e7ec5 | open |
+| skew over both levels | 100 ps | 310.2 ps at SS, 206.9 ps at FF, flat, extracted; `clk_axi` 11.3 ps | targets-5 on top-route-15 | 51e7ec5 | open |
 | cells | about 178,000 | 167,811 at synthesis (5.7% under) | part-route-1, top-place-5 | 21add43, 0987148 | open, see below |
-| SLVT share of cells | at most 32% | 1.08% over both routed levels | targets-4 on top-route-14 | 30ea122 | met |
-| hold-buffer share of cell area | under 10% | 8.32% over both routed levels; 11.7% inside the partition | targets-4 on top-route-14 | 30ea122 | met, while the top's hold is not closed |
-| flat setup and hold, both levels, both modes | at least 0 | func SS setup -388.0 ps, hold -95.3 ps; func FF hold -93.4 ps; shift hold -328.9 ps (SS), -236.4 ps (FF); no unclocked register; extracted | targets-4 on top-route-14 | 30ea122 | open |
-| published latency agreement, flat timing | 20 ps | 694.8 to 731.4 ps at SS and 489.7 to 516.7 ps at FF in the eight placements, against 600 ps published for both; extracted | targets-4 on top-route-14 | 30ea122 | open |
-| routing, DRC, LVS, GDS of the top | clean | GDS written; 0 router faults after 8 iterations; deck DRC and LVS in top-signoff-1 | top-route-14 | 30ea122 | open until the decks report |
+| SLVT share of cells | at most 32% | 1.11% over both routed levels | targets-5 on top-route-15 | 51e7ec5 | met |
+| hold-buffer share of cell area | under 10% | 9.25% over both routed levels | targets-5 on top-route-15 | 51e7ec5 | met, while the top's hold is not closed |
+| flat setup and hold, both levels, both modes | at least 0 | func SS setup -487.3 ps, hold -221.1 ps; func FF setup -69.5 ps, hold -231.3 ps; shift hold -454.6 ps (SS), -374.9 ps (FF); no unclocked register; extracted | targets-5 on top-route-15 | 51e7ec5 | open |
+| published latency agreement, flat timing | 20 ps | published 634.4 ps at SS and 437.8 ps at FF (the mean of the eight placements); the eight lie within 17.1 ps at SS and 13.7 ps at FF; extracted | targets-5, targets-6 on top-route-15 | 51e7ec5 | met |
+| routing, DRC, LVS, GDS of the top | clean | GDS written; 0 router faults after 9 iterations; routing check clean; LVS traced clean; deck DRC see top-signoff-2 | top-route-15, top-signoff-2 | 51e7ec5 | open until the deck reports |
 | partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (the lock check has nothing to compare in a standalone clone) | part-signoff-9 | 51e7ec5 | met |
 | top sign-off run | SIGNOFF PASS | first full run on top-route-14 fails on slack, electrical, clocks, routing, structure, netlist simulation, RTL and netlist equivalence; decks not ended (see State) | top-signoff-1 | 30ea122 | open |
 
