@@ -766,3 +766,37 @@ The detailed route ended clean after its ninth iteration, 2 hours 51 minutes aft
    * - 5 to 8
      - 7, 7, 0
      - 12, 9, 9, 0
+
+top-signoff-2
+-------------
+
+The full sign-off of the top that ``make signoff`` runs once the top is routed (``signoff run signoff/jmx_top.toml --record -j 6``), on top-route-15 with the partition of part-route-5, from the clone at commit 51e7ec5.
+The clone stands alone, so the lock check had nothing to compare there; ``--only lock`` passes in the working checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - design, size, bench, crossings, placement, coverage, grid, parasitics, corners, macros, power, exceptions, constrained, sdc, mutants
+     - pass (mutant survivors 16, 28, 100 and 104, as in mutants-8)
+   * - lvs
+     - pass: the GDS's metal and vias traced to the cells' pins, the partitions traced to their pins and not inside
+   * - structure, gatesim, routing
+     - the checks pass; each fails only on its pending row of top-signoff-1, under which nothing fails now, and the rows are removed
+   * - equiv, rtl
+     - open at commit 51e7ec5 as in top-signoff-1; ``--only equiv,rtl`` at commit eb5ef83's RTL and configuration on the same database passes both, apart from the stale rows, which are removed
+   * - slack
+     - open: func setup -454.7 ps at SS (4,165 endpoints, ``u_bus_hub.south_q[472]`` to ``u_part_l0/tap_data[472]``), -211.6 ps at TT, -71.9 ps at FF; ``div_phase`` output setup -243.4 ps; hold -221.1 ps (func SS, the divider into ``div_phase``) and -231.3 ps (func FF); shift hold -454.6 ps at SS; shift output hold -135.4 ps on ``axi_rdata``
+   * - electrical
+     - open: 3,049 pins over the slew limit at SS, 1,433 at TT and 1,119 at FF, worst ``place60730/A`` at 0.99 ns on a tap net; 4 pins over capacitance
+   * - clocks
+     - open: clock slew up to 167.5 ps at 236 clock pins at TT (60 ps allowed, worst ``u_reset.part_stage[6]``); port-register skew 181.6 ps at SS (42.65 ps allowed, ``u_reset.south_rst_n`` latest)
+   * - ir
+     - fail, new: 18.229% on VSS and 15.463% on VDD against 2%, at the context stores of the hub
+
+The slew failures were traced on the routed database with its SPEF at SS.
+``place60730/A`` is a load of a tap net driven by ``place60733`` (BUFx6f) at y = 411 um, whose other loads stand 140 um below and 143 um above it, with 111.8 fF of wire.
+The scan-enable net of the write path's first stage, ``net69745``, has a driver slew of 158 ps and 29.8 fF of wire over 50 loads, and the load slew of 0.88 ns comes from the wire's resistance.
+On the placement estimate of the same nets (clock-tree database, top-clock-11) no scan-enable pin exceeded 308 ps, so the routed lower-metal wires carry far more resistance than the estimate, and the flow has no design-rule repair after global routing (``SKIP_INCREMENTAL_REPAIR = 1``, kept from the first route, which judged the spine's width).
+The static drop is new at this level, since top-signoff-1 stopped before its drop analysis; the path from the context stores' M4 rails through their M5 straps to the top grid has not been traced.
