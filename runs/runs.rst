@@ -731,3 +731,23 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Own target scripts
+   * - top-place-12
+     - jmx_top
+     - placement of the clean build with the fixed grid
+     - -32.9
+     - -2,099
+     - not timed
+     - not run
+     - not run
+     - 10,780 (after routing)
+     - Top placement
+   * - top-signoff-2
+     - jmx_top
+     - full sign-off of top-route-15 from the clean clone
+     - -454.7
+     - not kept
+     - -221.1 (func SS), -454.6 (shift SS)
+     - 0
+     - pending
+     - 10,780 (top cells)
+     - Top placement

@@ -704,7 +704,7 @@ On the same floorplan database, pdngen with the blockages gives:
      - 14 and 14
 
 The 960 vias a rail that remain are those on the partitions' M6 supply pins, so each partition keeps its connection to the top's M7 straps, and the M7 straps are no longer cut over the partitions.
-The clean build was stopped in its clock tree step and started again from the floorplan with this change (commit 51e7ec5); its placement repair ended at the same slack as before (-32.9 ps, TNS -2,099 ps), so the grid change did not move the placement.
+The clean build was stopped in its clock tree step and started again from the floorplan with this change (commit 51e7ec5, placement top-place-12, 30 minutes on five threads); its placement repair ended at the same slack as before (-32.9 ps, TNS -2,099 ps on ideal clocks at SS), so the grid change did not move the placement.
 
 top-logic-1
 -----------

@@ -43,7 +43,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | partition port-register skew | 42.65 ps | 32.9 ps, worst corner | part-signoff-9 on part-route-5 | 51e7ec5 | met |
 | partition floorplan and scan rules | pass | 11 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins, 53.7% of the core in cells | `scripts/check_floorplan.sh` on part-route-5 | 51e7ec5 | met |
 | scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops) on the routed netlist of part-route-4; top 8 of 8 (6,014 to 6,018 and 3,242 to 3,243 flops), 0 of 200 bits wrong each, on the routed netlists of top-route-14 and part-route-4 | `make scan-shift-part`, top-scan-2 | 91c5c14, 30ea122 | met |
-| top placed setup slack, SS | at least -43 ps | -36.4 ps after placement repair, TNS -4,640 ps, on ideal clocks against the routed partition's views | top-place-11 | ef3a96f | met |
+| top placed setup slack, SS | at least -43 ps | -32.9 ps after placement repair, TNS -2,099 ps, on ideal clocks against the routed partition's views | top-place-12 | 51e7ec5 | met |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
 | top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree, usage at most 46.5% (M3) | top-route-15 | 51e7ec5 | met |
 | insertion delay, `clk` | 595 ps | 909.9 ps at SS, 618.3 ps at FF, flat, extracted | targets-5 on top-route-15 | 51e7ec5 | open |
@@ -56,7 +56,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | published latency agreement, flat timing | 20 ps | published 634.4 ps at SS and 437.8 ps at FF (the mean of the eight placements); the eight lie within 17.1 ps at SS and 13.7 ps at FF; extracted | targets-5, targets-6 on top-route-15 | 51e7ec5 | met |
 | routing, DRC, LVS, GDS of the top | clean | GDS written; 0 router faults after 9 iterations; routing check clean; LVS traced clean; deck DRC see top-signoff-2 | top-route-15, top-signoff-2 | 51e7ec5 | open until the deck reports |
 | partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (the lock check has nothing to compare in a standalone clone) | part-signoff-9 | 51e7ec5 | met |
-| top sign-off run | SIGNOFF PASS | first full run on top-route-14 fails on slack, electrical, clocks, routing, structure, netlist simulation, RTL and netlist equivalence; decks not ended (see State) | top-signoff-1 | 30ea122 | open |
+| top sign-off run | SIGNOFF PASS | full run on the clean build: lvs and 19 more checks pass; slack, electrical, clocks and static IR drop (18.2%) fail; deck DRC see State | top-signoff-2 | 51e7ec5 | open |
 
 ## Cell counts at the first synthesis
 
