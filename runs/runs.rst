@@ -709,7 +709,7 @@ Area is the cell area with taps and without macros or fill.
      - not timed
      - 0
      - 0 (router) after 9 iterations
-     - pending
+     - 10,780 (top cells)
      - Top placement
    * - targets-5
      - both levels
