@@ -15,11 +15,10 @@ The RTL is frozen (see below).
 The build machine was replaced, so every database was built again with `make signoff` in a clean clone: the partition from commit e6e8d3e, and the top, after a fix to its power grid, from commit 51e7ec5.
 The partition is signed off: its full sign-off run on that build (part-signoff-9, part-route-5) gives SIGNOFF PASS, with setup +103.0 ps and hold +4.4 ps over both modes and every corner, no slew miss, no router or deck fault, and a clean LVS, equivalence and netlist simulation.
 The top is not signed off.
-Its earlier route (top-route-14, at commit 30ea122, with the partition of part-route-4) ended without a router fault and gave the first GDS with all eight partitions; its database went with the old machine.
-The top of the clean build is placed, its clock tree is built (top-clock-11), and its detailed route ends without a router fault after nine iterations, with a GDS of all eight partitions (top-route-15); its flat timing, scan shift and full sign-off were still running when this was written.
-Flat timing over both levels on the extracted parasitics of top-route-14 (targets-4) misses setup by 388.0 ps at SS and hold by 95.3 ps in `func` and 328.9 ps in `shift`, and insertion delay, skew and the published-latency agreement miss their limits as well.
-The top's first full sign-off run (top-signoff-1, on top-route-14) failed on setup and hold, on slew in `shift` (1,762 scan-enable pins at up to 1.31 ns), on clock slew in the hub and port-register skew, on four shorts between the top's VDD and the partitions, on 27 AXI bits not yet listed as allowed, on the netlist simulation, on the recoded age carry of the step units and on the first partition's scan inputs; its deck DRC, LVS and drop analysis had not ended.
-Of these, the shorts (top-pdn-1), the AXI bits, the netlist simulation and both logic comparisons (top-logic-1) are fixed in the flow, the configuration or the simulation code, and pass where they could be judged before the route ends; the rest are open.
+The top of the clean build is placed (top-place-12), its clock tree is built (top-clock-11), and its detailed route ends without a router fault after nine iterations, with a GDS of all eight partitions (top-route-15).
+Its full sign-off (top-signoff-2) passes LVS, routing, structure, the netlist simulation and 16 further checks, and equivalence and the RTL comparison pass at the RTL and configuration of commit eb5ef83; it fails on setup and hold, on slew (3,049 pins at SS, on long lower-metal nets that no repair sees after global routing), on clock slew and port-register skew, and on static IR drop (18.2% against 2%, at the context stores); its deck DRC had not ended when this was written.
+Flat timing over both levels on extracted parasitics (targets-5) misses setup by 487.3 ps at SS and hold by 231.3 ps in `func` and 454.6 ps in `shift`, and insertion delay (909.9 ps) and skew (310.2 ps) miss their limits; the published latency, now the mean of the eight placements, agrees with each within 17.1 ps (targets-6).
+The worst setup path shows the two causes to be worked next: registers behind clock gates in the hub are clocked about 116 ps later than the hooks balance, and long nets are not repaired after routing.
 
 Figures name the run under `runs/` that made them and the commit whose sources it used.
 
