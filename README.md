@@ -16,7 +16,7 @@ The build machine was replaced, so every database was built again with `make sig
 The partition is signed off: its full sign-off run on that build (part-signoff-9, part-route-5) gives SIGNOFF PASS, with setup +103.0 ps and hold +4.4 ps over both modes and every corner, no slew miss, no router or deck fault, and a clean LVS, equivalence and netlist simulation.
 The top is not signed off.
 The top of the clean build is placed (top-place-12), its clock tree is built (top-clock-11), and its detailed route ends without a router fault after nine iterations, with a GDS of all eight partitions (top-route-15).
-Its full sign-off (top-signoff-2) passes LVS, routing, structure, the netlist simulation and 16 further checks, and equivalence and the RTL comparison pass at the RTL and configuration of commit eb5ef83; it fails on setup and hold, on slew (3,049 pins at SS, on long lower-metal nets that no repair sees after global routing), on clock slew and port-register skew, and on static IR drop (18.2% against 2%, at the context stores); its deck DRC had not ended when this was written.
+Its full sign-off (top-signoff-2) passes LVS, routing, structure, the netlist simulation and 15 further checks, and equivalence and the RTL comparison pass at the RTL and configuration of commit eb5ef83; it fails on setup and hold, on slew (3,049 pins at SS, on long lower-metal nets that no repair sees after global routing), on clock slew and port-register skew, and on static IR drop (18.2% against 2%, at the context stores); its deck DRC had not ended when this was written.
 Flat timing over both levels on extracted parasitics (targets-5) misses setup by 487.3 ps at SS and hold by 231.3 ps in `func` and 454.6 ps in `shift`, and insertion delay (909.9 ps) and skew (310.2 ps) miss their limits; the published latency, now the mean of the eight placements, agrees with each within 17.1 ps (targets-6).
 The worst setup path shows the two causes to be worked next: registers behind clock gates in the hub are clocked about 116 ps later than the hooks balance, and long nets are not repaired after routing.
 
