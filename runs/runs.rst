@@ -748,6 +748,16 @@ Area is the cell area with taps and without macros or fill.
      - not kept
      - -221.1 (func SS), -454.6 (shift SS)
      - 0
-     - pending
+     - 0 (router), deck pass on 465 of 2,325 windows
      - 10,780 (top cells)
      - Top placement
+   * - top-scan-3
+     - both levels
+     - scan shift through the routed netlists of the clean build, 8 of 8 chains and the partition's 4
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+     - Top scan chains

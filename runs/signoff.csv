@@ -1,14 +1,28 @@
 name,figure,value
 jmx_part,bench_step_rate_pct,84.5
-jmx_part,cell_area_um2,2884.19
+jmx_part,cell_area_um2,2914.08
 jmx_part,core_area_um2,15135.4
 jmx_part,die_area_um2,15724
 jmx_part,excepted_endpoints,0
 jmx_part,exceptions,2
-jmx_part,hold_slack_ns,0.005499
+jmx_part,hold_slack_ns,0.004407
 jmx_part,period_ns,0.853
-jmx_part,power_mw,31.7622
-jmx_part,setup_slack_ns,0.080754
-jmx_part,synth_cells,15559
+jmx_part,power_mw,31.972
+jmx_part,setup_slack_ns,0.102987
+jmx_part,synth_cells,15526
 jmx_part,timed_endpoints,14138
-jmx_part,wire_length_um,235933
+jmx_part,wire_length_um,239715
+jmx_top,bench_early_step_rate_pct,84.7
+jmx_top,bench_step_rate_pct,84.5
+jmx_top,cell_area_um2,10783.7
+jmx_top,core_area_um2,226073
+jmx_top,die_area_um2,230607
+jmx_top,excepted_endpoints,32
+jmx_top,exceptions,3
+jmx_top,hold_slack_ns,-0.454559
+jmx_top,period_ns,0.853
+jmx_top,power_mw,355.235
+jmx_top,setup_slack_ns,-0.454727
+jmx_top,synth_cells,43193
+jmx_top,timed_endpoints,74632
+jmx_top,wire_length_um,3.16347e+06

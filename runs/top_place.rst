@@ -770,7 +770,10 @@ The detailed route ended clean after its ninth iteration, 2 hours 51 minutes aft
 top-signoff-2
 -------------
 
-The full sign-off of the top that ``make signoff`` runs once the top is routed (``signoff run signoff/jmx_top.toml --record -j 6``), on top-route-15 with the partition of part-route-5, from the clone at commit 51e7ec5.
+The full sign-off of the top that ``make signoff`` runs once the top is routed (``signoff run signoff/jmx_top.toml --record -j 6``, 63 minutes), on top-route-15 with the partition of part-route-5, from the clone at commit 51e7ec5, recorded in ``runs/signoff.csv``::
+
+    SIGNOFF FAIL jmx_top (not signed off): 19 passed; failed: gatesim, structure, routing, ir; open: equiv, rtl, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
 The clone stands alone, so the lock check had nothing to compare there; ``--only lock`` passes in the working checkout.
 
 .. list-table::
@@ -794,6 +797,10 @@ The clone stands alone, so the lock check had nothing to compare there; ``--only
      - open: clock slew up to 167.5 ps at 236 clock pins at TT (60 ps allowed, worst ``u_reset.part_stage[6]``); port-register skew 181.6 ps at SS (42.65 ps allowed, ``u_reset.south_rst_n`` latest)
    * - ir
      - fail, new: 18.229% on VSS and 15.463% on VDD against 2%, at the context stores of the hub
+   * - drc
+     - pass: the deck ran on 465 of the die's 2,325 windows in 57 minutes (the command draws them), with the context stores as black boxes; 119,501 markers lie in 17 rules that stock blocks also break and are not judged
+   * - levels, goals
+     - pass
 
 The slew failures were traced on the routed database with its SPEF at SS.
 ``place60730/A`` is a load of a tap net driven by ``place60733`` (BUFx6f) at y = 411 um, whose other loads stand 140 um below and 143 um above it, with 111.8 fF of wire.

@@ -91,3 +91,16 @@ top-scan-2
 
 Every chain shifts 200 random bits with none wrong.
 The top's placement log was not in the routed top's folder, so the stitching line was read from the make log of top-place-11 (``TOP_LOG``).
+
+top-scan-3
+----------
+
+``make scan-shift`` inside ``make signoff`` of the clean build, on the routed netlists of top-route-15 and part-route-5, in Icarus::
+
+    chain 0: 6010 flops, 0 of 200 bits wrong
+    chain 4: 3243 flops, 0 of 200 bits wrong
+    8 passed, 0 failed
+    scan_shift: jmx_top, 8 chains of 6010 6018 6018 6018 3243 3244 3244 3244 flops shift through
+
+The partition's four chains of 747 and 748 flops shift through as well, and the four-state simulation of the same run keeps all 11 control outputs known after reset.
+The stitching line came from this build's own placement log, so no ``TOP_LOG`` was needed.

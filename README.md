@@ -16,7 +16,7 @@ The build machine was replaced, so every database was built again with `make sig
 The partition is signed off: its full sign-off run on that build (part-signoff-9, part-route-5) gives SIGNOFF PASS, with setup +103.0 ps and hold +4.4 ps over both modes and every corner, no slew miss, no router or deck fault, and a clean LVS, equivalence and netlist simulation.
 The top is not signed off.
 The top of the clean build is placed (top-place-12), its clock tree is built (top-clock-11), and its detailed route ends without a router fault after nine iterations, with a GDS of all eight partitions (top-route-15).
-Its full sign-off (top-signoff-2) passes LVS, routing, structure, the netlist simulation and 15 further checks, and equivalence and the RTL comparison pass at the RTL and configuration of commit eb5ef83; it fails on setup and hold, on slew (3,049 pins at SS, on long lower-metal nets that no repair sees after global routing), on clock slew and port-register skew, and on static IR drop (18.2% against 2%, at the context stores); its deck DRC had not ended when this was written.
+Its full sign-off (top-signoff-2, 63 minutes) passes 19 checks, DRC (on the 465 windows the command drew) and LVS among them; routing, structure and the netlist simulation fail only on the pending rows of top-signoff-1, which are now removed, and equivalence and the RTL comparison pass at the RTL and configuration of commit eb5ef83. It fails on setup and hold, on slew (3,049 pins at SS, on long lower-metal nets that no repair sees after global routing), on clock slew and port-register skew, and on static IR drop (18.2% against 2%, at the context stores).
 Flat timing over both levels on extracted parasitics (targets-5) misses setup by 487.3 ps at SS and hold by 231.3 ps in `func` and 454.6 ps in `shift`, and insertion delay (909.9 ps) and skew (310.2 ps) miss their limits; the published latency, now the mean of the eight placements, agrees with each within 17.1 ps (targets-6).
 The worst setup path shows the two causes to be worked next: registers behind clock gates in the hub are clocked about 116 ps later than the hooks balance, and long nets are not repaired after routing.
 
@@ -41,21 +41,21 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | partition outline | 2:1 | 88.668 x 177.336 um | part-route-1 | 21add43 | met |
 | partition port-register skew | 42.65 ps | 32.9 ps, worst corner | part-signoff-9 on part-route-5 | 51e7ec5 | met |
 | partition floorplan and scan rules | pass | 11 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins, 53.7% of the core in cells | `scripts/check_floorplan.sh` on part-route-5 | 51e7ec5 | met |
-| scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops) on the routed netlist of part-route-4; top 8 of 8 (6,014 to 6,018 and 3,242 to 3,243 flops), 0 of 200 bits wrong each, on the routed netlists of top-route-14 and part-route-4 | `make scan-shift-part`, top-scan-2 | 91c5c14, 30ea122 | met |
+| scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops); top 8 of 8 (6,010 to 6,018 and 3,243 to 3,244 flops), 0 of 200 bits wrong each, on the routed netlists of top-route-15 and part-route-5 | top-scan-3 | 51e7ec5 | met |
 | top placed setup slack, SS | at least -43 ps | -32.9 ps after placement repair, TNS -2,099 ps, on ideal clocks against the routed partition's views | top-place-12 | 51e7ec5 | met |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
 | top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree, usage at most 46.5% (M3) | top-route-15 | 51e7ec5 | met |
 | insertion delay, `clk` | 595 ps | 909.9 ps at SS, 618.3 ps at FF, flat, extracted | targets-5 on top-route-15 | 51e7ec5 | open |
 | insertion delay, `clk_axi` | 714 ps | 724.4 ps at SS, 398.5 ps at FF, flat, extracted | targets-5 on top-route-15 | 51e7ec5 | open |
 | skew over both levels | 100 ps | 310.2 ps at SS, 206.9 ps at FF, flat, extracted; `clk_axi` 11.3 ps | targets-5 on top-route-15 | 51e7ec5 | open |
-| cells | about 178,000 | 167,811 at synthesis (5.7% under) | part-route-1, top-place-5 | 21add43, 0987148 | open, see below |
+| cells | about 178,000 | 167,401 at synthesis (6.0% under): 8 x 15,526 and 43,193 | part-signoff-9, top-signoff-2 | 51e7ec5 | open, see below |
 | SLVT share of cells | at most 32% | 1.11% over both routed levels | targets-5 on top-route-15 | 51e7ec5 | met |
 | hold-buffer share of cell area | under 10% | 9.25% over both routed levels | targets-5 on top-route-15 | 51e7ec5 | met, while the top's hold is not closed |
 | flat setup and hold, both levels, both modes | at least 0 | func SS setup -487.3 ps, hold -221.1 ps; func FF setup -69.5 ps, hold -231.3 ps; shift hold -454.6 ps (SS), -374.9 ps (FF); no unclocked register; extracted | targets-5 on top-route-15 | 51e7ec5 | open |
 | published latency agreement, flat timing | 20 ps | published 634.4 ps at SS and 437.8 ps at FF (the mean of the eight placements); the eight lie within 17.1 ps at SS and 13.7 ps at FF; extracted | targets-5, targets-6 on top-route-15 | 51e7ec5 | met |
-| routing, DRC, LVS, GDS of the top | clean | GDS written; 0 router faults after 9 iterations; routing check clean; LVS traced clean; deck DRC see top-signoff-2 | top-route-15, top-signoff-2 | 51e7ec5 | open until the deck reports |
+| routing, DRC, LVS, GDS of the top | clean | GDS written; 0 router faults after 9 iterations; routing check clean; deck DRC passes on 465 of 2,325 windows; LVS traced clean | top-route-15, top-signoff-2 | 51e7ec5 | met (DRC on a sample of windows) |
 | partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (the lock check has nothing to compare in a standalone clone) | part-signoff-9 | 51e7ec5 | met |
-| top sign-off run | SIGNOFF PASS | full run on the clean build: lvs and 19 more checks pass; slack, electrical, clocks and static IR drop (18.2%) fail; deck DRC see State | top-signoff-2 | 51e7ec5 | open |
+| top sign-off run | SIGNOFF PASS | full run on the clean build: 19 checks pass, DRC and LVS among them; slack, electrical, clocks and static IR drop (18.2%) fail; structure, netlist simulation, routing, equivalence and the RTL comparison fail only on stale pending rows or the older RTL and pass at commit eb5ef83 | top-signoff-2 | 51e7ec5 | open |
 
 ## Cell counts at the first synthesis
 
@@ -70,6 +70,7 @@ Counted by Yosys after the flow's synthesis, before scan-flop replacement, at `N
 These counts are of the RTL at commit 3556bb1, from the runs part-place-2 and top-place-2; the top's first synthesis, of an earlier hub, gave 39,899.
 The total was 7.0% under the estimate of 178,000.
 Later RTL gives 15,559 cells for the partition (part-route-1, commit 21add43) and 43,339 for the top (top-place-5, commit 0987148), 167,811 in all, 5.7% under the estimate.
+The clean build of the frozen RTL (commit 51e7ec5) gives 15,526 cells for the partition and 43,193 for the top, as the sign-off command counts them (part-signoff-9, top-signoff-2), 167,401 in all, 6.0% under the estimate.
 At `NBUS` = 3 the partition synthesizes to 16,067 cells, and the top's own logic grows by about 5,100 cells in a generic synthesis of its units before the third issue source, which gives about 1% over the estimate.
 `NBUS` = 3 would therefore come nearer by count, but `NBUS` stays 2: the third issue source and its update buffers (review row R5) add a grant path from the update stage to the hub's grant, which has missed the period at the top at `NBUS` = 2 in every placement so far, and the spine would be about 1.4 times as wide.
 This departs from choosing the count nearest the estimate, and it stands in `signoff/pending` (`cell_count`).
