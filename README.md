@@ -99,7 +99,7 @@ The difference is under a point, and the macro columns, 168 um tall, hold the he
 The test command is `make ci`.
 It lints and elaborates both levels at `NBUS` = 1, 2 and 3, runs the four-state simulation, the power-up proof, the testbench, the lock and design checks, coverage and the mutants through the sign-off command, places the partition, runs `signoff run --early` on the placed partition and on the top's synthesized netlist, and runs the placement gate, the floorplan check and a scan shift through the placed partition's netlist, each also on a planted fault, and the limits run on three faulty copies of the settled flag.
 `make` builds both levels to GDS from a clean checkout, the partition first, whose hand-off views the top reads.
-`make signoff` then runs the full sign-off of each level and the project's own target scripts, the partition's sign-off beside the top's build and the top's beside the target scripts; it takes hours, and its first run from a clean clone (commit 51e7ec5 on the partition of e6e8d3e) has not yet ended; the partition took 56 minutes on four threads, the top's placement 30 and its clock tree 15, and the top's detailed route alone took 2 hours 11 minutes on eight threads at up to 27.2 GB in top-route-14.
+`make signoff` then runs the full sign-off of each level and the project's own target scripts, the partition's sign-off beside the top's build and the top's beside the target scripts; it takes hours: its first run from a clean clone (commit 51e7ec5, on the partition that the same clone built at e6e8d3e, whose sources are unchanged) took about five hours after the partition's 56 minutes, of which the top's detailed route took 2 hours 51 minutes on eight threads at up to 28.6 GB and the top's sign-off 63 minutes, and it ends in a failure while the top's open items stand.
 `scripts/bench.sh` runs the twelve bench runs directly in Verilator, which is quicker while editing.
 
 The project needs these tools, all installed on the build machine:
