@@ -739,11 +739,10 @@ The latency agreement means that the eight partition clock pins must see arrival
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-Inside the routed partition (part-route-2, sign-off's own figures, from the partition's clock pin) the port registers see a mean arrival of 264.7 ps at SS, 196.3 ps at TT and 158.1 ps at FF, with 20.7 ps of spread among them at SS and 38.9 ps over all 2,995 clock pins.
-The partition's Liberty views carry a clock tree path of 164.2 to 248.6 ps at SS and 99.9 to 162.1 ps at FF.
+Inside the routed partition (part-route-5, sign-off's own figures in part-signoff-9, from the partition's clock pin) the port registers see a mean arrival of 262.6 ps at SS, 194.6 ps at TT and 156.5 ps at FF, with 49.3 ps of spread over all clock pins.
 
 The top's tree is built by the project's hooks in the clock tree step.
-On the placement wire estimate, with the clock on M7, the hooks report the figures below for top-place-7 (run top-clock-5); the top has not been routed, so none of them is a flat, extracted figure.
+The figures below are from flat timing of both routed levels on extracted parasitics (run targets-5, top-route-15 with part-route-5), apart from the partition clock pins, which are the one-corner report of the tree on the placement estimate (top-clock-11).
 
 .. list-table::
    :header-rows: 1
@@ -753,28 +752,28 @@ On the placement wire estimate, with the clock on M7, the hooks report the figur
      - SS (ps)
      - FF (ps)
      - limit
-   * - partition clock pins, mean
-     - 363.3 (360.2 to 366.8)
-     - 243.8 (240.6 to 247.3)
+   * - partition clock pins, mean (placement estimate)
+     - 400.4 (397.2 to 403.7)
+     - 289.9 (286.7 to 293.2)
      -
-   * - partition port registers, implied (pin + 248.6 at SS)
-     - about 612
-     -
+   * - partition port registers, mean of each placement
+     - 617.3 to 648.5
+     - 424.1 to 448.5
+     - within 20 of the published latency
+   * - every ``clk`` sink of both levels
+     - 599.7 to 909.9
+     - 411.4 to 618.3
      - 595 at any core sink
-   * - top registers
-     - 609.5 (573.9 to 668.7)
-     - 370.5 (346.1 to 421.0)
-     - 595 at any core sink
-   * - context store clock pins
-     - 559.4
-     - 334.1
-     -
+   * - skew over both levels, ``clk``
+     - 310.2
+     - 206.9
+     - 100
    * - ``clk_axi`` registers
-     - 521.4 (517.2 to 522.6)
-     - 408.2
+     - 713.1 to 724.4
+     - 394.7 to 398.5
      - 714
 
-These miss the plan's targets: the trunk from the south end and the partition's own 265 ps put every partition register and most top registers over 595 ps at SS, and the top registers alone spread over 95 ps.
+These miss the plan's targets: the trunk from the south end and the partition's own 263 ps put every partition register and every top register over 595 ps at SS, and registers behind clock gates in the hub get further levels of tree after the gate, which the hooks do not balance (the latest, ``u_registers.counter[3][1]``, at 909.9 ps).
 The published latency was first assumed at 600 ps.
 Flat timing on the extracted parasitics of the routed top (runs targets-5 and targets-6, top-route-15) puts the port registers of the eight placements at 617.3 to 648.5 ps at SS and 424.1 to 448.5 ps at FF, and the published latency is their mean, 634.4 ps at SS and 437.8 ps at FF, within 17.1 ps of every placement.
 
