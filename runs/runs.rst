@@ -761,3 +761,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top scan chains
+   * - top-recheck-1
+     - jmx_top
+     - structure, equivalence, RTL comparison, routing and netlist simulation of top-route-15 at commit 68b7ee0, all pass
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (router)
+     - 10,780 (top cells)
+     - Top placement

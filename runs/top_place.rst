@@ -807,3 +807,11 @@ The slew failures were traced on the routed database with its SPEF at SS.
 The scan-enable net of the write path's first stage, ``net69745``, has a driver slew of 158 ps and 29.8 fF of wire over 50 loads, and the load slew of 0.88 ns comes from the wire's resistance.
 On the placement estimate of the same nets (clock-tree database, top-clock-11) no scan-enable pin exceeded 308 ps, so the routed lower-metal wires carry far more resistance than the estimate, and the flow has no design-rule repair after global routing (``SKIP_INCREMENTAL_REPAIR = 1``, kept from the first route, which judged the spine's width).
 The static drop is new at this level, since top-signoff-1 stopped before its drop analysis; the path from the context stores' M4 rails through their M5 straps to the top grid has not been traced.
+
+At commit 68b7ee0, with the pending rows of top-signoff-1 removed, the changed RTL and configuration, ``signoff run signoff/jmx_top.toml --only structure,equiv,rtl,routing,gatesim`` on the same database (top-recheck-1, 24 minutes) passes all five::
+
+    PASS  structure    7 of 7 items passed, 49 s
+    PASS  equiv        6 of 6 items passed, 80 s
+    PASS  rtl          6 of 6 items passed, 336 s
+    PASS  gatesim      24 of 24 items passed, 420 s
+    PASS  routing      6 of 6 items passed, 438 s
