@@ -55,7 +55,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | published latency agreement, flat timing | 20 ps | published 634.4 ps at SS and 437.8 ps at FF (the mean of the eight placements); the eight lie within 17.1 ps at SS and 13.7 ps at FF; extracted | targets-5, targets-6 on top-route-15 | 51e7ec5 | met |
 | routing, DRC, LVS, GDS of the top | clean | GDS written; 0 router faults after 9 iterations; routing check clean; deck DRC passes on 465 of 2,325 windows; LVS traced clean | top-route-15, top-signoff-2 | 51e7ec5 | met (DRC on a sample of windows) |
 | partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (the lock check has nothing to compare in a standalone clone) | part-signoff-9 | 51e7ec5 | met |
-| top sign-off run | SIGNOFF PASS | full run on the clean build: 19 checks pass, DRC and LVS among them; slack, electrical, clocks and static IR drop (18.2%) fail; structure, netlist simulation, routing, equivalence and the RTL comparison fail only on stale pending rows or the older RTL and pass at commit eb5ef83 | top-signoff-2 | 51e7ec5 | open |
+| top sign-off run | SIGNOFF PASS | full run on the clean build: 19 checks pass, DRC and LVS among them; slack, electrical, clocks and static IR drop (18.2%) fail; structure, netlist simulation, routing, equivalence and the RTL comparison fail only on stale pending rows or the older RTL and pass at commit 68b7ee0 (top-recheck-1) | top-signoff-2, top-recheck-1 | 51e7ec5, 68b7ee0 | open |
 
 ## Cell counts at the first synthesis
 
