@@ -104,6 +104,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_LEAD = 40
 export PART_SDC = $(PROJECT_ROOT)/constraints/jmx_part.sdc
 
+# Port registers came 263 ps after the clock pin at SS in part-route-5, over
+# an RVT gate and three BUFx24_L levels below it. SLVT buffers, a stronger
+# SLVT gate and clusters of up to 40 sinks within 60 um bring them to about
+# 210 ps, of which 35 ps is the driving cell's (part-clock-1).
+export PART_CLOCK_GATE = ICGx4_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 40
+export CTS_CLUSTER_DIAMETER = 60
+
 # repair, both corners
 # Hold inside the partition reads a few ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 10

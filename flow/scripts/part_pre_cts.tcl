@@ -14,3 +14,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 961 "$taken SRAM clock pins taken off the clock before the tree"
+
+# clock gates
+# Each gate heads a gated branch, and a stronger SLVT gate takes a buffer
+# level off the branch below it.
+set gate_master [[ord::get_db] findMaster $::env(PART_CLOCK_GATE)]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+utl::info FLW 966 "$swapped clock gates now $::env(PART_CLOCK_GATE)"
