@@ -192,12 +192,24 @@ if {[catch {
   set pin_faults {}
   set south 0
   set north 0
+  set west 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }
     set box [$bterm getBBox]
     set x [um [$box xMin]]
+    if {[$bterm getName] eq "clk"} {
+      # west edge, inside the channel between the west pairs 1 and 2
+      set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+      set channel_ly [expr {$pair_y + $pair_pitch + $part_height}]
+      set channel_uy [expr {$pair_y + 2 * $pair_pitch}]
+      if {[$box xMin] != [$die xMin] || $y <= $channel_ly || $y >= $channel_uy} {
+        lappend pin_faults clk
+      }
+      incr west
+      continue
+    }
     set want [expr {[string match match_* [$bterm getName]] ? "north" : "south"}]
     set at_south [expr {[$box yMin] == [$die yMin]}]
     set at_north [expr {[$box yMax] == [$die yMax]}]
@@ -206,36 +218,52 @@ if {[catch {
     }
     incr $want
   }
-  rule pins [expr {$south > 0 && $north > 0 && ![llength $pin_faults]}] \
-    [expr {[llength $pin_faults] ? "[llength $pin_faults] pins misplaced, first [lindex $pin_faults 0]" : "$south on the south edge, $north (match) on the north edge, all on the spine"}]
+  rule pins [expr {$south > 0 && $north > 0 && $west == 1 && ![llength $pin_faults]}] \
+    [expr {[llength $pin_faults] ? "[llength $pin_faults] pins misplaced, first [lindex $pin_faults 0]" : "$south on the south edge, $north (match) on the north edge, all on the spine, clk on the west edge between pairs 1 and 2"}]
 
-  # M6 reservation over each partition and across the spine
+  # M6 reservation over each pair and the channel above it, across the die
   set m6 [[ord::get_db_tech] findLayer M6]
   set m6_tracks [lsort -integer [[$block findTrackGrid $m6] getGridY]]
-  set reserve_faults {}
-  foreach inst $partitions {
-    set box [$inst getBBox]
-    set inside 0
-    foreach y $m6_tracks {
-      if {$y > [$box yMin] && $y < [$box yMax]} {
-        incr inside
-      }
-    }
-    set expected [expr {($inside + $::env(M6_RESERVE_PERIOD) - 1) / $::env(M6_RESERVE_PERIOD)}]
-    set found 0
-    foreach obstruction [$block getObstructions] {
-      set shape [$obstruction getBBox]
-      if {[$shape getTechLayer] eq $m6 && [$shape xMin] <= [$box xMin] && [$shape xMax] >= [$box xMax]
-          && [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} {
-        incr found
-      }
-    }
-    if {$found != $expected} {
-      lappend reserve_faults "[$inst getName] $found of $expected bands"
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set shape [$obstruction getBBox]
+    if {[$shape getTechLayer] eq $m6 && [$shape xMin] <= [$die xMin] && [$shape xMax] >= [$die xMax]} {
+      lappend bands [list [$shape yMin] [$shape yMax]]
     }
   }
-  rule m6_reservation [expr {[llength $partitions] == 8 && ![llength $reserve_faults]}] \
-    [expr {[llength $reserve_faults] ? [join $reserve_faults ", "] : "$::env(M6_RESERVE_TRACKS) of every $::env(M6_RESERVE_PERIOD) M6 tracks blocked over each partition and the spine"}]
+  set pair_bottoms {}
+  foreach inst $partitions {
+    if {[string match u_part_r* [$inst getName]]} {
+      lappend pair_bottoms [[$inst getBBox] yMin]
+    }
+  }
+  set pair_bottoms [lsort -integer $pair_bottoms]
+  set reserve_faults {}
+  set checked 0
+  foreach bottom_edge $pair_bottoms limit [concat [lrange $pair_bottoms 1 end] [$die yMax]] {
+    set index 0
+    foreach y $m6_tracks {
+      if {$y <= $bottom_edge || $y >= $limit} {
+        continue
+      }
+      if {$index % $::env(M6_RESERVE_PERIOD) < $::env(M6_RESERVE_TRACKS)} {
+        incr checked
+        set covered 0
+        foreach band $bands {
+          if {$y >= [lindex $band 0] && $y <= [lindex $band 1]} {
+            set covered 1
+            break
+          }
+        }
+        if {!$covered} {
+          lappend reserve_faults "track at [format %.3f [um $y]] um"
+        }
+      }
+      incr index
+    }
+  }
+  rule m6_reservation [expr {[llength $pair_bottoms] == 4 && $checked > 0 && ![llength $reserve_faults]}] \
+    [expr {[llength $reserve_faults] ? "[llength $reserve_faults] reserved tracks open, first [lindex $reserve_faults 0]" : "$checked reserved M6 tracks ($::env(M6_RESERVE_TRACKS) of every $::env(M6_RESERVE_PERIOD) from each pair's lower edge, through the channel above it) blocked across the die"}]
 
   # routing layers
   rule routing_layers [expr {$::env(MAX_ROUTING_LAYER) eq "M7"}] "signal routing up to $::env(MAX_ROUTING_LAYER)"

@@ -45,12 +45,14 @@ place_macro -macro_name [lindex $stores 0] -orientation MY \
 place_macro -macro_name [lindex $stores 1] -orientation R0 \
   -location [list [expr {$hub_x + $store_gap}] $store_y]
 
-# M6 reservation across each pair
+# M6 reservation across each pair and the channel above it
 # Tracks 0 to M6_RESERVE_TRACKS-1 of every M6_RESERVE_PERIOD M6 tracks,
 # counted from each pair's lower edge, stay free for routes of the chip,
-# exactly as inside the partition. The bands run across the whole die, the
-# spine included, so that a chip route can cross the block. The 0.192 um grid
-# puts the partition's tracks on the top's.
+# exactly as inside the partition. The count goes on through the channel
+# above the pair, where the clock trunk runs. The bands run across the whole
+# die, the spine included, so that a chip route can cross the block. The
+# 0.192 um grid puts the partition's tracks on the top's. A band that crosses
+# a partition's edge is cut there.
 set tech [ord::get_db_tech]
 set m6 [$tech findLayer M6]
 set m6_tracks [lsort -integer [[$block findTrackGrid $m6] getGridY]]
@@ -58,21 +60,33 @@ set m6_pitch [expr {[lindex $m6_tracks 1] - [lindex $m6_tracks 0]}]
 set period $::env(M6_RESERVE_PERIOD)
 set reserved $::env(M6_RESERVE_TRACKS)
 set die [$block getDieArea]
+set pair_bottoms {}
 foreach inst [$block getInsts] {
-  if {![string match u_part_r* [$inst getName]]} {
-    continue
+  if {[string match u_part_r* [$inst getName]]} {
+    lappend pair_bottoms [[$inst getBBox] yMin]
   }
-  set box [$inst getBBox]
+}
+set pair_bottoms [lsort -integer $pair_bottoms]
+set bands 0
+foreach bottom_edge $pair_bottoms limit [concat [lrange $pair_bottoms 1 end] [$die yMax]] {
+  set part_top [expr {$bottom_edge + [ord::microns_to_dbu $part_height]}]
   set tracks {}
   foreach y $m6_tracks {
-    if {$y > [$box yMin] && $y < [$box yMax]} {
+    if {$y > $bottom_edge && $y < $limit} {
       lappend tracks $y
     }
   }
   for {set first 0} {$first < [llength $tracks]} {incr first $period} {
     set last [expr {min($first + $reserved, [llength $tracks]) - 1}]
-    set bottom [expr {max([lindex $tracks $first] - $m6_pitch / 2, [$box yMin])}]
-    set top [expr {min([lindex $tracks $last] + $m6_pitch / 2, [$box yMax])}]
+    set bottom [expr {max([lindex $tracks $first] - $m6_pitch / 2, $bottom_edge)}]
+    set top [expr {min([lindex $tracks $last] + $m6_pitch / 2, $limit)}]
+    if {$bottom < $part_top && $top > $part_top} {
+      odb::dbObstruction_create $block $m6 [$die xMin] $bottom [$die xMax] $part_top
+      set bottom $part_top
+      incr bands
+    }
     odb::dbObstruction_create $block $m6 [$die xMin] $bottom [$die xMax] $top
+    incr bands
   }
 }
+utl::info FLW 633 "$bands M6 bands kept free across the die"

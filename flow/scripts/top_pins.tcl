@@ -42,7 +42,7 @@ proc place_edge {bits y center} {
   }
 }
 
-# south edge, west to east: AXI4-Lite, test, clock and reset, packets, candidates
+# south edge, west to east: AXI4-Lite, test, reset, packets, candidates
 set south [port_bits $block {
   axi_aresetn
   axi_awvalid axi_awready axi_awaddr
@@ -51,7 +51,7 @@ set south [port_bits $block {
   axi_arvalid axi_arready axi_araddr
   axi_rvalid axi_rready axi_rdata axi_rresp
   div_phase scan_en test_mode scan_in scan_out
-  clk rst_n
+  rst_n
   pkt_valid pkt_data
   cand_valid cand_ready cand_head cand_hist
 }]
@@ -61,6 +61,12 @@ place_edge $south 0 $hub_x
 set north [port_bits $block {match_valid match_ready match_start match_offset match_len}]
 place_edge $north $die_uy $hub_x
 
-if {[llength $south] + [llength $north] != [llength [$block getBTerms]]} {
-  utl::error FLW 621 "[llength [$block getBTerms]] ports, but [llength $south] south and [llength $north] north pins placed"
+# clock, west edge
+# The clock enters at mid-height in the channel between the west pairs 1 and
+# 2, on M4 like the trunk that runs east along the channel to the root at the
+# hub. From the south end the trunk was about 370 um long.
+place_pin -pin_name clk -layer M4 -location [list 0 $hub_y] -pin_size {0.096 0.024} -force_to_die_boundary
+
+if {[llength $south] + [llength $north] + 1 != [llength [$block getBTerms]]} {
+  utl::error FLW 621 "[llength [$block getBTerms]] ports, but [llength $south] south, [llength $north] north and the clock pin placed"
 }
