@@ -30,7 +30,7 @@
       "rtl/jmx_check_arm.sv",
       "rtl/jmx_candidate_input.sv",
       "rtl/jmx_clock_divider.sv",
-      "rtl/jmx_clock_mux.sv",
+      "rtl/jmx_clock_gate.sv",
       "rtl/jmx_context_store.sv",
       "rtl/jmx_context_update.sv",
       "rtl/jmx_first_one.sv",

@@ -14,8 +14,8 @@ module jmx_reset_pipe (
   end
 
   // register block copy, taken from the pin so that an access in flight sees the reset at once
-  // clk_axi comes from a flop, so in simulation its edges follow the core updates of the same edge
-  // the copy therefore changes only at edges where clk_axi does not rise
+  // it changes only at edges where clk_axi does not rise, so that the register block and the
+  // slave act on each change at the same edge
   always_ff @(posedge clk) begin
     if (!div_phase) begin
       register_rst_n <= rst_n;

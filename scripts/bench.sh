@@ -10,7 +10,7 @@ mkdir -p $out
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 verilator --binary --timing -j 2 --top-module jmx_tb -Wno-fatal -Wno-lint -Wno-style \
-  --Mdir $out/obj -o jmx_tb $rtl model/fakeram_256x128.sv model/fakeregfile_32x46.sv $bench > $out/build.log 2>&1 \
+  --Mdir $out/obj -o jmx_tb $rtl model/fakeram_256x128.sv model/fakeregfile_32x46.sv model/ICGx4_ASAP7_75t_R.sv $bench > $out/build.log 2>&1 \
   || { tail -30 $out/build.log; exit 1; }
 
 status=0

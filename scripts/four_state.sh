@@ -28,8 +28,8 @@ for file in $files; do
   [ -f "$file" ] || fail "missing $file"
 done
 
-# the project's own SRAM models
-models="model/fakeram_256x128.sv model/fakeregfile_32x46.sv"
+# the project's own SRAM and clock gate models
+models="model/fakeram_256x128.sv model/fakeregfile_32x46.sv model/ICGx4_ASAP7_75t_R.sv"
 
 if ! iverilog -g2012 -o "$out/four_state.vvp" -s jmx_four_state_tb $files $models tb/jmx_four_state_tb.sv > "$out/compile.log" 2>&1; then
   grep -iE 'error' "$out/compile.log" | head -20

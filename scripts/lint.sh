@@ -8,7 +8,7 @@ cd "$root"
 out=build/lint
 top_rtl=$(ls rtl/*.sv | grep -v '/jmx_pkg.sv$' | tr '\n' ' ')
 part_rtl="rtl/jmx_bank.sv rtl/jmx_check_arm.sv rtl/jmx_lane.sv rtl/jmx_part.sv"
-models="model/fakeram_256x128.sv model/fakeregfile_32x46.sv"
+models="model/fakeram_256x128.sv model/fakeregfile_32x46.sv model/ICGx4_ASAP7_75t_R.sv"
 status=0
 
 for nbus in 1 2 3; do

@@ -20,10 +20,13 @@ fail() {
 for tool in sby yosys yosys-smtbmc yices-smt2; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
-units="jmx_reset_pipe jmx_clock_mux jmx_clock_divider jmx_axi_slave"
+units="jmx_reset_pipe jmx_clock_gate jmx_clock_divider jmx_axi_slave"
 for unit in $units; do
   [ -f "$rtl/$unit.sv" ] || fail "missing $rtl/$unit.sv"
 done
+
+# the clock gate cell by its latch-and-AND model
+gate_model=$root/model/ICGx4_ASAP7_75t_R.sv
 
 # 56 steps are 28 clk cycles, past the end of the checks
 cat > "$out/powerup.sby" <<SBY
@@ -41,10 +44,11 @@ multiclock on
 smtbmc yices
 
 [script]
-read -formal -DSYNTHESIS $(for unit in $units; do printf '%s.sv ' $unit; done)jmx_powerup_check.sv
+read -formal -DSYNTHESIS $(basename "$gate_model") $(for unit in $units; do printf '%s.sv ' $unit; done)jmx_powerup_check.sv
 prep -top jmx_powerup_check
 
 [files]
+$gate_model
 $(for unit in $units; do echo "$rtl/$unit.sv"; done)
 $root/tb/jmx_powerup_check.sv
 SBY

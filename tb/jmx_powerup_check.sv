@@ -164,9 +164,10 @@ module jmx_powerup_check (
     end
 
     // fixed restart, div_phase after the release edge and two held clk_axi edges
+    // clk_axi is high only in the high phase of clk, and the count falls at each clk_axi edge
     if (cycle >= RELEASE) begin
-      restart_phase : assert (div_phase == (cycle[0] == 1'(RELEASE)) && clk_axi == (cycle[0] != 1'(RELEASE)));
-      restart_hold : assert (axi_hold == (cycle <= RELEASE + 3));
+      restart_phase : assert (div_phase == (cycle[0] == 1'(RELEASE)) && clk_axi == (clk && cycle[0] != 1'(RELEASE)));
+      restart_hold : assert (axi_hold == (cycle <= RELEASE + 2));
     end
   end
 

@@ -36,7 +36,7 @@ for fault in "${faults[@]}"; do
     continue
   fi
   if ! verilator --binary --timing -j 2 --top-module jmx_tb -Wno-fatal -Wno-lint -Wno-style +define+SYNTHESIS \
-      --Mdir "$copy/obj" -o jmx_tb ${rtl//rtl\//$copy/rtl/} model/fakeram_256x128.sv model/fakeregfile_32x46.sv $bench \
+      --Mdir "$copy/obj" -o jmx_tb ${rtl//rtl\//$copy/rtl/} model/fakeram_256x128.sv model/fakeregfile_32x46.sv model/ICGx4_ASAP7_75t_R.sv $bench \
       > "$copy/build.log" 2>&1; then
     echo "half-written line case $name: the testbench did not build"
     tail -5 "$copy/build.log"
