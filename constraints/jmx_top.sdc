@@ -13,12 +13,18 @@ set_clock_uncertainty -setup 26 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # divided clock
-# clk_axi is created on the output pin of the cell that drives the clock
-# select's kept net, never on the divider register, whose own output stops
-# the tree builder. In shift the select passes clk to the AXI registers.
+# clk_axi is the output of the divider's clock gate, which passes every second
+# clk pulse: it rises at every second clk edge and falls with clk, hence edges
+# 1, 2 and 5 of clk. The gate is found as the ICG cell of the divider's
+# wrapper, whatever its drive. In shift no clk_axi is made, and clk passes the
+# open gate to the AXI registers.
 if {$mode ne "shift"} {
-  set clock_cell_output [get_pins -of_objects [get_nets u_clock_divider.u_clock_mux.clock_out] -filter "direction == output"]
-  create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 2 $clock_cell_output
+  set clock_gate [get_cells -filter "ref_name =~ ICG*" u_clock_divider.u_clock_gate.*]
+  if {[llength $clock_gate] != 1} {
+    error "[llength $clock_gate] clock gates found for clk_axi"
+  }
+  set clock_gate_output [get_pins -of_objects $clock_gate -filter "direction == output"]
+  create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} $clock_gate_output
   set_clock_uncertainty -setup 26 [get_clocks clk_axi]
   set_clock_uncertainty -hold 8 [get_clocks clk_axi]
 }
@@ -48,9 +54,12 @@ if {$mode eq "func"} {
     set_false_path -to $partition_scan_inputs
   }
 }
-# Shift holds scan_en high, and test_mode clocks the AXI registers from clk.
+# Shift holds scan_en high. test_mode, high in shift, is left free, because
+# it drives only the test enable of the divider's clock gate, and OpenSTA
+# passes no clock edge through a gate whose test enable is held at 1. Free, it
+# lets clk through the gate to the AXI registers, as test_mode high does.
 if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  set_case_analysis 1 [get_ports scan_en]
 }
 # The flow leaves scan_en free for the hold repair of the shift paths, but it
 # switches only in test, where the clock runs at 10 ns. Its setup paths get

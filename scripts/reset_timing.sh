@@ -72,8 +72,10 @@ SV
 
 liberty_args=""
 for lib in $libs; do liberty_args="$liberty_args -liberty $lib"; done
+# the clock gate cell stays a black box from its Liberty view
 yosys -q -l "$out/yosys.log" -p "
-  read_slang $rtl/jmx_reset_pipe.sv $rtl/jmx_clock_mux.sv $rtl/jmx_clock_divider.sv $rtl/jmx_axi_slave.sv $out/jmx_reset_trial.sv --top jmx_reset_trial
+  read_liberty -lib $out/lib/SEQ.lib
+  read_slang $rtl/jmx_reset_pipe.sv $rtl/jmx_clock_gate.sv $rtl/jmx_clock_divider.sv $rtl/jmx_axi_slave.sv $out/jmx_reset_trial.sv --top jmx_reset_trial
   synth -flatten -top jmx_reset_trial
   chformal -remove
   delete t:\$print
@@ -93,8 +95,9 @@ read_verilog $out/jmx_reset_trial.v
 link_design jmx_reset_trial
 
 create_clock -name clk -period 853 [get_ports clk]
-set clock_cell_output [get_pins -of_objects [get_nets u_clock_divider.u_clock_mux.clock_out] -filter "direction == output"]
-create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 2 \$clock_cell_output
+set clock_gate [get_cells -filter "ref_name =~ ICG*" u_clock_divider.u_clock_gate.*]
+set clock_gate_output [get_pins -of_objects \$clock_gate -filter "direction == output"]
+create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} \$clock_gate_output
 set_clock_uncertainty -setup 26 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]

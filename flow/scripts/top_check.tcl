@@ -339,12 +339,14 @@ if {[catch {
     if {[string match DFF* $master]} {
       lappend plain [$inst getName]
     }
-    if {[string match ICG* $master] && ![from_port [[$inst findITerm SE] getNet] scan_en]} {
+    # the divider's gate makes clk_axi, and test_mode opens it
+    set test_port [expr {[string match u_clock_divider.u_clock_gate.* [$inst getName]] ? "test_mode" : "scan_en"}]
+    if {[string match ICG* $master] && ![from_port [[$inst findITerm SE] getNet] $test_port]} {
       lappend free_gates [$inst getName]
     }
   }
   rule scan_flops [expr {![llength $plain]}] "[llength $plain] flops without scan"
-  rule gate_test_enable [expr {![llength $free_gates]}] "[llength $free_gates] clock gates with SE not driven from scan_en"
+  rule gate_test_enable [expr {![llength $free_gates]}] "[llength $free_gates] clock gates with SE not driven from scan_en, or from test_mode at the divider"
 
   # scan chains
   # Each chain runs from scan_in[i] to scan_out[i], QN into SI, through

@@ -7,7 +7,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$root/build/tests/reset_timing_unread_port
 mkdir -p "$work/rtl"
-for unit in jmx_reset_pipe jmx_clock_mux jmx_clock_divider jmx_axi_slave; do
+for unit in jmx_reset_pipe jmx_clock_gate jmx_clock_divider jmx_axi_slave; do
   cp "$root/rtl/$unit.sv" "$work/rtl/"
 done
 sed -i 's/axi_in_reset <= !axi_aresetn;/axi_in_reset <= 1'"'"'b0;/' "$work/rtl/jmx_clock_divider.sv"
