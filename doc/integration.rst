@@ -45,9 +45,11 @@ Clocks
 ------
 
 ``clk`` enters at the south pin and is the only clock input.
-``clk_axi`` is made inside as ``clk`` divided by 2 and is not a port.
+``clk_axi`` is made inside by a clock gate that passes every second ``clk`` pulse, and is not a port.
+Its rising edges are ``clk`` edges, and it is high only in the high phase of ``clk``.
 The AXI4-Lite master must run at half the core rate in the phase that ``div_phase`` gives, with its clock edges at the ``clk`` edges that end a cycle with ``div_phase`` high.
 A master clocked by ``clk`` with ``div_phase`` as its clock enable stays aligned without a divider of its own, also after the divider restarts.
+``div_phase`` comes straight from the register that enables the gate, so it has the output budget of the other core outputs against ``clk`` (specification, section Port timing).
 A master that divides the clock itself must realign to ``div_phase`` after every core reset that overlapped an AXI reset.
 
 Resets

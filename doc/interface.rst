@@ -1,7 +1,7 @@
 Interface
 =========
 
-Jabugo-MX has one core clock, ``clk``, and a divided clock, ``clk_axi``, that the block makes itself.
+Jabugo-MX has one core clock, ``clk``, and a divided clock, ``clk_axi``, that the block makes itself by passing every second ``clk`` pulse through a clock gate.
 Every port except the AXI4-Lite ports is sampled or driven on the rising edge of ``clk``.
 The AXI4-Lite ports are sampled or driven on the rising edge of ``clk_axi``, which is the ``clk`` edge that ends a cycle in which ``div_phase`` is high.
 Positions are byte positions in a 17-bit circular space, and all arithmetic on them is modulo 131,072.
@@ -96,7 +96,7 @@ Top-level ports
    * - ``div_phase``
      - out
      - 1
-     - high in the ``clk`` cycle at whose end ``clk_axi`` rises
+     - high in the ``clk`` cycle at whose end ``clk_axi`` rises, driven by the register that enables the gate of ``clk_axi``
    * - ``scan_en``
      - in
      - 1
@@ -104,7 +104,7 @@ Top-level ports
    * - ``test_mode``
      - in
      - 1
-     - test mode, clocks the divided-clock registers from ``clk``
+     - test mode, opens the gate of ``clk_axi`` so that the divided-clock registers see every ``clk`` pulse
    * - ``scan_in``
      - in
      - 8
@@ -324,7 +324,7 @@ Test
 ----
 
 ``scan_en`` high shifts every scan chain by one bit at each ``clk`` edge, at 100 MHz.
-``test_mode`` high clocks the registers of the AXI4-Lite domain from ``clk`` and is held high through scan test.
+``test_mode`` high opens the clock gate of ``clk_axi``, which clocks the registers of the AXI4-Lite domain at every ``clk`` edge, and is held high through scan test.
 Chain i of ``scan_in[3:0]`` passes through top registers along the spine from south to north, then through chain i of each partition in the order ``u_part_r3``, ``u_part_l3``, ``u_part_r2``, ``u_part_l2``, ``u_part_r1``, ``u_part_l1``, ``u_part_r0``, ``u_part_l0``, from north to south, and ends on top registers beside ``scan_out[i]``.
 ``scan_in[7:4]`` and ``scan_out[7:4]`` serve the top's own registers alone.
 Each ``scan_out`` repeats its ``scan_in`` after as many ``clk`` cycles as its chain has flops.

@@ -74,7 +74,7 @@ Names and parameters
    * - partition instances
      - ``u_part_l0`` to ``u_part_l3`` in the west column (MY) and ``u_part_r0`` to ``u_part_r3`` in the east column (R0), pair 0 at the south
    * - clocks
-     - ``clk`` (core, port ``clk``) and ``clk_axi`` (``clk`` divided by 2, generated inside)
+     - ``clk`` (core, port ``clk``) and ``clk_axi`` (``clk`` divided by 2 at a clock gate inside)
    * - modes
      - ``func`` (functional) and ``shift`` (scan shift at 100 MHz)
    * - resets
@@ -519,12 +519,20 @@ Divider
 ~~~~~~~
 
 The divider sits at the south end beside the AXI logic.
-It is a toggle register whose output becomes ``clk_axi``, with a run register that holds it and the ``div_phase`` register beside it.
-The run and ``div_phase`` registers sample ``rst_n`` and ``axi_in_reset`` at each ``clk`` edge and are ordinary sinks of the core tree, and ``axi_in_reset`` is a ``clk_axi`` sink.
-The toggle register is part of the clock network and not a sink.
+``clk_axi`` is the output of an integrated clock gate on ``clk`` that passes every second ``clk`` pulse.
+The gate's enable is the ``div_phase`` register, which is high in every second cycle while the divider runs and drives the ``div_phase`` port directly.
+The gate therefore passes the ``clk`` edge that ends each cycle with ``div_phase`` high.
+The ``div_phase`` register samples ``rst_n`` and ``axi_in_reset`` at each ``clk`` edge and is an ordinary sink of the core tree, and ``axi_in_reset`` is a ``clk_axi`` sink.
+The gate is part of the clock network and not a sink.
 It is clocked from the trunk near the ``clk`` pin, ahead of the balanced tree, so that ``clk_axi`` can reach its sinks at the mean core arrival (see Clock plan).
+The gate's latch holds the enable through the high phase of ``clk``, so an edge that ``div_phase`` has announced still rises at the edge that stops the divider.
 The hold condition (``rst_n`` low with ``axi_in_reset`` set) and two count registers beside the divider hold the AXI domain in reset while the divider is stopped and for the first two ``clk_axi`` edges after a restart.
-The count moves only at ``clk`` edges where ``clk_axi`` does not rise, so that a simulation, in which ``clk_axi`` rises after the core registers of the same edge have changed, sees the same count as the silicon.
+The hold condition sets the count to 2, and each ``clk_axi`` edge lowers it by one.
+A gated clock rises in the same simulation time step as ``clk`` and ahead of the nonblocking updates, so the slave samples the count from before each edge, as the silicon does.
+
+The gate is an ``ICGx4_ASAP7_75t_R`` in the wrapper ``jmx_clock_gate``, and the simulations and the power-up proof use the project's latch-and-AND model of that cell.
+It drives the root of the tree that reaches every AXI-domain register, and the flow never resizes a clock gate, so the drive is chosen in the RTL.
+Into 11.5 fF (a few tree buffers and the wire beside the slave) it gives a 48 ps transition at SS, where ``ICGx1`` gives 86 ps.
 
 The divider stops on the hold condition only when the slave also reads idle, that is with every slave register that has a reset at its reset value.
 In operation this changes nothing, because ``axi_in_reset`` is set only by a ``clk_axi`` edge that also cleared the slave.
@@ -539,18 +547,20 @@ The ready and valid outputs are low and the responses OKAY from the first ``clk_
 A scan load leaves an arbitrary state as well, and the same argument holds for the reset that follows it.
 The power-up proof (run powerup-proof-1) checks these claims from every start of the divider, the reset copies and the slave.
 
-The idle condition adds paths from the slave registers to the run and ``div_phase`` registers, from ``clk_axi`` to ``clk``.
+The idle condition adds paths from the slave registers to the ``div_phase`` register, from ``clk_axi`` to ``clk``.
 Every AXI4-Lite output is still driven by its own ``clk_axi`` register, which now also feeds the idle condition.
-In the trial timing of run reset-trial-2 the worst of the new paths has 338.0 ps of slack, and the output paths moved by -7.9 to +5.0 ps against reset-trial-1.
+In the trial timing of run reset-trial-2, made on the toggle-register divider that the clock gate replaced, the worst of the new paths has 338.0 ps of slack, and the output paths moved by -7.9 to +5.0 ps against reset-trial-1.
 
-The toggle output passes a clock multiplexer, on whose output ``clk_axi`` is created as ``clk`` divided by 2.
-In ``shift`` mode ``test_mode`` selects ``clk`` at that multiplexer, and the AXI-domain registers shift at 100 MHz with the rest of the chains.
+``clk_axi`` is created on the gate's output as a clock generated from ``clk`` with its edges 1, 2 and 5, so it rises at every second ``clk`` edge and falls with ``clk``.
+The gate's test enable is ``test_mode``, so in test mode the gate passes every ``clk`` pulse and the AXI-domain registers shift at 100 MHz and capture on the same clock as the core registers.
+In ``shift`` the constraints create no ``clk_axi`` and leave ``test_mode`` free, because OpenSTA passes no clock edge through a gate whose test enable is held at 1, and ``clk`` then reaches the AXI registers through the gate.
+``div_phase`` leaves the block from the gate's enable register, so its output timing counts from the same clock arrival as every other core output.
 Only ``clk_axi`` registers sample ``axi_aresetn``, so that port has the AXI4-Lite budget against ``clk_axi``.
 In a trial timing of the divider, the reset copies and the slave at the slow corner (run reset-trial-1) the worst path from ``axi_aresetn`` has 641 ps of slack, where the earlier divider, which sampled it on ``clk``, had -170 ps.
 The hold condition adds a path from ``rst_n`` to the AXI registers, which is the worst in that trial at 179 ps (198.1 ps in reset-trial-2).
 
 In a four-state simulation the divider and ``axi_in_reset`` start unknown, and only a ``clk_axi`` edge can set ``axi_in_reset``.
-The four-state run therefore holds ``test_mode`` high for the first four cycles of its reset, which clocks ``axi_in_reset`` from ``clk`` and lets the divider stop.
+The four-state run therefore holds ``test_mode`` high for the first four cycles of its reset, which opens the gate, clocks ``axi_in_reset`` from ``clk`` and lets the divider stop.
 
 Floorplan
 ---------
@@ -694,8 +704,8 @@ The top's registers fall into three groups by place (south end, hub and north en
 The scan lockup latches join the group of their place, as the flops that feed them do, so that each latch closes with its launching flop.
 The context SRAMs are clocked early, like the partition SRAMs.
 
-The toggle register of the divider is clocked from the trunk at the south end, ahead of the tree.
-The ``clk_axi`` sinks are balanced to the mean core arrival, and paths between the two clocks then see no more skew than the core clock does.
+The divider's clock gate is clocked from the trunk at the south end, ahead of the tree.
+The ``clk_axi`` sinks behind it are balanced to the mean core arrival, and paths between the two clocks then see no more skew than the core clock does.
 
 Targets
 ~~~~~~~
@@ -703,7 +713,7 @@ Targets
 The published latency is the mean clock arrival at the port registers of a partition, measured from the ``clk`` pin of the top, at each corner.
 It is one figure for all eight placements, and all partition port budgets count from it.
 Skew is the spread of clock arrival over every flop and SRAM clock pin of both levels for ``clk``, and over the ``clk_axi`` sinks for ``clk_axi``, in flat timing at each corner.
-The toggle register of the divider is part of the clock network and is not a sink.
+The divider's clock gate is part of the clock network and is not a sink.
 
 .. list-table::
    :header-rows: 1
@@ -896,7 +906,8 @@ Flat timing reads the partition's netlist, where the case reaches the SI pins, a
 The resets are synchronous and the design has no synchronizer.
 A register that samples ``rst_n`` or ``axi_aresetn`` through logic is the nearest thing to a first stage, and such a register never ends a chain.
 
-Clock gates are ICG cells whose test enable is ``scan_en``.
+The clock gates that synthesis adds are ICG cells whose test enable is ``scan_en``.
+The divider's gate takes ``test_mode`` instead, because the interface gives that input the clocking of the AXI-domain registers in test, so those registers capture as well as shift on every ``clk`` pulse.
 The SRAM chip enables are held low while ``scan_en`` is high.
 ``test_mode`` is held high through scan test and clocks the AXI-domain registers from ``clk``, and all chains shift at 100 MHz.
 
