@@ -246,6 +246,17 @@ module jmx_tb;
   longint read_accept_edge = 0;
   longint read_visible_edge = 0;
 
+  // matches taken, with their cycle from the start of a trial
+  typedef struct {
+    longint when;
+    logic [POS_W-1:0] start;
+    logic [POS_W-1:0] offset;
+    logic [LEN_W-1:0] len;
+  } taken_t;
+
+  taken_t match_log[$];
+  longint log_from = -1;
+
   // counter clears
   int clear_low[int];
   int clear_high[int];
@@ -497,6 +508,7 @@ module jmx_tb;
     if (s_match_valid && s_match_ready && s_rst_n) begin
       model.take_match(s_match_start, s_match_offset, s_match_len, present_cycle, present_arrival);
       matches_taken++;
+      if (log_from >= 0) match_log.push_back('{cycle - log_from, s_match_start, s_match_offset, s_match_len});
       match_presented = 1'b0;
     end
     match_waiting = s_match_valid && !s_match_ready && s_rst_n;
@@ -1394,10 +1406,8 @@ module jmx_tb;
 
   // With match_ready low the grants stop only when the 32 queue entries are full,
   // and the four entries of the north stage are full behind them.
-  task automatic expect_queue_full(string when, longint steps_from, longint matches_from);
-    logic [31:0] steps;
+  task automatic wait_grants_stop(input string when, output logic [31:0] steps, output logic [31:0] queued);
     logic [31:0] previous;
-    logic [31:0] queued;
     int rounds;
     read_reg(REG_STEPS, previous);
     rounds = 0;
@@ -1413,6 +1423,12 @@ module jmx_tb;
       fault($sformatf("%s: %0d matches wait with match_ready low, expected %0d (queue and north stage full)",
                       when, longint'(queued) - matches_taken, QUEUE_DEPTH + NORTH_DEPTH));
     end
+  endtask
+
+  task automatic expect_queue_full(string when, longint steps_from, longint matches_from);
+    logic [31:0] steps;
+    logic [31:0] queued;
+    wait_grants_stop(when, steps, queued);
     if (longint'(steps) - steps_from != longint'(queued) - matches_from) begin
       fault($sformatf("%s: %0d steps for %0d single-step matches", when, longint'(steps) - steps_from, longint'(queued) - matches_from));
     end
@@ -1509,6 +1525,203 @@ module jmx_tb;
       if (model.arrival != base + BEAT_BYTES) fault("bench: beats sent during the half-line pause");
     end
     close_run();
+  endtask
+
+  // Copies of one line, then a fresh line whose lower half is the copy with byte 7
+  // changed. Candidates at byte 8 of the fresh line, with their history at byte 8
+  // of a copy, end their backward phase in one step, and the forward step runs to
+  // the end of the lower half. The upper half differs at byte 32, so a forward
+  // step granted after it is written ends on the same byte.
+  function automatic void queue_half_line(input int count, input int spacing, output longint base,
+                                          output longint hists[$], output byte unsigned upper[$]);
+    byte unsigned copy[LINE_BYTES];
+    foreach (copy[j]) copy[j] = byte'(random.next() >> 24);
+    queue_random(int'((LINE_BYTES - next_position() % LINE_BYTES) % LINE_BYTES));
+    hists.delete();
+    for (int k = 0; k < count; k++) begin
+      hists.push_back(next_position() + 8);
+      foreach (copy[j]) source.queued.push_back(copy[j]);
+      queue_random(LINE_BYTES * (spacing - 1));
+    end
+    base = next_position();
+    for (int j = 0; j < BEAT_BYTES; j++) source.queued.push_back((j == 7) ? copy[j] ^ 8'h5a : copy[j]);
+    upper.delete();
+    for (int j = BEAT_BYTES; j < LINE_BYTES; j++) upper.push_back((j == BEAT_BYTES) ? copy[j] ^ 8'ha5 : copy[j]);
+  endfunction
+
+  // With match_ready low the first candidates fill the match queue, and the rest
+  // load the stores as backward contexts. A take lets one grant through, and a
+  // backward step gives its entry back when it returns, so grants go on in
+  // round-robin order until a forward step ends. Each extension takes one
+  // backward and one forward step, so STEPS tells when every waiting context
+  // is forward.
+  task automatic fill_forward(input longint base, input longint hists[$], input int first, output int takes);
+    logic [31:0] steps_from;
+    logic [31:0] matches_from;
+    logic [31:0] steps;
+    logic [31:0] queued;
+    longint ended;
+    longint open;
+    longint turned;
+    ready_mode = READY_LOW;
+    read_reg(REG_STEPS, steps_from);
+    read_reg(REG_MATCHES, matches_from);
+    foreach (hists[i]) begin
+      if (i == first) begin
+        wait_queue_empty(4000);
+        wait_grants_stop("forward fill, queue", steps, queued);
+      end
+      push_offer(hists[i], base + 8, 1);
+    end
+    wait_queue_empty(4000);
+
+    takes = 0;
+    forever begin
+      wait_grants_stop($sformatf("forward fill, take %0d", takes), steps, queued);
+      ended = longint'(queued - matches_from);
+      open = hists.size() - ended;
+      turned = longint'(steps - steps_from) - 2 * ended;
+      if (turned == open) break;
+      if (turned > open || takes >= NSLOT * SLOT_CONTEXTS) begin
+        fault($sformatf("forward fill: %0d steps for %0d ended and %0d waiting extensions", steps - steps_from, ended, open));
+        break;
+      end
+      // every other take one cycle later, so that both slots get the free entry
+      wait_cycles(takes % 2);
+      take_one_match();
+      takes++;
+    end
+  endtask
+
+  // Both stores hold forward contexts that wait on the newest half line with
+  // packets stopped, eligible only through the settled pointers, while the match
+  // queue is full. Candidates past the expiry age are then loaded into the entries
+  // that the takes freed and end without a step, so the last entry loaded in each
+  // store is backward while the forward contexts still wait.
+  task automatic run_forward_entries();
+    longint base;
+    longint hists[$];
+    byte unsigned upper[$];
+    logic [31:0] expired_from;
+    logic [31:0] expired;
+    tally_t counters;
+    int takes;
+    source.mode = SOURCE_RANDOM;
+    pkt_mode = PKT_TWO_IN_THREE;
+    wait_arrival(EXPIRY_LINE_AGE * LINE_BYTES + 4 * LINE_BYTES);
+    pkt_mode = PKT_OFF;
+    wait_cycles(12);
+    cand_enable = 1'b1;
+    upper.delete();
+    for (int round = 0; round < 3; round++) begin
+      foreach (upper[i]) source.queued.push_back(upper[i]);
+      queue_half_line(QUEUE_DEPTH + NORTH_DEPTH + NSLOT * SLOT_CONTEXTS, 1, base, hists, upper);
+      send_queued();
+      if (model.arrival != base + BEAT_BYTES) fault("bench: the lower half is not the newest beat");
+      fill_forward(base, hists, QUEUE_DEPTH + NORTH_DEPTH, takes);
+
+      read_reg(REG_EXPIRED, expired_from);
+      for (int i = 0; i < CAND_FIFO_DEPTH; i++) begin
+        push_offer(base - WINDOW_BYTES + LINE_BYTES + random.below(LINE_BYTES), base - 100 - random.below(1000), 1);
+      end
+      wait_queue_empty(400);
+      wait_cycles(40);
+      ready_mode = READY_HIGH;
+      settle(counters, 40, 40);
+      read_reg(REG_EXPIRED, expired);
+      if (expired - expired_from != CAND_FIFO_DEPTH) begin
+        fault($sformatf("%0d contexts expired, expected the %0d candidates past the expiry age", expired - expired_from, CAND_FIFO_DEPTH));
+      end
+      if (model.arrival != base + BEAT_BYTES) fault("bench: beats sent while forward contexts waited");
+      $display("forward entries round %0d: %0d forward contexts waited after %0d takes", round, NSLOT * SLOT_CONTEXTS - takes, takes);
+    end
+    close_run();
+  endtask
+
+  // One trial from both resets released together. The copies lie eight lines
+  // apart, so every step reads only the bank of the half-written line, and the
+  // later beats go to the other seven banks, one every third cycle so that the
+  // pointers do not settle while they arrive.
+  task automatic line_wait_trial(input int count, input int first, input int lead, input bit beats,
+                                 input longint unsigned state, output taken_t log[$]);
+    longint base;
+    longint hists[$];
+    byte unsigned upper[$];
+    byte unsigned later[$];
+    int later_beats;
+    int takes;
+    axi_reset_request = 1'b1;
+    while (axi_aresetn) @(cycle_done);
+    wait_cycles(3);
+    rst_n = 1'b0;
+    wait_cycles(25);
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    wait_cycles(12);
+    random.state = state;
+    cand_enable = 1'b1;
+    match_log.delete();
+    log_from = cycle;
+
+    source.mode = SOURCE_RANDOM;
+    queue_half_line(count, NBANK, base, hists, upper);
+    send_queued();
+    if (model.arrival != base + BEAT_BYTES) fault("bench: the lower half is not the newest beat");
+    fill_forward(base, hists, first, takes);
+    later_beats = 2 * (NBANK - 1);
+    for (int i = 0; i < later_beats * BEAT_BYTES; i++) later.push_back(byte'(random.next() >> 24));
+    wait_cycles(20);
+
+    if (lead > 0) begin
+      ready_mode = READY_HIGH;
+      wait_cycles(lead);
+    end
+    foreach (upper[i]) source.queued.push_back(upper[i]);
+    pkt_mode = PKT_ONCE;
+    for (int i = 0; i < later_beats; i++) begin
+      wait_cycles(3);
+      // the queue opens once the upper half is readable
+      if (i == 2) ready_mode = READY_HIGH;
+      if (beats) begin
+        for (int j = 0; j < BEAT_BYTES; j++) source.queued.push_back(later[i * BEAT_BYTES + j]);
+        pkt_mode = PKT_ONCE;
+      end
+    end
+    close_run();
+    log = match_log;
+    log_from = -1;
+    $display("half-line trial: %0d candidates, %0d before the queue filled, %0d takes, queue open %0d cycles ahead, %0d beats after the line",
+             count, first, takes, lead, beats ? later_beats : 0);
+  endtask
+
+  // Each trial is made twice from reset, with and without beats after the upper
+  // half. A forward context is eligible once the last beat of its head line is
+  // readable, and the later beats neither hold its banks nor change the bytes or
+  // the count of its step, so the matches must leave at the same cycles in the
+  // same order.
+  task automatic run_half_line_beats();
+    taken_t still[$];
+    taken_t moving[$];
+    longint unsigned state;
+    int counts[6] = '{44, 60, 100, 100, 100, 100};
+    int firsts[6] = '{36, 36, 36, 44, 36, 44};
+    int leads[6] = '{0, 0, 0, 16, 32, 48};
+    foreach (counts[p]) begin
+      state = random.state;
+      line_wait_trial(counts[p], firsts[p], leads[p], 1'b0, state, still);
+      line_wait_trial(counts[p], firsts[p], leads[p], 1'b1, state, moving);
+      if (still.size() != moving.size()) begin
+        fault($sformatf("trial %0d: %0d matches without beats after the line and %0d with them", p, still.size(), moving.size()));
+      end
+      foreach (still[i]) begin
+        if (i < moving.size() && still[i] != moving[i]) begin
+          fault($sformatf("trial %0d: match %0d is %0d+%0d offset %0d at cycle %0d without beats after the line, %0d+%0d offset %0d at cycle %0d with them",
+                          p, i, still[i].start, still[i].len, still[i].offset, still[i].when,
+                          moving[i].start, moving[i].len, moving[i].offset, moving[i].when));
+          break;
+        end
+      end
+    end
   endtask
 
   // history bytes near the window edge
@@ -1770,6 +1983,8 @@ module jmx_tb;
       "expiry", "stall", "workload": watchdog = 40000;
       "limits": watchdog = 60000;
       "queue": watchdog = 80000;
+      "forward_entries": watchdog = 40000;
+      "half_line_beats": watchdog = 60000;
       default: watchdog = 20000;
     endcase
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
@@ -1785,6 +2000,8 @@ module jmx_tb;
       "axi": run_axi();
       "expiry": run_expiry();
       "queue": run_queue();
+      "forward_entries": run_forward_entries();
+      "half_line_beats": run_half_line_beats();
       default: fault($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d cycles, %0d matches", cycle, model.matched);
