@@ -18,6 +18,13 @@ sdc = ["constraints/jmx_top.sdc"]
 name = "shift"
 sdc = ["constraints/jmx_top.sdc"]
 
+# design.json holds the twelve runs that a bench may have, so the directed
+# runs on the ready table's forward bits run the same bench from here
+[[extra_bench]]
+top = "jmx_tb"
+files = ["model/jmx_model.sv", "tb/jmx_stream_pkg.sv", "tb/jmx_tb.sv"]
+plusargs = ["+test=forward_entries", "+test=half_line_beats"]
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["model/fakeregfile_32x46.sv"]
