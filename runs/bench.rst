@@ -2,7 +2,7 @@ Testbench and mutants
 =====================
 
 The testbench was written from the interface description and run against the RTL as soon as both existed.
-The runs below are Verilator runs of all twelve bench runs (``scripts/bench.sh``) and the sign-off command's bench and mutant checks.
+The runs below are Verilator runs of the bench runs (``scripts/bench.sh``) and the sign-off command's bench and mutant checks.
 
 bench-1
 -------
@@ -370,8 +370,104 @@ No survivor gets a test, because none of the four changes a port under a stated 
    * - 16, ``jmx_bank``: the SRAM select ignores ``scan_en``
      - The rule is stated for the SRAM pins inside the partition (specification, section Test), and a bench of the sign-off command does not reach inside the design. At the ports ``scan_en`` high is scan shift, which moves every flop of the scan-inserted netlist along its chain and has no functional result, so a run that raised it could not pass the netlist simulation. A core reset after a shift leaves the history invalid, so the bank contents of that time are never read.
    * - 28, ``jmx_issue_slot``: the forward bit inverted in the head-line target of entry 3 of slot 1
-     - As in mutants-6, the target of a waiting forward entry becomes its head beat, which is readable when the entry loads, so the entry waits for settled pointers or for the readable pointer to come round 16 beats later, and its step covers the same bytes later. A backward entry, whose target becomes the last beat of its head line, is always loaded with its head beat readable (mutants-6) and never waits on the target. A copy with the inversion on every entry of both slots, built without the RTL's checks, passes all twelve runs of commit b25f4c2.
+     - As in mutants-6, the target of a waiting forward entry becomes its head beat, which is readable when the entry loads, so the entry waits for settled pointers or for the readable pointer to come round 16 beats later, and its step covers the same bytes later. A backward entry, whose target becomes the last beat of its head line, is always loaded with its head beat readable (mutants-6) and never waits on the target. A copy with the inversion on every entry of both slots, built without the RTL's checks, passes all twelve runs of commit b25f4c2. The later grant is seen by the run ``half_line_beats`` (bench-10), which catches it in mutants-9.
    * - 100, ``jmx_pair_station``: ``drive[0]`` stuck at 1 in the bus-busy chain of ``u_station2``
      - The chain is no longer read by the station's assertion alone but is the load enable of the hub's bus registers (``jmx_bus_hub``). Held high, those registers also load in idle cycles, where the chain carries zeros, and a lane captures the taps only in the cycle after its history request, when the bus carries the head line of its own step in both designs. A copy with the term forced in every station, built without the RTL's checks, passes all twelve runs of commit b25f4c2.
    * - 104, ``jmx_allocator``: a cancelled grant moves the round-robin pointer
      - As in mutants-6, the rule is stated (specification, section Grants), but it changes only the order of grants inside the hub, and the specification does not say which free entry a new context takes, so the order cannot be predicted from the ports. A copy with the term forced on both slots, built without the RTL's checks, passes all twelve runs of commit b25f4c2, with ``step_rate_pct`` 85.1 and 85.6.
+
+bench-10
+--------
+
+Two directed runs now exercise the forward bit of the ready table, for survivor 28 and for the entries of survivor 111 that the queue run does not reach (mutants-6).
+``design.json`` already holds the twelve runs that a bench may have, so both stand in ``signoff/jmx_top.toml`` as an extra bench of ``jmx_tb``.
+The sign-off command runs an extra bench in its coverage and mutant checks only, not in its bench check, and does not count it at a release.
+``scripts/bench.sh`` runs them after the twelve.
+
+Both fill the stores in the same way.
+Copies of one line are written, and the lower half of a fresh line repeats it with byte 7 changed, so a candidate at byte 8 of the fresh line ends its backward phase in one step and its forward step runs to the end of the lower half.
+With ``match_ready`` low, 36 such candidates fill the match queue and 64 more load both stores as backward contexts.
+Every extension takes exactly one backward and one forward step, so ``STEPS`` tells when all waiting contexts are forward.
+A single take lets one grant through, and because a backward step gives its queue entry back when it returns, the grants go on in round-robin order until a forward step ends.
+Every second take comes one cycle later, so that both stores get the free entry, and in ``forward_entries`` two takes turn all 64 contexts forward and end one in each store, which leaves 62 forward contexts waiting on the half-written line.
+
+``forward_entries`` builds a history past the expiry age first and then fills the stores in three rounds with packets stopped.
+Twelve candidates past the expiry age are offered after the takes, load the freed entries and end without a step, so the last entry loaded in each store is backward.
+``match_ready`` then rises, and each waiting forward context, eligible only through the settled pointers, must end.
+A forward bit that follows the last entry loaded is then low on a forward entry, which never becomes eligible.
+
+``half_line_beats`` makes six trials, each twice from both resets released together, once with 14 beats after the upper half of the waiting line and once without.
+The beats come one every third cycle, so the pointers do not settle while they arrive, and they go to the other seven banks, while the line copies lie eight lines apart in the bank of the waiting line.
+The match queue opens nine cycles after the upper half, or 16, 32 or 48 cycles before it, with 6 to 62 contexts waiting.
+A forward context is eligible once the last beat of its head line is readable (specification, section Ready table), and the later beats neither hold its banks nor change the bytes or the count of its step.
+Both trials must therefore give the same matches in the same order at the same cycles.
+A forward entry whose target is its head beat misses the step of the readable pointer past the upper half and waits until the pointers settle, so with the beats its match leaves later.
+
+On commit 5fb7921 all fourteen runs pass in ``scripts/bench.sh``, with ``FIGURE step_rate_pct 84.5`` and ``84.7`` on the early-candidate run, as in bench-9.
+``forward_entries`` takes 12,870 cycles and ``half_line_beats`` 47,932, together about 1.1 s.
+Both also pass with seeds 2 to 5.
+``signoff run signoff/jmx_top.toml --only coverage -j 4`` on the same commit gives 100% of lines (888 of 888) and 99.46% of branches (367 of 369), with the two arms of coverage-1 still open.
+
+``tests/cases/forward_bit_copies.sh`` plants each survivor in a copy of the RTL, built without the RTL's own checks as in the mutant check, on one entry of one slot at a time::
+
+    forward-bit copies load: 64 of 64 fail forward_entries on 'the design did not drain'
+    forward-bit copies target: 64 of 64 fail half_line_beats on 'without beats after the line'
+
+For the drawn entry of survivor 28, entry 3 of slot 1, the first trial already differs::
+
+    BENCH FAIL cycle 4532: trial 0: match 39 is 22536+24 offset 1024 at cycle 1776 without beats after the line, 22536+24 offset 4096 at cycle 1776 with them
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - copy, on each of the 64 entries
+     - ``queue``
+     - ``forward_entries``
+     - ``half_line_beats``
+   * - forward bit loaded on every cycle but its own load (111)
+     - hangs on 15 of 32 in slot 0 and 14 of 32 in slot 1
+     - hangs on 64 of 64
+     - passes on 64 of 64
+   * - forward bit inverted in the head-line target (28)
+     - passes on 64 of 64
+     - passes on 64 of 64
+     - fails on 64 of 64
+
+The limits run passes on all 128 copies.
+The copy without a mutant passes both new runs.
+
+The grant order among the contexts and the entry that a new context takes are left free by the specification, and the runs rely on the RTL's own orders only for how many entries they reach, which the copies measure.
+In ``half_line_beats`` an entry is seen only when its turn comes within the 45 cycles or so before the pointers settle, so a change of those orders can leave entries unreached without failing the run.
+A later change that lets beats on other banks move a grant, which the specification does not allow today, fails the run.
+The specification's table of runs (section Verification) does not yet list the two runs.
+
+mutants-9
+---------
+
+``signoff run signoff/jmx_top.toml --only mutants -j 4`` on commit 5fb7921, with the RTL unchanged, drew the same mutants under the same numbers and took 489 s::
+
+    96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    90 % (at least 70), 18 of 20 caught (5 others proved equivalent)
+    note: all: 93.3% by the design's own bench alone, which is what binds at a release
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - figure
+     - mutants-8, commit b25f4c2
+     - mutants-9, commit 5fb7921
+   * - all modules
+     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%), 28 of 30 by the twelve runs alone
+   * - control logic
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+   * - survivors
+     - 16, 28, 100, 104
+     - 16, 100, 104
+
+Survivor 28 is caught by ``half_line_beats`` (``jmx_tb.test=half_line_beats`` in ``mutants.csv``), which is an extra bench, so at a release it still counts as a survivor.
+Mutant 111 is on entry 12 of slot 0 and is caught by the queue run, as in mutants-6, and ``forward_entries`` hangs on it and on the 35 copies that the queue run misses.
+Survivors 16, 100 and 104 keep the reasons given in mutants-8.

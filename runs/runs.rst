@@ -771,3 +771,23 @@ Area is the cell area with taps and without macros or fill.
      - 0 (router)
      - 10,780 (top cells)
      - Top placement
+   * - bench-10
+     - jmx_top
+     - testbench, 14 of 14 runs with forward_entries and half_line_beats
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Testbench and mutants
+   * - mutants-9
+     - jmx_top
+     - mutants, 29 of 30 and 18 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Testbench and mutants

@@ -25,8 +25,8 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | target | limit | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
 | bench step rate | at least 75% | 84.5% (workload), 84.7% (early candidates) | bench-9 (`scripts/bench.sh`) | b25f4c2 | met |
-| testbench | 12 runs pass | 12 of 12 pass | bench-9 | b25f4c2 | met |
-| mutants | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%) | mutants-8 | b25f4c2 | met; survivors in the bench record |
+| testbench | every run passes | 14 of 14 pass, the 12 of `design.json` and 2 extra runs on the ready table's forward bits | bench-10 | 5fb7921 | met |
+| mutants | 85% overall, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%), and 28 of 30 by the 12 runs of `design.json`, which bind at a release | mutants-9 | 5fb7921 | met; survivors 16, 100 and 104 in the bench record |
 | coverage | 90% lines and branches | top 100% lines, 99.42% branches; partition 100%, 100% | coverage-1, part-route-1 | fe4f97f, 21add43 | met |
 | four-state simulation, no control output unknown after reset | 0 unknown | 0 of 11 unknown | four-state-2, repeated in bench-8 | 4f2cc6d, 6c59e50 | met |
 | lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint`, bench-8 | 6c59e50 | met |
@@ -100,7 +100,7 @@ The test command is `make ci`.
 It lints and elaborates both levels at `NBUS` = 1, 2 and 3, runs the four-state simulation, the power-up proof, the testbench, the lock and design checks, coverage and the mutants through the sign-off command, places the partition, runs `signoff run --early` on the placed partition and on the top's synthesized netlist, and runs the placement gate, the floorplan check and a scan shift through the placed partition's netlist, each also on a planted fault, and the limits run on three faulty copies of the settled flag.
 `make` builds both levels to GDS from a clean checkout, the partition first, whose hand-off views the top reads.
 `make signoff` then runs the full sign-off of each level and the project's own target scripts, the partition's sign-off beside the top's build and the top's beside the target scripts; it takes hours: its first run from a clean clone (commit 51e7ec5, on the partition that the same clone built at e6e8d3e, whose sources are unchanged) took about five hours after the partition's 56 minutes, of which the top's detailed route took 2 hours 51 minutes on eight threads at up to 28.6 GB and the top's sign-off 63 minutes, and it ends in a failure while the top's open items stand.
-`scripts/bench.sh` runs the twelve bench runs directly in Verilator, which is quicker while editing.
+`scripts/bench.sh` runs the twelve bench runs of `design.json` and the two extra runs of `signoff/jmx_top.toml` directly in Verilator, which is quicker while editing.
 
 The project needs these tools, all installed on the build machine:
 
