@@ -318,6 +318,8 @@ At power-up with both resets low, the divider may run for up to three ``clk`` ed
 The ready and valid outputs are low and the responses OKAY from the first ``clk_axi`` edge of that reset, and from its third ``clk`` edge at the latest.
 This requires ``axi_aresetn`` to be low at power-up, as AXI4 does.
 During a core reset alone the slave accepts no new access, and an access that it accepted before the core reset began completes with SLVERR and read data 0.
+The register block leaves a core reset at the first ``clk`` edge, at or after the one at which ``rst_n`` is first sampled high, at which ``clk_axi`` does not rise, so that the register block and the slave act on the change at the same edge.
+``CYCLES`` counts every ``clk`` edge from that one, and a read of it returns the count up to and including the edge at which the slave accepts the read address.
 A response already presented keeps its value.
 
 Test
