@@ -182,6 +182,10 @@ module jmx_tb;
   bit arm_core_reset = 1'b0;
   bit core_reset_fired = 1'b0;
 
+  // CYCLES since the register block left its reset, until the first clear
+  longint register_release = 0;
+  longint cycles_cleared = FOREVER;
+
   // divider tracking
   bit divider_known = 1'b0;
   int both_low_edges = 0;
@@ -333,6 +337,12 @@ module jmx_tb;
       if (data != 0) fault($sformatf("SLVERR read of 0x%03x returned 0x%08x", address, data));
       return;
     end
+    // a clear accepted with the read leaves the read its old value
+    if (address[11:2] == REG_CYCLES[11:2] && accept >= release_edge && accept <= cycles_cleared
+        && longint'(data) != accept + 1 - register_release) begin
+      fault($sformatf("CYCLES %0d at the read accepted at cycle %0d, expected %0d from the register release at cycle %0d (rst_n high from cycle %0d)",
+                      data, accept, accept + 1 - register_release, register_release, release_edge));
+    end
     if (reset_since(accept)) return;
     index = setting_index(address);
     if (!mapped(address)) begin
@@ -441,6 +451,9 @@ module jmx_tb;
       reset_to[reset_to.size() - 1] = cycle;
       release_edge = cycle;
       ready_seen = 1'b0;
+      // the register block leaves its reset at an edge where clk_axi does not rise
+      register_release = s_div_phase ? cycle + 1 : cycle;
+      cycles_cleared = FOREVER;
     end
     if (previous_reset_low && cycle > 4) begin
       if (s_cand_ready) fault("cand_ready high during core reset");
@@ -619,6 +632,7 @@ module jmx_tb;
             write_accept_edge = cycle;
             write_accept_count = model.accepted;
             write_accept_dropped = model.dropped;
+            if (write_address[11:2] == REG_CYCLES[11:2] && write_strobe != 0 && cycles_cleared == FOREVER) cycles_cleared = cycle;
             index = setting_index(write_address);
             if (index >= 0 && write_strobe != 0) model.setting_write(index, setting_value(index, write_value));
           end
@@ -1142,6 +1156,18 @@ module jmx_tb;
     end
     if (!read_slverr) fault("no read was accepted at the start of a core reset");
     if (!write_slverr) fault("no write was accepted at the start of a core reset");
+
+    // CYCLES read at once after a release on either divider phase
+    for (int phase = 0; phase < 2; phase++) begin
+      while (div_phase !== 1'(phase)) @(cycle_done);
+      rst_n = 1'b0;
+      wait_cycles(20);
+      rst_n = 1'b1;
+      read_reg(REG_CYCLES, value);
+      $display("core reset released at cycle %0d with div_phase %0d: CYCLES %0d at the read accepted at cycle %0d",
+               release_edge, phase, value, read_accept_edge);
+      wait_cycles(300);
+    end
 
     // responses held across a reset
     write_reg(REG_MIN_LEN, 6);
