@@ -471,3 +471,61 @@ mutants-9
 Survivor 28 is caught by ``half_line_beats`` (``jmx_tb.test=half_line_beats`` in ``mutants.csv``), which is an extra bench, so at a release it still counts as a survivor.
 Mutant 111 is on entry 12 of slot 0 and is caught by the queue run, as in mutants-6, and ``forward_entries`` hangs on it and on the 35 copies that the queue run misses.
 Survivors 16, 100 and 104 keep the reasons given in mutants-8.
+
+bench-11
+--------
+
+The interface description (section Resets and clocks) fixes ``CYCLES`` after a core reset exactly.
+With S the first edge at which ``rst_n`` is sampled high, the register block leaves its reset at edge R, which is S when ``clk_axi`` does not rise at S and S + 1 when it does.
+A read accepted at edge A then returns A + 1 - R.
+The bench now holds every OKAY read of ``CYCLES`` to that value when the read is accepted after the last release and no write with a strobe has been accepted on ``CYCLES`` before it since the release.
+A clear accepted at the same edge as the read is allowed, because the read returns the value before the write.
+The check applies in every run.
+The resets of the ``core_reset`` run that catch accesses at the reset edge are all released with ``div_phase`` high, so the run now adds two core resets, one released on each phase, and reads ``CYCLES`` at once after each release::
+
+    core reset released at cycle 3861 with div_phase 0: CYCLES 6 at the read accepted at cycle 3866
+    core reset released at cycle 4194 with div_phase 1: CYCLES 4 at the read accepted at cycle 4198
+
+On commit c9d9016 all fourteen runs pass in ``scripts/bench.sh``, with ``FIGURE step_rate_pct 84.5`` and ``84.7`` on the early-candidate run, as in bench-10.
+A copy of this bench that prints each read it holds to the rule found 12 such reads: 3 in ``core_reset``, 1 in ``both_reset`` and 8 in ``axi``.
+``axi_reset`` reads no ``CYCLES``, and the workload runs read it only after a clear.
+
+A copy of the RTL in which ``register_rst_n`` follows ``rst_n`` at every edge (survivor 12 of mutants-10), built without the RTL's own checks as in the mutant check, fails ``core_reset`` on the reset that caught the accesses and on the release with ``div_phase`` high::
+
+    BENCH FAIL cycle 2316: CYCLES 29 at the read accepted at cycle 2310, expected 28 from the register release at cycle 2283 (rst_n high from cycle 2282)
+    BENCH FAIL cycle 4204: CYCLES 5 at the read accepted at cycle 4198, expected 4 from the register release at cycle 4195 (rst_n high from cycle 4194)
+
+It passes the other thirteen runs.
+In ``both_reset`` and ``axi`` the divider is stopped at the release, and the copy then leaves the reset at the same edge as the RTL.
+The copy is not kept as a script of ``tests/cases``.
+
+mutants-11
+----------
+
+``signoff run signoff/jmx_top.toml --only mutants -j 4`` drew the same 55 mutants under the same numbers on commit bb3c953, before the check (mutants-10, 519 s), and on commit c9d9016 (mutants-11, 508 s), with the RTL unchanged::
+
+    96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    90 % (at least 70), 18 of 20 caught (5 others proved equivalent)
+    note: all: 93.3% by the design's own bench alone, which is what binds at a release
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - figure
+     - mutants-10, commit bb3c953
+     - mutants-11, commit c9d9016
+   * - all modules
+     - 28 of 30 (93.3%), 27 of 30 by the twelve runs alone
+     - 29 of 30 (96.7%), 28 of 30 by the twelve runs alone
+   * - control logic
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+   * - survivors
+     - 12, 15, 100, 104
+     - 15, 100, 104
+
+Mutant 12 (``jmx_reset_pipe``, ``register_rst_n`` loaded at every edge) is caught by ``core_reset``.
+The RTL has changed since mutants-9, and the draw of mutants-10 numbers the SRAM select's ``scan_en`` term 15 instead of 16.
+Survivors 15, 100 and 104 keep the reasons given in mutants-8.
+Mutant 28 is caught only by ``half_line_beats``, an extra bench, in both runs, which is the difference between the two figures of all modules.

@@ -791,3 +791,33 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not run
      - Testbench and mutants
+   * - mutants-10
+     - jmx_top
+     - mutants before the exact CYCLES check, 28 of 30 and 18 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Testbench and mutants
+   * - bench-11
+     - jmx_top
+     - testbench with the exact CYCLES check after every core reset, 14 of 14 runs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Testbench and mutants
+   * - mutants-11
+     - jmx_top
+     - mutants, 29 of 30 and 18 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Testbench and mutants
