@@ -116,9 +116,10 @@ jmx_top-images:
 jmx_top-check:
 	$(TOP_ORFS) RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/top_check.tcl RUN_LOG_NAME_STEM=top_check run
 
-# the same rules seen to fail on a cut scan chain
+# the same rules seen to fail on a cut scan chain and on an open M6 band
 jmx_top-check-fails:
 	tests/cases/top_broken_chain.sh
+	tests/cases/top_m6_open.sh
 
 # scan paths of the placed top at both corners, with the flow's constraints
 # or those of SIGNOFF_MODE

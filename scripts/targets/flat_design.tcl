@@ -149,9 +149,10 @@ proc clock_arrival {pin side} {
 }
 
 # clock pins of flops, latches and SRAMs
-# Clock gates and the divider's toggle register belong to the clock network
-# and are no sinks. The divider is found as a register in the fanin of the
-# pin on which clk_axi is created.
+# Clock gates belong to the clock network and are no sinks, nor is any
+# register in the fanin of a pin on which a clock is created. The divider's
+# gate has none there, since its enable is no clock path, so its phase
+# register counts as a core sink.
 proc clock_sinks {} {
   set network {}
   foreach clock [all_clocks] {
