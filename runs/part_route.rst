@@ -311,3 +311,123 @@ The floorplan and scan rules (``scripts/check_floorplan.sh``) pass all 11 checks
    * - router faults, deck DRC, LVS
      - 0, 0, clean
      - 0, 0, clean
+
+part-clock-1
+------------
+
+The partition's port registers came 263 ps after its clock pin at SS in part-route-5, of which about 30 ps is the driving cell that the constraints put on the pin.
+The tree was an RVT ``ICGx1`` gate ahead of three levels of ``BUFx24_ASAP7_75t_L`` buffers, about 37 ps a level, and the ungated registers were padded to match by six delay buffers::
+
+    clk (in)                        30.6   30.6
+    clkbuf_0_clk/Y       BUFx24 L   41.5   72.0
+    clkbuf_1_0_0_clk/Y   BUFx24 L   35.0  111.2
+    _26182_/GCLK         ICGx1 R    41.9  160.7
+    clkbuf_0__13651_/Y   BUFx24 L   36.1  197.3
+    clkbuf_1_0__f_.../Y  BUFx24 L   37.2  236.5
+    clkbuf_leaf_20_.../Y BUFx24 L   37.8  279.9
+
+The clock plan asks for about 200 ps, so the tree step was run again from the placed database of part-route-5, on four threads, with SLVT ``BUFx24`` buffers (``CTS_BUF_LIST``), every gate swapped to ``ICGx4_ASAP7_75t_SL`` before the tree, and clusters of up to 40 sinks within 60 um in place of the builder's own 20 and 50 um.
+A second trial with clusters of 64 within 80 um gave no gain (211.3 ps) and a wider spread.
+The figures are the partition's own clock report at the tree stage, on the placement estimate with clock wires on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - part-route-5 tree
+     - part-clock-1
+   * - port registers, mean (min to max)
+     - 263.7 (242.9 to 284.6) ps
+     - 210.4 (193.9 to 225.9) ps
+   * - all registers, min to max
+     - 242.9 to 284.6 ps
+     - 193.9 to 233.5 ps
+   * - SRAM clock pins
+     - 218.2 ps
+     - 183.5 ps
+
+part-route-6
+------------
+
+The partition of commit a3b5461 with the tree of part-clock-1, routed on four threads from its clock tree stage (detailed route 36 minutes), and signed off in full (part-signoff-10, 12 minutes)::
+
+    SIGNOFF PASS jmx_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - part-route-5 (part-signoff-9)
+     - part-route-6 (part-signoff-10)
+   * - clock latency at the port registers, SS
+     - 262.6 ps
+     - 211.5 ps
+   * - clock skew, all pins / port registers
+     - 49.3 / 32.9 ps
+     - 48.9 / 27.2 ps
+   * - clock slew at TT
+     - 26.7 ps
+     - 47.8 ps
+   * - setup slack
+     - +103.0 ps
+     - +103.1 ps
+   * - hold slack, worst of both modes and every corner
+     - +4.4 ps
+     - +1.9 ps
+   * - cell area
+     - 2,914 um²
+     - 2,798 um²
+   * - static IR drop
+     - 0.31%
+     - 0.32%
+
+The SRAM clock pins came only 27 ps ahead of the port registers (183.5 against 210.4 ps at the tree stage), short of the plan's 40 ps: even hung on the clock port, the SRAM branch of an ``BUFx12f`` driver and four ``BUFx4`` buffers, all LVT, brought them no earlier.
+The worst hold path is a scan input, ``u_lane.history_line[297]`` to ``line_data[354]/SI`` at FF, at +1.9 ps, and flat timing of a block reads a few ps worse than the block alone.
+
+part-route-7
+------------
+
+To keep more hold margin inside the partition, the flow's hold margin went from 10 to 20 ps, and the SRAM clock branch (driver and the four buffers in front of the SRAM clock pins) became SLVT so that it can reach the plan's 40 ps lead.
+The partition was routed again from its clock tree stage on four threads (detailed route 35 minutes) and signed off in full (part-signoff-11, 12 minutes)::
+
+    SIGNOFF PASS jmx_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The hook now hangs the SRAM branch on ``clknet_0_clk``::
+
+    [INFO FLW-0964] SRAM clock pins at 166.7 ps at SS, port registers at 210.4 ps, hung on clknet_0_clk (65.7 ps)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - part-route-6 (part-signoff-10)
+     - part-route-7 (part-signoff-11)
+   * - clock latency at the port registers, SS
+     - 211.5 ps
+     - 214.2 ps
+   * - SRAM clock pins, SS (partition's clock report)
+     - 173.9 ps
+     - 160.0 ps
+   * - clock skew, all pins / port registers
+     - 48.9 / 27.2 ps
+     - 43.5 / 24.3 ps
+   * - clock slew at TT
+     - 47.8 ps
+     - 42.3 ps
+   * - setup slack
+     - +103.1 ps
+     - +84.3 ps
+   * - hold slack, worst of both modes and every corner
+     - +1.9 ps
+     - +14.4 ps
+   * - cell area
+     - 2,798 um²
+     - 3,038 um²
+   * - power
+     - 31.5 mW
+     - 32.2 mW
+   * - static IR drop
+     - 0.32%
+     - 0.35%
+
+The larger hold margin costs 240 um² of cell area (8.6% of the partition's cells), mostly hold buffers, and 19 ps of setup slack.

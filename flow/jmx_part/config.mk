@@ -114,8 +114,9 @@ export CTS_CLUSTER_SIZE = 40
 export CTS_CLUSTER_DIAMETER = 60
 
 # repair, both corners
-# Hold inside the partition reads a few ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 10
+# Hold inside the partition reads a few ps worse in flat timing than alone,
+# and a margin of 10 ps left +1.9 ps at sign-off (part-signoff-10).
+export HOLD_SLACK_MARGIN = 20
 
 # Repair removes no buffers. In part-route-2 it removed only scan-enable
 # buffers, chasing scan_en paths that sign-off holds at a constant, and after

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] part_clock.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 
 # constraints with the tree built
 # SDC_FILE is unset by this stage, hence the flow's own name for it.
@@ -76,7 +76,7 @@ foreach pin $sram_clock_pins {
   incr y_sum [$box yMin]
   incr index
 }
-set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] sram_clock_driver]
+set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] sram_clock_driver]
 place_near $driver [expr {$x_min - round(4.0 * $dbu)}] [expr {$y_sum / $index}]
 [$driver findITerm Y] connect $sram_net
 
