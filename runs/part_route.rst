@@ -388,7 +388,7 @@ part-route-7
 ------------
 
 To keep more hold margin inside the partition, the flow's hold margin went from 10 to 20 ps, and the SRAM clock branch (driver and the four buffers in front of the SRAM clock pins) became SLVT so that it can reach the plan's 40 ps lead.
-The partition was routed again from its clock tree stage on four threads (detailed route 35 minutes) and signed off in full (part-signoff-11, 12 minutes)::
+The partition was routed again from its clock tree stage on four threads (detailed route 44 minutes) and signed off in full (part-signoff-11, 12 minutes)::
 
     SIGNOFF PASS jmx_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
