@@ -4,6 +4,7 @@ Design review
 The architecture was reviewed before design work by reviewers who had only the requirements and the plan, and a second time by reading the plan and the requirements alone.
 Each row below is a fault that was shown with a concrete case, the fix that the design carries, and the test or run that covers it.
 Rows R1 to R11 come from the first review and S1 to S4 from the second.
+Rows C1 to C6 come from a review of the revised clock plan, made after the first full pass (flat timing put the latest sink at 910 ps and the skew at 310 ps); C4 to C6 were checked and do not hold.
 The state of each covering test or run is kept in the README's table of targets and in the run records, not here.
 
 .. list-table::
@@ -90,3 +91,33 @@ The state of each covering test or run is kept in the README's table of targets 
      - high
      - The guard is 8 lines (512 bytes), expiry is judged while a context waits and when it returns from a step before it can be granted again, and the backward window limit is computed from the forward history byte's age plus the length so that it cannot wrap.
      - Bench run ``test=expiry``, which checks every match against the absolute history.
+   * - C1
+     - The first clock budget did not follow from the measured parts. The first pass spent 186 to 236 ps from the root to the partition pins, so with an 80 ps trunk the pins land at 266 to 316 ps, and with the partition's own 263 ps its port registers land at 529 to 579 ps and its latest sinks at up to 589 ps, against 595 ps.
+     - high
+     - The budget table of the specification (section Clock plan) is rebuilt from the measured parts: root at most 80 ps, partition clock pins at most 280 ps and within 10 ps of each other, published latency at most 480 ps, every core sink at most 540 ps. The clock pin moves to the west edge between pairs 1 and 2, the root-to-pin branches use large SLVT repeaters, and the partition tree drops to about 210 ps with SLVT buffers and gates.
+     - The budget lines of the per-group arrival report at the clock-tree stage (``make jmx_top-clock``), and flat insertion delay and skew on extracted parasitics of both levels at SS and FF (``make targets``).
+   * - C2
+     - In ``shift`` the clock select bypasses the toggle register, so the AXI registers are clocked about 90 ps earlier (from an early tap) or about 130 ps later (from a balanced tap) than in ``func``, and scan links between the two clocks fail hold by 68 to 113 ps.
+     - high
+     - ``clk_axi`` is the output of a clock gate on the balanced core tree at the south end, enabled on every second cycle by the divider's phase register and opened by ``test_mode``, so it tracks the core tree in both modes. ``div_phase`` is that phase register.
+     - Flat ``shift`` timing at SS and FF with no hold miss between the two clocks' registers and skew in both modes (``make targets``); the bench's reset runs, the power-up proof and the four-state run on the changed divider.
+   * - C3
+     - The channel between the west pairs 1 and 2 was given wholly to the top, but the reserved third of the M6 tracks stays free across the whole top, so a clock trunk on those tracks breaks the reservation.
+     - low
+     - The clock pin and trunk are on M4, and the M6 reservation continues through every channel.
+     - The floorplan check's ``m6_reservation`` rule, which checks every reserved track from each pair's lower edge through the channel above it, on the placed and the routed top.
+   * - C4
+     - With every core sink near 450 ps, the ``match_`` outputs miss their 341 ps output delay by about 100 ps, counted from the ``clk`` pin.
+     - none
+     - Does not hold: port budgets count from the mean clock arrival at the registers, so an output register at that arrival keeps the full period less 341 ps, the uncertainty and its own delay.
+     - The sign-off command's port budgets in ``func``.
+   * - C5
+     - The ``pkt_`` and ``cand_`` inputs, whose capture registers sit near 450 ps, fail hold at SS by 80 to 125 ps, counted from the ``clk`` pin.
+     - none
+     - Does not hold, for the reason of C4: the inputs' minimum delay of 0 counts from the mean arrival.
+     - The sign-off command's port budgets in ``func``, hold at SS and FF.
+   * - C6
+     - At power-up both resets are low together, and a divider that stops while both are low gives the AXI registers, which have only synchronous resets, no edge to reset them.
+     - none
+     - Does not hold: the divider stops only once the slave reads idle, and a slave that is not idle gets a ``clk_axi`` edge by the second ``clk`` edge of the reset. The changed divider of C2 keeps that rule.
+     - The power-up proof (``scripts/powerup_proof.sh``) on the changed divider, and the four-state run.

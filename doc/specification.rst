@@ -694,18 +694,26 @@ Clock plan
 Tree
 ~~~~
 
-The ``clk`` pin is at the south end of the spine, and a trunk runs up the spine to the root at the hub, about 383 um.
-From the root a balanced tree reaches the eight partition clock pins with equal wire and buffering, so that the end pairs and the middle pairs see the same arrival.
-The branches to the middle pairs are padded to the length of those to the end pairs, about 340 um.
-Inside the partition the SRAM clock pins are clocked about 40 ps ahead of the port registers.
-This gives the SRAM inputs most of their 50 ps of hold (typical-only model, estimate) without hold buffers, and gives the read path more time.
-The pair stations and the hub registers are clocked at the port-register arrival of the partitions.
-The top's registers fall into three groups by place (south end, hub and north end), and each group has a root of its own on the trunk, brought to that arrival.
+The ``clk`` pin is on M4 at mid-height of the west die edge, in the 10 um channel between the west pairs 1 and 2.
+A trunk of two SLVT repeaters runs east along the channel on M4 to the root at the hub, about 155 um, where the first full pass had about 370 um from the south end.
+The M6 reservation continues through the channels, so the trunk never takes a reserved track.
+From the root a balanced tree of SLVT repeaters reaches the eight partition clock pins with equal wire and buffering, so that the end pairs and the middle pairs see the same arrival.
+The branches to the middle pairs are padded to the length of those to the end pairs, three half pair pitches.
+
+Inside the partition the tree is built of SLVT buffers below SLVT clock gates, with clusters of up to 40 sinks within 60 um.
+The SRAM clock pins are clocked about 40 ps ahead of the port registers.
+This gives the SRAM inputs part of their 50 ps of hold (typical-only model, estimate) and gives the read path more time.
+
+The pair stations, the hub registers and the south and north register groups are clocked at the port-register arrival of the partitions.
+The top's registers fall into three groups by place (south end, hub and north end), and each group has a root of its own, brought to that arrival by a delay chain.
+The south and north groups reach their roots over lines of repeaters from the register root at the hub.
 The scan lockup latches join the group of their place, as the flops that feed them do, so that each latch closes with its launching flop.
+A clock gate is a level of the tree and never a sink.
+The tree builder balances a gate's clock pin against the registers of its group, so the registers below a deep gate would land late.
+After the builder, a gate whose registers miss the target by more than 10 ps is hung on an earlier net of its own branch, within 60 um, or gets delay buffers ahead of its clock pin.
 The context SRAMs are clocked early, like the partition SRAMs.
 
-The divider's clock gate is clocked from the trunk at the south end, ahead of the tree.
-The ``clk_axi`` sinks behind it are balanced to the mean core arrival, and paths between the two clocks then see no more skew than the core clock does.
+``clk_axi`` is the gated branch below the divider's clock gate in the south group, and it is balanced like every other gate, so the ``clk_axi`` sinks land on the core registers' arrival in both modes.
 
 Targets
 ~~~~~~~
@@ -713,35 +721,40 @@ Targets
 The published latency is the mean clock arrival at the port registers of a partition, measured from the ``clk`` pin of the top, at each corner.
 It is one figure for all eight placements, and all partition port budgets count from it.
 Skew is the spread of clock arrival over every flop and SRAM clock pin of both levels for ``clk``, and over the ``clk_axi`` sinks for ``clk_axi``, in flat timing at each corner.
-The divider's clock gate is part of the clock network and is not a sink.
+Clock gates are part of the clock network and are not sinks, and the divider's phase register is a core sink.
+The budget below is at SS, from the ``clk`` pin.
+It follows from the parts measured in the first full pass, with the trunk from the west edge and the faster partition tree.
 
 .. list-table::
    :header-rows: 1
    :widths: 55 20 25
 
    * - point
-     - SS target
+     - SS budget
      - limit
+   * - root at the hub
+     - at most 80 ps
+     -
    * - partition clock pins
-     - about 270 ps
+     - at most 280 ps, the eight within 10 ps
      -
    * - partition port registers (published latency)
-     - 634.4 ps (437.8 ps at FF)
+     - at most 480 ps
      - within 20 ps of flat timing
    * - partition SRAMs and context SRAMs
-     - about 410 ps
+     - about 40 ps before the port registers
      -
    * - pair stations, hub and other top registers
-     - about 450 ps
+     - at the published latency
      -
    * - any core sink
-     -
+     - at most 540 ps
      - 595 ps
    * - any divided-clock sink
-     - about 450 ps
+     - inside the core skew window in both modes
      - 714 ps
    * - skew over both levels
-     - about 90 ps
+     - at most 100 ps at SS and FF, in both modes
      - 100 ps
 
 The latency agreement means that the eight partition clock pins must see arrivals within 20 ps of the figure used for the published latency, because the trees inside the eight instances are the same.
@@ -752,7 +765,7 @@ Measured figures
 Inside the routed partition (part-route-5, sign-off's own figures in part-signoff-9, from the partition's clock pin) the port registers see a mean arrival of 262.6 ps at SS, 194.6 ps at TT and 156.5 ps at FF, with 49.3 ps of spread over all clock pins.
 
 The top's tree is built by the project's hooks in the clock tree step.
-The figures below are from flat timing of both routed levels on extracted parasitics (run targets-5, top-route-15 with part-route-5), apart from the partition clock pins, which are the one-corner report of the tree on the placement estimate (top-clock-11).
+The figures below are those of the first full pass, with the clock pin at the south end and the earlier trees of both levels, from flat timing of both routed levels on extracted parasitics (run targets-5, top-route-15 with part-route-5), apart from the partition clock pins, which are the one-corner report of the tree on the placement estimate (top-clock-11).
 
 .. list-table::
    :header-rows: 1

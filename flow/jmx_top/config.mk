@@ -110,18 +110,21 @@ export TOP_SCAN_TAIL = 4
 
 # clock tree and later repair
 # The tree is built as the clock plan lays it out: the pre-CTS hook takes the
-# partitions, the context stores and the divider off clk and gives each group
-# of top registers a root and a clock of its own, the tree builder clocks the
-# groups, and the post-CTS hook builds the trunk and the partition branches by
-# hand and brings each group to the partitions' port-register arrival.
+# partitions and the context stores off clk and gives each group of top
+# registers a root and a clock of its own, the tree builder clocks the groups,
+# and the post-CTS hook builds the trunk and the partition branches by hand
+# and brings each group, and the registers below each clock gate, to the
+# partitions' port-register arrival.
 export PRE_CTS_TCL = $(PROJECT_SCRIPTS)/top_pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_SCRIPTS)/top_post_cts.tcl
-# BUFx24, the builder's own choice, costs 32 ps a stage at SS, BUFx12f 21 to 26.
-export TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(TOP_CLOCK_BUFFER) -root_buf BUFx16f_ASAP7_75t_L
-# Stages of about 93 um on M5 (half a pair pitch) are near the fastest repeater
-# spacing for BUFx12f, about 0.45 ps/um at SS.
-export TOP_CLOCK_TRUNK_STAGES = 4
+# SLVT buffers are about a quarter faster than LVT ones, and the SLVT share
+# is near 1% against a limit of 32%.
+export TOP_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
+export TOP_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+export TOP_CLOCK_GATE = ICGx4_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(TOP_CLOCK_BUFFER) -root_buf $(TOP_CLOCK_ROOT_BUFFER)
+# The trunk from the west pin to the root at the hub is about 155 um.
+export TOP_CLOCK_TRUNK_STAGES = 2
 # Clock nets route from M4 up. Held to M6 and M7, the global route after the
 # tree did not end (top-grt-3), and from M4 it ended without overflow in 7
 # minutes (top-grt-4), with the trunk and the pair lines on M5. The tree is
@@ -130,6 +133,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export TOP_CLOCK_LAYER = M5
 export TOP_CLOCK_BRANCH_SPLIT = 1
 export TOP_STORE_CLOCK_LEAD = 40
+# A gate whose registers miss the target by more than TOP_GATE_TOLERANCE ps
+# is hung on an earlier net of its branch within TOP_GATE_REACH um, or
+# delayed.
+export TOP_GATE_TOLERANCE = 10
+export TOP_GATE_REACH = 150
 # The stock metrics report after the tree did not end within 15 minutes on
 # this design, so it is skipped, and the project's own report gives timing.
 export SKIP_REPORT_METRICS = 1
@@ -147,10 +155,14 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 10
 
 # global route
-# The first route judges the spine's width, so it keeps the netlist of the
-# clock tree step and skips the incremental repair.
+# The flow's incremental repair after global routing repairs timing too, so
+# it is skipped, and the post-route hook repairs the design rules alone on
+# the global route's parasitics, 20% under each limit.
 export SKIP_INCREMENTAL_REPAIR = 1
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_grt_repair.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_SCRIPTS)/top_final_rc.tcl

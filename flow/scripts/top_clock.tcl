@@ -38,110 +38,6 @@ proc is_latch {inst} {
   return [expr {[string match {DLL*} $master] || [string match {DHL*} $master]}]
 }
 
-# the cell that drives the clock select's kept net, on which the SDC creates
-# clk_axi
-proc clock_select {} {
-  set net [[ord::get_db_block] findNet u_clock_divider.u_clock_mux.clock_out]
-  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-    error "no driver of u_clock_divider.u_clock_mux.clock_out"
-  }
-  return [[$net getFirstOutput] getInst]
-}
-
-# the divider's toggle register, found by tracing the clock select's inputs
-# back through logic, and through the hold buffers that repair may put there
-proc toggle_register {} {
-  set nets {}
-  foreach iterm [[clock_select] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set next {}
-    foreach net $nets {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set inst [$driver getInst]
-      if {[is_register $inst]} {
-        return $inst
-      }
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend next [$input getNet]
-        }
-      }
-    }
-    set nets $next
-  }
-  error "no toggle register behind [[clock_select] getName]"
-}
-
-# nets from the toggle register's output to the clock select's data input,
-# through logic
-proc divided_clock_nets {} {
-  set toggle [toggle_register]
-  set found {}
-  set pending {}
-  foreach iterm [[clock_select] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend pending [list [$iterm getNet] {}]
-    }
-  }
-  while {[llength $pending]} {
-    lassign [lindex $pending 0] net trail
-    set pending [lrange $pending 1 end]
-    if {[llength $trail] > 16} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {$inst eq $toggle} {
-      foreach kept [concat $trail [list $net]] {
-        if {$kept ni $found} {
-          lappend found $kept
-        }
-      }
-      continue
-    }
-    if {[is_register $inst] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend pending [list [$input getNet] [concat $trail [list $net]]]
-      }
-    }
-  }
-  if {![llength $found]} {
-    error "no path from [$toggle getName] to [[clock_select] getName]"
-  }
-  return $found
-}
-
-# The select's input from clk, which is the one on the clk net before the tree
-# and the one left free after the pre-CTS hook, and the toggle register's
-# clock pin.
-proc divider_clock_iterms {} {
-  set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
-  set iterms {}
-  foreach iterm [[clock_select] getITerms] {
-    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [$iterm getNet] eq $clock_net)} {
-      lappend iterms $iterm
-    }
-  }
-  if {[llength $iterms] != 1} {
-    error "clock select [[clock_select] getName] has [llength $iterms] inputs on clk"
-  }
-  lappend iterms [[toggle_register] findITerm CLK]
-  return $iterms
-}
-
 # {clock {corner seconds}} of the rising edge at a pin
 proc pin_arrivals {pin} {
   return [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
@@ -185,9 +81,9 @@ proc sta_pin {iterm} {
   return [$inst find_pin [[$iterm getMTerm] getName]]
 }
 
-# Register and latch clock pins below a net, through buffers, inverters and
-# clock gates, as odb iterms.
-proc sinks_below {net} {
+# Register and latch clock pins below a net, through buffers, inverters and,
+# unless told otherwise, clock gates, as odb iterms.
+proc sinks_below {net {through_gates 1}} {
   set sinks {}
   set nets [list $net]
   while {[llength $nets]} {
@@ -201,7 +97,8 @@ proc sinks_below {net} {
       set master [[$inst getMaster] getName]
       if {[is_register $inst] || [is_latch $inst]} {
         lappend sinks $iterm
-      } elseif {[string match {BUF*} $master] || [string match {INV*} $master] || [string match {ICG*} $master]} {
+      } elseif {[string match {BUF*} $master] || [string match {INV*} $master] ||
+                ($through_gates && [string match {ICG*} $master])} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]

@@ -28,13 +28,11 @@ proc one_corner {corners} {
   return [lindex [dict values $corners] 0]
 }
 
-# The divider's toggle register belongs to the clock network and is no sink.
-set toggle [toggle_register]
 set found {clk {} clk_axi {}}
 set latches {}
 foreach pin [sta::all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
-  if {[[$inst getMaster] isBlock] || $inst eq $toggle} {
+  if {[[$inst getMaster] isBlock]} {
     continue
   }
   set vertex [lindex [$pin vertices] 0]
@@ -70,6 +68,15 @@ proc corner_arrivals {pins clock} {
 
 set report [open $::env(REPORTS_DIR)/top_clock_${stage}_$corner.txt w]
 
+# root at the hub
+set block [ord::get_db_block]
+set root [$block findInst clock_partition_root]
+if {$root eq "NULL"} {
+  error "no clock_partition_root"
+}
+set root_time [one_corner [dict get [pin_arrivals [sta_pin [$root findITerm A]]] clk]]
+line "root at the hub" [list $root_time]
+
 # partitions, with the arrivals inside them from the Liberty view's clock
 # tree path, whose latest value is the port registers' arrival
 lassign [partition_tree_path $corner] earliest latest
@@ -80,12 +87,30 @@ line "partition earliest sinks (implied)" [lmap time $partition_pins {expr {$tim
 
 # top
 line "top registers, clk" [dict get $found clk]
+# clk sinks below a net, the clk_axi ones left for their own line
+proc clk_times {net {through_gates 1}} {
+  set times {}
+  foreach iterm [sinks_below $net $through_gates] {
+    set arrivals [pin_arrivals [sta_pin $iterm]]
+    if {[dict exists $arrivals clk]} {
+      lappend times [one_corner [dict get $arrivals clk]]
+    }
+  }
+  return $times
+}
+
 foreach group {south hub north} {
-  set root [[ord::get_db_block] findInst clock_${group}_root]
-  if {$root ne "NULL"} {
-    line "  $group group" [corner_arrivals [lmap iterm [sinks_below [[$root findITerm Y] getNet]] {sta_pin $iterm}] clk]
+  set net [[[$block findInst clock_${group}_root] findITerm Y] getNet]
+  line "  $group group" [clk_times $net]
+  line "  $group group without a gate" [clk_times $net 0]
+}
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [concat $gated [clk_times [[$inst findITerm GCLK] getNet]]]
   }
 }
+line "  registers below clock gates" $gated
 line "scan lockup latches" $latches
 set stores [corner_arrivals [lmap iterm [store_clock_iterms] {sta_pin $iterm}] clk]
 line "context store clock pins" $stores
@@ -100,6 +125,27 @@ set text [format "%s %s skew over both levels, clk: %.1f ps (latest %.1f ps), cl
   [expr {[tcl::mathfunc::max {*}[dict get $found clk_axi]] * 1e12}]]
 puts $text
 puts $report $text
+
+# budget of the clock plan at SS
+if {$corner eq "slow"} {
+  set port_mean [expr {[tcl::mathop::+ {*}$partition_pins] / [llength $partition_pins] + $latest}]
+  set pin_spread [expr {[tcl::mathfunc::max {*}$partition_pins] - [tcl::mathfunc::min {*}$partition_pins]}]
+  set axi [dict get $found clk_axi]
+  foreach {label value limit} [list \
+      "root" $root_time 80e-12 \
+      "latest partition clock pin" [tcl::mathfunc::max {*}$partition_pins] 280e-12 \
+      "partition clock pin spread" $pin_spread 10e-12 \
+      "published latency (mean port register)" $port_mean 480e-12 \
+      "latest core sink" [tcl::mathfunc::max {*}$core] 540e-12 \
+      "core skew" [expr {[tcl::mathfunc::max {*}$core] - [tcl::mathfunc::min {*}$core]}] 100e-12 \
+      "latest clk_axi sink" [tcl::mathfunc::max {*}$axi] [expr {min(714e-12, [tcl::mathfunc::max {*}$core])}] \
+      "clk_axi sinks below the earliest core sink" [expr {[tcl::mathfunc::min {*}$core] - [tcl::mathfunc::min {*}$axi]}] 0] {
+    set text [format "%s %s budget %-42s %6.1f ps, at most %6.1f ps: %s" $stage $corner $label \
+      [expr {$value * 1e12}] [expr {$limit * 1e12}] [expr {$value <= $limit + 1e-15 ? "met" : "MISSED"}]]
+    puts $text
+    puts $report $text
+  }
+}
 
 # slack
 foreach side {max min} {

@@ -4,7 +4,7 @@ source $::env(JMX_ROOT)/flow/scripts/top_geometry.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set line_master [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)]
-set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set root_master [[ord::get_db] findMaster $::env(TOP_CLOCK_ROOT_BUFFER)]
 set ::delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set_wire_rc -clock -layer $::env(TOP_CLOCK_LAYER)
 
@@ -100,16 +100,6 @@ proc tune_chain {name source loads pins clock target x y} {
   return $count
 }
 
-# divider
-# The toggle register and the clock select's clk input hang on a tap of the
-# clk port, ahead of the trunk.
-set clock_port_net [[$block findBTerm clk] getNet]
-set divider_iterms [divider_clock_iterms]
-set toggle_box [[lindex $divider_iterms end] getBBox]
-set divider_net [clock_buffer clock_divider_tap $line_master $clock_port_net \
-  [ord::dbu_to_microns [$toggle_box xMin]] [ord::dbu_to_microns [$toggle_box yMin]]]
-connect_all $divider_iterms $divider_net
-
 # clocks
 # The group clocks of the pre-CTS hook go, and clk and clk_axi propagate from
 # here on. The SDC proper is read once the tree is complete, because its port
@@ -118,10 +108,11 @@ delete_clock [get_clocks clock_*]
 set_propagated_clock [all_clocks]
 
 # trunk
-# From the clk pin up the spine to the hub, in stages of equal length. The
-# partition root and the register root share its last net.
+# From the clk pin on the west edge east along the channel between pairs 1
+# and 2 to the root at the hub, in stages of equal length. The partition root
+# and the register root share its last net.
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set trunk_x [ord::dbu_to_microns [$port_box xMin]]
+set port_y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 set partitions {}
 foreach iterm [partition_clock_iterms] {
   regexp {^u_part_([lr])([0-3])$} [[$iterm getInst] getName] -> side pair
@@ -131,10 +122,11 @@ foreach iterm [partition_clock_iterms] {
 }
 set centre [expr {([dict get $partitions 1 y] + [dict get $partitions 2 y]) / 2}]
 set half_pitch [expr {([dict get $partitions 2 y] - [dict get $partitions 1 y]) / 2}]
+set clock_port_net [[$block findBTerm clk] getNet]
 set trunk_stages $::env(TOP_CLOCK_TRUNK_STAGES)
-set points [list [list $trunk_x 1.0]]
-for {set index 1} {$index < $trunk_stages} {incr index} {
-  lappend points [list $trunk_x [expr {$centre * $index / $trunk_stages}]]
+set points {}
+for {set index 0} {$index < $trunk_stages} {incr index} {
+  lappend points [list [expr {1.0 + ($hub_x - 1.0) * $index / $trunk_stages}] $port_y]
 }
 set trunk_nets [buffer_line clock_trunk $line_master $clock_port_net $points]
 set trunk_end [lindex $trunk_nets end]
@@ -181,6 +173,8 @@ set target [expr {[mean_arrival $partition_pins clk slow] + $tree_path}]
 utl::info FLW 713 "register target [picoseconds $target] ps at SS, [picoseconds $tree_path] ps inside the partition"
 
 # register groups
+# The south and north groups each get a line of repeaters from the register
+# root, in stages of about half a pair pitch.
 set register_root [clock_buffer clock_register_root $root_master $trunk_end $hub_x [expr {$centre + 2.0}]]
 set register_pins {}
 foreach group {hub north south} {
@@ -194,31 +188,239 @@ foreach group {hub north south} {
       lappend roots $inst
     }
   }
+  # The chain brings the registers that no gate stands over to the target,
+  # and the gates follow below.
   set pins {}
+  set ungated {}
   foreach driver $roots {
-    set pins [concat $pins [lmap iterm [sinks_below [[$driver findITerm Y] getNet]] {sta_pin $iterm}]]
+    set net [[$driver findITerm Y] getNet]
+    set pins [concat $pins [lmap iterm [sinks_below $net] {sta_pin $iterm}]]
+    set ungated [concat $ungated [lmap iterm [sinks_below $net 0] {sta_pin $iterm}]]
   }
   set register_pins [concat $register_pins $pins]
   lassign [lmap value [$root getLocation] {ord::dbu_to_microns $value}] root_x root_y
-  switch $group {
-    north {
-      set points {}
-      set stages [expr {max(1, round(($root_y - $centre) / $half_pitch))}]
-      for {set index 1} {$index <= $stages} {incr index} {
-        lappend points [list [expr {$hub_x + 9.0}] [expr {$centre + ($root_y - $centre) * $index / $stages}]]
+  set source $register_root
+  if {$group ne "hub"} {
+    set offset [expr {$group eq "north" ? 9.0 : -9.0}]
+    set points {}
+    set stages [expr {max(1, round(abs($root_y - $centre) / $half_pitch))}]
+    for {set index 1} {$index <= $stages} {incr index} {
+      lappend points [list [expr {$hub_x + $offset}] [expr {$centre + ($root_y - $centre) * $index / $stages}]]
+    }
+    set source [lindex [buffer_line clock_${group}_line $line_master $register_root $points] end]
+  }
+  tune_chain clock_$group $source [lmap driver $roots {$driver findITerm A}] $ungated clk $target [expr {$root_x - 20.0}] $root_y
+  utl::info FLW 720 "clock_$group: [llength $roots] root buffers, [llength $pins] sinks, [llength $ungated] without a gate"
+}
+
+# gated branches and leaves
+# The tree builder balances a clock gate's input against the registers of its
+# group, so the registers below a gate came up to 116 ps after the others
+# (targets-5), and across the hub's 128 by 200 um its leaves spread over
+# 97 ps (top-clock-12). Each gate, and then each leaf buffer, whose registers
+# miss the target is hung on an earlier net of its own branch, found by
+# walking up the buffers, or gets delay buffers ahead of its input. The
+# divider's gate counts like any other, with clk_axi removed until the
+# constraints are read again, because a generated clock's latency in a
+# session of two corners mixes them.
+delete_generated_clock [get_clocks clk_axi]
+
+# the clock input and output of a gate or buffer
+proc unit_pins {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [list [$inst findITerm CLK] [$inst findITerm GCLK]]
+  }
+  return [list [$inst findITerm A] [$inst findITerm Y]]
+}
+
+proc slow_arrival {pin} {
+  set arrivals [pin_arrivals $pin]
+  if {![dict exists $arrivals clk]} {
+    return ""
+  }
+  return [dict get $arrivals clk slow]
+}
+
+# mean arrival of the registers below a gate or buffer less the target
+proc unit_error {inst target} {
+  set times {}
+  foreach iterm [sinks_below [[lindex [unit_pins $inst] 1] getNet]] {
+    set time [slow_arrival [sta_pin $iterm]]
+    if {$time eq ""} {
+      dict set ::unclocked [[$iterm getInst] getName] [$inst getName]
+      continue
+    }
+    lappend times $time
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
+}
+
+# earlier nets of a unit's branch within reach, {net arrival} from the latest
+proc branch_nets {inst reach} {
+  set found {}
+  lassign [$inst getLocation] unit_x unit_y
+  set net [[lindex [unit_pins $inst] 0] getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set parent [$driver getInst]
+    if {![string match BUF* [[$parent getMaster] getName]]} {
+      break
+    }
+    set input [$parent findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    lassign [$parent getLocation] x y
+    if {abs($x - $unit_x) + abs($y - $unit_y) > $reach} {
+      break
+    }
+    set time [slow_arrival [sta_pin $input]]
+    if {$time eq ""} {
+      break
+    }
+    lappend found [list $net $time]
+  }
+  return $found
+}
+
+# three rounds of moves and delays over the given units; returns {moved delayed}
+proc balance {units target tolerance reach} {
+  set moved 0
+  set delayed 0
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set plan {}
+    foreach inst $units {
+      set error [unit_error $inst $target]
+      if {$error ne "" && abs($error) > $tolerance} {
+        lappend plan [list $inst $error]
       }
-      set source [lindex [buffer_line clock_north_line $line_master $register_root $points] end]
     }
-    south {
-      set source [lindex $trunk_nets 0]
+    foreach entry $plan {
+      lassign $entry inst error
+      set input [lindex [unit_pins $inst] 0]
+      set now [slow_arrival [sta_pin $input]]
+      if {$now eq ""} {
+        continue
+      }
+      if {$error > 0} {
+        # the earlier net nearest the wanted arrival; one that is too early
+        # gets delay buffers in the next round
+        set best ""
+        set best_miss $error
+        foreach candidate [branch_nets $inst $reach] {
+          lassign $candidate net time
+          set miss [expr {abs($time - ($now - $error))}]
+          if {$miss < $best_miss} {
+            set best $net
+            set best_miss $miss
+          }
+        }
+        if {$best ne ""} {
+          $input disconnect
+          $input connect $best
+          incr moved
+        }
+        continue
+      }
+      set count [expr {round(-$error / 20e-12)}]
+      if {$count > 0} {
+        lassign [lmap value [$inst getLocation] {ord::dbu_to_microns $value}] unit_x unit_y
+        set points {}
+        for {set index 0} {$index < $count} {incr index} {
+          lappend points [list [expr {$unit_x - 0.5 * ($index + 1)}] $unit_y]
+        }
+        set source [$input getNet]
+        $input disconnect
+        set nets [buffer_line [$inst getName]_delay${round} $::delay_master $source $points]
+        foreach net $nets {
+          lappend ::balance_buffers [[$net getFirstOutput] getInst]
+        }
+        $input connect [lindex $nets end]
+        incr delayed
+      }
     }
-    default {
-      set source $register_root
+    detailed_placement
+  }
+  return [list $moved $delayed]
+}
+
+set ::unclocked {}
+set ::balance_buffers {}
+set reach [expr {$::env(TOP_GATE_REACH) * $dbu}]
+set tolerance [expr {$::env(TOP_GATE_TOLERANCE) * 1e-12}]
+set gates {}
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+    lappend gates $inst
+  } elseif {[string match BUF* $master] && [$inst getName] ne "clock_store_driver"} {
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && ([is_register $load] || [is_latch $load])} {
+          lappend leaves $inst
+          break
+        }
+      }
     }
   }
-  tune_chain clock_$group $source [lmap driver $roots {$driver findITerm A}] $pins clk $target [expr {$root_x - 20.0}] $root_y
-  utl::info FLW 720 "clock_$group: [llength $roots] root buffers, [llength $pins] sinks"
+}
+lassign [balance $gates $target $tolerance $reach] gates_moved gates_delayed
+lassign [balance $leaves $target $tolerance $reach] leaves_moved leaves_delayed
 
+# A unit hung past its own delay buffers leaves them without a load.
+set removed 0
+for {set pass 0} {$pass < 40} {incr pass} {
+  set idle {}
+  set kept {}
+  foreach inst $::balance_buffers {
+    if {[llength [[[$inst findITerm Y] getNet] getITerms]] == 1} {
+      lappend idle $inst
+    } else {
+      lappend kept $inst
+    }
+  }
+  if {![llength $idle]} {
+    break
+  }
+  foreach inst $idle {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  set ::balance_buffers $kept
+}
+detailed_placement
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach {label units} [list gates $gates leaves $leaves] {
+  set worst {}
+  foreach inst $units {
+    set error [unit_error $inst $target]
+    if {$error ne ""} {
+      lappend worst [list [$inst getName] $error]
+    }
+  }
+  set worst [lsort -real -index 1 $worst]
+  utl::info FLW 721 [format "%d %s, registers %.1f to %.1f ps from the target, latest below %s" [llength $units] $label \
+    [expr {[lindex $worst 0 1] * 1e12}] [expr {[lindex $worst end 1] * 1e12}] [lindex $worst end 0]]
+}
+utl::info FLW 723 "$gates_moved gates and $leaves_moved leaf buffers hung earlier, $gates_delayed and $leaves_delayed delayed, $removed idle delay buffers removed"
+if {[dict size $::unclocked]} {
+  utl::warn FLW 722 "[dict size $::unclocked] registers without a clk arrival, first [lrange $::unclocked 0 5]"
 }
 
 # context stores
@@ -238,32 +440,12 @@ set store_pins [lmap iterm $store_iterms {sta_pin $iterm}]
 tune_chain clock_store $register_root [list [$store_driver findITerm A]] $store_pins clk $store_target \
   [expr {$hub_x - 10.0}] [expr {$store_y - 4.0}]
 
-# divided clock
-# Its sinks are brought to the mean arrival of the core registers. The flow
-# leaves test_mode free, and the timer then takes clk_axi's latency through
-# the select's clk input, 170 ps short of the functional path through the
-# toggle register, so the chain is tuned with test_mode held low.
-set_case_analysis 0 [get_ports test_mode]
-set core_mean [slow_mean $register_pins clk]
-set select_net [[[clock_select] findITerm Y] getNet]
-set axi_loads {}
-foreach iterm [$select_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend axi_loads $iterm
-  }
-}
-set axi_pins [lmap iterm [sinks_below $select_net] {sta_pin $iterm}]
-set select_box [[[clock_select] findITerm Y] getBBox]
-tune_chain clock_axi $select_net $axi_loads $axi_pins clk_axi $core_mean \
-  [ord::dbu_to_microns [$select_box xMin]] [ord::dbu_to_microns [$select_box yMin]]
-unset_case_analysis [get_ports test_mode]
-
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
 foreach {label pins clock} [list "partition clock pins" $partition_pins clk "top registers" $register_pins clk \
-    "context store clock pins" $store_pins clk "clk_axi registers" $axi_pins clk_axi] {
+    "context store clock pins" $store_pins clk] {
   dict for {corner figures} [arrival_summary $pins $clock] {
     lassign $figures mean least most count
     utl::info FLW 714 [format "%s at %s after placement: %d pins, mean %.1f, %.1f to %.1f ps" $label $corner $count \
@@ -280,88 +462,6 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
-
-# divided clock path kept out of repair
-# The toggle register's output is data to the timer until the clock select,
-# and hold repair lengthened it by 170 ps in top-clock-6, which put clk_axi
-# that much behind the core registers. Its data loads (div_phase, its own
-# next state, the scan chain) move behind buffers of their own, and the nets
-# up to the select are kept as they are. Their loads launch from the trunk,
-# some 650 ps ahead of the tree at SS, and get their hold delay there.
-set path_nets [divided_clock_nets]
-set path_insts [lmap net $path_nets {[$net getFirstOutput] getInst}]
-lappend path_insts [clock_select]
-set split_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set split 0
-foreach net $path_nets {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getInst] in $path_insts} {
-      continue
-    }
-    set load [$iterm getInst]
-    set buffer [odb::dbInst_create $block $split_master clock_divider_split_$split]
-    $buffer setLocation {*}[$load getLocation]
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block clock_divider_split_${split}_out]
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $branch
-    $iterm connect $branch
-    incr split
-  }
-}
-set_dont_touch [lmap net $path_nets {get_nets [$net getName]}]
-utl::info FLW 717 "[llength $path_nets] nets of the divided clock kept, $split data loads moved behind buffers"
-
-# Each moved load gets a delay chain behind its buffer, lengthened until its
-# hold slack is 10 ps. The bounded hold repair below did not reach these
-# 250 to 370 ps misses before its buffer limit.
-set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-for {set index 0} {$index < $split} {incr index} {
-  set branch [$block findNet clock_divider_split_${index}_out]
-  foreach iterm [$branch getITerms] {
-    if {[$iterm isInputSignal]} {
-      set load $iterm
-    }
-  }
-  set load_pin [sta_pin $load]
-  lassign [lmap value [[$load getInst] getLocation] {ord::dbu_to_microns $value}] load_x load_y
-  set count 0
-  set step 10.0
-  for {set round 0} {$round < 6} {incr round} {
-    estimate_parasitics -placement
-    set slack [get_property $load_pin slack_min]
-    if {![string is double -strict $slack]} {
-      utl::error FLW 719 "no hold slack at [get_full_name $load_pin]"
-    }
-    set change [expr {int(ceil((10.0 - $slack) / $step))}]
-    if {$change <= 0 || $count + $change > 120} {
-      break
-    }
-    $load disconnect
-    set source $branch
-    if {$count} {
-      set source [$block findNet clock_divider_hold_${index}_[expr {$count - 1}]_out]
-    }
-    set points {}
-    for {set stage 0} {$stage < $change} {incr stage} {
-      lappend points [list [expr {$load_x + 0.5 * (($count + $stage) % 20)}] [expr {$load_y + 0.27 * (($count + $stage) / 20)}]]
-    }
-    set nets [buffer_line clock_divider_hold_${index}_new $hold_master $source $points]
-    foreach net $nets {
-      set driver [[$net getFirstOutput] getInst]
-      $driver rename clock_divider_hold_${index}_$count
-      $net rename clock_divider_hold_${index}_${count}_out
-      $net setSigType SIGNAL
-      incr count
-    }
-    $load connect [lindex $nets end]
-  }
-  utl::info FLW 718 "[get_full_name $load_pin]: $count delay buffers, hold slack [format %.1f [get_property $load_pin slack_min]] ps"
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
 
 # bounded setup and design repair
 # The tree moves clock gates ahead of their registers, and long enable nets

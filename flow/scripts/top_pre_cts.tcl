@@ -8,12 +8,11 @@ set_wire_rc -clock -layer $::env(TOP_CLOCK_LAYER)
 
 # sinks that the hand-built tree clocks
 # The tree builder would put the partitions and the context stores on a macro
-# tree of their own, and the divider's toggle register and the clock select on
-# the register tree. The post-CTS hook hangs them on the trunk instead.
+# tree of their own. The post-CTS hook hangs them on the trunk instead.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set taken 0
-foreach iterm [concat [partition_clock_iterms] [store_clock_iterms] [divider_clock_iterms]] {
+foreach iterm [concat [partition_clock_iterms] [store_clock_iterms]] {
   if {[$iterm getNet] ne $clock_net} {
     utl::error FLW 701 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on the clk net"
   }
@@ -66,3 +65,19 @@ foreach {group iterms} $groups {
   create_clock -name clock_${group} -period 853 [get_pins clock_${group}_root/Y]
   utl::info FLW 704 "[llength $iterms] clock pins in the $group group"
 }
+
+# clock gates
+# A gate is a level of the tree, so its own delay and the levels below it
+# set how early its clock pin must be, and the enable's setup check at the
+# gate loses the same time. A stronger SLVT gate, as in the partition, drives
+# the branch below with fewer levels. The divider's gate is instantiated in
+# the RTL and keeps its cell.
+set gate_master [[ord::get_db] findMaster $::env(TOP_CLOCK_GATE)]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match "ICGx1_*" [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+utl::info FLW 705 "$swapped clock gates now $::env(TOP_CLOCK_GATE)"
