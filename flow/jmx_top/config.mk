@@ -67,9 +67,10 @@ export FOOTPRINT_TCL = $(PROJECT_SCRIPTS)/top_pins.tcl
 export TOP_PIN_KEEPOUT = 4
 export MAX_ROUTING_LAYER = M7
 
-# the M6 reservation over every partition, as the partition keeps it
+# the M6 reservation and the M6 strap track of the partition, as it keeps them
 export M6_RESERVE_PERIOD := $(shell sed -n 's/^export M6_RESERVE_PERIOD = //p' $(PROJECT_ROOT)/flow/jmx_part/config.mk)
 export M6_RESERVE_TRACKS := $(shell sed -n 's/^export M6_RESERVE_TRACKS = //p' $(PROJECT_ROOT)/flow/jmx_part/config.mk)
+export PDN_M6_TRACK := $(shell sed -n 's/^export PDN_M6_TRACK = //p' $(PROJECT_ROOT)/flow/jmx_part/config.mk)
 
 # macros, taps and grid
 export MACRO_PLACEMENT_TCL = $(PROJECT_SCRIPTS)/top_macros.tcl
@@ -77,7 +78,7 @@ export TOP_STORE_GAP = 12
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(PROJECT_SCRIPTS)/top_pdn.tcl
-export POST_PDN_TCL = $(PROJECT_SCRIPTS)/top_pdn_release.tcl
+export POST_PDN_TCL = $(PROJECT_SCRIPTS)/top_pdn_post.tcl
 
 # placement
 # The registers of the south end and of the north output are guided by

@@ -1,3 +1,5 @@
+source $::env(JMX_ROOT)/flow/scripts/top_geometry.tcl
+
 # global connections
 add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -27,18 +29,39 @@ if {[llength $::partition_blockages] != 48} {
   utl::error FLW 731 "[llength $::partition_blockages] partition blockages, 48 expected"
 }
 
+# M6 strap phase
+# pdngen leaves out every M6 strap that touches a reserved band, and the band
+# phase moves by 48 tracks from one pair of partitions to the next. With a
+# strap pair every 45 tracks (2.88 um), one of the two in each period clears
+# the band in every pair. Its position moves by 3 tracks a pair, and the
+# offset centres the four positions on PDN_M6_TRACK, where the partitions have
+# their own straps and no pins. pdngen's offset gives the centre of the VSS
+# strap, which lies below the pair's centre.
+set m6_tracks [lsort -integer [[$block findTrackGrid [$tech findLayer M6]] getGridY]]
+set m6_pitch [ord::dbu_to_microns [expr {[lindex $m6_tracks 1] - [lindex $m6_tracks 0]}]]
+set first_track [lsearch -bisect -integer $m6_tracks [ord::microns_to_dbu $pair_y]]
+if {[lindex $m6_tracks $first_track] < [ord::microns_to_dbu $pair_y]} {
+  incr first_track
+}
+set strap_centre [expr {[ord::dbu_to_microns [lindex $m6_tracks $first_track]] \
+  + ($::env(PDN_M6_TRACK) + 4.5) * $m6_pitch}]
+set m6_offset [expr {fmod($strap_centre - (0.288 + 0.096) / 2 - $core_ly, 2.88)}]
+
 # top grid
-# M1 and M2 rails and thin M5 and M6 straps serve the spine's cells and stop
-# at the partitions. M7 to M9 cover the whole die, and the supply pins are
-# on M9.
-define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
+# M1 and M2 rails and M5 and M6 straps serve the spine's cells and stop at
+# the partitions. M7 to M9 cover the whole die. The supply pins are made on M9
+# after the grid, at the bumps.
+define_pdn_grid -name {top} -voltage_domains {CORE}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {10.8} -offset {2.7}
-add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {10.8} -offset {2.7}
+# M5 pairs stand every 5.4 um and symmetrically in the spine, the outer ones
+# 1.8 um from the partitions, because the rails are the weakest part of the
+# path at the hub's clock buffers and along the spine's edges.
+add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {4.284}
+add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {2.88} -offset $m6_offset
 add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {10.256} -pitch {21.6} -offset {5.4}
-add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {20} -pitch {43.2} -offset {10.8}
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {20} -pitch {43.2} -offset {10.8}
+add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.0} -pitch {5.2} -offset {2.0}
+add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.0} -pitch {5.2} -offset {2.0}
 # One V1 cut every 36 nm along each rail gave the spine 10.2 million cuts,
 # and the detailed route held 44 GB with them (top-route-11). A cut every
 # 0.54 um is ample for the rails' current.
@@ -52,15 +75,25 @@ add_pdn_connect -grid {top} -layers {M7 M8}
 add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions
-# Their supply pins are M6 straps. The top's M7 straps land on them.
+# Their supply pins are M6 straps, and M7 pairs every 10.8 um land on them.
+# The top routes no signal on M7 over a partition. A pair stands on the
+# partition's middle line, because the drop analysis draws a partition's
+# current from the middle of each pin.
 define_pdn_grid -name {partitions} -voltage_domains {CORE} -macro -cells {jmx_part}
+add_pdn_stripe -grid {partitions} -layer {M7} -width {0.544} -spacing {0.288} -pitch {10.8} -offset {0.718}
 add_pdn_connect -grid {partitions} -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid {partitions} -layers {M7 M8}
 
 # context stores
-# Their M4 supply rails get M5 straps of their own, narrow enough in pitch to
-# cross a 6 um macro several times.
+# Each draws about 10 mA from eleven M4 rails a net. M5 pairs every 1.08 um
+# take it off the rails, the top's M6 straps that cross the store carry it to
+# three M7 pairs over the store, and those land on M8. A pair of each layer
+# stands on the store's middle line.
 define_pdn_grid -name {stores} -voltage_domains {CORE} -macro -cells {fakeregfile_32x46} \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid {stores} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.16} -offset {0.54}
+add_pdn_stripe -grid {stores} -layer {M5} -width {0.12} -spacing {0.072} -pitch {1.08} -offset {0.784}
+add_pdn_stripe -grid {stores} -layer {M7} -width {0.544} -spacing {0.288} -pitch {2.16} -offset {0.464}
 add_pdn_connect -grid {stores} -layers {M4 M5}
 add_pdn_connect -grid {stores} -layers {M5 M6}
+add_pdn_connect -grid {stores} -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid {stores} -layers {M7 M8}
