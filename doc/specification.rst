@@ -886,9 +886,73 @@ The macro figures below are estimates.
      - not yet measured
      - from the activity of the workload run
 
-The static IR-drop limit is 3% per rail, 18.9 mV at 0.63 V.
-Because the drops of the two levels add, the limit is shared out as 1% (6.3 mV) within a partition, measured from its M6 supply pins, and 2% (12.6 mV) in the top grid, from the M9 supply pins of the top to the partition pins and the spine cells.
-The top grid runs on M8 and M9 over the whole die and reaches the partitions and the spine rows through M7.
+The static IR-drop limit is 3% per rail (21 mV), judged at the typical corner, whose supply is 0.7 V.
+Because the drops of the two levels add, the limit is shared out as 1% (7 mV) within a partition, measured from its M6 supply pins, and 2% (14 mV) in the top grid, from the M9 supply pins of the top to the partition pins and the spine cells.
+
+Supply pins
+~~~~~~~~~~~
+
+The top's supply pins stand for the chip's bumps over the block, and the top's drop is judged with them as the only sources.
+The bumps are copper pillars at a 50 um pitch with 25 um pads, VDD and VSS alternating as on a chessboard.
+The array has 6 by 15 sites, is centred on the die and gives each rail 45 bumps.
+Each pin is the footprint of one pad on the M9 straps of its net.
+
+The pitch is set by the current and by M8 and M9, which in ASAP7 have the sheet resistance of M7 (0.401 ohm/sq).
+The workload draws 355.2 mW (top-signoff-2), 507 mA a rail, so a bump of this array carries 11 mA on average, and one of a 150 um array would carry about 100 mA.
+On the grid below the drop analysis gives 1.62% at 50 um, 1.77% at 60 um and 2.54% at 150 um with 90 um pads (top-ir-2).
+A finer pitch gains nothing (1.63% at 40 um), because the rest of the drop lies below M8.
+
+Supply grid
+~~~~~~~~~~~
+
+The top grid covers the die on M8 and M9 and reaches the partitions, the context stores and the spine rows through M7.
+The straps are listed below.
+Above M2 each pitch holds one VDD and one VSS strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 14 50
+
+   * - layer
+     - width
+     - pitch
+     - where
+   * - M1, M2
+     - 0.018 um rails
+     - 0.54 um
+     - spine rows
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - spine, symmetric, the outer pairs 1.8 um from the partitions
+   * - M6
+     - 0.288 um
+     - 2.88 um
+     - spine and channels, except on the reserved bands
+   * - M7
+     - 0.544 um, VDD and VSS 10.8 um apart
+     - 21.6 um
+     - spine and channels
+   * - M7
+     - 0.544 um, 0.288 um apart
+     - 10.8 um
+     - over the partitions, a pair on each partition's middle line
+   * - M5 and M7
+     - 0.12 um and 0.544 um
+     - 1.08 um and 2.16 um
+     - over the context stores, a pair of each on the store's middle line
+   * - M8, M9
+     - 1.6 um, 1.0 um apart
+     - 5.2 um
+     - whole die
+
+A top M6 strap that would touch a reserved band is left out.
+The band phase moves by 48 tracks from one pair of partitions to the next, so a strap every 45 tracks leaves one VDD and VSS pair in every period of every pair.
+That pair lies within 5 tracks of track 60, where the partition has its own straps and no pins.
+
+A partition draws 45.7 mA a rail (31.97 mW, part-signoff-9), spread over its 31 M6 pins of each net.
+A context store draws about 10.7 mA a rail (7.5 mW, its Liberty power and the estimate above, top-signoff-2) from eleven M4 rails of each net.
+Its five M5 pairs take the current off the rails, and the top's M6 straps that cross the store carry it to the store's three M7 pairs, which M8 straps of each net cross every 5.2 um.
 
 Test
 ----
