@@ -78,8 +78,27 @@ No other layer is free, since the block uses M1 to M7 and carries its power grid
 Power
 -----
 
-VDD and VSS are on the M9 straps of the top grid (planned).
-The block keeps its static IR drop within 3% per rail at 0.63 V, 1% in the partitions and 2% in the top grid, measured from its M9 pins.
+VDD and VSS have one M9 pin for each supply bump over the block, and the chip's bumps must stand at these pins (see the specification, section Supply pins).
+Positions are from the block's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - bump pitch and pad
+     - 50 um, 25 um pads
+   * - columns
+     - 6, at x = 29.953 + 50i um
+   * - rows
+     - 15, at y = 22.06 + 50j um
+   * - VDD
+     - the 45 sites with i + j even
+   * - VSS
+     - the 45 sites with i + j odd
+
+The block keeps its static IR drop within 3% per rail of the 0.7 V supply at the typical corner, 1% in the partitions and 2% in the top grid, measured from these pins.
 The chip grid must deliver the supply at those pins, and its drop comes on top of that.
 The macros are estimated at 98 mW per block, and the cell power will follow from the activity of the workload run.
 
