@@ -821,3 +821,33 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not run
      - Testbench and mutants
+   * - top-ir-1
+     - jmx_top
+     - drop of top-signoff-2 traced on top-route-15: 127.6 mV at a context store, 68.9 mV of it on one top M6 strap
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+     - Top static drop
+   * - top-ir-2
+     - jmx_top
+     - grid variants rebuilt on copies of top-route-15, own drop analysis with bumps as sources: 1.62% on VSS with the committed grid
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+     - Top static drop
+   * - top-ir-3
+     - jmx_top
+     - sign-off drop check on a copy of top-route-15 with the new grid and bump pins: 1.61% on VSS, 1.50% on VDD, pass
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+     - Top static drop

@@ -1,0 +1,248 @@
+Top static drop
+===============
+
+top-signoff-2 read a static drop of 18.2% on VSS and 15.5% on VDD against the top's 2%::
+
+    FAIL  ir           0 of 2 items passed, 762 s
+            fail drop/VSS: 18.229 % (at most 2), 128 mV at u_hub.g_slot[1].u_slot.u_store.u_regfile (170.062, 371.472)
+            fail drop/VDD: 15.463 % (at most 2), 108 mV at u_hub.g_slot[0].u_slot.u_store.u_regfile (139.982, 372.24)
+            note: static, with ideal supplies: VSS over its 7 pin shapes on M9; VDD over its 7 pin shapes on M9
+
+The runs below trace that drop on the database of top-route-15, change the top grid and its supply pins, and judge the new grid on a copy of the same database.
+
+top-ir-1
+--------
+
+The drop analysis of top-signoff-2 was repeated with ``analyze_power_grid`` on the routed database, with each instance's power from that run's ``power/instances.tsv``, 31.97 mW for each partition, 1.0 mW more for each context store and the kit's resistances, and gave the same 18.22% on VSS.
+Its resistor network was written with ``write_pg_spice`` and solved in ngspice, which gives every node's voltage, and each drop below was followed from the worst pin node along the largest current toward the sources.
+
+The sources were the seven M9 supply pins of each rail that pdngen made, each a 1.6 um strap over the die's full height, 43.2 um from the next of its net, so the whole drop lies below M9.
+The worst node, ``u_hub.g_slot[1].u_slot.u_store.u_regfile`` on VSS, splits as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - segment
+     - current (mA)
+     - drop (mV)
+   * - store's M4 rail and V4 into its own M5 strap
+     - 1.1 to 1.8
+     - 9.5
+   * - store's M5 strap, to the top M6 strap at y = 372.06 um
+     - 2.0
+     - 4.4
+   * - V5 onto that M6 strap
+     - 3.6
+     - 2.6
+   * - top M6 strap (0.288 um), 10.6 um to the VSS M7 strap at x = 180.36 um
+     - 4.5 to 6.1
+     - 68.9
+   * - V6
+     - 4.2
+     - 1.2
+   * - top M7 strap (0.544 um), 13.5 um to the M8 strap at y = 358.56 um
+     - 3.1 to 4.6
+     - 32.2
+   * - V7 and M8, 4.4 um to the M9 strap
+     - 7.1
+     - 8.3
+   * - V8
+     - 1.0
+     - 0.5
+   * - total
+     -
+     - 127.6
+
+The store draws 10.7 mA on each rail, and only one top M6 strap of each net crosses it.
+That strap carried the whole current sideways to the M7 straps of its net, which stand 21.6 um apart and miss the store, and M7 carried it up to 13.5 um to an M8 strap, which stood every 43.2 um.
+
+The spine's worst cell, ``place62800`` at (216.49, 455.22) at 93.0 mV, shows the general cause.
+6.8 mV lay on the M1 and M2 rails, 39.3 mV on a top M5 strap (0.12 um) over 18.4 um, 13.7 mV on M6, 19.3 mV on M7 and 11.1 mV on M8 and the vias up to M9.
+The M5 strap ran that far because pdngen had left out three of every eight top M6 straps.
+Their 10.8 um pitch does not follow the 5.76 um period of the reserved M6 bands, pdngen drops a strap that touches a band, and stretches of up to 43 um of the spine had no M6 strap at all.
+The partitions' pins read 22.0 to 26.0 mV, of which 14.7 mV lay on a partition's M6 pin between its middle, where the analysis draws the partition's current, and the nearest M7 strap of its net 4.1 um away.
+
+top-ir-2
+--------
+
+The grid was built again on copies of the routed database with the grid scripts of commit a64ea3f.
+The supply wiring and pins of VDD and VSS were removed, the grid script, ``pdngen`` and the post-grid hook ran, and the drop was analysed as in top-ir-1 with the new pins as the only sources.
+The old script run this way on the copy gave the same shapes and vias on every layer as the routed database.
+
+The committed grid (see the specification, section Power) gives 1.62% on VSS and 1.50% on VDD.
+Each further line of the table below changes one thing against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - variant
+     - VSS (%)
+     - VDD (%)
+     - worst place on the worse rail
+   * - committed grid, bumps at 50 um, 25 um pads
+     - 1.62
+     - 1.50
+     - spine's east edge
+   * - bumps at 40 um, 20 um pads
+     - 1.63
+     - 1.34
+     - hub
+   * - bumps at 60 um, 30 um pads
+     - 1.77
+     - 1.51
+     - hub
+   * - bumps at 150 um, 90 um pads
+     - 2.54
+     - 2.44
+     - hub
+   * - M6 every 10.8 um, as before
+     - 5.75
+     - 5.03
+     - spine's east edge
+   * - M5 every 10.8 um from an offset of 2.7 um, as before
+     - 2.70
+     - 2.16
+     - spine's east edge
+   * - no M7 over the partitions, the top's M7 every 21.6 um there
+     - 1.63
+     - 1.81
+     - partitions
+   * - M7 pairs over the partitions halfway between middle lines
+     - 1.63
+     - 1.50
+     - spine's east edge
+   * - stores' M5 every 2.16 um and no M7 over them, as before
+     - 3.99
+     - 3.69
+     - stores
+   * - old grid script with the bump pins
+     - stopped
+     - stopped
+     - no VDD strap under the bump at (179.95, 72.06)
+   * - top M7 as VDD and VSS pairs, symmetric in the spine
+     - 1.53
+     - 1.54
+     - hub
+
+A bump pitch under 50 um gains nothing, because the rest of the drop lies below M8.
+The partitions read 4.3 mV on VSS and 4.5 mV on VDD with a pair on their middle lines, 8.1 and 8.3 mV with the pairs halfway, and 10.1 and 12.7 mV without M7 of their own.
+The old grid's M9 straps, 43.2 um apart, miss some of the 25 um pads, and the post-grid hook stops on the first such bump.
+The spine's remaining worst cells stand near its east edge, where the nearest VSS M7 strap is 12 to 17 um away and M6 carries 5.0 mV.
+M7 straps in VDD and VSS pairs, placed symmetrically in the spine, give 1.53% and 1.54%, but they move every M7 strap of the spine, between which its buses route, so the top's M7 was left as it was.
+
+top-ir-3
+--------
+
+The sign-off's drop check ran on the copy with the committed grid (``rebuilt.odb`` in the build folder), through a copy of ``signoff/jmx_top.toml`` kept in the build folder that names that database, the partition's views and the partition's sign-off report, whose power (31.97 mW) the check charges to each partition::
+
+    PASS  ir           2 of 2 items passed, 788 s
+            note: static, with ideal supplies: VSS over its 225 pin shapes on M9; VDD over its 240 pin shapes on M9
+
+with the items ``drop/VSS: 1.6083 % (at most 2), 11.3 mV at place62385 (214.65, 393.66)`` and ``drop/VDD: 1.498 % (at most 2), 10.5 mV at clkbuf_0__34272_ (135.108, 368.01)``.
+A first run without the partition's report charged the partitions nothing (98.6 mW in all) and was discarded.
+The same configuration on the unchanged copy of the routed database gives the figures of top-signoff-2::
+
+    FAIL  ir           0 of 2 items passed, 489 s
+            fail drop/VSS: 18.229 % (at most 2), 128 mV at u_hub.g_slot[1].u_slot.u_store.u_regfile (170.062, 371.472)
+            fail drop/VDD: 15.463 % (at most 2), 108 mV at u_hub.g_slot[0].u_slot.u_store.u_regfile (139.982, 372.24)
+
+The workload gave 354 mW on this run, against 355.2 mW in top-signoff-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure
+     - VSS before
+     - VDD before
+     - VSS after
+     - VDD after
+   * - worst drop
+     - 18.23%, 127.6 mV
+     - 15.46%, 108.2 mV
+     - 1.61%, 11.3 mV
+     - 1.50%, 10.5 mV
+   * - worst instance
+     - ``g_slot[1]`` store
+     - ``g_slot[0]`` store
+     - ``place62385``
+     - ``clkbuf_0__34272_``
+   * - context stores (mV)
+     - 127.6, 90.6
+     - 108.2, 74.9
+     - 10.7, 6.0
+     - 10.1, 5.4
+   * - partitions (mV)
+     - 22.0 to 23.4
+     - 24.7 to 26.0
+     - 4.0 to 4.3
+     - 3.6 to 4.4
+   * - sources
+     - 7 M9 straps
+     - 7 M9 straps
+     - 45 bumps, 225 shapes
+     - 45 bumps, 240 shapes
+
+Before is top-signoff-2, after is top-ir-3.
+The worst VSS node now splits as 1.9 mV on the rails and their via stack, 0.7 mV on M5 and V5, 5.0 mV on M6 to the M7 strap 10 um away, 1.0 mV on V6, M7 and V7, and 2.8 mV on M8 and M9 to the bump (top-ir-2's network of the same grid).
+The store of ``g_slot[1]`` reads 10.7 mV on VSS, of which 2.8 mV lie on V4, 1.5 mV on its M5 and V5, 1.8 mV on V6 and its M7 and 4.6 mV on M8 to a bump 50 um away.
+
+.. image:: jmx_top_ir.png
+
+The picture shows the VSS drop of top-signoff-2 (left) and top-ir-3 (right) on 2 um squares, from blue (none) through green and yellow to red at 14 mV, and dark red above.
+A partition or a store is filled with the drop at its own node, and squares without a cell are grey.
+It was made by ``scripts/ir_map.py`` from the two runs' ``ir/VSS.voltage.csv`` and the outlines of the partitions and stores in the routed database (``ir_map.py runs/jmx_top_ir.png 0.7 14 BLOCKS VSS_BEFORE VSS_AFTER``).
+
+Cost and what is not checked
+----------------------------
+
+The change lands in a build only when the top is built again from its floorplan.
+On the copy the new straps lie over routed signal wires, so only the drop was judged there, and routing, DRC, LVS, timing and the project's floorplan check did not run on it.
+A full run must confirm the drop on its own placement and power, a clean global and detailed route, DRC (M8 and M9 at 1.6 um with 1.0 um spacing, the cut pitches of V6 and V8), LVS with the new pins, and the floorplan check's supply grid rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - item, each net
+     - before
+     - after
+   * - M5 straps in the spine
+     - 12
+     - 24
+   * - M2 to M5 via stacks
+     - 15,896 (VDD)
+     - 34,264 (VDD)
+   * - M6 strap pieces
+     - 43
+     - 133
+   * - M6 to M7 vias
+     - 1,242
+     - 2,815
+   * - M7 strap pieces
+     - 14
+     - 109
+   * - M7 to M8 vias
+     - 238
+     - 3,368
+   * - M8 straps
+     - 17
+     - 142
+   * - M9 straps
+     - 7
+     - 58
+   * - M8 to M9 vias (196 cuts each)
+     - 119
+     - 8,236 (VDD)
+
+The second M5 pair every 5.4 um takes about 96 more of the spine's 2,668 M5 tracks (about 7.2% in all, from 3.6%), and the via stacks of the added pairs, one at each rail of their net, block the M3 and M4 tracks under them.
+A top M6 strap now lies at the height of 92 of the 2,108 M6 pins of each column of partitions, against 132 before, since each strap stands near the partitions' own straps.
+The M7 pairs over the partitions take no signal tracks, because the top routes no signal on M7 there (178 um of M7 wire lay over the partitions in top-route-15).
+The three M7 pairs over each store take about 57 of the spine's M7 tracks over the store's 16.8 um, and the one top M7 strap that crossed each store is cut around it.
+
+The analysis draws each macro's current at one node a pin: a partition's at the middle of each of its M6 pins, a store's at the middle of its M4 rails.
+The M7 pair on each partition's middle line and the M5 and M7 pairs on each store's middle line therefore count for more in the figure than in the layout, and the figure with the partition pair halfway is in top-ir-2.
+The bump array is an assumption of this block, and the chip's package must give the same pitch, pad and pattern over it.
+Current density is not judged, since ASAP7 gives no limit for it.
