@@ -186,6 +186,7 @@ The workload gave 354 mW on this run, against 355.2 mW in top-signoff-2.
      - 45 bumps, 240 shapes
 
 Before is top-signoff-2, after is top-ir-3.
+On the same copy ``--only grid,macros`` passes, 7 of 7 and 11 of 11 items, so every supply pin of the stores and partitions reaches the new grid.
 The worst VSS node now splits as 1.9 mV on the rails and their via stack, 0.7 mV on M5 and V5, 5.0 mV on M6 to the M7 strap 10 um away, 1.0 mV on V6, M7 and V7, and 2.8 mV on M8 and M9 to the bump (top-ir-2's network of the same grid).
 The store of ``g_slot[1]`` reads 10.7 mV on VSS, of which 2.8 mV lie on V4, 1.5 mV on its M5 and V5, 1.8 mV on V6 and its M7 and 4.6 mV on M8 to a bump 50 um away.
 
@@ -199,7 +200,7 @@ Cost and what is not checked
 ----------------------------
 
 The change lands in a build only when the top is built again from its floorplan.
-On the copy the new straps lie over routed signal wires, so only the drop was judged there, and routing, DRC, LVS, timing and the project's floorplan check did not run on it.
+On the copy the new straps lie over routed signal wires, so only the drop, the grid and the macros were judged there, and routing, DRC, LVS, timing and the project's floorplan check did not run on it.
 A full run must confirm the drop on its own placement and power, a clean global and detailed route, DRC (M8 and M9 at 1.6 um with 1.0 um spacing, the cut pitches of V6 and V8), LVS with the new pins, and the floorplan check's supply grid rule.
 
 .. list-table::
