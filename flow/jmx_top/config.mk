@@ -138,7 +138,7 @@ export TOP_STORE_CLOCK_LEAD = 40
 # is hung on an earlier net of its branch within TOP_GATE_REACH um, or
 # delayed.
 export TOP_GATE_TOLERANCE = 10
-export TOP_GATE_REACH = 150
+export TOP_GATE_REACH = 60
 # The stock metrics report after the tree did not end within 15 minutes on
 # this design, so it is skipped, and the project's own report gives timing.
 export SKIP_REPORT_METRICS = 1

@@ -312,17 +312,13 @@ proc balance {units target tolerance reach} {
         continue
       }
       if {$error > 0} {
-        # the earlier net nearest the wanted arrival; one that is too early
-        # gets delay buffers in the next round
         set best ""
-        set best_miss $error
         foreach candidate [branch_nets $inst $reach] {
           lassign $candidate net time
-          set miss [expr {abs($time - ($now - $error))}]
-          if {$miss < $best_miss} {
-            set best $net
-            set best_miss $miss
+          if {$time < $now - $error - $tolerance} {
+            break
           }
+          set best $net
         }
         if {$best ne ""} {
           $input disconnect
