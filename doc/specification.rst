@@ -762,7 +762,8 @@ The latency agreement means that the eight partition clock pins must see arrival
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-Inside the routed partition (part-route-5, sign-off's own figures in part-signoff-9, from the partition's clock pin) the port registers see a mean arrival of 262.6 ps at SS, 194.6 ps at TT and 156.5 ps at FF, with 49.3 ps of spread over all clock pins.
+Inside the routed partition (part-route-7, sign-off's own figures in part-signoff-11, from the partition's clock pin with its driving cell) the port registers see a mean arrival of 214.2 ps at SS, 166.1 ps at TT and 141.5 ps at FF, with 43.5 ps of spread over all clock pins, and the SRAM clock pins come 50 ps ahead of the port registers at SS.
+The first full pass had 262.6 ps at SS (part-route-5).
 
 The top's tree is built by the project's hooks in the clock tree step.
 The figures below are those of the first full pass, with the clock pin at the south end and the earlier trees of both levels, from flat timing of both routed levels on extracted parasitics (run targets-5, top-route-15 with part-route-5), apart from the partition clock pins, which are the one-corner report of the tree on the placement estimate (top-clock-11).

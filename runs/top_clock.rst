@@ -399,3 +399,78 @@ The bounded hold repair stopped at its bound again, with 6,325 endpoints under t
 
 The hub group spreads from 581.9 to 690.5 ps at SS and the south group sits at 640.5 to 668.1 ps, so the top registers alone miss the 100 ps skew limit at SS before routing, and the latest register misses the 595 ps limit by 89 ps.
 At SS, with the placement wire estimate, 11 of 13,333 register clock pins see more than 150 ps of slew, all on one branch of the north group (``clknet_1_0_0_clock_north_regs``, 12 loads, worst ``u_reset.part_stage[6]`` at 189.6 ps); the typical corner, at which sign-off holds clock slew to 60 ps, was not measured here.
+
+top-clock-12 to top-clock-16: the revised clock plan
+-----------------------------------------------------
+
+The clock pin moved to the west edge (commit 2784bfd), the divider became a clock gate (commit 16f4e99), and the hooks were rewritten for the revised clock plan (commits 6635e7e and 4fef126).
+Each run took the tree step alone, on four threads, from a placement of the top made for it: top-clock-12 on a placement of the earlier netlist, the others on one of the new netlist (commit e69889f) with the views of part-route-6.
+The figures are those of the one-corner report (``make jmx_top-clock``) on the placement estimate, clock wires on M5, in ``func``.
+
+top-clock-12 tried the gate balance on the earlier netlist and showed its first fault: registers below a gate were read before the timer had updated its arrivals, so all 11,555 of them had none.
+Once read correctly, 123 of 186 gates moved earlier, and the registers below gates came to between -13.6 and +358.8 ps of the target, the latest below gates of the old divider's clock select.
+
+top-clock-13, the first run on the new netlist, met five lines of the plan's budget and missed two::
+
+    4_cts slow budget root                                         78.7 ps, at most   80.0 ps: met
+    4_cts slow budget latest partition clock pin                  274.3 ps, at most  280.0 ps: met
+    4_cts slow budget partition clock pin spread                    6.4 ps, at most   10.0 ps: met
+    4_cts slow budget published latency (mean port register)      472.7 ps, at most  480.0 ps: met
+    4_cts slow budget latest core sink                            533.9 ps, at most  540.0 ps: met
+    4_cts slow budget core skew                                   135.7 ps, at most  100.0 ps: MISSED
+    4_cts slow budget latest clk_axi sink                         579.1 ps, at most  533.9 ps: MISSED
+
+The ``clk_axi`` registers sat at 481 ps in the hook, whose session holds both corners, and at 542 ps in the one-corner report: a generated clock's latency mixes the corners in a session of two.
+The hook now removes ``clk_axi`` until it reads the constraints again, and the divider's gate is balanced on ``clk`` like any other.
+The hub's own registers, with no gate above them, spread from 436.8 to 533.9 ps over the 128 by 200 um that the tree builder covers from one root, so each leaf buffer is now balanced after the gates in the same way (top-clock-14).
+top-clock-15 allowed moves up to 150 um and changed nothing, and top-clock-16, which took the earlier net nearest the wanted arrival up to 150 um away, moved 399 leaves onto far nets that then slowed, and put registers up to 179 ps late; the rule of top-clock-14 was restored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, SS unless stated
+     - top-clock-11 (first pass)
+     - top-clock-13
+     - top-clock-14
+   * - root at the hub
+     - about 150 to 200 ps
+     - 78.7 ps
+     - 78.7 ps
+   * - partition clock pins
+     - 397.2 to 403.7 ps
+     - 267.8 to 274.3 ps
+     - 267.8 to 274.3 ps
+   * - published latency (pins plus the views' tree path)
+     - 629.2 ps (top registers' mean)
+     - 472.7 ps
+     - 472.7 ps
+   * - top registers
+     - 581.9 to 684.1 ps
+     - 436.8 to 533.9 ps
+     - 449.9 to 531.4 ps
+   * - registers below clock gates
+     - not recorded
+     - 440.6 to 483.6 ps
+     - 449.9 to 504.1 ps
+   * - ``clk_axi`` registers
+     - 675.7 to 682.1 ps
+     - 534.5 to 579.1 ps
+     - 458.4 to 462.4 ps
+   * - skew over both levels, SS / FF
+     - 124.3 / 82.5 ps
+     - 135.7 / 118.4 ps
+     - 133.2 / 116.7 ps
+   * - setup WNS, SS
+     - -216.6 ps
+     - -119.6 ps
+     - -119.6 ps
+   * - hold WNS, SS / FF
+     - -102.9 / -58.0 ps
+     - -135.6 / -94.1 ps
+     - -33.5 / -65.8 ps
+
+The skew still misses at SS.
+Its low end is the partition's SRAM clock pins (the views' earliest tree path of 130 ps), which the plan puts 40 ps ahead of the port registers, and its high end is a few registers and lockup latches at the spine's east edge, 510 to 531 ps, whose leaves hang on long wires from the hub's tree: ``u_write_path.u_request_north.wr_valid[1]`` at 531.4 ps, ``u_hub.hrd_bus[5]`` at 514.5 ps and the lockup latches of chains 3 and 6 at 511 to 515 ps.
+With the partition's own spread of 79 ps from its SRAMs to its latest register, the top's registers must lie within about 44 ps after the partitions' port registers for a skew of 100 ps.
+The worst setup path after the tree is a clock gate's enable, ``_64037_/ENA`` at -116 to -120 ps: the gate was hung 200 ps ahead of its registers, and its enable comes from a partition's ``line_bus`` output through five levels of logic.
+Moving a gate earlier takes that time from its enable, so deep gates need their branch made shallower (stronger gates, from top-clock-16 on) or the gate copied toward its registers.
