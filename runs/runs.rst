@@ -851,3 +851,113 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top static drop
+   * - part-clock-1
+     - jmx_part
+     - clock tree from the placement of part-route-5 with SLVT buffers and gates: port registers 210.4 ps at SS
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+     - Partition routing and sign-off
+   * - part-route-6
+     - jmx_part
+     - GDS and views with the tree of part-clock-1 (commit a3b5461)
+     - +103.1
+     - 0
+     - +1.9
+     - 0
+     - 0 (router), 0 (deck)
+     - 2,798
+     - Partition routing and sign-off
+   * - part-signoff-10
+     - jmx_part
+     - full sign-off of part-route-6, SIGNOFF PASS
+     - +103.1
+     - 0
+     - +1.9
+     - 0
+     - 0 (router), 0 (deck)
+     - 2,798
+     - Partition routing and sign-off
+   * - part-route-7
+     - jmx_part
+     - GDS and views with a 20 ps hold margin and an SLVT SRAM clock branch (commit bdf2bc5)
+     - +84.3
+     - 0
+     - +14.4
+     - 0
+     - 0 (router), 0 (deck)
+     - 3,038
+     - Partition routing and sign-off
+   * - part-signoff-11
+     - jmx_part
+     - full sign-off of part-route-7, SIGNOFF PASS
+     - +84.3
+     - 0
+     - +14.4
+     - 0
+     - 0 (router), 0 (deck)
+     - 3,038
+     - Partition routing and sign-off
+   * - top-clock-12
+     - jmx_top
+     - clock tree of the revised plan on a placement of the earlier netlist with the west clock pin; gate balance first tried
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-clock-13
+     - jmx_top
+     - clock tree of the revised plan on the new netlist, gates balanced: skew 135.7 ps at SS
+     - -119.6
+     - -64,313
+     - -135.6 (SS), -94.1 (FF)
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-clock-14
+     - jmx_top
+     - gates and leaf buffers balanced, clk_axi on clk: skew 133.2 ps at SS, latest core sink 531.4 ps
+     - -119.6
+     - -66,323
+     - -33.5 (SS), -65.8 (FF)
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-clock-15
+     - jmx_top
+     - as top-clock-14 with moves up to 150 um: no change in the latest registers
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-clock-16
+     - jmx_top
+     - nearest earlier net up to 150 um: registers up to 179 ps late, rule withdrawn
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-grt-16
+     - jmx_top
+     - global route of top-clock-15 with the design-rule repair after it (old grid): 634 slew misses found, 705 buffers, one pin left at 358.9 ps
+     - -265.1 (two corners)
+     - not kept
+     - -181.0 (two corners)
+     - 0
+     - not run
+     - not kept
+     - Top clock tree

@@ -474,3 +474,16 @@ Its low end is the partition's SRAM clock pins (the views' earliest tree path of
 With the partition's own spread of 79 ps from its SRAMs to its latest register, the top's registers must lie within about 44 ps after the partitions' port registers for a skew of 100 ps.
 The worst setup path after the tree is a clock gate's enable, ``_64037_/ENA`` at -116 to -120 ps: the gate was hung 200 ps ahead of its registers, and its enable comes from a partition's ``line_bus`` output through five levels of logic.
 Moving a gate earlier takes that time from its enable, so deep gates need their branch made shallower (stronger gates, from top-clock-16 on) or the gate copied toward its registers.
+
+top-grt-16
+----------
+
+The global route of top-clock-15, on the earlier grid, with the new hook that repairs design rules on the global route's parasitics (commit 6635e7e), ended without overflow (usage at most 45.4%, M3) in 7 minutes of routing, and the repair then took 13 minutes::
+
+    [INFO RSZ-0034] Found 634 slew violations.
+    [INFO RSZ-0039] Resized 201 instances.
+    [INFO RSZ-0038] Inserted 705 buffers in 519 nets.
+
+After it the worst slew on the global route's parasitics is 358.9 ps at ``_50276_/A``, against 320 ps; how many pins remain over was not counted.
+Setup in that session of two corners reads -265.1 ps and hold -181.0 ps.
+No detailed route was started, because setup and skew are still far from met.
