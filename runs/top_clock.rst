@@ -487,3 +487,61 @@ The global route of top-clock-15, on the earlier grid, with the new hook that re
 After it the worst slew on the global route's parasitics is 358.9 ps at ``_50276_/A``, against 320 ps; how many pins remain over was not counted.
 Setup in that session of two corners reads -265.1 ps and hold -181.0 ps.
 No detailed route was started, because setup and skew are still far from met.
+
+top-place-13 and top-clock-17: the whole revised top
+----------------------------------------------------
+
+The top of commit 11de589 (the new grid of top-ir-3, the west clock pin, the divider's clock gate) with the hooks of commit 4fef126 was placed again from its synthesized netlist, against the views of part-route-7, on five threads, and its tree built on four.
+Every floorplan and scan rule of the top's check passes on the placed database, with the clock pin in its channel, 3,917 reserved M6 tracks blocked, 45 bump pins a rail and chains of 3,248 to 3,249 and 28 to 30 plus 8 x 747 to 748 flops.
+Placement ends at -29.7 ps of setup on ideal clocks (TNS -1,652 ps), against -32.9 ps in top-place-12.
+In the tree hook the gates and leaves come to within -9.9 and +43.0 ps of the target after 78 gates and 149 leaves moved earlier and 63 were delayed, and the bounded hold repair adds 1,612 buffers and stops at its bound.
+
+The one-corner report at SS::
+
+    4_cts slow budget root                                         78.7 ps, at most   80.0 ps: met
+    4_cts slow budget latest partition clock pin                  274.5 ps, at most  280.0 ps: met
+    4_cts slow budget partition clock pin spread                    6.5 ps, at most   10.0 ps: met
+    4_cts slow budget published latency (mean port register)      471.7 ps, at most  480.0 ps: met
+    4_cts slow budget latest core sink                            501.8 ps, at most  540.0 ps: met
+    4_cts slow budget core skew                                   118.7 ps, at most  100.0 ps: MISSED
+    4_cts slow budget latest clk_axi sink                         468.9 ps, at most  501.8 ps: met
+    4_cts slow budget clk_axi sinks below the earliest core sink  -80.7 ps, at most    0.0 ps: met
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - partition clock pins
+     - 268.0 to 274.5 ps
+     - 205.2 to 211.8 ps
+   * - published latency (pins plus the views' tree path)
+     - 471.7 ps
+     - 353.9 ps
+   * - top registers, ``clk``
+     - 440.4 to 501.8 ps
+     - 308.7 to 352.5 ps
+   * - ``clk_axi`` registers
+     - 463.9 to 468.9 ps
+     - 322.2 to 329.0 ps
+   * - context store clock pins
+     - 419.0 to 421.6 ps
+     - 261.2 to 263.8 ps
+   * - scan lockup latches
+     - 493.1 to 549.9 ps
+     - 336.4 to 376.4 ps
+   * - skew over both levels, ``clk``
+     - 118.7 ps
+     - 96.2 ps
+   * - setup WNS / TNS
+     - -112.9 / -98,512 ps
+     - +105.0 ps
+   * - hold WNS / TNS
+     - -29.9 / -3,166 ps
+     - -42.0 / -17,431 ps
+
+Skew at SS runs from the partitions' SRAM clock pins (383.2 ps, the views' earliest tree path of 115 ps, now 50 ps ahead of the port registers) to a hub register at 501.8 ps; at FF it meets the limit.
+The lockup latches are not in the skew figure of this report, and they come up to 78 ps after the registers.
+The worst setup paths now run from the bus hub's registers to the taps of pair 0, ``u_bus_hub.north_q[673]`` to ``u_part_r0/tap_data[673]`` at -112.9 ps: 706 ps from clock to pin through LVT ``BUFx3`` and ``BUFx5`` repeaters, the last of which drives 42.8 fF to the pin with 187 ps of slew and 118 ps of wire.
+The bounded setup repair after the tree does not reach them.
