@@ -545,7 +545,7 @@ While the divider stands neither ``axi_in_reset`` nor the slave can change, so a
 The divider is therefore stopped by the third ``clk`` edge of the reset, with its registers at the values of any other stop, and it restarts in the fixed phase given in section Resets.
 The ready and valid outputs are low and the responses OKAY from the first ``clk_axi`` edge of the reset, and from the third ``clk`` edge at the latest.
 A scan load leaves an arbitrary state as well, and the same argument holds for the reset that follows it.
-The power-up proof (run powerup-proof-1) checks these claims from every start of the divider, the reset copies and the slave.
+The power-up proof (runs powerup-proof-1 and, on the clock-gate divider, powerup-proof-2) checks these claims from every start of the divider, the reset copies and the slave.
 
 The idle condition adds paths from the slave registers to the ``div_phase`` register, from ``clk_axi`` to ``clk``.
 Every AXI4-Lite output is still driven by its own ``clk_axi`` register, which now also feeds the idle condition.

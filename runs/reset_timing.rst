@@ -138,3 +138,20 @@ A cover run reaches cycle 25 under the same assumptions, so they are not empty::
 ``tests/cases/powerup_proof_fails.sh`` plants the stop of main, without the idle condition, and the proof fails on ``idle_in_reset`` at step 5, the third ``clk`` edge, as it must.
 By hand, three more copies failed as well: the response codes left out of the idle condition and ``read_take`` left out (``idle_in_reset``, step 5), a hold count of 2 (``restart_hold``, step 37) and ``div_phase`` set without the run condition (``stopped_in_reset``, step 5).
 The proof does not cover ``test_mode`` high, a power-up with ``axi_aresetn`` high, or resets longer than 16 cycles, for which the stopped state holds by the argument in the specification.
+
+powerup-proof-2 and the divider's clock gate
+---------------------------------------------
+
+Commit 16f4e99 makes ``clk_axi`` at an ``ICGx4_ASAP7_75t_R`` clock gate on ``clk`` (``u_clock_divider.u_clock_gate.u_cell``), enabled by the ``div_phase`` register and opened by ``test_mode``, in place of the toggle register and the test-mode clock select, with review row C2 as its reason.
+``div_phase`` is now the gate's enable register, ``div_phase <= !stop && !div_phase``, and the hold count starts at 2 and falls at each ``clk_axi`` edge, because the gated clock rises in the same simulation step as ``clk`` and the slave sees the count from before each edge.
+The count differs from the old one only from a power-up state in which the hold is set while the slave is busy, where it now holds the AXI domain for two ``clk_axi`` edges instead of three, a state that normal operation cannot reach.
+
+On that commit ``scripts/powerup_proof.sh``, with a latch-and-AND model of the gate cell (``model/ICGx4_ASAP7_75t_R.sv``), passes all 56 steps and reaches its cover at step 49::
+
+    POWERUP PROOF PASS
+
+The planted stop without the idle condition fails at step 5, as it must, and by hand so did a count starting at 3, a count starting at 1, the stop condition removed, the test enable tied high and the count falling on the wrong edges.
+On the same commit lint and elaboration pass 12 of 12, the bench 12 of 12 (``core_reset``, ``axi_reset`` and ``both_reset`` with an access in the first cycle after each reset; 84.5% and 84.7%), the four-state simulation leaves 0 of 11 control outputs unknown, and the sign-off command's design (14 of 14) and bench (15 of 15) checks pass, with 100% of lines and 99.73% of branches covered.
+The mutant check caught 27 of 30 (90%) and 18 of 20 in control, with a new survivor in ``jmx_reset_pipe`` (``register_rst_n`` stuck at 1), which the exact ``CYCLES`` check of bench-11 now catches (mutants-11).
+The top synthesizes to 43,115 cells (43,214 for the earlier divider), and the constraints find the gate's output by query in both modes: in ``func`` all 74 AXI4-Lite registers are on ``clk_axi``, and in ``shift`` ``test_mode`` is left free so that ``clk`` reaches them through the open gate.
+The divider's trial timing (``scripts/reset_timing.sh``) keeps its slack within 8 ps of reset-trial-2, the worst path from ``rst_n`` at +190.1 ps.

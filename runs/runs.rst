@@ -961,3 +961,33 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - powerup-proof-2
+     - jmx_top
+     - bounded power-up proof of the clock-gate divider, the reset copies and the slave: pass, cover reached at step 49
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+     - AXI reset timing
+   * - top-place-13
+     - jmx_top
+     - placement of commit 11de589 (new grid, west clock pin, clock-gate divider) against the views of part-route-7; every floorplan rule passes
+     - -29.7
+     - -1,652
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-clock-17
+     - jmx_top
+     - revised tree on top-place-13 (hooks of commit 4fef126): budget met but skew (118.7 ps SS, 96.2 ps FF)
+     - -112.9
+     - -98,512
+     - -29.9 (SS), -42.0 (FF)
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
