@@ -11,14 +11,13 @@ The picture shows the routed top (run top-route-15): the eight partitions in two
 ## State
 
 Both levels are built at full size from the RTL.
-The RTL is frozen (see below).
-The build machine was replaced, so every database was built again with `make signoff` in a clean clone: the partition from commit e6e8d3e, and the top, after a fix to its power grid, from commit 51e7ec5.
-The partition is signed off: its full sign-off run on that build (part-signoff-9, part-route-5) gives SIGNOFF PASS, with setup +103.0 ps and hold +4.4 ps over both modes and every corner, no slew miss, no router or deck fault, and a clean LVS, equivalence and netlist simulation.
+The partition is signed off: with its faster clock tree (SLVT buffers and gates) and a 20 ps hold margin, its full sign-off (part-signoff-11 on part-route-7) gives SIGNOFF PASS, with setup +84.3 ps, hold +14.4 ps and its port registers 214.2 ps after its clock pin at SS (262.6 ps in the first pass).
 The top is not signed off.
-The top of the clean build is placed (top-place-12), its clock tree is built (top-clock-11), and its detailed route ends without a router fault after nine iterations, with a GDS of all eight partitions (top-route-15).
-Its full sign-off (top-signoff-2, 63 minutes) passes 19 checks, DRC (on the 465 windows the command drew) and LVS among them; routing, structure and the netlist simulation fail only on the pending rows of top-signoff-1, which are now removed, and equivalence and the RTL comparison pass at the RTL and configuration of commit eb5ef83. It fails on setup and hold, on slew (3,049 pins at SS, on long lower-metal nets that no repair sees after global routing), on clock slew and port-register skew, and on static IR drop (18.2% against 2%, at the context stores).
-Flat timing over both levels on extracted parasitics (targets-5) misses setup by 487.3 ps at SS and hold by 231.3 ps in `func` and 454.6 ps in `shift`, and insertion delay (909.9 ps) and skew (310.2 ps) miss their limits; the published latency, now the mean of the eight placements, agrees with each within 17.1 ps (targets-6).
-The worst setup path shows the two causes to be worked next: registers behind clock gates in the hub are clocked about 116 ps later than the hooks balance, and long nets are not repaired after routing.
+Its first full pass (top-route-15, top-signoff-2, targets-5, with the clock pin at the south end) is the last routed top, and its figures stand in the table below and in `signoff/pending`.
+The top has since been rebuilt to placement and clock tree, not yet routed, with the revised clock plan: the clock pin on the west edge with a 155 um trunk, an SLVT tree whose gates and leaves are balanced to the partitions' port-register arrival, and `clk_axi` from a clock gate on the balanced tree (an RTL change of the divider, review row C2); and with a new supply grid fed from a 50 um bump array.
+At the clock-tree stage (top-clock-17, placement estimate) the tree meets the plan's budget at SS (root 78.7 ps, partition pins 268.0 to 274.5 ps, published latency 471.7 ps, latest core sink 501.8 ps, `clk_axi` 463.9 to 468.9 ps) but for skew, 118.7 ps at SS and 96.2 ps at FF, and setup misses by 112.9 ps on the bus hub's taps to pair 0.
+The new grid reads 1.61% on VSS and 1.50% on VDD in the sign-off's drop check on a copy of the first pass's routed top (top-ir-3), against 18.2% and 15.5%.
+The top's next steps are setup repair on the spine crossings, the remaining skew, the global route with the new design-rule repair after it, and the detailed route.
 
 Figures name the run under `runs/` that made them and the commit whose sources it used.
 
@@ -30,19 +29,22 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | coverage | 90% lines and branches | top 100% lines, 99.42% branches; partition 100%, 100% | coverage-1, part-route-1 | fe4f97f, 21add43 | met |
 | four-state simulation, no control output unknown after reset | 0 unknown | 0 of 11 unknown | four-state-2, repeated in bench-8 | 4f2cc6d, 6c59e50 | met |
 | lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint`, bench-8 | 6c59e50 | met |
-| partition setup slack, SS, routed | at least 0 | +103.0 ps (func) | part-signoff-9 on part-route-5 | 51e7ec5 | met |
-| partition hold slack, SS and FF, routed | at least 0 | +4.4 ps, worst of both modes and all corners (FF) | part-signoff-9 on part-route-5 | 51e7ec5 | met |
-| partition slew | 200 ps | 0 pins over at any corner | part-signoff-9 on part-route-5 | 51e7ec5 | met |
-| partition routing, DRC, LVS | clean | 0 router faults; deck DRC 0; LVS clean | part-signoff-9 on part-route-5 | 51e7ec5 | met |
-| partition equivalence, netlist simulation | pass | equivalence and RTL comparison pass; both netlists pass seeds 1 to 3 and the all-ones start | part-signoff-9 on part-route-5 | 51e7ec5 | met |
-| AXI outputs and divider from every power-up state | idle outputs, fixed restart | bounded proof passes, and fails on the earlier stop | powerup-proof-1 | f83b18f | met (`test_mode` low, both resets low at power-up) |
-| partition static IR drop | 1% | 0.31% | part-signoff-9 on part-route-5 | 51e7ec5 | met (macro power an estimate) |
+| partition setup slack, SS, routed | at least 0 | +84.3 ps (func) | part-signoff-11 on part-route-7 | bdf2bc5 | met |
+| partition hold slack, SS and FF, routed | at least 0 | +14.4 ps, worst of both modes and all corners (FF) | part-signoff-11 on part-route-7 | bdf2bc5 | met |
+| partition slew | 200 ps | 0 pins over at any corner | part-signoff-11 on part-route-7 | bdf2bc5 | met |
+| partition routing, DRC, LVS | clean | 0 router faults; deck DRC 0; LVS clean | part-signoff-11 on part-route-7 | bdf2bc5 | met |
+| partition equivalence, netlist simulation | pass | equivalence and RTL comparison pass; both netlists pass | part-signoff-11 on part-route-7 | bdf2bc5 | met |
+| AXI outputs and divider from every power-up state | idle outputs, fixed restart | bounded proof passes on the clock-gate divider, and fails on six planted faults | powerup-proof-2 | 16f4e99 | met (`test_mode` low, both resets low at power-up) |
+| partition static IR drop | 1% | 0.35% | part-signoff-11 on part-route-7 | bdf2bc5 | met (macro power an estimate) |
 | partition utilization | 52% | 51.99% on the scan netlist (part-place-2); 56.4% of the bounding box routed | part-place-2, part-route-1 | a8fdbb8, 21add43 | met |
 | partition outline | 2:1 | 88.668 x 177.336 um | part-route-1 | 21add43 | met |
-| partition port-register skew | 42.65 ps | 32.9 ps, worst corner | part-signoff-9 on part-route-5 | 51e7ec5 | met |
-| partition floorplan and scan rules | pass | 11 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins, 53.7% of the core in cells | `scripts/check_floorplan.sh` on part-route-5 | 51e7ec5 | met |
+| partition port-register skew | 42.65 ps | 24.3 ps, worst corner | part-signoff-11 on part-route-7 | bdf2bc5 | met |
+| partition clock | about 200 ps to the port registers at SS, SRAMs about 40 ps ahead | 214.2 ps at SS, 166.1 ps at TT, 141.5 ps at FF, with the driving cell; SRAM clock pins 50 ps ahead; clock slew 42.3 ps at TT | part-signoff-11 on part-route-7 | bdf2bc5 | met within 15 ps |
+| partition floorplan and scan rules | pass | 11 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins, 53.7% of the core in cells | `scripts/check_floorplan.sh` on part-route-5 (placement unchanged since) | 51e7ec5 | met |
 | scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops); top 8 of 8 (6,010 to 6,018 and 3,243 to 3,244 flops), 0 of 200 bits wrong each, on the routed netlists of top-route-15 and part-route-5 | top-scan-3 | 51e7ec5 | met |
-| top placed setup slack, SS | at least -43 ps | -32.9 ps after placement repair, TNS -2,099 ps, on ideal clocks against the routed partition's views | top-place-12 | 51e7ec5 | met |
+| top placed setup slack, SS | at least -43 ps | -29.7 ps after placement repair, TNS -1,652 ps, on ideal clocks against the views of part-route-7 | top-place-13 | 11de589 | met |
+| top clock budget at the clock-tree stage, SS | root 80 ps, partition pins 280 ps within 10 ps, published latency 480 ps, core sinks 540 ps, skew 100 ps | root 78.7 ps, pins 268.0 to 274.5 ps, published latency 471.7 ps, latest core sink 501.8 ps, `clk_axi` 463.9 to 468.9 ps; skew 118.7 ps at SS, 96.2 ps at FF; placement estimate | top-clock-17 | 4fef126 | met but for skew at SS |
+| top static IR drop, new grid | 2% | 1.61% on VSS, 1.50% on VDD, sign-off's drop check on a copy of top-route-15 with the new grid and bump pins | top-ir-3 | f85321d | met on the copy; the rebuilt top is not routed |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
 | top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree, usage at most 46.5% (M3) | top-route-15 | 51e7ec5 | met |
 | insertion delay, `clk` | 595 ps | 909.9 ps at SS, 618.3 ps at FF, flat, extracted | targets-5 on top-route-15 | 51e7ec5 | open |
@@ -54,7 +56,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | flat setup and hold, both levels, both modes | at least 0 | func SS setup -487.3 ps, hold -221.1 ps; func FF setup -69.5 ps, hold -231.3 ps; shift hold -454.6 ps (SS), -374.9 ps (FF); no unclocked register; extracted | targets-5 on top-route-15 | 51e7ec5 | open |
 | published latency agreement, flat timing | 20 ps | published 634.4 ps at SS and 437.8 ps at FF (the mean of the eight placements); the eight lie within 17.1 ps at SS and 13.7 ps at FF; extracted | targets-5, targets-6 on top-route-15 | 51e7ec5 | met |
 | routing, DRC, LVS, GDS of the top | clean | GDS written; 0 router faults after 9 iterations; routing check clean; deck DRC passes on 465 of 2,325 windows; LVS traced clean | top-route-15, top-signoff-2 | 51e7ec5 | met (DRC on a sample of windows) |
-| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (the lock check has nothing to compare in a standalone clone) | part-signoff-9 | 51e7ec5 | met |
+| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (the lock check has nothing to compare in a standalone clone) | part-signoff-11 | bdf2bc5 | met |
 | top sign-off run | SIGNOFF PASS | full run on the clean build: 19 checks pass, DRC and LVS among them; slack, electrical, clocks and static IR drop (18.2%) fail; structure, netlist simulation, routing, equivalence and the RTL comparison fail only on stale pending rows or the older RTL and pass at commit 68b7ee0 (top-recheck-1) | top-signoff-2, top-recheck-1 | 51e7ec5, 68b7ee0 | open |
 
 ## Cell counts at the first synthesis
@@ -84,6 +86,7 @@ Synthesis reads the RTL with `SYNTHESIS` defined, so the change leaves every net
 A second later change stores one bit less in each step unit's age carry, whose lowest bit is the constant one of a negation, because the sign-off's comparison of the netlist with the RTL found that register unpaired and 79 registers behind it unproved (top-signoff-1).
 Synthesis had already removed that bit as a constant, and the same comparison on the netlist of the clean build, made before the change, passes against the changed RTL.
 Later RTL changes need a reason from a report, a review or a failing test.
+One such change, in commit 16f4e99, makes `clk_axi` at a clock gate on the balanced core tree enabled by the `div_phase` register, in place of the toggle register and the test-mode clock select, with review row C2 as its reason; the bench, the power-up proof, the four-state run, coverage and the mutants ran again on it (powerup-proof-2, bench-11, mutants-11).
 The partition's scan netlist at that RTL (the floorplan database of part-route-2, whose partition sources are the same) has 14,475 standard cells of 2,171.3 um² and four macros of 5,617.9 um².
 At 52% that asks for a core of 14,979 um², which twice as tall as wide on whole sites and rows is a die of 88.182 um by 176.4 um.
 The outline stays at 88.668 um by 177.336 um, sized from the first synthesis, and the final netlist fills 51.46% of its core of 15,135 um².
