@@ -496,7 +496,7 @@ Every floorplan and scan rule of the top's check passes on the placed database, 
 Placement ends at -29.7 ps of setup on ideal clocks (TNS -1,652 ps), against -32.9 ps in top-place-12.
 In the tree hook the gates and leaves come to within -9.9 and +43.0 ps of the target after 78 gates and 149 leaves moved earlier and 63 were delayed, and the bounded hold repair adds 1,612 buffers and stops at its bound.
 
-The one-corner report at SS::
+The one-corner report, kept whole for both corners in ``runs/top_clock_17_arrivals.txt``, ends at SS with::
 
     4_cts slow budget root                                         78.7 ps, at most   80.0 ps: met
     4_cts slow budget latest partition clock pin                  274.5 ps, at most  280.0 ps: met
