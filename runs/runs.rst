@@ -991,3 +991,23 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - top-grt-17
+     - jmx_top
+     - global route of top-clock-17 with the new grid and the design-rule repair after it: no overflow, 1,139 slew misses found, 151 pins left (worst 776.7 ps, scan enables of the write delay line)
+     - -352.4 (two corners)
+     - not kept
+     - -154.7 (two corners)
+     - 0
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-clock-18
+     - jmx_top
+     - tree step of top-clock-17 with 3,000 setup repair iterations: -119.0 ps, TNS -92.3 ns, skew 130.7 ps; not kept
+     - -119.0
+     - -92,281
+     - -21.6 (SS), -36.2 (FF)
+     - not run
+     - not run
+     - not kept
+     - Top clock tree

@@ -545,3 +545,26 @@ Skew at SS runs from the partitions' SRAM clock pins (383.2 ps, the views' earli
 The lockup latches are not in the skew figure of this report, and they come up to 78 ps after the registers.
 The worst setup paths now run from the bus hub's registers to the taps of pair 0, ``u_bus_hub.north_q[673]`` to ``u_part_r0/tap_data[673]`` at -112.9 ps: 706 ps from clock to pin through LVT ``BUFx3`` and ``BUFx5`` repeaters, the last of which drives 42.8 fF to the pin with 187 ps of slew and 118 ps of wire.
 The bounded setup repair after the tree does not reach them.
+
+top-grt-17
+----------
+
+The global route of top-clock-17, with the new grid, ended without overflow, the densest layer M3 at 48.1% (45.4% in top-grt-16 on the earlier grid)::
+
+    Total         17193459       5536480           32.20%             0 /  0 /  0
+
+The design-rule repair on its parasitics then took 28 minutes::
+
+    [INFO RSZ-0034] Found 1139 slew violations.
+    [INFO RSZ-0039] Resized 429 instances.
+    [INFO RSZ-0038] Inserted 1286 buffers in 988 nets.
+
+After the changed nets were routed again, 151 pins still stood over their limits, the worst 776.7 ps of slew at the scan enables of the write delay line (``u_write_path.stage_data[2][155]/SE``), the very pins that top-signoff-2 found at 0.88 ns.
+Their net is driven by ``place69900``, a ``BUFx3_ASAP7_75t_L`` with 186 ps at its input and 31 loads, 24 to 32 fF of pins and 31.7 fF of wire, which the repair did not upsize; why it left this net was not found.
+Setup reads -352.4 ps and hold -154.7 ps in the flow's session of two corners.
+
+top-clock-18
+------------
+
+A probe on top-clock-17's database, outside the flow, repaired setup with 3,000 iterations over every failing endpoint and took the total from -100.6 to -25.6 ns in 9 minutes, with the taps of pair 0 at -80 to -108 ps.
+The tree step was then run again with 3,000 iterations over the flow's worst tenth of the endpoints (``TNS_END_PERCENT``); in the one-corner report setup read -119.0 ps and -92.3 ns, against -112.9 ps and -98.5 ns at 200 iterations, and the latest register came 12 ps later (513.8 ps, skew 130.7 ps), so the change was not kept.

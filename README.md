@@ -17,7 +17,8 @@ Its first full pass (top-route-15, top-signoff-2, targets-5, with the clock pin 
 The top has since been rebuilt to placement and clock tree, not yet routed, with the revised clock plan: the clock pin on the west edge with a 155 um trunk, an SLVT tree whose gates and leaves are balanced to the partitions' port-register arrival, and `clk_axi` from a clock gate on the balanced tree (an RTL change of the divider, review row C2); and with a new supply grid fed from a 50 um bump array.
 At the clock-tree stage (top-clock-17, placement estimate) the tree meets the plan's budget at SS (root 78.7 ps, partition pins 268.0 to 274.5 ps, published latency 471.7 ps, latest core sink 501.8 ps, `clk_axi` 463.9 to 468.9 ps) but for skew, 118.7 ps at SS and 96.2 ps at FF, and setup misses by 112.9 ps on the bus hub's taps to pair 0.
 The new grid reads 1.61% on VSS and 1.50% on VDD in the sign-off's drop check on a copy of the first pass's routed top (top-ir-3), against 18.2% and 15.5%.
-The top's next steps are setup repair on the spine crossings, the remaining skew, the global route with the new design-rule repair after it, and the detailed route.
+Its global route has no overflow with the new grid (top-grt-17), but the design-rule repair after it leaves 151 pins over their limits, the worst the scan enables of the write delay line.
+The top's next steps are setup repair on the spine crossings, the remaining skew, those slew misses, and the detailed route.
 
 Figures name the run under `runs/` that made them and the commit whose sources it used.
 
@@ -46,7 +47,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | top clock budget at the clock-tree stage, SS | root 80 ps, partition pins 280 ps within 10 ps, published latency 480 ps, core sinks 540 ps, skew 100 ps | root 78.7 ps, pins 268.0 to 274.5 ps, published latency 471.7 ps, latest core sink 501.8 ps, `clk_axi` 463.9 to 468.9 ps; skew 118.7 ps at SS, 96.2 ps at FF; placement estimate | top-clock-17 | 4fef126 | met but for skew at SS |
 | top static IR drop, new grid | 2% | 1.61% on VSS, 1.50% on VDD, sign-off's drop check on a copy of top-route-15 with the new grid and bump pins | top-ir-3 | f85321d | met on the copy; the rebuilt top is not routed |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
-| top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree, usage at most 46.5% (M3) | top-route-15 | 51e7ec5 | met |
+| top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree, usage at most 48.1% (M3), with the new grid and the revised tree | top-grt-17 | 4fef126 | met |
 | insertion delay, `clk` | 595 ps | 909.9 ps at SS, 618.3 ps at FF, flat, extracted | targets-5 on top-route-15 | 51e7ec5 | open |
 | insertion delay, `clk_axi` | 714 ps | 724.4 ps at SS, 398.5 ps at FF, flat, extracted | targets-5 on top-route-15 | 51e7ec5 | open |
 | skew over both levels | 100 ps | 310.2 ps at SS, 206.9 ps at FF, flat, extracted; `clk_axi` 11.3 ps | targets-5 on top-route-15 | 51e7ec5 | open |
