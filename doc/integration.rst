@@ -35,16 +35,17 @@ On M6 they stay as drawn, because a merged rectangle beside an edge pin takes th
 Ports and edges
 ---------------
 
-The packet, candidate, AXI4-Lite, test, clock and reset ports and ``div_phase`` are on the south edge, within the 128 um of the spine.
+The packet, candidate, AXI4-Lite, test and reset ports and ``div_phase`` are on the south edge, within the 128 um of the spine.
+The clock pin ``clk`` is on M4 at mid-height of the west edge (y = 372.06 um), in the channel between the west pairs 1 and 2.
 The match ports are on the north edge, also within the spine.
-The pins are planned on M5 and M7.
+The south and north pins are on M5.
 The port budgets are given in the specification, section Port timing.
 They count from the mean clock arrival at the registers of the block, so the chip must clock its registers on these ports at a matching arrival.
 
 Clocks
 ------
 
-``clk`` enters at the south pin and is the only clock input.
+``clk`` enters at the west pin and is the only clock input, and a trunk on M4 carries it east along the channel to the root at the hub.
 ``clk_axi`` is made inside by a clock gate that passes every second ``clk`` pulse, and is not a port.
 Its rising edges are ``clk`` edges, and it is high only in the high phase of ``clk``.
 The AXI4-Lite master must run at half the core rate in the phase that ``div_phase`` gives, with its clock edges at the ``clk`` edges that end a cycle with ``div_phase`` high.
@@ -71,7 +72,8 @@ Routes across the block
 
 A third of the M6 tracks is left free over every partition for chip routes, running east and west.
 Over each partition these are bands of 30 tracks at the start of every 90 tracks (1.92 um in every 5.76 um), counted from the partition's lower edge, with track k at y = 0.016 + 0.064k um from that edge.
-Outside the partitions, in the spine and the channels, M6 carries the block's own wires.
+The bands continue through the channel above each pair, counted from the same lower edge, and run across the whole die, the spine included.
+On the other M6 tracks outside the partitions the block carries its own wires.
 The chip must place the block on a multiple of 0.192 um in y so that these tracks fall on the M6 tracks of the chip.
 No other layer is free, since the block uses M1 to M7 and carries its power grid on M8 and M9.
 

@@ -524,7 +524,7 @@ The gate's enable is the ``div_phase`` register, which is high in every second c
 The gate therefore passes the ``clk`` edge that ends each cycle with ``div_phase`` high.
 The ``div_phase`` register samples ``rst_n`` and ``axi_in_reset`` at each ``clk`` edge and is an ordinary sink of the core tree, and ``axi_in_reset`` is a ``clk_axi`` sink.
 The gate is part of the clock network and not a sink.
-It is clocked from the trunk near the ``clk`` pin, ahead of the balanced tree, so that ``clk_axi`` can reach its sinks at the mean core arrival (see Clock plan).
+It is a level of the balanced tree in the south register group, hung so that the ``clk_axi`` sinks land at the mean core arrival (see Clock plan).
 The gate's latch holds the enable through the high phase of ``clk``, so an edge that ``div_phase`` has announced still rises at the edge that stops the divider.
 The hold condition (``rst_n`` low with ``axi_in_reset`` set) and two count registers beside the divider hold the AXI domain in reset while the divider is stopped and for the first two ``clk_axi`` edges after a restart.
 The hold condition sets the count to 2, and each ``clk_axi`` edge lowers it by one.
@@ -1158,10 +1158,10 @@ Short scripts of the project measure what the sign-off command does not.
      - utilization of the placed partition
      - anything but 52% to the nearest percent
    * - pin edges
-     - partition pins on the spine-facing edge, top pins at the ends of the spine
+     - partition pins on the spine-facing edge, top pins at the ends of the spine, ``clk`` on the west edge in the channel between the west pairs 1 and 2
      - a pin on any other edge
    * - M6 reservation
-     - shapes on the reserved M6 tracks over the partitions and the top
+     - shapes on the reserved M6 tracks over the partitions and the top, channels included
      - any shape
 
 In ``shift`` the flat timing script sets the case value on the scan-enable pins of the scan flops, found by query, and not on the ``scan_en`` port.
