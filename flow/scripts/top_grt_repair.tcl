@@ -3,14 +3,27 @@
 # and scan-enable nets reached 0.99 ns of slew (top-signoff-2). The flow's own
 # repair after global routing also repairs timing, which the hub's paths held
 # for hours, so it is skipped and only the design rules are repaired here. The
-# changed nets are routed again and the guides written anew.
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design_helper
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+# changed nets are routed again after each round, which moves other nets: one
+# round left 151 pins over their limits (top-grt-17), and a second round on
+# that result left none. The guides are written anew at the end. Misses are
+# counted on slew and capacitance, since the fanout count stopped openroad
+# with a segmentation fault here; the report at the end covers fanout.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  utl::info FLW 741 "design-rule repair round $round: $misses pins over their limits on global-route parasitics"
+  if {$misses == 0 && $round > 1} {
+    break
+  }
+  global_route -start_incremental
+  repair_design_helper
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+}
 
 estimate_parasitics -global_routing
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 742 "$misses pins over their limits on global-route parasitics after the repair"
 report_check_types -max_slew -max_capacitance -max_fanout
 report_worst_slack -max
 report_worst_slack -min
