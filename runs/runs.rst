@@ -1011,3 +1011,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - top-grt-18
+     - jmx_top
+     - second round of the design-rule repair on top-grt-17 in a separate session: 224 pins over the margin repaired, none over the limits after routing the changed nets again
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not run
+     - not kept
+     - Top clock tree

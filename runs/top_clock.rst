@@ -569,6 +569,6 @@ top-clock-18
 A probe on top-clock-17's database, outside the flow, repaired setup with 3,000 iterations over every failing endpoint and took the total from -100.6 to -25.6 ns in 9 minutes, with the taps of pair 0 at -80 to -108 ps.
 The tree step was then run again with 3,000 iterations over the flow's worst tenth of the endpoints (``TNS_END_PERCENT``); in the one-corner report setup read -119.0 ps and -92.3 ns, against -112.9 ps and -98.5 ns at 200 iterations, and the latest register came 12 ps later (513.8 ps, skew 130.7 ps), so the change was not kept.
 
-The same repair run once more on the result of top-grt-17, in a session of its own, found 224 pins over the repair's 20% margin, resized 36 cells, inserted 90 buffers in 223 nets, and after the changed nets were routed again no pin stood over its limit on the global route's parasitics (151 before).
+In top-grt-18 the same repair ran once more on the result of top-grt-17, in a session of its own, and found 224 pins over the repair's 20% margin, resized 36 cells, inserted 90 buffers in 223 nets, and after the changed nets were routed again no pin stood over its limit on the global route's parasitics (151 before).
 The hook now repeats the repair, up to three rounds, until no pin misses its slew or capacitance limit.
 Its first run in the flow stopped with a segmentation fault in ``sta::max_fanout_violation_count``, so the rounds count slew and capacitance misses only, which a separate session counted correctly (151 slew and 0 capacitance misses on top-grt-17); the repeated repair has not yet run in the flow.

@@ -17,7 +17,7 @@ Its first full pass (top-route-15, top-signoff-2, targets-5, with the clock pin 
 The top has since been rebuilt to placement and clock tree, not yet routed, with the revised clock plan: the clock pin on the west edge with a 155 um trunk, an SLVT tree whose gates and leaves are balanced to the partitions' port-register arrival, and `clk_axi` from a clock gate on the balanced tree (an RTL change of the divider, review row C2); and with a new supply grid fed from a 50 um bump array.
 At the clock-tree stage (top-clock-17, placement estimate) the tree meets the plan's budget at SS (root 78.7 ps, partition pins 268.0 to 274.5 ps, published latency 471.7 ps, latest core sink 501.8 ps, `clk_axi` 463.9 to 468.9 ps) but for skew, 118.7 ps at SS and 96.2 ps at FF, and setup misses by 112.9 ps on the bus hub's taps to pair 0.
 The new grid reads 1.61% on VSS and 1.50% on VDD in the sign-off's drop check on a copy of the first pass's routed top (top-ir-3), against 18.2% and 15.5%.
-Its global route has no overflow with the new grid (top-grt-17), but the design-rule repair after it leaves 151 pins over their limits, the worst the scan enables of the write delay line.
+Its global route has no overflow with the new grid (top-grt-17), and the design-rule repair after it left 151 pins over their limits, the worst the scan enables of the write delay line; a second round of the repair, in a separate session, left none, and the hook now repeats it, which has not yet run in the flow.
 The top's next steps are setup repair on the spine crossings, the remaining skew, those slew misses, and the detailed route.
 
 Figures name the run under `runs/` that made them and the commit whose sources it used.
