@@ -72,14 +72,20 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 5000 $outputs
   set_output_delay {*}$outside -min 0 $outputs
 } else {
-  # The flow repairs hold for both modes at once, so it takes the shift
-  # mode's input minimum of 0. With 15 ps here a scan_in path kept 7 ps of
-  # hold slack in the flow and missed by 8 ps in shift (part-route-1).
-  set input_min [expr {$mode eq "flow" ? 0 : 15}]
+  # The flow repairs hold for both modes at once, so the test inputs take
+  # the shift mode's minimum of 0 there. With 15 ps a scan_in path kept 7 ps
+  # of hold slack in the flow and missed by 8 ps in shift (part-route-1).
+  set test_min [expr {$mode eq "flow" ? 0 : 15}]
 
   # requests, write data and taps from hub registers
+  # Every one of these pins is reached over at least half the spine's width,
+  # so the top holds their data for 50 ps and adds any hold buffer on its own
+  # shorter paths. At a minimum of 0 the partition put four hold buffers, some
+  # 150 ps at SS, on each of its 1,024 tap inputs (part-route-8), in front of
+  # the top's longest crossings. In shift these inputs reach only D pins,
+  # whose checks the scan enable turns off.
   set_input_delay {*}$outside -max 345 [concat $requests $write_data $taps]
-  set_input_delay {*}$outside -min $input_min [concat $requests $write_data $taps]
+  set_input_delay {*}$outside -min 50 [concat $requests $write_data $taps]
 
   # line out and results into hub or station registers
   set_output_delay {*}$outside -max 305 [concat $lines $results]
@@ -87,7 +93,7 @@ if {$mode eq "shift"} {
 
   # test ports, on the data budgets
   set_input_delay {*}$outside -max 345 $test_inputs
-  set_input_delay {*}$outside -min $input_min $test_inputs
+  set_input_delay {*}$outside -min $test_min $test_inputs
   set_output_delay {*}$outside -max 305 $test_outputs
   set_output_delay {*}$outside -min -16 $test_outputs
 }

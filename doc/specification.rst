@@ -818,7 +818,10 @@ Times are at the partition pin, counted from the mean clock arrival at the parti
    * - requests, write data, taps and test inputs, latest
      - 345 ps
      - 67 ps of hub flop clock-to-output and 246 ps of repeated wire over 380 um (313 ps), plus 30 ps for the clock window, which leaves the partition 853 - 26 - 345 = 482 ps to its port register
-   * - the same inputs, earliest change
+   * - requests, write data and taps, earliest change
+     - 50 ps
+     - held by the top, whose own hold repair buffers any shorter path
+   * - test inputs, earliest change
      - 15 ps
      - 47 ps at FF over the shortest 40 um of wire, less the 30 ps window
    * - line out, results and ``scan_out``, latest
@@ -830,6 +833,11 @@ Times are at the partition pin, counted from the mean clock arrival at the parti
    * - every port in ``shift``
      - 5,000 ps
      - half the 10 ns shift period, minimum 0
+
+The earliest change of the requests, write data and taps is a budget that the top keeps, not an estimate of its wires.
+Every one of these pins is reached over at least half the spine's width, so the top meets it on nearly every path without buffers and repairs the rest in its own hold repair.
+With a minimum of 0 in the flow, as the shift mode takes it, the partition placed four hold buffers, some 150 ps at SS, in front of each of its 1,024 tap registers, and the top's longest crossings, from the hub to pair 0, carried that delay in every placement (part-route-8).
+In ``shift`` these inputs reach only D pins, whose hold checks the scan enable turns off, so their minimum there stays 0.
 
 Port timing
 ~~~~~~~~~~~

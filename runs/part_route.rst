@@ -431,3 +431,48 @@ The hook now hangs the SRAM branch on ``clknet_0_clk``::
      - 0.35%
 
 The larger hold margin costs 240 um² of cell area (8.6% of the partition's cells), mostly hold buffers, and 19 ps of setup slack.
+
+part-route-8 and part-signoff-12
+--------------------------------
+
+The build folder was laid anew, so the partition was built again from the RTL at commit f0bcc89 on four threads.
+Its views equal those of part-route-7 (clock tree path 115.1 to 200.6 ps at SS), and its full sign-off with ``--record`` gives the figures of part-signoff-11::
+
+    SIGNOFF PASS jmx_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The first run of the same sign-off without ``--record`` failed only on the record check, because ``runs/signoff.csv`` still held the figures of part-signoff-9 (setup 102.99 ps against 84.26 ps).
+
+part-route-9: input holds moved to the top
+-------------------------------------------
+
+In the top's worst setup paths (top-clock-19), every tap pin of pair 0 carries, inside the partition, four hold buffers and the input buffer in front of its tap register, 149 ps at SS::
+
+    542.0 v tap_data[249] (in)
+    576.2 v hold11391/Y (BUFx2_ASAP7_75t_R)
+    ...
+    690.8 v u_lane.tap[0][249]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+    278.8   slack (MET)
+
+At SS that input has 101.5 ps of hold slack, and at FF 35.3 ps.
+The buffers come from the flow's minimum input delay of 0, which the flow takes from the shift mode for every input, although in ``shift`` these inputs reach only D pins, whose hold checks the scan enable turns off.
+The tap, request and write-data inputs now have a minimum input delay of 50 ps in ``func`` and in the flow, and the top holds their data that long, with its own hold repair on any shorter path; the test inputs keep 15 ps and 0.
+The sign-off port limits follow (50 ps for every input, 15 ps for ``scan_in``, ``scan_en`` and ``test_mode``), and the specification, section Partition port budgets, says why.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - part-route-8
+     - part-route-9
+   * - hold buffers inserted after the tree
+     - 7,279
+     - 2,329
+   * - clock tree path in the SS view, min to max
+     - 115.1 to 200.6 ps
+     - 115.5 to 205.0 ps
+   * - setup and hold at sign-off
+     - +84.3 / +14.4 ps
+     - not finished in the session
+
+The routed partition of part-route-9 and its views were written; its sign-off was started at the end of the session and its result is not part of this record.
+The top has not yet been built against these views.

@@ -19,10 +19,26 @@ sdc = ["constraints/jmx_part.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.015, 0.345]
+input_ns = [0.05, 0.345]
 output_ns = [-0.016, 0.305]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# test inputs change as early as 15 ps
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.015, 0.345]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.015, 0.345]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.015, 0.345]
 
 [[timing.port]]
 name = "*"
