@@ -1021,3 +1021,53 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - part-route-8
+     - jmx_part
+     - clean rebuild of part-route-7 from the RTL at commit f0bcc89, same views (clock tree path 115.1 to 200.6 ps at SS); part-signoff-12 SIGNOFF PASS, recorded
+     - +84.3
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 3,038
+     - Partition route
+   * - part-route-9
+     - jmx_part
+     - routed with the requests, write data and taps held 50 ps by the top: 2,329 hold buffers inserted after the tree, against 7,279; views written (clock tree path 115.5 to 205.0 ps at SS); sign-off not finished in the session
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not run
+     - Partition route
+   * - top-place-14
+     - jmx_top
+     - placed again from a clean build against the views of part-route-8: -30.7 ps on ideal clocks, TNS -1,836 ps
+     - -30.7
+     - -1,836
+     - +0.4
+     - not run
+     - not run
+     - not run
+     - Top clock tree
+   * - top-clock-19
+     - jmx_top
+     - tree of top-place-14 with the top registers 20 ps ahead of the partitions' port registers (target 446.8 ps): top registers 436.4 to 515.0 ps at SS; setup -102.4 ps on the taps of pair 0; 1,614 hold buffers at the bound
+     - -102.4
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Top clock tree
+   * - top-grt-19
+     - jmx_top
+     - probe: global route of top-place-14 without the tree, ideal clocks: no overflow (36.8%), setup -255.5 ps on global-route parasitics against -25.7 ps on the placement estimate
+     - -255.5
+     - -40,625
+     - not run
+     - 0
+     - not run
+     - not kept
+     - Top clock tree

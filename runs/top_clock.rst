@@ -572,3 +572,25 @@ The tree step was then run again with 3,000 iterations over the flow's worst ten
 In top-grt-18 the same repair ran once more on the result of top-grt-17, in a session of its own, and found 224 pins over the repair's 20% margin, resized 36 cells, inserted 90 buffers in 223 nets, and after the changed nets were routed again no pin stood over its limit on the global route's parasitics (151 before).
 The hook now repeats the repair, up to three rounds, until no pin misses its slew or capacitance limit.
 Its first run in the flow stopped with a segmentation fault in ``sta::max_fanout_violation_count``, so the rounds count slew and capacitance misses only, which a separate session counted correctly (151 slew and 0 capacitance misses on top-grt-17); the repeated repair has not yet run in the flow.
+
+top-place-14, top-clock-19 and top-grt-19
+-----------------------------------------
+
+The top was built again from a clean synthesis against the views of part-route-8 (equal to those of part-route-7).
+Placement ends at -30.7 ps on ideal clocks (TNS -1,836 ps, top-place-13: -29.7 ps).
+The tree hook now clocks the top registers ``TOP_REGISTER_LEAD`` (20 ps) ahead of the partitions' latest clock tree path, because the partitions' own sinks span 85 ps at SS, from the SRAM clock pins to the port registers, and a top register more than about 15 ps after the port registers breaks the 100 ps skew over both levels::
+
+    [INFO FLW-0713] register target 446.8 ps at SS, 200.6 ps inside the partition, 20.0 ps lead
+    [INFO FLW-0721] 1030 leaves, registers -10.4 to 67.2 ps from the target, latest below clkbuf_leaf_50__34085_
+    [INFO FLW-0714] top registers at slow after placement: 13145 pins, mean 450.1, 436.4 to 515.0 ps
+
+The latest registers are the bus hub's, below one leaf of its gate (``clkbuf_leaf_50__34085_``, input at 482.7 ps) for which no earlier net of its own branch lies within 60 um.
+The hook now also looks for such a net among the other nets below the same gate or group root; that change has not run yet.
+The scan lockup latches read 40 ps later at their falling edge than the flops on the same leaves at the rising edge; the flat clock script measures the rising edge at every sink, so they do not widen its skew.
+
+The worst setup path after the tree is ``u_bus_hub.north_q[453]`` to ``u_part_l0/tap_data[453]`` at -102.4 ps: 99 ps in the ``SDFHx1`` flop, 90 ps in an RVT ``NAND2x2``, and six LVT repeaters down to a ``BUFx3`` that drives both pins of the pair across the spine (38.2 fF, 173 ps slew).
+The partition's four hold buffers behind each tap pin are the cause taken up in part-route-9.
+
+A probe (top-grt-19) routed top-place-14 globally without the tree: no overflow (36.8%), and setup on global-route parasitics reads -255.5 ps against -25.7 ps on the placement estimate.
+The last nets of the pair 0 taps are 175 to 196 um long, about 129 um on M4 across the spine and 40 to 80 um on M3, and the worst reaches the pin with 725.6 ps of slew behind a ``BUFx3``.
+The hook after global routing therefore now starts with a setup repair on global-route parasitics, bounded at 1,000 iterations (``TOP_GRT_REPAIR_ITERATIONS``), before the design-rule rounds; it has not run yet.

@@ -134,6 +134,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export TOP_CLOCK_LAYER = M5
 export TOP_CLOCK_BRANCH_SPLIT = 1
 export TOP_STORE_CLOCK_LEAD = 40
+# Top registers are clocked this many ps ahead of the partitions' port
+# registers, to keep inside the skew window that the partitions' SRAMs open.
+export TOP_REGISTER_LEAD = 20
 # A gate whose registers miss the target by more than TOP_GATE_TOLERANCE ps
 # is hung on an earlier net of its branch within TOP_GATE_REACH um, or
 # delayed.
@@ -164,6 +167,7 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_grt_repair.tcl
+export TOP_GRT_REPAIR_ITERATIONS ?= 1000
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_SCRIPTS)/top_final_rc.tcl

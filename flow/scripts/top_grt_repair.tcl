@@ -8,6 +8,20 @@
 # that result left none. The guides are written anew at the end. Misses are
 # counted on slew and capacitance, since the fanout count stopped openroad
 # with a segmentation fault here; the report at the end covers fanout.
+
+# setup on global-route parasitics
+# Routed, the tap nets of pair 0 cross the spine on M4 and M3 behind weak
+# repeaters, and their setup read -255.5 ps on global-route parasitics
+# against -25.7 ps on the placement estimate (top-grt-19 probe). The repair
+# is bounded as after placement.
+estimate_parasitics -global_routing
+report_worst_slack -max
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing_helper -setup -max_iterations $::env(TOP_GRT_REPAIR_ITERATIONS)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_timing.rpt
+
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
   set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]

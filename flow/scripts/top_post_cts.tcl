@@ -167,10 +167,15 @@ dict for {corner figures} [arrival_summary $partition_pins clk] {
 
 # target
 # Top registers are clocked at the partition's port registers, which are the
-# pin arrival plus the partition's clock tree path from its Liberty view.
+# pin arrival plus the partition's latest clock tree path from its Liberty
+# view, less TOP_REGISTER_LEAD. The partition's own sinks span 85 ps at SS
+# from its SRAMs to its port registers, so a top register more than about
+# 15 ps after the port registers breaks the skew limit over both levels, as
+# the hub registers did at up to 501.8 ps (top-clock-17).
 set tree_path [lindex [partition_tree_path slow] 1]
-set target [expr {[mean_arrival $partition_pins clk slow] + $tree_path}]
-utl::info FLW 713 "register target [picoseconds $target] ps at SS, [picoseconds $tree_path] ps inside the partition"
+set lead [expr {$::env(TOP_REGISTER_LEAD) * 1e-12}]
+set target [expr {[mean_arrival $partition_pins clk slow] + $tree_path - $lead}]
+utl::info FLW 713 "register target [picoseconds $target] ps at SS, [picoseconds $tree_path] ps inside the partition, [picoseconds $lead] ps lead"
 
 # register groups
 # The south and north groups each get a line of repeaters from the register
@@ -290,6 +295,57 @@ proc branch_nets {inst reach} {
   return $found
 }
 
+# Other nets of a unit's own clock domain within reach, {net arrival}: the
+# tree builder's nets below the gate or group root over the unit, the unit's
+# own subtree aside. In top-clock-19 a leaf of the bus hub's gate came 68 ps
+# late with no earlier net on its own branch within reach.
+proc domain_nets {inst reach} {
+  set net [[lindex [unit_pins $inst] 0] getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set parent [$driver getInst]
+    if {![string match BUF* [[$parent getMaster] getName]] || [string match clock_* [$parent getName]]} {
+      break
+    }
+    set input [[$parent findITerm A] getNet]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net $input
+  }
+  lassign [$inst getLocation] unit_x unit_y
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] x y
+      if {abs($x - $unit_x) + abs($y - $unit_y) <= $reach} {
+        set time [slow_arrival [sta_pin $driver]]
+        if {$time ne ""} {
+          lappend found [list $net $time]
+        }
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || $load eq $inst || ![string match BUF* [[$load getMaster] getName]]} {
+        continue
+      }
+      set output [[$load findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return $found
+}
+
 # three rounds of moves and delays over the given units; returns {moved delayed}
 proc balance {units target tolerance reach} {
   set moved 0
@@ -319,6 +375,17 @@ proc balance {units target tolerance reach} {
             break
           }
           set best $net
+        }
+        if {$best eq ""} {
+          set wanted [expr {$now - $error}]
+          set closest $error
+          foreach candidate [domain_nets $inst $reach] {
+            lassign $candidate net time
+            if {abs($time - $wanted) < $closest} {
+              set closest [expr {abs($time - $wanted)}]
+              set best $net
+            }
+          }
         }
         if {$best ne ""} {
           $input disconnect
