@@ -9,10 +9,13 @@ include flow/top.mk
 include flow/targets.mk
 
 .PHONY: scan-shift scan-shift-part scan-shift-top scan-shift-fails
-.PHONY: signoff pictures placement-gate-fails bench-fails all lint function function-top function-part mutants coverage four-state four-state-fails powerup-proof powerup-proof-fails early early-part early-top check ci
+.PHONY: views signoff pictures placement-gate-fails bench-fails all lint function function-top function-part mutants coverage four-state four-state-fails powerup-proof powerup-proof-fails early early-part early-top check ci
 
 # both levels to GDS, with the partition's hand-off views
 all: jmx_part-views jmx_top-final
+
+# hand-off views of both levels under build/views, after make
+views: jmx_part-views jmx_top-views
 
 # lint and elaboration at NBUS = 1, 2 and 3
 lint:

@@ -80,7 +80,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
 
 # board
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set driven [all_inputs]
+if {[info exists ::env(TOP_VIEWS)]} {
+  # The views leave the clock undriven, because write_timing_model would
+  # count its driving cell into every arc of the model.
+  set driven [all_inputs -no_clocks]
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven
 set_load 5 [all_outputs]
 
 # port budgets from the mean clock arrival

@@ -16,21 +16,30 @@ Deliverables
      - content
      - status
    * - partition abstract
-     - LEF and Liberty of ``jmx_part`` with the port budgets and the published clock latency
-     - built by ``make jmx_part-views``, each Liberty view in a session with only its corner loaded
+     - LEF and Liberty of ``jmx_part`` at SS, TT and FF, and its constraints with the port budgets in func and shift
+     - built by ``make views`` in ``build/views/jmx_part``, each Liberty view in a session with only its corner loaded, each mode's constraints in a session at SS
+   * - partition clock latency
+     - for each corner, the published latency (SS and FF) and the partition's mean port-register arrival from its clock pin
+     - measured in the Liberty view's session on the routed partition with its SPEF
+   * - partition layout
+     - GDS, netlist, and the SPEF of each corner
+     - built by ``make views``
    * - top layout
      - GDS of ``jmx_top`` with all eight partition instances
-     - not yet routed to its end
+     - not yet routed to its end; ``make views`` checks the eight instances in it
    * - top views
-     - LEF, Liberty, netlist, SPEF and SDC of ``jmx_top``, built by ``make``
-     - planned
+     - LEF, Liberty at SS, TT and FF, netlist, the SPEF of each corner, and the constraints in func and shift of ``jmx_top``
+     - built by ``make views`` in ``build/views/jmx_top``, each Liberty view with the partition's view of the same corner; not yet built on a routed top
    * - clock plan
-     - the specification, section Clock plan
-     - written, figures are first targets
+     - the clock plan (pin, tree, arrivals at each corner and the conditions at the pin), with its budget in the specification, section Clock plan
+     - written, top figures are placement estimates of top-clock-17
 
 The partition's LEF gives its pins and, as obstructions, its own shapes on M1 to M6.
 Below M6 the shapes of each layer are merged into wide rectangles.
 On M6 they stay as drawn, because a merged rectangle beside an edge pin takes the spacing of wide metal, which a wire reaching the next pin cannot keep.
+The top's LEF is written the same way.
+Each Liberty view is written without a driving cell on the clock, which would otherwise be counted into every arc, and the constraints of each mode are those of sign-off, driving cells included.
+ASAP7 has a single set of RC rules, so the SPEF of every corner is the same extraction.
 
 Ports and edges
 ---------------

@@ -41,21 +41,51 @@ jmx_part-route:
 jmx_part-final:
 	$(PART_ORFS) finish
 
-# hand-off views, each Liberty in a session with only its own corner loaded
-PART_VIEWS = $(PART_WORK)/views
+# hand-off views
+# Liberty and clock latency come one corner a session, with only that
+# corner's libraries loaded, and the port budgets one mode a session at SS.
+# ASAP7 has one set of RC rules, so the single extraction is copied out as
+# the SPEF of every corner.
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+PART_VIEWS = $(JMX_ROOT)/build/views/jmx_part
+PART_VIEW_FILES = jmx_part.lef jmx_part.v jmx_part.gds \
+  $(foreach corner,$(VIEW_CORNERS),jmx_part_$(corner).lib jmx_part_$(corner).spef jmx_part_latency_$(corner).txt) \
+  $(foreach mode,$(VIEW_MODES),jmx_part_$(mode).sdc)
+PART_VIEW_INPUTS = $(addprefix $(PART_RESULTS)/6_final.,odb spef gds) $(PUBLISHED_LATENCY) \
+  $(addprefix $(JMX_ROOT)/flow/scripts/,part_views.tcl views.tcl part_clock.tcl)
 PART_RUN = $(PART_ORFS) OPENROAD_CMD='openroad -exit -threads 4' \
-  PART_VIEWS_DIR=$(PART_VIEWS) RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/part_views.tcl
+  PART_VIEWS_DIR=$(PART_VIEWS) PUBLISHED_LATENCY=$(PUBLISHED_LATENCY) \
+  RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/part_views.tcl
 
-# The views are written again only when the routed database is newer.
+# fails on an input or a view that is missing or empty
+check_files = for file in $(1); do \
+    [ -s $$file ] || { echo "error: $(2) $$file missing or empty"; exit 1; }; \
+  done
+
+# The views are written again when one is missing or older than an input.
 jmx_part-views: jmx_part-final
-	mkdir -p $(PART_VIEWS)
-	if [ ! $(PART_VIEWS)/jmx_part.gds -nt $(PART_RESULTS)/6_final.odb ]; then \
-	  for corner in slow typical fast; do \
+	$(call check_files,$(PART_VIEW_INPUTS),view input)
+	current=1; \
+	for view in $(addprefix $(PART_VIEWS)/,$(PART_VIEW_FILES)); do \
+	  for input in $(PART_VIEW_INPUTS); do \
+	    [ $$view -nt $$input ] || current=0; \
+	  done; \
+	done; \
+	if [ $$current = 0 ]; then \
+	  mkdir -p $(PART_VIEWS) && rm -f $(addprefix $(PART_VIEWS)/,$(PART_VIEW_FILES)) || exit 1; \
+	  for corner in $(VIEW_CORNERS); do \
 	    $(PART_RUN) VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=part_views_$$corner run || exit 1; \
 	  done; \
-	  cp $(PART_RESULTS)/6_final.spef $(PART_VIEWS)/jmx_part.spef; \
-	  cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/jmx_part.gds; \
+	  for mode in $(VIEW_MODES); do \
+	    $(PART_RUN) VIEW_CORNER=slow VIEW_MODE=$$mode RUN_LOG_NAME_STEM=part_views_$$mode run || exit 1; \
+	  done; \
+	  for corner in $(VIEW_CORNERS); do \
+	    cp $(PART_RESULTS)/6_final.spef $(PART_VIEWS)/jmx_part_$$corner.spef || exit 1; \
+	  done; \
+	  cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/jmx_part.gds || exit 1; \
 	fi
+	$(call check_files,$(addprefix $(PART_VIEWS)/,$(PART_VIEW_FILES)),view)
 
 # clock arrivals and worst slack, one corner a session, at CLOCK_STAGE
 # (4_cts or 6_final)

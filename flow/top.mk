@@ -125,3 +125,56 @@ jmx_top-check-fails:
 # or those of SIGNOFF_MODE
 jmx_top-scan-timing:
 	$(TOP_ORFS) RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/top_scan_timing.tcl RUN_LOG_NAME_STEM=top_scan_timing run
+
+# hand-off views of the top, from the database of TOP_VIEWS_STAGE
+# Liberty comes one corner a session, against the partition's view of the
+# same corner, and the port budgets one mode a session at SS. The GDS and the
+# SPEF are those of the stage, which only 6_final has, and as for the
+# partition the one extraction is the SPEF of every corner. Earlier stages
+# serve to try the sessions, with parasitics estimated from placement.
+TOP_VIEWS_STAGE ?= 6_final
+TOP_VIEWS_DIR = $(JMX_ROOT)/build/views/jmx_top
+TOP_VIEW_FILES = jmx_top.lef jmx_top.v jmx_top.gds \
+  $(foreach corner,$(VIEW_CORNERS),jmx_top_$(corner).lib jmx_top_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),jmx_top_$(mode).sdc)
+TOP_VIEW_RUN = $(TOP_ORFS) OPENROAD_CMD='openroad -exit -threads 4' \
+  TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) PART_VIEWS_DIR=$(PART_VIEWS) VIEW_STAGE=$(TOP_VIEWS_STAGE) \
+  RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/top_views.tcl
+PYTHON_EXE ?= python3
+
+.PHONY: jmx_top-views jmx_top-views-gds jmx_top-views-spef jmx_top-views-timing jmx_top-views-sdc
+
+jmx_top-views: jmx_top-views-gds jmx_top-views-spef jmx_top-views-timing jmx_top-views-sdc
+	$(call check_files,$(addprefix $(TOP_VIEWS_DIR)/,$(TOP_VIEW_FILES)),view)
+
+# The merged GDS must hold the eight partitions, drawn.
+jmx_top-views-gds:
+	$(call check_files,$(TOP_RESULTS)/$(TOP_VIEWS_STAGE).gds,view input)
+	mkdir -p $(TOP_VIEWS_DIR)
+	rm -f $(TOP_VIEWS_DIR)/jmx_top.gds
+	$(PYTHON_EXE) $(JMX_ROOT)/flow/scripts/top_gds_check.py $(TOP_RESULTS)/$(TOP_VIEWS_STAGE).gds jmx_top jmx_part 8 4
+	cp $(TOP_RESULTS)/$(TOP_VIEWS_STAGE).gds $(TOP_VIEWS_DIR)/jmx_top.gds
+
+jmx_top-views-spef:
+	$(call check_files,$(TOP_RESULTS)/$(TOP_VIEWS_STAGE).spef,view input)
+	mkdir -p $(TOP_VIEWS_DIR)
+	rm -f $(addprefix $(TOP_VIEWS_DIR)/,$(foreach corner,$(VIEW_CORNERS),jmx_top_$(corner).spef))
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(TOP_RESULTS)/$(TOP_VIEWS_STAGE).spef $(TOP_VIEWS_DIR)/jmx_top_$$corner.spef || exit 1; \
+	done
+
+jmx_top-views-timing: jmx_part-views
+	$(call check_files,$(TOP_RESULTS)/$(TOP_VIEWS_STAGE).odb,view input)
+	mkdir -p $(TOP_VIEWS_DIR)
+	rm -f $(addprefix $(TOP_VIEWS_DIR)/,jmx_top.lef jmx_top.v $(foreach corner,$(VIEW_CORNERS),jmx_top_$(corner).lib))
+	for corner in $(VIEW_CORNERS); do \
+	  $(TOP_VIEW_RUN) VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=top_views_$(TOP_VIEWS_STAGE)_$$corner run || exit 1; \
+	done
+
+jmx_top-views-sdc: jmx_part-views
+	$(call check_files,$(TOP_RESULTS)/$(TOP_VIEWS_STAGE).odb,view input)
+	mkdir -p $(TOP_VIEWS_DIR)
+	rm -f $(addprefix $(TOP_VIEWS_DIR)/,$(foreach mode,$(VIEW_MODES),jmx_top_$(mode).sdc))
+	for mode in $(VIEW_MODES); do \
+	  $(TOP_VIEW_RUN) VIEW_CORNER=slow VIEW_MODE=$$mode RUN_LOG_NAME_STEM=top_views_$(TOP_VIEWS_STAGE)_$$mode run || exit 1; \
+	done

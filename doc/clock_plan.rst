@@ -1,0 +1,175 @@
+Clock plan
+==========
+
+Jabugo-MX has a single clock input, ``clk``, with a period of 853 ps.
+One balanced tree carries it over both levels of the block, the top ``jmx_top`` and the eight ``jmx_part`` instances, and every register of either level is clocked at about the arrival of the partitions' port registers, with the SRAMs a little ahead.
+``clk_axi``, the clock of the AXI4-Lite slave, is made inside the block by a clock gate on that tree and is not a port.
+The budget that the tree is built to is derived in the specification, section Clock plan.
+
+Clock pin
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - layer and size
+     - M4, 0.096 um x 0.024 um
+   * - position
+     - west die edge, y = 372.06 um from the lower left corner (mid-height)
+   * - surroundings
+     - the 10 um channel between the west pairs 1 and 2
+   * - period
+     - 853 ps in ``func``, 10 ns in ``shift``
+
+The flow routes the top's clock nets on M4 to M7, off the reserved M6 tracks, which continue through the channel.
+
+Tree
+----
+
+A trunk runs east from the pin along the channel to the hub at the centre of the spine, about 155 um.
+Its last net feeds two roots, one for the partitions and one for the top's own registers and context stores.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - part
+     - cells
+     - ends at
+   * - trunk
+     - two ``BUFx16f_ASAP7_75t_SL``
+     - both roots at the hub
+   * - partition branches
+     - ``BUFx24_ASAP7_75t_SL`` root, then three ``BUFx16f_ASAP7_75t_SL`` stages of half a pair pitch to every pair
+     - the two clock pins of a pair, driven by one buffer
+   * - partition tree
+     - ``BUFx24_ASAP7_75t_SL`` buffers below ``ICGx4_ASAP7_75t_SL`` gates, clusters of up to 40 sinks within 60 um
+     - the partition's registers
+   * - partition SRAMs
+     - ``BUFx12f_ASAP7_75t_SL`` driver and one ``BUFx4_ASAP7_75t_SL`` per SRAM, hung on an early net of the partition tree (``clknet_0_clk`` in part-route-7)
+     - four SRAM clock pins per partition, about 40 ps ahead of the port registers
+   * - hub group
+     - ``BUFx24_ASAP7_75t_SL`` register root, a delay chain of ``BUFx4f_ASAP7_75t_L``, then the tree builder's tree
+     - hub registers and the stations of pairs 1 and 2
+   * - south and north groups
+     - the register root, a line of ``BUFx16f_ASAP7_75t_SL`` repeaters in stages of about half a pair pitch, a delay chain, then the tree builder's tree
+     - the registers south of the channel above pair 0 and north of the channel below pair 3, with the stations of pairs 0 and 3
+   * - context stores
+     - a delay chain from the register root to one ``BUFx16f_ASAP7_75t_SL`` between the stores
+     - the four clock pins of the two ``fakeregfile_32x46``, 40 ps ahead of the registers
+   * - ``clk_axi``
+     - the divider's ``ICGx4_ASAP7_75t_R`` in ``jmx_clock_gate``, a level of the south group, and the tree builder's branch below it
+     - the 74 AXI-domain registers
+
+The groups are split by height at the middle of the channels above pair 0 and below pair 3, and the scan lockup latches join the group of their place.
+Each delay chain is lengthened until its group's mean arrival at SS lies within half a stage of the target, which is the mean arrival at the partition clock pins plus the latest clock tree path of the partition's Liberty view.
+That target is the published latency.
+Every clock gate, and then every leaf buffer, whose registers miss the target by more than 10 ps is hung on an earlier net of its own branch within 60 um, or is delayed by buffers ahead of its clock input.
+In top-clock-17 this moved 78 gates and 149 leaves earlier, delayed 63, and left every gate and leaf within -9.9 to +43.0 ps of the target.
+
+The ``div_phase`` register enables the divider's gate and drives the ``div_phase`` port.
+It is an ordinary sink of the south group, so the port's output timing counts from the same arrival as every other core output.
+The gate's cell is chosen in the RTL, because the flow never resizes a clock gate.
+In ``shift`` ``test_mode`` opens the gate, and ``clk`` reaches the AXI-domain registers through it on the same tree.
+
+Arrivals at the top
+-------------------
+
+The figures below are from the top's clock report at the clock-tree stage of top-clock-17, one corner a session in ``func``, with the partitions as the views of part-route-7.
+They are placement estimates, with every clock wire estimated on M5, because the top has not been routed with this tree.
+The report runs at SS and FF only, and no top arrival has been measured at TT.
+The partition rows give one figure per partition and are implied, as the measured pin arrival plus the earliest or latest clock tree path of the partition's view.
+Times are in ps from the ``clk`` pin, as mean (least to latest).
+
+===========================================  ======  =======================  =======================
+group                                        pins    SS                       FF
+===========================================  ======  =======================  =======================
+root at the hub                              1       78.7                     57.5
+partition clock pins                         8       271.2 (268.0 to 274.5)   208.4 (205.2 to 211.8)
+partition port registers, implied            8       471.7 (468.6 to 475.1)   353.9 (350.7 to 357.4)
+partition SRAM clock pins, implied           8       386.3 (383.2 to 389.7)   283.5 (280.3 to 287.0)
+south group                                  3,017   471.9 (463.0 to 480.9)   338.2 (330.1 to 350.5)
+hub group                                    9,802   467.9 (440.4 to 506.7)   325.6 (308.7 to 358.0)
+north group                                  252     470.6 (456.9 to 483.6)   330.8 (324.2 to 349.7)
+registers below clock gates, every group     11,491  468.1 (440.4 to 494.2)   328.3 (308.7 to 342.8)
+context store clock pins                     4       420.3 (419.0 to 421.6)   262.5 (261.2 to 263.8)
+``clk_axi`` registers                        74      465.6 (463.9 to 468.9)   324.0 (322.2 to 329.0)
+scan lockup latches, at their active edge    36      518.2 (493.1 to 549.9)   355.6 (336.4 to 376.4)
+every top register on ``clk``                13,035  468.8 (440.4 to 501.8)   328.6 (308.7 to 352.5)
+===========================================  ======  =======================  =======================
+
+The group rows count the lockup latches of their place at the rising edge, which is why the hub group ends later than the top registers.
+
+Arrivals inside the partition
+-----------------------------
+
+The routed partition was measured by its own sign-off (part-signoff-11 on part-route-7) at SS, TT and FF, from its clock pin driven by a ``BUFx2_ASAP7_75t_R``, whose delay is counted.
+The mean arrival at its port registers is given with the published figures below.
+The SRAM clock pins come 50 ps ahead of the port registers at SS, and this lead was not reported at TT or FF.
+The arrivals spread over 43.5 ps across all clock pins, the port registers over 24.3 ps at the worst corner (limit 42.65 ps), and the clock slew is 42.3 ps at TT, where sign-off allows 60 ps.
+The partition's Liberty views are written with the clock undriven and no source latency, so the implied rows above add only the tree inside the partition.
+
+Published figures
+-----------------
+
+The top figures are placement estimates of top-clock-17, in which no corner but SS and FF was measured, and the partition figure is from part-signoff-11.
+The limits are those of the specification, section Targets.
+
+================================  ======================  =================  ============  =================  ===============
+figure                            budget or limit         SS                 TT            FF                 run
+================================  ======================  =================  ============  =================  ===============
+root at the hub                   80 ps                   78.7 ps            not measured  57.5 ps            top-clock-17
+partition clock pins              280 ps, within 10 ps    268.0 to 274.5 ps  not measured  205.2 to 211.8 ps  top-clock-17
+published latency                 480 ps                  471.7 ps           not measured  353.9 ps           top-clock-17
+insertion delay, ``clk``          540 ps, limit 595 ps    501.8 ps           not measured  357.4 ps           top-clock-17
+insertion delay, ``clk_axi``      714 ps, in core window  468.9 ps           not measured  329.0 ps           top-clock-17
+skew over both levels, ``clk``    100 ps                  118.7 ps           not measured  96.2 ps            top-clock-17
+skew, ``clk_axi``                 100 ps                  5.0 ps             not measured  6.9 ps             top-clock-17
+partition, pin to port registers  about 200 ps at SS      214.2 ps           166.1 ps      141.5 ps           part-signoff-11
+================================  ======================  =================  ============  =================  ===============
+
+The skew over both levels misses its limit at SS.
+It runs from the partitions' SRAM clock pins (383.2 ps) to a hub register (501.8 ps).
+The insertion delay and the skew leave out the lockup latches, which reach 549.9 ps at SS.
+
+The only figures on extracted parasitics of both levels come from the first full pass (targets-5 and targets-6 on top-route-15), with the clock pin at the south end and the earlier trees of both levels.
+They are given in the specification, section Measured figures, and do not describe the present tree.
+
+Conditions at the pin
+---------------------
+
+The figures assume the following conditions, which the block's constraints set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - condition
+     - value
+   * - drive of ``clk``
+     - a ``BUFx2_ASAP7_75t_R`` at the pin, as on every input, with its delay into the pin's load counted in every arrival
+   * - source latency of ``clk``
+     - none, so every arrival counts from the ``clk`` pin
+   * - clock uncertainty
+     - 26 ps for setup, 8 ps for hold, on ``clk`` and ``clk_axi``
+   * - derate
+     - 5% early and late on cells and nets, 10% on the SRAM and context store macros
+
+The chip must drive ``clk`` with an edge at least as fast as that of the ``BUFx2_ASAP7_75t_R``, because a slower edge lengthens the first trunk stage and moves every arrival later.
+The transition that the cell gives at the pin has not been reported on its own.
+The chip's own insertion delay up to the pin adds equally to every arrival, so it leaves the skew unchanged but must be added to the published latency wherever the chip times the block's ports.
+The port budgets count from the mean clock arrival at the block's registers, as described in the integration notes, section Ports and edges.
+
+Not yet measured
+----------------
+
+The top with the revised tree has been globally routed (top-grt-17) but not detail-routed, extracted or timed flat.
+The following figures therefore do not exist yet for this tree:
+
+* any top arrival at TT,
+* insertion delay, skew and the published latency on extracted parasitics of both levels, and the agreement of the published latency with flat timing within 20 ps,
+* any arrival in ``shift``,
+* clock slew at the top's sinks.
