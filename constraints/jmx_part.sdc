@@ -65,10 +65,13 @@ set test_outputs [get_ports scan_out*]
 
 if {$mode eq "shift"} {
   # every port at half the shift period
+  # The inputs from hub registers keep the 50 ps that the top holds in func,
+  # since the same wires carry them while the chains shift.
   set inputs [concat $requests $write_data $taps $test_inputs]
   set outputs [concat $lines $results $test_outputs]
   set_input_delay {*}$outside -max 5000 $inputs
-  set_input_delay {*}$outside -min 0 $inputs
+  set_input_delay {*}$outside -min 0 $test_inputs
+  set_input_delay {*}$outside -min 50 [concat $requests $write_data $taps]
   set_output_delay {*}$outside -max 5000 $outputs
   set_output_delay {*}$outside -min 0 $outputs
 } else {
@@ -82,8 +85,7 @@ if {$mode eq "shift"} {
   # so the top holds their data for 50 ps and adds any hold buffer on its own
   # shorter paths. At a minimum of 0 the partition put four hold buffers, some
   # 150 ps at SS, on each of its 1,024 tap inputs (part-route-8), in front of
-  # the top's longest crossings. In shift these inputs reach only D pins,
-  # whose checks the scan enable turns off.
+  # the top's longest crossings.
   set_input_delay {*}$outside -max 345 [concat $requests $write_data $taps]
   set_input_delay {*}$outside -min 50 [concat $requests $write_data $taps]
 

@@ -832,12 +832,12 @@ Times are at the partition pin, counted from the mean clock arrival at the parti
      - 17 ps of the shortest wire, less 3 ps of hold and the 30 ps window
    * - every port in ``shift``
      - 5,000 ps
-     - half the 10 ns shift period, minimum 0
+     - half the 10 ns shift period, minimum 0, and 50 ps for requests, write data and taps
 
 The earliest change of the requests, write data and taps is a budget that the top keeps, not an estimate of its wires.
 Every one of these pins is reached over at least half the spine's width, so the top meets it on nearly every path without buffers and repairs the rest in its own hold repair.
 With a minimum of 0 in the flow, as the shift mode takes it, the partition placed four hold buffers, some 150 ps at SS, in front of each of its 1,024 tap registers, and the top's longest crossings, from the hub to pair 0, carried that delay in every placement (part-route-8).
-In ``shift`` these inputs reach only D pins, whose hold checks the scan enable turns off, so their minimum there stays 0.
+The same wires carry them while the chains shift, so the 50 ps hold in ``shift`` too, where sign-off times hold at their D pins (part-signoff-13 failed by 31.2 ps at a minimum of 0 there).
 
 Port timing
 ~~~~~~~~~~~

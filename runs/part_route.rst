@@ -472,7 +472,18 @@ The sign-off port limits follow (50 ps for every input, 15 ps for ``scan_in``, `
      - 115.5 to 205.0 ps
    * - setup and hold at sign-off
      - +84.3 / +14.4 ps
-     - not finished in the session
+     - +96.5 / -31.2 ps (shift hold, part-signoff-13)
+   * - cell area
+     - 3,038.1 um²
+     - 2,677.6 um²
 
-The routed partition of part-route-9 and its views were written; its sign-off was started at the end of the session and its result is not part of this record.
+Its sign-off (part-signoff-13) passed every check but hold in ``shift``, where the same inputs still had a minimum of 0 and sign-off times hold at the tap registers' D pins::
+
+    fail hold/shift/SS: -0.0312 ns (at least 0), tap_data[71] to u_lane.tap[0][71]$_DFFE_PP_/D; 1089 of 6540 endpoints miss
+    fail hold/shift/FF: -0.030663 ns (at least 0), tap_data[92] to u_lane.tap[0][92]$_DFFE_PP_/D; 1304 of 6540 endpoints miss
+    SIGNOFF FAIL jmx_part (not signed off): 27 passed; failed: slack
+
+Setup rose to +96.5 ps (+84.3 ps in part-signoff-12) and cell area fell to 2,677.6 um² (3,038.1 um²).
+The flow reads its own mode, so the layout stands; the shift mode now gives these inputs the same 50 ps, since the same top wires carry them while the chains shift, and the sign-off limits for ``shift`` follow.
+The sign-off of part-route-9 with those constraints (part-signoff-14) was started at the end of the session.
 The top has not yet been built against these views.
