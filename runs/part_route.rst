@@ -472,7 +472,7 @@ The sign-off port limits follow (50 ps for every input, 15 ps for ``scan_in``, `
      - 115.5 to 205.0 ps
    * - setup and hold at sign-off
      - +84.3 / +14.4 ps
-     - +96.5 / -31.2 ps (shift hold, part-signoff-13)
+     - +96.5 / +13.4 ps (part-signoff-14)
    * - cell area
      - 3,038.1 um²
      - 2,677.6 um²
@@ -485,5 +485,9 @@ Its sign-off (part-signoff-13) passed every check but hold in ``shift``, where t
 
 Setup rose to +96.5 ps (+84.3 ps in part-signoff-12) and cell area fell to 2,677.6 um² (3,038.1 um²).
 The flow reads its own mode, so the layout stands; the shift mode now gives these inputs the same 50 ps, since the same top wires carry them while the chains shift, and the sign-off limits for ``shift`` follow.
-The sign-off of part-route-9 with those constraints (part-signoff-14) was started at the end of the session.
+With those constraints the sign-off of part-route-9 passes (part-signoff-14, recorded)::
+
+    SIGNOFF PASS jmx_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +96.5 ps and hold +13.4 ps, the worst of both modes and every corner.
 The top has not yet been built against these views.

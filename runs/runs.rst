@@ -1033,10 +1033,10 @@ Area is the cell area with taps and without macros or fill.
      - Partition route
    * - part-route-9
      - jmx_part
-     - routed with the requests, write data and taps held 50 ps by the top: 2,329 hold buffers inserted after the tree, against 7,279; views written (clock tree path 115.5 to 205.0 ps at SS); part-signoff-13 fails only on shift hold at the tap D pins (-31.2 ps), whose minimum stayed 0 in shift
+     - routed with the requests, write data and taps held 50 ps by the top: 2,329 hold buffers inserted after the tree, against 7,279; views written (clock tree path 115.5 to 205.0 ps at SS); part-signoff-13 failed only on shift hold at the tap D pins (-31.2 ps), whose minimum stayed 0 in shift; with 50 ps there too, part-signoff-14 SIGNOFF PASS, recorded
      - +96.5
      - 0
-     - -31.2 (shift)
+     - +13.4
      - 0
      - 0
      - 2,678

@@ -1,17 +1,17 @@
 name,figure,value
 jmx_part,bench_step_rate_pct,84.5
-jmx_part,cell_area_um2,3038.11
+jmx_part,cell_area_um2,2677.6
 jmx_part,core_area_um2,15135.4
 jmx_part,die_area_um2,15724
 jmx_part,excepted_endpoints,0
 jmx_part,exceptions,2
-jmx_part,hold_slack_ns,0.014398
+jmx_part,hold_slack_ns,0.013387
 jmx_part,period_ns,0.853
-jmx_part,power_mw,32.1641
-jmx_part,setup_slack_ns,0.084258
+jmx_part,power_mw,30.5335
+jmx_part,setup_slack_ns,0.096546
 jmx_part,synth_cells,15526
 jmx_part,timed_endpoints,14138
-jmx_part,wire_length_um,243359
+jmx_part,wire_length_um,225135
 jmx_top,bench_early_step_rate_pct,84.7
 jmx_top,bench_step_rate_pct,84.5
 jmx_top,cell_area_um2,10783.7

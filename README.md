@@ -12,7 +12,7 @@ The picture shows the routed top (run top-route-15): the eight partitions in two
 
 Both levels are built at full size from the RTL.
 The partition is signed off: with its faster clock tree (SLVT buffers and gates) and a 20 ps hold margin, its full sign-off (part-signoff-11 on part-route-7) gives SIGNOFF PASS, with setup +84.3 ps, hold +14.4 ps and its port registers 214.2 ps after its clock pin at SS (262.6 ps in the first pass).
-The partition's minimum input delay on its request, write-data and tap inputs has since been raised to 50 ps, held by the top, which took its hold buffers after the tree from 7,279 to 2,329 (part-route-9); that partition is routed and its views written, but its sign-off had not finished when these figures were committed, so the partition figures below are those of part-route-7 and part-route-8 (part-signoff-12, the same figures).
+The partition's minimum input delay on its request, write-data and tap inputs has since been raised to 50 ps, held by the top, which took its hold buffers after the tree from 7,279 to 2,329 (part-route-9); its full sign-off passes (part-signoff-14: setup +96.5 ps, hold +13.4 ps, cell area 2,677.6 um2 against 3,038.1), and the other partition figures below are those of part-route-7 and part-route-8 (part-signoff-12, the same figures), which the table has not yet been brought up to.
 The top is not signed off.
 Its first full pass (top-route-15, top-signoff-2, targets-5, with the clock pin at the south end) is the last routed top, and its figures stand in the table below and in `signoff/pending`.
 The top has since been rebuilt to placement and clock tree, not yet routed, with the revised clock plan: the clock pin on the west edge with a 155 um trunk, an SLVT tree whose gates and leaves are balanced to the partitions' port-register arrival, and `clk_axi` from a clock gate on the balanced tree (an RTL change of the divider, review row C2); and with a new supply grid fed from a 50 um bump array.
