@@ -1071,3 +1071,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - top-clock-20
+     - jmx_top
+     - tree of top-place-14 against the views of part-route-9 with the hooks of commit 9536e0f: top registers 436.6 to 499.9 ps, skew 117.1 ps (SS) and 104.0 ps (FF), taps of pair 0 at -28.1 ps, worst path rst_n into the divider
+     - -78.1
+     - -1,905
+     - -17.4 (SS), -48.3 (FF)
+     - not run
+     - not run
+     - not run
+     - Top clock tree

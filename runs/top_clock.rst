@@ -594,3 +594,51 @@ The partition's four hold buffers behind each tap pin are the cause taken up in 
 A probe (top-grt-19) routed top-place-14 globally without the tree: no overflow (36.8%), and setup on global-route parasitics reads -255.5 ps against -25.7 ps on the placement estimate.
 The last nets of the pair 0 taps are 175 to 196 um long, about 129 um on M4 across the spine and 40 to 80 um on M3, and the worst reaches the pin with 725.6 ps of slew behind a ``BUFx3``.
 The hook after global routing therefore now starts with a setup repair on global-route parasitics, bounded at 1,000 iterations (``TOP_GRT_REPAIR_ITERATIONS``), before the design-rule rounds; it has not run yet.
+
+top-clock-20: the tree against the views of part-route-9
+--------------------------------------------------------
+
+The tree step of top-place-14 was run again with the hooks of commit 9536e0f (register lead of 20 ps, late leaves hung on other nets of their own gate's tree) against the views of part-route-9, whose tap, request and write-data inputs take a 50 ps hold from the top.
+The placement was repaired against the earlier views and was not run again.
+The one-corner report is kept in ``runs/top_clock_20_arrivals.txt``::
+
+    [INFO FLW-0721] 1030 leaves, registers -10.8 to 46.5 ps from the target, latest below clkbuf_leaf_52__34085_
+    [INFO FLW-0723] 50 gates and 332 leaf buffers hung earlier, 62 and 25 delayed, 8 idle delay buffers removed
+    4_cts slow skew over both levels, clk: 117.1 ps (latest 499.9 ps), clk_axi: 6.4 ps (latest 452.9 ps)
+    4_cts slow max worst slack -78.1 ps, total negative slack -1905.1 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - top-clock-17
+     - top-clock-19
+     - top-clock-20
+   * - top registers, ``clk``
+     - 440.4 to 501.8 ps
+     - 436.4 to 515.0 ps
+     - 436.6 to 499.9 ps
+   * - skew over both levels (SS / FF)
+     - 118.7 / 96.2 ps
+     - not measured
+     - 117.1 / 104.0 ps
+   * - setup WNS / TNS
+     - -112.9 ps / -98,512 ps
+     - -102.4 ps / not measured
+     - -78.1 ps / -1,905 ps
+   * - worst tap of pair 0
+     - -112.9 ps
+     - -102.4 ps
+     - -28.1 ps
+   * - hold WNS at SS / FF
+     - -29.9 / -42.0 ps
+     - not measured
+     - -17.4 / -48.3 ps
+   * - hold buffers after the tree (bound)
+     - 1,612
+     - 1,614
+     - 1,613
+
+The partition's input holds took the taps of pair 0 from -102.4 to -28.1 ps and the total from -98.5 to -1.9 ns.
+The worst setup paths are now ``rst_n`` into the divider's phase register (-78.1 ps) and into the AXI slave's response registers (-62.7 ps on ``clk_axi``), each behind three hold buffers that the bounded hold repair of the two-corner session put on the ``rst_n`` input.
+Skew still misses at both corners: the latest top registers are hub registers below the bus hub's gate (499.9 ps), against a window that ends near 483 ps at SS above the partitions' SRAM clock pins.

@@ -14,6 +14,7 @@ Both levels are built at full size from the RTL.
 The partition is signed off: with its faster clock tree (SLVT buffers and gates) and a 20 ps hold margin, its full sign-off (part-signoff-11 on part-route-7) gives SIGNOFF PASS, with setup +84.3 ps, hold +14.4 ps and its port registers 214.2 ps after its clock pin at SS (262.6 ps in the first pass).
 The partition's minimum input delay on its request, write-data and tap inputs has since been raised to 50 ps, held by the top, which took its hold buffers after the tree from 7,279 to 2,329 (part-route-9); its full sign-off passes (part-signoff-14: setup +96.5 ps, hold +13.4 ps, cell area 2,677.6 um2 against 3,038.1), and the other partition figures below are those of part-route-7 and part-route-8 (part-signoff-12, the same figures), which the table has not yet been brought up to.
 The top is not signed off.
+Against these views its clock tree (top-clock-20, placement estimate) takes the taps of pair 0 from -102.4 to -28.1 ps and setup TNS from -98.5 to -1.9 ns; the worst path is now `rst_n` into the divider (-78.1 ps), and skew still reads 117.1 ps at SS and 104.0 ps at FF.
 Its first full pass (top-route-15, top-signoff-2, targets-5, with the clock pin at the south end) is the last routed top, and its figures stand in the table below and in `signoff/pending`.
 The top has since been rebuilt to placement and clock tree, not yet routed, with the revised clock plan: the clock pin on the west edge with a 155 um trunk, an SLVT tree whose gates and leaves are balanced to the partitions' port-register arrival, and `clk_axi` from a clock gate on the balanced tree (an RTL change of the divider, review row C2); and with a new supply grid fed from a 50 um bump array.
 At the clock-tree stage (top-clock-17, placement estimate) the tree meets the plan's budget at SS (root 78.7 ps, partition pins 268.0 to 274.5 ps, published latency 471.7 ps, latest core sink 501.8 ps, `clk_axi` 463.9 to 468.9 ps) but for skew, 118.7 ps at SS and 96.2 ps at FF, and setup misses by 112.9 ps on the bus hub's taps to pair 0.
