@@ -65,10 +65,10 @@ Its last net feeds two roots, one for the partitions and one for the top's own r
      - the 74 AXI-domain registers
 
 The groups are split by height at the middle of the channels above pair 0 and below pair 3, and the scan lockup latches join the group of their place.
-Each delay chain is lengthened until its group's mean arrival at SS lies within half a stage of the target, which is the mean arrival at the partition clock pins plus the latest clock tree path of the partition's Liberty view.
-That target is the published latency.
-Every clock gate, and then every leaf buffer, whose registers miss the target by more than 10 ps is hung on an earlier net of its own branch within 60 um, or is delayed by buffers ahead of its clock input.
-In top-clock-17 this moved 78 gates and 149 leaves earlier, delayed 63, and left every gate and leaf within -9.9 to +43.0 ps of the target.
+Each delay chain is lengthened until its group's mean arrival at SS lies within half a stage of the target, which is the mean arrival at the partition clock pins plus the latest clock tree path of the partition's Liberty view, less 20 ps.
+The partition's own sinks span about 85 ps at SS, from its SRAM clock pins to its port registers, so the top's registers are clocked a little ahead of the port registers to stay inside the 100 ps window.
+Every clock gate, and then every leaf buffer, whose registers miss the target by more than 10 ps is hung on an earlier net of its own branch, or of its own gate's tree, within 60 um, or is delayed by buffers ahead of its clock input.
+In top-clock-20 this moved 50 gates and 332 leaves earlier, delayed 87, and left every gate and leaf within -10.8 to +46.5 ps of the target.
 
 The ``div_phase`` register enables the divider's gate and drives the ``div_phase`` port.
 It is an ordinary sink of the south group, so the port's output timing counts from the same arrival as every other core output.
@@ -78,7 +78,7 @@ In ``shift`` ``test_mode`` opens the gate, and ``clk`` reaches the AXI-domain re
 Arrivals at the top
 -------------------
 
-The figures below are from the top's clock report at the clock-tree stage of top-clock-17, one corner a session in ``func``, with the partitions as the views of part-route-7.
+The figures below are from the top's clock report at the clock-tree stage of top-clock-20, one corner a session in ``func``, with the partitions as the views of part-route-9.
 They are placement estimates, with every clock wire estimated on M5, because the top has not been routed with this tree.
 The report runs at SS and FF only, and no top arrival has been measured at TT.
 The partition rows give one figure per partition and are implied, as the measured pin arrival plus the earliest or latest clock tree path of the partition's view.
@@ -88,20 +88,20 @@ Times are in ps from the ``clk`` pin, as mean (least to latest).
 group                                        pins    SS                       FF
 ===========================================  ======  =======================  =======================
 root at the hub                              1       78.7                     57.5
-partition clock pins                         8       271.2 (268.0 to 274.5)   208.4 (205.2 to 211.8)
-partition port registers, implied            8       471.7 (468.6 to 475.1)   353.9 (350.7 to 357.4)
-partition SRAM clock pins, implied           8       386.3 (383.2 to 389.7)   283.5 (280.3 to 287.0)
-south group                                  3,017   471.9 (463.0 to 480.9)   338.2 (330.1 to 350.5)
-hub group                                    9,802   467.9 (440.4 to 506.7)   325.6 (308.7 to 358.0)
-north group                                  252     470.6 (456.9 to 483.6)   330.8 (324.2 to 349.7)
-registers below clock gates, every group     11,491  468.1 (440.4 to 494.2)   328.3 (308.7 to 342.8)
-context store clock pins                     4       420.3 (419.0 to 421.6)   262.5 (261.2 to 263.8)
-``clk_axi`` registers                        74      465.6 (463.9 to 468.9)   324.0 (322.2 to 329.0)
-scan lockup latches, at their active edge    36      518.2 (493.1 to 549.9)   355.6 (336.4 to 376.4)
-every top register on ``clk``                13,035  468.8 (440.4 to 501.8)   328.6 (308.7 to 352.5)
+partition clock pins                         8       270.3 (267.3 to 273.7)   207.5 (204.5 to 211.0)
+partition port registers, implied            8       475.3 (472.3 to 478.7)   358.7 (355.7 to 362.2)
+partition SRAM clock pins, implied           8       385.8 (382.8 to 389.2)   283.3 (280.3 to 286.8)
+south group                                  2,997   464.6 (441.3 to 479.3)   334.5 (317.7 to 348.2)
+hub group                                    9,822   453.4 (436.6 to 499.9)   317.1 (301.8 to 364.2)
+north group                                  243     449.8 (447.7 to 451.5)   315.0 (312.9 to 316.9)
+registers below clock gates, every group     11,491  455.0 (436.6 to 499.9)   320.6 (301.8 to 364.2)
+context store clock pins                     4       419.2 (417.9 to 420.5)   261.5 (260.2 to 262.8)
+``clk_axi`` registers                        74      448.9 (446.5 to 452.9)   313.2 (311.5 to 315.9)
+scan lockup latches, at their active edge    36      500.2 (473.7 to 530.5)   350.4 (322.5 to 363.0)
+every top register on ``clk``                13,035  455.9 (436.6 to 499.9)   321.0 (301.8 to 364.2)
 ===========================================  ======  =======================  =======================
 
-The group rows count the lockup latches of their place at the rising edge, which is why the hub group ends later than the top registers.
+The group rows count the lockup latches of their place at the rising edge. At their active (falling) edge the latches read about 40 ps later than the flops of the same leaves, because the tree's falling edges are slower, and the flat clock script measures every sink at the rising edge.
 
 Arrivals inside the partition
 -----------------------------
@@ -115,25 +115,25 @@ The partition's Liberty views are written with the clock undriven and no source 
 Published figures
 -----------------
 
-The top figures are placement estimates of top-clock-17, in which no corner but SS and FF was measured, and the partition figure is from part-signoff-11.
+The top figures are placement estimates of top-clock-20, in which no corner but SS and FF was measured, and the partition figure is from part-signoff-11.
 The limits are those of the specification, section Targets.
 
 ================================  ======================  =================  ============  =================  ===============
 figure                            budget or limit         SS                 TT            FF                 run
 ================================  ======================  =================  ============  =================  ===============
-root at the hub                   80 ps                   78.7 ps            not measured  57.5 ps            top-clock-17
-partition clock pins              280 ps, within 10 ps    268.0 to 274.5 ps  not measured  205.2 to 211.8 ps  top-clock-17
-published latency                 480 ps                  471.7 ps           not measured  353.9 ps           top-clock-17
-insertion delay, ``clk``          540 ps, limit 595 ps    501.8 ps           not measured  357.4 ps           top-clock-17
-insertion delay, ``clk_axi``      714 ps, in core window  468.9 ps           not measured  329.0 ps           top-clock-17
-skew over both levels, ``clk``    100 ps                  118.7 ps           not measured  96.2 ps            top-clock-17
-skew, ``clk_axi``                 100 ps                  5.0 ps             not measured  6.9 ps             top-clock-17
+root at the hub                   80 ps                   78.7 ps            not measured  57.5 ps            top-clock-20
+partition clock pins              280 ps, within 10 ps    267.3 to 273.7 ps  not measured  204.5 to 211.0 ps  top-clock-20
+published latency                 480 ps                  475.3 ps           not measured  358.7 ps           top-clock-20
+insertion delay, ``clk``          540 ps, limit 595 ps    499.9 ps           not measured  364.2 ps           top-clock-20
+insertion delay, ``clk_axi``      714 ps, in core window  452.9 ps           not measured  315.9 ps           top-clock-20
+skew over both levels, ``clk``    100 ps                  117.1 ps           not measured  104.0 ps           top-clock-20
+skew, ``clk_axi``                 100 ps                  6.4 ps             not measured  4.4 ps             top-clock-20
 partition, pin to port registers  about 200 ps at SS      214.2 ps           166.1 ps      141.5 ps           part-signoff-11
 ================================  ======================  =================  ============  =================  ===============
 
-The skew over both levels misses its limit at SS.
-It runs from the partitions' SRAM clock pins (383.2 ps) to a hub register (501.8 ps).
-The insertion delay and the skew leave out the lockup latches, which reach 549.9 ps at SS.
+The skew over both levels misses its limit at SS and FF.
+At SS it runs from the partitions' SRAM clock pins (382.8 ps) to a hub register below the bus hub's gate (499.9 ps).
+The insertion delay and the skew leave out the lockup latches at their falling edge, which reach 530.5 ps at SS.
 
 The only figures on extracted parasitics of both levels come from the first full pass (targets-5 and targets-6 on top-route-15), with the clock pin at the south end and the earlier trees of both levels.
 They are given in the specification, section Measured figures, and do not describe the present tree.

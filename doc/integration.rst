@@ -32,7 +32,7 @@ Deliverables
      - built by ``make views`` in ``build/views/jmx_top``, each Liberty view with the partition's view of the same corner; not yet built on a routed top
    * - clock plan
      - the clock plan (pin, tree, arrivals at each corner and the conditions at the pin), with its budget in the specification, section Clock plan
-     - written, top figures are placement estimates of top-clock-17
+     - written, top figures are placement estimates of top-clock-20
 
 The partition's LEF gives its pins and, as obstructions, its own shapes on M1 to M6.
 Below M6 the shapes of each layer are merged into wide rectangles.
