@@ -1081,3 +1081,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not run
      - Top clock tree
+   * - top-grt-20
+     - jmx_top
+     - global route of top-clock-20: overflow left after 30 extra iterations, clock non-default rules being taken off; stopped after 45 minutes
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not kept
+     - Top clock tree

@@ -642,3 +642,16 @@ The one-corner report is kept in ``runs/top_clock_20_arrivals.txt``::
 The partition's input holds took the taps of pair 0 from -102.4 to -28.1 ps and the total from -98.5 to -1.9 ns.
 The worst setup paths are now ``rst_n`` into the divider's phase register (-78.1 ps) and into the AXI slave's response registers (-62.7 ps on ``clk_axi``), each behind three hold buffers that the bounded hold repair of the two-corner session put on the ``rst_n`` input.
 Skew still misses at both corners: the latest top registers are hub registers below the bus hub's gate (499.9 ps), against a window that ends near 483 ps at SS above the partitions' SRAM clock pins.
+
+top-grt-20, stopped
+-------------------
+
+The global route of top-clock-20 (eight threads) did not end within the session.
+Its first 30 extra iterations did not remove the overflow, after which the router began taking the clock nets' non-default rules off and iterating again::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [INFO GRT-0102] Start extra iteration 30/30
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__34231_
+
+It was stopped after 45 minutes, in the sixth iteration of that second round, so its overflow figures, and the setup repair on global-route parasitics that follows it in the hook, were not reached.
+The global route of top-place-14 without the tree (top-grt-19) and that of top-clock-17 (top-grt-17) ended without overflow, so the overflow comes with the tree of top-clock-20 or with the partition views of part-route-9, whose LEF is smaller (1.07 MB against 1.26 MB); which of the two was not found.
