@@ -23,3 +23,41 @@ foreach inst [$block getInsts] {
 if {$blocked != 8} {
   utl::error FLW 640 "expected 8 partitions for the M7 adjustment, found $blocked"
 }
+
+# gated trees without the clock rule
+# The tree builder gives the root nets of every gate's tree the doubled
+# spacing of its non-default rule. With 186 gates that is 372 short nets,
+# many of them in the south end, where every vertical track across the M8
+# strap at 41 um is taken. The global route of top-clock-20 kept overflow
+# there and at the context stores' corners through 30 extra iterations and
+# then began taking the rule off net by net. Taken off the gated trees before
+# the route, the same database routed without overflow in 14 iterations. The
+# trunk and the branches to the partitions keep the rule.
+set released 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set nets [list $gated]
+  foreach iterm [$gated getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  foreach net $nets {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr released
+    }
+  }
+}
+utl::info FLW 643 "clock rule taken off $released nets of gated trees"
