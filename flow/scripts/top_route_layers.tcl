@@ -61,3 +61,14 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 643 "clock rule taken off $released nets of gated trees"
+
+# upper layers
+# The platform takes a quarter of every layer away from the global router.
+# In the hub's rows (y = 300 to 500 um) that sent 626 two-pin nets over 1.5
+# times their bounding box and setup TNS to -68.8 ns on global-route
+# parasitics (top-grt-22). M4 to M7 carry no cell pins, so they keep less in
+# reserve: at 0.10 the same database routed without overflow with 128 such
+# nets and a TNS of -15.1 ns (top-grt-23).
+foreach layer {M4 M5 M6 M7} {
+  set_global_routing_layer_adjustment $layer $::env(TOP_UPPER_LAYER_ADJUSTMENT)
+}

@@ -11,8 +11,8 @@ The picture shows the routed top (run top-route-15): the eight partitions in two
 ## State
 
 Both levels are built at full size from the RTL.
-The partition is signed off: with its faster clock tree (SLVT buffers and gates) and a 20 ps hold margin, its full sign-off (part-signoff-11 on part-route-7) gives SIGNOFF PASS, with setup +84.3 ps, hold +14.4 ps and its port registers 214.2 ps after its clock pin at SS (262.6 ps in the first pass).
-The partition's minimum input delay on its request, write-data and tap inputs has since been raised to 50 ps, held by the top, which took its hold buffers after the tree from 7,279 to 2,329 (part-route-9); its full sign-off passes (part-signoff-14: setup +96.5 ps, hold +13.4 ps, cell area 2,677.6 um2 against 3,038.1), and the other partition figures below are those of part-route-7 and part-route-8 (part-signoff-12, the same figures), which the table has not yet been brought up to.
+The partition is signed off: with its faster clock tree (SLVT buffers and gates) and a 20 ps hold margin, its full sign-off gave SIGNOFF PASS first on part-route-7 (part-signoff-11), with its port registers 214.2 ps after its clock pin at SS (262.6 ps in the first pass).
+The partition's minimum input delay on its request, write-data and tap inputs has since been raised to 50 ps, held by the top, which took its hold buffers after the tree from 7,279 to 2,329 (part-route-9); its full sign-off passes (part-signoff-14: setup +96.5 ps, hold +13.4 ps, cell area 2,677.6 um2 against 3,038.1), and the partition rows of the table below give that run's figures.
 The top is not signed off.
 Against these views its clock tree (top-clock-20, placement estimate) takes the taps of pair 0 from -102.4 to -28.1 ps and setup TNS from -98.5 to -1.9 ns; the worst path is now `rst_n` into the divider (-78.1 ps), and skew still reads 117.1 ps at SS and 104.0 ps at FF.
 Its first full pass (top-route-15, top-signoff-2, targets-5, with the clock pin at the south end) is the last routed top, and its figures stand in the table below and in `signoff/pending`.
@@ -32,17 +32,17 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | coverage | 90% lines and branches | top 100% lines, 99.42% branches; partition 100%, 100% | coverage-1, part-route-1 | fe4f97f, 21add43 | met |
 | four-state simulation, no control output unknown after reset | 0 unknown | 0 of 11 unknown | four-state-2, repeated in bench-8 | 4f2cc6d, 6c59e50 | met |
 | lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint`, bench-8 | 6c59e50 | met |
-| partition setup slack, SS, routed | at least 0 | +84.3 ps (func) | part-signoff-11 on part-route-7 | bdf2bc5 | met |
-| partition hold slack, SS and FF, routed | at least 0 | +14.4 ps, worst of both modes and all corners (FF) | part-signoff-11 on part-route-7 | bdf2bc5 | met |
-| partition slew | 200 ps | 0 pins over at any corner | part-signoff-11 on part-route-7 | bdf2bc5 | met |
-| partition routing, DRC, LVS | clean | 0 router faults; deck DRC 0; LVS clean | part-signoff-11 on part-route-7 | bdf2bc5 | met |
-| partition equivalence, netlist simulation | pass | equivalence and RTL comparison pass; both netlists pass | part-signoff-11 on part-route-7 | bdf2bc5 | met |
+| partition setup slack, SS, routed | at least 0 | +96.5 ps (func) | part-signoff-14 on part-route-9 | e2451d6 | met |
+| partition hold slack, SS and FF, routed | at least 0 | +13.4 ps, worst of both modes and all corners (`shift`, FF) | part-signoff-14 on part-route-9 | e2451d6 | met |
+| partition slew | 200 ps | 0 pins over at any corner, worst 161.4 ps at SS | part-signoff-14 on part-route-9 | e2451d6 | met |
+| partition routing, DRC, LVS | clean | 0 router faults; deck DRC 0; LVS clean | part-signoff-14 on part-route-9 | e2451d6 | met |
+| partition equivalence, netlist simulation | pass | equivalence and RTL comparison pass (2,991 of 2,991 registers); both netlists pass the workload | part-signoff-14 on part-route-9 | e2451d6 | met |
 | AXI outputs and divider from every power-up state | idle outputs, fixed restart | bounded proof passes on the clock-gate divider, and fails on six planted faults | powerup-proof-2 | 16f4e99 | met (`test_mode` low, both resets low at power-up) |
-| partition static IR drop | 1% | 0.35% | part-signoff-11 on part-route-7 | bdf2bc5 | met (macro power an estimate) |
+| partition static IR drop | 1% | 0.32% (VSS), 0.31% (VDD) | part-signoff-14 on part-route-9 | e2451d6 | met (macro power an estimate) |
 | partition utilization | 52% | 51.99% on the scan netlist (part-place-2); 56.4% of the bounding box routed | part-place-2, part-route-1 | a8fdbb8, 21add43 | met |
 | partition outline | 2:1 | 88.668 x 177.336 um | part-route-1 | 21add43 | met |
-| partition port-register skew | 42.65 ps | 24.3 ps, worst corner | part-signoff-11 on part-route-7 | bdf2bc5 | met |
-| partition clock | about 200 ps to the port registers at SS, SRAMs about 40 ps ahead | 214.2 ps at SS, 166.1 ps at TT, 141.5 ps at FF, with the driving cell; SRAM clock pins 50 ps ahead; clock slew 42.3 ps at TT | part-signoff-11 on part-route-7 | bdf2bc5 | met within 15 ps |
+| partition port-register skew | 42.65 ps | 23.6 ps, worst corner (SS) | part-signoff-14 on part-route-9 | e2451d6 | met |
+| partition clock | about 200 ps to the port registers at SS, SRAMs about 40 ps ahead | 212.0 ps at SS, 164.7 ps at TT, 140.5 ps at FF, with the driving cell; clock tree path of the Liberty view 115.5 ps (SRAMs) to 205.0 ps at SS; clock slew 58.9 ps at TT (at most 60) | part-signoff-14 on part-route-9 | e2451d6 | met within 15 ps |
 | partition floorplan and scan rules | pass | 11 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins, 53.7% of the core in cells | `scripts/check_floorplan.sh` on part-route-5 (placement unchanged since) | 51e7ec5 | met |
 | scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops); top 8 of 8 (6,010 to 6,018 and 3,243 to 3,244 flops), 0 of 200 bits wrong each, on the routed netlists of top-route-15 and part-route-5 | top-scan-3 | 51e7ec5 | met |
 | top placed setup slack, SS | at least -43 ps | -29.7 ps after placement repair, TNS -1,652 ps, on ideal clocks against the views of part-route-7 | top-place-13 | 11de589 | met |
@@ -59,7 +59,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | flat setup and hold, both levels, both modes | at least 0 | func SS setup -487.3 ps, hold -221.1 ps; func FF setup -69.5 ps, hold -231.3 ps; shift hold -454.6 ps (SS), -374.9 ps (FF); no unclocked register; extracted | targets-5 on top-route-15 | 51e7ec5 | open |
 | published latency agreement, flat timing | 20 ps | published 634.4 ps at SS and 437.8 ps at FF (the mean of the eight placements); the eight lie within 17.1 ps at SS and 13.7 ps at FF; extracted | targets-5, targets-6 on top-route-15 | 51e7ec5 | met |
 | routing, DRC, LVS, GDS of the top | clean | GDS written; 0 router faults after 9 iterations; routing check clean; deck DRC passes on 465 of 2,325 windows; LVS traced clean | top-route-15, top-signoff-2 | 51e7ec5 | met (DRC on a sample of windows) |
-| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (the lock check has nothing to compare in a standalone clone) | part-signoff-11 | bdf2bc5 | met |
+| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | part-signoff-14 | e2451d6 | met |
 | top sign-off run | SIGNOFF PASS | full run on the clean build: 19 checks pass, DRC and LVS among them; slack, electrical, clocks and static IR drop (18.2%) fail; structure, netlist simulation, routing, equivalence and the RTL comparison fail only on stale pending rows or the older RTL and pass at commit 68b7ee0 (top-recheck-1) | top-signoff-2, top-recheck-1 | 51e7ec5, 68b7ee0 | open |
 
 ## Cell counts at the first synthesis
