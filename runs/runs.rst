@@ -1091,3 +1091,33 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - top-grt-21
+     - jmx_top
+     - probe: global route of top-clock-20 with the clock rule taken off the 372 nets of the gated trees: no overflow after 14 extra iterations (M3 52.2%)
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-grt-22
+     - jmx_top
+     - global route of top-clock-20 with the hook of commit bd228dd (rule off 375 gated-tree nets), setup repair and three design-rule rounds (2 pins left); flow constraints; func at SS before repair -259.0 ps, TNS -59.7 ns
+     - -195.8
+     - -58,300
+     - -172.1
+     - 0
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-grt-23
+     - jmx_top
+     - probe: global route of top-clock-20 with M4 to M7 adjusted by 0.10 instead of 0.25: 128 two-pin nets over 1.5 times their box against 626; flow constraints, before repair
+     - -191.5
+     - -15,119
+     - -145.0
+     - 0
+     - not run
+     - not kept
+     - Top clock tree

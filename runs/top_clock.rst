@@ -655,3 +655,94 @@ Its first 30 extra iterations did not remove the overflow, after which the route
 
 It was stopped after 45 minutes, in the sixth iteration of that second round, so its overflow figures, and the setup repair on global-route parasitics that follows it in the hook, were not reached.
 The global route of top-place-14 without the tree (top-grt-19) and that of top-clock-17 (top-grt-17) ended without overflow, so the overflow comes with the tree of top-clock-20 or with the partition views of part-route-9, whose LEF is smaller (1.07 MB against 1.26 MB); which of the two was not found.
+
+Cause of the overflow of top-grt-20
+-----------------------------------
+
+The congestion reports that top-grt-20 wrote every five extra iterations place the overflow in two spots.
+One is a band at y = 40.5 to 41.6 um across the spine (x = 146 to 184 um), where every vertical track of a gcell was taken by one or two nets too many (capacity 26 to 27, usage 27 to 29).
+That band lies under the M8 VSS strap at y = 39.8 to 41.4 um with the M6 VSS and VDD straps below it, and every net from the south ports and the write delay line to the hub crosses it.
+The other is at the bottom and top corners of the east context store (``u_hub.g_slot[1].u_slot.u_store.u_regfile``) at x = 172.1 to 172.7 um, where the macro's edge, its M5 grid strap, an M8 strap and a reserved M6 band leave gcells with no horizontal track at all::
+
+    violation type: Horizontal congestion
+    	comment: capacity:0 usage:9 overflow:9
+    	bbox = (172.1400, 363.6600) - (172.7100, 364.2300) on Layer -
+
+The tree builder gives the root nets of every gate's tree its non-default rule (double spacing), 372 nets for the 186 gates besides the trunk and branch nets of the hooks, and many of them lie in the south end.
+A probe (top-grt-21) took the rule off the nets of the gated trees in a scratch session on the database of top-clock-20 and routed it with the flow's settings: no overflow after 14 extra iterations, 12 minutes 31 seconds of routing (M3 at 52.2%).
+The hook before global routing now does the same, found by query from each clock gate's output (375 nets, three more than the probe's name match, from the divider's gate), and the trunk and the partition branches keep the rule (commit bd228dd).
+
+top-grt-22: global route of top-clock-20 with the repair
+-------------------------------------------------------
+
+The flow's global-route step then ran on the same database (commit bd228dd, eight threads, 54 minutes): no overflow after 14 extra iterations (13 minutes of routing), setup repair on global-route parasitics for 6 minutes, and three rounds of design-rule repair (27.5 minutes for the first)::
+
+    [INFO FLW-0643] clock rule taken off 375 nets of gated trees
+    worst slack max -234.64
+    [INFO FLW-0741] design-rule repair round 1: 1086 pins over their limits on global-route parasitics
+    [INFO FLW-0741] design-rule repair round 2: 69 pins over their limits on global-route parasitics
+    [INFO FLW-0741] design-rule repair round 3: 2 pins over their limits on global-route parasitics
+    worst slack max -195.75
+    worst slack min -172.05
+
+Those figures are in the flow's constraints, which leave ``scan_en`` free, and the setup repair stayed on the scan path into ``u_part_r0/scan_in[1]`` (-193.0 ps), which ``func`` cuts; TNS went only from -68.8 to -58.3 ns.
+The one pin left over its limit is the input of ``clkbuf_leaf_50__34085_`` (345.9 ps against 320 ps with the 20% margin).
+
+In ``func`` at SS on the routed estimate of the probe's database, before the repair, setup reads -259.0 ps, with TNS -59.7 ns.
+881 of the failing endpoints are the taps of pair 0, 87 the bus hub's inputs from pair 0's ``line_bus`` and ``line_valid``, and 45 the taps of pair 3.
+One tap path of pair 0 (``u_bus_hub.south_q[789]`` to ``u_part_l0/tap_data[789]``) reads +44.4 ps on the placement estimate and -235.5 ps on global-route parasitics, in the same session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - placement estimate
+     - global route
+   * - clock at the hub register
+     - 484.6 ps
+     - 549.9 ps
+   * - clock at ``u_part_l0/clk``
+     - 249.3 ps
+     - 268.6 ps
+   * - repeater ``place61798`` driving the branch to pair 2 and on south (load)
+     - 49.0 ps (28.1 fF)
+     - 77.5 ps (52.7 fF)
+   * - next repeater ``place61797`` (input slew)
+     - 95.0 ps
+     - 268.9 ps (606.5 ps)
+   * - slack
+     - +44.4 ps
+     - -235.5 ps
+
+The nets of that path and of the hub's clock tree carry nearly twice the wire on the global route that their placement estimate gives.
+A count over the 18,249 nets whose pins span more than 40 um, in a second route of top-grt-21's session, showed why: 626 two-pin signal nets were routed over 1.5 times their bounding box, 607 of them with their pins in the hub's rows (y = 300 to 500 um), where the router went round the busiest gcells.
+The platform takes a quarter of the tracks of every layer away from the global router; M4 to M7 carry no standard-cell pins and need less.
+A second probe (top-grt-23) routed the same database with a tenth taken from M4 to M7 and the quarter kept on M2 and M3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route of top-clock-20, before repair
+     - 0.25 on every layer (top-grt-22)
+     - 0.10 on M4 to M7 (top-grt-23)
+   * - overflow
+     - 0, after 14 extra iterations
+     - 0
+   * - routing time
+     - 13 minutes 8 seconds
+     - 7 minutes 57 seconds
+   * - usage of M3 / all layers
+     - 52.1% / 37.2%
+     - 49.2% / 32.6%
+   * - two-pin nets over 1.5 times their box
+     - 626
+     - 128
+   * - setup WNS / TNS, flow constraints
+     - -234.6 ps / -68.8 ns
+     - -191.5 ps / -15.1 ns
+   * - hold WNS, flow constraints
+     - not reported before repair
+     - -145.0 ps
+
+The hook before global routing now sets the tenth on M4 to M7 (commit 16c1890, ``TOP_UPPER_LAYER_ADJUSTMENT``).
+The detailed route of top-grt-22 had already started when the probe ended, and was left to run as the measured baseline of the revised clock plan and grid (top-route-16); the global route with the new setting runs as top-grt-24.
