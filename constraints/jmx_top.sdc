@@ -43,16 +43,14 @@ if {$mode eq "func"} {
 # scan flops, which the partition check's scan_inputs rule holds, so no
 # register takes them. The partition's Liberty view cannot carry that case,
 # and the paths into those pins of the hardened partitions are cut.
-if {$mode eq "func"} {
-  set partition_scan_inputs {}
-  foreach pin [get_pins -quiet u_part_*/scan_in*] {
-    if {![get_property $pin is_hierarchical]} {
-      lappend partition_scan_inputs $pin
-    }
+set partition_scan_inputs {}
+foreach pin [get_pins -quiet u_part_*/scan_in*] {
+  if {![get_property $pin is_hierarchical]} {
+    lappend partition_scan_inputs $pin
   }
-  if {[llength $partition_scan_inputs]} {
-    set_false_path -to $partition_scan_inputs
-  }
+}
+if {$mode eq "func" && [llength $partition_scan_inputs]} {
+  set_false_path -to $partition_scan_inputs
 }
 # Shift holds scan_en high. test_mode, high in shift, is left free, because
 # it drives only the test enable of the divider's clock gate, and OpenSTA
@@ -68,6 +66,14 @@ if {$mode eq "shift"} {
 if {$mode eq "flow"} {
   set_multicycle_path -setup -end 4 -from [get_ports scan_en]
   set_multicycle_path -hold -end 3 -from [get_ports scan_en]
+}
+# The same holds for the paths into the partitions' scan inputs, which only
+# shift uses. Timed at 853 ps they held the setup repair after global routing
+# at -193.0 ps on u_part_r0/scan_in[1] (top-grt-22). Their hold stays at the
+# launching edge.
+if {$mode eq "flow" && [llength $partition_scan_inputs]} {
+  set_multicycle_path -setup -end 4 -to $partition_scan_inputs
+  set_multicycle_path -hold -end 3 -to $partition_scan_inputs
 }
 
 # on-chip variation
