@@ -1105,7 +1105,7 @@ Area is the cell area with taps and without macros or fill.
      - jmx_top
      - global route of top-clock-20 with the hook of commit bd228dd (rule off 375 gated-tree nets), setup repair and three design-rule rounds (2 pins left); flow constraints; func at SS before repair -259.0 ps, TNS -59.7 ns
      - -195.8
-     - -58,300
+     - -58,306 after the setup repair
      - -172.1
      - 0
      - not run
@@ -1119,5 +1119,25 @@ Area is the cell area with taps and without macros or fill.
      - -145.0
      - 0
      - not run
+     - not kept
+     - Top clock tree
+   * - top-grt-24
+     - jmx_top
+     - global route of top-clock-20 with the hook of commit 16c1890 (0.10 on M4 to M7): no overflow, 0 pins over limits after one repair round, 29 endpoints failing in the flow's constraints (scan path worst); func at SS -22.0 ps, TNS -77.6 ps
+     - -22.0
+     - -77.6
+     - -145.0 (flow)
+     - 0
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-route-16
+     - jmx_top
+     - detailed route of top-grt-22, stopped in its first optimization pass after 65 minutes in favour of top-route-17
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 41,600 after pass 0
      - not kept
      - Top clock tree

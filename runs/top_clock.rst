@@ -746,3 +746,43 @@ A second probe (top-grt-23) routed the same database with a tenth taken from M4 
 
 The hook before global routing now sets the tenth on M4 to M7 (commit 16c1890, ``TOP_UPPER_LAYER_ADJUSTMENT``).
 The detailed route of top-grt-22 had already started when the probe ended, and was left to run as the measured baseline of the revised clock plan and grid (top-route-16); the global route with the new setting runs as top-grt-24.
+
+top-grt-24: global route with the upper layers' smaller reserve
+----------------------------------------------------------------
+
+The flow's global-route step ran again on the database of top-clock-20 with the hook of commit 16c1890 (four threads, 26 minutes): no overflow, 7 minutes 22 seconds of routing, and the design-rule repair done in one round::
+
+    [INFO FLW-0643] clock rule taken off 375 nets of gated trees
+    worst slack max -191.53
+    [INFO FLW-0741] design-rule repair round 1: 561 pins over their limits on global-route parasitics
+    [INFO FLW-0741] design-rule repair round 2: 0 pins over their limits on global-route parasitics
+
+The setup repair took the failing endpoints of the flow's constraints from 458 to 29, the worst still the scan path into ``u_part_r0/scan_in[1]``, which the flow's constraints now give four cycles (commit 7c44a54, not yet in this run's constraints).
+In ``func`` at SS on the global route's parasitics the database reads -22.0 ps of setup with a TNS of -77.6 ps over 12 endpoints, all on the spine crossings of pair 0 and pair 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the global-route step, on global-route parasitics
+     - top-grt-22
+     - top-grt-24
+   * - overflow
+     - 0
+     - 0
+   * - step time (threads)
+     - 54 minutes (8)
+     - 26 minutes (4)
+   * - pins over slew or capacitance limits
+     - 2
+     - 0
+   * - setup WNS / TNS, flow constraints
+     - -195.8 ps / -58.3 ns after the setup repair
+     - -191.5 ps on the scan path, 29 endpoints failing
+   * - setup WNS / TNS, ``func`` at SS
+     - -259.0 ps / -59.7 ns before the repair
+     - -22.0 ps / -77.6 ps
+   * - hold WNS, flow constraints, both corners
+     - -172.1 ps
+     - -145.0 ps
+
+The detailed route of top-grt-22 (top-route-16) was stopped in its first optimization pass, after 65 minutes, in favour of the detailed route of top-grt-24 (top-route-17).
