@@ -786,3 +786,34 @@ In ``func`` at SS on the global route's parasitics the database reads -22.0 ps o
      - -145.0 ps
 
 The detailed route of top-grt-22 (top-route-16) was stopped in its first optimization pass, after 65 minutes, in favour of the detailed route of top-grt-24 (top-route-17).
+
+The clock report now reads a globally routed stage on its global-route parasitics (``TOP_CLOCK_STAGE=5_1_grt``), and on top-grt-24 it gives (``runs/top_grt_24_arrivals.txt``)::
+
+    5_1_grt slow partition clock pins                   8 pins  mean  271.9  min  259.9  max  294.8 ps
+    5_1_grt slow top registers, clk                 13035 pins  mean  469.0  min  444.7  max  537.5 ps
+    5_1_grt slow skew over both levels, clk: 162.0 ps (latest 537.5 ps), clk_axi: 6.5 ps (latest 465.2 ps)
+    5_1_grt slow min worst slack -38.6 ps, total negative slack -5882.0 ps
+    5_1_grt fast skew over both levels, clk: 141.8 ps (latest 401.6 ps), clk_axi: 4.8 ps (latest 325.3 ps)
+    5_1_grt fast min worst slack -75.5 ps, total negative slack -22915.9 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - top-clock-20, placement estimate
+     - top-grt-24, global-route parasitics
+   * - partition clock pins
+     - 267.3 to 273.7 ps
+     - 259.9 to 294.8 ps
+   * - top registers, ``clk``
+     - 436.6 to 499.9 ps
+     - 444.7 to 537.5 ps
+   * - skew over both levels (SS / FF)
+     - 117.1 / 104.0 ps
+     - 162.0 / 141.8 ps
+   * - hold WNS (SS / FF)
+     - -17.4 / -48.3 ps
+     - -38.6 / -75.5 ps
+
+The hooks balance the tree on clock wires estimated on M5, and the routed clock nets come out longer: the partition branches spread from 6.4 to 34.9 ps and the latest gated hub registers move 37.6 ps later, so the skew that the estimate put at 117.1 ps reads 162.0 ps.
+The tree must therefore be balanced on routed clock wires, either by routing the clock nets globally inside the tree step and balancing on their parasitics, or by a clock repair after global routing; neither is written yet.

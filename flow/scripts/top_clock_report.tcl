@@ -16,7 +16,13 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(TOP_CLOCK_LAYER)
-estimate_parasitics -placement
+
+# a globally routed stage carries its routes in the database
+if {[string match 5_1_grt* $stage]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 sta::worst_slack_cmd max
 
 # every register and latch clock pin at its active edge, by clock
