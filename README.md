@@ -14,13 +14,12 @@ Both levels are built at full size from the RTL.
 The partition is signed off: with its faster clock tree (SLVT buffers and gates) and a 20 ps hold margin, its full sign-off gave SIGNOFF PASS first on part-route-7 (part-signoff-11), with its port registers 214.2 ps after its clock pin at SS (262.6 ps in the first pass).
 The partition's minimum input delay on its request, write-data and tap inputs has since been raised to 50 ps, held by the top, which took its hold buffers after the tree from 7,279 to 2,329 (part-route-9); its full sign-off passes (part-signoff-14: setup +96.5 ps, hold +13.4 ps, cell area 2,677.6 um2 against 3,038.1), and the partition rows of the table below give that run's figures.
 The top is not signed off.
-Against these views its clock tree (top-clock-20, placement estimate) takes the taps of pair 0 from -102.4 to -28.1 ps and setup TNS from -98.5 to -1.9 ns; the worst path is now `rst_n` into the divider (-78.1 ps), and skew still reads 117.1 ps at SS and 104.0 ps at FF.
-Its first full pass (top-route-15, top-signoff-2, targets-5, with the clock pin at the south end) is the last routed top, and its figures stand in the table below and in `signoff/pending`.
-The top has since been rebuilt to placement and clock tree, not yet routed, with the revised clock plan: the clock pin on the west edge with a 155 um trunk, an SLVT tree whose gates and leaves are balanced to the partitions' port-register arrival, and `clk_axi` from a clock gate on the balanced tree (an RTL change of the divider, review row C2); and with a new supply grid fed from a 50 um bump array.
-At the clock-tree stage (top-clock-17, placement estimate) the tree meets the plan's budget at SS (root 78.7 ps, partition pins 268.0 to 274.5 ps, published latency 471.7 ps, latest core sink 501.8 ps, `clk_axi` 463.9 to 468.9 ps) but for skew, 118.7 ps at SS and 96.2 ps at FF, and setup misses by 112.9 ps on the bus hub's taps to pair 0.
-The new grid reads 1.61% on VSS and 1.50% on VDD in the sign-off's drop check on a copy of the first pass's routed top (top-ir-3), against 18.2% and 15.5%.
-Its global route has no overflow with the new grid (top-grt-17), and the design-rule repair after it left 151 pins over their limits, the worst the scan enables of the write delay line; a second round of the repair, in a separate session, left none, and the hook now repeats it, which has not yet run in the flow.
-The top's next steps are setup repair on the spine crossings, the remaining skew, those slew misses, and the detailed route.
+Its first full pass (top-route-15, top-signoff-2, targets-5, with the clock pin at the south end) is the last routed top whose sign-off ran, and its figures stand in the table below and in `signoff/pending`.
+The top has since been rebuilt with the revised clock plan: the clock pin on the west edge with a 155 um trunk, an SLVT tree whose gates and leaves are balanced to the partitions' port-register arrival, `clk_axi` from a clock gate on the balanced tree (an RTL change of the divider, review row C2), and a new supply grid fed from a 50 um bump array, which reads 1.61% on VSS and 1.50% on VDD on a copy of the first pass's routed top (top-ir-3), against 18.2% and 15.5%.
+Against the views of part-route-9 its clock tree (top-clock-20, placement estimate) meets the plan's budget at SS but for skew (117.1 ps at SS, 104.0 ps at FF), with setup at -78.1 ps.
+Its global route first kept overflow (top-grt-20); with the clock rule taken off the gated trees and a tenth instead of a quarter of M4 to M7 held in reserve, it ends without overflow or design-rule misses, and `func` setup on global-route parasitics reads -22.0 ps with a TNS of -77.6 ps (top-grt-24), against -259.0 ps with the platform's reserve, where hub nets detoured round busy gcells.
+On those parasitics the tree reads 162.0 ps of skew at SS and 141.8 ps at FF and hold -38.6 ps at SS and -75.5 ps at FF, because the routed clock wires are longer than the M5 estimate that the hooks balance on.
+The detailed route of top-grt-24 (top-route-17) is under way; the top's next steps are balancing the tree on routed clock wires, the scripted repair of hold on the routed database, and its sign-off.
 
 Figures name the run under `runs/` that made them and the commit whose sources it used.
 
@@ -46,10 +45,10 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | partition floorplan and scan rules | pass | 11 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins, 53.7% of the core in cells | `scripts/check_floorplan.sh` on part-route-5 (placement unchanged since) | 51e7ec5 | met |
 | scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops); top 8 of 8 (6,010 to 6,018 and 3,243 to 3,244 flops), 0 of 200 bits wrong each, on the routed netlists of top-route-15 and part-route-5 | top-scan-3 | 51e7ec5 | met |
 | top placed setup slack, SS | at least -43 ps | -29.7 ps after placement repair, TNS -1,652 ps, on ideal clocks against the views of part-route-7 | top-place-13 | 11de589 | met |
-| top clock budget at the clock-tree stage, SS | root 80 ps, partition pins 280 ps within 10 ps, published latency 480 ps, core sinks 540 ps, skew 100 ps | root 78.7 ps, pins 268.0 to 274.5 ps, published latency 471.7 ps, latest core sink 501.8 ps, `clk_axi` 463.9 to 468.9 ps; skew 118.7 ps at SS, 96.2 ps at FF; placement estimate | top-clock-17 | 4fef126 | met but for skew at SS |
+| top clock budget at the clock-tree stage, SS | root 80 ps, partition pins 280 ps within 10 ps, published latency 480 ps, core sinks 540 ps, skew 100 ps | placement estimate: root 78.7 ps, pins 267.3 to 273.7 ps, published latency 475.3 ps, latest core sink 499.9 ps, skew 117.1 ps at SS and 104.0 ps at FF; on global-route parasitics: pins 259.9 to 294.8 ps, latest core sink 537.5 ps, skew 162.0 ps at SS and 141.8 ps at FF | top-clock-20, top-grt-24 | 9536e0f, 16c1890 | open (skew, pin spread) |
 | top static IR drop, new grid | 2% | 1.61% on VSS, 1.50% on VDD, sign-off's drop check on a copy of top-route-15 with the new grid and bump pins | top-ir-3 | f85321d | met on the copy; the rebuilt top is not routed |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
-| top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree, usage at most 48.1% (M3), with the new grid and the revised tree | top-grt-17 | 4fef126 | met |
+| top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree and the repair, usage at most 49.2% (M3) before the repair; `func` setup on global-route parasitics -22.0 ps, TNS -77.6 ps | top-grt-24 | 16c1890 | met |
 | insertion delay, `clk` | 595 ps | 909.9 ps at SS, 618.3 ps at FF, flat, extracted | targets-5 on top-route-15 | 51e7ec5 | open |
 | insertion delay, `clk_axi` | 714 ps | 724.4 ps at SS, 398.5 ps at FF, flat, extracted | targets-5 on top-route-15 | 51e7ec5 | open |
 | skew over both levels | 100 ps | 310.2 ps at SS, 206.9 ps at FF, flat, extracted; `clk_axi` 11.3 ps | targets-5 on top-route-15 | 51e7ec5 | open |
