@@ -101,6 +101,9 @@ scan lockup latches, at their active edge    36      500.2 (473.7 to 530.5)   35
 every top register on ``clk``                13,035  455.9 (436.6 to 499.9)   321.0 (301.8 to 364.2)
 ===========================================  ======  =======================  =======================
 
+On the parasitics of the global route of the same tree (top-grt-24) the clock wires come out longer than their M5 estimate, and the arrivals move as follows at SS (FF in parentheses): partition clock pins 259.9 to 294.8 ps (195.7 to 230.5 ps), top registers 444.7 to 537.5 ps (309.3 to 401.6 ps), and skew over both levels 162.0 ps (141.8 ps).
+The tree is balanced on the estimate only, so these figures, not the estimate's, describe the routed top.
+
 The group rows count the lockup latches of their place at the rising edge. At their active (falling) edge the latches read about 40 ps later than the flops of the same leaves, because the tree's falling edges are slower, and the flat clock script measures every sink at the rising edge.
 
 Arrivals inside the partition
@@ -115,7 +118,7 @@ The partition's Liberty views are written with the clock undriven and no source 
 Published figures
 -----------------
 
-The top figures are placement estimates of top-clock-20, in which no corner but SS and FF was measured, and the partition figure is from part-signoff-11.
+The top figures are placement estimates of top-clock-20, in which no corner but SS and FF was measured, and the partition figure is from part-signoff-14 on part-route-9.
 The limits are those of the specification, section Targets.
 
 ================================  ======================  =================  ============  =================  ===============
@@ -128,7 +131,7 @@ insertion delay, ``clk``          540 ps, limit 595 ps    499.9 ps           not
 insertion delay, ``clk_axi``      714 ps, in core window  452.9 ps           not measured  315.9 ps           top-clock-20
 skew over both levels, ``clk``    100 ps                  117.1 ps           not measured  104.0 ps           top-clock-20
 skew, ``clk_axi``                 100 ps                  6.4 ps             not measured  4.4 ps             top-clock-20
-partition, pin to port registers  about 200 ps at SS      214.2 ps           166.1 ps      141.5 ps           part-signoff-11
+partition, pin to port registers  about 200 ps at SS      212.0 ps           164.7 ps      140.5 ps           part-signoff-14
 ================================  ======================  =================  ============  =================  ===============
 
 The skew over both levels misses its limit at SS and FF.
