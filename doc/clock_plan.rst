@@ -109,10 +109,10 @@ The group rows count the lockup latches of their place at the rising edge. At th
 Arrivals inside the partition
 -----------------------------
 
-The routed partition was measured by its own sign-off (part-signoff-11 on part-route-7) at SS, TT and FF, from its clock pin driven by a ``BUFx2_ASAP7_75t_R``, whose delay is counted.
+The routed partition was measured by its own sign-off (part-signoff-14 on part-route-9) at SS, TT and FF, from its clock pin driven by a ``BUFx2_ASAP7_75t_R``, whose delay is counted.
 The mean arrival at its port registers is given with the published figures below.
-The SRAM clock pins come 50 ps ahead of the port registers at SS, and this lead was not reported at TT or FF.
-The arrivals spread over 43.5 ps across all clock pins, the port registers over 24.3 ps at the worst corner (limit 42.65 ps), and the clock slew is 42.3 ps at TT, where sign-off allows 60 ps.
+Its Liberty view at SS gives a clock tree path of 115.5 ps to the SRAM clock pins and 205.0 ps to the latest register, without the driving cell.
+The arrivals spread over 46.9 ps across all clock pins, the port registers over 23.6 ps at the worst corner (limit 42.65 ps), and the clock slew is 58.9 ps at TT, where sign-off allows 60 ps.
 The partition's Liberty views are written with the clock undriven and no source latency, so the implied rows above add only the tree inside the partition.
 
 Published figures
