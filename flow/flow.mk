@@ -17,7 +17,7 @@ PART_ORFS = mkdir -p $(PART_WORK) && cd $(PART_WORK) && \
 
 .PHONY: jmx_part-synth jmx_part-floorplan jmx_part-gpl jmx_part-place
 .PHONY: jmx_part-cts jmx_part-route jmx_part-final jmx_part-views jmx_part-clock jmx_part-timing
-.PHONY: jmx_part-check jmx_part-check-fails jmx_part-images
+.PHONY: jmx_part-check jmx_part-check-fails jmx_part-images jmx_part-eco
 
 jmx_part-synth:
 	$(PART_ORFS) synth
@@ -40,6 +40,42 @@ jmx_part-route:
 # fill, extraction and 6_final.gds
 jmx_part-final:
 	$(PART_ORFS) finish
+
+# ECO on the routed partition as it stands, without remaking earlier stages
+# In the flow variant eco, one session repairs the base variant's final
+# database on its extraction and global-routes the changed nets, and the next
+# routes them in detail and writes 6_1_fill. A route that stops on a pin
+# without access point (FLW-0759) is started again in a new session. The
+# flow's own final report and GDS steps then write the variant's 6_final, and
+# the check times its extraction at both corners. The variant's results,
+# logs and reports are removed first, so that a failed run leaves none that
+# look current.
+PART_ECO_RESULTS = $(PART_WORK)/results/asap7/jmx_part/eco
+PART_ECO_LOGS = $(PART_WORK)/logs/asap7/jmx_part/eco
+PART_ECO_REPORTS = $(PART_WORK)/reports/asap7/jmx_part/eco
+PART_ECO = $(PART_ORFS) FLOW_VARIANT=eco
+PART_ECO_RUN = $(PART_ECO) OPENROAD_CMD='openroad -exit -threads 4' \
+  ECO_SOURCE=$(PART_RESULTS) RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/eco.tcl
+
+# the ECO steps of a level: $(1) base results, $(2) variant results, $(3)
+# variant logs, $(4) variant reports, $(5) ORFS call in the variant, $(6) the
+# same with the ECO script
+define run_eco
+	$(call check_files,$(addprefix $(1)/6_final.,odb sdc spef),ECO input)
+	rm -rf $(2) $(3) $(4)
+	$(6) ECO_STEP=repair RUN_LOG_NAME_STEM=6_eco_repair run
+	attempt=1; \
+	until $(6) ECO_STEP=route RUN_LOG_NAME_STEM=6_eco_route_$$attempt run; do \
+	  grep -q FLW-0759 $(3)/6_eco_route_$$attempt.log || exit 1; \
+	  attempt=$$((attempt + 1)); \
+	done
+	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
+	$(5) do-6_report do-gds
+	$(6) ECO_STEP=check RUN_LOG_NAME_STEM=6_eco_check run
+endef
+
+jmx_part-eco:
+	$(call run_eco,$(PART_RESULTS),$(PART_ECO_RESULTS),$(PART_ECO_LOGS),$(PART_ECO_REPORTS),$(PART_ECO),$(PART_ECO_RUN))
 
 # hand-off views
 # Liberty and clock latency come one corner a session, with only that

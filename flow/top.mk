@@ -53,7 +53,7 @@ ABSTRACT_SOURCE_DIR = $(if $(filter place,$(TOP_ABSTRACT_FROM)),$(PLACED_ABSTRAC
 .PHONY: jmx_top-abstract jmx_top-synth jmx_top-floorplan jmx_top-place
 .PHONY: jmx_top-final jmx_top-grt jmx_top-report jmx_top-images jmx_top-check
 .PHONY: jmx_top-cts jmx_top-clock
-.PHONY: jmx_top-check-fails jmx_top-scan-timing
+.PHONY: jmx_top-check-fails jmx_top-scan-timing jmx_top-eco
 
 jmx_top-abstract: $(if $(filter place,$(TOP_ABSTRACT_FROM)),$(PLACED_ABSTRACT)/jmx_part.lef,jmx_part-views)
 	mkdir -p $(PART_ABSTRACT)
@@ -82,6 +82,19 @@ jmx_top-final: jmx_top-abstract
 	$(TOP_ORFS) place
 	$(TOP_ORFS) NUM_CORES=$(TOP_CLOCK_THREADS) cts
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) finish
+
+# ECO on the routed top as it stands, in the flow variant eco as for the
+# partition, on at most TOP_ECO_THREADS threads
+TOP_ECO_THREADS ?= 4
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/jmx_top/eco
+TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/jmx_top/eco
+TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/jmx_top/eco
+TOP_ECO = $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_THREADS)
+TOP_ECO_RUN = $(TOP_ECO) OPENROAD_CMD='openroad -exit -threads $(TOP_ECO_THREADS)' \
+  ECO_SOURCE=$(TOP_RESULTS) RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/eco.tcl
+
+jmx_top-eco:
+	$(call run_eco,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_LOGS),$(TOP_ECO_REPORTS),$(TOP_ECO),$(TOP_ECO_RUN))
 
 # clock tree on the placed top as it stands, without remaking earlier stages
 jmx_top-cts:

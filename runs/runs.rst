@@ -1141,3 +1141,23 @@ Area is the cell area with taps and without macros or fill.
      - 41,600 after pass 0
      - not kept
      - Top clock tree
+   * - part-eco-1
+     - jmx_part
+     - ECO stage on part-route-9 at the 20 ps hold margin: 90 hold buffers, two route sessions, 0 router violations
+     - +8.2
+     - 0
+     - +18.6 (FF)
+     - not run
+     - 0
+     - not kept
+     - ECO stage
+   * - part-eco-2
+     - jmx_part
+     - ECO stage on part-route-9 at a 45 ps hold margin: 591 hold buffers at the bound, three route sessions, 0 router violations
+     - +7.2
+     - 0
+     - +22.1 (FF)
+     - not run
+     - 0
+     - not kept
+     - ECO stage

@@ -132,3 +132,6 @@ export SLEW_MARGIN = 30
 # routing and views
 # The fakeram macros have no layout, so the GDS merge leaves them empty.
 export GDS_ALLOW_EMPTY = fakeram.*
+
+# eco
+include $(PROJECT_ROOT)/flow/eco_settings.mk

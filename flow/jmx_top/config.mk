@@ -172,3 +172,6 @@ export TOP_GRT_REPAIR_ITERATIONS ?= 1000
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_SCRIPTS)/top_final_rc.tcl
+
+# eco
+include $(PROJECT_ROOT)/flow/eco_settings.mk
