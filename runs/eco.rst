@@ -49,7 +49,7 @@ Both needed a second route session after DRT-1231 on a net that the ECO had not 
      - 40 minutes
      - 64 minutes
 
-The slacks are those of the check step on each variant's extraction, read one corner at a time.
+The slacks are those of the check step on each variant's extraction, read one corner at a time in the constraints of the flow's final database (``6_final.sdc``), not in sign-off's modes, in which part-signoff-14 read +96.5 ps of setup.
 The fast-corner hold of part-eco-1 came out 1.4 ps under the margin that its repair met on estimates.
 The stock final report reads the SPEF once without a corner and gives hold a few ps lower (+14.8 and +18.2 ps).
 Detailed routing took nearly all of the time, 16 to 23 minutes a session, and the peak memory was 10.1 GB.
