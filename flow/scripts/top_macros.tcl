@@ -56,8 +56,12 @@ place_macro -macro_name [lindex $stores 1] -orientation R0 \
 set tech [ord::get_db_tech]
 set m6 [$tech findLayer M6]
 set m6_tracks [lsort -integer [[$block findTrackGrid $m6] getGridY]]
-set m6_pitch [expr {[lindex $m6_tracks 1] - [lindex $m6_tracks 0]}]
 set period $::env(M6_RESERVE_PERIOD)
+# Each band covers its tracks' wires and no more. Half a pitch beyond them,
+# it stood 16 nm from the partition pins on the first track above each band,
+# and the top's wires into 162 of those pins broke the 32 nm M6 spacing to
+# it (top-route-17).
+set m6_width [$m6 getWidth]
 set reserved $::env(M6_RESERVE_TRACKS)
 set die [$block getDieArea]
 set pair_bottoms {}
@@ -78,8 +82,8 @@ foreach bottom_edge $pair_bottoms limit [concat [lrange $pair_bottoms 1 end] [$d
   }
   for {set first 0} {$first < [llength $tracks]} {incr first $period} {
     set last [expr {min($first + $reserved, [llength $tracks]) - 1}]
-    set bottom [expr {max([lindex $tracks $first] - $m6_pitch / 2, $bottom_edge)}]
-    set top [expr {min([lindex $tracks $last] + $m6_pitch / 2, $limit)}]
+    set bottom [expr {max([lindex $tracks $first] - $m6_width / 2, $bottom_edge)}]
+    set top [expr {min([lindex $tracks $last] + $m6_width / 2, $limit)}]
     if {$bottom < $part_top && $top > $part_top} {
       odb::dbObstruction_create $block $m6 [$die xMin] $bottom [$die xMax] $part_top
       set bottom $part_top
