@@ -817,3 +817,19 @@ The clock report now reads a globally routed stage on its global-route parasitic
 
 The hooks balance the tree on clock wires estimated on M5, and the routed clock nets come out longer: the partition branches spread from 6.4 to 34.9 ps and the latest gated hub registers move 37.6 ps later, so the skew that the estimate put at 117.1 ps reads 162.0 ps.
 The tree must therefore be balanced on routed clock wires, either by routing the clock nets globally inside the tree step and balancing on their parasitics, or by a clock repair after global routing; neither is written yet.
+
+top-route-17: detailed route of top-grt-24
+------------------------------------------
+
+The flow's detailed route of top-grt-24 (eight threads) came down from 41,600 faults after the first pass to 162 by its fourteenth optimization pass and then stayed at 162::
+
+    [INFO DRT-0199]   Number of violations = 162.
+    violation type: Metal Spacing
+    	srcs: obstruction:  net:line_data\[446\]
+    	bbox = (90.7720, 107.8880) - (91.1790, 107.9040) on Layer M6
+
+Every one is an M6 spacing fault between a top wire into a partition pin on M6 and one of the top's reserved M6 bands, at the spine edges of the west (x = 90.77 um) and east (x = 218.87 to 218.93 um) partitions.
+The pins sit on the first track above a band (``line_data[446]`` of ``u_part_l0`` at y = 107.904 to 107.936 um), and the band reached half a pitch beyond its last track, to 107.888 um, so a wire into the pin stood 16 nm from it against the 32 nm that M6 needs.
+Inside the partition the same pins are reached without a wire along the band, and its route is clean.
+The bands now cover their tracks' wires only (commit 76bf519): on the floorplan of top-place-14 they end at 107.872 um, 32 nm from that pin, and the floorplan check's M6 rule, which tests track centres, is unchanged.
+The fix takes effect from the top's floorplan, so it is not in top-route-17.
