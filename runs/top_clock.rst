@@ -821,7 +821,7 @@ The tree must therefore be balanced on routed clock wires, either by routing the
 top-route-17: detailed route of top-grt-24
 ------------------------------------------
 
-The flow's detailed route of top-grt-24 (eight threads) came down from 41,600 faults after the first pass to 162 by its fourteenth optimization pass and then stayed at 162::
+The flow's detailed route of top-grt-24 (eight threads, 3 hours 2 minutes, at most 29.4 GB) came down from 40,574 faults after the first pass to 162 by its fourteenth optimization pass and ended after 64 passes with 160::
 
     [INFO DRT-0199]   Number of violations = 162.
     violation type: Metal Spacing
