@@ -1164,9 +1164,9 @@ Area is the cell area with taps and without macros or fill.
    * - top-route-17
      - jmx_top
      - detailed route of top-grt-24, 64 passes in 3 hours 2 minutes on eight threads (29.4 GB): 160 M6 spacing faults left at partition pins beside the reserved bands
-     - see top-signoff-3
-     - see top-signoff-3
-     - see top-signoff-3
+     - not measured yet
+     - not measured yet
+     - not measured yet
      - 0
      - 160
      - not kept
