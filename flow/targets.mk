@@ -63,3 +63,4 @@ targets-fails:
 	$(FLAT_VIEWS) $(JMX_ROOT)/tests/cases/clock_stopped.sh
 	$(LEVELS) $(JMX_ROOT)/tests/cases/cell_shares_bad_levels.sh
 	$(JMX_ROOT)/tests/cases/layout_unrouted.sh
+	$(JMX_ROOT)/tests/cases/layout_clock_astray.sh

@@ -298,3 +298,59 @@ The published-latency script ran again on the same databases with the published 
     PASS
 
 The partition's port budgets were derived from the first figure of 600 ps and count from the mean arrival at the registers, so they stand as they were and were not derived again from the new figure.
+
+targets-7
+---------
+
+The project's target scripts ran on top-route-17 and part-route-9 (``make -k targets`` in the clone of commit 47cf1ec), with the extraction of each level's final stage.
+This top is the first routed one with the revised clock plan and grid; it still has 160 router faults (see the clock record of top-route-17) and no repair after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, flat, extracted
+     - targets-5 (top-route-15)
+     - targets-7 (top-route-17)
+   * - ``func`` setup WNS / TNS at SS
+     - -487.3 ps / not kept
+     - -49.4 ps / -880.9 ps
+   * - ``func`` setup WNS at FF
+     - -69.5 ps
+     - +116.6 ps
+   * - ``func`` hold WNS at SS / FF
+     - -221.1 / -231.3 ps
+     - -65.9 / -97.3 ps
+   * - ``shift`` hold WNS at SS / FF
+     - -454.6 / -374.9 ps
+     - -76.9 / -97.3 ps
+   * - unclocked registers
+     - 0
+     - 0
+   * - insertion delay, ``clk``, SS / FF
+     - 909.9 / 618.3 ps
+     - 574.4 / 430.6 ps
+   * - insertion delay, ``clk_axi``, SS / FF
+     - 724.4 / 398.5 ps
+     - 505.1 / 358.7 ps
+   * - skew over both levels, ``clk``, SS / FF
+     - 310.2 / 206.9 ps
+     - 186.8 / 170.9 ps
+   * - hold-buffer share of cell area
+     - 9.25%
+     - 4.65% (1,610 top, 2,413 in each partition)
+   * - SLVT share of cells
+     - 1.11%
+     - 2.48%
+   * - port-register arrival of the eight placements, SS / FF
+     - 603.2 to 634.4 / within 24.4 ps
+     - 418.8 to 437.5 / 307.2 to 324.1 ps
+
+The worst setup path at SS runs from the scan lockup latch of chain 1 into the scan input of ``u_part_l0/line_data[248]``, half a cycle from the latch's falling edge; with ``scan_en`` low that input is not selected, and the flat script still times it.
+Insertion delay now meets its limit at both corners, and skew misses by 86.8 ps at SS, as the global route of the same tree foretold (162.0 ps on global-route parasitics, top-grt-24).
+
+The published latency was the mean of targets-5 (634.4 ps), so every placement read about 200 ps below it and the latency script failed.
+The published figures are now the means of this run, 427.3 ps at SS and 314.1 ps at FF, and with them every placement lies within 10.2 ps at SS and 10.0 ps at FF (``make targets-latency`` again on the same databases: PASS at both corners).
+The partition's port budgets count from the mean arrival at the registers and were not derived again.
+
+The layout rules failed only on the clock pin, which they still expected on the south edge; they now want it on the west edge inside the channel between the west pairs 1 and 2, as the floorplan check does, and pass on top-route-17 (partition utilization 54.81%, 1,865 partition pins on the west edge, 420 top pins on the south edge, 47 on the north, clk on the west, no shape on a reserved M6 track at either level).
+A copy of the routed top with the clock pin moved 50 um south fails them (``tests/cases/layout_clock_astray.sh``, part of ``make targets-fails``).

@@ -73,6 +73,8 @@ if {[llength $astray]} {
 
 # top pins by interface
 set top_die [$top_block getDieArea]
+set channel_ly [[[$top_block findInst u_part_l1] getBBox] yMax]
+set channel_uy [[[$top_block findInst u_part_l2] getBBox] yMin]
 set sides {}
 set astray {}
 set pins 0
@@ -83,7 +85,9 @@ foreach bterm [$top_block getBTerms] {
   set name [$bterm getName]
   if {[string match match_* $name]} {
     set side north
-  } elseif {[regexp {^(pkt_|cand_|axi_|div_phase|scan_|test_mode|clk$|rst_n$)} $name]} {
+  } elseif {$name eq "clk"} {
+    set side west
+  } elseif {[regexp {^(pkt_|cand_|axi_|div_phase|scan_|test_mode|rst_n$)} $name]} {
     set side south
   } else {
     fail "top port $name belongs to no interface"
@@ -94,8 +98,10 @@ foreach bterm [$top_block getBTerms] {
     lappend astray "$name (no pin)"
   }
   foreach box $boxes {
+    # the clock pin, in the channel between the west pairs 1 and 2
     if {($side eq "south" && [$box yMin] != [$top_die yMin]) ||
-        ($side eq "north" && [$box yMax] != [$top_die yMax])} {
+        ($side eq "north" && [$box yMax] != [$top_die yMax]) ||
+        ($side eq "west" && ([$box xMin] != [$top_die xMin] || [$box yMin] < $channel_ly || [$box yMax] > $channel_uy))} {
       lappend astray "$name (not $side)"
     }
   }
@@ -104,6 +110,7 @@ foreach bterm [$top_block getBTerms] {
 figure top_pins $pins
 figure top_pins_south [dict get $sides south]
 figure top_pins_north [dict get $sides north]
+figure top_pins_west [dict get $sides west]
 figure top_pins_astray [llength [lsort -unique $astray]]
 if {[llength $astray]} {
   puts "top pins astray: [lrange [lsort -unique $astray] 0 9]"
