@@ -342,8 +342,8 @@ This top is the first routed one with the revised clock plan and grid; it still 
      - 1.11%
      - 2.48%
    * - port-register arrival of the eight placements, SS / FF
-     - 603.2 to 634.4 / within 24.4 ps
-     - 418.8 to 437.5 / 307.2 to 324.1 ps
+     - mean 634.4 / 437.8 ps, spread 31.2 / 24.4 ps
+     - 418.8 to 437.5 / 307.2 to 324.1 ps (mean 427.3 / 314.1 ps)
 
 The worst setup path at SS runs from the scan lockup latch of chain 1 into the scan input of ``u_part_l0/line_data[248]``, half a cycle from the latch's falling edge; with ``scan_en`` low that input is not selected, and the flat script still times it.
 Insertion delay now meets its limit at both corners, and skew misses by 86.8 ps at SS, as the global route of the same tree foretold (162.0 ps on global-route parasitics, top-grt-24).
