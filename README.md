@@ -49,14 +49,14 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | top static IR drop, new grid | 2% | 1.61% on VSS, 1.50% on VDD, sign-off's drop check on a copy of top-route-15 with the new grid and bump pins | top-ir-3 | f85321d | met on the copy; the rebuilt top is not routed |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
 | top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree and the repair, usage at most 49.2% (M3) before the repair; `func` setup on global-route parasitics -22.0 ps, TNS -77.6 ps | top-grt-24 | 16c1890 | met |
-| insertion delay, `clk` | 595 ps | 909.9 ps at SS, 618.3 ps at FF, flat, extracted | targets-5 on top-route-15 | 51e7ec5 | open |
-| insertion delay, `clk_axi` | 714 ps | 724.4 ps at SS, 398.5 ps at FF, flat, extracted | targets-5 on top-route-15 | 51e7ec5 | open |
-| skew over both levels | 100 ps | 310.2 ps at SS, 206.9 ps at FF, flat, extracted; `clk_axi` 11.3 ps | targets-5 on top-route-15 | 51e7ec5 | open |
+| insertion delay, `clk` | 595 ps | 574.4 ps at SS, 430.6 ps at FF, flat, extracted | targets-7 on top-route-17 | 16c1890 | met |
+| insertion delay, `clk_axi` | 714 ps | 505.1 ps at SS, 358.7 ps at FF, flat, extracted | targets-7 on top-route-17 | 16c1890 | met |
+| skew over both levels | 100 ps | 186.8 ps at SS, 170.9 ps at FF, flat, extracted; `clk_axi` 6.7 ps | targets-7 on top-route-17 | 16c1890 | open |
 | cells | about 178,000 | 167,401 at synthesis (6.0% under): 8 x 15,526 and 43,193 | part-signoff-9, top-signoff-2 | 51e7ec5 | open, see below |
-| SLVT share of cells | at most 32% | 1.11% over both routed levels | targets-5 on top-route-15 | 51e7ec5 | met |
-| hold-buffer share of cell area | under 10% | 9.25% over both routed levels | targets-5 on top-route-15 | 51e7ec5 | met, while the top's hold is not closed |
-| flat setup and hold, both levels, both modes | at least 0 | func SS setup -487.3 ps, hold -221.1 ps; func FF setup -69.5 ps, hold -231.3 ps; shift hold -454.6 ps (SS), -374.9 ps (FF); no unclocked register; extracted | targets-5 on top-route-15 | 51e7ec5 | open |
-| published latency agreement, flat timing | 20 ps | published 634.4 ps at SS and 437.8 ps at FF (the mean of the eight placements); the eight lie within 17.1 ps at SS and 13.7 ps at FF; extracted | targets-5, targets-6 on top-route-15 | 51e7ec5 | met |
+| SLVT share of cells | at most 32% | 2.48% over both routed levels | targets-7 on top-route-17 | 16c1890 | met |
+| hold-buffer share of cell area | under 10% | 4.65% over both routed levels (1,610 top, 2,413 in each partition) | targets-7 on top-route-17 | 16c1890 | met, while the top's hold is not closed |
+| flat setup and hold, both levels, both modes | at least 0 | func SS setup -49.4 ps (a lockup latch into a partition scan input), TNS -880.9 ps; func FF setup +116.6 ps; hold -65.9 ps (SS), -97.3 ps (FF) in func, -76.9 ps and -97.3 ps in shift; no unclocked register; extracted | targets-7 on top-route-17 | 16c1890 | open |
+| published latency agreement, flat timing | 20 ps | published 427.3 ps at SS and 314.1 ps at FF (the mean of the eight placements); every placement within 10.2 ps at SS and 10.0 ps at FF; extracted | targets-7 on top-route-17 | 5929455 | met |
 | routing, DRC, LVS, GDS of the top | clean | GDS written; 0 router faults after 9 iterations; routing check clean; deck DRC passes on 465 of 2,325 windows; LVS traced clean | top-route-15, top-signoff-2 | 51e7ec5 | met (DRC on a sample of windows) |
 | partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | part-signoff-14 | e2451d6 | met |
 | top sign-off run | SIGNOFF PASS | full run on the clean build: 19 checks pass, DRC and LVS among them; slack, electrical, clocks and static IR drop (18.2%) fail; structure, netlist simulation, routing, equivalence and the RTL comparison fail only on stale pending rows or the older RTL and pass at commit 68b7ee0 (top-recheck-1) | top-signoff-2, top-recheck-1 | 51e7ec5, 68b7ee0 | open |
