@@ -833,3 +833,11 @@ The pins sit on the first track above a band (``line_data[446]`` of ``u_part_l0`
 Inside the partition the same pins are reached without a wire along the band, and its route is clean.
 The bands now cover their tracks' wires only (commit 76bf519): on the floorplan of top-place-14 they end at 107.872 um, 32 nm from that pin, and the floorplan check's M6 rule, which tests track centres, is unchanged.
 The fix takes effect from the top's floorplan, so it is not in top-route-17.
+
+The hand-off views' GDS and SPEF steps ran on top-route-17 for the first time on a routed top (``make jmx_top-views-gds jmx_top-views-spef``), and the check of the merged GDS passed::
+
+    jmx_top: 8 instances of jmx_part, 4 mirrored
+    jmx_part: 297296 cell instances, 212240 shapes of its own
+    PASS
+
+The Liberty, LEF, netlist and constraint views of the top were not written from it.
