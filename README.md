@@ -6,7 +6,7 @@ It is built in ASAP7 at an 853 ps core clock as two levels: the partition `jmx_p
 
 ![jmx_top routed](runs/jmx_top_final.png)
 
-The picture shows the routed top (run top-route-15): the eight partitions in two columns, mirrored on the west, with their pins on the spine-facing edges, and the spine between them, filled with the top's wiring, under the M8 and M9 straps. The routed partition alone is in `runs/jmx_part_final.png`.
+The picture shows the routed top (run top-route-17, with its 160 M6 faults at partition pins): the eight partitions in two columns, mirrored on the west, with their pins on the spine-facing edges, and the spine between them, filled with the top's wiring, under the M8 and M9 straps. The routed partition alone is in `runs/jmx_part_final.png`.
 
 ## State
 
