@@ -14,7 +14,7 @@ Both levels are built at full size from the RTL.
 The partition is signed off: with its faster clock tree (SLVT buffers and gates) and a 20 ps hold margin, its full sign-off gave SIGNOFF PASS first on part-route-7 (part-signoff-11), with its port registers 214.2 ps after its clock pin at SS (262.6 ps in the first pass).
 The partition's minimum input delay on its request, write-data and tap inputs has since been raised to 50 ps, held by the top, which took its hold buffers after the tree from 7,279 to 2,329 (part-route-9); its full sign-off passes (part-signoff-14: setup +96.5 ps, hold +13.4 ps, cell area 2,677.6 um2 against 3,038.1), and the partition rows of the table below give that run's figures.
 The top is not signed off.
-Its first full pass (top-route-15, top-signoff-2, targets-5, with the clock pin at the south end) was followed by top-route-17 with the revised plan, whose flat targets (targets-7) and sign-off (top-signoff-3, as far as it had reported) stand in the table below; `signoff/pending` still holds the first pass's figures.
+Its first full pass (top-route-15, top-signoff-2, targets-5, with the clock pin at the south end) was followed by top-route-17 with the revised plan, whose flat targets (targets-7) and sign-off (top-signoff-3, SIGNOFF FAIL) stand in the table below; `signoff/pending` still holds the first pass's figures.
 The top has since been rebuilt with the revised clock plan: the clock pin on the west edge with a 155 um trunk, an SLVT tree whose gates and leaves are balanced to the partitions' port-register arrival, `clk_axi` from a clock gate on the balanced tree (an RTL change of the divider, review row C2), and a new supply grid fed from a 50 um bump array, which reads 1.61% on VSS and 1.50% on VDD on a copy of the first pass's routed top (top-ir-3), against 18.2% and 15.5%.
 Against the views of part-route-9 its clock tree (top-clock-20, placement estimate) meets the plan's budget at SS but for skew (117.1 ps at SS, 104.0 ps at FF), with setup at -78.1 ps.
 Its global route first kept overflow (top-grt-20); with the clock rule taken off the gated trees and a tenth instead of a quarter of M4 to M7 held in reserve, it ends without overflow or design-rule misses, and `func` setup on global-route parasitics reads -22.0 ps with a TNS of -77.6 ps (top-grt-24), against -259.0 ps with the platform's reserve, where hub nets detoured round busy gcells.
@@ -57,9 +57,9 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | hold-buffer share of cell area | under 10% | 4.65% over both routed levels (1,610 top, 2,413 in each partition) | targets-7 on top-route-17 | 16c1890 | met, while the top's hold is not closed |
 | flat setup and hold, both levels, both modes | at least 0 | func SS setup -49.4 ps (a lockup latch into a partition scan input), TNS -880.9 ps; func FF setup +116.6 ps; hold -65.9 ps (SS), -97.3 ps (FF) in func, -76.9 ps and -97.3 ps in shift; no unclocked register; extracted | targets-7 on top-route-17 | 16c1890 | open |
 | published latency agreement, flat timing | 20 ps | published 427.3 ps at SS and 314.1 ps at FF (the mean of the eight placements); every placement within 10.2 ps at SS and 10.0 ps at FF; extracted | targets-7 on top-route-17 | 5929455 | met |
-| routing, DRC, LVS, GDS of the top | clean | GDS written and the eight partitions merged; 160 router faults (M6 spacing at partition pins beside the reserved bands, fixed from the floorplan in commit 76bf519); LVS passes; deck DRC not yet reported | top-route-17, top-signoff-3 | 16c1890 | open |
+| routing, DRC, LVS, GDS of the top | clean | GDS written and the eight partitions merged; 160 router faults (M6 spacing at partition pins beside the reserved bands, fixed from the floorplan in commit 76bf519); LVS and the deck DRC pass | top-route-17, top-signoff-3 | 16c1890 | open |
 | partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | part-signoff-14 | e2451d6 | met |
-| top sign-off run | SIGNOFF PASS | on top-route-17, as far as it had reported: 20 checks pass, LVS among them; routing fails on 160 M6 spacing faults, macros on the partition LEF that the layout holds; setup -113.3 ps (SS), hold -97.3 ps (FF); static drop 2.02% VSS, 1.90% VDD; DRC not yet reported | top-signoff-3 | 16c1890 | open |
+| top sign-off run | SIGNOFF PASS | SIGNOFF FAIL on top-route-17: 21 checks pass, DRC and LVS among them; routing fails on 160 M6 spacing faults, macros on the partition LEF that the layout holds, levels on a partition GDS judged in another folder; slack (setup -113.3 ps at SS, hold -97.3 ps at FF), clocks, electrical (207 slew pins at SS) and static drop (2.02% VSS) stay open | top-signoff-3 | 16c1890 | open |
 
 ## Cell counts at the first synthesis
 
