@@ -1164,10 +1164,30 @@ Area is the cell area with taps and without macros or fill.
    * - top-route-17
      - jmx_top
      - detailed route of top-grt-24, 64 passes in 3 hours 2 minutes on eight threads (29.4 GB): 160 M6 spacing faults left at partition pins beside the reserved bands
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - -113.3 (top-signoff-3)
+     - -13,700 (614 endpoints)
+     - -97.3 (FF)
      - 0
      - 160
      - not kept
+     - Top clock tree
+   * - targets-7
+     - both
+     - flat timing and targets on top-route-17 and part-route-9: insertion 574.4 ps (SS), skew 186.8 ps (SS) and 170.9 ps (FF), hold-buffer share 4.65%, published latency within 10.2 ps
+     - -49.4
+     - -880.9
+     - -65.9 (SS), -97.3 (FF)
+     - 0
+     - 160
+     - not kept
+     - Targets
+   * - top-signoff-3
+     - jmx_top
+     - sign-off of top-route-17: SIGNOFF FAIL, 21 passed (DRC, LVS); routing, macros, levels failed; slack, clocks, electrical, drop open (2.02% VSS)
+     - -113.3
+     - -13,700
+     - -97.3 (FF)
+     - 0
+     - 160
+     - 11,395.7
      - Top clock tree
