@@ -43,19 +43,20 @@ jmx_part-final:
 
 # ECO on the routed partition as it stands, without remaking earlier stages
 # In the flow variant eco, one session repairs the base variant's final
-# database on its extraction and global-routes the changed nets, and the next
-# routes them in detail and writes 6_1_fill. A route that stops on a pin
-# without access point (FLW-0759) is started again in a new session. The
+# database on its extraction, the next global-routes the changed nets, and a
+# third routes them in detail and writes 6_1_fill. A route that stops on a
+# pin without access point (FLW-0759) is started again in a new session. The
 # flow's own final report and GDS steps then write the variant's 6_final, and
-# the check times its extraction at both corners. The variant's results,
-# logs and reports are removed first, so that a failed run leaves none that
-# look current.
+# the check times its extraction at both corners. Each session logs its time
+# and peak memory. The variant's results, logs and reports are removed first,
+# so that a failed run leaves none that look current.
 PART_ECO_RESULTS = $(PART_WORK)/results/asap7/jmx_part/eco
 PART_ECO_LOGS = $(PART_WORK)/logs/asap7/jmx_part/eco
 PART_ECO_REPORTS = $(PART_WORK)/reports/asap7/jmx_part/eco
 PART_ECO = $(PART_ORFS) FLOW_VARIANT=eco
-PART_ECO_RUN = $(PART_ECO) OPENROAD_CMD='openroad -exit -threads 4' \
-  ECO_SOURCE=$(PART_RESULTS) RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/eco.tcl
+PART_ECO_RUN = $(PART_ECO) OPENROAD_CMD='$$(TIME_CMD) openroad -exit -threads 4' \
+  ECO_SOURCE=$(PART_RESULTS) ECO_SOURCE_DRC=$(PART_WORK)/reports/asap7/jmx_part/base/5_route_drc.rpt \
+  RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/eco.tcl
 
 # the ECO steps of a level: $(1) base results, $(2) variant results, $(3)
 # variant logs, $(4) variant reports, $(5) ORFS call in the variant, $(6) the
@@ -64,6 +65,7 @@ define run_eco
 	$(call check_files,$(addprefix $(1)/6_final.,odb sdc spef),ECO input)
 	rm -rf $(2) $(3) $(4)
 	$(6) ECO_STEP=repair RUN_LOG_NAME_STEM=6_eco_repair run
+	$(6) ECO_STEP=grt RUN_LOG_NAME_STEM=6_eco_grt run
 	attempt=1; \
 	until $(6) ECO_STEP=route RUN_LOG_NAME_STEM=6_eco_route_$$attempt run; do \
 	  grep -q FLW-0759 $(3)/6_eco_route_$$attempt.log || exit 1; \

@@ -90,8 +90,9 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/jmx_top/eco
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/jmx_top/eco
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/jmx_top/eco
 TOP_ECO = $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_THREADS)
-TOP_ECO_RUN = $(TOP_ECO) OPENROAD_CMD='openroad -exit -threads $(TOP_ECO_THREADS)' \
-  ECO_SOURCE=$(TOP_RESULTS) RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/eco.tcl
+TOP_ECO_RUN = $(TOP_ECO) OPENROAD_CMD='$$(TIME_CMD) openroad -exit -threads $(TOP_ECO_THREADS)' \
+  ECO_SOURCE=$(TOP_RESULTS) ECO_SOURCE_DRC=$(TOP_REPORTS)/5_route_drc.rpt \
+  RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/eco.tcl
 
 jmx_top-eco:
 	$(call run_eco,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_LOGS),$(TOP_ECO_REPORTS),$(TOP_ECO),$(TOP_ECO_RUN))

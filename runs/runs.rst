@@ -1191,3 +1191,13 @@ Area is the cell area with taps and without macros or fill.
      - 160
      - 11,395.7
      - Top clock tree
+   * - top-eco-1
+     - jmx_top
+     - ECO stage on top-route-17, four threads: 5,456 hold buffers at the bound, detailed route held to one full-die pass (54 minutes, 28.2 GB), stopped on 34,724 new router violations; timing from an extraction of that pass
+     - -111.1
+     - -10,913.1
+     - -69.0 (SS), -166.6 (FF)
+     - not run
+     - 34,880
+     - not kept
+     - ECO stage

@@ -175,3 +175,8 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_SCRIPTS)/top_final_rc.tcl
 
 # eco
 include $(PROJECT_ROOT)/flow/eco_settings.mk
+# The routed top keeps 160 M6 faults at partition pins that no reroute
+# clears, so the ECO's detailed route never reaches zero violations and would
+# run all 64 iterations, each about a minute on eight threads late in
+# top-route-17. The partition's ECO routes ended in four.
+export ECO_ROUTE_END_ITERATION ?= 8

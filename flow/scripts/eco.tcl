@@ -1,8 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set step $::env(ECO_STEP)
-if {$step ni {repair route check}} {
-  utl::error FLW 750 "ECO_STEP must be repair, route or check, not '$step'"
+if {$step ni {repair grt route check}} {
+  utl::error FLW 750 "ECO_STEP must be repair, grt, route or check, not '$step'"
 }
 if {![env_var_exists_and_non_empty CORNERS]} {
   utl::error FLW 751 "the ECO times both corners, and CORNERS is not set"
@@ -16,9 +16,60 @@ proc check_inputs {dir files} {
   }
 }
 
+# global route of the changed nets
+# It runs in a session of its own, since repair_timing routes the nets that
+# it changes in an incremental global route of its own. Inside a second one,
+# opened around the whole repair, setup repair of the top stopped with
+# GRT-0703 (no route segment at a pin), and one opened after the repair
+# routed none of the nets that the repair had made. Each changed net is
+# therefore made again inside the incremental route, with its pins moved
+# over, which the router takes as a new net.
+if {$step eq "grt"} {
+  check_inputs $::env(RESULTS_DIR) {6_eco_repair.odb 6_eco_repair.sdc 6_eco_nets.txt}
+  load_design 6_eco_repair.odb 6_eco_repair.sdc
+  set block [ord::get_db_block]
+  source_step_tcl PRE GLOBAL_ROUTE
+  log_cmd global_route -start_incremental
+  set file [open $::env(RESULTS_DIR)/6_eco_nets.txt]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  set nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 771 "changed net $name not in the repaired database"
+    }
+    set copy [odb::dbNet_create $block "$name.eco"]
+    $copy setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm connect $copy
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm connect $copy
+    }
+    odb::dbNet_destroy $net
+    $copy rename $name
+    lappend nets $copy
+  }
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  set unguided {}
+  foreach net $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided]} {
+    utl::error FLW 770 "[llength $unguided] changed nets have no global route, first [lindex $unguided 0]"
+  }
+  utl::info FLW 772 "[llength $nets] changed nets global routed"
+  write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_grt.sdc
+  exit
+}
+
 # routing
-# The router runs in a session of its own on the database that the repair
-# wrote. It can stop with DRT-1231 (a pin without access point) on a net that
+# The router runs in a session of its own on the database that the global
+# route wrote. It can stop with DRT-1231 (a pin without access point) on a net that
 # the ECO did not touch, and a second detailed_route in the same session then
 # left spacing violations on clock nets that it could not repair. The nets
 # that it names are therefore listed, and the make target starts a new
@@ -54,7 +105,11 @@ if {$step eq "route"} {
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+  } else {
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  }
   append route_args " -verbose 1"
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     set route_args $::env(DETAILED_ROUTE_ARGS)
@@ -130,29 +185,61 @@ if {$step eq "route"} {
   check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
   # router result
+  set changed {}
+  dict for {name data} $clock_wires {
+    if {[wire_data [$block findNet $name]] ne $data} {
+      lappend changed $name
+    }
+  }
+  utl::info FLW 766 "detailed_route changed the wires of [llength $changed] of [dict size $clock_wires] clock nets"
+  puts $summary "detailed_route changed the wires of [llength $changed] of [dict size $clock_wires] clock nets: [join $changed]"
+
+  # A violation that the base route left at the same place, of the same type,
+  # is counted as inherited. The routed top keeps its M6 spacing faults at
+  # partition pins beside the reserved bands, which no reroute can clear,
+  # and every other violation stops the stage.
+  proc drc_markers {file_name} {
+    set markers {}
+    set file [open $file_name]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
+        continue
+      }
+      if {[regexp {^\s*bbox = (.*)$} $line -> place]} {
+        dict incr markers "$type $place"
+      }
+    }
+    close $file
+    return $markers
+  }
   if {![file exists $drc_report]} {
     utl::error FLW 760 "detailed_route wrote no report $drc_report"
   }
-  set report [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  utl::info FLW 761 "detailed_route left $violations violations in attempt $attempts"
-  puts $summary "detailed_route left $violations violations in attempt $attempts"
-  if {$violations > 0} {
-    utl::error FLW 762 "detailed_route left $violations violations, listed in $drc_report"
+  set markers [drc_markers $drc_report]
+  set violations [tcl::mathop::+ 0 {*}[dict values $markers]]
+  set inherited 0
+  if {[env_var_exists_and_non_empty ECO_SOURCE_DRC]} {
+    if {![file exists $::env(ECO_SOURCE_DRC)]} {
+      utl::error FLW 768 "base route report $::env(ECO_SOURCE_DRC) missing"
+    }
+    set base_markers [drc_markers $::env(ECO_SOURCE_DRC)]
+    dict for {key count} $markers {
+      if {[dict exists $base_markers $key]} {
+        incr inherited [expr {min($count, [dict get $base_markers $key])}]
+      }
+    }
+  }
+  set line "detailed_route left $violations violations in attempt $attempts, $inherited of them inherited from the base route"
+  utl::info FLW 761 $line
+  puts $summary $line
+  flush $summary
+  if {$violations > $inherited} {
+    write_db $::env(RESULTS_DIR)/6_eco_route-failed.odb
+    utl::error FLW 762 "detailed_route left [expr {$violations - $inherited}] new violations, listed in $drc_report"
   }
   if {![design_is_routed]} {
     utl::error FLW 763 "the ECO leaves unrouted nets"
   }
-
-  set changed 0
-  dict for {name data} $clock_wires {
-    if {[wire_data [$block findNet $name]] ne $data} {
-      incr changed
-    }
-  }
-  utl::info FLW 766 "detailed_route changed the wires of $changed of [dict size $clock_wires] clock nets"
-  puts $summary "detailed_route changed the wires of $changed of [dict size $clock_wires] clock nets"
 
   # fill and supplies
   log_cmd filler_placement $::env(FILL_CELLS)
@@ -235,6 +322,19 @@ foreach net [sta::find_all_clk_nets] {
   dict set clock_nets [$net getName] [$net isDoNotTouch]
   $net setDoNotTouch 1
 }
+# Setup repair resized a delay buffer of the top's tree and so changed the
+# clock net behind it (_64038__delay0_1_out), and every cell that drives a
+# clock net is therefore held as well.
+set clock_cells {}
+foreach net [sta::find_all_clk_nets] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && [[$inst getMaster] isCore]} {
+      $inst setDoNotTouch 1
+      lappend clock_cells $inst
+    }
+  }
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set registers {}
 foreach pin [get_lib_pins -filter "is_register_clock==1" */*/*] {
@@ -270,7 +370,6 @@ foreach net [$block getNets] {
 # The level's own global-route settings come first, since the database keeps
 # the routing layers but not the region adjustments.
 source_step_tcl PRE GLOBAL_ROUTE
-log_cmd global_route -start_incremental
 
 # The nets that repair makes or changes are timed on placement estimates and
 # every other net on the SPEF. On a routed block repair_timing switches to
@@ -321,16 +420,20 @@ check_placement -verbose
 set added 0
 set resized 0
 set touched {}
+set changed_cells {}
+set added_masters {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {![dict exists $cells $name]} {
     incr added
+    dict incr added_masters [lindex $state 0]
   } elseif {[dict get $cells $name] eq $state} {
     continue
   } elseif {[lindex [dict get $cells $name] 0] ne [lindex $state 0]} {
     incr resized
   }
+  lappend changed_cells $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -346,8 +449,50 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+
+# signal nets of the cells beside them
+# A new or moved cell can take the access point of a pin in the cell next to
+# it, and the router then stops with DRT-1231 on that pin. At the top every
+# new route session costs about an hour, so the signal nets of the cells in
+# the same row within the padding and one site are routed again from the
+# start, on their own guides. Clock nets stay as built.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set reach [expr {($::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) + 1) * $site_width}]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore]} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set neighbour_nets 0
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry left right neighbour
+    if {$right < [$box xMin] - $reach || $left > [$box xMax] + $reach} {
+      continue
+    }
+    foreach iterm [$neighbour getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set name [$net getName]
+      if {![dict exists $clock_nets $name] && ![dict exists $touched $name]} {
+        dict set touched $name $net
+        incr neighbour_nets
+      }
+    }
+  }
+}
+utl::info FLW 769 "$neighbour_nets signal nets of cells beside the changed ones to route again"
 utl::info FLW 756 "ECO added $added cells, resized $resized and removed $removed; [dict size $touched] nets to route again"
 puts $summary "repair added $added cells, resized $resized and removed $removed"
+puts $summary "cells added: [lsort -stride 2 -index 1 -integer -decreasing $added_masters]"
 
 dict for {name do_not_touch} $clock_nets {
   set net [$block findNet $name]
@@ -356,18 +501,23 @@ dict for {name do_not_touch} $clock_nets {
   }
   $net setDoNotTouch $do_not_touch
 }
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
+}
 
 report_state repaired
 
-# global route of the changed nets
+# changed nets without wires, for the global route
+set file [open $::env(RESULTS_DIR)/6_eco_nets.txt w]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  puts $file $name
 }
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+close $file
 
-write_db $::env(RESULTS_DIR)/6_eco_grt.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_grt.sdc
+write_db $::env(RESULTS_DIR)/6_eco_repair.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_repair.sdc
 close $summary

@@ -19,7 +19,8 @@ The top has since been rebuilt with the revised clock plan: the clock pin on the
 Against the views of part-route-9 its clock tree (top-clock-20, placement estimate) meets the plan's budget at SS but for skew (117.1 ps at SS, 104.0 ps at FF), with setup at -78.1 ps.
 Its global route first kept overflow (top-grt-20); with the clock rule taken off the gated trees and a tenth instead of a quarter of M4 to M7 held in reserve, it ends without overflow or design-rule misses, and `func` setup on global-route parasitics reads -22.0 ps with a TNS of -77.6 ps (top-grt-24), against -259.0 ps with the platform's reserve, where hub nets detoured round busy gcells.
 On those parasitics the tree reads 162.0 ps of skew at SS and 141.8 ps at FF and hold -38.6 ps at SS and -75.5 ps at FF, because the routed clock wires are longer than the M5 estimate that the hooks balance on.
-The detailed route of top-grt-24 (top-route-17) ended with 160 M6 spacing faults at partition pins beside the reserved M6 bands, whose cause is fixed from the floorplan on; the top's next steps are balancing the tree on routed clock wires, the repair of hold on the routed database by the ECO stage (`make jmx_top-eco`, so far run only on the partition, part-eco-1 and part-eco-2, and not yet part of `make`), and its sign-off.
+The detailed route of top-grt-24 (top-route-17) ended with 160 M6 spacing faults at partition pins beside the reserved M6 bands, whose cause is fixed from the floorplan on; the top's next steps are balancing the tree on routed clock wires, the repair of hold on the routed database by the ECO stage (`make jmx_top-eco`, not yet part of `make`), and its sign-off.
+The ECO stage has run on the top once (top-eco-1): its repair took the fast-corner hold TNS from -32.5 ns to -6.5 ns on estimates, with 5,456 hold buffers, but its detailed route reroutes the whole die at about an hour a pass, and the one pass that was run left 34,724 new router violations.
 
 Figures name the run under `runs/` that made them and the commit whose sources it used.
 
