@@ -946,10 +946,10 @@ Above M2 each pitch holds one VDD and one VSS strap.
      - 0.544 um, 0.288 um apart
      - 10.8 um
      - over the partitions, a pair on each partition's middle line
-   * - M5 and M7
-     - 0.12 um and 0.544 um
-     - 1.08 um and 2.16 um
-     - over the context stores, a pair of each on the store's middle line
+   * - M5, M6 and M7
+     - 0.12 um, 0.288 um and 0.544 um
+     - 1.08 um, 5.76 um and 2.16 um
+     - over the context stores in place of the top's M5 to M7, with an M5 and an M7 pair on the store's middle line
    * - M8, M9
      - 1.6 um, 1.0 um apart
      - 5.2 um
@@ -958,10 +958,12 @@ Above M2 each pitch holds one VDD and one VSS strap.
 A top M6 strap that would touch a reserved band is left out.
 The band phase moves by 48 tracks from one pair of partitions to the next, so a strap every 45 tracks leaves one VDD and VSS pair in every period of every pair.
 That pair lies within 5 tracks of track 60, where the partition has its own straps and no pins.
+The context stores stand across the channel between the middle pairs, where the bands leave only two of the top's M6 pairs over each store.
+The stores' grid therefore has M6 pairs of its own, one every band period and 1.44 um below the top's straps, which clear the bands by at least 0.22 um.
 
 A partition draws 45.7 mA a rail (31.97 mW, part-signoff-9), spread over its 31 M6 pins of each net.
 A context store draws about 10.7 mA a rail (7.5 mW, its Liberty power and the estimate above, top-signoff-2) from eleven M4 rails of each net.
-Its five M5 pairs take the current off the rails, and the top's M6 straps that cross the store carry it to the store's three M7 pairs, which M8 straps of each net cross every 5.2 um.
+Its five M5 pairs take the current off the rails, and its three M6 pairs carry it to the store's three M7 pairs, which M8 straps of each net cross every 5.2 um.
 
 Test
 ----

@@ -1201,3 +1201,13 @@ Area is the cell area with taps and without macros or fill.
      - 34,880
      - not kept
      - ECO stage
+   * - top-ir-4
+     - jmx_top
+     - drop of top-signoff-3 traced on a copy of top-route-17, where the channel bands leave two top M6 pairs over each store, and the stores' own M6 pairs give 1.67% on VSS and 1.66% on VDD
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+     - Top static drop

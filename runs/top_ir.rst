@@ -247,3 +247,146 @@ The analysis draws each macro's current at one node a pin: a partition's at the 
 The M7 pair on each partition's middle line and the M5 and M7 pairs on each store's middle line therefore count for more in the figure than in the layout, and the figure with the partition pair halfway is in top-ir-2.
 The bump array is an assumption of this block, and the chip's package must give the same pitch, pad and pattern over it.
 Current density is not judged, since ASAP7 gives no limit for it.
+
+top-ir-4
+--------
+
+top-signoff-3 read the drop on the routed top of top-route-17, the first top built with the bump grid of top-ir-3::
+
+    fail drop/VSS: 2.02 % (at most 2), 14.1 mV at u_hub.g_slot[1].u_slot.u_store.u_regfile (170.062, 371.472)
+    pass drop/VDD: 1.8951 % (at most 2), 13.3 mV at u_hub.g_slot[0].u_slot.u_store.u_regfile (139.982, 372.24)
+
+The analysis of top-ir-2 was repeated on a copy of that database, with the per-instance power that the check charged (105.4 mW, each context store 7.5 mW, the partitions nothing) and the bump pins as the only sources.
+The grid built again from the committed scripts has the same 319,646 supply shapes and vias as the routed database and gives the check's 14.14 mV on VSS and 13.27 mV on VDD.
+Node voltages were solved from the network that ``write_pg_spice`` writes, with every M9 node under a pad held at the supply, and agree with the analysis within 0.01 mV.
+
+Cause
+~~~~~
+
+The stores draw 10.7 mA a rail and stand where they stood in top-route-15.
+Charging each partition 31.97 mW, as top-ir-3 did, adds 0.04 mV at the east store, and the store's own current accounts for 12.5 mV of its 14.1 mV.
+The difference lies in the top's M6 over the stores.
+Since the M6 reservation runs on through the channels, which it did not in top-route-15, the channel between the middle pairs holds bands at 368.24 um and 374.00 um, and the band of the pair above begins at 377.088 um.
+They leave out the top's straps at 368.99 um and 374.75 um, so two VSS straps cross each store (y from 363.70 um to 380.50 um) where four did, and the east store's VSS has 10 V5 and 6 V6 arrays in place of 20 and 12.
+With the channel bands removed from the copy before the grid is built, the same scripts give 10.76 mV at that store.
+
+The drop along the largest current from the east store's VSS node splits as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - segment
+     - channels free (mV)
+     - top-route-17 (mV)
+     - stores' M6 (mV)
+   * - store's M4 rail and V4
+     - 2.82
+     - 3.56
+     - 2.98
+   * - store's M5 and V5
+     - 1.46
+     - 3.11
+     - 1.65
+   * - V6, the store's M7 and V7
+     - 0.86
+     - 2.81
+     - 1.79
+   * - M8 and V8 to the pad of the bump at (129.95, 372.06)
+     - 5.62
+     - 4.66
+     - 5.29
+   * - total
+     - 10.76
+     - 14.14
+     - 11.70
+
+Fix
+~~~
+
+The stores' grid has M6 pairs of its own, 0.288 um wide, one every band period of 5.76 um, 1.44 um below the top's straps and 0.22 um or more from the bands.
+Each store gets three pairs, and pdngen takes the top's M6 off the stores and their halo.
+The east store's VSS then has 15 V5 and 9 V6 arrays.
+The same grid comes out with the bands of commit 76bf519.
+Each line of the table below changes one thing against the committed grid on the same copy and power.
+A free M6 track over a store is one that neither a band nor a supply strap takes, and the spine's routes used 104 of them over each store in top-route-17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 12 28
+
+   * - variant
+     - VSS (%)
+     - VDD (%)
+     - free M6 tracks
+     - worst place on the worse rail
+   * - committed grid
+     - 2.02
+     - 1.90
+     - 132
+     - east store, 14.14 mV
+   * - committed grid, partitions at 31.97 mW
+     - 2.03
+     - 1.90
+     - 132
+     - east store, 14.18 mV
+   * - committed grid, channels free of bands as in top-route-15
+     - 1.64
+     - 1.55
+     - not counted
+     - spine's east edge, east store 10.76 mV
+   * - stores' M6, one pair every 5.76 um
+     - 1.67
+     - 1.66
+     - 122
+     - above the west store 11.72 mV, east store 11.70 mV
+   * - the same, partitions at 31.97 mW
+     - 1.68
+     - 1.67
+     - 122
+     - above the west store 11.76 mV, east store 11.74 mV
+   * - stores' M6, two pairs every 5.76 um
+     - 1.67
+     - 1.66
+     - 94
+     - above the west store, east store 10.55 mV
+   * - stores' M6 every 2.88 um
+     - 1.68
+     - 1.66
+     - 95
+     - above the west store, east store 9.50 mV
+   * - stores' M6 every 1.44 um
+     - 1.68
+     - 1.66
+     - 67
+     - above the west store, east store 9.27 mV
+   * - stores' M6, two pairs every 5.76 um, 0.16 um wide
+     - 1.71
+     - 1.67
+     - 114
+     - east store, 11.95 mV
+   * - stores' M5 every 0.54 um
+     - 1.72
+     - 1.60
+     - 132
+     - east store, 12.04 mV
+   * - stores' M5 every 0.54 um and two M6 pairs every 5.76 um
+     - 1.67
+     - 1.66
+     - 94
+     - above the west store, east store 9.48 mV
+
+With M6 every 2.88 um or 1.44 um the VDD straps 16 nm from a band are left out, and the VSS ones beside them stay.
+M5 every 0.54 um leaves 26 of the 76 free M5 tracks over a store, where top-route-17 routed signals on up to 59.
+The one pair every 5.76 um is kept, because the denser variants take more M6 tracks over a store than the spine's routes leave free, and gain nothing on the worst place.
+
+Every variant with stores' M6 reads about 1.67% at two spine cells beside the stores.
+``clkbuf_1_0__f__34171_`` at (140.94, 381.24), in the west store's halo, goes from 11.41 mV to 11.72 mV on VSS, of which 6.0 mV lies on 10 um of M1 rail to the nearest top M5 strap outside the halo.
+``clock_partition_root`` at (155.84, 372.33), between the stores, goes from 10.30 mV to 11.65 mV on VDD, because the top's M6 strap it uses now ends at the halos and M7 carries its current about 27 um to M8.
+
+Not checked
+~~~~~~~~~~~
+
+The grid was judged on a copy of the routed top with its placement and power, so routing over the new straps, DRC of the new V5 and V6 arrays, LVS and timing did not run.
+A top built from its floorplan must confirm the drop with the sign-off's own check, the M6 routes over the stores, and the deck's DRC at the new vias.
+The partitions were charged nothing by the check, and the figures with 31.97 mW for each come from this analysis alone.

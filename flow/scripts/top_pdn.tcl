@@ -86,12 +86,19 @@ add_pdn_connect -grid {partitions} -layers {M7 M8}
 
 # context stores
 # Each draws about 10 mA from eleven M4 rails a net. M5 pairs every 1.08 um
-# take it off the rails, the top's M6 straps that cross the store carry it to
-# three M7 pairs over the store, and those land on M8. A pair of each layer
-# stands on the store's middle line.
+# take it off the rails, M6 pairs carry it to three M7 pairs over the store,
+# and those land on M8. A pair of M5 and of M7 stands on the store's middle
+# line.
 define_pdn_grid -name {stores} -voltage_domains {CORE} -macro -cells {fakeregfile_32x46} \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid {stores} -layer {M5} -width {0.12} -spacing {0.072} -pitch {1.08} -offset {0.784}
+# The stores stand across the channel between the middle pairs, whose M6
+# bands leave two of the top's strap pairs over each store (top-ir-4). Their
+# own pairs, one every band period and 1.44 um below the top's straps, clear
+# the bands and replace the top's M6 over the stores and their halo. They leave
+# 122 M6 tracks free over a store, where the spine's routes used 104 in
+# top-route-17, and each further pair takes about 14.
+add_pdn_stripe -grid {stores} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.76} -offset {1.12}
 add_pdn_stripe -grid {stores} -layer {M7} -width {0.544} -spacing {0.288} -pitch {2.16} -offset {0.464}
 add_pdn_connect -grid {stores} -layers {M4 M5}
 add_pdn_connect -grid {stores} -layers {M5 M6}
