@@ -13,12 +13,14 @@
 # Routed, the tap nets of pair 0 cross the spine on M4 and M3 behind weak
 # repeaters, and their setup read -255.5 ps on global-route parasitics
 # against -25.7 ps on the placement estimate (top-grt-19 probe). The repair
-# is bounded as after placement.
+# is bounded as after placement. It removes no buffers, because the
+# incremental route stopped on a negative edge usage (GRT-0228) after 82
+# removals in top-grt-26.
 estimate_parasitics -global_routing
 report_worst_slack -max
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing_helper -setup -max_iterations $::env(TOP_GRT_REPAIR_ITERATIONS)
+repair_timing_helper -setup -skip_buffer_removal -max_iterations $::env(TOP_GRT_REPAIR_ITERATIONS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_timing.rpt
 
