@@ -1211,3 +1211,63 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top static drop
+   * - top-place-18
+     - jmx_top
+     - floorplan and placement again with the views of part-route-9, the narrowed M6 bands and the scan-input multicycle in the flow's constraints; no failing endpoint after placement repair
+     - 0 (ideal clocks)
+     - 0
+     - not run
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-clock-21
+     - jmx_top
+     - clock tree of top-place-18: partition pins 267.6 to 273.9 ps, published latency 475.4 ps, latest core sink 501.4 ps, skew 118.3 ps (SS) and 103.5 ps (FF); 1,623 hold buffers at the bound
+     - -99.0
+     - -41,042.6
+     - -30.4 (SS), -48.9 (FF)
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-grt-25
+     - jmx_top
+     - global route of top-clock-21 with a trial balance on global-route parasitics: partition pins 313.4 to 323.7 ps, top registers up to 560.7 ps; stopped with GRT-0228 after the setup repair
+     - -264.4 (before repair)
+     - not kept
+     - not kept
+     - 0
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-grt-26
+     - jmx_top
+     - global route of top-clock-21 with the committed hooks, stopped with GRT-0228 after the setup repair (82 buffers removed)
+     - -245.0 (before repair)
+     - -60,086.9
+     - not kept
+     - 0
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-grt-27
+     - jmx_top
+     - as top-grt-26, with no buffer removal in the setup repair: ends in 25 minutes; no design-rule miss left
+     - -52.0 (SS alone), -123.3 (two corners)
+     - -6,662.5 (SS alone)
+     - -173.5 (two corners)
+     - 0
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-grt-28
+     - jmx_top
+     - as top-grt-27 with a hold repair on global-route parasitics; stopped after five minutes of it (6,188 endpoints, about 60 buffers a minute)
+     - not reached
+     - not reached
+     - -173.5
+     - 0
+     - not run
+     - not kept
+     - Top clock tree
