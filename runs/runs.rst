@@ -1271,3 +1271,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - top-grt-29
+     - jmx_top
+     - floorplan to global route again with the stores' own M6 and the hold repair after the tree bounded to 6% (9,395 buffers): no overflow, no design-rule miss; not routed in detail
+     - -41.4
+     - -1,970.5
+     - -42.3 (SS), -48.7 (FF)
+     - 0
+     - not run
+     - not kept
+     - Top clock tree

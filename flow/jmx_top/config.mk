@@ -148,11 +148,13 @@ export SKIP_REPORT_METRICS = 1
 # Port budgets follow the built tree, so the flow repairs timing only after
 # reading the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold repair after the tree is bounded to 2% of the instances in buffers. It
-# reaches the bound (1,548 buffers in top-clock-3), since this two-corner
-# session also sees misses that one-corner timing does not.
+# Hold repair after the tree is bounded to 6% of the instances in buffers,
+# as the resizer counts them. It reaches the bound, since this two-corner
+# session also sees misses that one-corner timing does not. At 2% it added
+# 1,623 buffers and left a hold TNS of -34.1 ns at FF on the global route
+# (top-grt-27); at 6% it added 9,395 and left -9.4 ns (top-grt-29).
 export TOP_CTS_HOLD_REPAIR ?= 1
-export TOP_HOLD_BUFFER_PERCENT = 2
+export TOP_HOLD_BUFFER_PERCENT = 6
 export HOLD_SLACK_MARGIN = 10
 # Repair works on the worst tenth of the failing endpoints, because paths
 # that only the RTL can fix would otherwise hold each stage for an hour.
