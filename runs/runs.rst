@@ -1281,3 +1281,23 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - top-route-18
+     - jmx_top
+     - detailed route of top-grt-27 on twelve threads, 1 hour 4 minutes (32.6 GB): 0 violations after the last pass; final stage, GDS and SPEF written
+     - -141.3 (top-signoff-4)
+     - -36,290
+     - -79.9 (FF)
+     - 0
+     - 0
+     - 11,554.9
+     - Top clock tree
+   * - targets-8
+     - both
+     - flat timing and targets on top-route-18 and part-route-9: insertion 571.5 ps (SS), skew 160.3 ps (SS) and 156.3 ps (FF), hold-buffer share 4.63%, published latency within 11.5 ps with the figures of this run
+     - -162.7
+     - -6,847.7
+     - -72.6 (SS), -77.3 (FF)
+     - 0
+     - 0
+     - not kept
+     - Targets
