@@ -68,7 +68,7 @@ The groups are split by height at the middle of the channels above pair 0 and be
 Each delay chain is lengthened until its group's mean arrival at SS lies within half a stage of the target, which is the mean arrival at the partition clock pins plus the latest clock tree path of the partition's Liberty view, less 20 ps.
 The partition's own sinks span about 85 ps at SS, from its SRAM clock pins to its port registers, so the top's registers are clocked a little ahead of the port registers to stay inside the 100 ps window.
 Every clock gate, and then every leaf buffer, whose registers miss the target by more than 10 ps is hung on an earlier net of its own branch, or of its own gate's tree, within 60 um, or is delayed by buffers ahead of its clock input.
-In top-clock-20 this moved 50 gates and 332 leaves earlier, delayed 87, and left every gate and leaf within -10.8 to +46.5 ps of the target.
+In top-clock-21 this moved 41 gates and 184 leaves earlier, delayed 183 gates and 78 leaves, and left the gates within -9.2 to +47.7 ps and the leaves within -29.4 to +52.3 ps of the target.
 
 The ``div_phase`` register enables the divider's gate and drives the ``div_phase`` port.
 It is an ordinary sink of the south group, so the port's output timing counts from the same arrival as every other core output.
@@ -78,8 +78,8 @@ In ``shift`` ``test_mode`` opens the gate, and ``clk`` reaches the AXI-domain re
 Arrivals at the top
 -------------------
 
-The figures below are from the top's clock report at the clock-tree stage of top-clock-20, one corner a session in ``func``, with the partitions as the views of part-route-9.
-They are placement estimates, with every clock wire estimated on M5, because the top has not been routed with this tree.
+The figures below are from the top's clock report at the clock-tree stage of top-clock-21, one corner a session in ``func``, with the partitions as the views of part-route-9.
+They are placement estimates, with every clock wire estimated on M5, and the flat figures of the routed top follow under Published figures.
 The report runs at SS and FF only, and no top arrival has been measured at TT.
 The partition rows give one figure per partition and are implied, as the measured pin arrival plus the earliest or latest clock tree path of the partition's view.
 Times are in ps from the ``clk`` pin, as mean (least to latest).
@@ -88,20 +88,20 @@ Times are in ps from the ``clk`` pin, as mean (least to latest).
 group                                        pins    SS                       FF
 ===========================================  ======  =======================  =======================
 root at the hub                              1       78.7                     57.5
-partition clock pins                         8       270.3 (267.3 to 273.7)   207.5 (204.5 to 211.0)
-partition port registers, implied            8       475.3 (472.3 to 478.7)   358.7 (355.7 to 362.2)
-partition SRAM clock pins, implied           8       385.8 (382.8 to 389.2)   283.3 (280.3 to 286.8)
-south group                                  2,997   464.6 (441.3 to 479.3)   334.5 (317.7 to 348.2)
-hub group                                    9,822   453.4 (436.6 to 499.9)   317.1 (301.8 to 364.2)
-north group                                  243     449.8 (447.7 to 451.5)   315.0 (312.9 to 316.9)
-registers below clock gates, every group     11,491  455.0 (436.6 to 499.9)   320.6 (301.8 to 364.2)
-context store clock pins                     4       419.2 (417.9 to 420.5)   261.5 (260.2 to 262.8)
-``clk_axi`` registers                        74      448.9 (446.5 to 452.9)   313.2 (311.5 to 315.9)
-scan lockup latches, at their active edge    36      500.2 (473.7 to 530.5)   350.4 (322.5 to 363.0)
-every top register on ``clk``                13,035  455.9 (436.6 to 499.9)   321.0 (301.8 to 364.2)
+partition clock pins                         8       270.5 (267.6 to 273.9)   207.7 (204.8 to 211.3)
+partition port registers, implied            8       475.4 (472.6 to 478.9)   358.9 (356.0 to 362.5)
+partition SRAM clock pins, implied           8       386.0 (383.1 to 389.5)   283.4 (280.5 to 287.0)
+south group                                  3,017   454.7 (442.3 to 475.1)   326.1 (317.3 to 343.4)
+hub group                                    9,800   453.0 (420.4 to 513.7)   315.6 (291.8 to 354.3)
+north group                                  244     453.8 (451.5 to 455.3)   318.0 (315.6 to 319.5)
+registers below clock gates, every group     11,491  452.9 (438.2 to 500.8)   318.0 (297.9 to 354.3)
+context store clock pins                     4       417.6 (416.3 to 418.9)   260.3 (259.0 to 261.6)
+``clk_axi`` registers                        74      446.8 (445.1 to 451.2)   311.3 (310.0 to 314.3)
+scan lockup latches, at their active edge    36      493.4 (473.8 to 550.7)   347.1 (315.5 to 367.2)
+every top register on ``clk``                13,035  453.4 (420.4 to 501.4)   318.1 (291.8 to 354.3)
 ===========================================  ======  =======================  =======================
 
-On the parasitics of the global route of the same tree (top-grt-24) the clock wires come out longer than their M5 estimate, and the arrivals move as follows at SS (FF in parentheses): partition clock pins 259.9 to 294.8 ps (195.7 to 230.5 ps), top registers 444.7 to 537.5 ps (309.3 to 401.6 ps), and skew over both levels 162.0 ps (141.8 ps).
+On the parasitics of the global route of the same tree (top-grt-27) the clock wires come out longer than their M5 estimate, and the arrivals move as follows at SS (FF in parentheses): root 89.6 ps (67.7 ps), partition clock pins 282.7 to 314.1 ps (216.8 to 248.3 ps), top registers 444.5 to 530.4 ps (312.6 to 388.4 ps), and skew over both levels 132.3 ps (126.2 ps).
 The tree is balanced on the estimate only, so these figures, not the estimate's, describe the routed top.
 
 The group rows count the lockup latches of their place at the rising edge. At their active (falling) edge the latches read about 40 ps later than the flops of the same leaves, because the tree's falling edges are slower, and the flat clock script measures every sink at the rising edge.
@@ -118,28 +118,43 @@ The partition's Liberty views are written with the clock undriven and no source 
 Published figures
 -----------------
 
-The top figures are placement estimates of top-clock-20, in which no corner but SS and FF was measured, and the partition figure is from part-signoff-14 on part-route-9.
+The top figures are placement estimates of top-clock-21, in which no corner but SS and FF was measured, and the partition figure is from part-signoff-14 on part-route-9.
 The limits are those of the specification, section Targets.
 
 ================================  ======================  =================  ============  =================  ===============
 figure                            budget or limit         SS                 TT            FF                 run
 ================================  ======================  =================  ============  =================  ===============
-root at the hub                   80 ps                   78.7 ps            not measured  57.5 ps            top-clock-20
-partition clock pins              280 ps, within 10 ps    267.3 to 273.7 ps  not measured  204.5 to 211.0 ps  top-clock-20
-published latency                 480 ps                  475.3 ps           not measured  358.7 ps           top-clock-20
-insertion delay, ``clk``          540 ps, limit 595 ps    499.9 ps           not measured  364.2 ps           top-clock-20
-insertion delay, ``clk_axi``      714 ps, in core window  452.9 ps           not measured  315.9 ps           top-clock-20
-skew over both levels, ``clk``    100 ps                  117.1 ps           not measured  104.0 ps           top-clock-20
-skew, ``clk_axi``                 100 ps                  6.4 ps             not measured  4.4 ps             top-clock-20
+root at the hub                   80 ps                   78.7 ps            not measured  57.5 ps            top-clock-21
+partition clock pins              280 ps, within 10 ps    267.6 to 273.9 ps  not measured  204.8 to 211.3 ps  top-clock-21
+published latency                 480 ps                  475.4 ps           not measured  358.9 ps           top-clock-21
+insertion delay, ``clk``          540 ps, limit 595 ps    501.4 ps           not measured  362.5 ps           top-clock-21
+insertion delay, ``clk_axi``      714 ps, in core window  451.2 ps           not measured  314.3 ps           top-clock-21
+skew over both levels, ``clk``    100 ps                  118.3 ps           not measured  103.5 ps           top-clock-21
+skew, ``clk_axi``                 100 ps                  6.1 ps             not measured  4.3 ps             top-clock-21
 partition, pin to port registers  about 200 ps at SS      212.0 ps           164.7 ps      140.5 ps           part-signoff-14
 ================================  ======================  =================  ============  =================  ===============
 
 The skew over both levels misses its limit at SS and FF.
-At SS it runs from the partitions' SRAM clock pins (382.8 ps) to a hub register below the bus hub's gate (499.9 ps).
-The insertion delay and the skew leave out the lockup latches at their falling edge, which reach 530.5 ps at SS.
+At SS it runs from the partitions' SRAM clock pins (383.1 ps) to the latest top register (501.4 ps).
+The insertion delay and the skew leave out the lockup latches at their falling edge, which reach 550.7 ps at SS.
 
-The only figures on extracted parasitics of both levels come from the first full pass (targets-5 and targets-6 on top-route-15), with the clock pin at the south end and the earlier trees of both levels.
-They are given in the specification, section Measured figures, and do not describe the present tree.
+Flat timing on the extracted parasitics of both levels (targets-8, on the routed top of top-route-18 and the partition of part-route-9) gives the following, measured at every flop and SRAM clock pin of both levels at the rising edge.
+
+================================  ==============  =================  =================
+figure                            limit           SS                 FF
+================================  ==============  =================  =================
+insertion delay, ``clk``          595 ps          571.5 ps           428.9 ps
+earliest ``clk`` sink                             411.1 ps           272.5 ps
+insertion delay, ``clk_axi``      714 ps          553.8 ps           402.2 ps
+skew over both levels, ``clk``    100 ps          160.3 ps           156.3 ps
+skew, ``clk_axi``                 100 ps          6.4 ps             4.5 ps
+port registers of the placements  within 20 ps    440.4 to 462.5 ps  326.8 to 345.1 ps
+published latency                                 451.0 ps           335.7 ps
+================================  ==============  =================  =================
+
+The published latency is the mean of the eight placements, and every placement lies within 11.5 ps of it at SS and 9.4 ps at FF.
+Insertion delay meets its limit at both corners and skew misses it at both.
+The routed trunk and branches come later than their estimate, so the global route of the same tree (top-grt-27) already read the partition clock pins at 282.7 to 314.1 ps at SS and a skew of 132.3 ps.
 
 Conditions at the pin
 ---------------------
@@ -169,10 +184,7 @@ The port budgets count from the mean clock arrival at the block's registers, as 
 Not yet measured
 ----------------
 
-The top with the revised tree has been globally routed (top-grt-17) but not detail-routed, extracted or timed flat.
-The following figures therefore do not exist yet for this tree:
+The following figures do not exist yet for this tree:
 
-* any top arrival at TT,
-* insertion delay, skew and the published latency on extracted parasitics of both levels, and the agreement of the published latency with flat timing within 20 ps,
-* any arrival in ``shift``,
-* clock slew at the top's sinks.
+* any top arrival at TT, except the clock slew that sign-off reads there (103.2 ps at 363 of 13,145 top clock pins in top-signoff-4, against 60 ps),
+* any arrival in ``shift``, where the flat script times hold but does not report arrivals.
