@@ -1301,3 +1301,13 @@ Area is the cell area with taps and without macros or fill.
      - 0
      - not kept
      - Targets
+   * - top-signoff-4
+     - jmx_top
+     - sign-off of top-route-18: SIGNOFF FAIL, 21 passed (DRC, LVS, routing, macros and levels but for their pending rows); slack, clocks, electrical and drop open (2.0033% VSS)
+     - -141.3
+     - -36,290
+     - -79.9 (FF)
+     - 0
+     - 0
+     - 11,559
+     - Top clock tree
