@@ -6,21 +6,19 @@ It is built in ASAP7 at an 853 ps core clock as two levels: the partition `jmx_p
 
 ![jmx_top routed](runs/jmx_top_final.png)
 
-The picture shows the routed top (run top-route-17, with its 160 M6 faults at partition pins): the eight partitions in two columns, mirrored on the west, with their pins on the spine-facing edges, and the spine between them, filled with the top's wiring, under the M8 and M9 straps. The routed partition alone is in `runs/jmx_part_final.png`.
+The picture shows the routed top (run top-route-18): the eight partitions in two columns, mirrored on the west, with their pins on the spine-facing edges, and the spine between them, filled with the top's wiring, under the M8 and M9 straps. The routed partition alone is in `runs/jmx_part_final.png`.
 
 ## State
 
 Both levels are built at full size from the RTL.
-The partition is signed off: with its faster clock tree (SLVT buffers and gates) and a 20 ps hold margin, its full sign-off gave SIGNOFF PASS first on part-route-7 (part-signoff-11), with its port registers 214.2 ps after its clock pin at SS (262.6 ps in the first pass).
-The partition's minimum input delay on its request, write-data and tap inputs has since been raised to 50 ps, held by the top, which took its hold buffers after the tree from 7,279 to 2,329 (part-route-9); its full sign-off passes (part-signoff-14: setup +96.5 ps, hold +13.4 ps, cell area 2,677.6 um2 against 3,038.1), and the partition rows of the table below give that run's figures.
+The partition is signed off: its full sign-off passes on part-route-9 (part-signoff-14: setup +96.5 ps, hold +13.4 ps, cell area 2,677.6 um2 against 3,038.1), with its requests, write data and taps held 50 ps by the top, and the partition rows of the table below give that run's figures.
 The top is not signed off.
-Its first full pass (top-route-15, top-signoff-2, targets-5, with the clock pin at the south end) was followed by top-route-17 with the revised plan, whose flat targets (targets-7) and sign-off (top-signoff-3, SIGNOFF FAIL) stand in the table below; `signoff/pending` still holds the first pass's figures.
-The top has since been rebuilt with the revised clock plan: the clock pin on the west edge with a 155 um trunk, an SLVT tree whose gates and leaves are balanced to the partitions' port-register arrival, `clk_axi` from a clock gate on the balanced tree (an RTL change of the divider, review row C2), and a new supply grid fed from a 50 um bump array, which reads 1.61% on VSS and 1.50% on VDD on a copy of the first pass's routed top (top-ir-3), against 18.2% and 15.5%.
-Against the views of part-route-9 its clock tree (top-clock-20, placement estimate) meets the plan's budget at SS but for skew (117.1 ps at SS, 104.0 ps at FF), with setup at -78.1 ps.
-Its global route first kept overflow (top-grt-20); with the clock rule taken off the gated trees and a tenth instead of a quarter of M4 to M7 held in reserve, it ends without overflow or design-rule misses, and `func` setup on global-route parasitics reads -22.0 ps with a TNS of -77.6 ps (top-grt-24), against -259.0 ps with the platform's reserve, where hub nets detoured round busy gcells.
-On those parasitics the tree reads 162.0 ps of skew at SS and 141.8 ps at FF and hold -38.6 ps at SS and -75.5 ps at FF, because the routed clock wires are longer than the M5 estimate that the hooks balance on.
-The detailed route of top-grt-24 (top-route-17) ended with 160 M6 spacing faults at partition pins beside the reserved M6 bands, whose cause is fixed from the floorplan on; the top's next steps are balancing the tree on routed clock wires, the repair of hold on the routed database by the ECO stage (`make jmx_top-eco`, not yet part of `make`), and its sign-off.
-The ECO stage has run on the top once (top-eco-1): its repair took the fast-corner hold TNS from -32.5 ns to -6.5 ns on estimates, with 5,456 hold buffers, but its detailed route reroutes the whole die at about an hour a pass, and the one pass that was run left 34,724 new router violations.
+Its latest routed database is top-route-18, built from its floorplan with the revised clock plan (the clock pin on the west edge, an SLVT tree balanced to the partitions' port-register arrival, `clk_axi` from a clock gate on the balanced tree), the supply grid fed from a 50 um bump array, the partition views of part-route-9 and the reserved M6 bands narrowed to their own tracks' wires.
+Its detailed route ends with no violation, and its sign-off (top-signoff-4) passes 21 checks, among them DRC and LVS; routing, macros and levels failed only on their pending rows, which are now removed, and four stay open: slack (setup -141.3 ps at SS on the bus hub's taps to pair 0, hold -79.9 ps at FF and -106.5 ps in `shift` at SS), clocks (clock slew 103.2 ps at TT on 363 pins, port-register skew 59.2 ps), electrical (65 slew pins at SS) and static drop (2.0033% on VSS).
+In flat timing of both levels (targets-8) insertion delay meets its limits and skew reads 160.3 ps at SS against 100 ps.
+Two fixes found on it take effect from the floorplan and are not in top-route-18: the context stores' own M6 pairs, which read 1.67% of drop on a copy of the previous routed top (top-ir-4), and a hold repair after the tree bounded to 6% of the instances, which on the global route of a top built with both (top-grt-29) takes the hold TNS at FF from -34.1 ns to -9.4 ns.
+The ECO stage (`make jmx_top-eco`) repairs hold on the routed top, but its detailed route reworks the whole die at about an hour a pass and has not ended there (top-eco-1), so it is not part of `make`.
+`signoff/pending` holds every open item with its figure and cause.
 
 Figures name the run under `runs/` that made them and the commit whose sources it used.
 
@@ -45,22 +43,22 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | partition clock | about 200 ps to the port registers at SS, SRAMs about 40 ps ahead | 212.0 ps at SS, 164.7 ps at TT, 140.5 ps at FF, with the driving cell; clock tree path of the Liberty view 115.5 ps (SRAMs) to 205.0 ps at SS; clock slew 58.9 ps at TT (at most 60) | part-signoff-14 on part-route-9 | e2451d6 | met within 15 ps |
 | partition floorplan and scan rules | pass | 11 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins, 53.7% of the core in cells | `scripts/check_floorplan.sh` on part-route-5 (placement unchanged since) | 51e7ec5 | met |
 | scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops); top 8 of 8 (6,010 to 6,018 and 3,243 to 3,244 flops), 0 of 200 bits wrong each, on the routed netlists of top-route-15 and part-route-5 | top-scan-3 | 51e7ec5 | met |
-| top placed setup slack, SS | at least -43 ps | -29.7 ps after placement repair, TNS -1,652 ps, on ideal clocks against the views of part-route-7 | top-place-13 | 11de589 | met |
-| top clock budget at the clock-tree stage, SS | root 80 ps, partition pins 280 ps within 10 ps, published latency 480 ps, core sinks 540 ps, skew 100 ps | placement estimate: root 78.7 ps, pins 267.3 to 273.7 ps, published latency 475.3 ps, latest core sink 499.9 ps, skew 117.1 ps at SS and 104.0 ps at FF; on global-route parasitics: pins 259.9 to 294.8 ps, latest core sink 537.5 ps, skew 162.0 ps at SS and 141.8 ps at FF | top-clock-20, top-grt-24 | 9536e0f, 16c1890 | open (skew, pin spread) |
-| top static IR drop, new grid | 2% | 2.02% on VSS, 1.90% on VDD, sign-off's drop check on the routed top with the bump pins | top-signoff-3 | 16c1890 | open (VSS) |
+| top placed setup slack, SS | at least -43 ps | no failing endpoint after placement repair, on ideal clocks against the views of part-route-9 | top-place-18 | 13fb22b | met |
+| top clock budget at the clock-tree stage, SS | root 80 ps, partition pins 280 ps within 10 ps, published latency 480 ps, core sinks 540 ps, skew 100 ps | placement estimate: root 78.7 ps, pins 267.6 to 273.9 ps, published latency 475.4 ps, latest core sink 501.4 ps, skew 118.3 ps at SS and 103.5 ps at FF; on global-route parasitics: root 89.6 ps, pins 282.7 to 314.1 ps, latest core sink 530.4 ps, skew 132.3 ps at SS and 126.2 ps at FF | top-clock-21, top-grt-27 | 13fb22b, 557e051, 8bd9dec | open (skew; root and pins once routed) |
+| top static IR drop | 2% | 2.0033% on VSS, VDD passes, sign-off's drop check on the routed top with the bump pins and the partitions charged; 1.67% on VSS and 1.66% on VDD with the stores' own M6 pairs on a copy of top-route-17, by the project's own analysis | top-signoff-4, top-ir-4 | 557e051, 8bd9dec, f0127bb | open (VSS) |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
-| top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree and the repair, usage at most 49.2% (M3) before the repair; `func` setup on global-route parasitics -22.0 ps, TNS -77.6 ps | top-grt-24 | 16c1890 | met |
-| insertion delay, `clk` | 595 ps | 574.4 ps at SS, 430.6 ps at FF, flat, extracted | targets-7 on top-route-17 | 16c1890 | met |
-| insertion delay, `clk_axi` | 714 ps | 505.1 ps at SS, 358.7 ps at FF, flat, extracted | targets-7 on top-route-17 | 16c1890 | met |
-| skew over both levels | 100 ps | 186.8 ps at SS, 170.9 ps at FF, flat, extracted; `clk_axi` 6.7 ps | targets-7 on top-route-17 | 16c1890 | open |
+| top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree and the repair; `func` setup on global-route parasitics at SS -52.0 ps, TNS -6,662.5 ps | top-grt-27 | 557e051, 8bd9dec | met |
+| insertion delay, `clk` | 595 ps | 571.5 ps at SS, 428.9 ps at FF, flat, extracted | targets-8 on top-route-18 | 557e051, 8bd9dec | met |
+| insertion delay, `clk_axi` | 714 ps | 553.8 ps at SS, 402.2 ps at FF, flat, extracted | targets-8 on top-route-18 | 557e051, 8bd9dec | met |
+| skew over both levels | 100 ps | 160.3 ps at SS, 156.3 ps at FF, flat, extracted; `clk_axi` 6.4 ps | targets-8 on top-route-18 | 557e051, 8bd9dec | open |
 | cells | about 178,000 | 167,401 at synthesis (6.0% under): 8 x 15,526 and 43,193 | part-signoff-9, top-signoff-2 | 51e7ec5 | open, see below |
-| SLVT share of cells | at most 32% | 2.48% over both routed levels | targets-7 on top-route-17 | 16c1890 | met |
-| hold-buffer share of cell area | under 10% | 4.65% over both routed levels (1,610 top, 2,413 in each partition) | targets-7 on top-route-17 | 16c1890 | met, while the top's hold is not closed |
-| flat setup and hold, both levels, both modes | at least 0 | func SS setup -49.4 ps (a lockup latch into a partition scan input), TNS -880.9 ps; func FF setup +116.6 ps; hold -65.9 ps (SS), -97.3 ps (FF) in func, -76.9 ps and -97.3 ps in shift; no unclocked register; extracted | targets-7 on top-route-17 | 16c1890 | open |
-| published latency agreement, flat timing | 20 ps | published 427.3 ps at SS and 314.1 ps at FF (the mean of the eight placements); every placement within 10.2 ps at SS and 10.0 ps at FF; extracted | targets-7 on top-route-17 | 5929455 | met |
-| routing, DRC, LVS, GDS of the top | clean | GDS written and the eight partitions merged; 160 router faults (M6 spacing at partition pins beside the reserved bands, fixed from the floorplan in commit 76bf519); LVS and the deck DRC pass | top-route-17, top-signoff-3 | 16c1890 | open |
+| SLVT share of cells | at most 32% | 2.61% over both routed levels | targets-8 on top-route-18 | 557e051, 8bd9dec | met |
+| hold-buffer share of cell area | under 10% | 4.63% over both routed levels (1,623 top, 2,413 in each partition) | targets-8 on top-route-18 | 557e051, 8bd9dec | met, while the top's hold is not closed |
+| flat setup and hold, both levels, both modes | at least 0 | func SS setup -162.7 ps (bus hub to the taps of pair 0), TNS -6,847.7 ps; func FF setup +74.0 ps; hold -72.6 ps (SS), -77.3 ps (FF) in func, -110.2 ps and -93.7 ps in shift; no unclocked register; extracted | targets-8 on top-route-18 | 557e051, 8bd9dec | open |
+| published latency agreement, flat timing | 20 ps | published 451.0 ps at SS and 335.7 ps at FF (the mean of the eight placements); every placement within 11.5 ps at SS and 9.4 ps at FF; extracted | targets-8 on top-route-18 | 6ab57a9 | met |
+| routing, DRC, LVS, GDS of the top | clean | 0 router violations; deck DRC and LVS pass; GDS written with the eight partitions merged (four mirrored), and the top's LEF, Liberty at three corners, netlist, SPEF and SDC by mode written from it (`make jmx_top-views`) | top-route-18, top-signoff-4 | 557e051, 8bd9dec | met |
 | partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | part-signoff-14 | e2451d6 | met |
-| top sign-off run | SIGNOFF PASS | SIGNOFF FAIL on top-route-17: 21 checks pass, DRC and LVS among them; routing fails on 160 M6 spacing faults, macros on the partition LEF that the layout holds, levels on a partition GDS judged in another folder; slack (setup -113.3 ps at SS, hold -97.3 ps at FF), clocks, electrical (207 slew pins at SS) and static drop (2.02% VSS) stay open | top-signoff-3 | 16c1890 | open |
+| top sign-off run | SIGNOFF PASS | SIGNOFF FAIL on top-route-18: 21 checks pass, DRC and LVS among them; routing, macros and levels fail only on their pending rows, since removed; slack (setup -141.3 ps at SS, hold -79.9 ps at FF, -106.5 ps in shift), clocks (clock slew 103.2 ps at TT, port-register skew 59.2 ps), electrical (65 slew pins at SS) and static drop (2.0033% VSS) stay open | top-signoff-4 | 557e051, 8bd9dec | open |
 
 ## Cell counts at the first synthesis
 
