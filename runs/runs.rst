@@ -1311,3 +1311,33 @@ Area is the cell area with taps and without macros or fill.
      - 0
      - 11,559
      - Top clock tree
+   * - top-route-19
+     - jmx_top
+     - detailed route of top-grt-29 on eight threads, 1 hour 20 minutes: 0 violations; final stage written
+     - -134.0 (top-signoff-5)
+     - -26,230
+     - -58.1 (FF)
+     - 0
+     - 0
+     - 11,973.4
+     - Top clock tree
+   * - targets-9
+     - both
+     - flat timing and targets on top-route-19 and part-route-9: insertion 585.1 ps (SS), skew 178.0 ps (SS) and 161.6 ps (FF), hold-buffer share 6.27%, published latency within 14.1 ps
+     - -118.2
+     - -6,363.8
+     - -63.5 (SS), -56.1 (FF)
+     - 0
+     - 0
+     - not kept
+     - Top clock tree
+   * - top-signoff-5
+     - jmx_top
+     - slack, clocks and electrical of top-route-19 only: setup -134.0 ps, hold -56.9 ps (SS, one endpoint) and -58.1 ps (FF), clock slew 79.4 ps on 76 pins, port-register skew 67.0 ps, 73 slew pins at SS
+     - -134.0
+     - -26,230
+     - -58.1 (FF)
+     - 0
+     - not run
+     - not kept
+     - Top clock tree
