@@ -1341,3 +1341,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - top-ir-5
+     - jmx_top
+     - sign-off's drop check alone on top-route-19, partitions not charged: 2.0877% on VSS and 2.13% on VDD at the hub's clock delay buffers between the stores
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not kept
+     - Top static drop

@@ -390,3 +390,15 @@ Not checked
 The grid was judged on a copy of the routed top with its placement and power, so routing over the new straps, DRC of the new V5 and V6 arrays, LVS and timing did not run.
 A top built from its floorplan must confirm the drop with the sign-off's own check, the M6 routes over the stores, and the deck's DRC at the new vias.
 The partitions were charged nothing by the check, and the figures with 31.97 mW for each come from this analysis alone.
+
+top-ir-5: the stores' own M6 on a routed top
+--------------------------------------------
+
+The drop check of sign-off ran alone (``--only ir``) on top-route-19, the first routed top with the stores' own M6 pairs, without the partition's sign-off run beside it, so the partitions were charged no power, as in top-signoff-3::
+
+    fail drop/VSS: 2.0877 % (at most 2), 14.6 mV at delaybuf_36_clock_hub (155.898, 374.22)
+    fail drop/VDD: 2.13 % (at most 2), 14.9 mV at delaybuf_37_clock_hub (155.79, 373.95)
+
+The worst places are no longer the stores but the delay buffers of the hub's clock chain, which this placement put in the gap between the two stores.
+The stores' grid takes the top's M6 off the stores and their 2 um halo, as top-ir-4 noted for the cells at the gap (11.7 mV there in its analysis, on the placement of top-route-17), and with the clock chain's buffers placed there the gap now carries the worst drop on both rails.
+The fix of top-ir-4 therefore moves the miss rather than removing it; the gap between the stores needs M6 of its own, or the stores' M6 pairs carried across it, and neither has been tried.

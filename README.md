@@ -17,7 +17,7 @@ Its latest routed database is top-route-18, built from its floorplan with the re
 Its detailed route ends with no violation, and its sign-off (top-signoff-4) passes 21 checks, among them DRC and LVS; routing, macros and levels failed only on their pending rows, which are now removed, and four stay open: slack (setup -141.3 ps at SS on the bus hub's taps to pair 0, hold -79.9 ps at FF and -106.5 ps in `shift` at SS), clocks (clock slew 103.2 ps at TT on 363 pins, port-register skew 59.2 ps), electrical (65 slew pins at SS) and static drop (2.0033% on VSS).
 In flat timing of both levels (targets-8) insertion delay meets its limits and skew reads 160.3 ps at SS against 100 ps.
 Two fixes found on it take effect from the floorplan and are not in top-route-18: the context stores' own M6 pairs, which read 1.67% of drop on a copy of the previous routed top (top-ir-4), and a hold repair after the tree bounded to 6% of the instances, which on the global route of a top built with both (top-grt-29) takes the hold TNS at FF from -34.1 ns to -9.4 ns.
-That top, routed with no violation (top-route-19), has been judged only on slack, clocks and electrical (top-signoff-5: setup -134.0 ps, hold -56.9 ps at SS on one endpoint and -58.1 ps at FF, clock slew 79.4 ps on 76 pins) and by the target scripts (targets-9: skew 178.0 ps, hold-buffer share 6.27%); its drop, DRC and LVS have not been run, so the table below keeps the figures of top-route-18.
+That top, routed with no violation (top-route-19), has been judged only on slack, clocks and electrical (top-signoff-5: setup -134.0 ps, hold -56.9 ps at SS on one endpoint and -58.1 ps at FF, clock slew 79.4 ps on 76 pins) and by the target scripts (targets-9: skew 178.0 ps, hold-buffer share 6.27%); its drop reads 2.0877% on VSS and 2.13% on VDD at the hub's clock buffers between the stores, which the stores' own grid left without the top's M6 (top-ir-5), and its DRC and LVS have not been run, so the table below keeps the figures of top-route-18.
 The ECO stage (`make jmx_top-eco`) repairs hold on the routed top, but its detailed route reworks the whole die at about an hour a pass and has not ended there (top-eco-1), so it is not part of `make`.
 `signoff/pending` holds every open item with its figure and cause.
 
