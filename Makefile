@@ -89,23 +89,32 @@ ci:
 	scripts/ci.sh
 
 # every level from a clean build to GDS, then the full sign-off of each level,
-# recorded, and the own target scripts; each step runs, and any failure fails
+# once recording its figures and once against the release bars, and the own
+# target scripts; each step runs, and any failure fails
 # The partition's sign-off runs beside the top's build, and the top's beside
 # the target scripts, each with its output in a log beside its folder.
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory jmx_part-views
 	status=0; \
-	$(SIGNOFF) run signoff/jmx_part.toml --record -j 4 --out $(SIGNOFF_OUT)/part \
-	  > $(SIGNOFF_OUT)/part.log 2>&1 & part=$$!; \
+	( part_status=0; \
+	  $(SIGNOFF) run signoff/jmx_part.toml --record -j 4 --out $(SIGNOFF_OUT)/part \
+	    > $(SIGNOFF_OUT)/part.log 2>&1 || part_status=1; \
+	  $(SIGNOFF) run signoff/jmx_part.toml --release -j 4 --out $(SIGNOFF_OUT)/part_release \
+	    > $(SIGNOFF_OUT)/part_release.log 2>&1 || part_status=1; \
+	  exit $$part_status ) & part=$$!; \
 	$(MAKE) --no-print-directory jmx_top-final || status=1; \
+	wait $$part || status=1; \
 	$(SIGNOFF) run signoff/jmx_top.toml --record -j 6 --out $(SIGNOFF_OUT)/top \
 	  > $(SIGNOFF_OUT)/top.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/jmx_top.toml --release -j 6 --out $(SIGNOFF_OUT)/top_release \
+	  > $(SIGNOFF_OUT)/top_release.log 2>&1 & top_release=$$!; \
 	$(MAKE) --no-print-directory -k targets four-state scan-shift || status=1; \
-	wait $$part || status=1; \
-	tail -n 40 $(SIGNOFF_OUT)/part.log; \
+	for log in part part_release; do tail -n 40 $(SIGNOFF_OUT)/$$log.log; done; \
 	wait $$top || status=1; \
 	tail -n 60 $(SIGNOFF_OUT)/top.log; \
+	wait $$top_release || status=1; \
+	tail -n 60 $(SIGNOFF_OUT)/top_release.log; \
 	exit $$status
 
 # the committed pictures under runs/, trimmed and shrunk by ImageMagick
