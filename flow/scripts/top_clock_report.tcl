@@ -17,8 +17,11 @@ source $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(TOP_CLOCK_LAYER)
 
-# a globally routed stage carries its routes in the database
-if {[string match 5_1_grt* $stage]} {
+# a globally routed stage carries its routes in the database, and the
+# final stage has its extraction beside it
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {[string match 5_1_grt* $stage]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
