@@ -1351,3 +1351,23 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top static drop
+   * - top-clock-22
+     - jmx_top
+     - clock tree from the placement of top-route-19 with the hand-built clock nets on a double-spacing rule, no unit hung on another's delay buffer and the pairs' last buffers midway: skew 115.8 ps (SS) and 101.4 ps (FF) on the estimate, 139.2 ps before
+     - not kept
+     - not kept
+     - -47.8 (FF)
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-grt-30
+     - jmx_top
+     - global route of top-clock-22: skew 129.7 ps (SS) and 116.8 ps (FF), partition pins 263.6 to 289.8 ps, hold TNS at FF -17.7 ns
+     - -32.7
+     - -3,719.7
+     - -51.8 (FF)
+     - 0
+     - not run
+     - not kept
+     - Top clock tree

@@ -13,9 +13,23 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# spacing rule of the hand-built nets
+# The tree builder's nets have twice the spacing, and these had none. On
+# top-route-19 their M5 runs through the spine took 6 to 32 fF of coupling,
+# which the M5 estimate leaves out, and the partition clock pins came 31 ps
+# later than estimated and 29.5 ps apart.
+set ::spine_rule [odb::dbTechNonDefaultRule_create $block clock_spine]
+foreach layer_name {M2 M3 M4 M5 M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set layer_rule [odb::dbTechLayerRule_create $::spine_rule $layer]
+  $layer_rule setWidth [$layer getWidth]
+  $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+}
+
 proc clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
+  $net setNonDefaultRule $::spine_rule
   return $net
 }
 
@@ -135,7 +149,9 @@ set trunk_end [lindex $trunk_nets end]
 # The end pairs lie three half pitches from the root and the middle pairs one.
 # Every branch is three half pitches long in the same number of stages: the
 # branch to a middle pair first runs half a pitch away from it and comes back.
-# The last buffer of each branch stands between the pair's two clock pins.
+# The last buffer of each branch stands midway between the pair's two clock
+# pins. At its column it gave the two partitions of a pair legs 12 um apart,
+# and up to 6.3 ps at the clock-tree stage of top-route-19.
 set partition_root [clock_buffer clock_partition_root $root_master $trunk_end $hub_x $centre]
 set split $::env(TOP_CLOCK_BRANCH_SPLIT)
 set step [expr {$half_pitch / $split}]
@@ -153,7 +169,10 @@ foreach {pair direction outward} {0 -1 1 1 -1 0 2 1 0 3 1 1} {
     }
     lappend points [list $x [expr {$centre + $offset}]]
   }
-  set points [lreplace $points end end [list $x [dict get $partitions $pair y]]]
+  set left [[dict get $partitions $pair l] getBBox]
+  set right [[dict get $partitions $pair r] getBBox]
+  set middle [ord::dbu_to_microns [expr {([$left xMin] + [$left xMax] + [$right xMin] + [$right xMax]) / 4}]]
+  set points [lreplace $points end end [list $middle [dict get $partitions $pair y]]]
   set nets [buffer_line clock_pair$pair $line_master $partition_root $points]
   connect_all [list [dict get $partitions $pair l] [dict get $partitions $pair r]] [lindex $nets end]
 }
@@ -263,6 +282,20 @@ proc unit_error {inst target} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
 }
 
+# A net driven by another unit's delay buffer is never a place to hang a
+# unit. On top-route-19 nine leaves hung on the BUFx4f delay buffers of the
+# gates _64043_ and _64023_, and the 245 registers below them reached 522 ps
+# at the clock-tree stage and 540 ps routed, while the rest of the hub group
+# ended at 499 ps routed.
+proc foreign_delay {net inst} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set name [[$driver getInst] getName]
+  return [expr {[dict exists $::balance_owner $name] && [dict get $::balance_owner $name] ne [$inst getName]}]
+}
+
 # earlier nets of a unit's branch within reach, {net arrival} from the latest
 proc branch_nets {inst reach} {
   set found {}
@@ -290,7 +323,9 @@ proc branch_nets {inst reach} {
     if {$time eq ""} {
       break
     }
-    lappend found [list $net $time]
+    if {![foreign_delay $net $inst]} {
+      lappend found [list $net $time]
+    }
   }
   return $found
 }
@@ -322,6 +357,9 @@ proc domain_nets {inst reach} {
   while {[llength $nets]} {
     set net [lindex $nets end]
     set nets [lrange $nets 0 end-1]
+    if {[foreign_delay $net $inst]} {
+      continue
+    }
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
       lassign [[$driver getInst] getLocation] x y
@@ -405,7 +443,8 @@ proc balance {units target tolerance reach} {
         $input disconnect
         set nets [buffer_line [$inst getName]_delay${round} $::delay_master $source $points]
         foreach net $nets {
-          lappend ::balance_buffers [[$net getFirstOutput] getInst]
+          set buffer [[$net getFirstOutput] getInst]
+          dict set ::balance_owner [$buffer getName] [$inst getName]
         }
         $input connect [lindex $nets end]
         incr delayed
@@ -417,7 +456,7 @@ proc balance {units target tolerance reach} {
 }
 
 set ::unclocked {}
-set ::balance_buffers {}
+set ::balance_owner {}
 set reach [expr {$::env(TOP_GATE_REACH) * $dbu}]
 set tolerance [expr {$::env(TOP_GATE_TOLERANCE) * 1e-12}]
 set gates {}
@@ -442,16 +481,20 @@ foreach inst [$block getInsts] {
 lassign [balance $gates $target $tolerance $reach] gates_moved gates_delayed
 lassign [balance $leaves $target $tolerance $reach] leaves_moved leaves_delayed
 
-# A unit hung past its own delay buffers leaves them without a load.
+# A unit hung past its own delay buffers, or past the tree builder's, leaves
+# them without a load. On top-route-19 about 30 such clock buffers were left
+# standing on their input nets.
 set removed 0
 for {set pass 0} {$pass < 40} {incr pass} {
   set idle {}
-  set kept {}
-  foreach inst $::balance_buffers {
-    if {[llength [[[$inst findITerm Y] getNet] getITerms]] == 1} {
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" &&
+        [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
       lappend idle $inst
-    } else {
-      lappend kept $inst
     }
   }
   if {![llength $idle]} {
@@ -463,7 +506,6 @@ for {set pass 0} {$pass < 40} {incr pass} {
     odb::dbNet_destroy $net
     incr removed
   }
-  set ::balance_buffers $kept
 }
 detailed_placement
 

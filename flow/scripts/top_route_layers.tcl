@@ -32,7 +32,8 @@ if {$blocked != 8} {
 # there and at the context stores' corners through 30 extra iterations and
 # then began taking the rule off net by net. Taken off the gated trees before
 # the route, the same database routed without overflow in 14 iterations. The
-# trunk and the branches to the partitions keep the rule.
+# tree builder's other nets keep the rule, and the trunk, lines and branches
+# built by the post-CTS hook have one of their own.
 set released 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
