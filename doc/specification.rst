@@ -950,7 +950,7 @@ Above M2 each pitch holds one VDD and one VSS strap.
    * - M5, M6 and M7
      - 0.12 um, 0.288 um and 0.544 um
      - 1.08 um, 5.76 um and 2.16 um
-     - over the context stores in place of the top's M5 to M7, with an M5 and an M7 pair on the store's middle line
+     - over the context stores in place of the top's M5 to M7, with an M5 and an M7 pair on the store's middle line and M6 pairs that run on across the gap between the stores
    * - M8, M9
      - 1.6 um, 1.0 um apart
      - 5.2 um
@@ -961,6 +961,7 @@ The band phase moves by 48 tracks from one pair of partitions to the next, so a 
 That pair lies within 5 tracks of track 60, where the partition has its own straps and no pins.
 The context stores stand across the channel between the middle pairs, where the bands leave only two of the top's M6 pairs over each store.
 The stores' grid therefore has M6 pairs of its own, one every band period and 1.44 um below the top's straps, which clear the bands by at least 0.22 um.
+These pairs run on from one store to the other across the gap between them, where the hub's clock buffers stand, so that the gap's supply reaches the stores' M7 pairs (top-ir-6).
 
 A partition draws 45.7 mA a rail (31.97 mW, part-signoff-9), spread over its 31 M6 pins of each net.
 A context store draws about 10.7 mA a rail (7.5 mW, its Liberty power and the estimate above, top-signoff-2) from eleven M4 rails of each net.

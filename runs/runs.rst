@@ -1371,3 +1371,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - top-ir-6
+     - jmx_top
+     - stores' M6 pairs carried across the gap between the stores, on a copy of top-route-19: sign-off's drop check reads 1.7826% on VSS and 1.6914% on VDD at the same delay buffers, partitions not charged
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+     - Top static drop

@@ -402,3 +402,144 @@ The drop check of sign-off ran alone (``--only ir``) on top-route-19, the first 
 The worst places are no longer the stores but the delay buffers of the hub's clock chain, which this placement put in the gap between the two stores.
 The stores' grid takes the top's M6 off the stores and their 2 um halo, as top-ir-4 noted for the cells at the gap (11.7 mV there in its analysis, on the placement of top-route-17), and with the clock chain's buffers placed there the gap now carries the worst drop on both rails.
 The fix of top-ir-4 therefore moves the miss rather than removing it; the gap between the stores needs M6 of its own, or the stores' M6 pairs carried across it, and neither has been tried.
+
+top-ir-6: the stores' M6 pairs across the gap
+---------------------------------------------
+
+The analysis of top-ir-4 was repeated on a copy of the routed top of top-route-19, with the per-instance power that the check of top-ir-5 charged (105.9 mW, the partitions nothing) and the bump pins as the only sources.
+The grid built again from the committed scripts has the same 319,696 supply shapes and vias as the routed database and gives the check's figures, 14.61 mV on VSS at ``delaybuf_36_clock_hub`` and 14.91 mV on VDD at ``delaybuf_37_clock_hub``.
+
+Cause
+~~~~~
+
+The gap between the stores is 24 um wide (x from 143.02 to 167.02 um) and 20 um between their halos.
+It is not without M6, since the top's pairs at 366.1, 371.9 and 380.5 um (VSS, VDD 0.384 um higher) cross it between the top's M5 straps at its edges.
+These pieces reach only one M7 strap of each net, VSS at x = 158.5 um and VDD at x = 147.7 um by the west store, because the VDD strap at 169.3 um is cut around the east store and its halo.
+That strap stands under the pad of the VDD bump at (179.95, 372.06), which begins at x = 167.45 um.
+The stores' own pairs ended at the stores, so the gap's M6 did not reach the stores' M7 pairs.
+The band-free window from 375.90 to 377.09 um, above the band that lies over the buffers, held no M6 in the gap, although the stores have their third pair there.
+
+The drop along the largest current from each worst node splits as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - segment (mV)
+     - VSS before
+     - VSS after
+     - VDD before
+     - VDD after
+   * - M1 rail, 1.9 um to the nearest M5 strap of the net
+     - 5.25
+     - 4.90
+     - 4.44
+     - 4.76
+   * - V1 to V4
+     - 2.09
+     - 2.06
+     - 1.54
+     - 1.57
+   * - M5 and V5
+     - 1.85
+     - 0.96
+     - 0.93
+     - 1.36
+   * - M6
+     - 0.85
+     - 0.33
+     - 3.03
+     - 3.43
+   * - V6, M7 and V7
+     - 0.62
+     - 0.36
+     - 2.72
+     - 0.59
+   * - M8, V8 and M9 to the bump's pad
+     - 3.96
+     - 3.86
+     - 2.23
+     - 0.11
+   * - total
+     - 14.61
+     - 12.47
+     - 14.91
+     - 11.84
+
+Before the change the VDD current of the buffers ran 9.9 um west on M6 to the one M7 strap, and 21 um south on it to M8.
+After it, the current runs 10.2 um east on the carried pair to the east store's M7 pairs, which stand under the VDD bump's pad.
+
+Fix
+~~~
+
+The stores' three M6 pairs now run from the west store's edge to the east store's (x from 136.94 to 173.10 um), at the heights of the stores' grid, VSS at 364.67, 370.43 and 376.19 um and VDD 0.384 um above.
+pdngen confines a macro grid's straps to the macro, so the grid script draws these straps before pdngen runs.
+pdngen then leaves out the stores' own straps, which they cover, and connects them to every M5 and M7 strap that crosses them with the vias of the grid's own rules.
+Each strap gets 14 V5 arrays of 1x2 cuts in place of 10, and 7 V6 arrays of 4x7 cuts at the 78 nm cut pitch in place of 6, the added ones on the top's M5 and M7 straps in the gap.
+The stores' grid keeps its M6 stripe, because without it pdngen runs the top's M6 across the stores.
+pdngen does not keep drawn shapes off the bands, so the script stops if a strap comes closer to a band than the spacing of a 0.288 um M6 wire (72 nm).
+The straps clear the bands by 0.288 um below and 0.224 um above, as the stores' own did.
+Outside the stores and the gap the grid is unchanged, and within them 12 M6 pieces give way to 6 straps and 24 V5 and 6 V6 arrays are added.
+
+The sign-off's drop check ran on the rebuilt copy through a copy of ``signoff/jmx_top.toml`` in the build folder that names it, without the partition's report as in top-ir-5::
+
+    FAIL  ir           2 of 3 items passed, 795 s
+            fail pending/*: nothing fails under the pending row jmx_top:ir: remove the row
+            note: static, with ideal supplies: VSS over its 225 pin shapes on M9; VDD over its 240 pin shapes on M9
+
+with the items ``drop/VSS: 1.7826 % (at most 2), 12.5 mV at delaybuf_36_clock_hub (155.898, 374.22)`` and ``drop/VDD: 1.6914 % (at most 2), 11.8 mV at delaybuf_37_clock_hub (155.79, 373.95)``.
+The check fails only on the pending row of the drop, which stays until a routed top has the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure
+     - VSS before
+     - VDD before
+     - VSS after
+     - VDD after
+   * - sign-off's drop check
+     - 2.0877%, 14.6 mV
+     - 2.13%, 14.9 mV
+     - 1.7826%, 12.5 mV
+     - 1.6914%, 11.8 mV
+   * - worst instance
+     - ``delaybuf_36_clock_hub``
+     - ``delaybuf_37_clock_hub``
+     - ``delaybuf_36_clock_hub``
+     - ``delaybuf_37_clock_hub``
+   * - context stores (mV)
+     - 11.71 (east)
+     - 11.05 (west)
+     - 11.46 (east)
+     - 10.80 (west)
+   * - next worst instance
+     - ``hold79613``, 13.60 mV
+     - ``clock_store_driver``, 14.23 mV
+     - east store, 11.46 mV
+     - ``clock_store_driver``, 11.65 mV
+
+Before is top-ir-5, after is this run, and the lines below the first come from the analysis, which agrees with the check within 0.01 mV.
+The floorplan check ran on the rebuilt copy and passed every rule, among them::
+
+    PASS m6_reservation: 3917 reserved M6 tracks (30 of every 90 from each pair's lower edge, through the channel above it) blocked across the die
+    PASS supply_grid: M7 to M9 straps and M9 pins on VDD and VSS, M7 vias on the M6 pins of every partition
+
+The M6 rule judges that the bands cover the reserved tracks, and not that the supply straps keep off them.
+Counted the same way on the rebuilt copy, no M6 supply wire of either net lies on a reserved track, and the nearest comes 0.224 um from one (the VDD strap from 376.576 to 376.864 um, the track at 377.104 um).
+
+What remains and what is not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the worst nodes' drop, 7.0 mV on VSS and 6.3 mV on VDD now lie on the M1 rail and the via stack to the nearest M5 strap, and 3.9 mV on VSS on M8 to the pad of the bump at (129.95, 372.06).
+No further M6 reaches these, and the margin to 2% is 1.5 mV on VSS.
+An M5 pair halfway between the top's pairs in the gap, three pairs drawn like the M6 straps with 231 via stacks from M2, read 1.64% on VSS (the east store) and 1.59% on VDD on the same copy, with the delay buffers at 9.44 mV and 9.04 mV.
+It was not kept, because its stacks block M3 and M4 in the hub and its cost to routing was not judged.
+
+The change takes effect from the floorplan, so no routed top has it yet.
+The floorplan database of top-route-19 gives the same grid at the hub with the changed script.
+On the copy the new straps lie over routed signal wires, and 29 segments of 28 nets of top-route-19's M6 wiring in the gap meet them and must move.
+The gap keeps 93 M6 tracks free across its width, against 132 before, where top-route-19 laid 599.6 um of M6 signal wire and crossed the gap end to end on 6 tracks.
+Routing, DRC at the new V5 and V6 arrays, LVS and timing did not run on the copy.
+The partitions were charged nothing, as in top-ir-5, and the figures hold for this placement of the hub's clock buffers.

@@ -98,9 +98,76 @@ add_pdn_stripe -grid {stores} -layer {M5} -width {0.12} -spacing {0.072} -pitch 
 # the bands and replace the top's M6 over the stores and their halo. They leave
 # 122 M6 tracks free over a store, where the spine's routes used 104 in
 # top-route-17, and each further pair takes about 14.
-add_pdn_stripe -grid {stores} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.76} -offset {1.12}
+set store_m6_width 0.288
+set store_m6_spacing 0.096
+set store_m6_pitch 5.76
+set store_m6_offset 1.12
+add_pdn_stripe -grid {stores} -layer {M6} -width $store_m6_width -spacing $store_m6_spacing \
+  -pitch $store_m6_pitch -offset $store_m6_offset
 add_pdn_stripe -grid {stores} -layer {M7} -width {0.544} -spacing {0.288} -pitch {2.16} -offset {0.464}
 add_pdn_connect -grid {stores} -layers {M4 M5}
 add_pdn_connect -grid {stores} -layers {M5 M6}
 add_pdn_connect -grid {stores} -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid {stores} -layers {M7 M8}
+
+# store M6 pairs across the gap
+# The hub's clock buffers stand in the gap between the stores, where the top's
+# M6 reached one M7 strap of each net (top-ir-6). pdngen keeps a macro grid's
+# straps over its macro, so the stores' pairs are drawn here from the west
+# store's edge to the east store's, on the heights of the stores' grid. pdngen
+# leaves out its own store straps under them and connects them to the M5 and
+# M7 straps that cross them. The stores' M6 stripe must stay, since it keeps
+# the top's M6 off the stores. pdngen does not keep shapes drawn before it off
+# the M6 bands, so each strap is checked against them with the spacing of its
+# width.
+set store_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+    lappend store_boxes [$inst getBBox]
+  }
+}
+if {[llength $store_boxes] != 2
+    || [[lindex $store_boxes 0] yMin] != [[lindex $store_boxes 1] yMin]
+    || [[lindex $store_boxes 0] yMax] != [[lindex $store_boxes 1] yMax]} {
+  utl::error FLW 735 "the store M6 pairs need two context stores side by side, found [llength $store_boxes]"
+}
+set pairs_lx [tcl::mathfunc::min {*}[lmap box $store_boxes {$box xMin}]]
+set pairs_ux [tcl::mathfunc::max {*}[lmap box $store_boxes {$box xMax}]]
+set stores_ly [[lindex $store_boxes 0] yMin]
+set stores_uy [[lindex $store_boxes 0] yMax]
+
+set m6 [$tech findLayer M6]
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m6} {
+    lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set strap_width [ord::microns_to_dbu $store_m6_width]
+set strap_spacing [ord::microns_to_dbu $store_m6_spacing]
+set strap_pitch [ord::microns_to_dbu $store_m6_pitch]
+set band_clearance [$m6 getSpacing $strap_width]
+set swires [dict create]
+foreach net_name {VSS VDD} {
+  dict set swires $net_name [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+}
+set store_pairs 0
+for {set vss_ly [expr {$stores_ly + [ord::microns_to_dbu $store_m6_offset] - $strap_width / 2}]} \
+    {$vss_ly + 2 * $strap_width + $strap_spacing <= $stores_uy} {incr vss_ly $strap_pitch} {
+  set vdd_ly [expr {$vss_ly + $strap_width + $strap_spacing}]
+  foreach {net_name strap_ly} [list VSS $vss_ly VDD $vdd_ly] {
+    set strap_uy [expr {$strap_ly + $strap_width}]
+    foreach band $bands {
+      lassign $band band_lx band_ly band_ux band_uy
+      if {$band_lx < $pairs_ux && $band_ux > $pairs_lx
+          && $band_ly < $strap_uy + $band_clearance && $band_uy > $strap_ly - $band_clearance} {
+        utl::error FLW 736 "store $net_name M6 strap at [ord::dbu_to_microns $strap_ly] um within [ord::dbu_to_microns $band_clearance] um of the M6 band at [ord::dbu_to_microns $band_ly] um"
+      }
+    }
+    odb::dbSBox_create [dict get $swires $net_name] $m6 $pairs_lx $strap_ly $pairs_ux $strap_uy STRIPE
+  }
+  incr store_pairs
+}
+utl::info FLW 737 "$store_pairs M6 pairs of each net across the context stores and the gap between them"
