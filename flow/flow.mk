@@ -92,8 +92,12 @@ PART_VIEW_FILES = jmx_part.lef jmx_part.v jmx_part.gds \
   $(foreach mode,$(VIEW_MODES),jmx_part_$(mode).sdc)
 PART_VIEW_INPUTS = $(addprefix $(PART_RESULTS)/6_final.,odb spef gds) $(PUBLISHED_LATENCY) \
   $(addprefix $(JMX_ROOT)/flow/scripts/,part_views.tcl views.tcl part_clock.tcl)
+# The slew limit of the partition's constraints, given to every input pin of
+# the Liberty views, in ps.
+PART_INPUT_MAX_TRANSITION = 200
 PART_RUN = $(PART_ORFS) OPENROAD_CMD='openroad -exit -threads 4' \
   PART_VIEWS_DIR=$(PART_VIEWS) PUBLISHED_LATENCY=$(PUBLISHED_LATENCY) \
+  PART_INPUT_MAX_TRANSITION=$(PART_INPUT_MAX_TRANSITION) \
   RUN_SCRIPT=$(JMX_ROOT)/flow/scripts/part_views.tcl
 
 # fails on an input or a view that is missing or empty

@@ -34,6 +34,24 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name jmx_part_$corner $views/jmx_part_$corner.lib
 
+# input slew limit
+# The model gives its pins no slew limit, and its setup and hold values are
+# single figures taken at the driving cell's slew. The top of top-route-19
+# drove 1,691 tap pins over 320 ps at SS, up to 1,057 ps, and no check saw
+# them. Every input now carries the limit of the partition's constraints.
+set file [open $views/jmx_part_$corner.lib]
+set text [read $file]
+close $file
+set limit $::env(PART_INPUT_MAX_TRANSITION)
+set inputs [regsub -all {\n(\s*)direction : input;} $text "\n\\1direction : input;\n\\1max_transition : $limit;" text]
+if {$inputs == 0} {
+  error "no input pin in $views/jmx_part_$corner.lib"
+}
+set file [open $views/jmx_part_$corner.lib w]
+puts -nonewline $file $text
+close $file
+puts "max_transition $limit ps on $inputs input pins and buses"
+
 # clock latency
 # The published figure is the flat one, from the top's clock pin. The
 # committed list has none for typical, which the view then states.
