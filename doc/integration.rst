@@ -39,6 +39,7 @@ Below M6 the shapes of each layer are merged into wide rectangles.
 On M6 they stay as drawn, because a merged rectangle beside an edge pin takes the spacing of wide metal, which a wire reaching the next pin cannot keep.
 The top's LEF is written the same way.
 Each Liberty view is written without a driving cell on the clock, which would otherwise be counted into every arc, and the constraints of each mode are those of sign-off, driving cells included.
+Every input pin of a partition view carries a slew limit of 200 ps, the limit of the partition's own constraints, because the view's setup and hold values are single figures taken at the slew of the driving cell (``BUFx2_ASAP7_75t_R``).
 ASAP7 has a single set of RC rules, so the SPEF of every corner is the same extraction.
 
 Ports and edges
