@@ -1381,3 +1381,23 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top static drop
+   * - top-setup-1
+     - jmx_top
+     - the 20 worst func setup paths at SS of top-route-19 against its global route (top-grt-29): routes follow their guides, the loss is extracted capacitance per micron (46 ps of the mean with the whole top's values) and coupling put on the far node of long wire segments (36 ps), the clock gains 10.6 ps
+     - -134.0
+     - -26,226.9
+     - not timed
+     - 0
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-grt-31
+     - jmx_top
+     - global route of top-clock-22 with the repair on the extracted layer RC and wires cut at 200 um (a first run with resistance-aware layer assignment crashed in the router): WNS on the extracted layer RC -49.3 ps against -78.6 ps in top-grt-30
+     - -49.3
+     - -15,610.6
+     - -52.1 (FF)
+     - 0
+     - not run
+     - not kept
+     - Top clock tree

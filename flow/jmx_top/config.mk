@@ -171,6 +171,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_route_layers.tcl
 export TOP_UPPER_LAYER_ADJUSTMENT = 0.10
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_grt_repair.tcl
 export TOP_GRT_REPAIR_ITERATIONS ?= 1000
+# Longest wire between repeaters after global routing, in um.
+export TOP_MAX_WIRE_LENGTH = 200
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_SCRIPTS)/top_final_rc.tcl

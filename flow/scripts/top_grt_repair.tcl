@@ -9,6 +9,24 @@
 # counted on slew and capacitance, since the fanout count stopped openroad
 # with a segmentation fault here; the report at the end covers fanout.
 
+# extracted layer RC
+# On the platform values the worst tap of top-grt-29 read -41.4 ps, and
+# extracted in top-route-19, with the same routes and cells, -134.0 ps.
+# Repair therefore works on the values of the top's extraction.
+source [file join [file dirname [info script]] top_layer_rc.tcl]
+
+# long wires
+# The extraction puts the coupling of a straight run on its far node, which
+# costs more the longer the run (top-setup-1), so wires are cut to
+# TOP_MAX_WIRE_LENGTH before the setup repair, which then works on the cut
+# nets.
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
+  -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_wires.rpt
+
 # setup on global-route parasitics
 # Routed, the tap nets of pair 0 cross the spine on M4 and M3 behind weak
 # repeaters, and their setup read -255.5 ps on global-route parasitics
@@ -32,7 +50,8 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   global_route -start_incremental
-  repair_design_helper
+  repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
+    -cap_margin $::env(CAP_MARGIN)
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
 }
