@@ -1401,3 +1401,33 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - top-place-19
+     - jmx_top
+     - placement from the floorplan with the stores' M6 across the gap and the partition views' input slew limit (commit 79f8ed1)
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-clock-23
+     - jmx_top
+     - clock tree of top-place-19 with the hooks of top-clock-22: skew 96.8 ps (SS) and 101.5 ps (FF) on the estimate, partition pins within 3.2 ps, 5,345 hold buffers at the 6% bound
+     - -59.1
+     - -9,966.4
+     - -37.4 (FF)
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-grt-32
+     - jmx_top
+     - global route of top-clock-23 with the repair of top-grt-30: skew 136.6 ps (SS) and 120.6 ps (FF), hold TNS at FF -21.8 ns
+     - -21.3
+     - -236.9
+     - -65.4 (FF)
+     - 0
+     - not run
+     - not kept
+     - Top clock tree
