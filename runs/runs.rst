@@ -1431,3 +1431,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - top-grt-33
+     - jmx_top
+     - global route of top-clock-23 with the repair on the extracted layer RC and wires cut at 200 um: WNS on the extracted layer RC -32.4 ps against -62.8 ps in top-grt-32
+     - -32.4
+     - -4,693.8
+     - -65.4 (FF)
+     - 0
+     - not run
+     - not kept
+     - Top clock tree
