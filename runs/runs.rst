@@ -1441,3 +1441,63 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - top-route-20
+     - jmx_top
+     - release 1.0 (commit 5091553), ``make signoff`` from a clean clone: routed with no violation in 1 h 34 min on eight threads at up to 31.3 GB, every figure equal to top-route-19
+     - -134.0
+     - -26,230
+     - -58.1 (FF)
+     - 0
+     - 0
+     - 11,977.5
+     - Release 1.0
+   * - part-signoff-15
+     - jmx_part
+     - recorded sign-off of release 1.0: SIGNOFF PASS, 27 checks, figures of part-signoff-14
+     - +96.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 2,677.6
+     - Release 1.0
+   * - part-release-1
+     - jmx_part
+     - release run of the partition: SIGNOFF PASS, 28 checks
+     - +96.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 2,677.6
+     - Release 1.0
+   * - top-signoff-6
+     - jmx_top
+     - recorded sign-off of top-route-20: SIGNOFF OPEN, 24 checks pass with DRC and LVS, open: ir (2.0916% VSS), slack, clocks, electrical
+     - -134.0
+     - -26,230
+     - -58.1 (FF)
+     - 0
+     - 0
+     - 11,977.5
+     - Release 1.0
+   * - top-release-1
+     - jmx_top
+     - release run of the top: SIGNOFF FAIL, 23 checks pass; failed: routing (a rule tile killed for lack of memory), ir, slack, clocks, electrical, record
+     - -134.0
+     - -26,230
+     - -58.1 (FF)
+     - 0
+     - 0
+     - 11,977.5
+     - Release 1.0
+   * - targets-10
+     - both
+     - target scripts of release 1.0 on top-route-20 and the partition of the same build: the figures of targets-9
+     - -118.2
+     - -6,363.8
+     - -63.5 (SS), -56.1 (FF)
+     - 0
+     - 0
+     - not kept
+     - Release 1.0
