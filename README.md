@@ -11,15 +11,20 @@ The picture shows the routed top (run top-route-18): the eight partitions in two
 ## State
 
 Both levels are built at full size from the RTL.
-The partition is signed off: its full sign-off passes on part-route-9 (part-signoff-14: setup +96.5 ps, hold +13.4 ps, cell area 2,677.6 um2 against 3,038.1), with its requests, write data and taps held 50 ps by the top, and the partition rows of the table below give that run's figures.
-The top is not signed off.
-Its latest routed database is top-route-18, built from its floorplan with the revised clock plan (the clock pin on the west edge, an SLVT tree balanced to the partitions' port-register arrival, `clk_axi` from a clock gate on the balanced tree), the supply grid fed from a 50 um bump array, the partition views of part-route-9 and the reserved M6 bands narrowed to their own tracks' wires.
-Its detailed route ends with no violation, and its sign-off (top-signoff-4) passes 21 checks, among them DRC and LVS; routing, macros and levels failed only on their pending rows, which are now removed, and four stay open: slack (setup -141.3 ps at SS on the bus hub's taps to pair 0, hold -79.9 ps at FF and -106.5 ps in `shift` at SS), clocks (clock slew 103.2 ps at TT on 363 pins, port-register skew 59.2 ps), electrical (65 slew pins at SS) and static drop (2.0033% on VSS).
-In flat timing of both levels (targets-8) insertion delay meets its limits and skew reads 160.3 ps at SS against 100 ps.
-Two fixes found on it take effect from the floorplan and are not in top-route-18: the context stores' own M6 pairs, which read 1.67% of drop on a copy of the previous routed top (top-ir-4), and a hold repair after the tree bounded to 6% of the instances, which on the global route of a top built with both (top-grt-29) takes the hold TNS at FF from -34.1 ns to -9.4 ns.
-That top, routed with no violation (top-route-19), has been judged only on slack, clocks and electrical (top-signoff-5: setup -134.0 ps, hold -56.9 ps at SS on one endpoint and -58.1 ps at FF, clock slew 79.4 ps on 76 pins) and by the target scripts (targets-9: skew 178.0 ps, hold-buffer share 6.27%); its drop reads 2.0877% on VSS and 2.13% on VDD at the hub's clock buffers between the stores, which the stores' own grid left without the top's M6 (top-ir-5), and its DRC and LVS have not been run, so the table below keeps the figures of top-route-18.
+Release 1.0 is commit 5091553: one `make signoff` from a clean clone of it (`runs/release.rst`) built both levels to GDS and signed off the partition (part-signoff-15 and its release run part-release-1, SIGNOFF PASS), while the top is not signed off.
+Its routed top (top-route-20) has no router violation, and DRC and LVS pass, but its recorded sign-off (top-signoff-6) is OPEN on four classes: slack (setup -134.0 ps at SS on the bus hub's taps to pair 0, hold -56.9 ps at SS on one scan input and -58.1 ps at FF on 1,224 endpoints), clocks (port-register skew 67.0 ps, clock slew 79.4 ps at TT on 76 pins), electrical (73 slew pins at SS) and static drop (2.0916% on VSS, 2.1337% on VDD).
+Its release run (top-release-1) fails on the same classes, on the record check, whose file still held older figures, and on a routing check that the kernel killed for lack of memory while the same check passed in top-signoff-6.
+In flat timing of both levels (targets-10) insertion delay meets its limits, skew reads 178.0 ps at SS against 100 ps, and setup and hold miss.
+The release is therefore handed over as a routed, unsigned top with a signed-off partition, and `signoff/pending` holds every open item with its figure and cause.
+
+Later commits hold fixes found on that layout, judged before the detailed route and not yet routed:
+
+- The hand-built clock nets get a spacing rule of their own, and the balance two new rules, which take the skew at the tree stage from 139.2 ps to 96.8 ps at SS (top-clock-23).
+- The repair after global routing works on the extraction's layer RC and cuts wires at 200 um, which takes the worst tap on that RC from -62.8 ps to -32.4 ps (top-grt-33).
+- The partition's Liberty views give every input its 200 ps slew limit, which the top's checks did not see before.
+- The context stores' M6 pairs run on across the gap between them, which reads 1.7826% of drop on VSS on a copy of the routed top (top-ir-6).
+
 The ECO stage (`make jmx_top-eco`) repairs hold on the routed top, but its detailed route reworks the whole die at about an hour a pass and has not ended there (top-eco-1), so it is not part of `make`.
-`signoff/pending` holds every open item with its figure and cause.
 
 Figures name the run under `runs/` that made them and the commit whose sources it used.
 
@@ -31,35 +36,35 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | coverage | 90% lines and branches | top 100% lines, 99.42% branches; partition 100%, 100% | coverage-1, part-route-1 | fe4f97f, 21add43 | met |
 | four-state simulation, no control output unknown after reset | 0 unknown | 0 of 11 unknown | four-state-2, repeated in bench-8 | 4f2cc6d, 6c59e50 | met |
 | lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint`, bench-8 | 6c59e50 | met |
-| partition setup slack, SS, routed | at least 0 | +96.5 ps (func) | part-signoff-14 on part-route-9 | e2451d6 | met |
-| partition hold slack, SS and FF, routed | at least 0 | +13.4 ps, worst of both modes and all corners (`shift`, FF) | part-signoff-14 on part-route-9 | e2451d6 | met |
-| partition slew | 200 ps | 0 pins over at any corner, worst 161.4 ps at SS | part-signoff-14 on part-route-9 | e2451d6 | met |
-| partition routing, DRC, LVS | clean | 0 router faults; deck DRC 0; LVS clean | part-signoff-14 on part-route-9 | e2451d6 | met |
-| partition equivalence, netlist simulation | pass | equivalence and RTL comparison pass (2,991 of 2,991 registers); both netlists pass the workload | part-signoff-14 on part-route-9 | e2451d6 | met |
+| partition setup slack, SS, routed | at least 0 | +96.5 ps (func) | part-signoff-15 (release 1.0) | 5091553 | met |
+| partition hold slack, SS and FF, routed | at least 0 | +13.4 ps, worst of both modes and all corners (`shift`, FF) | part-signoff-15 (release 1.0) | 5091553 | met |
+| partition slew | 200 ps | 0 pins over at any corner, worst 161.4 ps at SS | part-signoff-15 (release 1.0) | 5091553 | met |
+| partition routing, DRC, LVS | clean | 0 router faults; deck DRC 0; LVS clean | part-signoff-15 (release 1.0) | 5091553 | met |
+| partition equivalence, netlist simulation | pass | equivalence and RTL comparison pass (2,991 of 2,991 registers); both netlists pass the workload | part-signoff-15 (release 1.0) | 5091553 | met |
 | AXI outputs and divider from every power-up state | idle outputs, fixed restart | bounded proof passes on the clock-gate divider, and fails on six planted faults | powerup-proof-2 | 16f4e99 | met (`test_mode` low, both resets low at power-up) |
-| partition static IR drop | 1% | 0.32% (VSS), 0.31% (VDD) | part-signoff-14 on part-route-9 | e2451d6 | met (macro power an estimate) |
+| partition static IR drop | 1% | 0.32% (VSS), 0.31% (VDD) | part-signoff-15 (release 1.0) | 5091553 | met (macro power an estimate) |
 | partition utilization | 52% | 51.99% on the scan netlist (part-place-2); 56.4% of the bounding box routed | part-place-2, part-route-1 | a8fdbb8, 21add43 | met |
 | partition outline | 2:1 | 88.668 x 177.336 um | part-route-1 | 21add43 | met |
-| partition port-register skew | 42.65 ps | 23.6 ps, worst corner (SS) | part-signoff-14 on part-route-9 | e2451d6 | met |
-| partition clock | about 200 ps to the port registers at SS, SRAMs about 40 ps ahead | 212.0 ps at SS, 164.7 ps at TT, 140.5 ps at FF, with the driving cell; clock tree path of the Liberty view 115.5 ps (SRAMs) to 205.0 ps at SS; clock slew 58.9 ps at TT (at most 60) | part-signoff-14 on part-route-9 | e2451d6 | met within 15 ps |
+| partition port-register skew | 42.65 ps | 23.6 ps, worst corner (SS) | part-signoff-15 (release 1.0) | 5091553 | met |
+| partition clock | about 200 ps to the port registers at SS, SRAMs about 40 ps ahead | 212.0 ps at SS, 164.7 ps at TT, 140.5 ps at FF, with the driving cell; clock tree path of the Liberty view 115.5 ps (SRAMs) to 205.0 ps at SS; clock slew 58.9 ps at TT (at most 60) | part-signoff-15 (release 1.0) | 5091553 | met within 15 ps |
 | partition floorplan and scan rules | pass | 11 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins, 53.7% of the core in cells | `scripts/check_floorplan.sh` on part-route-5 (placement unchanged since) | 51e7ec5 | met |
 | scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops); top 8 of 8 (6,010 to 6,018 and 3,243 to 3,244 flops), 0 of 200 bits wrong each, on the routed netlists of top-route-15 and part-route-5 | top-scan-3 | 51e7ec5 | met |
 | top placed setup slack, SS | at least -43 ps | no failing endpoint after placement repair, on ideal clocks against the views of part-route-9 | top-place-18 | 13fb22b | met |
-| top clock budget at the clock-tree stage, SS | root 80 ps, partition pins 280 ps within 10 ps, published latency 480 ps, core sinks 540 ps, skew 100 ps | placement estimate: root 78.7 ps, pins 267.6 to 273.9 ps, published latency 475.4 ps, latest core sink 501.4 ps, skew 118.3 ps at SS and 103.5 ps at FF; on global-route parasitics: root 89.6 ps, pins 282.7 to 314.1 ps, latest core sink 530.4 ps, skew 132.3 ps at SS and 126.2 ps at FF | top-clock-21, top-grt-27 | 13fb22b, 557e051, 8bd9dec | open (skew; root and pins once routed) |
-| top static IR drop | 2% | 2.0033% on VSS, VDD passes, sign-off's drop check on the routed top with the bump pins and the partitions charged; 1.67% on VSS and 1.66% on VDD with the stores' own M6 pairs on a copy of top-route-17, by the project's own analysis | top-signoff-4, top-ir-4 | 557e051, 8bd9dec, f0127bb | open (VSS) |
+| top clock budget at the clock-tree stage, SS | root 80 ps, partition pins 280 ps within 10 ps, published latency 480 ps, core sinks 540 ps, skew 100 ps | placement estimate: partition pins 269.9 to 273.1 ps, skew 96.8 ps at SS and 101.5 ps at FF; on global-route parasitics: pins 272.8 to 293.9 ps, latest core sink 524.9 ps, skew 136.6 ps at SS and 120.6 ps at FF | top-clock-23, top-grt-32 | 79f8ed1 | met at SS on the estimate; open once routed (skew, pins) |
+| top static IR drop | 2% | 2.0916% on VSS and 2.1337% on VDD, sign-off's drop check on the routed top with the bump pins and the partitions charged; 1.7826% on VSS and 1.6914% on VDD with the stores' M6 pairs across the gap, on a copy of the same layout, partitions not charged | top-signoff-6, top-ir-6 | 5091553, 65becfb | open |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
-| top global route overflow (R9) | 0 | 0 on the 128 um spine after the clock tree and the repair; `func` setup on global-route parasitics at SS -52.0 ps, TNS -6,662.5 ps | top-grt-27 | 557e051, 8bd9dec | met |
-| insertion delay, `clk` | 595 ps | 571.5 ps at SS, 428.9 ps at FF, flat, extracted | targets-8 on top-route-18 | 557e051, 8bd9dec | met |
-| insertion delay, `clk_axi` | 714 ps | 553.8 ps at SS, 402.2 ps at FF, flat, extracted | targets-8 on top-route-18 | 557e051, 8bd9dec | met |
-| skew over both levels | 100 ps | 160.3 ps at SS, 156.3 ps at FF, flat, extracted; `clk_axi` 6.4 ps | targets-8 on top-route-18 | 557e051, 8bd9dec | open |
+| top global route overflow (R9) | 0 | 0 after the clock tree and the repair on the extraction's layer RC; `func` setup at SS on that RC -32.4 ps, TNS -4,693.8 ps | top-grt-33 | a20d1b1 | met |
+| insertion delay, `clk` | 595 ps | 585.1 ps at SS, 440.4 ps at FF, flat, extracted | targets-10 on top-route-20 | 5091553 | met |
+| insertion delay, `clk_axi` | 714 ps | 559.3 ps at SS, 397.3 ps at FF, flat, extracted | targets-10 on top-route-20 | 5091553 | met |
+| skew over both levels | 100 ps | 178.0 ps at SS, 161.6 ps at FF, flat, extracted; `clk_axi` 27.5 ps | targets-10 on top-route-20 | 5091553 | open |
 | cells | about 178,000 | 167,401 at synthesis (6.0% under): 8 x 15,526 and 43,193 | part-signoff-9, top-signoff-2 | 51e7ec5 | open, see below |
-| SLVT share of cells | at most 32% | 2.61% over both routed levels | targets-8 on top-route-18 | 557e051, 8bd9dec | met |
-| hold-buffer share of cell area | under 10% | 4.63% over both routed levels (1,623 top, 2,413 in each partition) | targets-8 on top-route-18 | 557e051, 8bd9dec | met, while the top's hold is not closed |
-| flat setup and hold, both levels, both modes | at least 0 | func SS setup -162.7 ps (bus hub to the taps of pair 0), TNS -6,847.7 ps; func FF setup +74.0 ps; hold -72.6 ps (SS), -77.3 ps (FF) in func, -110.2 ps and -93.7 ps in shift; no unclocked register; extracted | targets-8 on top-route-18 | 557e051, 8bd9dec | open |
-| published latency agreement, flat timing | 20 ps | published 451.0 ps at SS and 335.7 ps at FF (the mean of the eight placements); every placement within 11.5 ps at SS and 9.4 ps at FF; extracted | targets-8 on top-route-18 | 6ab57a9 | met |
-| routing, DRC, LVS, GDS of the top | clean | 0 router violations; deck DRC and LVS pass; GDS written with the eight partitions merged (four mirrored), and the top's LEF, Liberty at three corners, netlist, SPEF and SDC by mode written from it (`make jmx_top-views`) | top-route-18, top-signoff-4 | 557e051, 8bd9dec | met |
-| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | part-signoff-14 | e2451d6 | met |
-| top sign-off run | SIGNOFF PASS | SIGNOFF FAIL on top-route-18: 21 checks pass, DRC and LVS among them; routing, macros and levels fail only on their pending rows, since removed; slack (setup -141.3 ps at SS, hold -79.9 ps at FF, -106.5 ps in shift), clocks (clock slew 103.2 ps at TT, port-register skew 59.2 ps), electrical (65 slew pins at SS) and static drop (2.0033% VSS) stay open | top-signoff-4 | 557e051, 8bd9dec | open |
+| SLVT share of cells | at most 32% | 2.51% over both routed levels | targets-10 on top-route-20 | 5091553 | met |
+| hold-buffer share of cell area | under 10% | 6.27% over both routed levels (9,395 top, 2,413 in each partition) | targets-10 on top-route-20 | 5091553 | met, while the top's hold is not closed |
+| flat setup and hold, both levels, both modes | at least 0 | func SS setup -118.2 ps (bus hub to the taps of pair 2), TNS -6,363.8 ps; func FF setup +123.0 ps; hold -63.5 ps (SS), -56.1 ps (FF) in func, -54.4 ps and -55.6 ps in shift; no unclocked register; extracted | targets-10 on top-route-20 | 5091553 | open |
+| published latency agreement, flat timing | 20 ps | published 451.0 ps at SS and 335.7 ps at FF; every placement within 14.1 ps; extracted | targets-10 on top-route-20 | 5091553 | met |
+| routing, DRC, LVS, GDS of the top | clean | 0 router violations; deck DRC and LVS pass; GDS with the eight partitions merged (four mirrored) | top-route-20, top-signoff-6 | 5091553 | met |
+| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks recorded and 28 in the release run | part-signoff-15, part-release-1 | 5091553 | met |
+| top sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, DRC and LVS among them; slack, clocks, electrical and drop open; the release run FAILs on these, on record and on a routing check killed for lack of memory | top-signoff-6, top-release-1 | 5091553 | open |
 
 ## Cell counts at the first synthesis
 
@@ -104,7 +109,7 @@ The difference is under a point, and the macro columns, 168 um tall, hold the he
 The test command is `make ci`.
 It lints and elaborates both levels at `NBUS` = 1, 2 and 3, runs the four-state simulation, the power-up proof, the testbench, the lock and design checks, coverage and the mutants through the sign-off command, places the partition, runs `signoff run --early` on the placed partition and on the top's synthesized netlist, and runs the placement gate, the floorplan check and a scan shift through the placed partition's netlist, each also on a planted fault, and the limits run on three faulty copies of the settled flag.
 `make` builds both levels to GDS from a clean checkout, the partition first, whose hand-off views the top reads.
-`make signoff` then runs the full sign-off of each level and the project's own target scripts, the partition's sign-off beside the top's build and the top's beside the target scripts; it takes hours: its first run from a clean clone (commit 51e7ec5, on the partition that the same clone built at e6e8d3e, whose sources are unchanged) took about five hours after the partition's 56 minutes, of which the top's detailed route took 2 hours 51 minutes on eight threads at up to 28.6 GB and the top's sign-off 63 minutes, and it ends in a failure while the top's open items stand.
+`make signoff` then runs the full sign-off of each level twice, once recording its figures in `runs/signoff.csv` and once against the release bars, and the project's own target scripts, the partition's sign-off beside the top's build and the top's beside the target scripts. It takes hours: for release 1.0 it ran from 09:34 to 14:32, of which the partition took 55 minutes, the top's detailed route 1 hour 34 minutes on eight threads at up to 31.3 GB, and the top's two sign-off runs 67 minutes side by side. It ends in a failure while the top's open items stand. The two top sign-off runs and the target scripts together need most of a 47 GB machine, so nothing else should run beside them.
 `scripts/bench.sh` runs the twelve bench runs of `design.json` and the two extra runs of `signoff/jmx_top.toml` directly in Verilator, which is quicker while editing.
 
 The project needs these tools, all installed on the build machine:
