@@ -27,14 +27,19 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # scan enable
-# Held low in functional operation and high while the chains shift. With it
-# high every clock gate is open through its test enable, and OpenSTA then
-# passes no clock edge through the gates. In shift mode only sign-off times
-# the gated registers.
+# Held low in functional operation and high while the chains shift. In shift
+# the case goes on the scan enables of the scan flops and not on the port. On
+# the port it would reach the test enable of every clock gate, and OpenSTA
+# passes no clock edge through a gate whose test enable is held at 1, so the
+# gated registers would have no clock. A netlist before scan insertion has no
+# scan enable to hold.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
+  set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  if {[llength $scan_enables]} {
+    set_case_analysis 1 $scan_enables
+  }
 }
 
 # drivers, loads and slew

@@ -52,12 +52,17 @@ foreach pin [get_pins -quiet u_part_*/scan_in*] {
 if {$mode eq "func" && [llength $partition_scan_inputs]} {
   set_false_path -to $partition_scan_inputs
 }
-# Shift holds scan_en high. test_mode, high in shift, is left free, because
-# it drives only the test enable of the divider's clock gate, and OpenSTA
-# passes no clock edge through a gate whose test enable is held at 1. Free, it
-# lets clk through the gate to the AXI registers, as test_mode high does.
+# Shift holds scan_en high, on the scan enables of the scan flops and not on
+# the port. OpenSTA passes no clock edge through a clock gate whose test
+# enable is held at 1, and scan_en reaches the test enable of every inferred
+# gate. test_mode, high in shift, is left free for the same reason, because
+# it drives the test enable of the divider's clock gate. Free, it lets clk
+# through the gate to the AXI registers, as test_mode high does.
 if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
+  set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  if {[llength $scan_enables]} {
+    set_case_analysis 1 $scan_enables
+  }
 }
 # The flow leaves scan_en free for the hold repair of the shift paths, but it
 # switches only in test, where the clock runs at 10 ns. Its setup paths get
@@ -134,8 +139,15 @@ set_output_delay {*}$core_outside -max 426.5 $core_outputs
 # AXI4-Lite on clk_axi
 set axi_outside [at_mean_arrival clk_axi]
 set axi_inputs [get_ports {axi_aresetn axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
-set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+set axi_outputs [get_ports {axi_bvalid axi_bresp[*] axi_rvalid axi_rdata[*] axi_rresp[*]}]
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_input_delay {*}$axi_outside -max 853 $axi_inputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 set_output_delay {*}$axi_outside -max 853 $axi_outputs
+
+# The core reset withdraws the readies at the clk edge between two clk_axi
+# edges, one clk period before the master samples them, so they have half
+# the AXI4-Lite output budget.
+set axi_readies [get_ports {axi_awready axi_wready axi_arready}]
+set_output_delay {*}$axi_outside -min 0 $axi_readies
+set_output_delay {*}$axi_outside -max 426.5 $axi_readies

@@ -140,7 +140,7 @@ The offered fields may change at any edge, also while ``cand_ready`` is low.
 A candidate is judged against the arrival pointer after every beat taken up to and including the edge that takes it.
 It is accepted when its head and its history position are both valid and the history position is older than the head.
 Any other candidate is dropped and counted in ``CAND_DROPPED``.
-A candidate can therefore be offered in the cycle after the beat that holds its head byte.
+A candidate can therefore be offered in the same cycle as the beat that holds its head byte.
 
 Extensions
 ----------
@@ -208,6 +208,9 @@ It takes a write when ``axi_awvalid`` and ``axi_wvalid`` are both high, and rais
 It holds at most one write and one read at a time.
 Responses are OKAY except during a core reset (see below), and unmapped addresses read 0 and ignore writes.
 A write with ``axi_wstrb`` all low changes nothing, and any other strobe pattern writes the whole register.
+A write takes effect at the first ``clk_axi`` edge after the one that accepts it, the edge that also raises ``axi_bvalid``.
+A counter cleared there misses the events of one ``clk`` cycle: for ``CYCLES`` the edge after the acceptance, for ``CAND_ACCEPTED`` and ``CAND_DROPPED`` a candidate taken at the edge before it.
+``cand_ready`` follows ``enable`` one ``clk`` cycle after the write takes effect.
 
 .. list-table::
    :header-rows: 1
@@ -245,51 +248,53 @@ A write with ``axi_wstrb`` all low changes nothing, and any other strobe pattern
      - bits 10:0, longest extension
    * - 0x020
      - ``STEPS``
-     - RC
+     - WC
      - 0
-     - steps granted
+     - steps granted and not cancelled
    * - 0x024
      - ``BANK_CONFLICTS``
-     - RC
+     - WC
      - 0
      - slot cycles lost to a bank held by another step
    * - 0x028
      - ``WRITE_CONFLICTS``
-     - RC
+     - WC
      - 0
      - slot cycles lost to a bank held by a packet write
    * - 0x02C
      - ``CAND_ACCEPTED``
-     - RC
+     - WC
      - 0
      - candidates accepted
    * - 0x030
      - ``CAND_DROPPED``
-     - RC
+     - WC
      - 0
      - candidates dropped at intake
    * - 0x034
      - ``EXPIRED``
-     - RC
+     - WC
      - 0
      - contexts expired
    * - 0x038
      - ``MATCHES``
-     - RC
+     - WC
      - 0
      - matches queued for output
    * - 0x03C
      - ``SHORT_DROPPED``
-     - RC
+     - WC
      - 0
      - extensions shorter than ``MIN_LEN``
    * - 0x040
      - ``CYCLES``
-     - RC
+     - WC
      - 0
      - core cycles out of reset
 
-RC counters are 32 bits, wrap, and are cleared by any write to their own address.
+Bits that the table does not name read 0 and ignore writes.
+WC counters are 32 bits, wrap, and are cleared by any write to their own address.
+A read does not clear them.
 A slot cycle is lost when the slot has a context ready for a step, the match queue allows a grant, and the slot grants nothing or its grant is cancelled because the other slot granted a step on the same bank in that cycle.
 The loss is a write conflict when a packet write holds the head or history bank of any ready context of that slot at the step's read cycle, and a bank conflict otherwise.
 At ``NBUS`` = 1 a slot that loses the single bus to the other slot counts nothing.
@@ -302,7 +307,9 @@ Resets and clocks
 Both resets are synchronous and active low, and ``rst_n`` must be held low for at least 16 cycles.
 A core reset (``rst_n`` low) clears the history pointers, contexts, match queue, configuration and counters.
 Beats offered during it are not taken and ``cand_ready`` is low, and the history bytes are left as they were but are no longer valid.
-``match_valid`` falls by the third rising edge after ``rst_n`` is first sampled low, because the north end sees the reset after two spine crossings, and a match presented before then is complete and correct.
+``cand_ready`` falls at the first edge at which ``rst_n`` is sampled low, and a candidate taken at that edge is discarded with the reset.
+``match_valid`` falls by the third rising edge after ``rst_n`` is first sampled low, because the north end sees the reset after two spine crossings.
+After a reset from operation a match presented before then is complete and correct, and at power-up the match port is undefined until that edge.
 An AXI reset (``axi_aresetn`` low) clears only the AXI4-Lite protocol state, and the core goes on with its configuration.
 While it lasts, every ready and valid output of the slave is low and ``axi_bresp`` and ``axi_rresp`` are OKAY, and they stay OKAY until the first response.
 ``axi_rdata`` has no reset and is undefined until the first read response.
@@ -318,8 +325,10 @@ At power-up with both resets low, the divider may run for up to three ``clk`` ed
 The ready and valid outputs are low and the responses OKAY from the first ``clk_axi`` edge of that reset, and from its third ``clk`` edge at the latest.
 This requires ``axi_aresetn`` to be low at power-up, as AXI4 does.
 During a core reset alone the slave accepts no new access, and an access that it accepted before the core reset began completes with SLVERR and read data 0.
+An access accepted at the first edge at which ``rst_n`` is sampled low counts as accepted before the core reset.
+An access offered later waits, with its ready low, and is accepted once the register block has left reset.
 The register block leaves a core reset at the first ``clk`` edge, at or after the one at which ``rst_n`` is first sampled high, at which ``clk_axi`` does not rise, so that the register block and the slave act on the change at the same edge.
-``CYCLES`` counts every ``clk`` edge from that one, and a read of it returns the count up to and including the edge at which the slave accepts the read address.
+``CYCLES`` counts every ``clk`` edge from that one, that one included, and a read of it returns the count up to and including the edge at which the slave accepts the read address.
 A response already presented keeps its value.
 
 Test
@@ -357,7 +366,7 @@ Requests that meet
      - both enter the match queue in that cycle, bus 0 first
    * - a full match queue
      - cannot happen, because grants stop first
-   * - an AXI write and read of one register in one core cycle
+   * - an AXI write and read of one register accepted at the same ``clk_axi`` edge
      - the read returns the value before the write
    * - a counter cleared in a cycle in which it counts
      - the clear wins and that cycle's events are not counted

@@ -455,6 +455,11 @@ The configuration registers and the counters are in the core domain, and the sla
 Both clocks come from one source at a ratio of 2, and each ``clk_axi`` edge is a ``clk`` edge.
 These paths are therefore timed by STA like any other and need no synchronizer.
 
+The slave decides at the ``clk_axi`` edge that first sees a valid and raises its ready for the next ``clk_axi`` cycle.
+The register block's copy of the core reset (``core_ready`` at the slave) changes only at ``clk`` edges at which ``clk_axi`` does not rise, so it can fall between the decision and the handshake.
+It therefore also gates ``axi_awready``, ``axi_wready`` and ``axi_arready`` and the stage after the handshake, and a ready raised before a core reset falls before the handshake edge, as AXI4-Lite allows.
+These three outputs can then change one ``clk`` period before the master samples them, and their output budget is half that of the other AXI4-Lite outputs (see Port timing).
+
 Resets
 ~~~~~~
 
@@ -470,7 +475,7 @@ The domains behave as follows.
      - AXI domain
      - divider
    * - ``rst_n`` low alone
-     - pointers, contexts, match queue, configuration and counters cleared, no beat or candidate taken
+     - pointers, contexts, match queue, configuration and counters cleared, no beat taken from the first edge at which ``rst_n`` is sampled low, and no candidate after it
      - runs, takes no new access and completes accepted ones with SLVERR and read data 0
      - runs
    * - ``axi_aresetn`` low alone
@@ -867,6 +872,9 @@ In ``shift`` every port has half the 10 ns period.
    * - AXI4-Lite channel ports, ``axi_aresetn``
      - 853 ps against ``clk_axi``
      - 1,706 - 26 - 853 = 827 ps
+   * - ``axi_awready``, ``axi_wready``, ``axi_arready``
+     - 426.5 ps against ``clk_axi``
+     - 853 - 26 - 426.5 = 400.5 ps from the ``clk`` edge between two ``clk_axi`` edges, including clock-to-output
    * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
      - 426.5 ps against ``clk``
      - 400 ps
@@ -1121,6 +1129,9 @@ Assertions are live in all runs and check that no bank sees more than one operat
    * - ``core_reset``, ``axi_reset``, ``both_reset``
      - each reset alone in mid-traffic with accesses in flight, both resets released together, an access and a candidate in the first cycle after each release
      - port rules of the interface description, responses, phase of ``div_phase``
+   * - ``reset_edge``
+     - a read and a write of ``MAX_LEN`` offered with the first low sample of a core reset alone at each ``clk`` edge from 10 before to 11 after the slave's decision edge
+     - no handshake after that sample until the register block leaves reset, a waiting access then answered OKAY with its value or effect, one taken before it answered SLVERR with data 0 and not applied
    * - ``axi``
      - the register map, strobes, ``enable``, a write and a read of one register in one cycle, a counter cleared while it counts
      - register rules of the interface description
@@ -1166,8 +1177,11 @@ Short scripts of the project measure what the sign-off command does not.
    * - SLVT
      - SLVT share of cells
      - over 32%
+   * - shift clocks
+     - registers of each level without a clock arrival in ``shift``, each level alone with its own constraints
+     - any register without a clock
    * - utilization
-     - utilization of the placed partition
+     - utilization of the placed partition, on the globally placed partition in CI and on the final layout
      - anything but 52% to the nearest percent
    * - pin edges
      - partition pins on the spine-facing edge, top pins at the ends of the spine, ``clk`` on the west edge in the channel between the west pairs 1 and 2
@@ -1176,8 +1190,10 @@ Short scripts of the project measure what the sign-off command does not.
      - shapes on the reserved M6 tracks over the partitions and the top, channels included
      - any shape
 
-In ``shift`` the flat timing script sets the case value on the scan-enable pins of the scan flops, found by query, and not on the ``scan_en`` port.
+In ``shift`` the constraints of both levels set the case value on the scan-enable pins of the scan flops, found by query, and not on the ``scan_en`` port.
 OpenSTA passes no edge through an ICG whose test enable is held at 1, and a case on the port would leave most registers untimed.
+
+Utilization is the area of the macros and of every standard cell except tap, fill and decap cells, over the core area.
 
 Known risks
 -----------

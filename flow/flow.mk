@@ -91,7 +91,8 @@ PART_VIEW_FILES = jmx_part.lef jmx_part.v jmx_part.gds \
   $(foreach corner,$(VIEW_CORNERS),jmx_part_$(corner).lib jmx_part_$(corner).spef jmx_part_latency_$(corner).txt) \
   $(foreach mode,$(VIEW_MODES),jmx_part_$(mode).sdc)
 PART_VIEW_INPUTS = $(addprefix $(PART_RESULTS)/6_final.,odb spef gds) $(PUBLISHED_LATENCY) \
-  $(addprefix $(JMX_ROOT)/flow/scripts/,part_views.tcl views.tcl part_clock.tcl)
+  $(addprefix $(JMX_ROOT)/flow/scripts/,part_views.tcl views.tcl part_clock.tcl) \
+  $(JMX_ROOT)/constraints/jmx_part.sdc
 # The slew limit of the partition's constraints, given to every input pin of
 # the Liberty views, in ps.
 PART_INPUT_MAX_TRANSITION = 200

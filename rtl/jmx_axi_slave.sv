@@ -56,7 +56,7 @@ module jmx_axi_slave (
       write_response <= 1'b0;
     end else begin
       write_ready <= accept_write;
-      write_pending <= write_ready;
+      write_pending <= write_ready && core_ready;
       if (write_pending) begin
         write_response <= 1'b1;
       end else if (axi_bready) begin
@@ -102,7 +102,7 @@ module jmx_axi_slave (
       read_response <= 1'b0;
     end else begin
       read_ready <= accept_read;
-      read_take <= read_ready;
+      read_take <= read_ready && core_ready;
       read_hold <= read_take;
       if (read_hold) begin
         read_response <= 1'b1;
@@ -133,10 +133,12 @@ module jmx_axi_slave (
   end
 
   // handshake outputs
-  assign axi_awready = write_ready;
-  assign axi_wready = write_ready;
+  // core_ready can fall at the clk edge between the decision and the handshake, so it withdraws
+  // the readies at once and no access is taken after the core reset has begun
+  assign axi_awready = write_ready && core_ready;
+  assign axi_wready = write_ready && core_ready;
   assign axi_bvalid = write_response;
-  assign axi_arready = read_ready;
+  assign axi_arready = read_ready && core_ready;
   assign axi_rvalid = read_response;
 
   // every reset register at its reset value

@@ -32,6 +32,8 @@ module jmx_tb;
   localparam int RULE_SLVERR = 1;
   localparam int RULE_EITHER = 2;
 
+  typedef enum int {HELD_THROUGH, CUT_BY_RESET, DONE_BEFORE} reset_outcome_t;
+
   localparam real LEAD_NS = 0.02;
 
   // ports
@@ -1276,6 +1278,101 @@ module jmx_tb;
     close_run();
   endtask
 
+  // Edge 0 is the first clk_axi edge after the valid rises, and without a reset the slave
+  // takes the access at edge 2. An access taken at the first edge that samples rst_n low
+  // counts as taken before the reset, and so does a response launched at that edge.
+  task automatic reset_edge_trial(input bit write, input int offset, output reset_outcome_t outcome);
+    logic [31:0] setting;
+    logic [31:0] update;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [1:0] result;
+    longint zero;
+    longint first_low;
+    longint accept;
+    longint visible;
+    bit finished;
+    string kind;
+    kind = write ? string'("write") : string'("read");
+    setting = 32'(200 + offset);
+    update = 32'(1200 + offset);
+    write_reg(REG_MAX_LEN, setting);
+
+    // the next edge is a clk_axi edge
+    while (div_phase !== 1'b1) @(cycle_done);
+    zero = cycle + 15;
+    first_low = zero + offset;
+    finished = 1'b0;
+    fork
+      begin
+        while (cycle < zero - 3) @(cycle_done);
+        if (write) axi_write(REG_MAX_LEN, update, result);
+        else axi_read(REG_MAX_LEN, value, result);
+        finished = 1'b1;
+      end
+      begin
+        while (cycle < first_low - 1) @(cycle_done);
+        rst_n = 1'b0;
+        wait_cycles(20);
+        rst_n = 1'b1;
+      end
+
+      // handshakes at the ports
+      while (!finished) begin
+        @(cycle_done);
+        if (s_div_phase && cycle > first_low && (core_in_reset || cycle <= register_release)
+            && ((s_arvalid && s_arready) || (s_awvalid && s_awready) || (s_wvalid && s_wready))) begin
+          fault($sformatf("%s at offset %0d taken at cycle %0d, after rst_n was first sampled low at cycle %0d and before the register block left reset",
+                          kind, offset, cycle, first_low));
+        end
+      end
+    join
+
+    // response and value
+    accept = write ? write_accept_edge : read_accept_edge;
+    visible = write ? write_visible_edge : read_visible_edge;
+    if (accept > first_low) outcome = HELD_THROUGH;
+    else if (visible > first_low) outcome = CUT_BY_RESET;
+    else outcome = DONE_BEFORE;
+    if (result != ((outcome == CUT_BY_RESET) ? SLVERR : OKAY)) begin
+      fault($sformatf("%s at offset %0d taken at cycle %0d and answered at cycle %0d, rst_n first low at cycle %0d: response %0d",
+                      kind, offset, accept, visible, first_low, result));
+    end
+    if (write) begin
+      read_reg(REG_MAX_LEN, value);
+      expected = (outcome == HELD_THROUGH) ? update : 32'(MAX_LEN_RESET);
+    end else begin
+      expected = (outcome == HELD_THROUGH) ? 32'(MAX_LEN_RESET) : (outcome == CUT_BY_RESET) ? 0 : setting;
+    end
+    if (value != expected) begin
+      fault($sformatf("%s at offset %0d, %s: MAX_LEN reads %0d, expected %0d",
+                      kind, offset, outcome.name(), value, expected));
+    end
+  endtask
+
+  task automatic run_reset_edge();
+    reset_outcome_t outcome;
+    int count[reset_outcome_t];
+    string kind;
+    for (int write = 0; write < 2; write++) begin
+      kind = (write == 1) ? string'("write") : string'("read");
+      count.delete();
+      count[HELD_THROUGH] = 0;
+      count[CUT_BY_RESET] = 0;
+      count[DONE_BEFORE] = 0;
+      for (int offset = -10; offset <= 11; offset++) begin
+        reset_edge_trial(write == 1, offset, outcome);
+        count[outcome]++;
+      end
+      $display("reset edge %s: %0d held through the reset, %0d cut by it with SLVERR, %0d answered before it",
+               kind, count[HELD_THROUGH], count[CUT_BY_RESET], count[DONE_BEFORE]);
+      foreach (count[each]) begin
+        if (count[each] == 0) fault($sformatf("reset edge %s: no trial %s", kind, each.name()));
+      end
+    end
+    close_run();
+  endtask
+
   task automatic run_axi();
     logic [31:0] first;
     logic [31:0] second;
@@ -2022,6 +2119,7 @@ module jmx_tb;
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
       "both_reset": run_both_reset();
+      "reset_edge": run_reset_edge();
       "limits": run_limits();
       "axi": run_axi();
       "expiry": run_expiry();
