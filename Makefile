@@ -9,7 +9,7 @@ include flow/top.mk
 include flow/targets.mk
 
 .PHONY: scan-shift scan-shift-part scan-shift-top scan-shift-fails
-.PHONY: views signoff pictures placement-gate-fails bench-fails all lint function function-top function-part mutants coverage four-state four-state-fails powerup-proof powerup-proof-fails early early-part early-top check ci
+.PHONY: views signoff pictures placement-gate-fails utilization-fails bench-fails all lint function function-top function-part mutants coverage four-state four-state-fails powerup-proof powerup-proof-fails early early-part early-top check ci
 
 # both levels to GDS, with the partition's hand-off views
 all: jmx_part-views jmx_top-final
@@ -61,11 +61,17 @@ early-top: jmx_top-synth
 	$(SIGNOFF) run signoff/jmx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 4 --out $(SIGNOFF_OUT)/early_top
 
 # floorplan and scan rules, and the same rules seen to fail on a turned SRAM
-check: jmx_part-check jmx_part-check-fails placement-gate-fails
+# and on an overfilled partition
+check: jmx_part-check jmx_part-check-fails placement-gate-fails utilization-fails
 
 # the limits run seen to fail on copies of the hub's settled flag
 bench-fails:
 	tests/cases/half_written_line.sh
+
+# the floorplan check's utilization seen to fail on the globally placed
+# partition with buffers added
+utilization-fails: jmx_part-gpl
+	tests/cases/utilization_overfilled.sh floorplan $(PART_PLACED)
 
 # the placement gate seen to stop on planted faults
 placement-gate-fails: jmx_part-gpl

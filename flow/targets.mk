@@ -18,9 +18,10 @@ OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 LEVELS = TOP_ODB=$(TOP_ODB) PART_ODB=$(PART_ODB)
 
 .PHONY: targets targets-flat targets-clock targets-latency targets-hold targets-slvt targets-layout
+.PHONY: targets-shift-clocks targets-shift-clocks-part targets-shift-clocks-top shift-clocks-early
 .PHONY: targets-fails
 
-targets: targets-flat targets-clock targets-latency targets-hold targets-slvt targets-layout
+targets: targets-flat targets-clock targets-latency targets-hold targets-slvt targets-layout targets-shift-clocks
 
 # flat setup and hold, each mode at each corner
 FLAT_RUNS = func-slow func-fast shift-slow shift-fast
@@ -50,6 +51,28 @@ targets-hold:
 targets-slvt:
 	$(LEVELS) $(TARGETS)/run.sh $(TARGETS_OUT)/slvt_share.log $(OPENROAD) $(TARGETS)/slvt_share.tcl
 
+# registers without a clock in shift, each level alone with its own
+# constraints, from a database in openroad or from a netlist in sta
+PART_PLACED ?= $(PART_RESULTS)/3_3_place_gp.odb
+shift_clocks = FLOW_HOME=$(FLOW_HOME) SHIFT_LEVEL=$(1) SHIFT_DESIGN=$(2) PART_LIB=$(PART_ABSTRACT)/jmx_part_slow.lib \
+  $(TARGETS)/run.sh $(TARGETS_OUT)/shift_clocks_$(1)_$(basename $(notdir $(2))).log \
+  $(if $(filter %.odb,$(2)),$(OPENROAD),$(STA)) $(TARGETS)/shift_clocks.tcl
+
+targets-shift-clocks: targets-shift-clocks-part targets-shift-clocks-top
+
+targets-shift-clocks-part:
+	$(call shift_clocks,part,$(PART_ODB))
+
+targets-shift-clocks-top:
+	$(call shift_clocks,top,$(TOP_ODB))
+
+# the same on the globally placed partition and the synthesized top, and
+# seen to fail with the case on the scan_en port
+shift-clocks-early: jmx_part-gpl jmx_top-synth
+	$(call shift_clocks,part,$(PART_PLACED))
+	$(call shift_clocks,top,$(TOP_RESULTS)/1_2_yosys.v)
+	FLOW_HOME=$(FLOW_HOME) $(JMX_ROOT)/tests/cases/shift_case_on_port.sh $(PART_PLACED)
+
 # utilization, pin edges and the M6 reservation
 targets-layout:
 	$(LEVELS) PART_CONFIG=$(PART_CONFIG) \
@@ -62,5 +85,7 @@ targets-fails:
 	$(FLAT_VIEWS) $(JMX_ROOT)/tests/cases/latency_bad_figure.sh
 	$(FLAT_VIEWS) $(JMX_ROOT)/tests/cases/clock_stopped.sh
 	$(LEVELS) $(JMX_ROOT)/tests/cases/cell_shares_bad_levels.sh
+	FLOW_HOME=$(FLOW_HOME) $(JMX_ROOT)/tests/cases/shift_case_on_port.sh $(PART_ODB)
 	$(JMX_ROOT)/tests/cases/layout_unrouted.sh
 	$(JMX_ROOT)/tests/cases/layout_clock_astray.sh
+	$(JMX_ROOT)/tests/cases/utilization_overfilled.sh layout $(TOP_ODB) $(PART_ODB)

@@ -69,18 +69,10 @@ foreach inst [$block getInsts] {
 
 # utilization
 check utilization {
-  set area 0.0
-  foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} {
-      error "[$inst getName] is not placed"
-    }
-    set master [$inst getMaster]
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  }
-  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-  set percent [expr {100 * $area / $core_area}]
-  report utilization [expr {abs($percent - 52) <= 2}] \
-    [format "%.1f%% of the core (%.0f of %.0f um2), target 52 +- 2" $percent $area $core_area]
+  source [file join [file dirname [info script]] utilization.tcl]
+  lassign [utilization $block] percent area core_area
+  report utilization [utilization_met $percent] \
+    [format "%.2f%% of the core (%.0f of %.0f um2), 52%% to the nearest percent expected" $percent $area $core_area]
 }
 
 # outline

@@ -2,62 +2,17 @@
 # TOP_SPEF, PART_SPEF, CORNER (slow or fast) and SIGNOFF_MODE in the
 # environment.
 
-proc figure {name value} {
-  puts "FIGURE $name $value"
-}
-
-proc fail {message} {
-  puts "error: $message"
-  puts FAIL
-  exit 1
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc input_file {name} {
-  set path [setting $name]
-  if {![file isfile $path]} {
-    fail "$name: $path not found"
-  }
-  return $path
-}
+source [file join [file dirname [info script]] shared.tcl]
 
 set root [file normalize [file join [file dirname [info script]] ../..]]
 set corner [setting CORNER]
 set mode [setting SIGNOFF_MODE]
-if {![dict exists {slow SS fast FF} $corner]} {
-  fail "corner $corner, slow or fast expected"
-}
 if {$mode ni {func shift}} {
   fail "mode $mode, func or shift expected"
 }
 
 # kit and macro views
-# The releases are those the flow reads. The kit also holds a later FF
-# release of the RVT SIMPLE cells, which the flow does not use.
-set lib_dir [setting FLOW_HOME]/platforms/asap7/lib/NLDM
-set tag [dict get {slow SS fast FF} $corner]
-set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_[dict get $releases $group].lib*]
-    if {[llength $found] != 1} {
-      fail "[llength $found] Liberty files for $group $vt $tag in $lib_dir"
-    }
-    read_liberty [lindex $found 0]
-  }
-}
-foreach macro {fakeram_256x128 fakeregfile_32x46} {
-  if {![file isfile $lib_dir/$macro.lib]} {
-    fail "no Liberty for $macro"
-  }
-  read_liberty $lib_dir/$macro.lib
-}
+read_libraries $corner {fakeram_256x128 fakeregfile_32x46}
 
 # both levels, the partition defined once
 read_verilog [input_file PART_NETLIST]
@@ -103,49 +58,9 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# shift case on the scan flops
-# A case of 1 on the scan_en port would reach every clock gate's test enable,
-# and OpenSTA passes no clock edge through such a gate. The case goes on the
-# scan enables of the scan flops instead, and the gates stay free.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-  set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-  if {![llength $scan_enables]} {
-    fail "no scan enable pins of SDFH cells found"
-  }
-  set_case_analysis 1 $scan_enables
-  figure scan_enable_pins [llength $scan_enables]
-}
-
 # extra constraints, read last
 if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
   source [input_file EXTRA_SDC]
-}
-
-# clock arrival at a pin, from the clk port, by clock
-# With side max the latest arrival of the clock's rising edge over both
-# transitions at the pin, with min the earliest.
-proc clock_arrival {pin side} {
-  set found {}
-  set vertex [lindex [$pin vertices] 0]
-  foreach transition {rise fall} {
-    set paths [$vertex path_iterator $transition $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> clock]} {
-        continue
-      }
-      set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
-      if {![dict exists $found $clock] ||
-          ($side eq "max" && $time > [dict get $found $clock]) ||
-          ($side eq "min" && $time < [dict get $found $clock])} {
-        dict set found $clock $time
-      }
-    }
-    $paths finish
-  }
-  return $found
 }
 
 # clock pins of flops, latches and SRAMs
@@ -178,7 +93,7 @@ proc clock_sinks {} {
   return [list $sinks [dict keys $network]]
 }
 
-# Both searches run here, because the arrival queries above read their
-# paths and find none before them.
+# Both searches run here, because the arrival queries of the scripts read
+# their paths and find none before them.
 worst_slack -max
 worst_slack -min

@@ -20,18 +20,11 @@ set status [catch {
   if {![llength $clock_pins]} {
     error "no registers found"
   }
-  set unclocked {}
-  # Judged by the arrivals of the search and not by the clock network, which
-  # still counts a register behind a clock gate that passes no edge.
-  foreach pin $clock_pins {
-    if {![dict size [clock_arrival $pin max]]} {
-      lappend unclocked [get_full_name $pin]
-    }
-  }
+  set unclocked [unclocked_pins $clock_pins]
   figure registers_$label [llength $clock_pins]
   figure unclocked_registers_$label [llength $unclocked]
-  foreach name [lrange $unclocked 0 9] {
-    puts "unclocked: $name"
+  foreach pin [lrange $unclocked 0 9] {
+    puts "unclocked: [get_full_name $pin]"
   }
 
   # whole design
@@ -63,13 +56,4 @@ set status [catch {
   set verdict [expr {![llength $unclocked] && !$boundary_fault && $setup_wns >= 0 && $hold_wns >= 0}]
 } message]
 
-if {$status} {
-  puts "error: $message"
-  puts FAIL
-  exit 1
-}
-if {!$verdict} {
-  puts FAIL
-  exit 1
-}
-puts PASS
+conclude $status $message verdict

@@ -1,8 +1,5 @@
 source [file join [file dirname [info script]] levels.tcl]
-
-proc um {block value} {
-  return [expr {$value / double([$block getDbUnitsPerMicron])}]
-}
+source [file join [file dirname [info script]] .. utilization.tcl]
 
 # reservation settings of the partition's flow
 set settings {}
@@ -23,22 +20,12 @@ set reserved [dict get $settings M6_RESERVE_TRACKS]
 set verdict 1
 
 # partition utilization
-# The core holds 52% at placement. Only a miss of more than five points
-# fails here, because the tree and repair add cells after placement, and a
-# third more standard-cell area than planned would no longer fit the frozen
-# outline.
-set area 0.0
-foreach inst [$part_block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ([$master getType] eq "CORE" && ![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]])} {
-    set area [expr {$area + [um2 $part_block $master]}]
-  }
+if {[catch {lassign [utilization $part_block] percent} message]} {
+  fail $message
 }
-set core [$part_block getCoreArea]
-set core_area [expr {[um $part_block [$core dx]] * [um $part_block [$core dy]]}]
-set utilization [expr {100 * $area / $core_area}]
-figure partition_utilization_pct [format %.2f $utilization]
-if {abs($utilization - 52) > 5} {
+figure partition_utilization_pct [format %.2f $percent]
+if {![utilization_met $percent]} {
+  puts [format "utilization %.2f%%, 52%% to the nearest percent expected" $percent]
   set verdict 0
 }
 

@@ -1,22 +1,7 @@
 # Sourced in openroad with TOP_ODB and PART_ODB in the environment. Loads the
 # top as the main database and the partition into a database of its own.
 
-proc figure {name value} {
-  puts "FIGURE $name $value"
-}
-
-proc fail {message} {
-  puts "error: $message"
-  puts FAIL
-  exit 1
-}
-
-proc input_file {name} {
-  if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
-    fail "$name: [expr {[info exists ::env($name)] ? $::env($name) : {not set}}] not found"
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] shared.tcl]
 
 read_db [input_file TOP_ODB]
 set top_block [ord::get_db_block]

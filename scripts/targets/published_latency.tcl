@@ -75,13 +75,4 @@ set status [catch {
   }
 } message]
 
-if {$status} {
-  puts "error: $message"
-  puts FAIL
-  exit 1
-}
-if {!$verdict} {
-  puts FAIL
-  exit 1
-}
-puts PASS
+conclude $status $message verdict
