@@ -68,7 +68,6 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=both_reset",
-      "+test=reset_edge",
       "+test=limits",
       "+test=axi",
       "+test=expiry",

@@ -80,7 +80,7 @@ The state of each covering test or run is kept in the README's table of targets 
      - A core reset alone stopped ``clk_axi`` and cleared the AXI protocol state, so a read or write that the master had handed over never got its response and the master hung, and ``div_phase`` could announce an edge that never came.
      - high
      - The divider and the AXI protocol logic run through a core-only reset, the slave accepts nothing new during it and completes accepted accesses with SLVERR, and only both resets together hold the divider.
-     - Bench run ``test=core_reset``, with a read and a write pending when ``rst_n`` falls, and ``test=reset_edge``, with a read and a write offered at every ``clk`` offset around the first edge of a core reset.
+     - Bench run ``test=core_reset``, with a read and a write pending when ``rst_n`` falls, which first offers a read and a write at every ``clk`` offset around the first edge of a core reset.
    * - S3
      - The ready table held only state and two bank numbers, so the allocator could not tell a context on a written line from one on a line still in the write path, and could not detect expiry while no steps were granted.
      - high

@@ -1129,7 +1129,7 @@ Assertions are live in all runs and check that no bank sees more than one operat
    * - ``core_reset``, ``axi_reset``, ``both_reset``
      - each reset alone in mid-traffic with accesses in flight, both resets released together, an access and a candidate in the first cycle after each release
      - port rules of the interface description, responses, phase of ``div_phase``
-   * - ``reset_edge``
+   * - ``core_reset``, first part, also alone as ``reset_edge``
      - a read and a write of ``MAX_LEN`` offered with the first low sample of a core reset alone at each ``clk`` edge from 10 before to 11 after the slave's decision edge
      - no handshake after that sample until the register block leaves reset, a waiting access then answered OKAY with its value or effect, one taken before it answered SLVERR with data 0 and not applied
    * - ``axi``

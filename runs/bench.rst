@@ -529,3 +529,29 @@ Mutant 12 (``jmx_reset_pipe``, ``register_rst_n`` loaded at every edge) is caugh
 The RTL has changed since mutants-9, and the draw of mutants-10 numbers the SRAM select's ``scan_en`` term 15 instead of 16.
 Survivors 15, 100 and 104 keep the reasons given in mutants-8.
 Mutant 28 is caught only by ``half_line_beats``, an extra bench, in both runs, which is the difference between the two figures of all modules.
+
+bench-12
+--------
+
+The AXI4-Lite slave took an access one or two ``clk`` edges into a core reset.
+It decided acceptance at the ``clk_axi`` edge that first saw the valid and raised its ready for the next ``clk_axi`` cycle, while ``core_ready``, the register block's reset copy, changes only at ``clk`` edges between ``clk_axi`` edges.
+With the valid first seen at edge 0 and ``rst_n`` first sampled low at edge 1 (or at edge 0, where the copy follows at edge 1), the handshake came at edge 2 with the register block already in reset, and the access was answered SLVERR.
+
+A new series at the start of the ``core_reset`` run (also run alone as ``+test=reset_edge``) offers a read and, in a second part, a write of ``MAX_LEN`` with the first low sample of ``rst_n`` at each ``clk`` edge from 10 before to 11 after the decision edge, 22 trials each.
+On the slave of commit 2e5135f it fails at offsets 0 and 1, at ``NBUS`` = 2 and ``NBUS`` = 1 alike, and ``core_reset`` fails with it (13 faults)::
+
+    BENCH FAIL cycle 560: read at offset 0 taken at cycle 560, after rst_n was first sampled low at cycle 558 and before the register block left reset
+    BENCH FAIL cycle 604: read at offset 1 taken at cycle 604, after rst_n was first sampled low at cycle 603 and before the register block left reset
+    BENCH FAIL cycle 1760: write at offset 0 taken at cycle 1760, after rst_n was first sampled low at cycle 1758 and before the register block left reset
+    BENCH FAIL 12 faults
+
+``core_ready`` now also gates ``axi_awready``, ``axi_wready``, ``axi_arready`` and the stage after the handshake (commit e27f79a).
+The series then passes at both bus counts::
+
+    reset edge read: 12 held through the reset, 4 cut by it with SLVERR, 6 answered before it
+    reset edge write: 12 held through the reset, 2 cut by it with SLVERR, 8 answered before it
+    BENCH PASS
+
+Each of the five gates, dropped from a copy of the slave, is caught by the series, and all 14 runs of ``scripts/bench.sh`` pass (step rate 84.5% on ``workload``, 84.7% on ``early``).
+The series is part of ``core_reset`` because the design description allows twelve bench runs, which the sign-off command's design check enforces.
+The three readies can now fall at a ``clk`` edge between two ``clk_axi`` edges, so their output budget is 426.5 ps against ``clk_axi`` in place of 853 ps.

@@ -1501,3 +1501,13 @@ Area is the cell area with taps and without macros or fill.
      - 0
      - not kept
      - Release 1.0
+   * - bench-12
+     - jmx_top
+     - testbench with the AXI4-Lite accesses around the first edge of a core reset in ``core_reset``, 14 of 14 runs on the slave of commit e27f79a; ``core_reset`` fails on the earlier slave
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Testbench and mutants

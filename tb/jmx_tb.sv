@@ -1350,7 +1350,7 @@ module jmx_tb;
     end
   endtask
 
-  task automatic run_reset_edge();
+  task automatic reset_edge_series();
     reset_outcome_t outcome;
     int count[reset_outcome_t];
     string kind;
@@ -1370,6 +1370,10 @@ module jmx_tb;
         if (count[each] == 0) fault($sformatf("reset edge %s: no trial %s", kind, each.name()));
       end
     end
+  endtask
+
+  task automatic run_reset_edge();
+    reset_edge_series();
     close_run();
   endtask
 
@@ -2105,6 +2109,7 @@ module jmx_tb;
     case (test_name)
       "expiry", "stall", "workload": watchdog = 40000;
       "limits": watchdog = 60000;
+      "core_reset": watchdog = 40000;
       "queue": watchdog = 80000;
       "forward_entries": watchdog = 40000;
       "half_line_beats": watchdog = 60000;
@@ -2116,7 +2121,10 @@ module jmx_tb;
       "workload": run_workload();
       "early": run_early();
       "stall": run_stall();
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        reset_edge_series();
+        run_core_reset();
+      end
       "axi_reset": run_axi_reset();
       "both_reset": run_both_reset();
       "reset_edge": run_reset_edge();
