@@ -139,15 +139,18 @@ set_output_delay {*}$core_outside -max 426.5 $core_outputs
 # AXI4-Lite on clk_axi
 set axi_outside [at_mean_arrival clk_axi]
 set axi_inputs [get_ports {axi_aresetn axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
-set axi_outputs [get_ports {axi_bvalid axi_bresp[*] axi_rvalid axi_rdata[*] axi_rresp[*]}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_input_delay {*}$axi_outside -max 853 $axi_inputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 set_output_delay {*}$axi_outside -max 853 $axi_outputs
 
-# The core reset withdraws the readies at the clk edge between two clk_axi
-# edges, one clk period before the master samples them, so they have half
-# the AXI4-Lite output budget.
+# The readies fall with a core reset, within the clk cycle after a clk_axi
+# edge from the rst_n pin, and then hold through the clk edge between clk_axi
+# edges, where the register block's reset copy takes over with the same
+# value. Launched at that edge, nothing changes them, which a simulation
+# check in jmx_top asserts, so the paths from clk launch points to the
+# readies count from the clk edge before it.
 set axi_readies [get_ports {axi_awready axi_wready axi_arready}]
-set_output_delay {*}$axi_outside -min 0 $axi_readies
-set_output_delay {*}$axi_outside -max 426.5 $axi_readies
+set_multicycle_path -setup -start 2 -from [get_clocks clk] -to $axi_readies
+set_multicycle_path -hold -start 1 -from [get_clocks clk] -to $axi_readies

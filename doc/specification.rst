@@ -457,8 +457,11 @@ These paths are therefore timed by STA like any other and need no synchronizer.
 
 The slave decides at the ``clk_axi`` edge that first sees a valid and raises its ready for the next ``clk_axi`` cycle.
 The register block's copy of the core reset (``core_ready`` at the slave) changes only at ``clk`` edges at which ``clk_axi`` does not rise, so it can fall between the decision and the handshake.
-It therefore also gates ``axi_awready``, ``axi_wready`` and ``axi_arready`` and the stage after the handshake, and a ready raised before a core reset falls before the handshake edge, as AXI4-Lite allows.
-These three outputs can then change one ``clk`` period before the master samples them, and their output budget is half that of the other AXI4-Lite outputs (see Port timing).
+A ready raised before a core reset must then fall before the handshake edge, as AXI4-Lite allows, and settle within the 853 ps output budget, which ends at that ``clk`` edge.
+The slave therefore gates ``axi_awready``, ``axi_wready`` and ``axi_arready`` with ``core_ready`` and, in the ``clk`` cycle before that edge (``div_phase`` low), with the ``rst_n`` pin as well, which ``core_ready`` takes at the edge.
+The readies fall within that cycle, 426.5 ps after the pin at the latest, and never change at the edge itself.
+The stage after the handshake takes ``core_ready`` too.
+The constraints give the paths from ``clk`` launch points to the readies two ``clk`` periods, counted from the ``clk`` edge before the one between the ``clk_axi`` edges, and a simulation check in ``jmx_top`` asserts in every bench run that no ready changes at a ``clk`` edge at which ``clk_axi`` does not rise.
 
 Resets
 ~~~~~~
@@ -872,9 +875,9 @@ In ``shift`` every port has half the 10 ns period.
    * - AXI4-Lite channel ports, ``axi_aresetn``
      - 853 ps against ``clk_axi``
      - 1,706 - 26 - 853 = 827 ps
-   * - ``axi_awready``, ``axi_wready``, ``axi_arready``
-     - 426.5 ps against ``clk_axi``
-     - 853 - 26 - 426.5 = 400.5 ps from the ``clk`` edge between two ``clk_axi`` edges, including clock-to-output
+   * - ``rst_n`` to ``axi_awready``, ``axi_wready``, ``axi_arready``
+     - 426.5 ps in, 853 ps out
+     - 1,706 - 426.5 - 853 - 26 = 400.5 ps through the slave's ready gates
    * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
      - 426.5 ps against ``clk``
      - 400 ps

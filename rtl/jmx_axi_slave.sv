@@ -4,6 +4,8 @@ module jmx_axi_slave (
   input  logic        axi_hold,
   output logic        idle,
   input  logic        core_ready,
+  input  logic        rst_n,
+  input  logic        div_phase,
   input  logic        axi_awvalid,
   output logic        axi_awready,
   /* verilator lint_off UNUSEDSIGNAL */ // byte offset within the word is not decoded
@@ -133,12 +135,18 @@ module jmx_axi_slave (
   end
 
   // handshake outputs
-  // core_ready can fall at the clk edge between the decision and the handshake, so it withdraws
-  // the readies at once and no access is taken after the core reset has begun
-  assign axi_awready = write_ready && core_ready;
-  assign axi_wready = write_ready && core_ready;
+  // A core reset can begin between the decision and the handshake, and no access may be taken
+  // after its first edge. core_ready follows rst_n only at the clk edge between two clk_axi
+  // edges, one clk period before the handshake, so in the clk cycle before that edge (div_phase
+  // low) the rst_n pin stands for it. The readies then fall within that cycle and never change
+  // at that edge.
+  logic core_open;
+
+  assign core_open = core_ready && (rst_n || div_phase);
+  assign axi_awready = write_ready && core_open;
+  assign axi_wready = write_ready && core_open;
   assign axi_bvalid = write_response;
-  assign axi_arready = read_ready && core_ready;
+  assign axi_arready = read_ready && core_open;
   assign axi_rvalid = read_response;
 
   // every reset register at its reset value

@@ -547,6 +547,8 @@ module jmx_top
     .axi_hold      (axi_hold),
     .idle          (axi_idle),
     .core_ready    (register_rst_n),
+    .rst_n         (rst_n),
+    .div_phase     (div_phase),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awaddr    (axi_awaddr),
@@ -617,5 +619,27 @@ module jmx_top
   end
 
   assign scan_out = {4'b0000, scan_latched[0]};
+
+`ifndef SYNTHESIS
+  // AXI4-Lite readies settled a clk period ahead
+  // The constraints time the readies from clk launch points against the clk_axi edge two clk
+  // periods on, which holds only if no ready changes at a clk edge at which clk_axi does not rise.
+  logic readies_armed;
+  logic [2:0] readies_before;
+
+  jmx_check_arm u_readies_arm (
+    .clk      (clk),
+    .in_reset (!rst_n),
+    .armed    (readies_armed)
+  );
+
+  always_ff @(posedge clk) begin
+    readies_before <= {axi_awready, axi_wready, axi_arready};
+    if (readies_armed && div_phase) begin
+      assert ({axi_awready, axi_wready, axi_arready} == readies_before)
+      else $error("jmx_top: an AXI4-Lite ready changed at a clk edge between clk_axi edges");
+    end
+  end
+`endif
 
 endmodule

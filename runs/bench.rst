@@ -554,4 +554,10 @@ The series then passes at both bus counts::
 
 Each of the five gates, dropped from a copy of the slave, is caught by the series, and all 14 runs of ``scripts/bench.sh`` pass (step rate 84.5% on ``workload``, 84.7% on ``early``).
 The series is part of ``core_reset`` because the design description allows twelve bench runs, which the sign-off command's design check enforces.
-The three readies can now fall at a ``clk`` edge between two ``clk_axi`` edges, so their output budget is 426.5 ps against ``clk_axi`` in place of 853 ps.
+With that gate alone the readies fell at the ``clk`` edge between two ``clk_axi`` edges, one ``clk`` period before the master samples them, and needed a 426.5 ps output budget.
+The sign-off command's early run on the synthesized top refused that budget against the locked 853 ps::
+
+    fail output_delay/func: axi_arready, axi_awready, axi_wready: [0, 0.4265] ns as written at SS (min at most 0, max at least 0.853)
+
+The readies are now also gated with the ``rst_n`` pin in the ``clk`` cycle before that edge (``div_phase`` low), so they fall within that cycle and keep the 853 ps budget, with a multicycle from ``clk`` launch points and a simulation check in ``jmx_top`` that no ready changes at that edge.
+All 14 runs pass again, with the same figures.

@@ -491,3 +491,44 @@ With those constraints the sign-off of part-route-9 passes (part-signoff-14, rec
 
 with setup +96.5 ps and hold +13.4 ps, the worst of both modes and every corner.
 The top has not yet been built against these views.
+
+part-route-10
+-------------
+
+``jmx_part`` was built again from the sources of commit e27f79a, whose partition RTL and flow settings are those of release 1.0, on four threads: 1 hour 38 minutes to GDS, of which detailed routing took 4,476 s, with no violation left and setup +8.03 ps in the flow's final report.
+Its constraints now put the ``shift`` case on the scan flops' scan enables instead of the ``scan_en`` port, which the flow does not read (it runs in its own mode), so the layout is that of the release.
+Utilization, by the definition of the specification, reads 53.15% after global placement, 53.17% after detailed placement and 54.81% on the final layout, against 52% to the nearest percent, and stands in ``signoff/pending``.
+The cells of the final layout break down as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - cells
+     - count
+     - area
+   * - scan netlist
+     - 14,482
+     - 2,183.7 um²
+   * - port buffers
+     - 1,855
+     - 135.4 um²
+   * - repair buffers (1,320 of them from global placement)
+     - 1,376
+     - 125.9 um²
+   * - clock tree
+     - 163
+     - 56.7 um²
+   * - hold buffers
+     - 2,413
+     - 175.9 um²
+   * - four macros
+     - 4
+     - 5,617.9 um²
+
+Its sign-off (part-signoff-16, ``--record``, in the ``make signoff`` run of the rebuild) passes with the new ``shift`` constraints::
+
+    SIGNOFF PASS jmx_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +96.5 ps (``func``, SS) and hold +13.4 ps (``shift``, FF, ``scan_in[3]`` to ``line_data[248]`` at its scan input), the figures of part-signoff-15.
+The shift clocks check finds all 2,995 register clock pins (four of them the SRAMs) clocked in ``shift`` on the final database, where the constraints of release 1.0 left 2,980 without a clock.

@@ -10,7 +10,7 @@ jmx_part,period_ns,0.853
 jmx_part,power_mw,30.5335
 jmx_part,setup_slack_ns,0.096546
 jmx_part,synth_cells,15526
-jmx_part,timed_endpoints,14138
+jmx_part,timed_endpoints,14152
 jmx_part,wire_length_um,225135
 jmx_top,bench_early_step_rate_pct,84.7
 jmx_top,bench_step_rate_pct,84.5
