@@ -561,3 +561,8 @@ The sign-off command's early run on the synthesized top refused that budget agai
 
 The readies are now also gated with the ``rst_n`` pin in the ``clk`` cycle before that edge (``div_phase`` low), so they fall within that cycle and keep the 853 ps budget, with a multicycle from ``clk`` launch points and a simulation check in ``jmx_top`` that no ready changes at that edge.
 All 14 runs pass again, with the same figures.
+A copy of the slave with the gate on ``core_ready`` alone, built into the bench, stops ``core_reset`` on that check::
+
+    [477000] %Error: jmx_top.sv:640: Assertion failed in jmx_tb.dut: jmx_top: an AXI4-Lite ready changed at a clk edge between clk_axi edges
+
+The sign-off command's early run on the synthesized top of commit 421d314 then passes its constraint checks (``sdc`` 20 of 20, ``exceptions`` 3 of 3, with the two new multicycles listed as needing the project's proof or assertion, which this check is).

@@ -1511,3 +1511,33 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not run
      - Testbench and mutants
+   * - part-route-10
+     - jmx_part
+     - built again from release 1.0's partition sources (commit e27f79a) on four threads, 1 h 38 min; utilization 54.81% final, 53.15% globally placed, against 52%
+     - +8.0 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - 2,677.6
+     - Partition route
+   * - part-signoff-16
+     - jmx_part
+     - sign-off of part-route-10 with the ``shift`` case on the scan enables, recorded: SIGNOFF PASS, 27 checks
+     - +96.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 2,677.6
+     - Partition route
+   * - part-release-2
+     - jmx_part
+     - the same against the release bars: SIGNOFF PASS, 28 checks
+     - +96.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 2,677.6
+     - Partition route

@@ -11,13 +11,18 @@ The picture shows the routed top (run top-route-18): the eight partitions in two
 ## State
 
 Both levels are built at full size from the RTL.
-Release 1.0 is commit 5091553: one `make signoff` from a clean clone of it (`runs/release.rst`) built both levels to GDS and signed off the partition (part-signoff-15 and its release run part-release-1, SIGNOFF PASS), while the top is not signed off.
-Its routed top (top-route-20) has no router violation, and DRC and LVS pass, but its recorded sign-off (top-signoff-6) is OPEN on four classes: slack (setup -134.0 ps at SS on the bus hub's taps to pair 0, hold -56.9 ps at SS on one scan input and -58.1 ps at FF on 1,224 endpoints), clocks (port-register skew 67.0 ps, clock slew 79.4 ps at TT on 76 pins), electrical (73 slew pins at SS) and static drop (2.0916% on VSS, 2.1337% on VDD).
-Its release run (top-release-1) fails on the same classes, on the record check, whose file still held older figures, and on a routing check that the kernel killed for lack of memory while the same check passed in top-signoff-6.
-In flat timing of both levels (targets-10) insertion delay meets its limits, skew reads 178.0 ps at SS against 100 ps, and setup and hold miss.
-The release is therefore handed over as a routed, unsigned top with a signed-off partition, and `signoff/pending` holds every open item with its figure and cause.
+Release 1.0 is commit 5091553: one `make signoff` from a clean clone of it (`runs/release.rst`) built both levels to GDS and signed off the partition, while the top is not signed off.
+Its routed top (top-route-20) has no router violation, and DRC and LVS pass, but its recorded sign-off (top-signoff-6) is OPEN on slack, clocks, electrical and static drop, and flat timing of both levels (targets-10) misses skew, setup and hold.
 
-Later commits hold fixes found on that layout, judged before the detailed route and not yet routed:
+Three faults found on release 1.0 are mended in the sources since.
+
+- The AXI4-Lite slave took an access one or two `clk` edges into a core reset. Its readies are now gated with the core reset, from the `rst_n` pin in the `clk` cycle before the edge at which the register block's reset copy follows it, so no access is taken after the first edge of a core reset and the readies keep their 853 ps budget (bench-12, commits e27f79a and 421d314).
+- The `shift` constraints of both levels put the case on the `scan_en` port, which stops the clock at every inferred clock gate in OpenSTA. They now put it on the scan flops' scan enables, and the shift clocks check fails on any register left without a clock at either level.
+- The utilization checks passed a band around 52%. Both now fail on anything but 52% to the nearest percent, and the partition misses it: 54.81% on its final layout, 53.15% after global placement (`signoff/pending`, `partition_utilization`).
+
+The partition was built again from unchanged sources (part-route-10) and signs off with the new constraints in both runs (part-signoff-16, part-release-2, SIGNOFF PASS).
+The top has not yet been laid out with these changes: its build from commit 421d314 (top-route-21) was still running when this state was written, so its sign-off and the target scripts have not run on it, and the top's figures below are those of release 1.0, which predate the three changes.
+That build is also the first detailed route of the later clock, repair, view and drop fixes listed below, judged so far at the tree and global-route stages.
 
 - The hand-built clock nets get a spacing rule of their own, and the balance two new rules, which take the skew at the tree stage from 139.2 ps to 96.8 ps at SS (top-clock-23).
 - The repair after global routing works on the extraction's layer RC and cuts wires at 200 um, which takes the worst tap on that RC from -62.8 ps to -32.4 ps (top-grt-33).
@@ -31,23 +36,24 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | target | limit | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
 | bench step rate | at least 75% | 84.5% (workload), 84.7% (early candidates) | bench-9 (`scripts/bench.sh`) | b25f4c2 | met |
-| testbench | every run passes | 14 of 14 pass, the 12 of `design.json` and 2 extra runs on the ready table's forward bits | bench-11 | c9d9016 | met |
+| testbench | every run passes | 14 of 14 pass, the 12 of `design.json` and 2 extra runs on the ready table's forward bits; `core_reset` opens with the AXI4-Lite accesses around the first edge of a core reset | bench-12 | 421d314 | met |
 | mutants | 85% overall, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%), and 28 of 30 by the 12 runs of `design.json`, which bind at a release | mutants-11 | c9d9016 | met; survivors 15, 100 and 104 in the bench record |
 | coverage | 90% lines and branches | top 100% lines, 99.42% branches; partition 100%, 100% | coverage-1, part-route-1 | fe4f97f, 21add43 | met |
 | four-state simulation, no control output unknown after reset | 0 unknown | 0 of 11 unknown | four-state-2, repeated in bench-8 | 4f2cc6d, 6c59e50 | met |
 | lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint`, bench-8 | 6c59e50 | met |
-| partition setup slack, SS, routed | at least 0 | +96.5 ps (func) | part-signoff-15 (release 1.0) | 5091553 | met |
-| partition hold slack, SS and FF, routed | at least 0 | +13.4 ps, worst of both modes and all corners (`shift`, FF) | part-signoff-15 (release 1.0) | 5091553 | met |
-| partition slew | 200 ps | 0 pins over at any corner, worst 161.4 ps at SS | part-signoff-15 (release 1.0) | 5091553 | met |
-| partition routing, DRC, LVS | clean | 0 router faults; deck DRC 0; LVS clean | part-signoff-15 (release 1.0) | 5091553 | met |
-| partition equivalence, netlist simulation | pass | equivalence and RTL comparison pass (2,991 of 2,991 registers); both netlists pass the workload | part-signoff-15 (release 1.0) | 5091553 | met |
+| partition setup slack, SS, routed | at least 0 | +96.5 ps (func) | part-signoff-16 | e27f79a | met |
+| partition hold slack, SS and FF, routed | at least 0 | +13.4 ps, worst of both modes and all corners (`shift`, FF), with the gated registers timed in `shift` | part-signoff-16 | e27f79a | met |
+| partition slew | 200 ps | 0 pins over at any corner, worst 161.4 ps at SS | part-signoff-16 | e27f79a | met |
+| partition routing, DRC, LVS | clean | 0 router faults; deck DRC 0; LVS clean | part-signoff-16 | e27f79a | met |
+| partition equivalence, netlist simulation | pass | equivalence and RTL comparison pass (2,991 of 2,991 registers); both netlists pass the workload | part-signoff-16 | e27f79a | met |
 | AXI outputs and divider from every power-up state | idle outputs, fixed restart | bounded proof passes on the clock-gate divider, and fails on six planted faults | powerup-proof-2 | 16f4e99 | met (`test_mode` low, both resets low at power-up) |
-| partition static IR drop | 1% | 0.32% (VSS), 0.31% (VDD) | part-signoff-15 (release 1.0) | 5091553 | met (macro power an estimate) |
-| partition utilization | 52% | 51.99% on the scan netlist (part-place-2); 56.4% of the bounding box routed | part-place-2, part-route-1 | a8fdbb8, 21add43 | met |
+| partition static IR drop | 1% | 0.32% (VSS), 0.31% (VDD) | part-signoff-16 | e27f79a | met (macro power an estimate) |
+| partition utilization, macros and cells but taps, fill and decaps over the core | 52% to the nearest percent | 54.81% on the final layout, 53.15% after global placement; the scan netlist alone 51.5% | part-route-10 | e27f79a | missed, see `partition_utilization` in `signoff/pending` |
 | partition outline | 2:1 | 88.668 x 177.336 um | part-route-1 | 21add43 | met |
-| partition port-register skew | 42.65 ps | 23.6 ps, worst corner (SS) | part-signoff-15 (release 1.0) | 5091553 | met |
-| partition clock | about 200 ps to the port registers at SS, SRAMs about 40 ps ahead | 212.0 ps at SS, 164.7 ps at TT, 140.5 ps at FF, with the driving cell; clock tree path of the Liberty view 115.5 ps (SRAMs) to 205.0 ps at SS; clock slew 58.9 ps at TT (at most 60) | part-signoff-15 (release 1.0) | 5091553 | met within 15 ps |
-| partition floorplan and scan rules | pass | 11 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins, 53.7% of the core in cells | `scripts/check_floorplan.sh` on part-route-5 (placement unchanged since) | 51e7ec5 | met |
+| partition port-register skew | 42.65 ps | 23.6 ps, worst corner (SS) | part-signoff-16 | e27f79a | met |
+| partition clock | about 200 ps to the port registers at SS, SRAMs about 40 ps ahead | 212.0 ps at SS, 164.7 ps at TT, 140.5 ps at FF, with the driving cell; clock tree path of the Liberty view 115.5 ps (SRAMs) to 205.0 ps at SS; clock slew 58.9 ps at TT (at most 60) | part-signoff-16 | e27f79a | met within 15 ps |
+| partition floorplan and scan rules | pass | 10 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins; utilization 53.17% fails | `scripts/check_floorplan.sh` on part-route-10 | 5683759 | open on utilization |
+| registers clocked in `shift`, each level with its own constraints | none without a clock | partition 2,995 of 2,995 on its final layout; top 13,143 on its synthesized netlist (144 behind enables tied high, which the floorplan removes) and all on its floorplan database | shift clocks check on part-route-10 and a top floorplan of commit e27f79a | 5683759 | met at the partition; not run on a routed top |
 | scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops); top 8 of 8 (6,010 to 6,018 and 3,243 to 3,244 flops), 0 of 200 bits wrong each, on the routed netlists of top-route-15 and part-route-5 | top-scan-3 | 51e7ec5 | met |
 | top placed setup slack, SS | at least -43 ps | no failing endpoint after placement repair, on ideal clocks against the views of part-route-9 | top-place-18 | 13fb22b | met |
 | top clock budget at the clock-tree stage, SS | root 80 ps, partition pins 280 ps within 10 ps, published latency 480 ps, core sinks 540 ps, skew 100 ps | placement estimate: partition pins 269.9 to 273.1 ps, skew 96.8 ps at SS and 101.5 ps at FF; on global-route parasitics: pins 272.8 to 293.9 ps, latest core sink 524.9 ps, skew 136.6 ps at SS and 120.6 ps at FF | top-clock-23, top-grt-32 | 79f8ed1 | met at SS on the estimate; open once routed (skew, pins) |
@@ -63,7 +69,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | flat setup and hold, both levels, both modes | at least 0 | func SS setup -118.2 ps (bus hub to the taps of pair 2), TNS -6,363.8 ps; func FF setup +123.0 ps; hold -63.5 ps (SS), -56.1 ps (FF) in func, -54.4 ps and -55.6 ps in shift; no unclocked register; extracted | targets-10 on top-route-20 | 5091553 | open |
 | published latency agreement, flat timing | 20 ps | published 451.0 ps at SS and 335.7 ps at FF; every placement within 14.1 ps; extracted | targets-10 on top-route-20 | 5091553 | met |
 | routing, DRC, LVS, GDS of the top | clean | 0 router violations; deck DRC and LVS pass; GDS with the eight partitions merged (four mirrored) | top-route-20, top-signoff-6 | 5091553 | met |
-| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks recorded and 28 in the release run | part-signoff-15, part-release-1 | 5091553 | met |
+| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks recorded and 28 in the release run, with the new `shift` constraints | part-signoff-16, part-release-2 | e27f79a | met |
 | top sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, DRC and LVS among them; slack, clocks, electrical and drop open; the release run FAILs on these, on record and on a routing check killed for lack of memory | top-signoff-6, top-release-1 | 5091553 | open |
 
 ## Cell counts at the first synthesis
