@@ -1541,3 +1541,13 @@ Area is the cell area with taps and without macros or fill.
      - 0
      - 2,677.6
      - Partition route
+   * - mutants-12
+     - jmx_top
+     - the sign-off command's mutants on the RTL of commit 421d314, in CI: 29 of 30 (96.7%), control 18 of 20 (90%), 28 of 30 by the design's twelve runs; survivors 15, 100 and 104 as in mutants-11
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Testbench and mutants

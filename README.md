@@ -37,7 +37,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | --- | --- | --- | --- | --- | --- |
 | bench step rate | at least 75% | 84.5% (workload), 84.7% (early candidates) | bench-9 (`scripts/bench.sh`) | b25f4c2 | met |
 | testbench | every run passes | 14 of 14 pass, the 12 of `design.json` and 2 extra runs on the ready table's forward bits; `core_reset` opens with the AXI4-Lite accesses around the first edge of a core reset | bench-12 | 421d314 | met |
-| mutants | 85% overall, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%), and 28 of 30 by the 12 runs of `design.json`, which bind at a release | mutants-11 | c9d9016 | met; survivors 15, 100 and 104 in the bench record |
+| mutants | 85% overall, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%), and 28 of 30 by the 12 runs of `design.json`, which bind at a release | mutants-12 | 421d314 | met; survivors 15, 100 and 104 in the bench record |
 | coverage | 90% lines and branches | top 100% lines, 99.42% branches; partition 100%, 100% | coverage-1, part-route-1 | fe4f97f, 21add43 | met |
 | four-state simulation, no control output unknown after reset | 0 unknown | 0 of 11 unknown | four-state-2, repeated in bench-8 | 4f2cc6d, 6c59e50 | met |
 | lint and elaboration at `NBUS` = 1, 2, 3 | clean | 12 of 12 pass | `make lint`, bench-8 | 6c59e50 | met |
