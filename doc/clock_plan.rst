@@ -69,7 +69,7 @@ Each delay chain is lengthened until its group's mean arrival at SS lies within 
 The partition's own sinks span about 85 ps at SS, from its SRAM clock pins to its port registers, so the top's registers are clocked a little ahead of the port registers to stay inside the 100 ps window.
 Every clock gate, and then every leaf buffer, whose registers miss the target by more than 10 ps is hung on an earlier net of its own branch, or of its own gate's tree, within 60 um, or is delayed by buffers ahead of its clock input.
 In top-clock-21 this moved 41 gates and 184 leaves earlier, delayed 183 gates and 78 leaves, and left the gates within -9.2 to +47.7 ps and the leaves within -29.4 to +52.3 ps of the target.
-A unit is never hung on a net driven by another unit's delay buffer, and every clock buffer left without a load is removed.
+A unit is never hung on a net driven by another unit's delay buffer. A clock buffer that the balance leaves without a load stays in place, because removing it in the same session left the resizer a stale pin.
 
 Every net that the hooks build (trunk, roots, branches, lines and delay chains) carries a rule of double spacing on M2 to M7 (``clock_spine``), as the tree builder's own nets do.
 Without it the branches' M5 runs through the spine took up to 31.5 fF of coupling each from the buses beside them, which the M5 estimate leaves out, and once routed the partition clock pins came 31 ps later than estimated and 29.5 ps apart (top-route-19).

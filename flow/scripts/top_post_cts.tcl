@@ -482,31 +482,8 @@ lassign [balance $gates $target $tolerance $reach] gates_moved gates_delayed
 lassign [balance $leaves $target $tolerance $reach] leaves_moved leaves_delayed
 
 # A unit hung past its own delay buffers, or past the tree builder's, leaves
-# them without a load. On top-route-19 about 30 such clock buffers were left
-# standing on their input nets.
-set removed 0
-for {set pass 0} {$pass < 40} {incr pass} {
-  set idle {}
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" &&
-        [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-      lappend idle $inst
-    }
-  }
-  if {![llength $idle]} {
-    break
-  }
-  foreach inst $idle {
-    set net [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
-  }
-}
+# them without a load, and they stay. Destroyed here through odb, they left
+# the resizer a stale pin, and the design repair below stopped with ORD-2018.
 detailed_placement
 
 estimate_parasitics -placement
@@ -523,7 +500,7 @@ foreach {label units} [list gates $gates leaves $leaves] {
   utl::info FLW 721 [format "%d %s, registers %.1f to %.1f ps from the target, latest below %s" [llength $units] $label \
     [expr {[lindex $worst 0 1] * 1e12}] [expr {[lindex $worst end 1] * 1e12}] [lindex $worst end 0]]
 }
-utl::info FLW 723 "$gates_moved gates and $leaves_moved leaf buffers hung earlier, $gates_delayed and $leaves_delayed delayed, $removed idle delay buffers removed"
+utl::info FLW 723 "$gates_moved gates and $leaves_moved leaf buffers hung earlier, $gates_delayed and $leaves_delayed delayed"
 if {[dict size $::unclocked]} {
   utl::warn FLW 722 "[dict size $::unclocked] registers without a clk arrival, first [lrange $::unclocked 0 5]"
 }
