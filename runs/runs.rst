@@ -1551,3 +1551,23 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not run
      - Testbench and mutants
+   * - top-route-21
+     - jmx_top
+     - the top of commit 421d314 against the views of part-route-10: placed with no failing endpoint on ideal clocks (+0.1 ps), stopped in the clock-tree stage on ORD-2018 after the clock hook's removal of idle clock buffers
+     - +0.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-clock-24
+     - jmx_top
+     - the clock tree of top-route-21's placement with the idle clock buffers kept (commit ae44855): skew 130.6 ps (SS) and 105.0 ps (FF) on the estimate, 5,254 hold buffers at the 6% bound
+     - -68.5
+     - -9,450.1
+     - -35.0 (FF)
+     - not run
+     - not run
+     - not kept
+     - Top clock tree

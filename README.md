@@ -21,8 +21,10 @@ Three faults found on release 1.0 are mended in the sources since.
 - The utilization checks passed a band around 52%. Both now fail on anything but 52% to the nearest percent, and the partition misses it: 54.81% on its final layout, 53.15% after global placement (`signoff/pending`, `partition_utilization`).
 
 The partition was built again from unchanged sources (part-route-10) and signs off with the new constraints in both runs (part-signoff-16, part-release-2, SIGNOFF PASS).
-The top has not yet been laid out with these changes: its build from commit 421d314 (top-route-21) was still running when this state was written, so its sign-off and the target scripts have not run on it, and the top's figures below are those of release 1.0, which predate the three changes.
-That build is also the first detailed route of the later clock, repair, view and drop fixes listed below, judged so far at the tree and global-route stages.
+The top has not been laid out with these changes.
+Its build from commit 421d314 (top-route-21) stopped in the clock-tree stage, where the clock hook's removal of idle clock buffers left the resizer a stale pin (ORD-2018).
+The hook now keeps those buffers (commit ae44855), and the same placement then passed the tree and global-route stages (top-clock-24, top-grt-34, `runs/top_clock.rst`), but no top of these sources has been routed in detail or signed off, and the target scripts have not run on one.
+The top's figures below are therefore those of release 1.0, which predate the three changes, and the later clock, repair, view and drop fixes below are judged only at the tree and global-route stages.
 
 - The hand-built clock nets get a spacing rule of their own, and the balance two new rules, which take the skew at the tree stage from 139.2 ps to 96.8 ps at SS (top-clock-23).
 - The repair after global routing works on the extraction's layer RC and cuts wires at 200 um, which takes the worst tap on that RC from -62.8 ps to -32.4 ps (top-grt-33).
