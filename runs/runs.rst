@@ -1571,3 +1571,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - top-grt-34
+     - jmx_top
+     - global route of top-clock-24 with the repair on the extraction's layer RC: no overflow, setup pass ended at -54.2 ps on ``u_axi_slave.axi_rresp[1]``, closing report -63.6 ps setup and -176.5 ps hold in the flow's two-corner session
+     - -63.6
+     - -48,348.7
+     - -176.5
+     - 0
+     - not run
+     - not kept
+     - Top clock tree

@@ -58,10 +58,10 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | registers clocked in `shift`, each level with its own constraints | none without a clock | partition 2,995 of 2,995 on its final layout; top 13,143 on its synthesized netlist (144 behind enables tied high, which the floorplan removes) and all on its floorplan database | shift clocks check on part-route-10 and a top floorplan of commit e27f79a | 5683759 | met at the partition; not run on a routed top |
 | scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops); top 8 of 8 (6,010 to 6,018 and 3,243 to 3,244 flops), 0 of 200 bits wrong each, on the routed netlists of top-route-15 and part-route-5 | top-scan-3 | 51e7ec5 | met |
 | top placed setup slack, SS | at least -43 ps | no failing endpoint after placement repair, on ideal clocks against the views of part-route-9 | top-place-18 | 13fb22b | met |
-| top clock budget at the clock-tree stage, SS | root 80 ps, partition pins 280 ps within 10 ps, published latency 480 ps, core sinks 540 ps, skew 100 ps | placement estimate: partition pins 269.9 to 273.1 ps, skew 96.8 ps at SS and 101.5 ps at FF; on global-route parasitics: pins 272.8 to 293.9 ps, latest core sink 524.9 ps, skew 136.6 ps at SS and 120.6 ps at FF | top-clock-23, top-grt-32 | 79f8ed1 | met at SS on the estimate; open once routed (skew, pins) |
+| top clock budget at the clock-tree stage, SS | root 80 ps, partition pins 280 ps within 10 ps, published latency 480 ps, core sinks 540 ps, skew 100 ps | placement estimate: partition pins 269.9 to 273.1 ps, skew 96.8 ps at SS and 101.5 ps at FF; on global-route parasitics: pins 272.8 to 293.9 ps, latest core sink 524.9 ps, skew 136.6 ps at SS and 120.6 ps at FF; the mended sources with idle clock buffers kept: skew 130.6 ps at SS and 105.0 ps at FF on the estimate | top-clock-23, top-grt-32, top-clock-24 | 79f8ed1, ae44855 | open: skew over 100 ps in top-clock-24 |
 | top static IR drop | 2% | 2.0916% on VSS and 2.1337% on VDD, sign-off's drop check on the routed top with the bump pins and the partitions charged; 1.7826% on VSS and 1.6914% on VDD with the stores' M6 pairs across the gap, on a copy of the same layout, partitions not charged | top-signoff-6, top-ir-6 | 5091553, 65becfb | open |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
-| top global route overflow (R9) | 0 | 0 after the clock tree and the repair on the extraction's layer RC; `func` setup at SS on that RC -32.4 ps, TNS -4,693.8 ps | top-grt-33 | a20d1b1 | met |
+| top global route overflow (R9) | 0 | 0 after the clock tree and the repair on the extraction's layer RC; `func` setup at SS on that RC -54.2 ps after the repair's setup pass (top-grt-33 of the earlier sources: -32.4 ps) | top-grt-34 | ae44855 | met |
 | insertion delay, `clk` | 595 ps | 585.1 ps at SS, 440.4 ps at FF, flat, extracted | targets-10 on top-route-20 | 5091553 | met |
 | insertion delay, `clk_axi` | 714 ps | 559.3 ps at SS, 397.3 ps at FF, flat, extracted | targets-10 on top-route-20 | 5091553 | met |
 | skew over both levels | 100 ps | 178.0 ps at SS, 161.6 ps at FF, flat, extracted; `clk_axi` 27.5 ps | targets-10 on top-route-20 | 5091553 | open |
