@@ -1581,3 +1581,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - top-clock-25
+     - jmx_top
+     - the tree stage of top-clock-24 in a scratch copy with the idle clock buffers removed at the end of the clock hook: 40 removed, skew 129.7 ps (SS) and 104.4 ps (FF) on the estimate, so the kept buffers are not the cause of the rise in skew
+     - -68.5
+     - -9,443.4
+     - -36.8 (FF)
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
