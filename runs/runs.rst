@@ -1591,3 +1591,33 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - part-signoff-17
+     - jmx_part
+     - sign-off of part-route-10 in the ``make signoff`` run of commit 2659472, recorded: SIGNOFF PASS, 27 checks, figures as in part-signoff-16
+     - +96.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 2,677.6
+     - Top clock tree
+   * - part-release-3
+     - jmx_part
+     - the same against the release bars: SIGNOFF PASS, 28 checks, the record check passing on ``runs/signoff.csv``
+     - +96.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 2,677.6
+     - Top clock tree
+   * - top-route-22
+     - jmx_top
+     - ``make signoff`` of commit 2659472 from the global route of top-grt-34: detailed route on eight threads, 39,423 violations after the first pass, then 7,102, 5,561, 482, 115 and 42, and 23 after the ninth pass, 4 h 55 min from the start; not finished when this record was written
+     - not run
+     - not run
+     - not run
+     - 0
+     - 23 (pass 9)
+     - not kept
+     - Top clock tree

@@ -23,7 +23,10 @@ Three faults found on release 1.0 are mended in the sources since.
 The partition was built again from unchanged sources (part-route-10) and signs off with the new constraints in both runs (part-signoff-16, part-release-2, SIGNOFF PASS).
 The top has not been laid out with these changes.
 Its build from commit 421d314 (top-route-21) stopped in the clock-tree stage, where the clock hook's removal of idle clock buffers left the resizer a stale pin (ORD-2018).
-The hook now keeps those buffers (commit ae44855), and the same placement then passed the tree and global-route stages (top-clock-24, top-grt-34, `runs/top_clock.rst`), but no top of these sources has been routed in detail or signed off, and the target scripts have not run on one.
+The hook now keeps those buffers (commit ae44855), and the same placement then passed the tree and global-route stages (top-clock-24, top-grt-34, `runs/top_clock.rst`).
+Removed at the end of the hook in a scratch run, those 40 buffers move the skew at the tree stage by under a picosecond (top-clock-25), so its rise from 96.8 ps to 130.6 ps at SS comes with the new placement.
+A `make signoff` of commit 2659472, started from those databases, signed off the partition again (part-signoff-17, part-release-3, SIGNOFF PASS) and was still in the top's detailed route when this was written (top-route-22, 23 router violations after nine passes and 4 h 55 min).
+No top of these sources has finished routing or been signed off, and the target scripts have not run on one.
 The top's figures below are therefore those of release 1.0, which predate the three changes, and the later clock, repair, view and drop fixes below are judged only at the tree and global-route stages.
 
 - The hand-built clock nets get a spacing rule of their own, and the balance two new rules, which take the skew at the tree stage from 139.2 ps to 96.8 ps at SS (top-clock-23).
@@ -71,7 +74,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | flat setup and hold, both levels, both modes | at least 0 | func SS setup -118.2 ps (bus hub to the taps of pair 2), TNS -6,363.8 ps; func FF setup +123.0 ps; hold -63.5 ps (SS), -56.1 ps (FF) in func, -54.4 ps and -55.6 ps in shift; no unclocked register; extracted | targets-10 on top-route-20 | 5091553 | open |
 | published latency agreement, flat timing | 20 ps | published 451.0 ps at SS and 335.7 ps at FF; every placement within 14.1 ps; extracted | targets-10 on top-route-20 | 5091553 | met |
 | routing, DRC, LVS, GDS of the top | clean | 0 router violations; deck DRC and LVS pass; GDS with the eight partitions merged (four mirrored) | top-route-20, top-signoff-6 | 5091553 | met |
-| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks recorded and 28 in the release run, with the new `shift` constraints | part-signoff-16, part-release-2 | e27f79a | met |
+| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks recorded and 28 in the release run, with the new `shift` constraints; the same in the `make signoff` run of commit 2659472 | part-signoff-16, part-release-2, part-signoff-17, part-release-3 | e27f79a, 2659472 | met |
 | top sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, DRC and LVS among them; slack, clocks, electrical and drop open; the release run FAILs on these, on record and on a routing check killed for lack of memory | top-signoff-6, top-release-1 | 5091553 | open |
 
 ## Cell counts at the first synthesis
