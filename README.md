@@ -25,7 +25,7 @@ The top has not been laid out with these changes.
 Its build from commit 421d314 (top-route-21) stopped in the clock-tree stage, where the clock hook's removal of idle clock buffers left the resizer a stale pin (ORD-2018).
 The hook now keeps those buffers (commit ae44855), and the same placement then passed the tree and global-route stages (top-clock-24, top-grt-34, `runs/top_clock.rst`).
 Removed at the end of the hook in a scratch run, those 40 buffers move the skew at the tree stage by under a picosecond (top-clock-25), so its rise from 96.8 ps to 130.6 ps at SS comes with the new placement.
-A `make signoff` of commit 2659472, started from those databases, signed off the partition again (part-signoff-17, part-release-3, SIGNOFF PASS) and was still in the top's detailed route when this was written (top-route-22, 23 router violations after nine passes and 4 h 55 min).
+A `make signoff` of commit 2659472, started from those databases, signed off the partition again (part-signoff-17, part-release-3, SIGNOFF PASS) and was still in the top's detailed route when this was written (top-route-22, 20 router violations after twelve passes and five and a half hours, all at the pins of one context store under the stores' new M6 pairs).
 No top of these sources has finished routing or been signed off, and the target scripts have not run on one.
 The top's figures below are therefore those of release 1.0, which predate the three changes, and the later clock, repair, view and drop fixes below are judged only at the tree and global-route stages.
 
