@@ -69,7 +69,7 @@ Resets
 Both resets are synchronous and active low, and each must be held low for at least 16 ``clk`` cycles.
 ``axi_aresetn`` is sampled only on ``clk_axi`` and has the AXI4-Lite budget, like the other AXI4-Lite inputs.
 
-* A core reset alone (``rst_n``) clears the core and leaves the AXI4-Lite protocol running. No new access is accepted from the first edge at which ``rst_n`` is sampled low until the register block leaves reset, and an access already accepted completes with SLVERR. A ready raised before the reset falls within the ``clk`` cycle in which ``rst_n`` falls, inside the usual AXI4-Lite output budget.
+* A core reset alone (``rst_n``) clears the core and leaves the AXI4-Lite protocol running. No new access is accepted after the first edge at which ``rst_n`` is sampled low until the register block leaves reset, and an access already accepted completes with SLVERR. In the ``clk`` cycle after each ``clk_axi`` edge the readies follow the ``rst_n`` pin, so a ready falls within that cycle when ``rst_n`` falls in it, inside the budget that the specification gives under Port timing.
 * An AXI reset alone (``axi_aresetn``) clears only the AXI4-Lite protocol state, and the configuration is kept.
 * A core reset during an AXI reset stops the divider once a ``clk_axi`` edge has sampled ``axi_aresetn`` low, and ``clk_axi`` and ``div_phase`` stay low. It restarts in a fixed phase at the first edge at which ``rst_n`` is high, and the AXI4-Lite slave then stays in reset for two more ``clk_axi`` cycles. Releasing ``axi_aresetn`` earlier has no effect until then.
 * After an AXI reset ``axi_bresp`` and ``axi_rresp`` read OKAY until the first response.
