@@ -1613,11 +1613,11 @@ Area is the cell area with taps and without macros or fill.
      - Top clock tree
    * - top-route-22
      - jmx_top
-     - ``make signoff`` of commit 2659472 from the global route of top-grt-34: detailed route on eight threads, 39,423 violations after the first pass, then 7,102, 5,561, 482, 115 and 42, 23 after the ninth pass and 20 after the twelfth, all at the west pin edge of the first slot's context store under the stores' M6 pairs; not finished when this record was written
+     - ``make signoff`` of commit 2659472 from the global route of top-grt-34: detailed route on eight threads, 39,423 violations after the first pass, then 7,102, 5,561, 482, 115 and 42, 20 after the twelfth and 14 after the fourteenth, all at the pin edge of the first slot's context store; stopped with its session in the fifteenth pass
      - not run
      - not run
      - not run
      - 0
-     - 20 (pass 12)
+     - 14 (pass 14)
      - not kept
      - Top clock tree
