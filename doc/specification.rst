@@ -687,6 +687,7 @@ The pair stations are on the centre line of the spine beside their pairs, about 
 The input registers, the write delay line, the south copy of the write request and the AXI slave are at the south end, and the match output registers at the north end.
 The north copy of the write request is in the hub.
 The hub has no placement region of its own: it gathers around its context stores, which are placed at the centre, and in run top-place-7 its registers lie between y = 260 and 520 um.
+The two stores stand 12 um either side of the centre, both R0 with their pins to the west, because the bus hub fills the east half of the spine and the logic of each slot lies west of its store (top-place-20).
 A region held the hub's registers but kept its logic out, and the nets between them then crossed the spine at the region's edges in numbers far above the track count (top-place-5).
 
 The longest one-cycle crossing runs from the hub to the far pins of an end pair, about 430 um, and is estimated at about 420 ps of the 777 ps left after clock-to-output and setup uncertainty.

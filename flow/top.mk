@@ -75,9 +75,12 @@ jmx_top-place: jmx_top-abstract
 
 # detailed route and GDS of the whole top
 # Placement, the clock tree and routing each keep the thread count of the
-# runs on record, because their results change with it.
+# runs on record, because their results change with it. The detailed route
+# left the same violations after each of its first ten passes on eight and
+# on thirteen threads (top-route-23), and its first two passes took about
+# 40% less time on thirteen.
 TOP_CLOCK_THREADS ?= 4
-TOP_ROUTE_THREADS ?= 8
+TOP_ROUTE_THREADS ?= 13
 jmx_top-final: jmx_top-abstract
 	$(TOP_ORFS) place
 	$(TOP_ORFS) NUM_CORES=$(TOP_CLOCK_THREADS) cts

@@ -179,14 +179,13 @@ if {[catch {
     set box [$inst getBBox]
     set centre_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
     set centre_y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
-    set facing [expr {$centre_x < $hub_x ? "MY" : "R0"}]
     if {[um [$box xMin]] < $spine_lx || [um [$box xMax]] > $spine_ux
-        || hypot($centre_x - $hub_x, $centre_y - $hub_y) > 30.0 || [$inst getOrient] ne $facing} {
+        || hypot($centre_x - $hub_x, $centre_y - $hub_y) > 30.0 || [$inst getOrient] ne "R0"} {
       lappend store_faults "[$inst getName] at ($centre_x, $centre_y) [$inst getOrient]"
     }
   }
   rule stores [expr {[llength $stores] == 2 && ![llength $store_faults]}] \
-    [expr {[llength $store_faults] ? [join $store_faults ", "] : "[llength $stores] stores within 30 um of the hub's centre, pins toward it"}]
+    [expr {[llength $store_faults] ? [join $store_faults ", "] : "[llength $stores] stores within 30 um of the hub's centre, R0 with pins west"}]
 
   # top pins
   set pin_faults {}

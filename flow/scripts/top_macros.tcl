@@ -22,8 +22,11 @@ if {$placed != 8} {
 }
 
 # context stores
-# One store stands on each side of the hub's centre, its pin edge (the left
-# edge of the unrotated macro) turned toward the centre.
+# One store stands on each side of the hub's centre, both in R0 with their
+# pin edges to the west. The bus hub fills the spine's east half, and each
+# slot's step logic lies west of its store (top-place-20). Turned toward the
+# centre, the west store had its read data leave its pins backward over the
+# macro, and the router's last faults stayed at those pins (top-route-22).
 set stores {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
@@ -40,7 +43,7 @@ set store_width [ord::dbu_to_microns [$store_master getWidth]]
 set store_height [ord::dbu_to_microns [$store_master getHeight]]
 set store_gap $::env(TOP_STORE_GAP)
 set store_y [expr {$hub_y - $store_height / 2}]
-place_macro -macro_name [lindex $stores 0] -orientation MY \
+place_macro -macro_name [lindex $stores 0] -orientation R0 \
   -location [list [expr {$hub_x - $store_gap - $store_width}] $store_y]
 place_macro -macro_name [lindex $stores 1] -orientation R0 \
   -location [list [expr {$hub_x + $store_gap}] $store_y]

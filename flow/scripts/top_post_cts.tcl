@@ -482,8 +482,9 @@ lassign [balance $gates $target $tolerance $reach] gates_moved gates_delayed
 lassign [balance $leaves $target $tolerance $reach] leaves_moved leaves_delayed
 
 # A unit hung past its own delay buffers, or past the tree builder's, leaves
-# them without a load, and they stay. Destroyed here through odb, they left
-# the resizer a stale pin, and the design repair below stopped with ORD-2018.
+# them without a load. They are removed at the end of the hook, because
+# destroyed here through odb they left the resizer a stale pin, and the
+# design repair below stopped with ORD-2018.
 detailed_placement
 
 estimate_parasitics -placement
@@ -576,3 +577,29 @@ if {$::env(TOP_CTS_HOLD_REPAIR)} {
   report_worst_slack -min
   report_tns -min
 }
+
+# idle clock buffers
+set removed 0
+for {set pass 0} {$pass < 40} {incr pass} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" &&
+        [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      lappend idle $inst
+    }
+  }
+  if {![llength $idle]} {
+    break
+  }
+  foreach inst $idle {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+utl::info FLW 724 "$removed idle clock buffers removed"
