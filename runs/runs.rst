@@ -1621,3 +1621,53 @@ Area is the cell area with taps and without macros or fill.
      - 14 (pass 14)
      - not kept
      - Top clock tree
+   * - top-route-23
+     - jmx_top
+     - the detailed route of top-route-22 again on thirteen threads: the same violations after each of its first ten passes, the first two passes 50 min and 1 h 2 min at up to 32.0 GB; stopped with its session in the eleventh pass
+     - not run
+     - not run
+     - not run
+     - 0
+     - 23 (pass 10)
+     - not kept
+     - Top clock tree
+   * - part-route-11
+     - jmx_part
+     - built from an empty build folder at commit 36f8986, whose partition sources are those of part-route-10, on four threads in 50 min; no router violation after the seventh pass, and slack, cell area and wire length equal to part-route-10's
+     - +8.0 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - 2,677.6
+     - Top clock tree
+   * - top-place-20
+     - jmx_top
+     - the top of commit 36f8986 placed in a scratch clone against the placed partition of part-route-11: 202 of the 285 cell pins on the west context store's nets, all 169 read-data loads among them, lie behind its pin edge, and 10 of 283 at the east store
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
+   * - part-signoff-18
+     - jmx_part
+     - sign-off of part-route-11, recorded: SIGNOFF PASS, 27 checks, figures as in part-signoff-16
+     - +96.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 2,677.6
+     - Top clock tree
+   * - part-release-4
+     - jmx_part
+     - the same against the release bars: SIGNOFF PASS, 28 checks, the record check passing on ``runs/signoff.csv``
+     - +96.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 2,677.6
+     - Top clock tree
