@@ -1671,3 +1671,33 @@ Area is the cell area with taps and without macros or fill.
      - 0
      - 2,677.6
      - Top clock tree
+   * - top-place-21
+     - jmx_top
+     - the top of commit e1ae481, both context stores in R0, against the views of part-route-11: 33 of 285 and 34 of 280 cell pins on the stores' nets behind their pin edges, no read-data load among them; placement repair ended at -37.6 ps on 162 endpoints
+     - -37.6
+     - -22,036.0
+     - not run
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-clock-26
+     - jmx_top
+     - clock tree of top-place-21: 5,278 hold buffers at the 6% bound, 21 idle clock buffers removed; skew 111.2 ps (SS) and 103.3 ps (FF) on the estimate, partition pins 270.1 to 273.2 ps, published latency 476.5 ps
+     - -56.4
+     - -11,317.7
+     - -44.2 (FF)
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
+   * - top-grt-35
+     - jmx_top
+     - global route of top-clock-26 with the repair on the extraction's layer RC, 58 min: no overflow, no pin over its limits; setup -172.5 ps and hold -154.3 ps in the flow's two-corner session, -52.8 ps on ``u_axi_slave.axi_rresp[1]`` and -94.2 ps on the taps of ``u_part_l0`` at SS alone
+     - -94.2
+     - not kept
+     - -154.3
+     - 0
+     - not run
+     - not kept
+     - Top clock tree
