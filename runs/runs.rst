@@ -1696,7 +1696,7 @@ Area is the cell area with taps and without macros or fill.
      - global route of top-clock-26 with the repair on the extraction's layer RC, 58 min: no overflow, no pin over its limits; setup -172.5 ps and hold -154.3 ps in the flow's two-corner session, -52.8 ps on ``u_axi_slave.axi_rresp[1]`` and -94.2 ps on the taps of ``u_part_l0`` at SS alone
      - -94.2
      - not kept
-     - -154.3
+     - not run
      - 0
      - not run
      - not kept
