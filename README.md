@@ -20,14 +20,13 @@ Three faults found on release 1.0 are mended in the sources since.
 - The `shift` constraints of both levels put the case on the `scan_en` port, which stops the clock at every inferred clock gate in OpenSTA. They now put it on the scan flops' scan enables, and the shift clocks check fails on any register left without a clock at either level.
 - The utilization checks passed a band around 52%. Both now fail on anything but 52% to the nearest percent, and the partition misses it: 54.81% on its final layout, 53.15% after global placement (`signoff/pending`, `partition_utilization`).
 
-The partition was built again from unchanged sources (part-route-10) and signs off with the new constraints in both runs (part-signoff-16, part-release-2, SIGNOFF PASS).
-The top has not been laid out with these changes.
-Its build from commit 421d314 (top-route-21) stopped in the clock-tree stage, where the clock hook's removal of idle clock buffers left the resizer a stale pin (ORD-2018).
-The hook now keeps those buffers (commit ae44855), and the same placement then passed the tree and global-route stages (top-clock-24, top-grt-34, `runs/top_clock.rst`).
-Removed at the end of the hook in a scratch run, those 40 buffers move the skew at the tree stage by under a picosecond (top-clock-25), so its rise from 96.8 ps to 130.6 ps at SS comes with the new placement.
-A `make signoff` of commit 2659472, started from those databases, signed off the partition again (part-signoff-17, part-release-3, SIGNOFF PASS) and was still in the top's detailed route when this was written (top-route-22, 20 router violations after twelve passes and five and a half hours, all at the pins of one context store under the stores' new M6 pairs).
-No top of these sources has finished routing or been signed off, and the target scripts have not run on one.
-The top's figures below are therefore those of release 1.0, which predate the three changes, and the later clock, repair, view and drop fixes below are judged only at the tree and global-route stages.
+The partition was built again from unchanged sources (part-route-10, and from an empty build folder part-route-11) and signs off with the new constraints in every run since (part-signoff-16 to -18, part-release-2 to -4, SIGNOFF PASS).
+The top has not yet been routed with these changes.
+A `make signoff` of commit 2659472 stopped in the top's detailed route with 14 violations left after fourteen passes, all at the pins of the west context store, which faced east toward the hub's centre while all 169 loads of its read data lay west of it (top-route-22, top-place-20, `runs/top_clock.rst`).
+Both stores now stand in R0 with their pins to the west, toward their slots' logic (commit e1ae481), and the clock hook removes its idle clock buffers at its end.
+The top of that commit, built from an empty folder against the views of part-route-11, has no read-data load behind a store (top-place-21), reads 111.2 ps of skew at SS and 103.3 ps at FF at the tree stage (top-clock-26), and routes globally without overflow at -94.2 ps of setup at SS (top-grt-35).
+Its detailed route was still running when this was written (top-route-24), so no top of these sources has been signed off, and the target scripts have not run on one.
+The top's figures below are therefore those of release 1.0, which predate the three changes, save the rows of the tree and the global route, and the later clock, repair, view and drop fixes below are judged only at the tree and global-route stages.
 
 - The hand-built clock nets get a spacing rule of their own, and the balance two new rules, which take the skew at the tree stage from 139.2 ps to 96.8 ps at SS (top-clock-23).
 - The repair after global routing works on the extraction's layer RC and cuts wires at 200 um, which takes the worst tap on that RC from -62.8 ps to -32.4 ps (top-grt-33).
@@ -60,11 +59,11 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | partition floorplan and scan rules | pass | 10 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins; utilization 53.17% fails | `scripts/check_floorplan.sh` on part-route-10 | 5683759 | open on utilization |
 | registers clocked in `shift`, each level with its own constraints | none without a clock | partition 2,995 of 2,995 on its final layout; top 13,143 on its synthesized netlist (144 behind enables tied high, which the floorplan removes) and all on its floorplan database | shift clocks check on part-route-10 and a top floorplan of commit e27f79a | 5683759 | met at the partition; not run on a routed top |
 | scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops); top 8 of 8 (6,010 to 6,018 and 3,243 to 3,244 flops), 0 of 200 bits wrong each, on the routed netlists of top-route-15 and part-route-5 | top-scan-3 | 51e7ec5 | met |
-| top placed setup slack, SS | at least -43 ps | no failing endpoint after placement repair, on ideal clocks against the views of part-route-9 | top-place-18 | 13fb22b | met |
-| top clock budget at the clock-tree stage, SS | root 80 ps, partition pins 280 ps within 10 ps, published latency 480 ps, core sinks 540 ps, skew 100 ps | placement estimate: partition pins 269.9 to 273.1 ps, skew 96.8 ps at SS and 101.5 ps at FF; on global-route parasitics: pins 272.8 to 293.9 ps, latest core sink 524.9 ps, skew 136.6 ps at SS and 120.6 ps at FF; the mended sources with idle clock buffers kept: skew 130.6 ps at SS and 105.0 ps at FF on the estimate | top-clock-23, top-grt-32, top-clock-24 | 79f8ed1, ae44855 | open: skew over 100 ps in top-clock-24 |
+| top placed setup slack, SS | at least -43 ps | -37.6 ps on 162 endpoints after placement repair, on ideal clocks against the views of part-route-11 | top-place-21 | e1ae481 | met |
+| top clock budget at the clock-tree stage, SS | root 80 ps, partition pins 280 ps within 10 ps, published latency 480 ps, core sinks 540 ps, skew 100 ps | placement estimate: root 78.7 ps, partition pins 270.1 to 273.2 ps, published latency 476.5 ps, latest core sink 496.8 ps, skew 111.2 ps at SS and 103.3 ps at FF | top-clock-26 | e1ae481 | open: skew over 100 ps |
 | top static IR drop | 2% | 2.0916% on VSS and 2.1337% on VDD, sign-off's drop check on the routed top with the bump pins and the partitions charged; 1.7826% on VSS and 1.6914% on VDD with the stores' M6 pairs across the gap, on a copy of the same layout, partitions not charged | top-signoff-6, top-ir-6 | 5091553, 65becfb | open |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
-| top global route overflow (R9) | 0 | 0 after the clock tree and the repair on the extraction's layer RC; `func` setup at SS on that RC -54.2 ps after the repair's setup pass (top-grt-33 of the earlier sources: -32.4 ps) | top-grt-34 | ae44855 | met |
+| top global route overflow (R9) | 0 | 0 after the clock tree and the repair on the extraction's layer RC; `func` setup at SS alone on that RC -94.2 ps (taps of `u_part_l0`) | top-grt-35 | e1ae481 | met |
 | insertion delay, `clk` | 595 ps | 585.1 ps at SS, 440.4 ps at FF, flat, extracted | targets-10 on top-route-20 | 5091553 | met |
 | insertion delay, `clk_axi` | 714 ps | 559.3 ps at SS, 397.3 ps at FF, flat, extracted | targets-10 on top-route-20 | 5091553 | met |
 | skew over both levels | 100 ps | 178.0 ps at SS, 161.6 ps at FF, flat, extracted; `clk_axi` 27.5 ps | targets-10 on top-route-20 | 5091553 | open |
@@ -74,7 +73,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | flat setup and hold, both levels, both modes | at least 0 | func SS setup -118.2 ps (bus hub to the taps of pair 2), TNS -6,363.8 ps; func FF setup +123.0 ps; hold -63.5 ps (SS), -56.1 ps (FF) in func, -54.4 ps and -55.6 ps in shift; no unclocked register; extracted | targets-10 on top-route-20 | 5091553 | open |
 | published latency agreement, flat timing | 20 ps | published 451.0 ps at SS and 335.7 ps at FF; every placement within 14.1 ps; extracted | targets-10 on top-route-20 | 5091553 | met |
 | routing, DRC, LVS, GDS of the top | clean | 0 router violations; deck DRC and LVS pass; GDS with the eight partitions merged (four mirrored) | top-route-20, top-signoff-6 | 5091553 | met |
-| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks recorded and 28 in the release run, with the new `shift` constraints; the same in the `make signoff` run of commit 2659472 | part-signoff-16, part-release-2, part-signoff-17, part-release-3 | e27f79a, 2659472 | met |
+| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks recorded and 28 in the release run, with the new `shift` constraints; the same in the `make signoff` run of commit 2659472 and on the partition built from an empty folder | part-signoff-16, part-release-2, part-signoff-17, part-release-3, part-signoff-18, part-release-4 | e27f79a, 2659472, 36f8986 | met |
 | top sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, DRC and LVS among them; slack, clocks, electrical and drop open; the release run FAILs on these, on record and on a routing check killed for lack of memory | top-signoff-6, top-release-1 | 5091553 | open |
 
 ## Cell counts at the first synthesis
