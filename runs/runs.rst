@@ -1701,3 +1701,13 @@ Area is the cell area with taps and without macros or fill.
      - not run
      - not kept
      - Top clock tree
+   * - top-route-24
+     - jmx_top
+     - detailed route of top-grt-35 on thirteen threads: no violation after eleven passes, 1 h 57 min at up to 33.9 GB; 42,992 after the first pass and 368 after the sixth, most at the south end of the spine
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - not kept
+     - Top clock tree
