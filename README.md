@@ -25,7 +25,7 @@ The top has not yet been routed with these changes.
 A `make signoff` of commit 2659472 stopped in the top's detailed route with 14 violations left after fourteen passes, all at the pins of the west context store, which faced east toward the hub's centre while all 169 loads of its read data lay west of it (top-route-22, top-place-20, `runs/top_clock.rst`).
 Both stores now stand in R0 with their pins to the west, toward their slots' logic (commit e1ae481), and the clock hook removes its idle clock buffers at its end.
 The top of that commit, built from an empty folder against the views of part-route-11, has no read-data load behind a store (top-place-21), reads 111.2 ps of skew at SS and 103.3 ps at FF at the tree stage (top-clock-26), and routes globally without overflow at -94.2 ps of setup at SS (top-grt-35).
-Its detailed route was still running when this was written (top-route-24), so no top of these sources has been signed off, and the target scripts have not run on one.
+Its detailed route ends with no violation after eleven passes (top-route-24, 1 h 57 min on thirteen threads). Its fill and final report, the top's two sign-off runs and the target scripts followed and had not ended when this was written, so no top of these sources has been signed off, and the target scripts have not run on one.
 The top's figures below are therefore those of release 1.0, which predate the three changes, save the rows of the tree and the global route, and the later clock, repair, view and drop fixes below are judged only at the tree and global-route stages.
 
 - The hand-built clock nets get a spacing rule of their own, and the balance two new rules, which take the skew at the tree stage from 139.2 ps to 96.8 ps at SS (top-clock-23).
@@ -72,7 +72,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | hold-buffer share of cell area | under 10% | 6.27% over both routed levels (9,395 top, 2,413 in each partition) | targets-10 on top-route-20 | 5091553 | met, while the top's hold is not closed |
 | flat setup and hold, both levels, both modes | at least 0 | func SS setup -118.2 ps (bus hub to the taps of pair 2), TNS -6,363.8 ps; func FF setup +123.0 ps; hold -63.5 ps (SS), -56.1 ps (FF) in func, -54.4 ps and -55.6 ps in shift; no unclocked register; extracted | targets-10 on top-route-20 | 5091553 | open |
 | published latency agreement, flat timing | 20 ps | published 451.0 ps at SS and 335.7 ps at FF; every placement within 14.1 ps; extracted | targets-10 on top-route-20 | 5091553 | met |
-| routing, DRC, LVS, GDS of the top | clean | 0 router violations; deck DRC and LVS pass; GDS with the eight partitions merged (four mirrored) | top-route-20, top-signoff-6 | 5091553 | met |
+| routing, DRC, LVS, GDS of the top | clean | 0 router violations; deck DRC and LVS pass; GDS with the eight partitions merged (four mirrored); the top of the mended sources routes with 0 router violations, and its DRC and LVS have not run | top-route-20, top-signoff-6, top-route-24 | 5091553, e1ae481 | met for release 1.0 |
 | partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks recorded and 28 in the release run, with the new `shift` constraints; the same in the `make signoff` run of commit 2659472 and on the partition built from an empty folder | part-signoff-16, part-release-2, part-signoff-17, part-release-3, part-signoff-18, part-release-4 | e27f79a, 2659472, 36f8986 | met |
 | top sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, DRC and LVS among them; slack, clocks, electrical and drop open; the release run FAILs on these, on record and on a routing check killed for lack of memory | top-signoff-6, top-release-1 | 5091553 | open |
 
