@@ -25,7 +25,7 @@ The top has not yet been routed with these changes.
 A `make signoff` of commit 2659472 stopped in the top's detailed route with 14 violations left after fourteen passes, all at the pins of the west context store, which faced east toward the hub's centre while all 169 loads of its read data lay west of it (top-route-22, top-place-20, `runs/top_clock.rst`).
 Both stores now stand in R0 with their pins to the west, toward their slots' logic (commit e1ae481), and the clock hook removes its idle clock buffers at its end.
 The top of that commit, built from an empty folder against the views of part-route-11, has no read-data load behind a store (top-place-21), reads 111.2 ps of skew at SS and 103.3 ps at FF at the tree stage (top-clock-26), and routes globally without overflow at -94.2 ps of setup at SS (top-grt-35).
-Its detailed route ends with no violation after eleven passes (top-route-24, 1 h 57 min on thirteen threads). Its fill and final report, the top's two sign-off runs and the target scripts followed and had not ended when this was written, so no top of these sources has been signed off, and the target scripts have not run on one.
+Its detailed route ends with no violation after eleven passes (top-route-24, 1 h 57 min on thirteen threads). Its fill, extraction, GDS and final report followed, and the top's two sign-off runs and the target scripts had not ended when this was written, so no top of these sources has been signed off, and the target scripts have not run on one.
 The top's figures below are therefore those of release 1.0, which predate the three changes, save the rows of the placement, the tree, the global route and the route of the mended top, and the later clock, repair, view and drop fixes below are judged only at the tree and global-route stages.
 
 - The hand-built clock nets get a spacing rule of their own, and the balance two new rules, which take the skew at the tree stage from 139.2 ps to 96.8 ps at SS (top-clock-23).
