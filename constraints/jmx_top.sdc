@@ -64,6 +64,12 @@ if {$mode eq "shift"} {
     set_case_analysis 1 $scan_enables
   }
 }
+# Shift also holds rst_n high, as the tester does. The readies' reset gating
+# passes the rst_n pin straight to axi_awready, axi_wready and axi_arready,
+# and the half-period port budgets of shift leave that path no time.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports rst_n]
+}
 # The flow leaves scan_en free for the hold repair of the shift paths, but it
 # switches only in test, where the clock runs at 10 ns. Its setup paths get
 # four cycles of the capturing clock, still tighter than shift needs. Both

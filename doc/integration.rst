@@ -118,8 +118,9 @@ Test
 ----
 
 The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, in the order given in the interface description, section Test.
-Shift is at 100 MHz with ``scan_en`` and ``test_mode`` high, and ``test_mode`` stays high through scan test.
+Shift is at 100 MHz with ``scan_en``, ``test_mode`` and ``rst_n`` high, and ``test_mode`` stays high through scan test.
 Lockup latches inside the block follow every partition chain, so the chip can connect the chains directly.
 The SRAMs are not selected while ``scan_en`` is high.
 In functional operation ``scan_en`` and ``test_mode`` must be low.
 The ``shift`` constraints of both levels hold the scan flops' scan enables at 1 rather than the ``scan_en`` port, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, and a case on the port would leave the gated registers without a clock.
+The top's ``shift`` constraints also hold ``rst_n`` at 1, because the readies' reset gating is a path from the ``rst_n`` pin to ``axi_awready``, ``axi_wready`` and ``axi_arready`` that the half-period port budgets of ``shift`` leave no time.

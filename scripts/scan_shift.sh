@@ -139,7 +139,7 @@ margin=200
   echo "  logic [CHAINS-1:0] scan_in = '0;"
   echo "  wire [CHAINS-1:0] scan_out;"
   echo "  int length [CHAINS];"
-  echo "  $design dut (.clk(clk), .scan_en(1'b1), .test_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out));"
+  echo "  $design dut (.clk(clk), .rst_n(1'b1), .scan_en(1'b1), .test_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out));"
   echo
   echo "  initial begin"
   for index in "${!length_array[@]}"; do
