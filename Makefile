@@ -109,7 +109,7 @@ signoff:
 	  $(SIGNOFF) run signoff/jmx_part.toml --release -j 4 --out $(SIGNOFF_OUT)/part_release \
 	    > $(SIGNOFF_OUT)/part_release.log 2>&1 || part_status=1; \
 	  exit $$part_status ) & part=$$!; \
-	$(MAKE) --no-print-directory jmx_top-final || status=1; \
+	$(MAKE) --no-print-directory jmx_top-final TOP_ABSTRACT_FROM=built || status=1; \
 	wait $$part || status=1; \
 	$(SIGNOFF) run signoff/jmx_top.toml --record -j 6 --out $(SIGNOFF_OUT)/top \
 	  > $(SIGNOFF_OUT)/top.log 2>&1 & top=$$!; \

@@ -15,6 +15,10 @@ TOP_ORFS = mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && \
 # top's tree can balance each partition clock pin to the registers behind
 # it. With TOP_ABSTRACT_FROM=place the views come instead from the placed
 # partition, which lets CI synthesize the top without routing the partition.
+# With TOP_ABSTRACT_FROM=built they are taken as they stand, without a pass
+# through the partition's flow, whose GDS rule merges the partition's GDS
+# again on every pass. make signoff builds the top so while the partition's
+# sign-off runs, which would otherwise judge a GDS that is replaced under it.
 PART_ABSTRACT = $(TOP_WORK)/abstract
 TOP_ABSTRACT_FROM ?= views
 
@@ -55,7 +59,7 @@ ABSTRACT_SOURCE_DIR = $(if $(filter place,$(TOP_ABSTRACT_FROM)),$(PLACED_ABSTRAC
 .PHONY: jmx_top-cts jmx_top-clock
 .PHONY: jmx_top-check-fails jmx_top-scan-timing jmx_top-eco
 
-jmx_top-abstract: $(if $(filter place,$(TOP_ABSTRACT_FROM)),$(PLACED_ABSTRACT)/jmx_part.lef,jmx_part-views)
+jmx_top-abstract: $(if $(filter place,$(TOP_ABSTRACT_FROM)),$(PLACED_ABSTRACT)/jmx_part.lef,$(if $(filter built,$(TOP_ABSTRACT_FROM)),,jmx_part-views))
 	mkdir -p $(PART_ABSTRACT)
 	for view in jmx_part.lef jmx_part_slow.lib jmx_part_typical.lib jmx_part_fast.lib; do \
 	  cmp -s $(ABSTRACT_SOURCE_DIR)/$$view $(PART_ABSTRACT)/$$view || cp $(ABSTRACT_SOURCE_DIR)/$$view $(PART_ABSTRACT)/; \
