@@ -86,10 +86,9 @@ if {$root eq "NULL"} {
 set root_time [one_corner [dict get [pin_arrivals [sta_pin [$root findITerm A]]] clk]]
 line "root at the hub" [list $root_time]
 
-# partitions, with the port registers' mean arrival inside them from the
-# views' latency file and the earliest sinks from the Liberty view
-set earliest [lindex [partition_tree_path $corner] 0]
-set latest [partition_port_register_path $corner]
+# partitions, with the arrivals inside them from the Liberty view's clock
+# tree path, whose latest value is the port registers' arrival
+lassign [partition_tree_path $corner] earliest latest
 set partition_pins [corner_arrivals [lmap iterm [partition_clock_iterms] {sta_pin $iterm}] clk]
 line "partition clock pins" $partition_pins
 line "partition port registers (implied)" [lmap time $partition_pins {expr {$time + $latest}}]

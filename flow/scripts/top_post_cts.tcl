@@ -186,18 +186,15 @@ dict for {corner figures} [arrival_summary $partition_pins clk] {
 
 # target
 # Top registers are clocked at the partition's port registers, which are the
-# pin arrival plus the mean port-register arrival inside the partition, from
-# the latency file of its views, less TOP_REGISTER_LEAD. The partition's own
-# sinks span 85 ps at SS from its SRAMs to its port registers, so a top
-# register more than about 15 ps after the port registers breaks the skew
-# limit over both levels, as the hub registers did at up to 501.8 ps
-# (top-clock-17). The Liberty view's latest clock tree path, 205.0 ps at SS,
-# lies 33 ps past that mean, and with it as the target the top registers
-# came 35 to 55 ps after the port registers in flat timing (targets-11).
-set inside [partition_port_register_path slow]
+# pin arrival plus the partition's latest clock tree path from its Liberty
+# view, less TOP_REGISTER_LEAD. The partition's own sinks span 85 ps at SS
+# from its SRAMs to its port registers, so a top register more than about
+# 15 ps after the port registers breaks the skew limit over both levels, as
+# the hub registers did at up to 501.8 ps (top-clock-17).
+set tree_path [lindex [partition_tree_path slow] 1]
 set lead [expr {$::env(TOP_REGISTER_LEAD) * 1e-12}]
-set target [expr {[mean_arrival $partition_pins clk slow] + $inside - $lead}]
-utl::info FLW 713 "register target [picoseconds $target] ps at SS, [picoseconds $inside] ps inside the partition, [picoseconds $lead] ps lead"
+set target [expr {[mean_arrival $partition_pins clk slow] + $tree_path - $lead}]
+utl::info FLW 713 "register target [picoseconds $target] ps at SS, [picoseconds $tree_path] ps inside the partition, [picoseconds $lead] ps lead"
 
 # register groups
 # The south and north groups each get a line of repeaters from the register
