@@ -141,26 +141,26 @@ partition, pin to port registers  about 200 ps at SS      212.0 ps           164
 ================================  ======================  =================  ============  =================  ===============
 
 The skew over both levels misses its limit at SS and FF.
-At SS it runs from the partitions' SRAM clock pins (383.1 ps) to the latest top register (501.4 ps).
-The insertion delay and the skew leave out the lockup latches at their falling edge, which reach 550.7 ps at SS.
 
-Flat timing on the extracted parasitics of both levels (targets-8, on the routed top of top-route-18 and the partition of part-route-9) gives the following, measured at every flop and SRAM clock pin of both levels at the rising edge.
+Flat timing on the extracted parasitics of both levels (targets-11 and targets-12, on the routed top of top-route-24 and the partition of part-route-11) gives the following, measured at every flop and SRAM clock pin of both levels at the rising edge.
 
 ================================  ==============  =================  =================
 figure                            limit           SS                 FF
 ================================  ==============  =================  =================
-insertion delay, ``clk``          595 ps          571.5 ps           428.9 ps
-earliest ``clk`` sink                             411.1 ps           272.5 ps
-insertion delay, ``clk_axi``      714 ps          553.8 ps           402.2 ps
-skew over both levels, ``clk``    100 ps          160.3 ps           156.3 ps
+insertion delay, ``clk``          595 ps          565.9 ps           421.1 ps
+earliest ``clk`` sink                             353.3 ps           250.0 ps
+insertion delay, ``clk_axi``      714 ps          451.7 ps           313.5 ps
+skew over both levels, ``clk``    100 ps          212.6 ps           171.0 ps
 skew, ``clk_axi``                 100 ps          6.4 ps             4.5 ps
-port registers of the placements  within 20 ps    440.4 to 462.5 ps  326.8 to 345.1 ps
-published latency                                 451.0 ps           335.7 ps
+port registers of the placements  within 20 ps    385.7 to 396.5 ps  279.9 to 288.2 ps
+published latency                                 391.7 ps           284.5 ps
 ================================  ==============  =================  =================
 
-The published latency is the mean of the eight placements, and every placement lies within 11.5 ps of it at SS and 9.4 ps at FF.
+The published latency is the mean of the eight placements, and every placement lies within 6.0 ps of it at SS and 4.6 ps at FF.
 Insertion delay meets its limit at both corners and skew misses it at both.
-The routed trunk and branches come later than their estimate, so the global route of the same tree (top-grt-27) already read the partition clock pins at 282.7 to 314.1 ps at SS and a skew of 132.3 ps.
+At SS the skew runs from the SRAMs of ``u_part_l0`` to the hub's ungated register ``u_hub.g_slot[1].u_slot.granted_valid`` at 565.9 ps.
+The hub's ungated registers spread over 117 ps routed against 67 ps at the tree stage, because the nets on which the clock hook hangs late leaves carry up to 27 loads over 138 um, which the placement estimate reads at 34 ps and the extraction at 90 ps.
+The top registers are aimed at the partition's clock tree path to its latest register (205.0 ps at SS) rather than its port registers' mean (171.9 ps), so they come after the port registers.
 
 Conditions at the pin
 ---------------------

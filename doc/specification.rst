@@ -808,8 +808,7 @@ The figures below are those of the first full pass, with the clock pin at the so
 
 These miss the plan's targets: the trunk from the south end and the partition's own 263 ps put every partition register and every top register over 595 ps at SS, and registers behind clock gates in the hub get further levels of tree after the gate, which the hooks do not balance (the latest, ``u_registers.counter[3][1]``, at 909.9 ps).
 The published latency was first assumed at 600 ps.
-Flat timing on the extracted parasitics of the routed top (runs targets-5 and targets-6, top-route-15) puts the port registers of the eight placements at 617.3 to 648.5 ps at SS and 424.1 to 448.5 ps at FF, and the published latency is their mean, 634.4 ps at SS and 437.8 ps at FF, within 17.1 ps of every placement.
-With the revised clock plan the port registers of the eight placements lie at 440.4 to 462.5 ps at SS and 326.8 to 345.1 ps at FF (targets-8, top-route-18), and the published latency is now their mean, 451.0 ps at SS and 335.7 ps at FF, within 11.5 ps of every placement.
+The published latency is the mean clock arrival at the port registers of the eight placements in flat timing of the routed top, 391.7 ps at SS and 284.5 ps at FF, and every placement lies within 6.0 ps of it (targets-12 on top-route-24).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1711,3 +1711,73 @@ Area is the cell area with taps and without macros or fill.
      - 0
      - not kept
      - Top clock tree
+   * - top-signoff-7
+     - jmx_top
+     - recorded sign-off of top-route-24: SIGNOFF FAIL, 22 checks pass with DRC and LVS; failed: routing (a rule tile killed for lack of memory), ir (a pending row with nothing under it, drop 1.72% VSS), levels (the partition's GDS merged again after its sign-off); open: slack, clocks, electrical
+     - -164.7
+     - -64,860
+     - -107.7 (FF)
+     - 0
+     - 0
+     - 13,541
+     - Top sign-off
+   * - top-release-2
+     - jmx_top
+     - release run of top-route-24: SIGNOFF FAIL, 24 checks pass with routing, DRC, LVS and record; failed: ir, slack, clocks, electrical, levels
+     - -164.7
+     - -64,860
+     - -107.7 (FF)
+     - 0
+     - 0
+     - 13,541
+     - Top sign-off
+   * - targets-11
+     - both
+     - target scripts on top-route-24 and part-route-11: skew 212.6 ps (SS) and 171.0 ps (FF), insertion 565.9 ps, port registers 54.5 to 65.3 ps before the published 451.0 ps; hold-buffer share 5.13%, SLVT 2.62%, no unclocked register, scan shift and four-state pass
+     - -238.3
+     - -55,312.4
+     - -86.8 (SS), -107.7 (FF)
+     - 0
+     - 0
+     - not kept
+     - Top sign-off
+   * - top-clock-27
+     - jmx_top
+     - clock tree of top-place-21 with the top registers aimed at the partition's port-register mean (418.5 ps): the hub group reached 451.2 ps without a delay buffer, skew 148.3 ps at SS on the estimate; stopped in its global route
+     - -56.8
+     - -9,223.2
+     - -34.5 (SS)
+     - not run
+     - not run
+     - not kept
+     - Top clock tree
+   * - part-signoff-19
+     - jmx_part
+     - recorded sign-off of part-route-11 on its GDS as merged again for the top: SIGNOFF PASS, 27 checks
+     - +96.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 2,677.6
+     - Top sign-off
+   * - top-signoff-8
+     - jmx_top
+     - slack check alone on top-route-24 with rst_n held high in shift: the three shift output misses gone, 29 of 36 items pass
+     - -164.7
+     - -64,860
+     - -107.7 (FF)
+     - 0
+     - not run
+     - not kept
+     - Top sign-off
+   * - targets-12
+     - both
+     - flat shift timing and the latency agreement on top-route-24 with rst_n held high in shift and the published latency at the means of targets-11 (391.7 ps SS, 284.5 ps FF): shift setup +3,320.0 ps, every placement within 6.0 ps
+     - +3,320.0
+     - 0
+     - -86.8 (SS), -107.7 (FF)
+     - 0
+     - 0
+     - not kept
+     - Top sign-off

@@ -1,0 +1,122 @@
+Top sign-off
+============
+
+The routed top of top-route-24 (commit e1ae481, the partition of part-route-11) was signed off twice, once recording its figures (top-signoff-7) and once against the release bars (top-release-2), each on six threads, beside the project's target scripts, the four-state simulation and the scan shift (targets-11).
+Checks that a later commit or a failed process touched were run again on the same database with ``--only``, each into a folder of its own.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF FAIL jmx_top (not signed off): 22 passed; failed: routing, ir, levels; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL jmx_top (not signed off): 24 passed; failed: ir, slack, clocks, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+DRC (3,819 s) and LVS pass in both runs, and the routing check passes in the release run.
+Three of the failures are not of the layout:
+
+* ``routing``, recorded run only: ``openroad exited with -9`` in the rule tile ``tile17-2``, killed for lack of memory while both sign-off runs and the target scripts shared the machine, with 45 of its 47 GB in use at that minute.
+* ``ir``: ``nothing fails under the pending row jmx_top:ir: remove the row``. The static drop now reads 1.45% on VDD and 1.72% on VSS against 2%, with the stores' M6 pairs run on across the gap between them, so the row is removed.
+* ``levels``: ``jmx_part: no run of its own has judged this GDS``. The flow's GDS rule has a phony prerequisite, so every pass through the partition's flow merges its GDS again with a new time stamp, and the top's build passed through it after the partition's sign-off runs had hashed the earlier file. ``make signoff`` now builds the top on the views as they stand (commit 80e0b28).
+
+part-signoff-19 signed off the GDS as it now stands (``SIGNOFF PASS jmx_part: 27 passed``), and top-signoff-9 ran ``routing``, ``levels``, ``ir``, ``sdc``, ``constrained`` and ``exceptions`` again on the top (results below).
+
+Open classes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - top-signoff-7
+   * - slack
+     - ``func`` setup -164.7 ps at SS on 1,329 of 37,204 endpoints (``u_bus_hub.south_q[829]`` to ``u_part_l0/tap_data[829]``), +17.3 ps or better at TT and FF; hold -86.8 ps at SS, -98.2 ps at TT and -107.7 ps at FF (971 endpoints) in both modes, on scan inputs in ``u_hub.g_slot[1]``; ``shift`` output setup -337.4 ps at SS from ``rst_n`` to ``axi_awready``
+   * - clocks
+     - port-register skew 54.9 ps at SS, 47.1 ps at TT and 43.4 ps at FF against 42.65 ps (``u_north_output.write_pointer[1]`` at 376.9 ps against a mean of 431.8 ps); clock slew 125.8 ps at TT on 48 of 13,145 pins against 60 ps, worst at the lockup latch ``g_scan[2].g_chain[3].u_lockup``
+   * - electrical
+     - 13 pins over their slew limit at SS (``place67801/A`` at 371.8 ps against 320 ps, ``u_part_r0/tap_data[705]`` at 227.5 ps against the partition's 200 ps), 2 at TT, 1 at FF
+
+Reset path in ``shift``
+-----------------------
+
+The readies' reset gating passes the ``rst_n`` pin through three gates to ``axi_awready``, ``axi_wready`` and ``axi_arready``.
+In ``func`` that path has the budget of its multicycle, but in ``shift`` every port carries half the 10 ns period, so the path has none::
+
+    5.0000    5.4636 v input external delay
+    ...
+              5.7750   data arrival time
+              5.4376   data required time
+             -0.3374   slack (VIOLATED)
+
+The tester holds ``rst_n`` high while shifting, so the top's ``shift`` constraints now set that case, the scan shift simulation ties the pin high, and the integration notes say so (commit 01173b6).
+top-signoff-8 ran the slack check alone with these constraints: the three output misses are gone (``OPEN slack 29 of 36 items passed``), and the setup and hold misses above remain as they were.
+
+Hold in ``u_hub.g_slot[1]``
+---------------------------
+
+Every hold miss lies on a scan path inside the second slot, where the capturing registers hang on one leaf of the hub's ungated register tree::
+
+     27  115.1967  0.0756  0.0437  0.4221 ^ clkbuf_3_4_0_clock_hub_regs/Y (BUFx16f_ASAP7_75t_SL)
+     13   17.8769  0.0344  0.1413  0.5635 ^ clkbuf_leaf_50_clock_hub_regs/Y (BUFx16f_ASAP7_75t_SL)
+                            ...   -0.0868   slack (VIOLATED)
+
+The launching register ``head_beat_q[306]`` is clocked at 384.7 ps and the capturing ``granted_valid`` at 565.9 ps, the latest clock pin of the design.
+The net ``clknet_3_4_0_clock_hub_regs`` carries 27 leaf buffers over 138 um, most of them hung there by the clock hook to bring late registers forward.
+On the placement estimate the hook balanced it at 34.3 ps from its driver to its latest load; the extraction reads 90.2 ps.
+The next such nets read 55.1 ps against 38.7 ps (``clknet_3_7_0_clock_hub_regs``, 20 loads over 155 um) and 45.4 ps against 24.6 ps (``clknet_3_5_0_clock_hub_regs``).
+The hub's 1,240 ungated registers therefore spread from 408.2 to 525.0 ps routed at SS, against 429.9 to 496.8 ps at the tree stage, and the global route already read 437.1 to 548.7 ps.
+
+Target scripts
+--------------
+
+targets-11 ran ``make -k targets four-state scan-shift`` on top-route-24 and part-route-11.
+The hold-buffer share (5.13%), the SLVT share (2.62%), the shift clocks check (no register without a clock at either level), the four-state simulation (341 samples of 11 control outputs known) and the scan shift (eight chains of 3,240 to 6,021 flops, 0 of 200 bits wrong) pass.
+The flat timing, the clock tree, the latency agreement and the layout rules fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - insertion delay, ``clk`` (limit 595 ps)
+     - 565.9 ps
+     - 421.1 ps
+   * - earliest ``clk`` sink
+     - 353.3 ps (SRAMs of ``u_part_l0``)
+     - 250.0 ps
+   * - skew over both levels, ``clk`` (limit 100 ps)
+     - 212.6 ps
+     - 171.0 ps
+   * - insertion delay and skew, ``clk_axi``
+     - 451.7 ps, 6.4 ps
+     - 313.5 ps, 4.5 ps
+   * - port registers of the eight placements
+     - 385.7 to 396.5 ps
+     - 279.9 to 288.2 ps
+   * - ``func`` setup, WNS / TNS
+     - -238.3 / -55,312.4 ps
+     - +17.3 ps
+   * - hold, ``func`` and ``shift``
+     - -86.8 ps
+     - -107.7 ps
+   * - ``shift`` setup
+     - -337.4 ps
+     - -222.1 ps
+
+The layout rules fail on the partition's utilization alone (54.81%).
+The worst ``func`` setup path at SS is a scan path from the lockup latch of chain 6 into a scan input of ``u_part_r2``, which the flat script times in ``func`` while the top's constraints cut the partitions' scan inputs at the hardened level; the boundary paths from the bus hub to the taps of the other partitions read -77.7 to -185.7 ps.
+
+The partitions' port registers come 55 to 65 ps before the published latency of 451.0 ps, against 14.1 ps in release 1.0.
+The clock nets' spacing rule, first routed here, takes the coupling off the hand-built trunk and pair branches, and the partition clock pins came 31.5 ps ahead of their estimate (240.0 ps on the extraction against 271.5 ps at the tree stage, read through the partition's Liberty view).
+The published latency is the mean of the eight placements, so it is now 391.7 ps at SS and 284.5 ps at FF, and targets-12 finds every placement within 6.0 ps of it (commit be59770).
+targets-12 also ran the flat ``shift`` timing with ``rst_n`` held high: setup +3,320.0 ps at SS and +3,981.3 ps at FF, hold unchanged.
+
+The top registers are aimed at the partition's Liberty clock tree path to its latest register (205.0 ps at SS), while its port registers lie at a mean of 171.9 ps, so in flat timing the top registers came 35 to 55 ps after the partitions' port registers.
+A run with the port-register mean as the aim (top-clock-27, ``runs/top_clock.rst``) made the skew at the tree stage worse and was stopped.
+
+Not run
+-------
+
+The top's release run was not repeated after the pending rows changed, so no single run of top-route-24 holds every check; top-signoff-8 and top-signoff-9 stand for the checks that they name.
+No ECO was run on this database.

@@ -6,32 +6,28 @@ It is built in ASAP7 at an 853 ps core clock as two levels: the partition `jmx_p
 
 ![jmx_top routed](runs/jmx_top_final.png)
 
-The picture shows the routed top (run top-route-18): the eight partitions in two columns, mirrored on the west, with their pins on the spine-facing edges, and the spine between them, filled with the top's wiring, under the M8 and M9 straps. The routed partition alone is in `runs/jmx_part_final.png`.
+The picture shows the routed top (run top-route-24): the eight partitions in two columns, mirrored on the west, with their pins on the spine-facing edges, and the spine between them, filled with the top's wiring, under the M8 and M9 straps. The routed partition alone is in `runs/jmx_part_final.png`.
 
 ## State
 
 Both levels are built at full size from the RTL.
-Release 1.0 is commit 5091553: one `make signoff` from a clean clone of it (`runs/release.rst`) built both levels to GDS and signed off the partition, while the top is not signed off.
-Its routed top (top-route-20) has no router violation, and DRC and LVS pass, but its recorded sign-off (top-signoff-6) is OPEN on slack, clocks, electrical and static drop, and flat timing of both levels (targets-10) misses skew, setup and hold.
-
-Three faults found on release 1.0 are mended in the sources since.
+Release 1.0 is commit 5091553 (`runs/release.rst`), whose partition signs off and whose top does not.
+The three faults found on release 1.0 are mended in the sources.
 
 - The AXI4-Lite slave took an access one or two `clk` edges into a core reset. Its readies are now gated with the core reset, from the `rst_n` pin in the `clk` cycle before the edge at which the register block's reset copy follows it, so no access is taken after the first edge of a core reset and the readies keep their 853 ps budget (bench-12, commits e27f79a and 421d314).
-- The `shift` constraints of both levels put the case on the `scan_en` port, which stops the clock at every inferred clock gate in OpenSTA. They now put it on the scan flops' scan enables, and the shift clocks check fails on any register left without a clock at either level.
+- The `shift` constraints of both levels put the case on the `scan_en` port, which stops the clock at every inferred clock gate in OpenSTA. They now put it on the scan flops' scan enables, and the shift clocks check fails on any register left without a clock at either level. The top's `shift` constraints also hold `rst_n` high, as the tester does, because the readies' reset gating is a path from that pin to the ready outputs, which half-period port budgets leave no time (commit 01173b6).
 - The utilization checks passed a band around 52%. Both now fail on anything but 52% to the nearest percent, and the partition misses it: 54.81% on its final layout, 53.15% after global placement (`signoff/pending`, `partition_utilization`).
 
-The partition was built again from unchanged sources (part-route-10, and from an empty build folder part-route-11) and signs off with the new constraints in every run since (part-signoff-16 to -18, part-release-2 to -4, SIGNOFF PASS).
-The top has not yet been routed with these changes.
-A `make signoff` of commit 2659472 stopped in the top's detailed route with 14 violations left after fourteen passes, all at the pins of the west context store, which faced east toward the hub's centre while all 169 loads of its read data lay west of it (top-route-22, top-place-20, `runs/top_clock.rst`).
-Both stores now stand in R0 with their pins to the west, toward their slots' logic (commit e1ae481), and the clock hook removes its idle clock buffers at its end.
-The top of that commit, built from an empty folder against the views of part-route-11, has no read-data load behind a store (top-place-21), reads 111.2 ps of skew at SS and 103.3 ps at FF at the tree stage (top-clock-26), and routes globally without overflow at -94.2 ps of setup at SS (top-grt-35).
-Its detailed route ends with no violation after eleven passes (top-route-24, 1 h 57 min on thirteen threads). Its fill, extraction, GDS and final report followed, and the top's two sign-off runs and the target scripts had not ended when this was written, so no top of these sources has been signed off, and the target scripts have not run on one.
-The top's figures below are therefore those of release 1.0, which predate the three changes, save the rows of the placement, the tree, the global route and the route of the mended top, and the later clock, repair, view and drop fixes below are judged only at the tree and global-route stages.
+The partition, built from an empty folder with these changes (part-route-11), signs off in every run (part-signoff-18 and -19, part-release-4, SIGNOFF PASS).
+The top of commit e1ae481, built against it, routes with no violation (top-route-24), and DRC, LVS and the static drop pass, but it is not signed off.
+Its sign-off runs (top-signoff-7 and top-release-2, `runs/top_signoff.rst`) leave setup at SS, hold, the port registers' skew, clock slew and 13 slew pins open, and flat timing of both levels (targets-11) misses skew (212.6 ps at SS), setup and hold.
+Every miss stands in `signoff/pending` with its cause.
+The commits since top-route-24 leave its layout as it is: the `rst_n` case of `shift` and the published latency were checked on it again (top-signoff-8, targets-12), and `make signoff` now builds the top without passing through the partition's flow again, whose GDS merge had left the top's levels check without a partition run on the same GDS.
 
-- The hand-built clock nets get a spacing rule of their own, and the balance two new rules, which take the skew at the tree stage from 139.2 ps to 96.8 ps at SS (top-clock-23).
-- The repair after global routing works on the extraction's layer RC and cuts wires at 200 um, which takes the worst tap on that RC from -62.8 ps to -32.4 ps (top-grt-33).
-- The partition's Liberty views give every input its 200 ps slew limit, which the top's checks did not see before.
-- The context stores' M6 pairs run on across the gap between them, which reads 1.7826% of drop on VSS on a copy of the routed top (top-ir-6).
+The main open causes are in the top's clock tree.
+The clock hook hangs late leaves of the hub's register tree on earlier nets, and the longest of those nets (27 loads over 138 um) reads 34 ps on the placement estimate and 90 ps extracted, so the hub's ungated registers spread over 117 ps routed.
+The hook also aims the top registers at the partition's clock tree path to its latest register, 33 ps past its port registers' mean, and aiming at that mean instead made the skew at the tree stage worse, because the hub's tree is already later than that aim (top-clock-27).
+The hold misses are scan paths of the second issue slot into registers of that late leaf.
 
 The ECO stage (`make jmx_top-eco`) repairs hold on the routed top, but its detailed route reworks the whole die at about an hour a pass and has not ended there (top-eco-1), so it is not part of `make`.
 
@@ -57,24 +53,24 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | partition port-register skew | 42.65 ps | 23.6 ps, worst corner (SS) | part-signoff-16 | e27f79a | met |
 | partition clock | about 200 ps to the port registers at SS, SRAMs about 40 ps ahead | 212.0 ps at SS, 164.7 ps at TT, 140.5 ps at FF, with the driving cell; clock tree path of the Liberty view 115.5 ps (SRAMs) to 205.0 ps at SS; clock slew 58.9 ps at TT (at most 60) | part-signoff-16 | e27f79a | met within 15 ps |
 | partition floorplan and scan rules | pass | 10 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins; utilization 53.17% fails | `scripts/check_floorplan.sh` on part-route-10 | 5683759 | open on utilization |
-| registers clocked in `shift`, each level with its own constraints | none without a clock | partition 2,995 of 2,995 on its final layout; top 13,143 on its synthesized netlist (144 behind enables tied high, which the floorplan removes) and all on its floorplan database | shift clocks check on part-route-10 and a top floorplan of commit e27f79a | 5683759 | met at the partition; not run on a routed top |
-| scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops); top 8 of 8 (6,010 to 6,018 and 3,243 to 3,244 flops), 0 of 200 bits wrong each, on the routed netlists of top-route-15 and part-route-5 | top-scan-3 | 51e7ec5 | met |
+| registers clocked in `shift`, each level with its own constraints | none without a clock | partition 2,995 of 2,995 and top 13,147 of 13,147 on their final layouts | shift clocks check in targets-11 on top-route-24 and part-route-11 | e1ae481 | met |
+| scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops); top 8 of 8 (3,240 to 6,021 flops), 0 of 200 bits wrong each, on the routed netlists of top-route-24 and part-route-11 | targets-11 | e1ae481 | met |
 | top placed setup slack, SS | at least -43 ps | -37.6 ps on 162 endpoints after placement repair, on ideal clocks against the views of part-route-11 | top-place-21 | e1ae481 | met |
 | top clock budget at the clock-tree stage, SS | root 80 ps, partition pins 280 ps within 10 ps, published latency 480 ps, core sinks 540 ps, skew 100 ps | placement estimate: root 78.7 ps, partition pins 270.1 to 273.2 ps, published latency 476.5 ps, latest core sink 496.8 ps, skew 111.2 ps at SS and 103.3 ps at FF | top-clock-26 | e1ae481 | open: skew over 100 ps |
-| top static IR drop | 2% | 2.0916% on VSS and 2.1337% on VDD, sign-off's drop check on the routed top with the bump pins and the partitions charged; 1.7826% on VSS and 1.6914% on VDD with the stores' M6 pairs across the gap, on a copy of the same layout, partitions not charged | top-signoff-6, top-ir-6 | 5091553, 65becfb | open |
+| top static IR drop | 2% | 1.72% on VSS and 1.45% on VDD, sign-off's drop check on the routed top with the bump pins and the partitions charged | top-signoff-7 | e1ae481 | met |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
 | top global route overflow (R9) | 0 | 0 after the clock tree and the repair on the extraction's layer RC; `func` setup at SS alone on that RC -94.2 ps (taps of `u_part_l0`) | top-grt-35 | e1ae481 | met |
-| insertion delay, `clk` | 595 ps | 585.1 ps at SS, 440.4 ps at FF, flat, extracted | targets-10 on top-route-20 | 5091553 | met |
-| insertion delay, `clk_axi` | 714 ps | 559.3 ps at SS, 397.3 ps at FF, flat, extracted | targets-10 on top-route-20 | 5091553 | met |
-| skew over both levels | 100 ps | 178.0 ps at SS, 161.6 ps at FF, flat, extracted; `clk_axi` 27.5 ps | targets-10 on top-route-20 | 5091553 | open |
+| insertion delay, `clk` | 595 ps | 565.9 ps at SS, 421.1 ps at FF, flat, extracted | targets-11 on top-route-24 | e1ae481 | met |
+| insertion delay, `clk_axi` | 714 ps | 451.7 ps at SS, 313.5 ps at FF, flat, extracted | targets-11 on top-route-24 | e1ae481 | met |
+| skew over both levels | 100 ps | 212.6 ps at SS, 171.0 ps at FF, flat, extracted; `clk_axi` 6.4 ps | targets-11 on top-route-24 | e1ae481 | open |
 | cells | about 178,000 | 167,401 at synthesis (6.0% under): 8 x 15,526 and 43,193 | part-signoff-9, top-signoff-2 | 51e7ec5 | open, see below |
-| SLVT share of cells | at most 32% | 2.51% over both routed levels | targets-10 on top-route-20 | 5091553 | met |
-| hold-buffer share of cell area | under 10% | 6.27% over both routed levels (9,395 top, 2,413 in each partition) | targets-10 on top-route-20 | 5091553 | met, while the top's hold is not closed |
-| flat setup and hold, both levels, both modes | at least 0 | func SS setup -118.2 ps (bus hub to the taps of pair 2), TNS -6,363.8 ps; func FF setup +123.0 ps; hold -63.5 ps (SS), -56.1 ps (FF) in func, -54.4 ps and -55.6 ps in shift; no unclocked register; extracted | targets-10 on top-route-20 | 5091553 | open |
-| published latency agreement, flat timing | 20 ps | published 451.0 ps at SS and 335.7 ps at FF; every placement within 14.1 ps; extracted | targets-10 on top-route-20 | 5091553 | met |
-| routing, DRC, LVS, GDS of the top | clean | 0 router violations; deck DRC and LVS pass; GDS with the eight partitions merged (four mirrored); the top of the mended sources routes with 0 router violations, and its DRC and LVS have not run | top-route-20, top-signoff-6, top-route-24 | 5091553, e1ae481 | met for release 1.0 |
-| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks recorded and 28 in the release run, with the new `shift` constraints; the same in the `make signoff` run of commit 2659472 and on the partition built from an empty folder | part-signoff-16, part-release-2, part-signoff-17, part-release-3, part-signoff-18, part-release-4 | e27f79a, 2659472, 36f8986 | met |
-| top sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, DRC and LVS among them; slack, clocks, electrical and drop open; the release run FAILs on these, on record and on a routing check killed for lack of memory | top-signoff-6, top-release-1 | 5091553 | open |
+| SLVT share of cells | at most 32% | 2.62% over both routed levels | targets-11 on top-route-24 | e1ae481 | met |
+| hold-buffer share of cell area | under 10% | 5.13% over both routed levels (5,278 top, 2,413 in each partition) | targets-11 on top-route-24 | e1ae481 | met, while the top's hold is not closed |
+| flat setup and hold, both levels, both modes | at least 0 | func SS setup -238.3 ps (a scan path into `u_part_r2`; the bus hub's taps -77.7 to -185.7 ps), TNS -55,312.4 ps; func FF setup +17.3 ps; hold -86.8 ps (SS) and -107.7 ps (FF) in both modes; shift setup +3,320.0 ps with `rst_n` held high; no unclocked register; extracted | targets-11, targets-12 on top-route-24 | e1ae481, 01173b6 | open |
+| published latency agreement, flat timing | 20 ps | published 391.7 ps at SS and 284.5 ps at FF, the means of targets-11; every placement within 6.0 ps; extracted | targets-12 on top-route-24 | be59770 | met |
+| routing, DRC, LVS, GDS of the top | clean | 0 router violations; deck DRC and LVS pass; GDS with the eight partitions merged (four mirrored) | top-route-24, top-signoff-7, top-release-2 | e1ae481 | met |
+| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks recorded and 28 in the release run, with the new `shift` constraints; the same on the partition built from an empty folder and on its GDS as merged again for the top | part-signoff-16, part-release-2, part-signoff-18, part-release-4, part-signoff-19 | e27f79a, 36f8986 | met |
+| top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, DRC and LVS among them; slack, clocks and electrical open; routing (a tile killed for lack of memory; it passes in the release run), ir (a pending row with nothing under it) and levels (the partition's GDS merged again after its sign-off) fail | top-signoff-7, top-release-2 | e1ae481 | open |
 
 ## Cell counts at the first synthesis
 
