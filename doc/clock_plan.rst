@@ -159,7 +159,7 @@ published latency                                 391.7 ps           284.5 ps
 The published latency is the mean of the eight placements, and every placement lies within 6.0 ps of it at SS and 4.6 ps at FF.
 Insertion delay meets its limit at both corners and skew misses it at both.
 At SS the skew runs from the SRAMs of ``u_part_l0`` to the hub's ungated register ``u_hub.g_slot[1].u_slot.granted_valid`` at 565.9 ps.
-The hub's ungated registers spread over 117 ps routed against 67 ps at the tree stage, because the nets on which the clock hook hangs late leaves carry up to 27 loads over 138 um, which the placement estimate reads at 34 ps and the extraction at 90 ps.
+The hub's ungated registers spread over 117 ps routed against 67 ps at the tree stage, because the net that feeds the latest leaves carries 27 leaf buffers over 138 um, which the placement estimate reads at 34 ps and the extraction at 90 ps.
 The top registers are aimed at the partition's clock tree path to its latest register (205.0 ps at SS) rather than its port registers' mean (171.9 ps), so they come after the port registers.
 
 Conditions at the pin

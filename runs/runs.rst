@@ -1781,3 +1781,13 @@ Area is the cell area with taps and without macros or fill.
      - 0
      - not kept
      - Top sign-off
+   * - top-signoff-9
+     - jmx_top
+     - routing, levels, drop, SDC, constraint and exception checks again on top-route-24 after part-signoff-19, with rst_n held high in shift and the drop row removed: all six pass, drop 1.72% VSS
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - not kept
+     - Top sign-off

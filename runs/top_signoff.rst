@@ -19,7 +19,15 @@ Three of the failures are not of the layout:
 * ``ir``: ``nothing fails under the pending row jmx_top:ir: remove the row``. The static drop now reads 1.45% on VDD and 1.72% on VSS against 2%, with the stores' M6 pairs run on across the gap between them, so the row is removed.
 * ``levels``: ``jmx_part: no run of its own has judged this GDS``. The flow's GDS rule has a phony prerequisite, so every pass through the partition's flow merges its GDS again with a new time stamp, and the top's build passed through it after the partition's sign-off runs had hashed the earlier file. ``make signoff`` now builds the top on the views as they stand (commit 80e0b28).
 
-part-signoff-19 signed off the GDS as it now stands (``SIGNOFF PASS jmx_part: 27 passed``), and top-signoff-9 ran ``routing``, ``levels``, ``ir``, ``sdc``, ``constrained`` and ``exceptions`` again on the top (results below).
+part-signoff-19 signed off the GDS as it now stands (``SIGNOFF PASS jmx_part: 27 passed``).
+top-signoff-9 then ran ``routing``, ``levels``, ``ir``, ``sdc``, ``constrained`` and ``exceptions`` again on the top, with the ``rst_n`` case of ``shift`` and the drop row removed, and all six pass::
+
+    PASS  exceptions   3 of 3 items passed, 947 s
+    PASS  constrained  19 of 19 items passed, 948 s
+    PASS  sdc          20 of 20 items passed, 948 s
+    PASS  routing      6 of 6 items passed, 1373 s
+    PASS  ir           2 of 2 items passed, 1408 s
+    PASS  levels       1 of 1 items passed, 0 s
 
 Open classes
 ------------
@@ -61,8 +69,10 @@ Every hold miss lies on a scan path inside the second slot, where the capturing 
                             ...   -0.0868   slack (VIOLATED)
 
 The launching register ``head_beat_q[306]`` is clocked at 384.7 ps and the capturing ``granted_valid`` at 565.9 ps, the latest clock pin of the design.
-The net ``clknet_3_4_0_clock_hub_regs`` carries 27 leaf buffers over 138 um, most of them hung there by the clock hook to bring late registers forward.
-On the placement estimate the hook balanced it at 34.3 ps from its driver to its latest load; the extraction reads 90.2 ps.
+The net ``clknet_3_4_0_clock_hub_regs`` carries 27 leaf buffers over 138 um.
+On the placement estimate it reads 34.3 ps from its driver to its latest load, and the extraction 90.2 ps.
+At the tree stage the clock hook had already left ``clkbuf_leaf_50_clock_hub_regs`` 44.6 ps after its aim, the latest of its 1,053 leaves, after hanging 258 leaf buffers on earlier nets (``FLW-0721``, ``FLW-0723``).
+Why the extraction reads these nets so much slower than the estimate (detours around the context stores, or coupling) was not established.
 The next such nets read 55.1 ps against 38.7 ps (``clknet_3_7_0_clock_hub_regs``, 20 loads over 155 um) and 45.4 ps against 24.6 ps (``clknet_3_5_0_clock_hub_regs``).
 The hub's 1,240 ungated registers therefore spread from 408.2 to 525.0 ps routed at SS, against 429.9 to 496.8 ps at the tree stage, and the global route already read 437.1 to 548.7 ps.
 

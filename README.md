@@ -25,9 +25,9 @@ Every miss stands in `signoff/pending` with its cause.
 The commits since top-route-24 leave its layout as it is: the `rst_n` case of `shift` and the published latency were checked on it again (top-signoff-8, targets-12), and `make signoff` now builds the top without passing through the partition's flow again, whose GDS merge had left the top's levels check without a partition run on the same GDS.
 
 The main open causes are in the top's clock tree.
-The clock hook hangs late leaves of the hub's register tree on earlier nets, and the longest of those nets (27 loads over 138 um) reads 34 ps on the placement estimate and 90 ps extracted, so the hub's ungated registers spread over 117 ps routed.
+In the hub's register tree the net that feeds the latest leaves carries 27 leaf buffers over 138 um and reads 34 ps on the placement estimate but 90 ps extracted, so the hub's ungated registers spread over 117 ps routed against 67 ps at the tree stage.
 The hook also aims the top registers at the partition's clock tree path to its latest register, 33 ps past its port registers' mean, and aiming at that mean instead made the skew at the tree stage worse, because the hub's tree is already later than that aim (top-clock-27).
-The hold misses are scan paths of the second issue slot into registers of that late leaf.
+The worst hold misses are scan paths of the second issue slot into registers on the latest leaves of that tree (`clkbuf_leaf_49_clock_hub_regs` and `clkbuf_leaf_50_clock_hub_regs`).
 
 The ECO stage (`make jmx_top-eco`) repairs hold on the routed top, but its detailed route reworks the whole die at about an hour a pass and has not ended there (top-eco-1), so it is not part of `make`.
 
