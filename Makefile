@@ -97,8 +97,11 @@ ci:
 # every level from a clean build to GDS, then the full sign-off of each level,
 # once recording its figures and once against the release bars, and the own
 # target scripts; each step runs, and any failure fails
-# The partition's sign-off runs beside the top's build, and the top's beside
-# the target scripts, each with its output in a log beside its folder.
+# The partition's sign-off runs beside the top's build, and the top's recorded
+# run beside the target scripts, each with its output in a log beside its
+# folder. The top's release run follows alone, because two top runs beside
+# the target scripts filled the machine's 47 GB and a routing tile was killed
+# (top-signoff-7), and so that it compares with the figures just recorded.
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory jmx_part-views
@@ -113,13 +116,12 @@ signoff:
 	wait $$part || status=1; \
 	$(SIGNOFF) run signoff/jmx_top.toml --record -j 6 --out $(SIGNOFF_OUT)/top \
 	  > $(SIGNOFF_OUT)/top.log 2>&1 & top=$$!; \
-	$(SIGNOFF) run signoff/jmx_top.toml --release -j 6 --out $(SIGNOFF_OUT)/top_release \
-	  > $(SIGNOFF_OUT)/top_release.log 2>&1 & top_release=$$!; \
 	$(MAKE) --no-print-directory -k targets four-state scan-shift || status=1; \
 	for log in part part_release; do tail -n 40 $(SIGNOFF_OUT)/$$log.log; done; \
 	wait $$top || status=1; \
 	tail -n 60 $(SIGNOFF_OUT)/top.log; \
-	wait $$top_release || status=1; \
+	$(SIGNOFF) run signoff/jmx_top.toml --release -j 6 --out $(SIGNOFF_OUT)/top_release \
+	  > $(SIGNOFF_OUT)/top_release.log 2>&1 || status=1; \
 	tail -n 60 $(SIGNOFF_OUT)/top_release.log; \
 	exit $$status
 

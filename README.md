@@ -29,7 +29,7 @@ In the hub's register tree the net that feeds the latest leaves carries 27 leaf 
 The hook also aims the top registers at the partition's clock tree path to its latest register, 33 ps past its port registers' mean, and aiming at that mean instead made the skew at the tree stage worse, because the hub's tree is already later than that aim (top-clock-27).
 The worst hold misses are scan paths of the second issue slot into registers on the latest leaves of that tree (`clkbuf_leaf_49_clock_hub_regs` and `clkbuf_leaf_50_clock_hub_regs`).
 
-The ECO stage (`make jmx_top-eco`) repairs hold on the routed top, but its detailed route reworks the whole die at about an hour a pass and has not ended there (top-eco-1), so it is not part of `make`.
+The ECO stage (`make jmx_part-eco`, `make jmx_top-eco`, `flow/scripts/eco.tcl`) repairs hold on a routed level in a flow variant of its own. On the top its detailed route reworks the whole die at about an hour a pass and has not ended there, so it stays outside `make signoff` and CI. It last ran at commit 8ab81ba on the partition (part-eco-2) and at commit af81dc5 on the top (top-eco-1), and the layouts of the current sources have not been run through it.
 
 Figures name the run under `runs/` that made them and the commit whose sources it used.
 
@@ -115,7 +115,7 @@ The difference is under a point, and the macro columns, 168 um tall, hold the he
 The test command is `make ci`.
 It lints and elaborates both levels at `NBUS` = 1, 2 and 3, runs the four-state simulation, the power-up proof, the testbench, the lock and design checks, coverage and the mutants through the sign-off command, places the partition, runs `signoff run --early` on the placed partition and on the top's synthesized netlist, and runs the placement gate, the floorplan check and a scan shift through the placed partition's netlist, each also on a planted fault, and the limits run on three faulty copies of the settled flag.
 `make` builds both levels to GDS from a clean checkout, the partition first, whose hand-off views the top reads.
-`make signoff` then runs the full sign-off of each level twice, once recording its figures in `runs/signoff.csv` and once against the release bars, and the project's own target scripts, the partition's sign-off beside the top's build and the top's beside the target scripts. It takes hours: for release 1.0 it ran from 09:34 to 14:32, of which the partition took 55 minutes, the top's detailed route 1 hour 34 minutes on eight threads at up to 31.3 GB, and the top's two sign-off runs 67 minutes side by side. It ends in a failure while the top's open items stand. The two top sign-off runs and the target scripts together need most of a 47 GB machine, so nothing else should run beside them.
+`make signoff` then runs the full sign-off of each level twice, once recording its figures in `runs/signoff.csv` and once against the release bars, and the project's own target scripts: the partition's sign-off beside the top's build, the top's recorded run beside the target scripts, and the top's release run after them. It takes hours: the top alone took 4 hours 16 minutes from its floorplan to its GDS in top-route-24, of which 1 hour 57 minutes were its detailed route on thirteen threads at up to 33.9 GB, and each top sign-off run takes about 65 minutes. It ends in a failure while the top's open items stand. Two top sign-off runs beside the target scripts filled the 47 GB machine in top-signoff-7, which is why the release run now follows alone, and nothing else should run beside the sign-off runs.
 `scripts/bench.sh` runs the twelve bench runs of `design.json` and the two extra runs of `signoff/jmx_top.toml` directly in Verilator, which is quicker while editing.
 
 The project needs these tools, all installed on the build machine:
