@@ -335,6 +335,7 @@ Test
 ----
 
 ``scan_en`` high shifts every scan chain by one bit at each ``clk`` edge, at 100 MHz.
+The block is timed for shifting with ``rst_n`` held high.
 ``test_mode`` high opens the clock gate of ``clk_axi``, which clocks the registers of the AXI4-Lite domain at every ``clk`` edge, and is held high through scan test.
 Chain i of ``scan_in[3:0]`` passes through top registers along the spine from south to north, then through chain i of each partition in the order ``u_part_r3``, ``u_part_l3``, ``u_part_r2``, ``u_part_l2``, ``u_part_r1``, ``u_part_l1``, ``u_part_r0``, ``u_part_l0``, from north to south, and ends on top registers beside ``scan_out[i]``.
 ``scan_in[7:4]`` and ``scan_out[7:4]`` serve the top's own registers alone.

@@ -1195,6 +1195,7 @@ Short scripts of the project measure what the sign-off command does not.
 
 In ``shift`` the constraints of both levels set the case value on the scan-enable pins of the scan flops, found by query, and not on the ``scan_en`` port.
 OpenSTA passes no edge through an ICG whose test enable is held at 1, and a case on the port would leave most registers untimed.
+The top's ``shift`` constraints also hold ``rst_n`` at 1, as the tester does while shifting, because the readies' reset gating is a path from that pin to ``axi_awready``, ``axi_wready`` and ``axi_arready``, and the half-period port budgets of ``shift`` leave it no time.
 
 Utilization is the area of the macros and of every standard cell except tap, fill and decap cells, over the core area.
 
