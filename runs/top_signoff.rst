@@ -73,6 +73,8 @@ The net ``clknet_3_4_0_clock_hub_regs`` carries 27 leaf buffers over 138 um.
 On the placement estimate it reads 34.3 ps from its driver to its latest load, and the extraction 90.2 ps.
 At the tree stage the clock hook had already left ``clkbuf_leaf_50_clock_hub_regs`` 44.6 ps after its aim, the latest of its 1,053 leaves, after hanging 258 leaf buffers on earlier nets (``FLW-0721``, ``FLW-0723``).
 Why the extraction reads these nets so much slower than the estimate (detours around the context stores, or coupling) was not established.
+The group's ungated clock pins lie over 123 by 371 um on the placed database of top-clock-26 (x 92 to 215 um, y 186 to 557 um): the two slots' registers (329 each) and the allocator's (108) near the stores, but also 361 registers of ``u_hub`` itself and lockup latches of chains 2 to 6 out to both ends, which makes this tree the tallest of the top.
+Moving the far ones into the south and north groups by place is the next change to try on the tree.
 The next such nets read 55.1 ps against 38.7 ps (``clknet_3_7_0_clock_hub_regs``, 20 loads over 155 um) and 45.4 ps against 24.6 ps (``clknet_3_5_0_clock_hub_regs``).
 The hub's 1,240 ungated registers therefore spread from 408.2 to 525.0 ps routed at SS, against 429.9 to 496.8 ps at the tree stage, and the global route already read 437.1 to 548.7 ps.
 
