@@ -1791,3 +1791,13 @@ Area is the cell area with taps and without macros or fill.
      - 0
      - not kept
      - Top sign-off
+   * - top-release-3
+     - jmx_top
+     - release run of top-route-24 with rst_n held high in shift and the current pending rows: SIGNOFF FAIL, 25 checks pass with routing, DRC, LVS, drop and levels; failed: slack, clocks, electrical, record (exceptions, power and setup changed since top-signoff-7)
+     - -164.7
+     - -64,860
+     - -107.7 (FF)
+     - 0
+     - 0
+     - 13,541
+     - Top sign-off

@@ -127,8 +127,24 @@ targets-12 also ran the flat ``shift`` timing with ``rst_n`` held high: setup +3
 The top registers are aimed at the partition's Liberty clock tree path to its latest register (205.0 ps at SS), while its port registers lie at a mean of 171.9 ps, so in flat timing the top registers came 35 to 55 ps after the partitions' port registers.
 A run with the port-register mean as the aim (top-clock-27, ``runs/top_clock.rst``) made the skew at the tree stage worse and was stopped.
 
+Release run on the current constraints
+--------------------------------------
+
+top-release-3 ran the whole release configuration again on top-route-24, with ``rst_n`` held high in ``shift`` and the pending rows as they now stand::
+
+    SIGNOFF FAIL jmx_top (not signed off): 25 passed; failed: slack, clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Routing, DRC (3,770 s), LVS, the drop and the levels check pass in it.
+Slack, clocks and electrical fail as listed above, since nothing may be open in a release run.
+Its record check compares with the figures of top-signoff-7 and fails on three of them, each changed by the commits since rather than by the layout::
+
+    fail exceptions: 6, recorded as 5 (within 0.02)
+    fail power_mw: 363.29, recorded as 119.03 (within 2.38)
+    fail setup_slack_ns: -0.1647, recorded as -0.33742 (within 0.0171)
+
+The sixth exception is the ``rst_n`` case of ``shift`` and the worst setup is no longer the reset path. The power, 363.29 mW against 350.2 mW in release 1.0, reads as charging the partitions again, which top-signoff-7 appears to have left out while its levels check found no partition run on the merged GDS; this reading was not checked in the power report.
+
 Not run
 -------
 
-The top's release run was not repeated after the pending rows changed, so no single run of top-route-24 holds every check; top-signoff-8 and top-signoff-9 stand for the checks that they name.
 No ECO was run on this database.
