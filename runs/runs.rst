@@ -1801,3 +1801,13 @@ Area is the cell area with taps and without macros or fill.
      - 0
      - 13,541
      - Top sign-off
+   * - top-signoff-10
+     - jmx_top
+     - recorded sign-off of top-route-24 on the current constraints and pending rows: SIGNOFF OPEN, 25 checks pass with routing, DRC (3,986 s), LVS, drop and levels; open: slack, clocks, electrical
+     - -164.7
+     - -64,860
+     - -107.7 (FF)
+     - 0
+     - 0
+     - 13,541
+     - Top sign-off

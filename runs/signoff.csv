@@ -18,12 +18,12 @@ jmx_top,cell_area_um2,13540.6
 jmx_top,core_area_um2,226073
 jmx_top,die_area_um2,230607
 jmx_top,excepted_endpoints,38
-jmx_top,exceptions,5
+jmx_top,exceptions,6
 jmx_top,hold_slack_ns,-0.107744
 jmx_top,multicycles,3
 jmx_top,period_ns,0.853
-jmx_top,power_mw,119.026
-jmx_top,setup_slack_ns,-0.337418
+jmx_top,power_mw,363.294
+jmx_top,setup_slack_ns,-0.164705
 jmx_top,synth_cells,43284
-jmx_top,timed_endpoints,74825
+jmx_top,timed_endpoints,74824
 jmx_top,wire_length_um,3.17308e+06

@@ -144,6 +144,12 @@ Its record check compares with the figures of top-signoff-7 and fails on three o
 
 The sixth exception is the ``rst_n`` case of ``shift`` and the worst setup is no longer the reset path. The power, 363.29 mW against 350.2 mW in release 1.0, reads as charging the partitions again, which top-signoff-7 appears to have left out while its levels check found no partition run on the merged GDS; this reading was not checked in the power report.
 
+top-signoff-10 then recorded the same layout whole on the current constraints, and every failure is on a pending row::
+
+    SIGNOFF OPEN jmx_top (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its figures replace those of top-signoff-7 in ``runs/signoff.csv``.
+
 Not run
 -------
 

@@ -20,7 +20,7 @@ The three faults found on release 1.0 are mended in the sources.
 
 The partition, built from an empty folder with these changes (part-route-11), signs off in every run (part-signoff-18 and -19, part-release-4, SIGNOFF PASS).
 The top of commit e1ae481, built against it, routes with no violation (top-route-24), and DRC, LVS and the static drop pass, but it is not signed off.
-Its sign-off runs (top-signoff-7 and top-release-2, `runs/top_signoff.rst`) leave setup at SS, hold, the port registers' skew, clock slew and 13 slew pins open, and flat timing of both levels (targets-11) misses skew (212.6 ps at SS), setup and hold.
+Its recorded sign-off on the current constraints (top-signoff-10, `runs/top_signoff.rst`) is SIGNOFF OPEN, with setup at SS, hold, the port registers' skew, clock slew and 13 slew pins open, and flat timing of both levels (targets-11) misses skew (212.6 ps at SS), setup and hold.
 Every miss stands in `signoff/pending` with its cause.
 The commits since top-route-24 leave its layout as it is: the `rst_n` case of `shift` and the published latency were checked on it again (top-signoff-8, targets-12), and `make signoff` now builds the top without passing through the partition's flow again, whose GDS merge had left the top's levels check without a partition run on the same GDS.
 
@@ -70,7 +70,7 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | published latency agreement, flat timing | 20 ps | published 391.7 ps at SS and 284.5 ps at FF, the means of targets-11; every placement within 6.0 ps; extracted | targets-12 on top-route-24 | be59770 | met |
 | routing, DRC, LVS, GDS of the top | clean | 0 router violations; deck DRC and LVS pass; GDS with the eight partitions merged (four mirrored) | top-route-24, top-signoff-7, top-release-2 | e1ae481 | met |
 | partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks recorded and 28 in the release run, with the new `shift` constraints; the same on the partition built from an empty folder and on its GDS as merged again for the top | part-signoff-16, part-release-2, part-signoff-18, part-release-4, part-signoff-19 | e27f79a, 36f8986 | met |
-| top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, DRC and LVS among them; slack, clocks and electrical open; routing (a tile killed for lack of memory; it passes in the release run), ir (a pending row with nothing under it) and levels (the partition's GDS merged again after its sign-off) fail | top-signoff-7, top-release-2 | e1ae481 | open |
+| top sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, routing, DRC, LVS, the drop and the levels check among them; slack, clocks and electrical open, each on a pending row; the release run fails on the same three | top-signoff-10, top-release-3 | e1ae481 (layout), 80e0b28 (constraints) | open |
 
 ## Cell counts at the first synthesis
 
