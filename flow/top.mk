@@ -64,9 +64,11 @@ jmx_top-abstract: $(if $(filter place,$(TOP_ABSTRACT_FROM)),$(PLACED_ABSTRACT)/j
 	for view in jmx_part.lef jmx_part_slow.lib jmx_part_typical.lib jmx_part_fast.lib; do \
 	  cmp -s $(ABSTRACT_SOURCE_DIR)/$$view $(PART_ABSTRACT)/$$view || cp $(ABSTRACT_SOURCE_DIR)/$$view $(PART_ABSTRACT)/; \
 	done
-	if [ -f $(PART_VIEWS)/jmx_part.gds ]; then \
-	  cmp -s $(PART_VIEWS)/jmx_part.gds $(PART_ABSTRACT)/jmx_part.gds || cp $(PART_VIEWS)/jmx_part.gds $(PART_ABSTRACT)/; \
-	fi
+	for view in jmx_part.gds jmx_part_latency_slow.txt jmx_part_latency_fast.txt; do \
+	  if [ -f $(PART_VIEWS)/$$view ]; then \
+	    cmp -s $(PART_VIEWS)/$$view $(PART_ABSTRACT)/$$view || cp $(PART_VIEWS)/$$view $(PART_ABSTRACT)/; \
+	  fi; \
+	done
 
 jmx_top-synth: jmx_top-abstract
 	$(TOP_ORFS) synth

@@ -123,7 +123,9 @@ export POST_CTS_TCL = $(PROJECT_SCRIPTS)/top_post_cts.tcl
 export TOP_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TOP_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export TOP_CLOCK_GATE = ICGx4_ASAP7_75t_SL
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(TOP_CLOCK_BUFFER) -root_buf $(TOP_CLOCK_ROOT_BUFFER)
+# The tree builder adds no dummy loads, which would drive nothing.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -buf_list $(TOP_CLOCK_BUFFER) \
+  -root_buf $(TOP_CLOCK_ROOT_BUFFER)
 # The trunk from the west pin to the root at the hub is about 155 um.
 export TOP_CLOCK_TRUNK_STAGES = 2
 # Clock nets route from M4 up. Held to M6 and M7, the global route after the
@@ -133,6 +135,9 @@ export TOP_CLOCK_TRUNK_STAGES = 2
 export MIN_CLK_ROUTING_LAYER = M4
 export TOP_CLOCK_LAYER = M5
 export TOP_CLOCK_BRANCH_SPLIT = 1
+# Tree nets whose loads span more than this many um, across and along, are
+# split by the post-CTS hook.
+export TOP_CLOCK_NET_SPAN = 90
 export TOP_STORE_CLOCK_LEAD = 40
 # Top registers are clocked this many ps ahead of the partitions' port
 # registers, to keep inside the skew window that the partitions' SRAMs open.
@@ -171,6 +176,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_route_layers.tcl
 export TOP_UPPER_LAYER_ADJUSTMENT = 0.10
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_grt_repair.tcl
 export TOP_GRT_REPAIR_ITERATIONS ?= 1000
+export TOP_GRT_HOLD_BUFFER_PERCENT = 3
 # Longest wire between repeaters after global routing, in um.
 export TOP_MAX_WIRE_LENGTH = 200
 

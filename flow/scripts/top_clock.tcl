@@ -4,6 +4,11 @@
 
 source /opt/signoff/sdc.tcl
 
+# top register groups, each with a root and a tree of its own, south to north
+proc register_groups {} {
+  return {south hub_south hub_north north}
+}
+
 proc instances_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -130,4 +135,26 @@ proc partition_tree_path {corner} {
     lappend path [expr {$value * 1e-12}]
   }
   return $path
+}
+
+# mean arrival of the partition's port registers from its clock pin at a
+# corner, in seconds, from the latency file that its views carry beside the
+# Liberty view
+proc partition_port_register_path {corner} {
+  set variable [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]
+  set views [lsearch -all -inline -glob $::env($variable) */jmx_part_*.lib]
+  if {[llength $views] != 1} {
+    error "expected one jmx_part view in $variable, found [llength $views]"
+  }
+  set name [file join [file dirname [lindex $views 0]] jmx_part_latency_$corner.txt]
+  if {![file isfile $name]} {
+    error "no partition latency file $name"
+  }
+  set stream [open $name]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^partition_mean ([0-9.]+)$} $text -> value]} {
+    error "no partition_mean in $name"
+  }
+  return [expr {$value * 1e-12}]
 }

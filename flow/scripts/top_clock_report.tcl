@@ -86,9 +86,10 @@ if {$root eq "NULL"} {
 set root_time [one_corner [dict get [pin_arrivals [sta_pin [$root findITerm A]]] clk]]
 line "root at the hub" [list $root_time]
 
-# partitions, with the arrivals inside them from the Liberty view's clock
-# tree path, whose latest value is the port registers' arrival
-lassign [partition_tree_path $corner] earliest latest
+# partitions, with the port registers' mean arrival inside them from the
+# views' latency file and the earliest sinks from the Liberty view
+set earliest [lindex [partition_tree_path $corner] 0]
+set latest [partition_port_register_path $corner]
 set partition_pins [corner_arrivals [lmap iterm [partition_clock_iterms] {sta_pin $iterm}] clk]
 line "partition clock pins" $partition_pins
 line "partition port registers (implied)" [lmap time $partition_pins {expr {$time + $latest}}]
@@ -108,7 +109,7 @@ proc clk_times {net {through_gates 1}} {
   return $times
 }
 
-foreach group {south hub north} {
+foreach group [register_groups] {
   set net [[[$block findInst clock_${group}_root] findITerm Y] getNet]
   line "  $group group" [clk_times $net]
   line "  $group group without a gate" [clk_times $net 0]

@@ -42,6 +42,21 @@ repair_timing_helper -setup -skip_buffer_removal -max_iterations $::env(TOP_GRT_
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_timing.rpt
 
+# hold on global-route parasitics
+# The clock stage repairs hold on the placement estimate, within its bound of
+# buffers. Scan paths into the late leaves of the hub's tree read -44.2 ps at
+# FF there and -107.7 ps in sign-off (top-route-24), so a second pass, also
+# bounded, works on the routed clock wires.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set before [llength [[ord::get_db_block] getInsts]]
+if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(TOP_GRT_HOLD_BUFFER_PERCENT)} message]} {
+  utl::warn FLW 743 "hold repair stopped: $message"
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_hold.rpt
+utl::info FLW 744 "[expr {[llength [[ord::get_db_block] getInsts]] - $before}] hold buffers added on global-route parasitics"
+
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
   set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]

@@ -12,6 +12,54 @@ proc slack_summary {report label} {
   sta::redirect_file_end
 }
 file delete $report
+
+# cells that drive nothing
+# Scan stitching takes scan inputs off nets that timing-driven global
+# placement has already buffered, and 13 of its buffers were left without a
+# load (top-place-21). They go, and so does any cell that fed only them.
+set block [ord::get_db_block]
+set removed 0
+for {set pass 0} {$pass < 20} {incr pass} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+        set loaded 1
+      }
+    }
+    if {$outputs && !$loaded} {
+      lappend idle $inst
+    }
+  }
+  if {![llength $idle]} {
+    break
+  }
+  foreach inst $idle {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    delete_instance [get_cells [$inst getName]]
+    foreach name $nets {
+      delete_net [get_nets $name]
+    }
+    incr removed
+  }
+}
+utl::info FLW 642 "$removed cells without a load removed"
+estimate_parasitics -placement
 slack_summary $report "before repair"
 
 # setup repair at every corner of the flow

@@ -3,7 +3,8 @@ source $::env(JMX_ROOT)/flow/scripts/top_geometry.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set line_master [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)]
+set ::line_master [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)]
+set line_master $::line_master
 set root_master [[ord::get_db] findMaster $::env(TOP_CLOCK_ROOT_BUFFER)]
 set ::delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set_wire_rc -clock -layer $::env(TOP_CLOCK_LAYER)
@@ -88,7 +89,13 @@ proc tune_chain {name source loads pins clock target x y} {
     for {set index 0} {$index < $count} {incr index} {
       lappend points [list [expr {$x + 1.0 * $index}] $y]
     }
-    set nets [buffer_line ${name}_delay $delay_master $source $points]
+    # The last stage drives the loads with a line buffer. A BUFx4f there
+    # drove two root clones 126 um apart with 155 ps of slew (top-route-24).
+    set nets [buffer_line ${name}_delay $delay_master $source [lrange $points 0 end-1]]
+    if {$count} {
+      set last [expr {[llength $nets] ? [lindex $nets end] : $source}]
+      lappend nets [clock_buffer ${name}_delay_[expr {$count - 1}] $::line_master $last {*}[lindex $points end]]
+    }
     set end [expr {$count ? [lindex $nets end] : $source}]
     connect_all $loads $end
     set mean [slow_mean $pins $clock]
@@ -120,6 +127,103 @@ proc tune_chain {name source loads pins clock target x y} {
 # delays name reference pins, which cannot be set twice.
 delete_clock [get_clocks clock_*]
 set_propagated_clock [all_clocks]
+
+# long tree nets
+# The tree builder ends some branches in one net to many buffers across the
+# hub. One of 27 leaf buffers over 138 um read 34 ps on the placement estimate
+# and 90 ps extracted (top-route-24), so the registers below it came late
+# and the balance below could not see it. The loads of every tree net wider
+# than TOP_CLOCK_NET_SPAN um are split at the median of the longer side until
+# each part fits, and each part gets a buffer at its centre. The tree nets
+# that drive buffers and gates also get the spacing rule of the hand-built
+# nets, since coupling is what the estimate leaves out.
+proc load_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc split_loads {iterms limit} {
+  lassign [load_span $iterms] width height
+  if {[llength $iterms] < 2 || $width + $height <= $limit} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set keyed [lmap iterm $iterms {list $iterm [lindex [$iterm getAvgXY] $axis]}]
+  set sorted [lmap entry [lsort -integer -index 1 $keyed] {lindex $entry 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_loads [lrange $sorted $half end] $limit]]
+}
+
+set span_limit [expr {$::env(TOP_CLOCK_NET_SPAN) * $dbu}]
+set tree_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && ![string match clock_* [[$driver getInst] getName]] &&
+      [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend tree_nets $net
+  }
+}
+set split_nets 0
+set split_buffers 0
+foreach net $tree_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set parts [split_loads $loads $span_limit]
+  if {[llength $parts] < 2} {
+    continue
+  }
+  set index 0
+  foreach part $parts {
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $part {
+      lassign [$iterm getAvgXY] found x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set count [llength $part]
+    set part_net [clock_buffer [$net getName]_part$index $line_master $net \
+      [ord::dbu_to_microns [expr {$x_sum / $count}]] [ord::dbu_to_microns [expr {$y_sum / $count}]]]
+    $part_net setNonDefaultRule NULL
+    connect_all $part $part_net
+    incr index
+  }
+  incr split_nets
+  incr split_buffers $index
+}
+set ruled 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set to_units 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ([is_register [$iterm getInst]] || [is_latch [$iterm getInst]] ||
+        [[[$iterm getInst] getMaster] isBlock])} {
+      set to_units 0
+      break
+    }
+  }
+  if {$to_units} {
+    $net setNonDefaultRule $::spine_rule
+    incr ruled
+  }
+}
+utl::info FLW 725 "$split_nets tree nets over $::env(TOP_CLOCK_NET_SPAN) um split by $split_buffers buffers, $ruled nets to buffers and gates spaced"
+detailed_placement
 
 # trunk
 # From the clk pin on the west edge east along the channel between pairs 1
@@ -186,22 +290,25 @@ dict for {corner figures} [arrival_summary $partition_pins clk] {
 
 # target
 # Top registers are clocked at the partition's port registers, which are the
-# pin arrival plus the partition's latest clock tree path from its Liberty
-# view, less TOP_REGISTER_LEAD. The partition's own sinks span 85 ps at SS
-# from its SRAMs to its port registers, so a top register more than about
-# 15 ps after the port registers breaks the skew limit over both levels, as
-# the hub registers did at up to 501.8 ps (top-clock-17).
-set tree_path [lindex [partition_tree_path slow] 1]
+# pin arrival plus the mean port-register arrival inside the partition, from
+# the latency file of its views, less TOP_REGISTER_LEAD. The partition's own
+# sinks span 85 ps at SS from its SRAMs to its port registers, so a top
+# register more than about 15 ps after the port registers breaks the skew
+# limit over both levels, as the hub registers did at up to 501.8 ps
+# (top-clock-17). The Liberty view's latest clock tree path, 205.0 ps at SS,
+# lies 33 ps past that mean, and with it as the target the top registers
+# came 35 to 55 ps after the port registers in flat timing (targets-11).
+set inside [partition_port_register_path slow]
 set lead [expr {$::env(TOP_REGISTER_LEAD) * 1e-12}]
-set target [expr {[mean_arrival $partition_pins clk slow] + $tree_path - $lead}]
-utl::info FLW 713 "register target [picoseconds $target] ps at SS, [picoseconds $tree_path] ps inside the partition, [picoseconds $lead] ps lead"
+set target [expr {[mean_arrival $partition_pins clk slow] + $inside - $lead}]
+utl::info FLW 713 "register target [picoseconds $target] ps at SS, [picoseconds $inside] ps inside the partition, [picoseconds $lead] ps lead"
 
 # register groups
 # The south and north groups each get a line of repeaters from the register
 # root, in stages of about half a pair pitch.
 set register_root [clock_buffer clock_register_root $root_master $trunk_end $hub_x [expr {$centre + 2.0}]]
 set register_pins {}
-foreach group {hub north south} {
+foreach group [register_groups] {
   set root [$block findInst clock_${group}_root]
   # The tree builder splits a root with many loads into clones whose inputs
   # it leaves as free as the root's. In top-clock-8 two clones held 16 of the
@@ -224,7 +331,7 @@ foreach group {hub north south} {
   set register_pins [concat $register_pins $pins]
   lassign [lmap value [$root getLocation] {ord::dbu_to_microns $value}] root_x root_y
   set source $register_root
-  if {$group ne "hub"} {
+  if {$group in {south north}} {
     set offset [expr {$group eq "north" ? 9.0 : -9.0}]
     set points {}
     set stages [expr {max(1, round(abs($root_y - $centre) / $half_pitch))}]

@@ -22,24 +22,38 @@ foreach iterm [concat [partition_clock_iterms] [store_clock_iterms]] {
 utl::info FLW 702 "$taken clock pins taken off clk before the tree"
 
 # register groups
-# The top's registers stand in three groups, at the south end, at the hub and
-# at the north end, with a few lockup latches among them. From one root the
-# tree builder spreads an H-tree over the whole spine, whose branches end
-# between the groups, and the registers came 642 to 778 ps late at SS. Each
-# group is therefore given a root buffer of its own and a clock of its own for
-# the tree builder. The roots' inputs stay free until the post-CTS hook hangs
-# them on the trunk, and the clocks are removed there.
+# The top's registers stand in groups at the south end, in the hub's band
+# between pairs 1 and 2 and at the north end, with a few lockup latches among
+# them. From one root the tree builder spreads an H-tree over the whole
+# spine, whose branches end between the groups, and the registers came 642 to
+# 778 ps late at SS. Each group is therefore given a root buffer of its own
+# and a clock of its own for the tree builder. The roots' inputs stay free
+# until the post-CTS hook hangs them on the trunk, and the clocks are removed
+# there.
 set south_limit [expr {$pair_y + $pair_pitch - $channel / 2}]
 set north_limit [expr {$pair_y + 3 * $pair_pitch - $channel / 2}]
+set hub_middle [expr {($south_limit + $north_limit) / 2}]
 # The scan lockup latches join the group of their place, as the flop that
 # feeds each of them does. A group of their own spread along the spine got
 # one long unbuffered branch from the tree builder and closed up to 200 ps
 # after their launching flops, which missed hold by 118 ps at FF
 # (top-clock-9).
-set groups {south {} hub {} north {}}
+# The hub's band is split at its middle. As one group over 123 by 371 um
+# its tree ended in nets of up to 27 leaf buffers over 138 um, which the
+# placement estimate put at 34 ps and extraction at 90 ps (top-route-24).
+set groups {}
+foreach group [register_groups] {
+  dict set groups $group {}
+}
 foreach iterm [$clock_net getITerms] {
   set y [ord::dbu_to_microns [lindex [[$iterm getInst] getLocation] 1]]
-  set group [expr {$y < $south_limit ? "south" : ($y > $north_limit ? "north" : "hub")}]
+  if {$y < $south_limit} {
+    set group south
+  } elseif {$y > $north_limit} {
+    set group north
+  } else {
+    set group [expr {$y < $hub_middle ? "hub_south" : "hub_north"}]
+  }
   dict lappend groups $group $iterm
 }
 
