@@ -532,3 +532,15 @@ Its sign-off (part-signoff-16, ``--record``, in the ``make signoff`` run of the 
 
 Setup is +96.5 ps (``func``, SS) and hold +13.4 ps (``shift``, FF, ``scan_in[3]`` to ``line_data[248]`` at its scan input), the figures of part-signoff-15.
 The shift clocks check finds all 2,995 register clock pins (four of them the SRAMs) clocked in ``shift`` on the final database, where the constraints of release 1.0 left 2,980 without a clock.
+
+part-route-12: the partition without the tree builder's dummy loads, not taken
+------------------------------------------------------------------------------
+
+The partition of part-route-11 keeps 46 dummy loads of the tree builder (``clkload*``, inverters whose outputs drive nothing), and the top of top-route-24 kept 774 more.
+``jmx_part`` was taken again from its clock tree on, on the placement of part-route-11, with ``-dont_use_dummy_load`` given to the tree builder, on four threads: 2 min for the tree, 2 min 40 s for the global route and 32 min for the detailed route, which ended with no violation, and no cell without a load in the final layout.
+Its views changed little: the port registers' mean arrival from the clock pin is 169.7 ps at SS against 171.9 ps, and the latest clock tree path of the Liberty view 201.6 ps against 205.0 ps.
+
+Its LEF, however, changed at the pin edge, where the partition's M6 shapes are written as drawn.
+The top stores the partition's LEF in its database at the floorplan and reaches the partition pins on M6 (6,100 M6 segments of top-route-24 lie within 0.6 um of a pin edge), and OpenDB removes no obstruction from a master once it is read.
+A top placed on the views of part-route-11 can therefore not be routed against this partition without being floorplanned and placed again, which takes over four hours here.
+The partition was not taken: the tree builder's setting was returned to the sources, the top of this round is built on part-route-11, and its dummy loads stay, listed in ``signoff/pending``.

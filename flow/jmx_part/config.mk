@@ -109,9 +109,9 @@ export PART_SDC = $(PROJECT_ROOT)/constraints/jmx_part.sdc
 # SLVT gate and clusters of up to 40 sinks within 60 um bring them to about
 # 210 ps, of which 35 ps is the driving cell's (part-clock-1).
 export PART_CLOCK_GATE = ICGx4_ASAP7_75t_SL
-# The tree builder adds no dummy loads, which would drive nothing.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -buf_list BUFx24_ASAP7_75t_SL \
-  -sink_clustering_size 40 -sink_clustering_max_diameter 60
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 40
+export CTS_CLUSTER_DIAMETER = 60
 
 # repair, both corners
 # Hold inside the partition reads a few ps worse in flat timing than alone,
