@@ -17,11 +17,12 @@ STA = sta -no_init -no_splash -threads 1 -exit
 OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 LEVELS = TOP_ODB=$(TOP_ODB) PART_ODB=$(PART_ODB)
 
-.PHONY: targets targets-flat targets-clock targets-latency targets-hold targets-slvt targets-layout
+.PHONY: targets targets-flat targets-clock targets-latency targets-hold targets-slvt targets-idle targets-layout
 .PHONY: targets-shift-clocks targets-shift-clocks-part targets-shift-clocks-top shift-clocks-early
 .PHONY: targets-fails
 
-targets: targets-flat targets-clock targets-latency targets-hold targets-slvt targets-layout targets-shift-clocks
+targets: targets-flat targets-clock targets-latency targets-hold targets-slvt targets-idle targets-layout \
+  targets-shift-clocks
 
 # flat setup and hold, each mode at each corner
 FLAT_RUNS = func-slow func-fast shift-slow shift-fast
@@ -50,6 +51,10 @@ targets-hold:
 
 targets-slvt:
 	$(LEVELS) $(TARGETS)/run.sh $(TARGETS_OUT)/slvt_share.log $(OPENROAD) $(TARGETS)/slvt_share.tcl
+
+# cells that drive nothing, at both levels
+targets-idle:
+	$(LEVELS) $(TARGETS)/run.sh $(TARGETS_OUT)/idle_cells.log $(OPENROAD) $(TARGETS)/idle_cells.tcl
 
 # registers without a clock in shift, each level alone with its own
 # constraints, from a database in openroad or from a netlist in sta
@@ -85,6 +90,7 @@ targets-fails:
 	$(FLAT_VIEWS) $(JMX_ROOT)/tests/cases/latency_bad_figure.sh
 	$(FLAT_VIEWS) $(JMX_ROOT)/tests/cases/clock_stopped.sh
 	$(LEVELS) $(JMX_ROOT)/tests/cases/cell_shares_bad_levels.sh
+	$(JMX_ROOT)/tests/cases/idle_cell_added.sh $(TOP_ODB) $(PART_ODB)
 	FLOW_HOME=$(FLOW_HOME) $(JMX_ROOT)/tests/cases/shift_case_on_port.sh $(PART_ODB)
 	$(JMX_ROOT)/tests/cases/layout_unrouted.sh
 	$(JMX_ROOT)/tests/cases/layout_clock_astray.sh
