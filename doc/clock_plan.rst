@@ -51,12 +51,15 @@ Its last net feeds two roots, one for the partitions and one for the top's own r
    * - partition SRAMs
      - ``BUFx12f_ASAP7_75t_SL`` driver and one ``BUFx4_ASAP7_75t_SL`` per SRAM, hung on an early net of the partition tree (``clknet_0_clk`` in part-route-7)
      - four SRAM clock pins per partition, about 40 ps ahead of the port registers
-   * - hub group
-     - ``BUFx24_ASAP7_75t_SL`` register root, a delay chain of ``BUFx4f_ASAP7_75t_L``, then the tree builder's tree
-     - hub registers and the stations of pairs 1 and 2
+   * - hub groups, south and north half
+     - ``BUFx24_ASAP7_75t_SL`` register root, a delay chain, then the tree builder's tree
+     - the hub's registers and the stations of pairs 1 and 2, split at the middle of the hub's band
    * - south and north groups
      - the register root, a line of ``BUFx16f_ASAP7_75t_SL`` repeaters in stages of about half a pair pitch, a delay chain, then the tree builder's tree
      - the registers south of the channel above pair 0 and north of the channel below pair 3, with the stations of pairs 0 and 3
+   * - delay chains
+     - ``BUFx4f_ASAP7_75t_L`` buffers, the last one a ``BUFx16f_ASAP7_75t_SL``
+     - the group's root buffers
    * - context stores
      - a delay chain from the register root to one ``BUFx16f_ASAP7_75t_SL`` between the stores
      - the four clock pins of the two ``fakeregfile_32x46``, 40 ps ahead of the registers
@@ -64,15 +67,18 @@ Its last net feeds two roots, one for the partitions and one for the top's own r
      - the divider's ``ICGx4_ASAP7_75t_R`` in ``jmx_clock_gate``, a level of the south group, and the tree builder's branch below it
      - the 74 AXI-domain registers
 
-The groups are split by height at the middle of the channels above pair 0 and below pair 3, and the scan lockup latches join the group of their place.
-Each delay chain is lengthened until its group's mean arrival at SS lies within half a stage of the target, which is the mean arrival at the partition clock pins plus the latest clock tree path of the partition's Liberty view, less 20 ps.
+The groups are split by height at the middle of the channels above pair 0 and below pair 3 and at the middle of the hub's band between them, and the scan lockup latches join the group of their place.
+After the tree builder, the loads of every tree net that span more than 90 um across and along are split at the median of the longer side until each part fits, and each part gets a ``BUFx16f_ASAP7_75t_SL`` at its centre (32 nets and 75 buffers in top-clock-29).
+Each delay chain is lengthened until its group's mean arrival at SS lies within half a stage of the target, which is the mean arrival at the partition clock pins plus the partition's mean port-register arrival from its clock pin, as the latency file of its views gives it, less 20 ps.
 The partition's own sinks span about 85 ps at SS, from its SRAM clock pins to its port registers, so the top's registers are clocked a little ahead of the port registers to stay inside the 100 ps window.
 Every clock gate, and then every leaf buffer, whose registers miss the target by more than 10 ps is hung on an earlier net of its own branch, or of its own gate's tree, within 60 um, or is delayed by buffers ahead of its clock input.
-In top-clock-21 this moved 41 gates and 184 leaves earlier, delayed 183 gates and 78 leaves, and left the gates within -9.2 to +47.7 ps and the leaves within -29.4 to +52.3 ps of the target.
-A unit is never hung on a net driven by another unit's delay buffer. A clock buffer that the balance leaves without a load stays in place, because removing it in the same session left the resizer a stale pin.
+In top-clock-29 this moved 300 gates and 984 leaves earlier, delayed 10 gates and 21 leaves, and left the gates within -9.6 to +51.2 ps and the leaves within -20.6 to +54.8 ps of the target.
+A unit is never hung on a net driven by another unit's delay buffer.
+The clock buffers that the balance leaves without a load are removed at the end of the hook (144 in top-clock-29), and the tree builder adds no dummy loads.
 
-Every net that the hooks build (trunk, roots, branches, lines and delay chains) carries a rule of double spacing on M2 to M7 (``clock_spine``), as the tree builder's own nets do.
+Every net that the hooks build (trunk, roots, branches, lines and delay chains) carries a rule of double spacing on M2 to M7 (``clock_spine``), and so does every net of the tree builder that drives buffers or gates, except the first two levels below each clock gate, which the global route's hook releases for room at the south end.
 Without it the branches' M5 runs through the spine took up to 31.5 fF of coupling each from the buses beside them, which the M5 estimate leaves out, and once routed the partition clock pins came 31 ps later than estimated and 29.5 ps apart (top-route-19).
+In the hub's tree of top-route-24 a net of 27 leaf buffers over 138 um, without the rule, read 34 ps on the estimate and 90 ps extracted, with 305 ps of slew at SS.
 Each pair's last buffer stands midway between the pair's two clock pins.
 With these rules the tree stage of top-clock-23 reads a skew over both levels of 96.8 ps at SS and 101.5 ps at FF, and its global route 136.6 ps and 120.6 ps, but no top built with them has been routed, and the figures below are those of the tree of top-clock-21.
 
