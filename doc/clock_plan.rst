@@ -90,31 +90,32 @@ In ``shift`` ``test_mode`` opens the gate, and ``clk`` reaches the AXI-domain re
 Arrivals at the top
 -------------------
 
-The figures below are from the top's clock report at the clock-tree stage of top-clock-21, one corner a session in ``func``, with the partitions as the views of part-route-9.
+The figures below are from the top's clock report at the clock-tree stage of top-clock-29, one corner a session in ``func``, with the partitions as the views of part-route-11.
 They are placement estimates, with every clock wire estimated on M5, and the flat figures of the routed top follow under Published figures.
-The report runs at SS and FF only, and no top arrival has been measured at TT.
-The partition rows give one figure per partition and are implied, as the measured pin arrival plus the earliest or latest clock tree path of the partition's view.
+The report runs at SS and FF only.
+The partition rows give one figure per partition and are implied, as the measured pin arrival plus the partition's mean port-register arrival from its latency file, or plus the earliest clock tree path of its Liberty view.
 Times are in ps from the ``clk`` pin, as mean (least to latest).
 
 ===========================================  ======  =======================  =======================
 group                                        pins    SS                       FF
 ===========================================  ======  =======================  =======================
 root at the hub                              1       78.7                     57.5
-partition clock pins                         8       270.5 (267.6 to 273.9)   207.7 (204.8 to 211.3)
-partition port registers, implied            8       475.4 (472.6 to 478.9)   358.9 (356.0 to 362.5)
-partition SRAM clock pins, implied           8       386.0 (383.1 to 389.5)   283.4 (280.5 to 287.0)
-south group                                  3,017   454.7 (442.3 to 475.1)   326.1 (317.3 to 343.4)
-hub group                                    9,800   453.0 (420.4 to 513.7)   315.6 (291.8 to 354.3)
-north group                                  244     453.8 (451.5 to 455.3)   318.0 (315.6 to 319.5)
-registers below clock gates, every group     11,491  452.9 (438.2 to 500.8)   318.0 (297.9 to 354.3)
-context store clock pins                     4       417.6 (416.3 to 418.9)   260.3 (259.0 to 261.6)
-``clk_axi`` registers                        74      446.8 (445.1 to 451.2)   311.3 (310.0 to 314.3)
-scan lockup latches, at their active edge    36      493.4 (473.8 to 550.7)   347.1 (315.5 to 367.2)
-every top register on ``clk``                13,035  453.4 (420.4 to 501.4)   318.1 (291.8 to 354.3)
+partition clock pins                         8       271.5 (270.0 to 273.1)   208.6 (207.3 to 210.1)
+partition port registers, implied            8       443.4 (441.9 to 445.0)   331.2 (329.9 to 332.7)
+partition SRAM clock pins, implied           8       387.1 (385.5 to 388.6)   284.4 (283.0 to 285.8)
+south group                                  3,034   426.3 (402.2 to 455.4)   316.1 (298.9 to 341.4)
+hub group, south half                        3,451   427.2 (407.3 to 467.5)   302.9 (289.5 to 339.3)
+hub group, north half                        6,334   429.2 (399.3 to 467.7)   306.7 (282.2 to 330.0)
+north group                                  243     426.7 (423.0 to 428.6)   310.9 (308.6 to 312.3)
+registers below clock gates, every group     11,491  427.2 (402.2 to 467.7)   307.2 (287.5 to 339.3)
+context store clock pins                     4       387.0 (381.2 to 392.7)   247.5 (241.9 to 253.1)
+``clk_axi`` registers                        74      409.5 (406.5 to 412.1)   292.9 (290.8 to 294.7)
+scan lockup latches, at their active edge    36      466.0 (446.4 to 508.1)   335.6 (308.4 to 367.9)
+every top register on ``clk``                13,035  427.9 (399.3 to 467.7)   307.9 (282.2 to 341.4)
 ===========================================  ======  =======================  =======================
 
-On the parasitics of the global route of the same tree (top-grt-27) the clock wires come out longer than their M5 estimate, and the arrivals move as follows at SS (FF in parentheses): root 89.6 ps (67.7 ps), partition clock pins 282.7 to 314.1 ps (216.8 to 248.3 ps), top registers 444.5 to 530.4 ps (312.6 to 388.4 ps), and skew over both levels 132.3 ps (126.2 ps).
-The tree is balanced on the estimate only, so these figures, not the estimate's, describe the routed top.
+On the parasitics of the global route of the same tree (top-grt-36) the arrivals move as follows at SS (FF in parentheses): root 79.1 ps (56.4 ps), partition clock pins 266.0 to 284.8 ps (201.4 to 220.8 ps), top registers 403.5 to 478.0 ps (284.5 to 350.7 ps), and skew over both levels 96.6 ps (109.3 ps).
+The tree is balanced on the estimate only.
 
 The group rows count the lockup latches of their place at the rising edge. At their active (falling) edge the latches read about 40 ps later than the flops of the same leaves, because the tree's falling edges are slower, and the flat clock script measures every sink at the rising edge.
 

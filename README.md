@@ -22,7 +22,8 @@ The partition, built from an empty folder with these changes (part-route-11), si
 The top of commit e1ae481, built against it, routes with no violation (top-route-24), and DRC, LVS and the static drop pass, but it is not signed off.
 Its recorded sign-off on the current constraints (top-signoff-10, `runs/top_signoff.rst`) is SIGNOFF OPEN, with setup at SS, hold, the port registers' skew, clock slew and 13 slew pins open, and flat timing of both levels (targets-11) misses skew (212.6 ps at SS), setup and hold.
 Every miss stands in `signoff/pending` with its cause.
-The commits since top-route-24 leave its layout as it is: the `rst_n` case of `shift` and the published latency were checked on it again (top-signoff-8, targets-12), and `make signoff` now builds the top without passing through the partition's flow again, whose GDS merge had left the top's levels check without a partition run on the same GDS.
+The figures below are of top-route-24 until its successor is signed off.
+Commit dc4badc changes the top's clock tree and placement repair, and the top built from it routes with no violation (top-route-25, `runs/top_clock.rst`), whose sign-off has not ended as this is written.
 
 The main open causes are in the top's clock tree.
 In the hub's register tree the net that feeds the latest leaves carries 27 leaf buffers over 138 um and reads 34 ps on the placement estimate but 90 ps extracted, so the hub's ungated registers spread over 117 ps routed against 67 ps at the tree stage.
