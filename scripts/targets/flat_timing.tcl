@@ -48,6 +48,15 @@ set status [catch {
       }
       figure ${check}_boundary_${instance}_${label}_ps [format %.1f $slack]
     }
+
+    # the bus hub's crossings to the taps
+    set slack [boundary_slack [get_pins $instance/tap_data*] max]
+    if {$slack eq ""} {
+      puts "error: no setup path through the taps of $instance"
+      set boundary_fault 1
+    } else {
+      figure setup_taps_${instance}_${label}_ps [format %.1f $slack]
+    }
   }
   set boundary [get_pins u_part_*/* -filter "name != clk"]
   report_checks -through $boundary -path_delay max -format full_clock_expanded -digits 1
