@@ -80,7 +80,7 @@ Every net that the hooks build (trunk, roots, branches, lines and delay chains) 
 Without it the branches' M5 runs through the spine took up to 31.5 fF of coupling each from the buses beside them, which the M5 estimate leaves out, and once routed the partition clock pins came 31 ps later than estimated and 29.5 ps apart (top-route-19).
 In the hub's tree of top-route-24 a net of 27 leaf buffers over 138 um, without the rule, read 34 ps on the estimate and 90 ps extracted, with 305 ps of slew at SS.
 Each pair's last buffer stands midway between the pair's two clock pins.
-With these rules the tree stage of top-clock-23 reads a skew over both levels of 96.8 ps at SS and 101.5 ps at FF, and its global route 136.6 ps and 120.6 ps, but no top built with them has been routed, and the figures below are those of the tree of top-clock-21.
+The routed top of these rules is top-route-25, whose tree stage is top-clock-29 and whose global route is top-grt-36.
 
 The ``div_phase`` register enables the divider's gate and drives the ``div_phase`` port.
 It is an ordinary sink of the south group, so the port's output timing counts from the same arrival as every other core output.
@@ -122,7 +122,7 @@ The group rows count the lockup latches of their place at the rising edge. At th
 Arrivals inside the partition
 -----------------------------
 
-The routed partition was measured by its own sign-off (part-signoff-14 on part-route-9) at SS, TT and FF, from its clock pin driven by a ``BUFx2_ASAP7_75t_R``, whose delay is counted.
+The routed partition was measured by its own sign-off (part-signoff-20 on part-route-11) at SS, TT and FF, from its clock pin driven by a ``BUFx2_ASAP7_75t_R``, whose delay is counted.
 The mean arrival at its port registers is given with the published figures below.
 Its Liberty view at SS gives a clock tree path of 115.5 ps to the SRAM clock pins and 205.0 ps to the latest register, without the driving cell.
 The arrivals spread over 46.9 ps across all clock pins, the port registers over 23.6 ps at the worst corner (limit 42.65 ps), and the clock slew is 58.9 ps at TT, where sign-off allows 60 ps.
@@ -131,43 +131,41 @@ The partition's Liberty views are written with the clock undriven and no source 
 Published figures
 -----------------
 
-The top figures are placement estimates of top-clock-21, in which no corner but SS and FF was measured, and the partition figure is from part-signoff-14 on part-route-9.
+The top figures of the first table are placement estimates of top-clock-29, in which no corner but SS and FF was measured, and the partition figure is from part-signoff-20 on part-route-11.
 The limits are those of the specification, section Targets.
 
 ================================  ======================  =================  ============  =================  ===============
 figure                            budget or limit         SS                 TT            FF                 run
 ================================  ======================  =================  ============  =================  ===============
-root at the hub                   80 ps                   78.7 ps            not measured  57.5 ps            top-clock-21
-partition clock pins              280 ps, within 10 ps    267.6 to 273.9 ps  not measured  204.8 to 211.3 ps  top-clock-21
-published latency                 480 ps                  475.4 ps           not measured  358.9 ps           top-clock-21
-insertion delay, ``clk``          540 ps, limit 595 ps    501.4 ps           not measured  362.5 ps           top-clock-21
-insertion delay, ``clk_axi``      714 ps, in core window  451.2 ps           not measured  314.3 ps           top-clock-21
-skew over both levels, ``clk``    100 ps                  118.3 ps           not measured  103.5 ps           top-clock-21
-skew, ``clk_axi``                 100 ps                  6.1 ps             not measured  4.3 ps             top-clock-21
-partition, pin to port registers  about 200 ps at SS      212.0 ps           164.7 ps      140.5 ps           part-signoff-14
+root at the hub                   80 ps                   78.7 ps            not measured  57.5 ps            top-clock-29
+partition clock pins              280 ps, within 10 ps    270.0 to 273.1 ps  not measured  207.3 to 210.1 ps  top-clock-29
+published latency                 480 ps                  443.4 ps           not measured  331.2 ps           top-clock-29
+insertion delay, ``clk``          540 ps, limit 595 ps    467.7 ps           not measured  341.4 ps           top-clock-29
+insertion delay, ``clk_axi``      714 ps, in core window  412.1 ps           not measured  294.7 ps           top-clock-29
+skew over both levels, ``clk``    100 ps                  86.4 ps            not measured  99.5 ps            top-clock-29
+skew, ``clk_axi``                 100 ps                  5.6 ps             not measured  3.9 ps             top-clock-29
+partition, pin to port registers  about 200 ps at SS      212.0 ps           164.7 ps      140.5 ps           part-signoff-20
 ================================  ======================  =================  ============  =================  ===============
 
-The skew over both levels misses its limit at SS and FF.
-
-Flat timing on the extracted parasitics of both levels (targets-11 and targets-12, on the routed top of top-route-24 and the partition of part-route-11) gives the following, measured at every flop and SRAM clock pin of both levels at the rising edge.
+Flat timing on the extracted parasitics of both levels (targets-13, on the routed top of top-route-25 and the partition of part-route-11) gives the following, measured at every flop and SRAM clock pin of both levels at the rising edge.
 
 ================================  ==============  =================  =================
 figure                            limit           SS                 FF
 ================================  ==============  =================  =================
-insertion delay, ``clk``          595 ps          565.9 ps           421.1 ps
-earliest ``clk`` sink                             353.3 ps           250.0 ps
-insertion delay, ``clk_axi``      714 ps          451.7 ps           313.5 ps
-skew over both levels, ``clk``    100 ps          212.6 ps           171.0 ps
-skew, ``clk_axi``                 100 ps          6.4 ps             4.5 ps
-port registers of the placements  within 20 ps    385.7 to 396.5 ps  279.9 to 288.2 ps
+insertion delay, ``clk``          595 ps          485.9 ps           361.0 ps
+earliest ``clk`` sink                             359.1 ps           239.4 ps
+insertion delay, ``clk_axi``      714 ps          400.4 ps           283.0 ps
+skew over both levels, ``clk``    100 ps          126.8 ps           121.6 ps
+skew, ``clk_axi``                 100 ps          5.9 ps             4.4 ps
+port registers of the placements  within 20 ps    391.3 to 396.2 ps  284.8 to 288.4 ps
 published latency                                 391.7 ps           284.5 ps
 ================================  ==============  =================  =================
 
-The published latency is the mean of the eight placements, and every placement lies within 6.0 ps of it at SS and 4.6 ps at FF.
+The published latency is the mean of the eight placements in targets-11, and every placement of top-route-25 lies within 4.5 ps of it at SS and 3.9 ps at FF.
 Insertion delay meets its limit at both corners and skew misses it at both.
-At SS the skew runs from the SRAMs of ``u_part_l0`` to the hub's ungated register ``u_hub.g_slot[1].u_slot.granted_valid`` at 565.9 ps.
-The hub's ungated registers spread over 117 ps routed against 67 ps at the tree stage, because the net that feeds the latest leaves carries 27 leaf buffers over 138 um, which the placement estimate reads at 34 ps and the extraction at 90 ps.
-The top registers are aimed at the partition's clock tree path to its latest register (205.0 ps at SS) rather than its port registers' mean (171.9 ps), so they come after the port registers.
+At SS the skew runs from the SRAMs of ``u_part_l0`` at 359.1 ps to the hub register ``u_hub.g_slot[0].u_slot.forward_line_q[315]`` at 485.9 ps.
+The tree stage read 86.4 ps and the global route 96.6 ps at SS, so most of the remaining skew comes with the extraction of the top's trees, on which they are not balanced.
+The top's port registers lie at a mean of 399.4 ps at SS in sign-off (top-signoff-11), and the ``clk_axi`` port registers at 368.8 ps, since the divider's gate was hung early enough to meet the hook's aim while the ungated tree of its group stayed later.
 
 Conditions at the pin
 ---------------------
@@ -199,5 +197,5 @@ Not yet measured
 
 The following figures do not exist yet for this tree:
 
-* any top arrival at TT, except the clock slew that sign-off reads there (103.2 ps at 363 of 13,145 top clock pins in top-signoff-4, against 60 ps),
+* any top arrival at TT, except the clock slew that sign-off reads there (74.7 ps at 49 of 13,145 top clock pins in top-signoff-11, against 60 ps),
 * any arrival in ``shift``, where the flat script times hold but does not report arrivals.

@@ -26,13 +26,13 @@ Deliverables
      - built by ``make views``
    * - top layout
      - GDS of ``jmx_top`` with all eight partition instances
-     - routed with no router violation in release 1.0 (top-route-20), where DRC and LVS pass, but not signed off; ``make views`` checks the eight instances in it
+     - routed with no router violation (top-route-25), where DRC and LVS pass, but not signed off; ``make views`` checks the eight instances in it
    * - top views
      - LEF, Liberty at SS, TT and FF, netlist, the SPEF of each corner, and the constraints in func and shift of ``jmx_top``
-     - built by ``make views`` in ``build/views/jmx_top``, each Liberty view with the partition's view of the same corner; written from the routed top of top-route-18, and not part of the release run
+     - built by ``make views`` in ``build/views/jmx_top``, each Liberty view with the partition's view of the same corner; written from the routed top of top-route-25, and not part of the release run
    * - clock plan
      - the clock plan (pin, tree, arrivals at each corner and the conditions at the pin), with its budget in the specification, section Clock plan
-     - written, with the tree-stage figures of top-clock-21 and the flat figures of targets-8
+     - written, with the tree-stage figures of top-clock-29 and the flat figures of targets-13
 
 The partition's LEF gives its pins and, as obstructions, its own shapes on M1 to M6.
 Below M6 the shapes of each layer are merged into wide rectangles.

@@ -808,7 +808,7 @@ The figures below are those of the first full pass, with the clock pin at the so
 
 These miss the plan's targets: the trunk from the south end and the partition's own 263 ps put every partition register and every top register over 595 ps at SS, and registers behind clock gates in the hub get further levels of tree after the gate, which the hooks do not balance (the latest, ``u_registers.counter[3][1]``, at 909.9 ps).
 The published latency was first assumed at 600 ps.
-The published latency is the mean clock arrival at the port registers of the eight placements in flat timing of the routed top, 391.7 ps at SS and 284.5 ps at FF, and every placement lies within 6.0 ps of it (targets-12 on top-route-24).
+The published latency is the mean clock arrival at the port registers of the eight placements in flat timing of the routed top, 391.7 ps at SS and 284.5 ps at FF (targets-11), and every placement lies within 4.5 ps of it on the current top (targets-13 on top-route-25).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -14,16 +14,16 @@ jmx_part,timed_endpoints,14152
 jmx_part,wire_length_um,225135
 jmx_top,bench_early_step_rate_pct,84.7
 jmx_top,bench_step_rate_pct,84.5
-jmx_top,cell_area_um2,13540.6
+jmx_top,cell_area_um2,13612.3
 jmx_top,core_area_um2,226073
 jmx_top,die_area_um2,230607
 jmx_top,excepted_endpoints,38
 jmx_top,exceptions,6
-jmx_top,hold_slack_ns,-0.107744
+jmx_top,hold_slack_ns,-0.034612
 jmx_top,multicycles,3
 jmx_top,period_ns,0.853
-jmx_top,power_mw,363.294
-jmx_top,setup_slack_ns,-0.164705
+jmx_top,power_mw,361.997
+jmx_top,setup_slack_ns,-0.110068
 jmx_top,synth_cells,43284
 jmx_top,timed_endpoints,74824
-jmx_top,wire_length_um,3.17308e+06
+jmx_top,wire_length_um,3.17762e+06

@@ -3,6 +3,7 @@ Top sign-off
 
 The routed top of top-route-24 (commit e1ae481, the partition of part-route-11) was signed off twice, once recording its figures (top-signoff-7) and once against the release bars (top-release-2), each on six threads, beside the project's target scripts, the four-state simulation and the scan shift (targets-11).
 Checks that a later commit or a failed process touched were run again on the same database with ``--only``, each into a folder of its own.
+The section top-signoff-11 and targets-13 below records the top that followed it, top-route-25.
 
 Verdicts
 --------
@@ -154,3 +155,83 @@ Not run
 -------
 
 No ECO was run on this database.
+
+top-signoff-11 and targets-13: the top of top-route-25
+------------------------------------------------------
+
+The top of commit dc4badc (top-route-25, ``runs/top_clock.rst``), built on the same partition (part-route-11), was signed off once, recording its figures, on six threads beside the target scripts, the four-state simulation and the scan shift (targets-13).
+The partition was signed off again beside the top's global route (part-signoff-20 and part-release-5, ``SIGNOFF PASS jmx_part: 27 passed`` and ``28 passed``), and the top's levels check finds that run on the GDS that the top merges::
+
+    SIGNOFF OPEN jmx_top (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+DRC (3,649 s), LVS, routing, the drop and the levels check pass, and every failure is on a pending row.
+The figures that were worse on top-route-24 than in release 1.0, with those that top-route-24 met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (top-signoff-5 and -6, targets-9 and -10)
+     - top-route-24 (top-signoff-10, targets-11)
+     - top-route-25 (top-signoff-11, targets-13)
+   * - sign-off, ``func`` setup at SS
+     - -134.0 ps
+     - -164.7 ps on 1,329 endpoints
+     - -110.1 ps on 718 endpoints (``u_bus_hub.north_q[532]`` to ``u_part_l0/tap_data[532]``)
+   * - sign-off, hold
+     - -56.9 ps at SS, -58.1 ps at FF
+     - -86.8 ps at SS, -98.2 ps at TT, -107.7 ps at FF
+     - met at SS, -15.2 ps at TT, -34.6 ps at FF (560 endpoints), in both modes
+   * - sign-off, clock slew at TT
+     - 79.4 ps on 76 pins
+     - 125.8 ps on 48 pins
+     - 74.7 ps on 49 pins (``u_hub.crd_rot[8]``)
+   * - flat ``func`` setup at SS, bus hub to the taps
+     - -118.2 ps
+     - -162.0 ps (``u_part_l0``), read by the same query as targets-13
+     - -95.3 ps (``u_part_l0``) to +135.7 ps (``u_part_r2``)
+   * - flat hold, ``func``
+     - -63.5 ps at SS, -56.1 ps at FF
+     - -86.8 ps at SS, -107.7 ps at FF
+     - +1.0 ps at SS, -34.6 ps at FF
+   * - flat hold, ``shift``
+     - -54.4 ps at SS, -55.6 ps at FF
+     - -86.8 ps at SS, -107.7 ps at FF
+     - +1.0 ps at SS, -34.6 ps at FF
+   * - flat skew over both levels
+     - 178.0 ps at SS, 161.6 ps at FF
+     - 212.6 ps at SS, 171.0 ps at FF
+     - 126.8 ps at SS, 121.6 ps at FF
+   * - static drop, VSS and VDD (limit 2%)
+     - over 2% on VSS
+     - 1.72%, 1.45%
+     - 1.63%, 1.44%
+   * - port registers' skew at SS (limit 42.65 ps)
+     - 67.0 ps
+     - 54.9 ps
+     - 37.6 ps, met at every corner
+   * - pins over their slew limit at SS
+     - 73
+     - 13
+     - 26
+   * - published latency, worst placement
+     - within 20 ps
+     - within 6.0 ps
+     - within 4.5 ps
+   * - cells that drive nothing, top
+     - not counted
+     - 787 (13 placement buffers, 774 dummy loads)
+     - 0
+
+Two figures are worse than on top-route-24.
+26 pins are over their slew limit at SS against 13: tap, write data and placement-buffered nets of the spine (``place64943/A`` at 371.5 ps against 320 ps, ``u_part_r0/tap_data[82]`` at 235.0 ps against the partition's 200 ps), which the design-rule repair after the global route left within their limits on its own parasitics.
+The output setup from ``rst_n`` to ``axi_awready`` reads -17.9 ps at SS, where top-route-24 met it at +22.2 ps: the divider's clock gate was hung early enough to meet the hook's aim, while the ungated tree of its group stayed later, so the ``clk_axi`` port registers clock at a mean of 368.8 ps against 399.4 ps for those of ``clk``, whose mean the ``rst_n`` budget counts from.
+Neither was repaired in this round.
+
+The remaining hold misses are scan paths inside the hub, between the step units and the issue slots (``u_hub.g_step[0].u_step.address_index_q[3]`` to the scan input of ``u_hub.g_slot[0].u_slot.forward_line_q[204]``, -34.6 ps at FF).
+The worst ``func`` setup in flat timing at SS is again a scan path from a lockup latch into a partition's scan input (chain 2 into ``u_part_r0``, -149.4 ps), which the flat script times in ``func`` while the top's constraints cut it.
+The flat timing script now reports the crossings to the taps of each partition on their own (``setup_taps_INSTANCE``), and the figure for top-route-24 in the table was read with the same query on its databases.
+
+targets-13 also passes the hold-buffer share (5.69%, 8,031 hold buffers in the top), the SLVT share (2.44%), the shift clocks check, the four-state simulation (341 samples of 11 control outputs known) and the scan shift (eight chains of 3,240 to 6,021 flops through both levels, 0 of 200 bits wrong each), and the idle cell check finds no cell of the top that drives nothing and the partition's 46 dummy loads (``idle_cells`` in ``signoff/pending``).
+The layout rules fail on the partition's utilization alone (54.81%).
+The release run of this top was not made in this round.

@@ -6,7 +6,7 @@ It is built in ASAP7 at an 853 ps core clock as two levels: the partition `jmx_p
 
 ![jmx_top routed](runs/jmx_top_final.png)
 
-The picture shows the routed top (run top-route-24): the eight partitions in two columns, mirrored on the west, with their pins on the spine-facing edges, and the spine between them, filled with the top's wiring, under the M8 and M9 straps. The routed partition alone is in `runs/jmx_part_final.png`.
+The picture shows the routed top (run top-route-25): the eight partitions in two columns, mirrored on the west, with their pins on the spine-facing edges, and the spine between them, filled with the top's wiring, under the M8 and M9 straps. The routed partition alone is in `runs/jmx_part_final.png`.
 
 ## State
 
@@ -18,17 +18,15 @@ The three faults found on release 1.0 are mended in the sources.
 - The `shift` constraints of both levels put the case on the `scan_en` port, which stops the clock at every inferred clock gate in OpenSTA. They now put it on the scan flops' scan enables, and the shift clocks check fails on any register left without a clock at either level. The top's `shift` constraints also hold `rst_n` high, as the tester does, because the readies' reset gating is a path from that pin to the ready outputs, which half-period port budgets leave no time (commit 01173b6).
 - The utilization checks passed a band around 52%. Both now fail on anything but 52% to the nearest percent, and the partition misses it: 54.81% on its final layout, 53.15% after global placement (`signoff/pending`, `partition_utilization`).
 
-The partition, built from an empty folder with these changes (part-route-11), signs off in every run (part-signoff-18 and -19, part-release-4, SIGNOFF PASS).
-The top of commit e1ae481, built against it, routes with no violation (top-route-24), and DRC, LVS and the static drop pass, but it is not signed off.
-Its recorded sign-off on the current constraints (top-signoff-10, `runs/top_signoff.rst`) is SIGNOFF OPEN, with setup at SS, hold, the port registers' skew, clock slew and 13 slew pins open, and flat timing of both levels (targets-11) misses skew (212.6 ps at SS), setup and hold.
-Every miss stands in `signoff/pending` with its cause.
-The figures below are of top-route-24 until its successor is signed off.
-Commit dc4badc changes the top's clock tree and placement repair, and the top built from it routes with no violation (top-route-25, `runs/top_clock.rst`), whose sign-off has not ended as this is written.
+The partition, built from an empty folder with these changes (part-route-11), signs off in every run (part-signoff-18 to -20, part-release-4 and -5, SIGNOFF PASS).
+It keeps 46 dummy loads of the tree builder, cells whose outputs drive nothing (`idle_cells` in `signoff/pending`): built without them (part-route-12), its LEF changes at the pin edge where the top reaches it on M6, and the top would have to be floorplanned and placed again.
 
-The main open causes are in the top's clock tree.
-In the hub's register tree the net that feeds the latest leaves carries 27 leaf buffers over 138 um and reads 34 ps on the placement estimate but 90 ps extracted, so the hub's ungated registers spread over 117 ps routed against 67 ps at the tree stage.
-The hook also aims the top registers at the partition's clock tree path to its latest register, 33 ps past its port registers' mean, and aiming at that mean instead made the skew at the tree stage worse, because the hub's tree is already later than that aim (top-clock-27).
-The worst hold misses are scan paths of the second issue slot into registers on the latest leaves of that tree (`clkbuf_leaf_49_clock_hub_regs` and `clkbuf_leaf_50_clock_hub_regs`).
+The top of commit dc4badc, built against that partition, routes with no violation (top-route-25, `runs/top_clock.rst`).
+Its clock tree has four register groups, with the hub's band split at its middle, every tree net whose loads span more than 90 um split by buffers, the spacing rule of the hand-built clock nets on the tree's nets to buffers and gates, and the top registers aimed at the partitions' mean port-register arrival; a second bounded hold repair runs on the global route's parasitics, and every cell of the top drives a load.
+Against top-route-24, flat timing of both levels (targets-13) brings the skew from 212.6 to 126.8 ps at SS and from 171.0 to 121.6 ps at FF, the worst hold from -107.7 to -34.6 ps at FF and the worst crossing from the bus hub to the taps from -162.0 to -95.3 ps at SS, and the top's recorded sign-off (top-signoff-11, `runs/top_signoff.rst`) brings setup at SS from -164.7 to -110.1 ps, hold at FF from -107.7 to -34.6 ps, clock slew at TT from 125.8 to 74.7 ps and the port registers' skew within its limit.
+That sign-off is SIGNOFF OPEN, and two of its figures are worse than on top-route-24: 26 pins over their slew limit at SS against 13 (tap, write data and long placement-buffered nets), and the output setup from `rst_n` to `axi_awready` at -17.9 ps against +22.2 ps, because the divider's gate was brought to the earlier aim while the ungated trees of its group stayed later, so the `clk_axi` registers clock about 30 ps ahead of the mean `clk` arrival that the `rst_n` budget counts from.
+No release run was made of this layout.
+Every miss stands in `signoff/pending` with its cause, and the top is not signed off.
 
 The ECO stage (`make jmx_part-eco`, `make jmx_top-eco`, `flow/scripts/eco.tcl`) repairs hold on a routed level in a flow variant of its own. On the top its detailed route reworks the whole die at about an hour a pass and has not ended there, so it stays outside `make signoff` and CI. It last ran at commit 8ab81ba on the partition (part-eco-2) and at commit af81dc5 on the top (top-eco-1), and the layouts of the current sources have not been run through it.
 
@@ -54,24 +52,25 @@ Figures name the run under `runs/` that made them and the commit whose sources i
 | partition port-register skew | 42.65 ps | 23.6 ps, worst corner (SS) | part-signoff-16 | e27f79a | met |
 | partition clock | about 200 ps to the port registers at SS, SRAMs about 40 ps ahead | 212.0 ps at SS, 164.7 ps at TT, 140.5 ps at FF, with the driving cell; clock tree path of the Liberty view 115.5 ps (SRAMs) to 205.0 ps at SS; clock slew 58.9 ps at TT (at most 60) | part-signoff-16 | e27f79a | met within 15 ps |
 | partition floorplan and scan rules | pass | 10 of 11 checks pass, 4 chains of 747 to 748, scan inputs only on SI pins; utilization 53.17% fails | `scripts/check_floorplan.sh` on part-route-10 | 5683759 | open on utilization |
-| registers clocked in `shift`, each level with its own constraints | none without a clock | partition 2,995 of 2,995 and top 13,147 of 13,147 on their final layouts | shift clocks check in targets-11 on top-route-24 and part-route-11 | e1ae481 | met |
-| scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops); top 8 of 8 (3,240 to 6,021 flops), 0 of 200 bits wrong each, on the routed netlists of top-route-24 and part-route-11 | targets-11 | e1ae481 | met |
-| top placed setup slack, SS | at least -43 ps | -37.6 ps on 162 endpoints after placement repair, on ideal clocks against the views of part-route-11 | top-place-21 | e1ae481 | met |
-| top clock budget at the clock-tree stage, SS | root 80 ps, partition pins 280 ps within 10 ps, published latency 480 ps, core sinks 540 ps, skew 100 ps | placement estimate: root 78.7 ps, partition pins 270.1 to 273.2 ps, published latency 476.5 ps, latest core sink 496.8 ps, skew 111.2 ps at SS and 103.3 ps at FF | top-clock-26 | e1ae481 | open: skew over 100 ps |
-| top static IR drop | 2% | 1.72% on VSS and 1.45% on VDD, sign-off's drop check on the routed top with the bump pins and the partitions charged | top-signoff-7 | e1ae481 | met |
+| registers clocked in `shift`, each level with its own constraints | none without a clock | partition 2,995 of 2,995 and top 13,147 of 13,147 on their final layouts | shift clocks check in targets-13 on top-route-25 and part-route-11 | dc4badc | met |
+| scan shift through every chain | all chains flush | partition 4 of 4 (747 to 748 flops); top 8 of 8 (3,240 to 6,021 flops), 0 of 200 bits wrong each, on the routed netlists of top-route-25 and part-route-11 | targets-13 | dc4badc | met |
+| top placed setup slack, SS | at least -43 ps | -7.2 ps after placement repair, on ideal clocks against the views of part-route-11 | top-place-22 | dc4badc | met |
+| top clock budget at the clock-tree stage, SS | root 80 ps, partition pins 280 ps within 10 ps, published latency 480 ps, core sinks 540 ps, skew 100 ps | placement estimate: root 78.7 ps, partition pins 270.0 to 273.1 ps, published latency 443.4 ps, latest core sink 467.7 ps, skew 86.4 ps at SS and 99.5 ps at FF | top-clock-29 | dc4badc | met |
+| top static IR drop | 2% | 1.63% on VSS and 1.44% on VDD, sign-off's drop check on the routed top with the bump pins and the partitions charged | top-signoff-11 | dc4badc | met |
 | hub alone, synthesized, SS, no wires | | +193.8 ps | hub-estimate-4 | 6dcd9e5 | estimate only |
-| top global route overflow (R9) | 0 | 0 after the clock tree and the repair on the extraction's layer RC; `func` setup at SS alone on that RC -94.2 ps (taps of `u_part_l0`) | top-grt-35 | e1ae481 | met |
-| insertion delay, `clk` | 595 ps | 565.9 ps at SS, 421.1 ps at FF, flat, extracted | targets-11 on top-route-24 | e1ae481 | met |
-| insertion delay, `clk_axi` | 714 ps | 451.7 ps at SS, 313.5 ps at FF, flat, extracted | targets-11 on top-route-24 | e1ae481 | met |
-| skew over both levels | 100 ps | 212.6 ps at SS, 171.0 ps at FF, flat, extracted; `clk_axi` 6.4 ps | targets-11 on top-route-24 | e1ae481 | open |
+| top global route overflow (R9) | 0 | 0 after the clock tree and the repair on the extraction's layer RC; `func` setup at SS alone on that RC -86.0 ps (`rst_n` to the AXI4-Lite slave), the taps -17.2 ps at worst | top-grt-36 | dc4badc | met |
+| insertion delay, `clk` | 595 ps | 485.9 ps at SS, 361.0 ps at FF, flat, extracted | targets-13 on top-route-25 | dc4badc | met |
+| insertion delay, `clk_axi` | 714 ps | 400.4 ps at SS, 283.0 ps at FF, flat, extracted | targets-13 on top-route-25 | dc4badc | met |
+| skew over both levels | 100 ps | 126.8 ps at SS, 121.6 ps at FF, flat, extracted; `clk_axi` 5.9 ps | targets-13 on top-route-25 | dc4badc | open |
 | cells | about 178,000 | 167,401 at synthesis (6.0% under): 8 x 15,526 and 43,193 | part-signoff-9, top-signoff-2 | 51e7ec5 | open, see below |
-| SLVT share of cells | at most 32% | 2.62% over both routed levels | targets-11 on top-route-24 | e1ae481 | met |
-| hold-buffer share of cell area | under 10% | 5.13% over both routed levels (5,278 top, 2,413 in each partition) | targets-11 on top-route-24 | e1ae481 | met, while the top's hold is not closed |
-| flat setup and hold, both levels, both modes | at least 0 | func SS setup -238.3 ps (a scan path into `u_part_r2`; the bus hub's taps -77.7 to -185.7 ps), TNS -55,312.4 ps; func FF setup +17.3 ps; hold -86.8 ps (SS) and -107.7 ps (FF) in both modes; shift setup +3,320.0 ps with `rst_n` held high; no unclocked register; extracted | targets-11, targets-12 on top-route-24 | e1ae481, 01173b6 | open |
-| published latency agreement, flat timing | 20 ps | published 391.7 ps at SS and 284.5 ps at FF, the means of targets-11; every placement within 6.0 ps; extracted | targets-12 on top-route-24 | be59770 | met |
-| routing, DRC, LVS, GDS of the top | clean | 0 router violations; deck DRC and LVS pass; GDS with the eight partitions merged (four mirrored) | top-route-24, top-signoff-7, top-release-2 | e1ae481 | met |
-| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks recorded and 28 in the release run, with the new `shift` constraints; the same on the partition built from an empty folder and on its GDS as merged again for the top | part-signoff-16, part-release-2, part-signoff-18, part-release-4, part-signoff-19 | e27f79a, 36f8986 | met |
-| top sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, routing, DRC, LVS, the drop and the levels check among them; slack, clocks and electrical open, each on a pending row; the release run fails on the same three | top-signoff-10, top-release-3 | e1ae481 (layout), 80e0b28 (constraints) | open |
+| SLVT share of cells | at most 32% | 2.44% over both routed levels | targets-13 on top-route-25 | dc4badc | met |
+| hold-buffer share of cell area | under 10% | 5.69% over both routed levels (8,031 top, 2,413 in each partition) | targets-13 on top-route-25 | dc4badc | met, while the top's hold is not closed |
+| cells that drive nothing | none | top 0; partition 46, the tree builder's dummy loads | idle cell check in targets-13 on top-route-25 and part-route-11 | dc4badc, a0669bc | open, see `idle_cells` in `signoff/pending` |
+| flat setup and hold, both levels, both modes | at least 0 | func SS setup -149.4 ps (a scan path into `u_part_r0`; the bus hub's taps -95.3 to +135.7 ps), TNS -15,544.8 ps; func FF setup +84.3 ps; hold +1.0 ps (SS) and -34.6 ps (FF) in both modes; shift setup +3,278.1 ps; no unclocked register; extracted | targets-13 on top-route-25 | dc4badc, 43b4508 | open |
+| published latency agreement, flat timing | 20 ps | published 391.7 ps at SS and 284.5 ps at FF, the means of targets-11; every placement within 4.5 ps; extracted | targets-13 on top-route-25 | dc4badc | met |
+| routing, DRC, LVS, GDS of the top | clean | 0 router violations; deck DRC and LVS pass; GDS with the eight partitions merged (four mirrored) | top-route-25, top-signoff-11 | dc4badc | met |
+| partition sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks recorded and 28 in the release run, with the new `shift` constraints; the same on the partition built from an empty folder and on its GDS as merged again for the top | part-signoff-16, part-release-2, part-signoff-18, part-release-4, part-signoff-19, part-signoff-20, part-release-5 | e27f79a, 36f8986 | met |
+| top sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, routing, DRC, LVS, the drop, the port registers' skew and the levels check among them; slack, clocks and electrical open, each on a pending row; no release run of this layout | top-signoff-11 | dc4badc | open |
 
 ## Cell counts at the first synthesis
 
@@ -116,7 +115,7 @@ The difference is under a point, and the macro columns, 168 um tall, hold the he
 The test command is `make ci`.
 It lints and elaborates both levels at `NBUS` = 1, 2 and 3, runs the four-state simulation, the power-up proof, the testbench, the lock and design checks, coverage and the mutants through the sign-off command, places the partition, runs `signoff run --early` on the placed partition and on the top's synthesized netlist, and runs the placement gate, the floorplan check and a scan shift through the placed partition's netlist, each also on a planted fault, and the limits run on three faulty copies of the settled flag.
 `make` builds both levels to GDS from a clean checkout, the partition first, whose hand-off views the top reads.
-`make signoff` then runs the full sign-off of each level twice, once recording its figures in `runs/signoff.csv` and once against the release bars, and the project's own target scripts: the partition's sign-off beside the top's build, the top's recorded run beside the target scripts, and the top's release run after them. It takes hours: the top alone took 4 hours 16 minutes from its floorplan to its GDS in top-route-24, of which 1 hour 57 minutes were its detailed route on thirteen threads at up to 33.9 GB, and each top sign-off run takes about 65 minutes. It ends in a failure while the top's open items stand. Two top sign-off runs beside the target scripts filled the 47 GB machine in top-signoff-7, which is why the release run now follows alone, and nothing else should run beside the sign-off runs.
+`make signoff` then runs the full sign-off of each level twice, once recording its figures in `runs/signoff.csv` and once against the release bars, and the project's own target scripts: the partition's sign-off beside the top's build, the top's recorded run beside the target scripts, and the top's release run after them. It takes hours: in top-route-25 the top's clock tree took 14 minutes, its global route with the repairs 1 hour 47 minutes and its detailed route 2 hours 19 minutes on thirteen threads at up to 32.7 GB, after a floorplan and global placement of about 50 minutes (top-route-24), and each top sign-off run takes about 65 minutes. It ends in a failure while the top's open items stand. Two top sign-off runs beside the target scripts filled the 47 GB machine in top-signoff-7, which is why the release run now follows alone, and nothing else should run beside the sign-off runs.
 `scripts/bench.sh` runs the twelve bench runs of `design.json` and the two extra runs of `signoff/jmx_top.toml` directly in Verilator, which is quicker while editing.
 
 The project needs these tools, all installed on the build machine:
